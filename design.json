@@ -1,0 +1,47 @@
+{
+  "top": "jaluit_eq",
+  "files": [
+    "rtl/jaluit_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/slice_chain.sv",
+    "rtl/slice_fir.sv",
+    "rtl/slice_store.sv",
+    "rtl/slice_update.sv",
+    "rtl/tap_slice.sv",
+    "rtl/eq_input.sv",
+    "rtl/eq_agc.sv",
+    "rtl/eq_timing_error.sv",
+    "rtl/eq_tag_line.sv",
+    "rtl/eq_combiner.sv",
+    "rtl/eq_sincos.sv",
+    "rtl/eq_phase.sv",
+    "rtl/eq_rotator.sv",
+    "rtl/eq_magnitude.sv",
+    "rtl/eq_vectoring.sv",
+    "rtl/eq_slicer.sv",
+    "rtl/eq_error.sv",
+    "rtl/eq_derotator.sv",
+    "rtl/eq_loop.sv",
+    "rtl/eq_output.sv",
+    "rtl/jaluit_eq.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 7.272, "target_ns": 7.272}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "jaluit_eq_tb",
+    "files": ["tb/jaluit_eq_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/jaluit_eq_model.py",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "tap_slice"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/jaluit_eq.func.sdc"]},
+  "goal": {"figure": "bench_symbols_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

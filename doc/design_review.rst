@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+and again later from its written cases. Each finding below gives the failing
+case, its severity, the fix in the design, and the bench run or flow run that
+covers it. Bench runs are named by their ``+test=`` argument (doc/verification.rst).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Window offsets pointed back in time, so slices 2 and 3 lacked samples at three taps per slice. Two registers per hop and the chain's lane bit taken as the pair's lane made it worse.
+     - serious
+     - One register per hop. Slice s takes its window at offsets s-6 to s-2 of its own history, and derives the error lane from the chain's lane bit and ``slice_index``.
+     - ``impulse``, and every run against the model
+   * - O2
+     - With the reset spike at tap 6 the output carried a symbol a word and a half away from its tag.
+     - serious
+     - The spike sits on tap 8, two whole words from tap 0, and the tag line delays tags by three words.
+     - ``acquire32``, ``mode_change`` (tags on the output against the model)
+   * - O3
+     - Zero words for gaps in the chain invalidated four output words, dropping six real symbols for each gap.
+     - serious
+     - A gap never enters the chain. A registered hold freezes every chain and history register and the tag line, so a packet of P words costs P output slots.
+     - ``bubbles_packets``
+   * - O4
+     - The derotator used a phase seven words newer than the rotator's, and one phase served both lanes.
+     - serious
+     - Lane 1 is turned by theta + omega, and the cosine and sine of the error lane travel with the slot to the derotator.
+     - ``carrier_offset``
+   * - O5
+     - A delay other than the loop's pairs each error with another slot's window without a flag.
+     - minor
+     - The specification names 12 as the only matching delay. Illegal values (0, 32 to 63) are ignored and flagged, and the status word reports the delay in force.
+     - ``config_fields`` (delays 0, 13 and 32 to 63)
+   * - O6
+     - Configuration loaded at parse time reached the decision stages before its slot.
+     - moderate
+     - Pending fields are loaded by each unit when the packet's marker reaches it. The marker rides on the next sample word (see R2-2).
+     - ``mode_change``
+   * - L1
+     - A zero word in the filter span corrupted four outputs while only one was marked.
+     - serious
+     - Replaced by the hold of O3, so gaps never enter the filter span.
+     - ``bubbles_packets``
+   * - L2
+     - An all-zero filter gives the blind errors no gradient, so the equalizer never acquires.
+     - serious
+     - Reset and a coefficient clear load 1.0 into the real part of tap 8.
+     - ``acquire32``, ``acquire64``, ``config_fields`` (clear in mid-traffic)
+   * - L3
+     - A synchronous reset did not reach registers behind a closed clock gate.
+     - serious
+     - Every gate's enable is its functional enable OR reset.
+     - ``reset_mid``, gate-level runs from random and all-ones starts
+   * - L4
+     - At four taps per slice the stored word needed 66 bits.
+     - serious
+     - The word holds samples only. The error lane travels with the slot and validity with the error.
+     - synthesis at the chosen ``TAPS`` (runs/)
+   * - L5
+     - A delay of 0 reads the address being written in the same cycle.
+     - serious
+     - ``delay`` 0 is illegal, ignored and flagged.
+     - ``config_fields``
+   * - B1
+     - The first floorplan could not be about 2:1 at this kit's area per cell.
+     - serious
+     - Both SRAMs are stacked at the middle of the slice's north edge, and the slice width is set at freeze from the measured area per cell.
+     - trial synthesis and placement (runs/)
+   * - B2
+     - Same fault as L4.
+     - serious
+     - As L4.
+     - As L4.
+   * - B3
+     - The SRAM read leaves about 1.1 ns at the slow corner, and SRAM inputs need up to 1 ns of hold.
+     - serious
+     - Read data is registered at the SRAM pins (stage 13), the read is issued at stage 12, and hold on SRAM inputs is repaired at both corners.
+     - every run against the model (loop latency), placed and routed timing (runs/)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - After an odd number of hold cycles a slicer alternating every cycle took the other lane than the one whose window was stored.
+     - serious
+     - The lane bit toggles with every sample word and travels with the word on the chain and the tag line. The store address advances in every cycle and the lane is no longer an address bit.
+     - ``bubbles_packets`` (odd and even packets with decision-directed adaptation)
+   * - R2-2
+     - A packet's new values applied to symbols of words received before it, because the hold slot sits three words behind the input.
+     - serious
+     - The marker rides on the first sample word after the packet and each unit loads when that word reaches it. The status word leaves in the hold slot, ahead of the words received before the packet.
+     - ``mode_change``
+   * - R2-3
+     - A second packet overwrote pending fields before every unit had loaded the first.
+     - serious
+     - A configuration word that arrives while a packet is in flight is rejected and flagged ``busy``.
+     - ``busy_packets``
+   * - R2-4
+     - A packet sent first after reset might never return its status, while outputs are masked until the filter span fills.
+     - moderate
+     - The mask after reset applies to symbol slots only. Status words always leave with ``sym_valid_o`` at 1.
+     - ``reset_mid``

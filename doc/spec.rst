@@ -1,0 +1,566 @@
+Jaluit-EQ design specification
+==============================
+
+Jaluit-EQ is the adaptive equalizer of a wideband satellite demodulator,
+built in IHP SG13G2 for one clock of 137.5 MHz (7.272 ns). In every cycle it
+takes one word of four T/2-spaced complex samples (two symbols) from the front
+end, filters it with a 12-tap fractionally spaced equalizer, removes the
+carrier phase, and delivers two 10-bit complex symbols to the demapper, which
+is 275 Msym/s sustained. The coefficients adapt in every cycle from the error
+of one of the two symbols. Ports, registers and the status word are in
+doc/interface.rst.
+
+The design has two levels. Four identical partitions ``tap_slice``
+(``u_slice0`` to ``u_slice3``) each hold three complex taps, the sample delay
+chain, a sample store of two SRAMs and the coefficient update. The top
+``jaluit_eq`` holds the input and configuration parser, the AGC and timing
+error detector, the tag line, the combiner, the phase estimator and rotator,
+the slicer, the error unit, the derotator and the output unit.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. A format Qm.f has f fractional bits and a
+width of m+f bits including the sign. A right shift ``>>>`` is arithmetic and
+rounds towards minus infinity. ``sat_w(v)`` clamps v to the range of a signed
+w-bit number. ``round_k(v)`` is ``(v + 2^(k-1)) >>> k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Fractional bits
+     - Range
+   * - input sample x, each part
+     - 8
+     - 7
+     - -1 to 1
+   * - coefficient c, each part
+     - 10
+     - 8
+     - -2 to 2
+   * - coefficient accumulator, each part
+     - 22
+     - 20
+     - -2 to 2
+   * - partial sum, each part
+     - 15
+     - 10
+     - -16 to 16
+   * - filter output y, each part
+     - 12
+     - 10
+     - -2 to 2
+   * - sine and cosine
+     - 10
+     - 8
+     - -1 to 1
+   * - symbol z, each part
+     - 10
+     - 8
+     - -2 to 2
+   * - ring radius
+     - 10, unsigned
+     - 8
+     - 0 to 4
+   * - squared magnitude
+     - 20, unsigned
+     - 16
+     - 0 to 16
+   * - angle
+     - 10, unsigned
+     - units of 2 pi / 1024
+     - 0 to 2 pi
+   * - error, each part
+     - 12
+     - 8
+     - -8 to 8
+   * - phase and phase step
+     - 20
+     - units of 2 pi / 2^20
+     - one turn
+
+Filter
+------
+
+The filter has 12 complex taps c0 to c11 at T/2 spacing, three in each slice:
+slice s holds taps 3s, 3s+1 and 3s+2 as its local taps 0, 1 and 2. Each output
+pair (two symbols, lanes 0 and 1) is
+
+    y_L = sum over k of c_k * x[e_L - k],  e_L = 4a - 4 + 2L
+
+where a is the index of the newest word in slice 0 and x[4n+i] is sample i of
+word n. Lane 1 is two samples (one symbol) later than lane 0.
+
+With one register per hop, slice s holds word a-s in its newest history
+register. Each slice keeps three words of history, W[0] (newest, also its
+``chain_sample_o``), W[1] and W[2]. Counting the samples of W[0] as offsets 0
+to 3, of W[1] as -4 to -1 and of W[2] as -8 to -5, local tap j of lane L in
+slice s multiplies the sample at offset s - 4 + 2L - j. The window of both
+lanes is therefore the five samples at offsets s-6 to s-2, which slices 0 and 1
+find partly in W[2], and slices 2 and 3 partly in W[0]. All four partial sums
+of one pair leave their slices in the same cycle, so the top needs no
+alignment delay.
+
+Each partial sum is formed in two register stages. The first registers, for
+each lane L and local tap j, the complex product c_j * x at offset s-4+2L-j
+(real and imaginary part, 19 bits each, 15 fractional bits). The second adds
+the three products of each part and registers ``(sum) >>> 5`` as the 15-bit
+partial sum.
+
+Reset, and a coefficient clear, load the value 1.0 (256, half of full scale)
+into the real part of tap 8 (slice 2, local tap 2) and zero into every other
+part. A filter of all zeros would give the blind errors no gradient. Tap 8 lies
+two whole words from tap 0, so the output carries the symbols of word a-3
+while slice 0 holds word a, and the tag line delays tags by three words.
+
+Sample delay chain and hold
+---------------------------
+
+The top launches each accepted sample word into slice 0 with its lane bit.
+The lane bit is 0 for the first sample word after reset and toggles with
+every sample word, so it never changes in a hold. In a hold cycle
+(``cfg_hold_i`` at 1) every chain and history register keeps its value. A
+slice derives the error lane of the pair it computes as
+``chain lane of W[0] XOR slice_index[0] XOR 1``, which is the lane bit of
+word a-3.
+
+Because the history is frozen, a hold slot repeats the sums of the slot
+before it. That slot is invalid: its output carries a status word or a bubble,
+its error is invalid, and the phase does not advance.
+
+Error loop
+----------
+
+The loop runs from a slice's partial-sum register to the coefficient register
+of every slice. Each row is one register stage, numbered from the partial-sum
+register. The loop takes 15 cycles of the 16 allowed, and each coefficient
+accumulates in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Registered at the end of the stage
+   * - 0
+     - slice
+     - partial sums of both lanes
+   * - 1
+     - top
+     - pair sums, slices 0 with 3 and 1 with 2, at the facing pins
+   * - 2
+     - top
+     - y = sat_12(sum of both pair sums); cosine and sine of both lane phases
+   * - 3
+     - top
+     - rotator products; squares of the error lane's y; vectoring of y, iterations 0 and 1
+   * - 4
+     - top
+     - rotated symbols z of both lanes; squared magnitude; vectoring iterations 2 to 4
+   * - 5
+     - top
+     - ring decision and the ring's parameters; vectoring iterations 5 to 7
+   * - 6
+     - top
+     - vectoring iterations 8 and 9, angle of the error lane's z
+   * - 7
+     - top
+     - point decision; magnitude error; pilot phase error
+   * - 8
+     - top
+     - cosine and sine of the decided point; blind error product g
+   * - 9
+     - top
+     - decided point products
+   * - 10
+     - top
+     - error in the rotated frame, scaled
+   * - 11
+     - top
+     - derotator products
+   * - 12
+     - top
+     - derotated error in the broadcast register, with ``cfg_load_i``
+   * - 13
+     - slice
+     - error input register; store read data at the SRAM pins
+   * - 14
+     - slice
+     - error times the conjugate window
+   * - 15
+     - slice
+     - coefficient accumulate
+
+The output register (``sym_*``) takes the rotated symbols at stage 5.
+
+The angle and the magnitude are taken from the filter output y of the error
+lane rather than from z, so that the vectoring can start two stages earlier.
+One vectoring iteration takes about 2 ns at the slow corner, and this keeps it
+to three iterations a stage without spending the spare cycle of the loop. The
+rotator's phase is then subtracted from the angle of y.
+
+Stage by stage
+~~~~~~~~~~~~~~
+
+Stage 1 and 2. Each part of the pair sums is the 16-bit sum of two partial sums.
+Stage 2 registers ``y = sat_12(pair_a + pair_b)`` for each part of both lanes.
+
+Rotator (stages 2 to 4). In stage 2 the phase unit registers the cosine and
+sine of the lane phases with the table indexes p0 and p1 (Phase estimator).
+Stage 3 registers the four products of each lane, each 22 bits with 18
+fractional bits. Stage 4 registers
+
+    z_real = sat_10(round_10(y_real * cos + y_imag * sin))
+    z_imag = sat_10(round_10(y_imag * cos - y_real * sin))
+
+which is y turned by minus the lane's phase. Stage 4 also registers the error
+lane's z, which the slot carries to stage 10.
+
+Magnitude (stages 3 and 4). Stage 3 selects the error lane's y by the slot's
+lane bit and registers the squares of its parts (23 bits each, 20 fractional
+bits). Stage 4 registers the squared magnitude
+``m2 = (square_real + square_imag) >> 4`` (20 bits, 16 fractional bits).
+
+Vectoring (stages 3 to 6). The vector is the error lane's y. If y_real is
+negative, the vector is negated and the angle accumulator starts at 8192, else
+at 0. The accumulator has 14 bits in units of 2 pi / 16384, the vector parts
+are 15 bits. Then for each iteration i from 0 to 9, using the old values of
+both parts:
+
+    if v_imag >= 0:  v_real += v_imag >>> i;  v_imag -= v_real >>> i;  acc += T_i
+    else:            v_real -= v_imag >>> i;  v_imag += v_real >>> i;  acc -= T_i
+
+with T = 2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5. Iterations 0 and 1 run
+in stage 3, 2 to 4 in stage 4, 5 to 7 in stage 5, and 8 and 9 in stage 6,
+which registers the angle of z
+
+    A = ((acc + 8 - 64 * p_L) >>> 4) mod 1024
+
+where p_L is the 8-bit table index of the error lane's phase.
+
+Ring decision (stage 5). With rings 0 to M-1 (M is 3 for 32APSK and 4 for
+64APSK) and thresholds ``T_i = (R_i + R_{i+1})^2`` for i up to M-2, the ring r
+is the number of thresholds with ``4 * m2 >= T_i``. Stage 5 registers the
+ring's point count N_r, its angle step P_r, its radius R_r and the square S of
+the radius that the error uses (``cma_radius`` in constant-modulus adaptation,
+R_r otherwise), together with the adaptation state and error shift in use. It
+also registers m2 and the good-ring flag ``|m2 - R_r^2| >>> 6 <= ring_threshold``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring
+     - 32APSK points
+     - 64APSK points
+     - P_r for N_r points
+   * - 0
+     - 4
+     - 4
+     - 4096 for 4
+   * - 1
+     - 12
+     - 12
+     - 1365 for 12
+   * - 2
+     - 16
+     - 20
+     - 1024 for 16, 819 for 20
+   * - 3
+     - none
+     - 28
+     - 585 for 28
+
+Ring i has N_i points at the angles 2 pi (k + 1/2) / N_i, k = 0 to N_i - 1.
+
+Point decision (stage 7). The point index is ``k = (A * N_r) >> 10`` and the
+point angle, in units of 2 pi / 256, is
+``phi = (((2k + 1) * P_r + 64) >> 7) mod 256``. Stage 7 also registers the
+magnitude error ``dm = sat_12((m2 - S) >>> 6)`` (10 fractional bits), and for
+a pilot slot the phase error ``epsilon = ((A - 128 + 512) mod 1024) - 512``,
+signed, in units of 2 pi / 1024.
+
+Stage 8 registers ``cos(phi)`` and ``sin(phi)`` from the sine table and the
+blind error product ``g = z * dm`` (22 bits per part, 18 fractional bits).
+Stage 9 registers the products ``R_r * cos(phi)`` and ``R_r * sin(phi)`` (20
+bits, 16 fractional bits), so that the decided point is
+``d = round_8(R_r * cos(phi)) + j round_8(R_r * sin(phi))``.
+
+Error (stage 10). In decision-directed adaptation the error is ``z - d``, else
+it is ``g >>> 10``. Stage 10 registers ``e = sat_12(error >>> shift)`` for
+each part, with the shift of the state in use (``cma_shift``, ``rde_shift`` or
+``dd_shift``). It also registers the good-point flag
+``|(z - d)_real| + |(z - d)_imag| <= point_threshold``, which the adaptation
+state machine uses.
+
+Derotator (stages 11 and 12). Stage 11 registers the four products of e with
+the cosine and sine of the error lane, which travel with the slot from stage 2.
+Stage 12 registers
+
+    err_real = sat_12(round_8(e_real * cos - e_imag * sin))
+    err_imag = sat_12(round_8(e_imag * cos + e_real * sin))
+
+which is e turned back by exactly the phase that the rotator applied to that
+symbol. ``err_valid`` is 1 for a valid symbol slot.
+
+Update (stages 13 to 15, in each slice). Stage 13 registers the error, its
+valid (``err_valid_i`` and ``update_enable`` and the store filled, see Sample
+store), the step and the clear flag. Stage 14 registers, for each local tap j,
+``p_j = e * conj(x_j)`` (21 bits per part, 15 fractional bits), where x_j is
+sample j of the stored window. Stage 15 updates each part of each tap:
+
+    acc_j = sat_22(acc_j - (p_j >>> step))      if valid
+    acc_j = reset value                          if clear
+
+The coefficient that the filter uses is ``c_j = acc_j >>> 12``.
+
+Sample store
+------------
+
+Each slice writes, in every cycle, the window of the error lane L of its slot,
+samples j = 0 to 2 at offsets s-4+2L-j, into the store. Sample j occupies bits
+16j+15 to 16j of a 64-bit word, in the input's format. ``u_sram_low`` holds
+bits 31 to 0 and ``u_sram_high`` bits 63 to 32 (bits 63 to 48 are written as
+0). The write data register is loaded with the product register (stage -1),
+and port A writes it at the partial-sum edge (stage 0).
+
+The write address is a 5-bit counter that starts at 0 after reset and advances
+in every cycle, holds included. Port B reads the address ``delay`` below the
+one that port A writes in the same cycle, so a word written at stage 0 is read
+at stage ``delay`` and its data is registered at the SRAM pins one stage
+later. With ``delay`` = 12 the read data meets the slot's own error in stage
+13, so 12 is the reset value and the only value that pairs each error with its
+window. Address bits 7 to 5 are 0, so the store is 32 deep, and the lane is not
+stored because the error lane travels with the slot.
+
+The store is not reset. A fill counter that starts at reset lets a slice take
+errors only from the 33rd cycle after reset, when every word that the store
+can return has been written since reset. With a ``delay`` other than 12 the fill
+counter does not cover the chain words, so the first errors after a reset can
+meet windows of words received before it. Such a delay is meant only for a
+design with another loop latency.
+
+Adaptation
+----------
+
+The error uses one of three criteria:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Error before the shift
+   * - constant modulus
+     - 1
+     - z (|z|^2 - Rc^2)
+   * - radius-directed
+     - 2
+     - z (|z|^2 - R_r^2), with R_r the decided ring
+   * - decision-directed
+     - 3
+     - z - d
+
+In automatic adaptation the state starts at constant modulus after reset and
+after a coefficient clear. The state machine counts, in stage 10, the valid
+errors of slots handled in constant-modulus or radius-directed state, in
+blocks of 256. A good error of a constant-modulus slot has the good-ring
+flag, and a good error of a radius-directed slot the good-point flag. When the
+256th error of a block is counted and the block holds at least
+``lock_count`` good errors, this one included, the state advances (constant
+modulus to radius-directed to decision-directed). Both counts restart at the
+end of every block and at a clear. The state stays in decision-directed. A
+nonzero ``adaptation`` field forces its state and holds the automatic state
+and its counts.
+
+The state in use is sampled in stage 5 and travels with the slot, so each slot
+is handled with one state in every stage.
+
+Phase estimator
+---------------
+
+The phase unit holds the phase theta and the phase step per symbol omega. Lane
+0 is turned by theta and lane 1 by theta + omega. The phase table index of a
+lane is ``((theta_L + 2048) >> 12) mod 256``.
+
+At the edge that registers a slot in stage 2, the unit registers the cosine
+and sine of both lanes from the present theta and omega, and updates:
+
+    theta = theta + 2 omega (if the slot is a symbol slot, else + 0) + correction_theta
+    omega = omega + correction_omega
+
+The corrections come from the pilot phase error epsilon of stage 7 of an
+earlier slot, which is valid in the cycle after a valid pilot slot has passed
+stage 7 with ``phase_tracking`` at 1:
+
+    correction_theta = round_g(epsilon * 1024), g = phase_gain
+    correction_omega = round_g(epsilon * 1024), g = frequency_gain
+
+and 0 otherwise (a gain of 0 takes the product unshifted). A plain shift here
+would bias omega by half a unit at every pilot, which leaves a static phase
+error of over a degree at the reset gains. A written ``frequency`` replaces omega at that edge for the
+slot that carries the packet's marker, and the frequency correction of that
+edge is dropped. Both registers are 20 bits and wrap.
+
+Sine table. ``sin(p)`` for a 8-bit index p uses the quarter-wave table
+Q[i] = round(256 sin(2 pi i / 256)), i = 0 to 64. With quadrant q = p[7:6] and
+i = p[5:0], sin(p) is Q[i], Q[64-i], -Q[i] and -Q[64-i] for q = 0 to 3, and
+cos(p) = sin(p + 64).
+
+    Q = 0, 6, 13, 19, 25, 31, 38, 44, 50, 56, 62, 68, 74, 80, 86, 92, 98,
+        104, 109, 115, 121, 126, 132, 137, 142, 147, 152, 157, 162, 167,
+        172, 177, 181, 185, 190, 194, 198, 202, 206, 209, 213, 216, 220,
+        223, 226, 229, 231, 234, 237, 239, 241, 243, 245, 247, 248, 250,
+        251, 252, 253, 254, 255, 255, 256, 256, 256
+
+AGC and timing error
+--------------------
+
+For each accepted sample word the input unit registers the word power
+``p = sum over its four samples of (real^2 + imag^2)`` (18 bits unsigned, 14
+fractional bits). In the next cycle the AGC level register (20 bits unsigned)
+takes ``clamp(level + ((agc_target - p) >>> agc_shift), 0, 2^20 - 1)``, and in
+the cycle after that ``fe_agc_level_o`` shows its bits 19 to 10 with
+``fe_agc_valid_o`` at 1. The level resets to 2^19.
+
+The Gardner detector uses the word and the sample word before it (x' for its
+samples):
+
+    e_t = (x0 - x'2) . x'3  +  (x2 - x0) . x1
+
+where ``a . b`` is ``a_real b_real + a_imag b_imag``. The four products are
+registered in the cycle after the word is accepted, their sum in the next, and
+``fe_timing_error_o = sat_12(sum >>> 6)`` leaves with ``fe_timing_valid_o`` in
+the same cycle as the AGC level of that word. The latency from the input pins
+to both outputs is three cycles.
+
+Configuration timing
+--------------------
+
+The input unit registers the input pins, and in the next cycle (the decode
+stage) registers a configuration word into the pending fields, a sample word
+into the launch register towards slice 0, and for every cycle the hold flag.
+Each pending field has an in-force copy in each unit that uses it. A packet's
+marker is set on the sample word that ends it, if at least one word of the
+packet was not rejected as busy, and travels with that word down the tag line, which
+holds, like the chain, one entry per word. Each unit loads
+its copy at a fixed point of the marked word's path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Fields
+     - Loaded at the edge that registers the marked word's
+   * - AGC
+     - ``agc_target``, ``agc_shift``
+     - word power
+   * - phase
+     - ``phase_tracking``, ``phase_gain``, ``frequency_gain``, ``frequency``
+     - slot in stage 2
+   * - slicer and error
+     - ``modulation``, radii and thresholds, ``cma_radius``, ``adaptation``, shifts, lock fields, clear of the automatic state
+     - slot in stage 4
+   * - slices
+     - ``step``, ``update_enable``, ``coefficient_clear``, ``delay``
+     - slot in stage 13 (``cfg_load_i`` is 1 with the broadcast of stage 12)
+
+A load changes the in-force copy at its edge, and whatever is registered at
+that same edge is still computed with the old copy. The marked slot is
+therefore the first that is handled with the new values, in every unit:
+
+- The slicer and error unit sample ``modulation``, the ring parameters,
+  ``cma_radius``, the adaptation state in use and its shift in stage 5, and
+  the slot carries them to stage 10. ``ring_threshold`` is used in stage 5.
+  ``point_threshold`` and ``lock_count`` are used in stage 10 as in force
+  then, so they already apply to the five slots ahead of the marked one. The
+  clear of the automatic state (with ``coefficient_clear``) also happens at
+  the load edge.
+- The phase unit uses the new gains and ``phase_tracking`` for the corrections
+  at the edges after the load. A written ``frequency`` is loaded into omega at
+  the load edge itself, and theta advances at that edge with the old omega.
+- In the slices, stage 13 of the marked slot takes ``update_enable``, ``step``
+  and ``coefficient_clear`` straight from the ports while ``cfg_load_i`` is 1.
+  The read address register is computed from the in-force ``delay``, so reads
+  with the new delay start at the second edge after the load.
+
+The packet is in flight from the edge that launches its marker to the edge
+that registers the marked slot in stage 13. A configuration word decoded at
+that last edge is still rejected. The tag line delays the marker by three
+words, so that time depends on the sample words that follow.
+
+Tag line and output
+-------------------
+
+The tag line holds the tag, lane bit and marker of the last four words (a to
+a-3) in step with slice 0's history, and holds with it. The slot pipeline takes, in
+every cycle, either the entry of word a-3 or, in a hold slot, the kind of the
+hold and the status word. A symbol slot is valid once five sample words have
+been accepted since reset. The output register takes, at stage 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - ``sym_valid_o``
+     - ``sym_tag_o``
+     - ``sym_data_o``
+   * - symbol slot, valid
+     - 1
+     - tag of word a-3
+     - z of both lanes
+   * - symbol slot, not yet valid after reset
+     - 0
+     - 0
+     - 0
+   * - hold of a configuration word
+     - 1
+     - 3
+     - status word
+   * - hold of a bubble
+     - 0
+     - 0
+     - 0
+
+The output register takes the symbols of a sample word at the ninth edge
+after the one at which the input register takes the third sample word after
+it. A status word leaves at the ninth edge after the input register takes its
+configuration word. Every latency is a fixed number of cycles.
+
+Reset
+-----
+
+Reset clears the control state and leaves the data path alone. The registers
+that reset are:
+
+- the valid, kind, pilot and marker bits of every slot pipeline stage, the
+  tag line's markers, the decode hold flag (which resets to a bubble), the
+  launch lane bit, the sample word counter and the span count;
+- the pending fields and command flags, ``busy``, and every in-force copy;
+- the broadcast valid and ``cfg_load``, the slices' stage 13 and 14 valid and
+  clear bits, the store's write address and fill flag;
+- the coefficient accumulators (to the reset coefficients), theta and omega
+  (to 0), the AGC level (to 2^19), the adaptation state and its counts;
+- every output register.
+
+History, chain words, products, sums, symbols and the sample store keep
+whatever they hold. Each of them reaches an output only through a slot that
+the five-word rule, the fill counter or a valid bit masks until it has been
+overwritten after reset.
+
+Clock gating
+------------
+
+Clock gates (``clock_gate``, which wraps ``sg13g2_slgcp_1``) gate the chain
+and history registers of each slice and the tag line with the inverse of the
+hold, the coefficient accumulators with their update or clear, and the
+configuration registers with their load. The enable of each gate is its
+functional enable OR reset, so that a synchronous reset reaches every gated
+register. Their test enable is ``scan_en``.
+
+Floorplan and clocking
+----------------------
+
+The die and partition sizes, pin placement, grid and clock tree are in
+doc/floorplan.rst, with the port budgets of the slice.

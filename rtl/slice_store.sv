@@ -1,0 +1,102 @@
+// Slice sample store
+
+module slice_store
+  import jaluit_pkg::*;
+#(
+  localparam int STORE_BITS = TAPS * 2 * SAMPLE_BITS
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic [STORE_BITS-1:0] window_i,
+  input  logic                  cfg_load_i,
+  input  logic [4:0]            cfg_delay_i,
+  output logic [STORE_BITS-1:0] window_o,
+  output logic                  filled_o
+);
+
+  localparam int ADDRESS_BITS = 5;
+  localparam logic [ADDRESS_BITS-1:0] LAST_ADDRESS = '1;
+
+  logic                            config_clk;
+  logic [ADDRESS_BITS-1:0]         delay;
+  logic [STORE_BITS-1:0]           write_data;
+  logic [ADDRESS_BITS-1:0]         write_address;
+  logic [ADDRESS_BITS-1:0]         read_address;
+  logic [WORD_BITS-1:0]            write_word;
+  logic [WORD_BITS-1:0]            read_word;
+  logic [WORD_BITS-STORE_BITS-1:0] unused_read_bits;
+
+  // Load the delay in force
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (cfg_load_i || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (!rst_n) begin
+      delay <= ADDRESS_BITS'(RESET_DELAY);
+    end else begin
+      delay <= cfg_delay_i;
+    end
+  end
+
+  // Register the write data
+  always_ff @(posedge clk) begin
+    write_data <= window_i;
+  end
+
+  // Advance the addresses in every cycle, holds included
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_address <= '0;
+      read_address <= -ADDRESS_BITS'(RESET_DELAY);
+    end else begin
+      write_address <= write_address + 1'b1;
+      read_address <= write_address + 1'b1 - delay;
+    end
+  end
+
+  // Mark the store filled once every address was written after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled_o <= 1'b0;
+    end else if (write_address == LAST_ADDRESS) begin
+      filled_o <= 1'b1;
+    end
+  end
+
+  // Split the word over the two SRAMs
+  assign write_word = WORD_BITS'(write_data);
+
+  sram_2p_256x32 u_sram_low (
+    .clk        (clk),
+    .write_en   (1'b1),
+    .write_addr (8'(write_address)),
+    .write_data (write_word[31:0]),
+    .read_en    (1'b1),
+    .read_addr  (8'(read_address)),
+    .read_data  (read_word[31:0])
+  );
+
+  sram_2p_256x32 u_sram_high (
+    .clk        (clk),
+    .write_en   (1'b1),
+    .write_addr (8'(write_address)),
+    .write_data (write_word[63:32]),
+    .read_en    (1'b1),
+    .read_addr  (8'(read_address)),
+    .read_data  (read_word[63:32])
+  );
+
+  // Register the read data at the SRAM pins
+  always_ff @(posedge clk) begin
+    window_o <= read_word[STORE_BITS-1:0];
+  end
+
+  // Drop the zero padding
+  assign unused_read_bits = read_word[WORD_BITS-1:STORE_BITS];
+
+endmodule

@@ -1,0 +1,26 @@
+# Tap slice partition: limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 36000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal4"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.272
+uncertainty_ns = [0.05, 0.22]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
