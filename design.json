@@ -27,21 +27,62 @@
     "rtl/jaluit_eq.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.272, "target_ns": 7.272}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.272,
+      "target_ns": 7.272
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "jaluit_eq_tb",
-    "files": ["tb/jaluit_eq_tb.sv"],
+    "files": [
+      "tb/jaluit_eq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=acquire32",
+      "+test=acquire64",
+      "+test=config_fields",
+      "+test=bubbles_packets",
+      "+test=carrier_offset",
+      "+test=reset_mid",
+      "+test=mode_change",
+      "+test=busy_packets",
+      "+test=impulse",
+      "+test=clear_acquire",
+      "+test=agc_timing"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/jaluit_eq_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "tap_slice"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "tap_slice"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/jaluit_eq.func.sdc"]},
-  "goal": {"figure": "bench_symbols_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/jaluit_eq.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

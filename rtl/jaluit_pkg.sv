@@ -16,7 +16,6 @@ package jaluit_pkg;
   // Word tags
   localparam logic [1:0] TAG_DATA = 2'd0;
   localparam logic [1:0] TAG_PILOT = 2'd1;
-  localparam logic [1:0] TAG_FRAME = 2'd2;
   localparam logic [1:0] TAG_CONFIG = 2'd3;
 
   // Register addresses

@@ -1,0 +1,260 @@
+Jaluit-EQ verification
+======================
+
+The top level is verified by one self-checking testbench, ``jaluit_eq_tb``
+(tb/jaluit_eq_tb.sv), which holds the design as ``dut``. It plays the front end
+and the demapper. In every cycle it drives the input pins from a stimulus file
+and, from the first reset edge on, compares every output pin with the value that
+the bit-exact and cycle-exact reference model (model/jaluit_eq_model.py) gives
+after that edge. The first mismatches are printed with their cycle, pin,
+expected and seen value, and the run ends with ``BENCH FAIL``.
+
+The front end is played open loop. The AGC level and the timing error are
+compared with the model but not fed back into the stimulus.
+
+Case files
+----------
+
+``tests/gen_cases.py`` builds the stimulus of every run, steps the model
+through it and writes two files per run into tests/cases/, which
+``$readmemh`` reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - One line per cycle
+   * - ``<run>_stimulus.mem``
+     - ``rst_n``, ``fe_valid_i``, ``fe_tag_i`` and ``fe_sample_i`` presented before the edge
+   * - ``<run>_expected.mem``
+     - every output pin after the edge, and the two symbols sent in that cycle's word with the number of the
+       window that measures them
+
+The symbols are 32APSK and 64APSK points on the rings of the configuration
+registers (32APSK on the reset radii 46, 131 and 243, 64APSK on 35, 84, 150 and
+243). A frame of 256 words starts with a frame-start word and carries a pilot
+field of two words after every 14 data words. The symbols pass a T/2-spaced
+channel whose taps are typed into tests/cases/channel_*.txt, then a carrier
+offset, a gain and Gaussian noise from a seeded generator, and are rounded to
+the 8-bit samples of the input. Bubbles and configuration packets are placed
+between sample words. Configuration words carry random bits in their ignored
+fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Model
+   * - ``flat``
+     - raised-cosine pulse (roll-off 0.35), no intersymbol interference
+   * - ``echo``
+     - the same pulse with a -14 dB echo one symbol late and a -20 dB echo one symbol early
+   * - ``mild``
+     - the same pulse with a -22 dB echo one symbol late
+   * - ``late``
+     - the pulse sampled a quarter symbol late, for the timing error detector
+
+The generator fails, and writes nothing for that run, unless the model shows
+what the run is meant to show: every sample word leaves once and in order
+with its own tag, status words leave where and as expected (address, adaptation
+state, ``busy`` and ``illegal`` flags, read-back values), and each measured
+window meets its error level.
+
+Running
+-------
+
+Build the case files after any change of the model or the generator (three
+processes at most)::
+
+    python3 tests/gen_cases.py --jobs 3
+
+Build the testbench with Verilator from the repository root, with the RTL
+files of design.json, the SRAM model of the PDK, ``FUNCTIONAL`` defined and a
+behavioural model of ``sg13g2_slgcp_1`` (Verilator does not read the cell
+model of the PDK)::
+
+    verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module jaluit_eq_tb <RTL files> \
+        RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v <gate model> \
+        tb/jaluit_eq_tb.sv
+
+Then run each test from the repository root::
+
+    obj_dir/Vjaluit_eq_tb +test=workload +period_ns=7.272
+
+``+period_ns`` sets the clock period (7.272 ns when absent). A run passes when
+its last line is ``BENCH PASS``. A watchdog ends a run that takes more than
+twice its length. All twelve runs together simulate about 42,000 cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run (``+test=``)
+     - What it shows
+     - Review findings
+   * - ``workload``
+     - Acquisition over the ``echo`` channel, then 3,400 cycles of sustained sample words. It prints the
+       symbols per cycle over that stretch (``FIGURE symbols_per_cycle``), which must be 2.0, and the stretch's
+       start and end times (``FIGURE sustained_from_ns`` and ``sustained_to_ns``) for the power analysis.
+     - O3, B3
+   * - ``acquire32``
+     - 32APSK over the ``echo`` channel from reset, through constant modulus and radius-directed adaptation to
+       decision-directed. Status words every 512 words show the state, which must be 3 at the end.
+     - L2, B3
+   * - ``acquire64``
+     - The same for 64APSK over the ``mild`` channel. The configuration packet is the first word after reset.
+     - L2, B3, R2-4
+   * - ``config_fields``
+     - Every field of every register changed in mid-traffic, with forced adaptation states, phase tracking off,
+       the AGC driven to both clamps, ``coefficient_clear``, ``update_enable`` at 0, unused bits set, two writes
+       to one register in one packet, and bubbles inside packets. Addresses 9 to 15 and delays 0, 32, 45 and 63
+       must be flagged illegal and leave the delay in force. A delay of 13 is legal and its result must match
+       the model.
+     - O5, O6, L5, R2-2
+   * - ``bubbles_packets``
+     - A bubble in about 30% of the cycles and packets of one to six words, some interrupted by bubbles, with
+       decision-directed adaptation forced. Every sample word is counted on the output in order, and any
+       coefficient step from a hold slot shows as a mismatch.
+     - O3, R2-1, B3
+   * - ``carrier_offset``
+     - Acquisition with a carrier offset of 3 MHz and, after a reset, of 5 MHz at 275 Msym/s, with
+       ``frequency`` preset 0.1 MHz and 0.15 MHz away. Each must reach decision-directed adaptation and its error
+       level.
+     - O4, L2
+   * - ``reset_mid``
+     - One-cycle resets in mid-traffic with a word presented during reset, a word accepted in the first cycle
+       after reset, a packet as the first word after reset, resets while a packet is pending and in flight, and
+       two resets in a row. Rejected words read back every register at its reset value after a reset. Further
+       resets come with every field away from its reset value, with a ``frequency`` write and a
+       ``coefficient_clear`` pending, and after full-scale words have filled the stores, where an error taken
+       before the fill counter allows it moves the coefficients at once.
+     - L3, R2-4
+   * - ``mode_change``
+     - 32APSK acquired to decision-directed, then a packet at a frame boundary that changes modulation, radii
+       and step. The transmitter switches to 64APSK on the first word after the packet, and both sides of the
+       change are measured.
+     - O2, O6, R2-2
+   * - ``busy_packets``
+     - A second packet ten cycles after the first, rejected with ``busy``. Then second packets at every distance
+       across the end of the flight, with bubbles inside, so that a packet is rejected in part. A packet of
+       illegal words alone starts a flight, and a packet rejected as a whole does not.
+     - R2-3
+   * - ``impulse``
+     - Single samples at every position of even and odd words with decision-directed adaptation on, so that
+       every tap of every slice is updated. The taps are then read back with the update stopped, and each
+       read-out sample must give six nonzero symbols. Full-scale words through the grown taps end the run and
+       saturate the filter output and the rotator.
+     - O1, B3
+   * - ``clear_acquire``
+     - Acquisition to decision-directed, a ``coefficient_clear`` in mid-traffic that must return the state to
+       constant modulus, and acquisition again.
+     - L2
+   * - ``agc_timing``
+     - Four input levels and a quarter-symbol timing offset with bubbles, the AGC at both clamps, and full-scale
+       words that drive the timing error, the filter output and the rotator to their limits.
+     - none
+
+Checks of the testbench
+-----------------------
+
+Besides the comparison with the model, the testbench checks these rules of the
+specification in every run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Rule
+   * - reset
+     - After an edge with ``rst_n`` at 0, every output valid, ``sym_tag_o``, ``sym_data_o`` and
+       ``fe_agc_level_o`` are 0.
+   * - idle outputs
+     - ``sym_tag_o`` and ``sym_data_o`` are 0 while ``sym_valid_o`` is 0, and ``fe_timing_error_o`` is 0
+       while ``fe_timing_valid_o`` is 0.
+   * - front-end feedback
+     - ``fe_agc_valid_o`` is 1 at the third edge after the input register takes a sample word and at no other
+       edge. ``fe_timing_valid_o`` follows the same rule for every sample word that has a sample word before
+       it since reset.
+   * - status words
+     - A configuration word taken by the input register at one edge leaves its status word at the ninth edge
+       after it, with ``sym_valid_o`` at 1, ``sym_tag_o`` at 3 and its address, and no status word leaves
+       otherwise. The adaptation state is never 0, addresses 9 to 15 report 0 and a flag, and a delay of 0 or
+       32 to 63 is flagged and never reported in force.
+   * - order and count
+     - Every sample word leaves once, in order and with its own tag, except the first word after each reset,
+       whose symbols leave in an invalid slot because the filter span still holds older words (Jaluit-EQ
+       interface, Symbol words). At the end of a run exactly three words remain in the tag line.
+   * - error level
+     - The mean squared error of the output symbols against the sent symbols, over each measured window,
+       relative to the mean symbol energy, is printed as ``FIGURE <run>_error<window>_db`` and must not exceed
+       the level below.
+   * - throughput
+     - In ``workload``, every cycle of the sustained stretch, from 16 cycles after its first word to its
+       last, carries a symbol pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window
+     - Level (dB)
+     - Model (dB)
+   * - ``acquire32``
+     - last 512 words
+     - -24
+     - -29.0
+   * - ``acquire64``
+     - last 512 words
+     - -27
+     - -33.6
+   * - ``workload``
+     - last 1,024 words
+     - -24
+     - -28.1
+   * - ``carrier_offset``
+     - last 512 words at 3 MHz
+     - -24
+     - -27.9
+   * -
+     - last 512 words at 5 MHz
+     - -24
+     - -30.2
+   * - ``clear_acquire``
+     - last 400 words before the clear
+     - -24
+     - -28.2
+   * -
+     - last 400 words
+     - -24
+     - -26.7
+   * - ``mode_change``
+     - last 400 words of 32APSK
+     - -24
+     - -31.0
+   * -
+     - last 400 words of 64APSK
+     - -22
+     - -26.4
+   * - ``bubbles_packets``
+     - last 512 words
+     - -24
+     - -30.4
+
+Acquisition runs start with a packet that sets ``step`` to 0, because the
+reset step adapts too slowly for a run of a few thousand cycles. The error
+shifts, the lock fields and the phase and frequency gains keep their reset
+values.
+
+Coverage of the review findings
+-------------------------------
+
+Every run is compared with the model cycle by cycle, so the window offsets of
+each slice (O1), the tag alignment (O2) and the loop latency of 15 cycles with
+the store delay of 12 (B3) are checked wherever adaptation runs. The order and
+count check covers O2 and O3 in every run. The gate-level runs from random and
+all-ones starts cover the reset of gated registers (L3) together with
+``reset_mid``.

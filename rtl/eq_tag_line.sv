@@ -1,0 +1,167 @@
+// Tag line and slot pipeline
+
+module eq_tag_line
+  import jaluit_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Launch stage
+  input  logic        hold,
+  input  logic        hold_config,
+  input  logic [1:0]  launch_tag,
+  input  logic        launch_lane,
+  input  logic        launch_marker,
+  input  logic [3:0]  status_address,
+  input  logic        status_illegal,
+  input  logic        status_busy,
+  input  logic [31:0] status_value,
+
+  // Stage 0 towards the error loop
+  output logic        slot_hold,
+  output logic        slot_span,
+  output logic        slot_lane,
+  output logic        slot_pilot,
+  output logic        slot_marker,
+
+  // Stage 4 towards the output register
+  output logic        output_hold,
+  output logic        output_valid,
+  output logic [1:0]  output_tag,
+  output logic [37:0] output_status
+);
+
+  localparam logic [2:0] SPAN_WORDS = 3'd5;
+
+  logic             line_clk;
+  logic [3:0][1:0]  entry_tag;
+  logic [3:0]       entry_marker;
+  logic             newest_lane;
+  logic [2:0]       span_count;
+  logic             history_hold;
+  logic             history_config;
+  logic [37:0]      history_status;
+  logic             product_hold;
+  logic [1:0]       product_tag;
+  logic             product_lane;
+  logic             product_marker;
+  logic             product_span;
+  logic [37:0]      product_status;
+  logic [1:0]       slot_tag;
+  logic [37:0]      slot_status;
+  logic             slot_valid;
+  logic [4:1]       pipe_hold;
+  logic [4:1]       pipe_valid;
+  logic [4:1][1:0]  pipe_tag;
+  logic [4:1][37:0] pipe_status;
+
+  // Word entries, in step with the history of slice 0
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (!hold || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (!rst_n) begin
+      entry_tag <= '0;
+      entry_marker <= '0;
+      newest_lane <= 1'b1;
+      span_count <= '0;
+    end else begin
+      entry_tag <= {entry_tag[2:0], launch_tag};
+      entry_marker <= {entry_marker[2:0], launch_marker};
+      newest_lane <= launch_lane;
+      if (span_count != SPAN_WORDS) begin
+        span_count <= span_count + 3'd1;
+      end
+    end
+  end
+
+  // Stage -2, hold kind and status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history_hold <= 1'b1;
+      history_config <= 1'b0;
+    end else begin
+      history_hold <= hold;
+      history_config <= hold_config;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_status <= {status_busy, status_illegal, status_address, status_value};
+  end
+
+  // Stage -1, entry of word a-3 or the hold kind
+  // Word a-3 is three toggles away from word a, so its lane is the inverse of the newest lane.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_hold <= 1'b1;
+      product_tag <= TAG_DATA;
+      product_lane <= 1'b0;
+      product_marker <= 1'b0;
+      product_span <= 1'b0;
+    end else begin
+      product_hold <= history_hold;
+      product_tag <= history_hold ? (history_config ? TAG_CONFIG : TAG_DATA) : entry_tag[3];
+      product_lane <= !newest_lane;
+      product_marker <= !history_hold && entry_marker[3];
+      product_span <= (span_count == SPAN_WORDS);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_status <= history_status;
+  end
+
+  // Stage 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_hold <= 1'b1;
+      slot_tag <= TAG_DATA;
+      slot_lane <= 1'b0;
+      slot_pilot <= 1'b0;
+      slot_marker <= 1'b0;
+      slot_span <= 1'b0;
+    end else begin
+      slot_hold <= product_hold;
+      slot_tag <= product_tag;
+      slot_lane <= product_lane;
+      slot_pilot <= (product_tag == TAG_PILOT);
+      slot_marker <= product_marker;
+      slot_span <= product_span;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_status <= product_status;
+  end
+
+  // Stages 1 to 4
+  assign slot_valid = (slot_tag == TAG_CONFIG) || (!slot_hold && slot_span);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_hold <= '1;
+      pipe_valid <= '0;
+      pipe_tag <= '0;
+    end else begin
+      pipe_hold <= {pipe_hold[3:1], slot_hold};
+      pipe_valid <= {pipe_valid[3:1], slot_valid};
+      pipe_tag <= {pipe_tag[3:1], slot_valid ? slot_tag : TAG_DATA};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_status <= {pipe_status[3:1], slot_status};
+  end
+
+  assign output_hold = pipe_hold[4];
+  assign output_valid = pipe_valid[4];
+  assign output_tag = pipe_tag[4];
+  assign output_status = pipe_status[4];
+
+endmodule

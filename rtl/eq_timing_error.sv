@@ -1,0 +1,98 @@
+// Gardner timing error detector
+
+module eq_timing_error (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        sample_word,
+  input  logic [47:0] input_sample,
+  input  logic [63:32] previous_sample,
+  output logic        fe_timing_valid_o,
+  output logic [11:0] fe_timing_error_o
+);
+
+  logic signed [7:0]  current_real0;
+  logic signed [7:0]  current_imag0;
+  logic signed [7:0]  current_real1;
+  logic signed [7:0]  current_imag1;
+  logic signed [7:0]  current_real2;
+  logic signed [7:0]  current_imag2;
+  logic signed [7:0]  previous_real2;
+  logic signed [7:0]  previous_imag2;
+  logic signed [7:0]  previous_real3;
+  logic signed [7:0]  previous_imag3;
+  logic signed [8:0]  early_real;
+  logic signed [8:0]  early_imag;
+  logic signed [8:0]  late_real;
+  logic signed [8:0]  late_imag;
+  logic signed [15:0] product [4];
+  logic               previous_valid;
+  logic               product_valid;
+  logic signed [17:0] sum;
+  logic        [11:0] sum_scaled;
+  logic               sum_valid;
+
+  // Unpack samples
+  assign current_real0 = input_sample[7:0];
+  assign current_imag0 = input_sample[15:8];
+  assign current_real1 = input_sample[23:16];
+  assign current_imag1 = input_sample[31:24];
+  assign current_real2 = input_sample[39:32];
+  assign current_imag2 = input_sample[47:40];
+  assign previous_real2 = previous_sample[39:32];
+  assign previous_imag2 = previous_sample[47:40];
+  assign previous_real3 = previous_sample[55:48];
+  assign previous_imag3 = previous_sample[63:56];
+
+  // Differences across each midpoint
+  assign early_real = current_real0 - previous_real2;
+  assign early_imag = current_imag0 - previous_imag2;
+  assign late_real = current_real2 - current_real0;
+  assign late_imag = current_imag2 - current_imag0;
+
+  // Products
+  // Every product lies within +-32640 (255 times 128), so 16 bits are enough.
+  always_ff @(posedge clk) begin
+    product[0] <= early_real * previous_real3;
+    product[1] <= early_imag * previous_imag3;
+    product[2] <= late_real * current_real1;
+    product[3] <= late_imag * current_imag1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_valid <= 1'b0;
+      product_valid <= 1'b0;
+    end else begin
+      previous_valid <= previous_valid || sample_word;
+      product_valid <= sample_word && previous_valid;
+    end
+  end
+
+  // Sum and scale
+  // The scaled sum lies within -2025 to 2040, so sat_12 never clips and is left out.
+  assign sum = 18'(product[0]) + 18'(product[1]) + 18'(product[2]) + 18'(product[3]);
+
+  always_ff @(posedge clk) begin
+    sum_scaled <= 12'(sum >>> 6);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= product_valid;
+    end
+  end
+
+  // Output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fe_timing_valid_o <= 1'b0;
+      fe_timing_error_o <= '0;
+    end else begin
+      fe_timing_valid_o <= sum_valid;
+      fe_timing_error_o <= sum_valid ? sum_scaled : 12'd0;
+    end
+  end
+
+endmodule

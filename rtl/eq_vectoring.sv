@@ -1,0 +1,173 @@
+// Vectoring angle
+
+module eq_vectoring (
+  input  logic               clk,
+  input  logic signed [11:0] y_real,
+  input  logic signed [11:0] y_imag,
+  input  logic         [7:0] phase_index,
+  output logic         [9:0] angle
+);
+
+  localparam logic [13:0] ARCTANGENT [10] = '{
+    14'd2048, 14'd1209, 14'd639, 14'd324, 14'd163,
+    14'd81, 14'd41, 14'd20, 14'd10, 14'd5
+  };
+
+  // Width of the imaginary part after each iteration
+  // The ranges were found exhaustively over every 12-bit input, so the narrowed parts are
+  // exact. The real part stays within 0 to 4770. Narrowing shortens the carry chain that
+  // decides the next direction, which is the critical path of stages 4 and 5.
+  localparam int IMAG_BITS [8] = '{12, 12, 11, 10, 10, 9, 8, 7};
+
+  logic               fold;
+  logic               upward;
+  logic signed [13:0] sum;
+  logic signed [13:0] difference;
+  logic signed [13:0] negated_sum;
+  logic signed [13:0] negated_difference;
+  logic signed [13:0] start_real;
+  logic signed [11:0] start_imag;
+
+  logic signed [13:0] early_real;
+  logic signed [11:0] early_imag;
+  logic         [2:0] early_turns;
+  logic signed [13:0] middle_real;
+  logic signed  [9:0] middle_imag;
+  logic         [2:0] middle_turns;
+  logic        [13:0] middle_angle;
+  logic signed [13:0] late_real;
+  logic signed  [6:0] late_imag;
+  logic         [2:0] late_turns;
+  logic        [13:0] late_angle;
+  logic signed  [5:0] last_imag;
+  logic        [13:0] last_angle;
+  logic        [13:0] rounded;
+  logic         [7:0] index [3:5];
+
+  // Sum the angle steps of iterations, each added when the iteration turned clockwise
+  function automatic logic [13:0] turned_angle(input logic [2:0] turns, input int first, input int count);
+    logic [13:0] total;
+    total = 14'd0;
+    for (int i = 0; i < count; i++) begin
+      total = turns[i] ? total + ARCTANGENT[first + i] : total - ARCTANGENT[first + i];
+    end
+    return total;
+  endfunction
+
+  // Fold the left half plane and run iteration 0
+  // Iteration 0 shifts by nothing, so the fold and the first step reduce to the sums and
+  // differences of the parts. They are formed in parallel to keep the negation off the path.
+  assign fold = y_real[11];
+  assign sum = 14'(y_real) + 14'(y_imag);
+  assign difference = 14'(y_real) - 14'(y_imag);
+  assign negated_sum = -14'(y_real) - 14'(y_imag);
+  assign negated_difference = 14'(y_imag) - 14'(y_real);
+  assign upward = fold ? (y_imag[11] || y_imag == 12'd0) : !y_imag[11];
+
+  always_comb begin
+    case ({fold, upward})
+      2'b01: begin
+        start_real = sum;
+        start_imag = 12'(negated_difference);
+      end
+      2'b00: begin
+        start_real = difference;
+        start_imag = 12'(sum);
+      end
+      2'b11: begin
+        start_real = negated_sum;
+        start_imag = 12'(difference);
+      end
+      default: begin
+        start_real = negated_difference;
+        start_imag = 12'(negated_sum);
+      end
+    endcase
+  end
+
+  // Run iterations 1 to 7, three to a stage
+  for (genvar step = 1; step <= 7; step++) begin : g_iteration
+    localparam int IN_BITS = IMAG_BITS[step - 1];
+    localparam int OUT_BITS = IMAG_BITS[step];
+
+    logic signed         [13:0] entry_real;
+    logic signed  [IN_BITS-1:0] entry_imag;
+    logic                       turn;
+    logic signed         [13:0] result_real;
+    logic signed [OUT_BITS-1:0] result_imag;
+
+    // Take the vector from the stage register or the iteration before
+    if (step == 1) begin : g_start
+      assign entry_real = start_real;
+      assign entry_imag = start_imag;
+    end else if (step == 2) begin : g_early
+      assign entry_real = early_real;
+      assign entry_imag = early_imag;
+    end else if (step == 5) begin : g_middle
+      assign entry_real = middle_real;
+      assign entry_imag = middle_imag;
+    end else begin : g_chain
+      assign entry_real = g_iteration[step - 1].result_real;
+      assign entry_imag = g_iteration[step - 1].result_imag;
+    end
+
+    // Turn towards the positive real axis
+    assign turn = !entry_imag[IN_BITS-1];
+
+    always_comb begin
+      if (turn) begin
+        result_real = entry_real + 14'(entry_imag >>> step);
+        result_imag = OUT_BITS'(entry_imag) - OUT_BITS'(entry_real >>> step);
+      end else begin
+        result_real = entry_real - 14'(entry_imag >>> step);
+        result_imag = OUT_BITS'(entry_imag) + OUT_BITS'(entry_real >>> step);
+      end
+    end
+  end
+
+  // Register iterations 0 and 1 in stage 3
+  always_ff @(posedge clk) begin
+    early_real <= g_iteration[1].result_real;
+    early_imag <= g_iteration[1].result_imag;
+    early_turns <= {g_iteration[1].turn, upward, fold};
+  end
+
+  // Register iterations 2 to 4 in stage 4
+  // The angle runs one stage behind the vector and adds the turns that the stage before
+  // registered, which keeps the angle adders off the direction chain.
+  always_ff @(posedge clk) begin
+    middle_real <= g_iteration[4].result_real;
+    middle_imag <= g_iteration[4].result_imag;
+    middle_turns <= {g_iteration[4].turn, g_iteration[3].turn, g_iteration[2].turn};
+    middle_angle <= {early_turns[0], 13'd0} + turned_angle({1'b0, early_turns[2:1]}, 0, 2);
+  end
+
+  // Register iterations 5 to 7 in stage 5
+  always_ff @(posedge clk) begin
+    late_real <= g_iteration[7].result_real;
+    late_imag <= g_iteration[7].result_imag;
+    late_turns <= {g_iteration[7].turn, g_iteration[6].turn, g_iteration[5].turn};
+    late_angle <= middle_angle + turned_angle(middle_turns, 2, 3);
+  end
+
+  // Carry the lane phase index
+  always_ff @(posedge clk) begin
+    index[3] <= phase_index;
+    index[4] <= index[3];
+    index[5] <= index[4];
+  end
+
+  // Run iteration 8 in stage 6
+  // The vector is not needed after it, so only its direction is formed.
+  assign last_imag = late_imag[6] ? 6'(late_imag) + 6'(late_real >>> 8) : 6'(late_imag) - 6'(late_real >>> 8);
+
+  // Add the turns of iterations 5 to 8, the rounding and the lane phase, then the turn of iteration 9
+  assign last_angle = late_angle + turned_angle(late_turns, 5, 3) + turned_angle({2'b00, !late_imag[6]}, 8, 1)
+                    + 14'd8 - {index[5], 6'd0};
+  assign rounded = (last_imag < 6'sd0) ? last_angle - ARCTANGENT[9] : last_angle + ARCTANGENT[9];
+
+  always_ff @(posedge clk) begin
+    angle <= 10'(rounded >> 4);
+  end
+
+endmodule
