@@ -1,0 +1,166 @@
+# Jaluit-EQ implementation
+
+THREADS ?= 4
+SLICE_UTILIZATION ?= 0.54
+SLICE_WIDTH ?=
+SLICE_HEIGHT ?= 530
+SPINE_HEIGHT ?= 140
+CHANNEL_WIDTH ?= 30
+SLICE_DENSITY ?= 0.62
+TOP_DENSITY ?= 0.62
+
+SLICE_DIR ?= build/tap_slice
+TOP_DIR ?= build/jaluit_eq
+SLICE_RTL ?= rtl/jaluit_pkg.sv rtl/tap_slice.sv $(sort $(wildcard rtl/slice_*.sv)) rtl/sram_2p_256x32.sv rtl/clock_gate.sv
+TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE all synth-slice scan-slice floorplan-slice place-slice grt-slice abstract-slice \
+  synth-top scan-top floorplan-top place-top grt-top check-slice check-top clean-slice clean-top
+
+all: grt-slice
+
+# Stage order and checkpoints
+STAGES := synth scan floorplan macros pins pdn place grt
+CHECKPOINT_synth := 1_synth.odb
+CHECKPOINT_scan := 2_scan.odb
+CHECKPOINT_floorplan := 3_floorplan.odb
+CHECKPOINT_macros := 4_macros.odb
+CHECKPOINT_pins := 5_pins.odb
+CHECKPOINT_pdn := 6_pdn.odb
+CHECKPOINT_place := 7_place.odb
+CHECKPOINT_grt := 8_grt.odb
+PREVIOUS_scan := synth
+PREVIOUS_floorplan := scan
+PREVIOUS_macros := floorplan
+PREVIOUS_pins := macros
+PREVIOUS_pdn := pins
+PREVIOUS_place := pdn
+PREVIOUS_grt := place
+
+# Scripts that each stage runs
+SCRIPTS_synth = flow/synth.tcl flow/abc.script flow/netlist.tcl flow/common.tcl
+SCRIPTS_scan = flow/scan.tcl flow/common.tcl
+SCRIPTS_floorplan = flow/$(1)/floorplan.tcl flow/common.tcl
+SCRIPTS_macros = flow/$(1)/macros.tcl flow/common.tcl
+SCRIPTS_pins = flow/$(1)/pins.tcl flow/common.tcl
+SCRIPTS_pdn = flow/$(1)/pdn.tcl flow/common.tcl
+SCRIPTS_place = flow/place.tcl flow/scan_chains.tcl flow/$(1)/routing.tcl flow/common.tcl
+SCRIPTS_grt = flow/grt.tcl flow/$(1)/routing.tcl flow/common.tcl
+
+# Slice settings
+DIR_tap_slice = $(SLICE_DIR)
+RTL_tap_slice = $(SLICE_RTL)
+BLACKBOXES_tap_slice =
+MACRO_LEFS_tap_slice = $(SRAM_VIEWS)/lef/$(SRAM).lef
+SLOW_LIBS_tap_slice = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIBS_tap_slice = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
+TYP_LIBS_tap_slice = $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
+SYNTH_LIBS_tap_slice = $(SLOW_LIBS_tap_slice)
+DENSITY_tap_slice = $(SLICE_DENSITY)
+SIZE_tap_slice = SLICE_UTILIZATION=$(SLICE_UTILIZATION) SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)
+
+# Top settings, with the slice as its placed abstract
+DIR_jaluit_eq = $(TOP_DIR)
+RTL_jaluit_eq = $(TOP_RTL)
+BLACKBOXES_jaluit_eq = tap_slice
+MACRO_LEFS_jaluit_eq = $(SLICE_DIR)/tap_slice.lef
+SLOW_LIBS_jaluit_eq = $(SLICE_DIR)/tap_slice_slow.lib
+FAST_LIBS_jaluit_eq = $(SLICE_DIR)/tap_slice_fast.lib
+SYNTH_LIBS_jaluit_eq = $(SLOW_LIBS_jaluit_eq) $(SLOW_LIBS_tap_slice)
+DENSITY_jaluit_eq = $(TOP_DENSITY)
+SIZE_jaluit_eq = SPINE_HEIGHT=$(SPINE_HEIGHT) CHANNEL_WIDTH=$(CHANNEL_WIDTH)
+
+# Environment of every tool run of a level
+ENV = DESIGN=$(1) OUT_DIR=$(DIR_$(1)) FLOW_DIR=flow THREADS=$(THREADS) \
+  FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+  RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
+  MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(SYNTH_LIBS_$(1))" \
+  SLOW_MACRO_LIBS="$(SLOW_LIBS_$(1))" FAST_MACRO_LIBS="$(FAST_LIBS_$(1))" TYP_MACRO_LIBS="$(TYP_LIBS_$(1))" \
+  FUNC_SDC=constraints/$(1).func.sdc PLACE_DENSITY=$(DENSITY_$(1)) $(SIZE_$(1))
+
+# Inputs of a stage whose content decides a rerun
+INPUTS_synth = $(RTL_$(1)) $(SYNTH_LIBS_$(1)) $(MACRO_LEFS_$(1))
+INPUTS_stage = $(DIR_$(1))/$(CHECKPOINT_$(PREVIOUS_$(2)))
+CONSTRAINTS = constraints/$(1).func.sdc constraints/$(1).interface.sdc
+
+# Settings that each stage reads, beside its files
+SETTINGS_synth = $(RTL_$(1)) $(BLACKBOXES_$(1))
+SETTINGS_floorplan = $(SIZE_$(1))
+SETTINGS_macros = $(SIZE_$(1))
+SETTINGS_place = $(DENSITY_$(1))
+
+# Content stamp and checkpoint of one stage of one level
+define stage_rules
+$(DIR_$(1))/$(2).sum: $(if $(PREVIOUS_$(2)),$(DIR_$(1))/$(CHECKPOINT_$(PREVIOUS_$(2)))) FORCE
+	@mkdir -p $(DIR_$(1))/reports
+	@sha256sum $(if $(PREVIOUS_$(2)),$(INPUTS_stage),$(INPUTS_synth)) \
+	  $(call SCRIPTS_$(2),$(1)) $(CONSTRAINTS) > $$@.new
+	@echo '$(call SETTINGS_$(2),$(1))' | sha256sum >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) $(2) inputs changed"; fi
+
+$(DIR_$(1))/$(CHECKPOINT_$(2)): $(DIR_$(1))/$(2).sum
+	$$(call run_$(2),$(1))
+endef
+
+# Tool runs of each stage
+run_synth = @echo "synth: $(1)" && $(call ENV,$(1)) $(YOSYS) -q -l $(DIR_$(1))/synth.log -c flow/synth.tcl >/dev/null && \
+  $(call ENV,$(1)) $(OPENROAD) -exit -no_init flow/netlist.tcl > $(DIR_$(1))/netlist.log 2>&1 || \
+  { tail -n 20 $(DIR_$(1))/synth.log $(DIR_$(1))/netlist.log; exit 1; }
+run_openroad = @echo "$(2): $(1)" && $(call ENV,$(1)) $(OPENROAD) -exit -no_init $(3) > $(DIR_$(1))/$(2).log 2>&1 || \
+  { tail -n 20 $(DIR_$(1))/$(2).log; exit 1; }; \
+  grep -E "^[a-z]+: " $(DIR_$(1))/$(2).log; sed -n '/GRT-0096/,/^Total/p' $(DIR_$(1))/$(2).log
+run_scan = $(call run_openroad,$(1),scan,flow/scan.tcl)
+run_floorplan = $(call run_openroad,$(1),floorplan,flow/$(1)/floorplan.tcl)
+run_macros = $(call run_openroad,$(1),macros,flow/$(1)/macros.tcl)
+run_pins = $(call run_openroad,$(1),pins,flow/$(1)/pins.tcl)
+run_pdn = $(call run_openroad,$(1),pdn,flow/$(1)/pdn.tcl)
+run_place = $(call run_openroad,$(1),place,flow/place.tcl)
+run_grt = $(call run_openroad,$(1),grt,flow/grt.tcl)
+
+$(foreach level,tap_slice jaluit_eq,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# Slice targets
+synth-slice: $(SLICE_DIR)/1_synth.odb
+scan-slice: $(SLICE_DIR)/2_scan.odb
+floorplan-slice: $(SLICE_DIR)/6_pdn.odb
+place-slice: $(SLICE_DIR)/7_place.odb
+grt-slice: $(SLICE_DIR)/8_grt.odb
+check-slice: $(SLICE_DIR)/7_place.odb
+	$(call ENV,tap_slice) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# Slice abstract for the top, one corner a session
+abstract-slice: $(SLICE_DIR)/tap_slice.lef $(SLICE_DIR)/tap_slice_slow.lib $(SLICE_DIR)/tap_slice_typ.lib \
+  $(SLICE_DIR)/tap_slice_fast.lib
+$(SLICE_DIR)/tap_slice.lef $(SLICE_DIR)/tap_slice_slow.lib &: $(SLICE_DIR)/7_place.odb flow/abstract.tcl
+	@echo "abstract: tap_slice slow"
+	@$(call ENV,tap_slice) CORNER=slow $(OPENROAD) -exit -no_init flow/abstract.tcl > $(SLICE_DIR)/abstract_slow.log 2>&1 || \
+	  { tail -n 20 $(SLICE_DIR)/abstract_slow.log; exit 1; }
+$(SLICE_DIR)/tap_slice_typ.lib $(SLICE_DIR)/tap_slice_fast.lib: $(SLICE_DIR)/tap_slice_%.lib: $(SLICE_DIR)/7_place.odb flow/abstract.tcl
+	@echo "abstract: tap_slice $*"
+	@$(call ENV,tap_slice) CORNER=$* $(OPENROAD) -exit -no_init flow/abstract.tcl > $(SLICE_DIR)/abstract_$*.log 2>&1 || \
+	  { tail -n 20 $(SLICE_DIR)/abstract_$*.log; exit 1; }
+
+# Top targets
+$(TOP_DIR)/synth.sum: $(SLICE_DIR)/tap_slice.lef $(SLICE_DIR)/tap_slice_slow.lib $(SLICE_DIR)/tap_slice_fast.lib
+synth-top: $(TOP_DIR)/1_synth.odb
+scan-top: $(TOP_DIR)/2_scan.odb
+floorplan-top: $(TOP_DIR)/6_pdn.odb
+place-top: $(TOP_DIR)/7_place.odb
+grt-top: $(TOP_DIR)/8_grt.odb
+check-top: $(TOP_DIR)/7_place.odb
+	$(call ENV,jaluit_eq) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+clean-slice:
+	rm -rf $(SLICE_DIR)
+clean-top:
+	rm -rf $(TOP_DIR)

@@ -1,0 +1,152 @@
+Timing constraints
+==================
+
+Jaluit-EQ has one clock, ``clk``, and two modes. In mission mode (``func``)
+the period is 7.272 ns and ``scan_en`` is held at 0. In scan shift
+(``shift``) the period is 40 ns and ``scan_en`` is held at 1. Each level has
+one SDC file for each mode and one file of interface budgets that both modes
+read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``constraints/jaluit_eq.func.sdc``
+     - Top clock in mission mode, derates, scan enable at 0, scan ports
+   * - ``constraints/jaluit_eq.shift.sdc``
+     - Top clock in scan shift, derates, scan enable at 1, tester budgets
+   * - ``constraints/jaluit_eq.interface.sdc``
+     - Top drivers, loads and port budgets of the functional ports
+   * - ``constraints/tap_slice.func.sdc``
+     - Slice clock in mission mode, derates, scan enable at 0, scan ports
+   * - ``constraints/tap_slice.shift.sdc``
+     - Slice clock in scan shift, derates, scan enable at 1, scan budgets
+   * - ``constraints/tap_slice.interface.sdc``
+     - Slice drivers, loads and port budgets, one set for all four instances
+
+The SDC files are read from the root of the repository.
+
+Clock
+-----
+
+Both levels use an uncertainty of 0.22 ns for setup and 0.05 ns for hold, and
+derate every cell and net delay by 0.95 (early) and 1.05 (late). Every port
+delay counts from the mean clock arrival at the registers of its level, which
+``at_mean_arrival clk`` gives once the clock tree is built. Before the tree
+the same command gives the ideal clock, so one file serves every stage of the
+flow.
+
+The only exception is the case analysis on ``scan_en`` in each mode. The
+implementation flow lifts it after reading the SDC, so that repair buffers
+the scan enable and sees the shift paths. Sign-off reads the files as they
+are.
+
+Top ports
+---------
+
+All inputs are driven by ``sg13g2_buf_4`` and all outputs carry 20 fF. Every
+input is registered at its pin and every output comes from a register, so the
+front-end inputs keep about 2.3 ns inside the die and the symbol outputs about
+3.7 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Input delay (ns, min / max)
+     - Output delay (ns, min / max)
+   * - ``fe_valid_i``, ``fe_tag_i``, ``fe_sample_i``
+     - west
+     - 0.0 / 4.7
+     -
+   * - ``fe_agc_*``, ``fe_timing_*``
+     - west
+     -
+     - 0.0 / 4.7
+   * - ``sym_valid_o``, ``sym_tag_o``, ``sym_data_o``
+     - east
+     -
+     - 0.0 / 3.3
+   * - ``rst_n``, ``scan_en``
+     - south
+     - 0.0 / 2.5
+     -
+   * - ``scan_in``, ``scan_out`` in mission mode
+     - south
+     - 0.0 / 2.0
+     - 0.0 / 2.0
+   * - ``scan_in``, ``scan_out`` in scan shift
+     - south
+     - 0.0 / 8.0
+     - 0.0 / 8.0
+
+The scan ports are also timed in mission mode, against the functional clock,
+so that the last flop of every chain stays constrained.
+
+Slice budgets
+-------------
+
+The slice budgets are derived from the first floorplan: slices 1160 um wide
+and 530 um high, a spine of 140 um and channels of 30 um. The figures are
+slow-corner estimates with the late derate. A scan flop has a clock-to-output
+delay of about 0.4 ns and a setup time of about 0.35 ns. A repeated wire on
+Metal3 or Metal4 (``sg13g2_buf_4`` about every 300 um) costs about 0.8 ns per
+mm. Every input is driven by ``sg13g2_buf_4``. One set of delays and one pin
+placement serve all four instances, because the lower row is the upper row
+turned by 180 degrees and every hop has the same length in both rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Delay (ns, min / max)
+     - Outside the slice
+   * - ``chain_lane_i``, ``chain_sample_i``
+     - input 0.0 / 3.7
+     - Register and output path of the previous slice (3.3), hop of at most
+       300 um along the spine edge or across the spine (0.4)
+   * - ``chain_lane_o``, ``chain_sample_o``
+     - output 0.0 / 3.7
+     - Hop (0.4), input path of the next slice up to its register (3.3)
+   * - ``psum_real0_o`` to ``psum_imag1_o``
+     - output 0.0 / 2.5
+     - Wire to the pair adder below the pins (0.1), 15-bit adder (1.5),
+       setup of the pair-sum register (0.35), margin (0.55)
+   * - ``err_valid_i``, ``err_real_i``, ``err_imag_i``
+     - input 0.0 / 2.0
+     - Broadcast register at the centre (0.4), about 670 um to the pins of
+       the farthest slice (0.55), split to four slices (0.2), margin (0.85)
+   * - ``cfg_*``
+     - input 0.0 / 2.5
+     - Register in the input unit at the west end (0.4), up to 1.85 mm to the
+       pins of ``u_slice1`` and ``u_slice2`` (1.5), split to four slices (0.2),
+       margin (0.4)
+   * - ``rst_n``, ``scan_en``
+     - input 0.0 / 2.5
+     - Register at the south pin (0.4), 600 um up the channel and 600 um
+       along the spine (1.0), split to four slices (0.2), margin (0.9)
+   * - ``slice_index``
+     - input 0.0 / 0.5
+     - Tie cell at the top, which never switches after power-up
+   * - ``scan_in``, ``scan_out`` in mission mode
+     - 0.0 / 2.0
+     - As at the top
+   * - ``scan_in``, ``scan_out`` in scan shift
+     - 0.0 / 10.0
+     - Tester budget at the top (8.0), up to 1.2 mm from the south pins
+       (1.0), margin (1.0)
+
+The two halves of a chain hop share what the period leaves after the
+uncertainty and the hop (7.272 - 0.22 - 0.4 = 6.65 ns), 3.3 ns on each side.
+The chain outputs carry 60 fF for the hop wire. The partial sums and the scan
+outputs carry 30 fF.
+
+The output delays of the partial sums, the error and the configuration
+budgets grow with the slice width. At a slice width of 1410 um the
+configuration inputs have about 0.1 ns of margin left, so these budgets must
+be derived again when the width is frozen.
+
+All minimum delays are 0.0 ns, so hold is checked as if the far side launched
+at the clock edge with no delay.
