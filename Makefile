@@ -3,8 +3,8 @@
 THREADS ?= 4
 SLICE_UTILIZATION ?= 0.54
 SLICE_WIDTH ?=
-SLICE_HEIGHT ?= 530
-SPINE_HEIGHT ?= 140
+SLICE_HEIGHT ?=
+SPINE_HEIGHT ?= 290
 CHANNEL_WIDTH ?= 30
 SLICE_DENSITY ?= 0.62
 TOP_DENSITY ?= 0.62
@@ -164,3 +164,20 @@ clean-slice:
 	rm -rf $(SLICE_DIR)
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# Layout pictures for runs/, cells coloured by unit
+PICTURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+pictures: runs/tap_slice_placed.png runs/jaluit_eq_placed.png
+runs/%_placed.png: build/%/7_place.odb scripts/layout_picture.tcl scripts/layout_picture.py
+	@mkdir -p build/pictures
+	@PICTURE_ODB=$< PICTURE_BOXES=build/pictures/$*.boxes $(OPENROAD) -exit -no_init scripts/layout_picture.tcl \
+	  > build/pictures/$*.log 2>&1 || { tail -n 20 build/pictures/$*.log; exit 1; }
+	@PICTURE_BOXES=build/pictures/$*.boxes PICTURE_PNG=$@ $(PICTURE_PYTHON) scripts/layout_picture.py
+
+# Checks of every landing: function, loop count, slice placement and its floorplan, constraints of both levels
+SIGNOFF ?= signoff
+CI_JOBS ?= 6
+ci:
+	@rm -rf build/ci && mkdir -p build/ci
+	@bash scripts/ci_checks.sh
+.PHONY: pictures ci

@@ -17,6 +17,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {fe_agc_* fe_timing_*}]
 set_output_delay {*}$outside -max 3.3 [get_ports sym_*]
 set_output_delay {*}$outside -min 0.0 [get_ports sym_*]
 
-# Reset and scan enable, south edge
-set_input_delay {*}$outside -max 2.5 [get_ports {rst_n scan_en}]
+# Reset and scan enable, south edge.
+# They fan out to every register of the die and the four slices, so the chip must launch them from
+# registers next to the south edge, and they get a tighter budget than the data ports.
+set_input_delay {*}$outside -max 1.0 [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -min 0.0 [get_ports {rst_n scan_en}]

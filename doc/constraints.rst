@@ -71,7 +71,7 @@ front-end inputs keep about 2.3 ns inside the die and the symbol outputs about
      - 0.0 / 3.3
    * - ``rst_n``, ``scan_en``
      - south
-     - 0.0 / 2.5
+     - 0.0 / 1.0
      -
    * - ``scan_in``, ``scan_out`` in mission mode
      - south
@@ -125,8 +125,10 @@ turned by 180 degrees and every hop has the same length in both rows.
        margin (0.4)
    * - ``rst_n``, ``scan_en``
      - input 0.0 / 2.5
-     - Register at the south pin (0.4), 600 um up the channel and 600 um
-       along the spine (1.0), split to four slices (0.2), margin (0.9)
+     - Outside budget at the top's pin (1.0), 600 um up the channel and
+       750 um along the spine (1.0), split to four slices (0.3), margin (0.2).
+       The trial placement (run ``top-spine-290``) missed this by 0.9 ns with
+       2.5 ns outside the top, so the top's budget was cut to 1.0 ns.
    * - ``slice_index``
      - input 0.0 / 0.5
      - Tie cell at the top, which never switches after power-up

@@ -121,3 +121,39 @@ Second review
      - moderate
      - The mask after reset applies to symbol slots only. Status words always leave with ``sym_valid_o`` at 1.
      - ``reset_mid``
+
+Changes after the trial netlist
+-------------------------------
+
+These changes of the plan came from trial runs and were reviewed against the
+same cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With the SRAMs stacked, the upper SRAM's pins face a channel that opens only east and west, and Metal3 is the only long horizontal layer of a slice. Global routing of the trial slice overflowed 11,107 times, mostly over the SRAMs.
+     - serious
+     - Both SRAMs sit side by side along the north edge with their pins facing the logic. The die becomes about 2.5:1 instead of 2:1, which stays open until the outline is fixed at freeze.
+     - runs ``slice-stacked-1360`` and ``slice-sbs-480`` (runs/)
+   * - T2
+     - One vectoring iteration takes about 2 ns at the slow corner, so four iterations a stage (stages 5 to 7 of the first table) missed by 1.8 ns, and the decided point (table, multiply and subtract in stage 9) by 1.2 ns.
+     - serious
+     - The angle and magnitude are taken from the filter output y and the rotator's phase is subtracted from the angle, so vectoring runs in stages 3 to 6 with at most three iterations a stage. The decided point is split over stages 8 to 10. The loop stays at 15 cycles.
+     - every bench run against the model, ``scripts/loop_count.py``
+   * - T3
+     - The window multiplexer, selected by ``slice_index``, sat in front of the filter multipliers and made the slice's worst path (-2.6 ns at global route).
+     - moderate
+     - The selected window is registered together with the history, on the same gated clock, so the port behaviour is unchanged.
+     - every bench run, run ``slice-window-470``
+   * - T4
+     - The timing error detector paired the on-time difference with sample x'1 instead of the midpoint x'3, so it carried no timing information.
+     - serious
+     - The specification and RTL use x'3.
+     - ``agc_timing`` and every run against the model

@@ -419,7 +419,7 @@ AGC and timing error
 
 For each accepted sample word the input unit registers the word power
 ``p = sum over its four samples of (real^2 + imag^2)`` (18 bits unsigned, 14
-fractional bits). In the next cycle the AGC level register (20 bits unsigned)
+fractional bits), held as two half sums that the next stage adds. In the next cycle the AGC level register (20 bits unsigned)
 takes ``clamp(level + ((agc_target - p) >>> agc_shift), 0, 2^20 - 1)``, and in
 the cycle after that ``fe_agc_level_o`` shows its bits 19 to 10 with
 ``fe_agc_valid_o`` at 1. The level resets to 2^19.

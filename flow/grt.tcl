@@ -7,6 +7,13 @@ set reports $out/reports
 # Route and keep the congestion map
 global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
+# Repair on the routed estimates, because placement estimates miss the detours, then route again
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 0
+detailed_placement
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion
+
 # Report timing on the routed estimates
 estimate_parasitics -global_routing
 report_checks -corner slow -path_delay max -group_path_count 5 > $reports/grt_setup.rpt

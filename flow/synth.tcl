@@ -20,9 +20,9 @@ foreach name $::env(BLACKBOXES) {
 }
 hierarchy -check -top $design
 
-# Flatten with slash-separated names, with Booth multipliers, adder trees and parallel-prefix carries
-scratchpad -set flatten.separator /
-synth -flatten -top $design -booth -arith_tree -run :fine
+# Map each unit on its own, with Booth multipliers, adder trees and parallel-prefix carries.
+# Units are flattened after mapping, so that every cell keeps its unit's name for reports.
+synth -top $design -booth -arith_tree -run :fine
 synth -top $design -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:
 opt -purge
 
@@ -47,6 +47,11 @@ puts $constr "set_load 6.0"
 close $constr
 abc -script $::env(FLOW_DIR)/abc.script -liberty $cell_lib {*}$dont_use_args \
   -constr $out/abc.constr -D [expr {round($period * 1000)}]
+
+# Flatten with slash-separated names, keeping the hardened blocks and macros as cells
+scratchpad -set flatten.separator /
+flatten
+opt_clean -purge
 
 # Tie constants and clean up
 splitnets

@@ -18,9 +18,12 @@ module eq_agc
   localparam logic [19:0] LEVEL_RESET = 20'h80000;
   localparam logic [19:0] LEVEL_MAX = 20'hfffff;
 
-  logic signed [SAMPLE_BITS-1:0] part_value;
-  logic        [SAMPLE_BITS-1:0] magnitude;
-  logic        [17:0] power_sum;
+  logic signed [SAMPLE_BITS-1:0] low_value;
+  logic signed [SAMPLE_BITS-1:0] high_value;
+  logic        [16:0] power_low_sum;
+  logic        [16:0] power_high_sum;
+  logic        [16:0] power_low;
+  logic        [16:0] power_high;
   logic        [17:0] power;
   logic               power_valid;
   logic        [17:0] agc_target;
@@ -33,27 +36,27 @@ module eq_agc
   logic        [19:0] level;
   logic               level_valid;
 
-  // Sum the squares of all eight parts
-  // Each square is written as the folded sum of the bit products of the magnitude, which
-  // maps to about 40% fewer cells than eight multipliers.
+  // Sum the squares of each half word as one sum of products.
+  // The word power is registered as two half sums and added in the level stage,
+  // because one tree of all eight squares misses the period from the input register.
   always_comb begin
-    power_sum = '0;
-    for (int part = 0; part < 8; part++) begin
-      part_value = input_sample[SAMPLE_BITS*part +: SAMPLE_BITS];
-      magnitude = part_value[SAMPLE_BITS-1] ? -part_value : part_value;
-      for (int low = 0; low < SAMPLE_BITS; low++) begin
-        power_sum = power_sum + (18'(magnitude[low]) << (2 * low));
-        for (int high = low + 1; high < SAMPLE_BITS; high++) begin
-          power_sum = power_sum + (18'(magnitude[low] & magnitude[high]) << (low + high + 1));
-        end
-      end
+    power_low_sum = '0;
+    power_high_sum = '0;
+    for (int part = 0; part < 4; part++) begin
+      low_value = input_sample[SAMPLE_BITS*part +: SAMPLE_BITS];
+      high_value = input_sample[SAMPLE_BITS*(part+4) +: SAMPLE_BITS];
+      power_low_sum = power_low_sum + 17'(16'(low_value * low_value));
+      power_high_sum = power_high_sum + 17'(16'(high_value * high_value));
     end
   end
 
-  // Word power
+  // Word power as two half sums
   always_ff @(posedge clk) begin
-    power <= power_sum;
+    power_low <= power_low_sum;
+    power_high <= power_high_sum;
   end
+
+  assign power = 18'(power_low) + 18'(power_high);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

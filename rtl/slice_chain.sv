@@ -28,7 +28,8 @@ module slice_chain
   logic                                    chain_clk;
   logic                                    lane;
   logic [HISTORY_WORDS-1:0][WORD_BITS-1:0] history;
-  logic [HISTORY_WORDS*WORD_BITS-1:0]      history_bits;
+  logic [HISTORY_WORDS*WORD_BITS-1:0]      next_history_bits;
+  logic [TAPS+1:0][SAMPLE_WIDTH-1:0]       window;
   logic                                    error_lane;
 
   // Freeze the chain in a hold cycle
@@ -39,25 +40,23 @@ module slice_chain
     .gated_clk   (chain_clk)
   );
 
-  // Shift the history
+  // Order the samples of the shifted history by offset
+  assign next_history_bits = {sample_i, history[0], history[1]};
+
+  // Shift the history, and register the window at offsets s-6 to s-2 with it.
+  // The window register keeps the slice_index multiplexer out of the product stage.
   always_ff @(posedge chain_clk) begin
     history[2] <= history[1];
     history[1] <= history[0];
     history[0] <= sample_i;
     lane <= lane_i;
+    window <= next_history_bits[(WINDOW_BASE + int'(slice_index)) * SAMPLE_WIDTH +: WINDOW_BITS];
+    error_lane <= lane_i ^ slice_index[0] ^ 1'b1;
   end
 
   assign sample_o = history[0];
   assign lane_o = lane;
-
-  // Order the history samples by offset
-  assign history_bits = {history[0], history[1], history[2]};
-
-  // Select the window at offsets s-6 to s-2
-  assign window_o = history_bits[(WINDOW_BASE + int'(slice_index)) * SAMPLE_WIDTH +: WINDOW_BITS];
-
-  // Derive the lane of word a-3
-  assign error_lane = lane ^ slice_index[0] ^ 1'b1;
+  assign window_o = window;
 
   // Select the error lane window for the store
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_error_window

@@ -77,10 +77,12 @@ if {$design eq "tap_slice"} {
   foreach inst $macros {
     set sram_width [expr {max($sram_width, [um [[$inst getMaster] getWidth]])}]
   }
-  set width_ok [expr {$::env(SLICE_WIDTH) eq "" ? $die_width >= $sram_width + 40 : abs($die_width - $::env(SLICE_WIDTH)) < 0.01}]
-  verdict outline [expr {$width_ok && abs($die_height - $::env(SLICE_HEIGHT)) < 0.01}] \
+  set width_ok [expr {$::env(SLICE_WIDTH) eq "" ? $die_width >= 2 * $sram_width + 40 : abs($die_width - $::env(SLICE_WIDTH)) < 0.01}]
+  set height_ok [expr {$::env(SLICE_HEIGHT) eq "" ? $die_height > 0 : abs($die_height - $::env(SLICE_HEIGHT)) < 0.01}]
+  verdict outline [expr {$width_ok && $height_ok}] \
     [format "%.2f x %.2f um, flow width %s, height %s" $die_width $die_height \
-      [expr {$::env(SLICE_WIDTH) eq "" ? "from utilization" : $::env(SLICE_WIDTH)}] $::env(SLICE_HEIGHT)]
+      [expr {$::env(SLICE_WIDTH) eq "" ? "from the SRAM row" : $::env(SLICE_WIDTH)}] \
+      [expr {$::env(SLICE_HEIGHT) eq "" ? "from utilization" : $::env(SLICE_HEIGHT)}]]
 } else {
   set slice [lindex $macros 0]
   set width [expr {2 * [um [[$slice getMaster] getWidth]] + $::env(CHANNEL_WIDTH)}]
@@ -93,26 +95,26 @@ if {$design eq "tap_slice"} {
 # Macro placement
 set macro_boxes {}
 if {$design eq "tap_slice"} {
-  set srams [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $macros]
+  set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
   verdict "SRAM count" [expr {[llength $srams] == 2}] "[llength $srams] SRAMs"
   if {[llength $srams] == 2} {
-    lassign $srams upper lower
-    set names [list [$upper getName] [$lower getName]]
-    verdict "SRAM names" [expr {[string match {u_store*u_sram_high*} [lindex $names 0]] && \
-      [string match {u_store*u_sram_low*} [lindex $names 1]]}] "upper [lindex $names 0], lower [lindex $names 1]"
-    set orientations [list [$upper getOrient] [$lower getOrient]]
+    lassign $srams west east
+    set names [list [$west getName] [$east getName]]
+    verdict "SRAM names" [expr {[string match {u_store*u_sram_low*} [lindex $names 0]] && \
+      [string match {u_store*u_sram_high*} [lindex $names 1]]}] "west [lindex $names 0], east [lindex $names 1]"
+    set orientations [list [$west getOrient] [$east getOrient]]
     verdict "SRAM orientation" [expr {$orientations eq {R0 R0}}] $orientations
-    set status [list [$upper getPlacementStatus] [$lower getPlacementStatus]]
+    set status [list [$west getPlacementStatus] [$east getPlacementStatus]]
     verdict "SRAM fixed" [expr {[lsearch -not -all -regexp $status {^(FIRM|LOCKED|COVER)$}] eq ""}] $status
-    set upper_box [$upper getBBox]
-    set lower_box [$lower getBBox]
-    set north_gap [um [expr {[$core yMax] - [$upper_box yMax]}]]
-    set channel [um [expr {[$upper_box yMin] - [$lower_box yMax]}]]
-    set centre_offset [um [expr {([$upper_box xMin] + [$upper_box xMax] - [$die xMin] - [$die xMax]) / 2}]]
-    verdict "SRAMs at north middle" [expr {$north_gap >= 0 && $north_gap < 10 && abs($centre_offset) < 5 && \
-      [$upper_box xMin] == [$lower_box xMin]}] \
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    set north_gap [um [expr {[$core yMax] - max([$west_box yMax], [$east_box yMax])}]]
+    set gap [um [expr {[$east_box xMin] - [$west_box xMax]}]]
+    set centre_offset [um [expr {([$west_box xMin] + [$east_box xMax] - [$die xMin] - [$die xMax]) / 2}]]
+    verdict "SRAMs along the north edge" [expr {$north_gap >= 0 && $north_gap < 10 && abs($centre_offset) < 5 && \
+      [$west_box yMin] == [$east_box yMin]}] \
       [format "%.2f um below the core top, %.2f um off the middle" $north_gap $centre_offset]
-    verdict "SRAM channel" [expr {$channel >= 40 && $channel <= 60}] [format "%.2f um" $channel]
+    verdict "SRAM gap" [expr {$gap >= 2 * [um $halo] && $gap <= 40}] [format "%.2f um" $gap]
   }
   foreach sram $macros {
     lappend macro_boxes [box [$sram getBBox] $halo]

@@ -5,3 +5,80 @@ design = "designs/tap_slice.json"
 synth = "build/tap_slice/1_synth.v"
 odb = "build/tap_slice/final.odb"
 gds = "build/tap_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tap_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tap_slice.shift.sdc"]
+
+
+[[timing.port]]
+name = "chain_*_i"
+input_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "chain_*_o"
+output_ns = [0.0, 3.7]
+load_ff = 60
+
+[[timing.port]]
+name = "psum_*"
+output_ns = [0.0, 2.5]
+load_ff = 30
+
+[[timing.port]]
+name = "err_*"
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "slice_index*"
+input_ns = [0.0, 0.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+load_ff = 30
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 30
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"

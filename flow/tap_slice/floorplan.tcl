@@ -18,17 +18,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Set the width from the target utilization unless it is given, never narrower than an SRAM and its halo
-set height $::env(SLICE_HEIGHT)
+# Set the width from the SRAM row and the height from the target utilization, unless they are given
 set margin 5.04
+set halo 10.0
+set edge 20.0
 set target $::env(SLICE_UTILIZATION)
-set fitting_width [expr {($cell_area / $target + $macro_area) / ($height - 2 * $margin) + 2 * $margin}]
-set width [expr {max(ceil($fitting_width / 10.0) * 10, ceil($macro_width + 40))}]
+set width [expr {ceil((2 * $macro_width + 4 * $halo + 2 * $edge + 2 * $margin) / 10.0) * 10}]
 if {$::env(SLICE_WIDTH) ne ""} {
   set width $::env(SLICE_WIDTH)
 }
-puts [format "floorplan: %.0f um2 of cells, %.0f um2 of SRAM, width %.0f um at %.0f%%, %.0f x %.0f um in use" \
-  $cell_area $macro_area $fitting_width [expr {$target * 100}] $width $height]
+set fitting_height [expr {($cell_area / $target + $macro_area) / ($width - 2 * $margin) + 2 * $margin}]
+set height [expr {ceil($fitting_height / 10.0) * 10}]
+if {$::env(SLICE_HEIGHT) ne ""} {
+  set height $::env(SLICE_HEIGHT)
+}
+puts [format "floorplan: %.0f um2 of cells, %.0f um2 of SRAM, height %.0f um at %.0f%%, %.0f x %.0f um in use" \
+  $cell_area $macro_area $fitting_height [expr {$target * 100}] $width $height]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 
