@@ -76,8 +76,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/tap_slice.func.sdc",
-      "constraints/tap_slice.interface.sdc"
+      "constraints/tap_slice.func.sdc"
     ]
   },
   "goal": {
