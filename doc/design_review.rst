@@ -140,7 +140,7 @@ same cases.
    * - T1
      - With the SRAMs stacked, the upper SRAM's pins face a channel that opens only east and west, and Metal3 is the only long horizontal layer of a slice. Global routing of the trial slice overflowed 11,107 times, mostly over the SRAMs.
      - serious
-     - Both SRAMs sit side by side along the north edge with their pins facing the logic. The die becomes about 2.5:1 instead of 2:1, which stays open until the outline is fixed at freeze.
+     - Both SRAMs sit side by side along the north edge with their pins facing the logic. The die becomes about 2.4:1 instead of 2:1, which stays open until the outline is fixed at freeze.
      - runs ``slice-stacked-1360`` and ``slice-sbs-480`` (runs/)
    * - T2
      - One vectoring iteration takes about 2 ns at the slow corner, so four iterations a stage (stages 5 to 7 of the first table) missed by 1.8 ns, and the decided point (table, multiply and subtract in stage 9) by 1.2 ns.

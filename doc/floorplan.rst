@@ -32,7 +32,8 @@ The slice width follows from the SRAM row: two SRAMs of 702.83 um, two halos
 on each, 20 um of logic at each end and the core margins give 1500 um. The
 height then follows from the target utilization of 54% of the standard-cell
 area of the scanned netlist over the core less the SRAMs. For the trial
-netlist (273,875 um2 of cells, 192,533 um2 of SRAM) this is 470 um.
+netlist (270,433 um2 of cells, 192,533 um2 of SRAM) this is 475 um, rounded
+up to 480 um.
 
 .. list-table::
    :header-rows: 1
@@ -41,14 +42,14 @@ netlist (273,875 um2 of cells, 192,533 um2 of SRAM) this is 470 um.
      - Value
      - Run
    * - slice outline
-     - 1500 x 470 um
-     - ``slice-window-470``
+     - 1500 x 480 um
+     - ``slice-hier-480``
    * - cells after scan, before repair
-     - 273,875 um2
-     - ``slice-window-470``
+     - 270,433 um2
+     - ``slice-hier-480``
    * - placed cells
-     - 26,771 cells, 303,569 um2, 62.1% of the core less the SRAMs
-     - ``slice-window-470``
+     - 28,713 cells, 311,112 um2, 62.2% of the core less the SRAMs
+     - ``slice-hier-480``
 
 The slice grid has Metal1 rails, Metal5 straps over the SRAMs that cross
 their upright Metal4 supply pins, and vertical TopMetal1 straps of 4 um at a
@@ -72,15 +73,15 @@ from 58% utilization of the top's own cell area over the spine.
    * - die width
      - 2 x 1500 + 30 = 3030 um
    * - spine height
-     - 290 um (about 500,000 um2 of placed own cells at 58%)
+     - 290 um (481,462 um2 of own cells after scan, 54.8% of the spine)
    * - die height
-     - 2 x 470 + 290 = 1230 um
+     - 2 x 480 + 290, rounded up to whole rows: 1251 um
    * - aspect ratio
-     - 2.46:1
+     - 2.42:1
 
 Note that the aspect ratio is above the customer's "about 2:1". With the
 SRAMs side by side the slice cannot be narrower than about 1450 um, and at 54%
-utilization it is then 470 um high. A die of 2:1 at these utilizations would
+utilization it is then 480 um high. A die of 2:1 at these utilizations would
 need slices of about 1340 x 534 um, which only the stacked arrangement allows,
 and that did not route. The outline is fixed at RTL freeze, and this point is
 open until then.

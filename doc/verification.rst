@@ -258,3 +258,47 @@ the store delay of 12 (B3) are checked wherever adaptation runs. The order and
 count check covers O2 and O3 in every run. The gate-level runs from random and
 all-ones starts cover the reset of gated registers (L3) together with
 ``reset_mid``.
+
+Project checks beside the testbench
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Seen to fail
+   * - ``scripts/loop_count.py``
+     - Counts the register stages from the slices' partial sums to their
+       coefficient accumulators in the elaborated RTL (15, limit 16) and checks
+       that each accumulator feeds itself through logic alone.
+     - With ``--limit 14`` against the design's 15 it exits with
+       ``loop_count: FAIL, the error loop takes 15 cycles, more than 14``.
+   * - ``scripts/check_floorplan.tcl`` (``make check-slice``, ``make check-top``)
+     - Holds the placed database and the flow settings to the floorplan and
+       scan targets: outline, SRAM placement and orientation, keep-outs,
+       utilization, pin sides and layers, routing layers, scanned flops and
+       chains.
+     - On a copy of the placed slice of the first, stacked floorplan with one
+       SRAM turned, ``clk`` moved to the north edge on Metal3 and one scan
+       input cut, it reported six failures and exited with 1. It has not been
+       tried on a bad copy of the present floorplan.
+
+Not yet written: the scan shift simulation through every chain, the
+four-state simulation of the final netlist, and flat timing across both
+levels. These need the routed netlists.
+
+Known weaknesses
+----------------
+
+- Pilot phase errors come only from the error lane of each pilot word, and
+  the pilot sits on the inner ring, so at 20 dB a single pilot field estimates
+  the phase to about 4 degrees (32APSK) and 5 degrees (64APSK). This limits
+  64APSK at low SNR.
+- With a ``delay`` other than 12, the first errors after a reset can meet
+  windows of words received before it, so such a run is not predictable from
+  a random start. No run uses another delay right after reset.
+- Two mutants survive (signoff mutants): the reset value of the store's read
+  address, which the fill counter masks, and bit 7 of the good-point margin,
+  whose comparison with zero reads only the sign bit. Neither can change an
+  output, but the tool could not prove that within its time limit.

@@ -90,6 +90,46 @@ No run has reached detailed routing yet, so there is no DRC count.
      -
      - 38,375
      - 3030 x 1230
+   * - ``slice-hier-480``
+     - slice
+     - global route, repaired
+     - -0.130
+     - -0.84
+     - -0.269
+     - 21
+     - -1.298
+     - 28,713
+     - 1500 x 480
+   * - ``top-hier-290``
+     - top
+     - placement
+     - -0.978
+     - -15.4
+     - -1.379
+     - not run
+     -
+     - 40,781
+     - 3030 x 1251
+   * - ``top-agc-290``
+     - top
+     - placement
+     - -0.556
+     - -11.0
+     - -1.367
+     - not run
+     -
+     - 41,140
+     - 3030 x 1251
+   * - ``top-halfsum-290``
+     - top
+     - global route, repaired
+     - -0.245
+     - -2.13
+     - -1.379
+     - 388
+     - -1.110
+     - 40,375
+     - 3030 x 1251
 
 GRT WNS is read on global-route parasitics before any repair on them. The
 slice's GRT figures are therefore not comparable with its placed ones; the
@@ -154,3 +194,62 @@ With 290 um of spine the top's own cells fill 54.1% of it. Placed setup is
 could not be read by unit in this run, because synthesis flattened before
 mapping and the cells lost their unit names. Synthesis now maps each unit on
 its own and flattens afterwards.
+
+slice-hier-480
+--------------
+
+Synthesis now maps each unit on its own and flattens afterwards, and the
+global-route stage repairs on global-route parasitics and routes again.
+Placed setup is -0.13 ns (TNS -0.84 ns), within 2% of the period. After
+repair on global-route parasitics the worst path is -1.30 ns, with 21
+overflows left::
+
+    grt: setup WNS -1.298 ns, TNS -118.36 ns at slow, hold WNS -0.262 ns at fast
+    Total           289848        149650           51.63%             1 /  0 / 21
+
+The worst routed path is a 40-gate arithmetic path with two wires of about
+1 ns each. The cells still carry no unit names after flattening, so the path
+could not be assigned to a unit from the report. Closing it is the work of
+the next stage, with the clock tree in place and repair after it.
+
+top-hier-290, top-agc-290 and top-halfsum-290
+---------------------------------------------
+
+In ``top-hier-290`` the worst endpoints were the AGC's word power (-0.98 ns):
+the sum of the squares of all eight sample parts, written as a chain of
+bit-product additions, took 7.7 ns from the input register. The four slices'
+``rst_n`` pins missed by 0.8 to 0.9 ns, because the reset came in 2.5 ns after
+the clock and then crossed the die. Writing the squares as one sum of
+products and giving ``rst_n`` and ``scan_en`` a budget of 1.0 ns outside the
+die (doc/constraints.rst) gave -0.56 ns (``top-agc-290``), still on the word
+power. Registering it as two half sums, added in the level stage, gave
+-0.25 ns (``top-halfsum-290``)::
+
+    place: 40375 cells, 509155 um2, 12.61 um2 per cell, 55.9% of the core less the macros
+    place: setup WNS -0.245 ns, TNS -2.13 ns at slow, hold WNS -1.379 ns at fast
+
+The port behaviour is unchanged, and every bench run still passes. Hold at
+the fast corner (-1.38 ns) is before any hold repair. After repair on
+global-route parasitics the top is at -1.11 ns with 388 overflows::
+
+    grt: setup WNS -1.110 ns, TNS -43.28 ns at slow, hold WNS -1.365 ns at fast
+    Total           670858        236168           35.20%             2 /  5 / 388
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top setup WNS (ns)
+     - TNS (ns)
+   * - ``top-spine-290`` (flattened before mapping)
+     - -1.371
+     - -77.9
+   * - ``top-hier-290`` (units mapped on their own)
+     - -0.978
+     - -15.4
+   * - ``top-agc-290`` (sum of products, reset budget)
+     - -0.556
+     - -11.0
+   * - ``top-halfsum-290`` (power in two half sums)
+     - -0.245
+     - -2.13

@@ -11,9 +11,9 @@ and the top (`jaluit_eq`) that sums, derotates, slices and forms the error.
 
 ![Placed top level](runs/jaluit_eq_placed.png)
 
-The picture shows the placed top level (run `top-agc-290`): the four slices
-in two rows, their SRAMs in grey along the outer edges, and the top's own
-cells in the spine between them.
+The picture shows the placed top level (run `top-halfsum-290`): the four
+slices as grey blocks in two rows, the top's own cells in the spine between
+them, and the clock and scan feeds in the channels.
 
 **Status: not signed off.** The design is at the trial-netlist stage. The RTL
 passes its testbench, coverage and mutants, and both levels are placed, but
@@ -21,8 +21,10 @@ no clock tree, detailed routing, GDS or full `signoff run` exists yet.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/README.rst`, made on the tree of
-the commit that adds this file, and from `signoff run --only` on the RTL.
+Figures come from the runs `slice-hier-480` and `top-halfsum-290` recorded
+in `runs/README.rst`, both made on the tree of commit d11b834, whose RTL,
+constraints and flow are unchanged since, and from `signoff run --only` on
+the RTL.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -33,11 +35,11 @@ the commit that adds this file, and from `signoff run --only` on the RTL.
 | Coverage | 90% lines and branches | passed | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | passed, 2 survivors | `signoff --only mutants` |
 | Setup, slice, slow corner | 0 ns | -0.13 ns placed, -1.30 ns at global route | `slice-hier-480` |
-| Setup, top, slow corner | 0 ns | see `runs/README.rst` | `top-agc-290` |
-| Hold, fast corner | 0 ns | not repaired yet (-0.27 ns slice) | `slice-hier-480` |
+| Setup, top, slow corner | 0 ns | -0.245 ns placed, -1.11 ns at global route | `top-halfsum-290` |
+| Hold, fast corner | 0 ns | not repaired yet (-0.27 ns slice, -1.38 ns top) | `slice-hier-480`, `top-halfsum-290` |
 | Slice utilization | 54% | 54% of the scanned netlist, 62.2% placed | `slice-hier-480` |
-| Spine utilization | 58% | see `runs/README.rst` | `top-agc-290` |
-| Outline | about 2:1 | 3030 x 1240 um, 2.44:1 (open) | `doc/floorplan.rst` |
+| Spine utilization | 58% | 54.8% of the scanned netlist, 55.9% placed | `top-halfsum-290` |
+| Outline | about 2:1 | 3030 x 1251 um, 2.42:1 (open) | `doc/floorplan.rst` |
 | Channels between slices | at most 30 um | 30 um | `doc/floorplan.rst` |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -86,9 +88,9 @@ and can be deleted at any time.
 
 - Clock trees, hold repair, detailed routing, antennas, grid analysis, GDS,
   hand-off views and the full `signoff run` at both levels are not built yet.
-- Setup is not met at global route on either level, and the top misses at
-  placement (runs/README.rst).
-- The die is 2.44:1, above "about 2:1", because the SRAMs had to move side by
+- Setup is met within 2% (slice) and 4% (top) of the period at placement,
+  but not at global route (runs/README.rst).
+- The die is 2.42:1, above "about 2:1", because the SRAMs had to move side by
   side to route (doc/floorplan.rst, doc/design_review.rst T1).
 - Each slice has about 24,000 logic cells and the top about 38,000, against
   estimates of 18,000 and 15,000.
