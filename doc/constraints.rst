@@ -88,8 +88,17 @@ so that the last flop of every chain stays constrained.
 Slice budgets
 -------------
 
-The slice budgets are derived from the first floorplan: slices 1160 um wide
-and 530 um high, a spine of 140 um and channels of 30 um. The figures are
+The slice budgets were derived from the first floorplan: slices 1160 um wide
+and 530 um high, a spine of 140 um and channels of 30 um. The trial floorplan
+is wider (slices 1500 x 480 um, spine 290 um, doc/floorplan.rst), which
+lengthens the configuration feed to ``u_slice1`` and ``u_slice2`` to about
+2.3 mm and the chain hop across the spine to about 300 um. The configuration
+budget then keeps about 0.1 ns of margin. At the top's placement (run
+``top-halfsum-290``) the slices' configuration, error and chain inputs have
+2.46, 2.69 and 3.39 ns of setup slack against the slices' placed timing
+views, and their ``rst_n`` pins -0.20 ns. The comparison of each port's flat
+slack with its budget belongs to the flat timing, which is not written yet.
+The budgets are derived again when the outline is fixed at freeze. The figures are
 slow-corner estimates with the late derate. A scan flop has a clock-to-output
 delay of about 0.4 ns and a setup time of about 0.35 ns. A repeated wire on
 Metal3 or Metal4 (``sg13g2_buf_4`` about every 300 um) costs about 0.8 ns per
