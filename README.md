@@ -94,8 +94,9 @@ and can be deleted at any time.
   side to route (doc/floorplan.rst, doc/design_review.rst T1).
 - Each slice has about 24,000 logic cells and the top about 38,000, against
   estimates of 18,000 and 15,000.
-- Flat timing across both levels, the scan shift simulation and the
-  four-state simulation of the final netlist are not written yet.
+- The scan shift simulation fails on two of the slice's four chains, for a
+  cause not yet found (doc/verification.rst). Flat timing across both levels
+  and the four-state simulation of the final netlist are not written yet.
 - Two mutants survive: an inverted reset value of the store's read address,
   which the fill counter masks, and one bit of a margin whose comparison with
   zero reads only the sign. Neither can change an output.
