@@ -289,12 +289,15 @@ shifts a different pseudo-random stream into each of the slice's four chains
 of the placed netlist for 2,000 cycles at 25 MHz and finds each chain's length
 as the delay at which its output repeats its input. On the placed slice of
 run ``slice-hier-480`` it is a listed miss: chains 2 and 3 flush with 217
-flops each, as stitched, while chains 0 and 1 never repeat their input. The
-cause is not found yet. Icarus ignores the kit flops' edge-sensitive delays
-("ifnone with an edge-sensitive path is not supported"), so a zero-delay race
-between flops on ``clk`` and flops behind the clock gates may corrupt the
-shift in simulation, or a chain may really be broken. The check is not run in
-CI while it fails for a reason not yet known.
+flops each, as stitched, while chains 0 and 1 never repeat their input. Their
+outputs stay unknown (x) for the whole run, also with every other input of the
+slice tied to 0. A trace of the same netlist from each ``scan_in`` through
+scan flops and buffers reaches ``scan_out`` after exactly 217 flops on all
+four chains, so the stitching itself looks complete. The x source is not found
+yet. Icarus ignores the kit flops' edge-sensitive delays ("ifnone with an
+edge-sensitive path is not supported"), so the simulation of the cells behind
+the clock gates is one suspect. The check is not run in CI while it fails for
+a reason not yet known.
 
 Not yet written: the four-state simulation of the final netlist and flat
 timing across both levels. These need the routed netlists.
