@@ -184,14 +184,17 @@ ci:
 
 # Scan shift simulation of the placed slice netlist (Icarus with the kit's cell models)
 KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-scan-sim-slice: $(SLICE_DIR)/7_place.odb tests/scan_shift_tb.sv
+scan-sim-slice: $(SLICE_DIR)/7_place.odb tests/scan_shift_tb.sv scripts/scan_netlist.tcl
 	@mkdir -p build/scan
-	@echo "read_db $(SLICE_DIR)/7_place.odb; write_verilog build/scan/tap_slice.v" > build/scan/netlist.tcl
-	@$(OPENROAD) -exit -no_init build/scan/netlist.tcl > build/scan/netlist.log 2>&1
-	@iverilog -g2012 -gspecify -DFUNCTIONAL -DSCAN_CHAINS=4 -DSCAN_DUT=tap_slice -o build/scan/slice.vvp \
+	@NETLIST_ODB=$(SLICE_DIR)/7_place.odb NETLIST_VERILOG=build/scan/tap_slice.v \
+	  $(OPENROAD) -exit -no_init scripts/scan_netlist.tcl > build/scan/netlist.log 2>&1
+	@iverilog -g2012 -gspecify -DFUNCTIONAL -DSCAN_CHAINS=4 -DSCAN_CYCLES=600 -DSCAN_DUT=tap_slice -o build/scan/slice.vvp \
 	  tests/scan_shift_tb.sv build/scan/tap_slice.v $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
 	  $(SRAM_VIEWS)/verilog/$(SRAM).v $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  > build/scan/compile.log 2>&1 || { tail -n 20 build/scan/compile.log; exit 1; }
 	@vvp -n build/scan/slice.vvp | tee build/scan/slice.log
 	@grep -q '^scan: PASS' build/scan/slice.log
+	@flops=$$(grep -c '^ sg13g2_sdfrbpq' build/scan/tap_slice.v); \
+	  chained=$$(sed -n 's/^FIGURE scan_flops_in_chains //p' build/scan/slice.log); \
+	  echo "scan: $$chained of $$flops scan flops flushed"; test "$$chained" = "$$flops"
 .PHONY: scan-sim-slice

@@ -286,18 +286,18 @@ Project checks beside the testbench
 
 The scan shift simulation (``make scan-sim-slice``, tests/scan_shift_tb.sv)
 shifts a different pseudo-random stream into each of the slice's four chains
-of the placed netlist for 2,000 cycles at 25 MHz and finds each chain's length
-as the delay at which its output repeats its input. On the placed slice of
-run ``slice-hier-480`` it is a listed miss: chains 2 and 3 flush with 217
-flops each, as stitched, while chains 0 and 1 never repeat their input. Their
-outputs stay unknown (x) for the whole run, also with every other input of the
-slice tied to 0. A trace of the same netlist from each ``scan_in`` through
-scan flops and buffers reaches ``scan_out`` after exactly 217 flops on all
-four chains, so the stitching itself looks complete. The x source is not found
-yet. Icarus ignores the kit flops' edge-sensitive delays ("ifnone with an
-edge-sensitive path is not supported"), so the simulation of the cells behind
-the clock gates is one suspect. The check is not run in CI while it fails for
-a reason not yet known.
+of the placed netlist for 600 cycles at 25 MHz (Icarus, the kit's cell
+models), finds each chain's length as the delay at which its output repeats
+its input, and fails unless every chain repeats and the lengths add up to the
+number of scan flops in the netlist. On the placed slice of run
+``slice-hier-480`` all four chains flush with 217 flops each, 868 of 868.
+
+It was seen to fail on a bad netlist. Written straight from the database,
+the netlist carried an unescaped internal net named like the port bit
+``chain_sample_o[36]``, left behind by port buffering, which aliased the port
+and gave it two drivers. Chains 0 and 1, which pass through those flops, then
+stayed unknown (x) for the whole run. scripts/scan_netlist.tcl now renames
+such nets before writing the netlist.
 
 Not yet written: the four-state simulation of the final netlist and flat
 timing across both levels. These need the routed netlists.

@@ -5,7 +5,7 @@
 module scan_shift_tb;
 
   localparam int Chains = `SCAN_CHAINS;
-  localparam int Cycles = 2000;
+  localparam int Cycles = `SCAN_CYCLES;
   localparam int Window = 200;
 
   logic clk;

@@ -41,6 +41,8 @@ the RTL.
 | Spine utilization | 58% | 54.8% of the scanned netlist, 55.9% placed | `top-halfsum-290` |
 | Outline | about 2:1 | 3030 x 1251 um, 2.42:1 (open) | `doc/floorplan.rst` |
 | Channels between slices | at most 30 um | 30 um | `doc/floorplan.rst` |
+| Full scan, slice | every flop on 4 chains | 868 of 868 flops flushed in simulation | `make scan-sim-slice` |
+| Full scan, top | every own flop on 4 chains | 4 chains of 643 flops stitched, not simulated | `top-halfsum-290` |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -75,7 +77,8 @@ The test command, which CI runs:
 
 It runs, and counts, the function checks of both levels
 (`signoff run --only lock,design,bench,coverage,mutants`), the loop count,
-the slice flow through placement with its floorplan check, `signoff run
+the slice flow through placement with its floorplan check and scan shift
+simulation, `signoff run
 --early` on the placed slice and on the synthesized top, and the slice
 abstract that the top reads.
 
@@ -94,9 +97,9 @@ and can be deleted at any time.
   side to route (doc/floorplan.rst, doc/design_review.rst T1).
 - Each slice has about 24,000 logic cells and the top about 38,000, against
   estimates of 18,000 and 15,000.
-- The scan shift simulation fails on two of the slice's four chains, for a
-  cause not yet found (doc/verification.rst). Flat timing across both levels
-  and the four-state simulation of the final netlist are not written yet.
+- Flat timing across both levels, the four-state simulation of the final
+  netlist and the scan shift simulation of the top are not written yet. The
+  slice's scan shift simulation passes (868 of 868 flops).
 - Two mutants survive: an inverted reset value of the store's read address,
   which the fill counter masks, and one bit of a margin whose comparison with
   zero reads only the sign. Neither can change an output.
