@@ -4,7 +4,8 @@ THREADS ?= 4
 SLICE_UTILIZATION ?= 0.54
 SLICE_WIDTH ?=
 SLICE_HEIGHT ?=
-SPINE_HEIGHT ?= 290
+SPINE_UTILIZATION ?= 0.58
+SPINE_HEIGHT ?=
 CHANNEL_WIDTH ?= 30
 SLICE_DENSITY ?= 0.62
 TOP_DENSITY ?= 0.62
@@ -19,6 +20,8 @@ PDK_ROOT ?= /opt/pdk
 SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 YOSYS ?= yosys
+KLAYOUT ?= klayout
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 OPENROAD ?= openroad
 
 SHELL := /bin/bash
@@ -30,7 +33,7 @@ SHELL := /bin/bash
 all: grt-slice
 
 # Stage order and checkpoints
-STAGES := synth scan floorplan macros pins pdn place grt
+STAGES := synth scan floorplan macros pins pdn place cts grt route final
 CHECKPOINT_synth := 1_synth.odb
 CHECKPOINT_scan := 2_scan.odb
 CHECKPOINT_floorplan := 3_floorplan.odb
@@ -38,14 +41,20 @@ CHECKPOINT_macros := 4_macros.odb
 CHECKPOINT_pins := 5_pins.odb
 CHECKPOINT_pdn := 6_pdn.odb
 CHECKPOINT_place := 7_place.odb
-CHECKPOINT_grt := 8_grt.odb
+CHECKPOINT_cts := 8_cts.odb
+CHECKPOINT_grt := 9_grt.odb
+CHECKPOINT_route := 10_route.odb
+CHECKPOINT_final := final.odb
 PREVIOUS_scan := synth
 PREVIOUS_floorplan := scan
 PREVIOUS_macros := floorplan
 PREVIOUS_pins := macros
 PREVIOUS_pdn := pins
 PREVIOUS_place := pdn
-PREVIOUS_grt := place
+PREVIOUS_cts := place
+PREVIOUS_grt := cts
+PREVIOUS_route := grt
+PREVIOUS_final := route
 
 # Scripts that each stage runs
 SCRIPTS_synth = flow/synth.tcl flow/abc.script flow/netlist.tcl flow/common.tcl
@@ -55,7 +64,10 @@ SCRIPTS_macros = flow/$(1)/macros.tcl flow/common.tcl
 SCRIPTS_pins = flow/$(1)/pins.tcl flow/common.tcl
 SCRIPTS_pdn = flow/$(1)/pdn.tcl flow/common.tcl
 SCRIPTS_place = flow/place.tcl flow/scan_chains.tcl flow/$(1)/routing.tcl flow/common.tcl
-SCRIPTS_grt = flow/grt.tcl flow/$(1)/routing.tcl flow/common.tcl
+SCRIPTS_cts = flow/cts.tcl $(wildcard flow/$(1)/clock.tcl) $(LATENCY_$(1)) flow/$(1)/routing.tcl flow/common.tcl
+SCRIPTS_grt = flow/grt.tcl $(wildcard flow/$(1)/diodes.tcl) flow/$(1)/routing.tcl flow/common.tcl
+SCRIPTS_route = flow/route.tcl flow/$(1)/routing.tcl flow/common.tcl
+SCRIPTS_final = flow/final.tcl flow/stream.py flow/$(1)/routing.tcl flow/common.tcl
 
 # Slice settings
 DIR_tap_slice = $(SLICE_DIR)
@@ -67,18 +79,23 @@ FAST_LIBS_tap_slice = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
 TYP_LIBS_tap_slice = $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
 SYNTH_LIBS_tap_slice = $(SLOW_LIBS_tap_slice)
 DENSITY_tap_slice = $(SLICE_DENSITY)
+STREAM_LEFS_tap_slice = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS_tap_slice)
+STREAM_GDS_tap_slice = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(SRAM).gds
 SIZE_tap_slice = SLICE_UTILIZATION=$(SLICE_UTILIZATION) SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)
 
 # Top settings, with the slice as its placed abstract
 DIR_jaluit_eq = $(TOP_DIR)
 RTL_jaluit_eq = $(TOP_RTL)
 BLACKBOXES_jaluit_eq = tap_slice
-MACRO_LEFS_jaluit_eq = $(SLICE_DIR)/tap_slice.lef
-SLOW_LIBS_jaluit_eq = $(SLICE_DIR)/tap_slice_slow.lib
-FAST_LIBS_jaluit_eq = $(SLICE_DIR)/tap_slice_fast.lib
+MACRO_LEFS_jaluit_eq = $(ABSTRACT_DIR)/tap_slice.lef
+SLOW_LIBS_jaluit_eq = $(ABSTRACT_DIR)/tap_slice_slow.lib
+FAST_LIBS_jaluit_eq = $(ABSTRACT_DIR)/tap_slice_fast.lib
+LATENCY_jaluit_eq = $(ABSTRACT_DIR)/tap_slice_slow.latency
 SYNTH_LIBS_jaluit_eq = $(SLOW_LIBS_jaluit_eq) $(SLOW_LIBS_tap_slice)
 DENSITY_jaluit_eq = $(TOP_DENSITY)
-SIZE_jaluit_eq = SPINE_HEIGHT=$(SPINE_HEIGHT) CHANNEL_WIDTH=$(CHANNEL_WIDTH)
+STREAM_LEFS_jaluit_eq = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS_jaluit_eq)
+STREAM_GDS_jaluit_eq = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SLICE_DIR)/final.gds
+SIZE_jaluit_eq = SPINE_UTILIZATION=$(SPINE_UTILIZATION) SPINE_HEIGHT=$(SPINE_HEIGHT) CHANNEL_WIDTH=$(CHANNEL_WIDTH)
 
 # Environment of every tool run of a level
 ENV = DESIGN=$(1) OUT_DIR=$(DIR_$(1)) FLOW_DIR=flow THREADS=$(THREADS) \
@@ -86,7 +103,7 @@ ENV = DESIGN=$(1) OUT_DIR=$(DIR_$(1)) FLOW_DIR=flow THREADS=$(THREADS) \
   RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
   MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(SYNTH_LIBS_$(1))" \
   SLOW_MACRO_LIBS="$(SLOW_LIBS_$(1))" FAST_MACRO_LIBS="$(FAST_LIBS_$(1))" TYP_MACRO_LIBS="$(TYP_LIBS_$(1))" \
-  FUNC_SDC=constraints/$(1).func.sdc PLACE_DENSITY=$(DENSITY_$(1)) $(SIZE_$(1))
+  SLICE_LATENCY_FILE=$(LATENCY_$(1)) FUNC_SDC=constraints/$(1).func.sdc PLACE_DENSITY=$(DENSITY_$(1)) $(SIZE_$(1))
 
 # Inputs of a stage whose content decides a rerun
 INPUTS_synth = $(RTL_$(1)) $(SYNTH_LIBS_$(1)) $(MACRO_LEFS_$(1))
@@ -125,7 +142,13 @@ run_macros = $(call run_openroad,$(1),macros,flow/$(1)/macros.tcl)
 run_pins = $(call run_openroad,$(1),pins,flow/$(1)/pins.tcl)
 run_pdn = $(call run_openroad,$(1),pdn,flow/$(1)/pdn.tcl)
 run_place = $(call run_openroad,$(1),place,flow/place.tcl)
+run_cts = $(call run_openroad,$(1),cts,flow/cts.tcl)
 run_grt = $(call run_openroad,$(1),grt,flow/grt.tcl)
+run_route = $(call run_openroad,$(1),route,flow/route.tcl)
+run_final = $(call run_openroad,$(1),final,flow/final.tcl) && \
+  $(call ENV,$(1)) STREAM_LEFS="$(STREAM_LEFS_$(1))" STREAM_GDS="$(STREAM_GDS_$(1))" \
+  $(KLAYOUT) -b -r flow/stream.py > $(DIR_$(1))/stream.log 2>&1 || { tail -n 20 $(DIR_$(1))/stream.log; exit 1; }; \
+  grep "^stream: wrote" $(DIR_$(1))/stream.log
 
 $(foreach level,tap_slice jaluit_eq,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
@@ -134,29 +157,41 @@ synth-slice: $(SLICE_DIR)/1_synth.odb
 scan-slice: $(SLICE_DIR)/2_scan.odb
 floorplan-slice: $(SLICE_DIR)/6_pdn.odb
 place-slice: $(SLICE_DIR)/7_place.odb
-grt-slice: $(SLICE_DIR)/8_grt.odb
+cts-slice: $(SLICE_DIR)/8_cts.odb
+grt-slice: $(SLICE_DIR)/9_grt.odb
+route-slice: $(SLICE_DIR)/10_route.odb
+final-slice: $(SLICE_DIR)/final.odb
 check-slice: $(SLICE_DIR)/7_place.odb
 	$(call ENV,tap_slice) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
-# Slice abstract for the top, one corner a session
-abstract-slice: $(SLICE_DIR)/tap_slice.lef $(SLICE_DIR)/tap_slice_slow.lib $(SLICE_DIR)/tap_slice_typ.lib \
-  $(SLICE_DIR)/tap_slice_fast.lib
-$(SLICE_DIR)/tap_slice.lef $(SLICE_DIR)/tap_slice_slow.lib &: $(SLICE_DIR)/7_place.odb flow/abstract.tcl
-	@echo "abstract: tap_slice slow"
-	@$(call ENV,tap_slice) CORNER=slow $(OPENROAD) -exit -no_init flow/abstract.tcl > $(SLICE_DIR)/abstract_slow.log 2>&1 || \
-	  { tail -n 20 $(SLICE_DIR)/abstract_slow.log; exit 1; }
-$(SLICE_DIR)/tap_slice_typ.lib $(SLICE_DIR)/tap_slice_fast.lib: $(SLICE_DIR)/tap_slice_%.lib: $(SLICE_DIR)/7_place.odb flow/abstract.tcl
-	@echo "abstract: tap_slice $*"
-	@$(call ENV,tap_slice) CORNER=$* $(OPENROAD) -exit -no_init flow/abstract.tcl > $(SLICE_DIR)/abstract_$*.log 2>&1 || \
-	  { tail -n 20 $(SLICE_DIR)/abstract_$*.log; exit 1; }
+# Slice abstract for the top, one corner a session, from the routed slice unless another database is named
+ABSTRACT_ODB ?= $(SLICE_DIR)/final.odb
+ABSTRACT_DIR ?= $(SLICE_DIR)
+abstract-slice: $(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib $(ABSTRACT_DIR)/tap_slice_typ.lib \
+  $(ABSTRACT_DIR)/tap_slice_fast.lib
+$(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib &: $(ABSTRACT_ODB) flow/abstract.tcl
+	@mkdir -p $(ABSTRACT_DIR)
+	@echo "abstract: tap_slice slow from $(ABSTRACT_ODB)"
+	@$(call ENV,tap_slice) CORNER=slow ABSTRACT_ODB=$(ABSTRACT_ODB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	  $(OPENROAD) -exit -no_init flow/abstract.tcl > $(ABSTRACT_DIR)/abstract_slow.log 2>&1 || \
+	  { tail -n 20 $(ABSTRACT_DIR)/abstract_slow.log; exit 1; }
+$(ABSTRACT_DIR)/tap_slice_typ.lib $(ABSTRACT_DIR)/tap_slice_fast.lib: $(ABSTRACT_DIR)/tap_slice_%.lib: $(ABSTRACT_ODB) flow/abstract.tcl
+	@mkdir -p $(ABSTRACT_DIR)
+	@echo "abstract: tap_slice $* from $(ABSTRACT_ODB)"
+	@$(call ENV,tap_slice) CORNER=$* ABSTRACT_ODB=$(ABSTRACT_ODB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	  $(OPENROAD) -exit -no_init flow/abstract.tcl > $(ABSTRACT_DIR)/abstract_$*.log 2>&1 || \
+	  { tail -n 20 $(ABSTRACT_DIR)/abstract_$*.log; exit 1; }
 
 # Top targets
-$(TOP_DIR)/synth.sum: $(SLICE_DIR)/tap_slice.lef $(SLICE_DIR)/tap_slice_slow.lib $(SLICE_DIR)/tap_slice_fast.lib
+$(TOP_DIR)/synth.sum: $(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib $(ABSTRACT_DIR)/tap_slice_fast.lib
 synth-top: $(TOP_DIR)/1_synth.odb
 scan-top: $(TOP_DIR)/2_scan.odb
 floorplan-top: $(TOP_DIR)/6_pdn.odb
 place-top: $(TOP_DIR)/7_place.odb
-grt-top: $(TOP_DIR)/8_grt.odb
+cts-top: $(TOP_DIR)/8_cts.odb
+grt-top: $(TOP_DIR)/9_grt.odb
+route-top: $(TOP_DIR)/10_route.odb
+final-top: $(TOP_DIR)/final.odb
 check-top: $(TOP_DIR)/7_place.odb
 	$(call ENV,jaluit_eq) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 

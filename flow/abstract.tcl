@@ -1,6 +1,8 @@
 # Slice abstract
 source $::env(FLOW_DIR)/common.tcl
 set corner $::env(CORNER)
+set odb $::env(ABSTRACT_ODB)
+set views $::env(ABSTRACT_DIR)
 
 # Load one corner only, so that each view keeps its own clock-to-output
 set lib_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
@@ -8,20 +10,47 @@ read_liberty $platform/lib/sg13g2_stdcell_$lib_corner.lib
 foreach lib $::env([string toupper $corner]_MACRO_LIBS) {
   read_liberty $lib
 }
-read_db $out/7_place.odb
+read_db $odb
+set block [ord::get_db_block]
+
+# Propagate the clock once the database holds a tree
+set has_tree 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set has_tree 1
+    break
+  }
+}
+set ::clock_tree_built $has_tree
 read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/$design/routing.tcl
-estimate_parasitics -placement
+
+# Time the routed slice on its extracted wires, an earlier one on placement estimates
+set spef [file rootname $odb].spef
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "abstract: wires from $spef"
+} else {
+  estimate_parasitics -placement
+  puts "abstract: wires estimated from placement"
+}
 
 # Model the clock port without its driving cell, which would add its delay to every arc
 set_drive 0 [get_ports clk]
 
-write_timing_model -library_name tap_slice_$corner $out/tap_slice_$corner.lib
-puts "abstract: $out/tap_slice_$corner.lib"
+# Record the mean clock arrival at the registers, which the top's tree allows for
+set latency [mean_clock_arrival clk]
+set channel [open $views/tap_slice_$corner.latency w]
+puts $channel [format %.4f $latency]
+close $channel
+puts [format "abstract: mean register clock arrival %.3f ns" $latency]
+
+write_timing_model -library_name tap_slice_$corner $views/tap_slice_$corner.lib
+puts "abstract: $views/tap_slice_$corner.lib, clock tree [expr {$has_tree ? {propagated} : {ideal}}]"
 
 # Write the physical abstract once
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/tap_slice.lef
-  puts "abstract: $out/tap_slice.lef"
+  write_abstract_lef -bloat_occupied_layers $views/tap_slice.lef
+  puts "abstract: $views/tap_slice.lef"
 }

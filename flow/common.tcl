@@ -37,6 +37,62 @@ proc load_stage {odb} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Read the constraints again once the tree is built, so that port budgets count from the registers' mean arrival
+proc reload_constraints_after_tree {} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
+  read_sdc $::env(FUNC_SDC)
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Print the worst slacks of a stage
+proc report_stage_slack {stage} {
+  puts [format "%s: setup WNS %.3f ns, TNS %.2f ns at slow, hold WNS %.3f ns at fast, %.3f ns at slow" $stage \
+    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
+    [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}] \
+    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}] \
+    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] min]}]]
+}
+
+# Remove strings of three or more rebuffer cells in series.
+# Setup repair can keep adding buffers to one side branch until that branch is the critical path.
+proc remove_buffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set depth 1
+    set current $inst
+    while {$depth < 3} {
+      set driver [[[$current findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match rebuffer* [[$driver getInst] getName]]} break
+      set current [$driver getInst]
+      incr depth
+    }
+    if {$depth >= 3} {
+      lappend chained [$inst getName]
+    }
+  }
+
+  # Remove the chained buffers and their drivers in the chain; an empty list would strip every buffer
+  set names {}
+  foreach name $chained {
+    set current [$block findInst $name]
+    while {$current ne "NULL" && [string match rebuffer* [$current getName]]} {
+      lappend names [$current getName]
+      set driver [[[$current findITerm A] getNet] getFirstOutput]
+      set current [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    }
+  }
+  set names [lsort -unique $names]
+  puts "repair: removing [llength $names] rebuffer cells in chains"
+  if {[llength $names]} {
+    remove_buffers {*}[lmap name $names {get_cells $name}]
+  }
+}
+
 # Stop on an unconstrained port or endpoint
 proc require_constrained {} {
   sta::redirect_string_begin

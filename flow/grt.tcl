@@ -1,25 +1,44 @@
 # Global routing
 source $::env(FLOW_DIR)/common.tcl
-load_stage $out/7_place.odb
+set ::clock_tree_built 1
+load_stage $out/8_cts.odb
 source $::env(FLOW_DIR)/$design/routing.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set reports $out/reports
+
+# Add the level's own antenna diodes, where it needs them
+if {[file exists $::env(FLOW_DIR)/$design/diodes.tcl]} {
+  source $::env(FLOW_DIR)/$design/diodes.tcl
+}
 
 # Route and keep the congestion map
 global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
-
-# Repair on the routed estimates, because placement estimates miss the detours, then route again
 estimate_parasitics -global_routing
+report_stage_slack "grt before repair"
+
+# Repair on the routed estimates, because placement estimates miss the detours
 repair_design
-repair_timing -setup -repair_tns 0
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+remove_buffer_chains
+repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
+repair_timing -hold -hold_margin 0.04
 detailed_placement
+check_placement
+
+# Route again around the repaired cells, then give long nets their antenna diodes
 global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement
+
+# Fill the rows before detailed routing, with plain fillers only
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
 
 # Report timing on the routed estimates
 estimate_parasitics -global_routing
-report_checks -corner slow -path_delay max -group_path_count 5 > $reports/grt_setup.rpt
-puts [format "grt: setup WNS %.3f ns, TNS %.2f ns at slow, hold WNS %.3f ns at fast" \
-  [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
-  [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}] \
-  [expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}]]
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/grt_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 > $reports/grt_hold.rpt
+report_stage_slack grt
 
-write_db $out/8_grt.odb
+write_db $out/9_grt.odb

@@ -45,6 +45,7 @@ set cell_area 0.0
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   if {[$master isBlock]} {
     lappend macros $inst
   } else {
@@ -86,10 +87,8 @@ if {$design eq "tap_slice"} {
 } else {
   set slice [lindex $macros 0]
   set width [expr {2 * [um [[$slice getMaster] getWidth]] + $::env(CHANNEL_WIDTH)}]
-  set height [expr {2 * [um [[$slice getMaster] getHeight]] + $::env(SPINE_HEIGHT)}]
-  verdict outline [expr {$die_width - $width > -0.01 && $die_width - $width < 0.48 && \
-    $die_height - $height > -0.01 && $die_height - $height < 3.78}] \
-    [format "%.2f x %.2f um, from the slices %.2f x %.2f um" $die_width $die_height $width $height]
+  verdict outline [expr {$die_width - $width > -0.01 && $die_width - $width < 0.48}] \
+    [format "%.2f x %.2f um, from the slices and channel %.2f um wide" $die_width $die_height $width]
 }
 
 # Macro placement
@@ -139,8 +138,9 @@ if {$design eq "tap_slice"} {
     set spine [um [expr {[$s0 yMin] - [$s3 yMax]}]]
     verdict "slice channels" [expr {$top_channel > 0 && $top_channel <= 30 && $bottom_channel > 0 && \
       $bottom_channel <= 30}] [format "%.2f and %.2f um" $top_channel $bottom_channel]
-    verdict "spine" [expr {$spine - $::env(SPINE_HEIGHT) > -0.01 && $spine - $::env(SPINE_HEIGHT) < 3.78}] \
-      [format "%.2f um high" $spine]
+    set spine_ok [expr {$spine > 0 && ($::env(SPINE_HEIGHT) eq "" || abs($spine - $::env(SPINE_HEIGHT)) < 3.78)}]
+    verdict "spine" $spine_ok [format "%.2f um high, flow height %s" $spine \
+      [expr {$::env(SPINE_HEIGHT) eq "" ? "from utilization" : $::env(SPINE_HEIGHT)}]]
   }
 }
 
@@ -164,7 +164,7 @@ if {$design eq "tap_slice"} {
   }
   set what "cells over the core less the SRAMs, target 0.54 at freeze"
 } else {
-  set free_area [expr {$die_width * $::env(SPINE_HEIGHT)}]
+  set free_area [expr {$die_width * $spine}]
   set what "cells over the spine, target 0.58 at freeze"
 }
 set utilization [expr {$cell_area / $free_area}]

@@ -3,14 +3,27 @@ source $::env(FLOW_DIR)/common.tcl
 load_stage $out/2_scan.odb
 set block [ord::get_db_block]
 
+# Sum the own cells of the scanned netlist
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
+
 # Two rows of slices either side of the spine, with a channel between the slices of a row,
-# rounded up to whole sites and rows so that the core is the die
+# rounded up to whole sites and rows so that the core is the die.
+# The spine's height follows from the target utilization unless it is given.
 set slice [[$block findInst u_slice0] getMaster]
 set slice_width [expr {[$slice getWidth] / double([$block getDbUnitsPerMicron])}]
 set slice_height [expr {[$slice getHeight] / double([$block getDbUnitsPerMicron])}]
-set spine $::env(SPINE_HEIGHT)
 set channel $::env(CHANNEL_WIDTH)
 set width [expr {ceil((2 * $slice_width + $channel) / 0.48) * 0.48}]
+set spine $::env(SPINE_HEIGHT)
+if {$spine eq ""} {
+  set spine [expr {ceil($cell_area / $::env(SPINE_UTILIZATION) / $width / 3.78) * 3.78}]
+}
 set height [expr {ceil((2 * $slice_height + $spine) / 3.78) * 3.78}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 
@@ -32,15 +45,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Report the spine utilization of the own cells
-set cell_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
-  }
-}
-puts [format "floorplan: %.0f x %.0f um die, %.0f um2 of own cells, %.1f%% of the spine" \
-  $width $height $cell_area [expr {100.0 * $cell_area / ($width * $spine)}]]
+puts [format "floorplan: %.0f x %.0f um die, spine %.2f um, %.0f um2 of own cells, %.1f%% of the spine" \
+  $width $height $spine $cell_area [expr {100.0 * $cell_area / ($width * $spine)}]]
 
 write_db $out/3_floorplan.odb

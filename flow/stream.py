@@ -1,0 +1,48 @@
+# GDS from the routed DEF and the cells' own layouts
+import os
+import re
+import sys
+
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+design = os.environ["DESIGN"]
+out_dir = os.environ["OUT_DIR"]
+lefs = os.environ["STREAM_LEFS"].split()
+layouts = os.environ["STREAM_GDS"].split()
+
+# Read the DEF with absolute LEF paths, so that no via is lost
+tech = pya.Technology()
+tech.load(os.path.join(platform, "sg13g2.lyt"))
+options = tech.load_layout_options
+options.lefdef_config.map_file = os.path.join(platform, "sg13g2.map")
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+layout = pya.Layout()
+layout.read(os.path.join(out_dir, "final.def"), options)
+top_index = layout.cell(design).cell_index()
+print(f"stream: read {design} with {len(lefs)} LEF files")
+
+# Empty the cells' abstracts, then load their layouts
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for name in layouts:
+    layout.read(name)
+    print(f"stream: merged {name}")
+
+# Keep only the design's own tree
+result = pya.Layout()
+result.dbu = layout.dbu
+top = result.create_cell(design)
+top.copy_tree(layout.cell(top_index))
+
+# Stop on a cell without layout; the SRAMs' bit-cell kit cells are empty by design
+allowed = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
+empty = [cell.name for cell in result.each_cell() if cell.is_empty() and not allowed.match(cell.name)]
+if empty:
+    print("stream: cells without layout: " + " ".join(sorted(empty)))
+    sys.exit(1)
+
+result.write(os.path.join(out_dir, "final.gds"))
+print(f"stream: wrote {out_dir}/final.gds with {result.cells()} cells")
