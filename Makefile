@@ -233,3 +233,102 @@ scan-sim-slice: $(SLICE_DIR)/7_place.odb tests/scan_shift_tb.sv scripts/scan_net
 	  chained=$$(sed -n 's/^FIGURE scan_flops_in_chains //p' build/scan/slice.log); \
 	  echo "scan: $$chained of $$flops scan flops flushed"; test "$$chained" = "$$flops"
 .PHONY: scan-sim-slice
+
+# Flat timing of the top and its four slices, one corner a session, four sessions at once
+STA ?= sta
+FLAT_DIR ?= build/flat
+flat-timing:
+	@for session in func_slow func_fast shift_slow shift_fast; do \
+	  rm -rf $(FLAT_DIR)/$$session && mkdir -p $(FLAT_DIR)/$$session; \
+	  echo "flat: running $$session"; \
+	  ( FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} FLAT_OUT=$(FLAT_DIR)/$$session \
+	    FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) TMPDIR=/tmp \
+	    $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$session/session.log 2>&1; \
+	    echo $$? > $(FLAT_DIR)/$$session/status ) & \
+	done; wait
+	@python3 scripts/flat_summary.py $(FLAT_DIR)
+.PHONY: flat-timing
+
+# Netlist simulations of the final netlists (Icarus with the kit's cell models and the SRAM's behavioral models).
+# They run without the cell models' specify blocks. These make Icarus six times slower and still let a flop behind a
+# deeper clock branch take the new value of the flop before it, which the scan shift would show as a short chain.
+SLICE_NETLIST ?= $(SLICE_DIR)/final.v
+TOP_NETLIST ?= $(TOP_DIR)/final.v
+NETSIM_DIR ?= build/netsim
+NETSIM_MODELS = $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
+  $(SRAM_VIEWS)/verilog/$(SRAM).v $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+NETSIM_TIMEOUT ?= 1200
+$(SLICE_DIR)/final.v: $(SLICE_DIR)/final.odb ;
+$(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
+
+# Scan shift through the top's own chains and those of the four slices
+SCAN_WINDOW ?= 64
+scan-sim-top: $(TOP_NETLIST) $(SLICE_NETLIST) tests/scan_shift_tb.sv
+	@mkdir -p $(NETSIM_DIR)
+	@top_flops=$$(grep -c '^ sg13g2_sdfrbpq' $(TOP_NETLIST)) && \
+	  slice_flops=$$(grep -c '^ sg13g2_sdfrbpq' $(SLICE_NETLIST)) && \
+	  slices=$$(grep -c '^ tap_slice ' $(TOP_NETLIST)) && \
+	  longest=$$(( (top_flops > slice_flops ? top_flops : slice_flops) / 4 + 1 )) && \
+	  echo "scan: $$top_flops top flops, $$slices slices of $$slice_flops, chains up to $$longest flops" && \
+	  echo "$$(( top_flops + slices * slice_flops )) $$(( longest + $(SCAN_WINDOW) + 64 ))" > $(NETSIM_DIR)/scan_top.count
+	@read flops cycles < $(NETSIM_DIR)/scan_top.count && \
+	  iverilog -g2012 -DFUNCTIONAL -DSCAN_CHAINS=20 -DSCAN_CYCLES=$$cycles -DSCAN_WINDOW=$(SCAN_WINDOW) -DSCAN_FRONT_END \
+	  -DSCAN_DUT=jaluit_eq -o $(NETSIM_DIR)/scan_top.vvp tests/scan_shift_tb.sv $(TOP_NETLIST) $(SLICE_NETLIST) \
+	  $(NETSIM_MODELS) > $(NETSIM_DIR)/scan_top_compile.log 2>&1 || { tail -n 20 $(NETSIM_DIR)/scan_top_compile.log; exit 1; }
+	@timeout $(NETSIM_TIMEOUT) vvp -n $(NETSIM_DIR)/scan_top.vvp | tee $(NETSIM_DIR)/scan_top.log
+	@grep -q '^scan: PASS' $(NETSIM_DIR)/scan_top.log
+	@read flops cycles < $(NETSIM_DIR)/scan_top.count; \
+	  chained=$$(sed -n 's/^FIGURE scan_flops_in_chains //p' $(NETSIM_DIR)/scan_top.log); \
+	  echo "scan: $$chained of $$flops scan flops flushed"; test "$$chained" = "$$flops"
+
+# Reset from unknown flops for the specified minimum of one cycle, then check that no output is unknown
+XSIM_RESET_CYCLES ?= 1
+XSIM_RUN_CYCLES ?= 128
+XSIM_NETLISTS_slice = $(SLICE_NETLIST)
+XSIM_NETLISTS_top = $(TOP_NETLIST) $(SLICE_NETLIST)
+XSIM_DEFINES_top = -DXSIM_TOP
+xsim-slice: $(XSIM_NETLISTS_slice)
+xsim-top: $(XSIM_NETLISTS_top)
+xsim-slice xsim-top: xsim-%: tests/reset_x_tb.sv
+	@mkdir -p $(NETSIM_DIR)
+	@echo "xsim: $(XSIM_NETLISTS_$*)"
+	@iverilog -g2012 -DFUNCTIONAL -DXSIM_RESET_CYCLES=$(XSIM_RESET_CYCLES) -DXSIM_RUN_CYCLES=$(XSIM_RUN_CYCLES) \
+	  $(XSIM_DEFINES_$*) -o $(NETSIM_DIR)/xsim_$*.vvp tests/reset_x_tb.sv $(XSIM_NETLISTS_$*) $(NETSIM_MODELS) \
+	  > $(NETSIM_DIR)/xsim_$*_compile.log 2>&1 || { tail -n 20 $(NETSIM_DIR)/xsim_$*_compile.log; exit 1; }
+	@timeout $(NETSIM_TIMEOUT) vvp -n $(NETSIM_DIR)/xsim_$*.vvp | tee $(NETSIM_DIR)/xsim_$*.log
+	@grep -q '^xsim: PASS' $(NETSIM_DIR)/xsim_$*.log
+.PHONY: scan-sim-top xsim-slice xsim-top
+
+# Hand-off views of both levels
+HANDOFF_DIR ?= build/handoff
+handoff: $(TOP_DIR)/final.odb abstract-slice
+	@mkdir -p $(HANDOFF_DIR)
+	@for view in final.gds final.v final_pg.v final.spef final.sdc; do \
+	  cp $(TOP_DIR)/$$view $(HANDOFF_DIR)/jaluit_eq$${view#final}; \
+	  cp $(SLICE_DIR)/$$view $(HANDOFF_DIR)/tap_slice$${view#final}; \
+	done
+	@cp $(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib $(ABSTRACT_DIR)/tap_slice_typ.lib \
+	  $(ABSTRACT_DIR)/tap_slice_fast.lib $(HANDOFF_DIR)/
+	@cp constraints/*.sdc $(HANDOFF_DIR)/
+	@echo "handoff: views in $(HANDOFF_DIR)"; ls $(HANDOFF_DIR)
+
+# Full sign-off: both levels to GDS, the command on each, then the project's own checks
+signoff: final-slice abstract-slice final-top
+	-TMPDIR=/tmp $(SIGNOFF) run signoff/tap_slice.toml -j $(SIGNOFF_JOBS)
+	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq.toml -j $(SIGNOFF_JOBS)
+	-$(MAKE) flat-timing
+	-$(MAKE) scan-sim-slice scan-sim-top xsim-slice xsim-top
+	$(MAKE) targets
+SIGNOFF_JOBS ?= 4
+.PHONY: handoff signoff
+
+# Targets that the sign-off command does not measure, from the final databases and the other checks
+targets:
+	@mkdir -p build/targets
+	@-$(call ENV,tap_slice) CHECK_ODB=$(SLICE_DIR)/final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	  > build/targets/check_tap_slice.log 2>&1
+	@-$(call ENV,jaluit_eq) CHECK_ODB=$(TOP_DIR)/final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	  > build/targets/check_jaluit_eq.log 2>&1
+	@-python3 scripts/loop_count.py > build/targets/loop_count.log 2>&1
+	@python3 scripts/targets.py
+.PHONY: targets

@@ -5,14 +5,8 @@ source $::env(FLOW_DIR)/$design/routing.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set reports $out/reports
 
-# Keep hardened slices off the tree, because the level feeds them from a trunk of their own
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "tap_slice"} {
-    [$inst findITerm clk] disconnect
-  }
-}
-
-# Build the tree with leaf clusters of eight, because the kit limits every net to a fanout of eight
+# Build the tree with leaf clusters of eight, because the kit limits every net to a fanout of eight.
+# A hardened slice is a macro sink whose view gives its insertion delay, and the tree builder balances against it.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 \

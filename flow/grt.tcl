@@ -16,10 +16,9 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 report_stage_slack "grt before repair"
 
-# Repair on the routed estimates, because placement estimates miss the detours
+# Repair on the routed estimates, because placement estimates miss the detours.
+# Size gates only, because removing buffer chains after global routing crashes the resizer.
 repair_design
-repair_timing -setup -repair_tns 100 -skip_last_gasp
-remove_buffer_chains
 repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin 0.04
 detailed_placement
@@ -27,7 +26,7 @@ check_placement
 
 # Route again around the repaired cells, then give long nets their antenna diodes
 global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
 check_placement
 
 # Fill the rows before detailed routing, with plain fillers only

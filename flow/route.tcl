@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/$design/routing.tcl
 set reports $out/reports
 
 # Route on the global guides
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer \
+detailed_route \
   -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Report the rule and antenna checks of the router

@@ -39,8 +39,8 @@ check slice_floorplan make check-slice THREADS=8
 check slice_scan_shift make scan-sim-slice
 check slice_early signoff_partial build/ci/slice_early.out \
   signoff run signoff/tap_slice.toml --early build/tap_slice/7_place.odb --out build/ci/signoff_slice_early
-check slice_abstract make abstract-slice THREADS=8
-check top_synth make synth-top THREADS=8
+check slice_abstract make abstract-slice ABSTRACT_ODB=build/tap_slice/7_place.odb THREADS=8
+check top_synth make synth-top ABSTRACT_ODB=build/tap_slice/7_place.odb THREADS=8
 check top_early signoff_partial build/ci/top_early.out \
   signoff run signoff/jaluit_eq.toml --early build/jaluit_eq/1_synth.v --out build/ci/signoff_top_early
 

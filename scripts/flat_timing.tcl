@@ -37,6 +37,14 @@ proc pin_values {pins properties} {
   return [finite $values]
 }
 
+# Format a time for a table, or a blank where there is none
+proc number {value blank digits} {
+  if {$value eq ""} {
+    return $blank
+  }
+  return [format %.${digits}f $value]
+}
+
 # Session settings
 set mode [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER slow]
@@ -50,6 +58,7 @@ set check [dict get {slow setup fast hold} $corner]
 set side [dict get {slow max fast min} $corner]
 set out [setting FLAT_OUT build/flat/${mode}_$corner]
 set no_spef [expr {[setting FLAT_NO_SPEF 0] eq "1"}]
+set ideal_clock [expr {[setting FLAT_IDEAL_CLOCK 0] eq "1"}]
 set instances {u_slice0 u_slice1 u_slice2 u_slice3}
 file mkdir $out
 puts "flat: $mode mode, $corner corner, $check, results in $out"
@@ -87,6 +96,9 @@ set ignored {
 }
 proc read_budgets {file} {
   global budget_lines ignored slice_period slice_clock clock_port setup_uncertainty hold_uncertainty
+  if {![file isfile $file] || ![file readable $file]} {
+    fail "missing file $file"
+  }
   set channel [open $file]
   set lines [split [read $channel] "\n"]
   close $channel
@@ -147,8 +159,10 @@ foreach instance $instances {
     fail "$instance is not a linked instance of the slice netlist"
   }
 }
+puts "flat: linked $top_netlist with the slice netlist in [llength $instances] instances"
 
-# Read the parasitics of the top, then of each slice instance into it
+# Read the parasitics of the top, then of each slice instance into it.
+# The order matters, because reading a top net again would drop the slice parts joined to it at the slice pins.
 if {$no_spef} {
   set parasitics "DEVELOPMENT RUN WITHOUT PARASITICS (FLAT_NO_SPEF=1), NOT A SIGN-OFF FIGURE"
   puts "flat: $parasitics"
@@ -166,23 +180,54 @@ if {$no_spef} {
   if {$read_error} {
     fail "cannot read the parasitics: $message"
   }
-  if {[regexp {not found|not connected} $messages]} {
+  if {[regexp {not found} $messages]} {
     fail "the parasitics name pins or nets that the netlists do not have"
   }
+
+  # Accept a slice port node only where the top leaves the port open
+  foreach {line net} [regexp -all -inline {\S+ not connected to net (\S+)\.} $messages] {
+    set pin [get_pins -quiet $net]
+    if {[llength $pin] != 1 || [$pin net] ne "NULL"} {
+      fail "the parasitics do not match the netlists: $line"
+    }
+    puts "flat: $net is open at the top, so its parasitics end at the slice port"
+  }
+
+  # Require parasitics on every driver that has a load, and on every load of a driver
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    fail "no count of unannotated drivers in: $annotation"
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> \
+          count listing partial]} {
+    fail "cannot read the parasitic annotation report: [string range $annotation 0 200]"
   }
-  if {$unannotated > 0} {
-    fail "$unannotated drivers have no parasitics"
+  if {[llength $listing] != $count} {
+    fail "the parasitic annotation report lists [llength $listing] of $count unannotated drivers"
   }
-  puts "flat: every driver has parasitics"
+  set unloaded 0
+  foreach name $listing {
+    set edges [[lindex [[get_pins $name] vertices] 0] out_edge_iterator]
+    set loaded [$edges has_next]
+    $edges finish
+    if {$loaded} {
+      fail "driver $name has no parasitics"
+    }
+    incr unloaded
+  }
+  if {$partial > 0} {
+    fail "$partial drivers reach only part of their loads through the parasitics"
+  }
+  puts "flat: every loaded driver has parasitics to all its loads, $unloaded drivers without loads have none"
 }
 
 # Read the top constraints with the clock propagated, so that port delays count from the mean register arrival
 set ::clock_tree_built 1
+set clock_model "clock propagated"
+if {$ideal_clock} {
+  set ::clock_tree_built 0
+  set clock_model "DEVELOPMENT RUN WITH AN IDEAL CLOCK (FLAT_IDEAL_CLOCK=1), NOT A SIGN-OFF FIGURE"
+  puts "flat: $clock_model"
+}
 sta::redirect_string_begin
 set read_error [catch {read_sdc $top_sdc} message]
 set messages [sta::redirect_string_end]
@@ -201,6 +246,7 @@ set period [get_property $clock period]
 if {abs($period - $slice_period) > 1e-6} {
   fail "the slice budgets are for a period of $slice_period ns, the flat clock has $period ns"
 }
+puts "flat: read $top_sdc, period $period ns"
 
 # Measure the clock arrival at every register, midway between early and late
 set groups [concat top $instances]
@@ -215,9 +261,14 @@ foreach pin [all_registers -clock_pins] {
   if {[llength $arrivals] != 2} {
     fail "register clock pin $name has no clock arrival"
   }
+  # Count an ideal clock as arriving at zero, as its checks do, whatever the tree buffers would add
+  if {![$clock is_propagated]} {
+    set arrivals {0.0 0.0}
+  }
   dict lappend latencies $group [expr {([lindex $arrivals 0] + [lindex $arrivals 1]) / 2.0}]
 }
 set figures {}
+set clock_lines {}
 set all {}
 foreach group $groups {
   set values [dict get $latencies $group]
@@ -230,10 +281,12 @@ foreach group $groups {
   lappend figures [format "FIGURE flat_%s_%s_clock_%s_max %.4f" $mode $corner $group [tcl::mathfunc::max {*}$values]]
   lappend figures [format "FIGURE flat_%s_%s_clock_%s_mean %.4f" $mode $corner $group $mean]
   lappend figures [format "FIGURE flat_%s_%s_clock_%s_registers %d" $mode $corner $group [llength $values]]
+  lappend clock_lines [format "%-9s %9d %9.3f %9.3f %9.3f" $group [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
   lappend all {*}$values
 }
-lappend figures [format "FIGURE flat_%s_%s_clock_skew %.4f" $mode $corner \
-  [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+lappend figures [format "FIGURE flat_%s_%s_clock_skew %.4f" $mode $corner $skew]
 
 # Report the worst paths and the slack of the whole design
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
@@ -242,7 +295,6 @@ lappend figures [format "FIGURE flat_%s_%s_%s_wns %.4f" $mode $corner $check $wo
 lappend figures [format "FIGURE flat_%s_%s_%s_tns %.4f" $mode $corner $check $total]
 report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded -fields {slew capacitance input_pin} \
   -digits 3 > $out/$check.rpt
-report_checks -path_delay $side -unconstrained -group_path_count 1 -format end > $out/${check}_end.rpt
 
 # Give each slice port bit its budgets, a later line replacing an earlier one as in SDC
 set directions {}
@@ -285,6 +337,7 @@ dict for {bit bit_direction} $directions {
 }
 
 # Measure every port bit of every instance against its budget
+puts "flat: measuring [llength $checked] port bits in each of [llength $instances] instances"
 set uncertainty [expr {$check eq "setup" ? $setup_uncertainty : $hold_uncertainty}]
 set rows {}
 foreach instance $instances {
@@ -294,7 +347,7 @@ foreach instance $instances {
     set budget [dict get $budgets $bit $side]
     set inside {}
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/$bit]] {
-      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq [expr {$direction eq "input" ? "input" : "output"}]} {
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq $direction} {
         lappend inside $pin
       }
     }
@@ -305,7 +358,7 @@ foreach instance $instances {
     # Take an input at its loads inside the slice
     if {$direction eq "input"} {
       if {![llength $inside]} {
-        set status unconnected
+        set status "no load"
       } elseif {[sta::pin_sim_logic_value [lindex $inside 0]] in {0 1}} {
         set status "constant [sta::pin_sim_logic_value [lindex $inside 0]]"
       } else {
@@ -356,7 +409,7 @@ foreach instance $instances {
           }
         }
         if {![llength $loads]} {
-          set status unconnected
+          set status "no load"
         } elseif {![llength $slacks]} {
           set status unconstrained
         } else {
@@ -366,11 +419,13 @@ foreach instance $instances {
       }
     }
 
-    # Compare with the budget, which bounds the outside delay from above for setup and from below for hold
+    # Compare with the budget, which bounds the outside delay from above for setup and from below for hold.
+    # Allow 0.1 ps of rounding, because OpenSTA keeps times in single precision and a port wired straight
+    # to a top port meets its budget exactly.
     set margin ""
     if {$outside_delay ne ""} {
       set margin [expr {$check eq "setup" ? $budget - $outside_delay : $outside_delay - $budget}]
-      if {$margin < 0} {
+      if {$margin < -1e-4} {
         set status MISS
       }
     }
@@ -385,7 +440,7 @@ foreach row $rows {
   lassign $row instance bit direction budget outside_delay margin slack status
   set numbers {}
   foreach value [list $outside_delay $margin $slack] {
-    lappend numbers [expr {$value eq "" ? "" : [format %.4f $value]}]
+    lappend numbers [number $value "" 4]
   }
   puts $csv [join [list $instance $bit $direction $budget {*}$numbers $status] ,]
 }
@@ -422,6 +477,7 @@ set title "Slice port budgets in the flat design, $mode mode, $corner corner, $c
 puts $table $title
 puts $table [string repeat = [string length $title]]
 puts $table $parasitics
+puts $table $clock_model
 puts $table [format "M is the mean clock arrival at the instance's own registers, T = %.3f ns, U = %.3f ns." \
   $period $uncertainty]
 if {$check eq "setup"} {
@@ -434,33 +490,41 @@ if {$check eq "setup"} {
 puts $table "An input is timed at its loads inside the slice and an output at its driver inside the slice,"
 puts $table "so the wire inside the slice counts as outside. Margin is the room left to the budget."
 puts $table ""
-set header [format "%-9s %-16s %9s %12s %9s %9s  %-20s %s" instance port "budget ns" "outside ns" "margin ns" \
-  "slack ns" "worst bit" status]
+set header [format "%-9s %-16s %9s %22s %9s %13s  %-20s %s" instance port "budget ns" "flat outside delay ns" \
+  "margin ns" "flat slack ns" "worst bit" status]
 puts $table $header
 puts $table [string repeat - [string length $header]]
 set misses {}
-dict for {key values} $buses {
+foreach key [lsort -dictionary [dict keys $buses]] {
   lassign $key instance port
-  lassign $values budget outside_delay margin slack worst_bit status count
+  lassign [dict get $buses $key] budget outside_delay margin slack worst_bit status count
   set numbers {}
   foreach value [list $outside_delay $margin $slack] {
-    lappend numbers [expr {$value eq "" ? "-" : [format %.3f $value]}]
+    lappend numbers [number $value - 3]
   }
   if {$status eq "MISS"} {
-    set status "MISS, $count bits"
+    set status "over budget in $count [expr {$count == 1 ? "bit" : "bits"}]"
   }
-  puts $table [format "%-9s %-16s %9.3f %12s %9s %9s  %-20s %s" $instance $port $budget {*}$numbers $worst_bit $status]
-  if {![string match ok* $status] && ![string match constant* $status]} {
-    lappend misses [format "MISS %s %s %s, worst bit %s, outside %s ns, budget %.3f ns, margin %s ns" \
-      $instance $port $status $worst_bit {*}[lrange $numbers 0 1] $budget [lindex $numbers 1]]
+  puts $table [format "%-9s %-16s %9.3f %22s %9s %13s  %-20s %s" $instance $port $budget {*}$numbers $worst_bit $status]
+  if {$status ne "ok" && $status ne "no load" && ![string match constant* $status]} {
+    lappend misses [format "MISS %s %s %s, worst bit %s, outside delay %s ns, budget %.3f ns, margin %s ns" \
+      $instance $port $status $worst_bit [lindex $numbers 0] $budget [lindex $numbers 1]]
   }
 }
+puts $table ""
+puts $table "Clock arrival at the registers, each midway between its early and late arrival"
+set header [format "%-9s %9s %9s %9s %9s" group registers "min ns" "max ns" "mean ns"]
+puts $table $header
+puts $table [string repeat - [string length $header]]
+puts $table [join $clock_lines "\n"]
+puts $table [format "Skew over all registers %.3f ns" $skew]
 puts $table ""
 puts $table [format "Flat %s WNS %.3f ns, TNS %.3f ns" $check $worst $total]
 close $table
 
 # Write the figures and the verdict
 lappend figures [format "FIGURE flat_%s_%s_port_misses %d" $mode $corner [llength $misses]]
+lappend figures [format "FIGURE flat_%s_%s_development %d" $mode $corner [expr {$no_spef || $ideal_clock}]]
 set channel [open $out/figures.txt w]
 puts $channel [join $figures "\n"]
 close $channel

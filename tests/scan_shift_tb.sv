@@ -6,7 +6,11 @@ module scan_shift_tb;
 
   localparam int Chains = `SCAN_CHAINS;
   localparam int Cycles = `SCAN_CYCLES;
+`ifdef SCAN_WINDOW
+  localparam int Window = `SCAN_WINDOW;
+`else
   localparam int Window = 200;
+`endif
 
   logic clk;
   logic rst_n;
@@ -25,6 +29,11 @@ module scan_shift_tb;
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .scan_in  (scan_in),
+`ifdef SCAN_FRONT_END
+    .fe_valid_i  (1'b0),
+    .fe_tag_i    (2'd0),
+    .fe_sample_i (64'd0),
+`endif
     .scan_out (scan_out)
   );
 
@@ -50,6 +59,9 @@ module scan_shift_tb;
       @(posedge clk);
       #1;
       seen[cycle] = scan_out;
+      if ((cycle + 1) % 100 == 0) begin
+        $display("scan: cycle %0d of %0d", cycle + 1, Cycles);
+      end
     end
 
     // Find each chain's length as the delay at which the output repeats the input

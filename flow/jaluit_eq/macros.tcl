@@ -24,7 +24,40 @@ foreach slice [get_cells -filter "ref_name == tap_slice" *] {
   puts "macros: $name at $x $y $orientation"
 }
 
-# Keep rows only in the spine and the channels
+# Keep rows only in the spine. Cells in the channels took the vertical tracks that the south-edge
+# feed needs to reach the spine, and global routing overflowed along both channels.
 cut_rows -halo_width_x 0 -halo_width_y 0
+set block [ord::get_db_block]
+set spine_bottom [[[$block findInst u_slice3] getBBox] yMax]
+set spine_top [[[$block findInst u_slice0] getBBox] yMin]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "macros: removed $removed rows outside the spine"
+
+# Drive every net that leaves a slice from a buffer at the slice pin. The slice is timed with a small pin load,
+# so a long wire at the top would otherwise load the register behind the pin and slow its paths inside the slice.
+set buffered 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tap_slice" *] -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set name [regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name slice_out_$name -net_name slice_out_$name
+
+  # Leave the buffer to the placer, which keeps it near the pin
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  require {$driver ne "NULL" && [string match slice_out_* [[$driver getInst] getName]]} "no buffer drives [get_full_name $net]"
+  [$driver getInst] setPlacementStatus NONE
+  incr buffered
+}
+puts "macros: $buffered slice outputs buffered at their pins"
 
 write_db $out/4_macros.odb

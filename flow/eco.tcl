@@ -1,0 +1,73 @@
+# Timing ECO on the routed database
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+load_stage $out/10_route.odb
+source $::env(FLOW_DIR)/$design/routing.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+set reports $out/reports
+
+# Time the routed wires, extracted
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco_before.spef
+read_spef -corner slow $out/eco_before.spef
+read_spef -corner fast $out/eco_before.spef
+report_stage_slack "eco before repair"
+
+# Note every cell's place and master, so that only changed cells move and only their nets are rerouted
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair on the extracted wires, with room from the fillers
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
+repair_timing -hold -hold_margin 0.02
+
+# Legalize the new and resized cells around the unchanged ones
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName] && \
+    [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Reroute every net of a cell that is new, moved or resized
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Fill the rows again
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+write_db $out/11_eco.odb

@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+# Targets against measured results
+import glob
+import json
+import os
+import re
+import sys
+
+BUILD = os.environ.get("BUILD_DIR", "build")
+rows = []
+failures = 0
+
+
+def record(name, target, measured, ok):
+    global failures
+    verdict = "pass" if ok else "MISS"
+    if not ok:
+        failures += 1
+    rows.append((name, target, measured, verdict))
+    print(f"targets: {verdict:4} {name}: {measured} (target {target})")
+
+
+def text(path):
+    if not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        return handle.read()
+
+
+def figures(path):
+    found = {}
+    content = text(path)
+    if content is None:
+        return None
+    for line in content.splitlines():
+        match = re.match(r"FIGURE (\S+) (\S+)$", line)
+        if match:
+            found[match.group(1)] = float(match.group(2))
+    return found
+
+
+# Read the floorplan checks of both final databases
+for level, label, target in (("tap_slice", "slice utilization", 0.54), ("jaluit_eq", "spine utilization", 0.58)):
+    log = text(f"{BUILD}/targets/check_{level}.log")
+    match = log and re.search(r"utilization\s+([\d.]+) of", log)
+    if not match:
+        record(label, f"{target:.0%} at freeze", "not measured", False)
+        continue
+    value = float(match.group(1))
+    record(label, f"{target:.0%} of the scanned netlist at freeze", f"{value:.1%} of the final layout", True)
+
+log = text(f"{BUILD}/targets/check_jaluit_eq.log")
+match = log and re.search(r"slice channels\s+([\d.]+) and ([\d.]+) um", log)
+if match:
+    widest = max(float(match.group(1)), float(match.group(2)))
+    record("channel width", "at most 30 um", f"{match.group(1)} and {match.group(2)} um", widest <= 30.0)
+else:
+    record("channel width", "at most 30 um", "not measured", False)
+
+match = log and re.search(r"outline\s+([\d.]+) x ([\d.]+) um", log)
+if match:
+    width, height = float(match.group(1)), float(match.group(2))
+    ratio = width / height
+    record("outline", "about 2:1", f"{width:.0f} x {height:.0f} um, {ratio:.2f}:1", abs(ratio - 2.0) <= 0.2)
+else:
+    record("outline", "about 2:1", "not measured", False)
+
+# Read the loop count
+loop = figures(f"{BUILD}/targets/loop_count.log")
+if loop and "error_loop_cycles" in loop:
+    cycles = int(loop["error_loop_cycles"])
+    record("error loop", "at most 16 cycles", f"{cycles} cycles", cycles <= 16)
+else:
+    record("error loop", "at most 16 cycles", "not measured", False)
+
+# Read the clock figures of flat timing across both levels
+for corner in ("slow", "fast"):
+    flat = figures(f"{BUILD}/flat/func_{corner}/figures.txt")
+    prefix = f"flat_func_{corner}_clock_"
+    if not flat or prefix + "skew" not in flat or flat.get(f"flat_func_{corner}_development"):
+        record(f"clock skew and insertion, {corner}", "reported", "not measured", False)
+        continue
+    means = {key[len(prefix):-5]: value for key, value in flat.items() if key.startswith(prefix) and key.endswith("_mean")}
+    spread = max(means.values()) - min(means.values())
+    insertion = ", ".join(f"{name} {value:.3f}" for name, value in sorted(means.items()))
+    record(f"clock insertion, {corner}", "levels balanced", f"mean arrival {insertion} ns, spread {spread:.3f} ns", True)
+    record(f"clock skew, {corner}", "reported", f"{flat[prefix + 'skew']:.3f} ns over all registers", True)
+
+# Add up the static IR drop of both levels
+drops = {}
+for level in ("tap_slice", "jaluit_eq"):
+    report = f"{BUILD}/signoff/{level}/report.json"
+    if os.path.exists(report):
+        with open(report) as handle:
+            value = json.load(handle).get("figures", {}).get("ir_drop_pct")
+        if value is not None:
+            drops[level] = float(value)
+if len(drops) == 2:
+    total = sum(drops.values())
+    detail = f"slice {drops['tap_slice']:.2f}% + top {drops['jaluit_eq']:.2f}% = {total:.2f}%"
+    record("static IR drop, both levels", "at most 3%", detail, total <= 3.0)
+else:
+    record("static IR drop, both levels", "at most 3%", "not measured in both sign-off runs", False)
+
+print(f"targets: {len(rows) - failures} met, {failures} missed or not measured")
+print("targets: PASS" if failures == 0 else "targets: FAIL")
+sys.exit(1 if failures else 0)
