@@ -12,6 +12,10 @@ TOP_DENSITY ?= 0.62
 
 SLICE_DIR ?= build/tap_slice
 TOP_DIR ?= build/jaluit_eq
+
+# Slice views that the top reads, from the routed slice unless another database is named
+ABSTRACT_ODB ?= $(SLICE_DIR)/final.odb
+ABSTRACT_DIR ?= $(SLICE_DIR)
 SLICE_RTL ?= rtl/jaluit_pkg.sv rtl/tap_slice.sv $(sort $(wildcard rtl/slice_*.sv)) rtl/sram_2p_256x32.sv rtl/clock_gate.sv
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
 
@@ -33,7 +37,7 @@ SHELL := /bin/bash
 all: grt-slice
 
 # Stage order and checkpoints
-STAGES := synth scan floorplan macros pins pdn place cts grt route final
+STAGES := synth scan floorplan macros pins pdn place cts grt route final eco
 CHECKPOINT_synth := 1_synth.odb
 CHECKPOINT_scan := 2_scan.odb
 CHECKPOINT_floorplan := 3_floorplan.odb
@@ -44,6 +48,7 @@ CHECKPOINT_place := 7_place.odb
 CHECKPOINT_cts := 8_cts.odb
 CHECKPOINT_grt := 9_grt.odb
 CHECKPOINT_route := 10_route.odb
+CHECKPOINT_eco := 11_eco.odb
 CHECKPOINT_final := final.odb
 PREVIOUS_scan := synth
 PREVIOUS_floorplan := scan
@@ -55,6 +60,7 @@ PREVIOUS_cts := place
 PREVIOUS_grt := cts
 PREVIOUS_route := grt
 PREVIOUS_final := route
+PREVIOUS_eco := route
 
 # Scripts that each stage runs
 SCRIPTS_synth = flow/synth.tcl flow/abc.script flow/netlist.tcl flow/common.tcl
@@ -67,7 +73,8 @@ SCRIPTS_place = flow/place.tcl flow/scan_chains.tcl flow/$(1)/routing.tcl flow/c
 SCRIPTS_cts = flow/cts.tcl $(wildcard flow/$(1)/clock.tcl) $(LATENCY_$(1)) flow/$(1)/routing.tcl flow/common.tcl
 SCRIPTS_grt = flow/grt.tcl $(wildcard flow/$(1)/diodes.tcl) flow/$(1)/routing.tcl flow/common.tcl
 SCRIPTS_route = flow/route.tcl flow/$(1)/routing.tcl flow/common.tcl
-SCRIPTS_final = flow/final.tcl flow/stream.py flow/$(1)/routing.tcl flow/common.tcl
+SCRIPTS_eco = flow/eco.tcl flow/extract.tcl flow/$(1)/routing.tcl flow/common.tcl
+SCRIPTS_final = flow/final.tcl flow/port_nets.tcl flow/stream.py flow/$(1)/routing.tcl flow/common.tcl $(filter-out $(PLATFORM_DIR)/%,$(STREAM_GDS_$(1)))
 
 # Slice settings
 DIR_tap_slice = $(SLICE_DIR)
@@ -145,6 +152,7 @@ run_place = $(call run_openroad,$(1),place,flow/place.tcl)
 run_cts = $(call run_openroad,$(1),cts,flow/cts.tcl)
 run_grt = $(call run_openroad,$(1),grt,flow/grt.tcl)
 run_route = $(call run_openroad,$(1),route,flow/route.tcl)
+run_eco = $(call run_openroad,$(1),eco,flow/eco.tcl)
 run_final = $(call run_openroad,$(1),final,flow/final.tcl) && \
   $(call ENV,$(1)) STREAM_LEFS="$(STREAM_LEFS_$(1))" STREAM_GDS="$(STREAM_GDS_$(1))" \
   $(KLAYOUT) -b -r flow/stream.py > $(DIR_$(1))/stream.log 2>&1 || { tail -n 20 $(DIR_$(1))/stream.log; exit 1; }; \
@@ -160,13 +168,12 @@ place-slice: $(SLICE_DIR)/7_place.odb
 cts-slice: $(SLICE_DIR)/8_cts.odb
 grt-slice: $(SLICE_DIR)/9_grt.odb
 route-slice: $(SLICE_DIR)/10_route.odb
+eco-slice: $(SLICE_DIR)/11_eco.odb
 final-slice: $(SLICE_DIR)/final.odb
 check-slice: $(SLICE_DIR)/7_place.odb
 	$(call ENV,tap_slice) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 # Slice abstract for the top, one corner a session, from the routed slice unless another database is named
-ABSTRACT_ODB ?= $(SLICE_DIR)/final.odb
-ABSTRACT_DIR ?= $(SLICE_DIR)
 abstract-slice: $(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib $(ABSTRACT_DIR)/tap_slice_typ.lib \
   $(ABSTRACT_DIR)/tap_slice_fast.lib
 $(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib &: $(ABSTRACT_ODB) flow/abstract.tcl
@@ -191,6 +198,7 @@ place-top: $(TOP_DIR)/7_place.odb
 cts-top: $(TOP_DIR)/8_cts.odb
 grt-top: $(TOP_DIR)/9_grt.odb
 route-top: $(TOP_DIR)/10_route.odb
+eco-top: $(TOP_DIR)/11_eco.odb
 final-top: $(TOP_DIR)/final.odb
 check-top: $(TOP_DIR)/7_place.odb
 	$(call ENV,jaluit_eq) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
@@ -200,10 +208,12 @@ clean-slice:
 clean-top:
 	rm -rf $(TOP_DIR)
 
-# Layout pictures for runs/, cells coloured by unit
+# Layout pictures for runs/: the routed GDS of each level, and the placed cells as boxes
 PICTURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-pictures: runs/tap_slice_placed.png runs/jaluit_eq_placed.png
-runs/%_placed.png: build/%/7_place.odb scripts/layout_picture.tcl scripts/layout_picture.py
+pictures: runs/tap_slice_routed.png runs/jaluit_eq_routed.png
+runs/%_routed.png: build/%/final.gds scripts/gds_picture.py
+	@PICTURE_GDS=$< PICTURE_PNG=$@ FLOW_HOME=$(FLOW_HOME) $(PICTURE_PYTHON) scripts/gds_picture.py
+build/pictures/%_placed.png: build/%/7_place.odb scripts/layout_picture.tcl scripts/layout_picture.py
 	@mkdir -p build/pictures
 	@PICTURE_ODB=$< PICTURE_BOXES=build/pictures/$*.boxes $(OPENROAD) -exit -no_init scripts/layout_picture.tcl \
 	  > build/pictures/$*.log 2>&1 || { tail -n 20 build/pictures/$*.log; exit 1; }
@@ -219,7 +229,7 @@ ci:
 
 # Scan shift simulation of the placed slice netlist (Icarus with the kit's cell models)
 KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-scan-sim-slice: $(SLICE_DIR)/7_place.odb tests/scan_shift_tb.sv scripts/scan_netlist.tcl
+scan-sim-slice: $(SLICE_DIR)/7_place.odb tests/scan_shift_tb.sv scripts/scan_netlist.tcl flow/port_nets.tcl
 	@mkdir -p build/scan
 	@NETLIST_ODB=$(SLICE_DIR)/7_place.odb NETLIST_VERILOG=build/scan/tap_slice.v \
 	  $(OPENROAD) -exit -no_init scripts/scan_netlist.tcl > build/scan/netlist.log 2>&1

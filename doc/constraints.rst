@@ -92,13 +92,10 @@ The slice budgets were derived from the first floorplan: slices 1160 um wide
 and 530 um high, a spine of 140 um and channels of 30 um. The trial floorplan
 is wider (slices 1500 x 480 um, spine 290 um, doc/floorplan.rst), which
 lengthens the configuration feed to ``u_slice1`` and ``u_slice2`` to about
-2.3 mm and the chain hop across the spine to about 300 um. The configuration
-budget then keeps about 0.1 ns of margin. At the top's placement (run
-``top-halfsum-290``) the slices' configuration, error and chain inputs have
-2.46, 2.69 and 3.39 ns of setup slack against the slices' placed timing
-views, and their ``rst_n`` pins -0.20 ns. The comparison of each port's flat
-slack with its budget belongs to the flat timing, which is not written yet.
-The budgets are derived again when the outline is fixed at freeze. The figures are
+2.3 mm and the chain hop across the spine to about 300 um. The budgets
+below have not been derived again for the frozen outline (slices
+1500 x 480 um, spine 264.6 um), and flat timing shows that several do not
+fit it (see Flat timing below). The figures are
 slow-corner estimates with the late derate. A scan flop has a clock-to-output
 delay of about 0.4 ns and a setup time of about 0.35 ns. A repeated wire on
 Metal3 or Metal4 (``sg13g2_buf_4`` about every 300 um) costs about 0.8 ns per
@@ -161,3 +158,50 @@ be derived again when the width is frozen.
 
 All minimum delays are 0.0 ns, so hold is checked as if the far side launched
 at the clock edge with no delay.
+
+Flat timing
+-----------
+
+``make flat-timing`` times both levels flat and sets the delay that each
+slice port sees outside its slice beside the budget above. Run on
+``slice-final`` and ``top-final`` (runs/README.rst), mission mode, slow
+corner, worst instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ns)
+     - Outside the slice (ns)
+     - Instances over
+   * - ``psum_*``
+     - 2.5
+     - 4.87
+     - all four
+   * - ``rst_n``
+     - 2.5
+     - 3.68 (flat slack -0.52)
+     - ``u_slice0`` to ``u_slice2``
+   * - ``scan_in``, ``scan_out`` in mission mode
+     - 2.0
+     - about 3.2
+     - all four
+   * - ``err_valid_i``, ``err_real_i``, ``err_imag_i``
+     - 2.0
+     - 2.53
+     - the slices farther from the centre
+   * - ``cfg_*``
+     - 2.5
+     - 2.83
+     - ``u_slice1``, ``u_slice2``
+   * - ``chain_*``
+     - 3.7
+     - 2.94
+     - none
+
+The partial sums need the pair adder and the wire from a pin near the
+middle of each slice. The budget of 2.5 ns leaves the slice 4.3 ns for a
+register and its pin, which takes less than 1 ns, so the split must move
+towards the top. The reset reaches the slices about 1.2 ns later than planned
+and fails flat; the top must register it nearer to the slices, or the budget
+must move. In scan shift only ``rst_n`` misses. Hold is met at every port.

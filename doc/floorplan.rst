@@ -61,30 +61,40 @@ Top
 ---
 
 The die is two slices and a channel wide and two slices and the spine high.
-The channel between the slices of a row is 30 um and holds only repeaters,
-clock buffers and the feeds of the south-edge pins. The spine height follows
-from 58% utilization of the top's own cell area over the spine.
+The channel between the slices of a row is 30 um. The spine height follows
+from 58% utilization of the top's own cell area after scan over the spine,
+rounded up to whole rows. This is the outline of the RTL freeze.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
+   * - slice
+     - 1500 x 480 um (54% of 270,433 um2 of cells after scan)
    * - die width
-     - 2 x 1500 + 30 = 3030 um
+     - 2 x 1500 + 30, rounded to whole sites: 3030 um
    * - spine height
-     - 290 um (481,462 um2 of own cells after scan, 54.8% of the spine)
+     - 264.6 um (462,607 um2 of own cells after scan, 57.7% of the spine)
    * - die height
-     - 2 x 480 + 290, rounded up to whole rows: 1251 um
+     - 2 x 480 + 264.6, rounded up to whole rows: 1225 um
    * - aspect ratio
-     - 2.42:1
+     - 2.47:1
 
 Note that the aspect ratio is above the customer's "about 2:1". With the
 SRAMs side by side the slice cannot be narrower than about 1450 um, and at 54%
 utilization it is then 480 um high. A die of 2:1 at these utilizations would
 need slices of about 1340 x 534 um, which only the stacked arrangement allows,
-and that did not route. The outline is fixed at RTL freeze, and this point is
-open until then.
+and that did not route. This item stays open (signoff/pending).
+
+Standard-cell rows exist only in the spine. The channels carry the feeds of
+the south-edge pins and nothing else, because cells placed there took the
+vertical tracks that the feed needs (run ``top-channel-rows`` in runs/). Every
+net that leaves a slice is driven by a ``sg13g2_buf_4`` at the slice pin, so
+the long wires of the top never load a register inside a slice. Antenna
+diodes (``sg13g2_antennanp``) sit beside every slice input and beside every
+gate that a slice output drives, because the slice abstract has no antenna
+figures.
 
 Pins of the top: ``fe_*`` on the west edge, ``sym_*`` on the east edge,
 ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` on the south edge
@@ -97,11 +107,29 @@ Clock
 -----
 
 There is one clock, ``clk``, from the south edge under the channel between
-``u_slice3`` and ``u_slice2``. Each slice builds its own tree, and the top's
-tree is balanced against the latency of the slices' clock pins that their
-timing views give. Clock gates (``sg13g2_slgcp_1``) sit behind
-``clock_gate`` and are transparent while ``scan_en`` is 1. The clock trees are
-not built yet.
+``u_slice3`` and ``u_slice2``. Each level builds its tree with leaf clusters of
+eight sinks, because the kit limits every net to a fanout of eight, and with
+buffers at most 200 um apart. Clock gates (``sg13g2_slgcp_1``) sit behind
+``clock_gate`` and are transparent while ``scan_en`` is 1.
+
+The slice's tree puts its registers 1.31 to 1.51 ns behind its clock pin at
+the slow corner, and its SRAM clock pins at 1.46 ns. The slice's timing views
+carry this latency as the clock pin's insertion delay, and the top's tree
+builder balances the slices' pins against it. The top's clock stage then
+checks that every slice's registers lie within 0.3 ns of the mean clock
+arrival at the spine's registers, and stops otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, run ``top-early``
+     - Clock arrival
+   * - slice clock pins
+     - 1.15 to 1.25 ns
+   * - slice registers (pin plus 1.37 ns)
+     - 2.52 to 2.62 ns
+   * - spine registers, mean
+     - 2.46 ns
 
 Port budgets
 ------------

@@ -564,3 +564,32 @@ Floorplan and clocking
 
 The die and partition sizes, pin placement, grid and clock tree are in
 doc/floorplan.rst, with the port budgets of the slice.
+
+RTL freeze
+----------
+
+The RTL is frozen. Its last change is commit d11b834 (registered filter
+window, the AGC word power as two half sums), and every layout figure in
+runs/ that names a later commit was built from that RTL. The outline is derived from it and fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - slice width
+     - two SRAMs side by side with their halos, edges and margins
+     - 1500 um
+   * - slice height
+     - 54% of the slice's 270,433 um2 of cells after scan over the core less the SRAMs
+     - 480 um
+   * - spine height
+     - 58% of the top's 462,607 um2 of own cells after scan over the spine
+     - 264.6 um
+   * - die
+     - two slices and a 30 um channel wide, two slices and the spine high
+     - 3030 x 1225 um
+
+After the freeze, a change of the RTL needs a reason from a report, a review
+or a failing test, and its commit message gives that reason.

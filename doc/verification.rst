@@ -299,8 +299,58 @@ and gave it two drivers. Chains 0 and 1, which pass through those flops, then
 stayed unknown (x) for the whole run. scripts/scan_netlist.tcl now renames
 such nets before writing the netlist.
 
-Not yet written: the four-state simulation of the final netlist and flat
-timing across both levels. These need the routed netlists.
+The netlist checks of the final layouts run with ``make signoff`` and can
+be run one by one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Seen to fail
+   * - ``make scan-sim-top``
+     - The same shift through all twenty chains of the assembled netlists
+       (the top's and four copies of the slice's), 775 cycles, without the
+       cells' specify blocks.
+     - With the scan input of one flop of top chain 1 cut in a copy of the
+       netlist it reported ``chain 1 does not repeat its input``.
+   * - ``make xsim-slice``, ``make xsim-top``
+     - Four-state Icarus runs of the final netlists from unknown flops:
+       reset for the specified minimum of one cycle, then 128 cycles with
+       defined inputs (for the top, bubbles and then sample words and a
+       configuration packet). Every control output (``sym_valid_o``,
+       ``sym_tag_o``, ``fe_agc_valid_o``, ``fe_timing_valid_o`` and the
+       outputs that the Reset section defines) must be 0 or 1 in every
+       cycle after reset; ``scan_out`` from cycle 64 (top) or 16 (slice),
+       because chains end on data registers that reset leaves alone.
+     - With ``rst_n`` of ``u_slice2`` cut, ``sym_data_o`` went unknown from
+       cycle 22. A sweep of cut reset pins was caught in 19 of 20 top pins
+       and 21 of 23 slice pins by ``xsim-top``, but in only 3 of 23 by
+       ``xsim-slice``, whose stimulus does not reach the store.
+   * - ``make flat-timing``
+     - OpenSTA on both levels' netlists and parasitics as sign-off extracted
+       them (each slice's read under its instance path), one session per
+       mode and corner (mission and shift, slow and fast). It reports flat
+       slack and, for every slice port bus of every instance, the delay
+       outside the slice against the slice's own budget, counted from the
+       mean clock arrival at that instance's registers. It also gives the
+       clock arrival at the registers of each level.
+     - A tightened hold budget on ``scan_in``, a missing or truncated SPEF,
+       an SPEF of another design and an unreadable SDC line each ended the
+       session with ``flat: FAIL``.
+   * - ``make targets``
+     - The floorplan check on both final databases, the loop count, the
+       clock figures of flat timing and the static IR drop of both sign-off
+       runs added up, each against its target.
+     - With no flat timing and no sign-off run it reported every target that
+       rests on them as not measured and failed.
+
+Known weaknesses of these checks: the netlist simulations do not use the
+cells' specify blocks, so a hold race behind a deeper clock branch would show
+as a short chain rather than pass unseen. The slice's four-state run reaches
+little of the store and the update. The flat timing reads the slice's
+parasitics as extracted alone, so coupling between the top's wires and the
+slice's at the slice edge is not counted.
 
 Known weaknesses
 ----------------

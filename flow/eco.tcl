@@ -7,12 +7,14 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 set reports $out/reports
 
-# Time the routed wires, extracted
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_before.spef
-read_spef -corner slow $out/eco_before.spef
-read_spef -corner fast $out/eco_before.spef
+# Rebuild the global routes, which the resizer reads for the nets it changes
+global_route -allow_congestion
+
+# Time the routed wires, extracted in a session of its own
+exec env EXTRACT_ODB=$out/10_route.odb EXTRACT_SPEF=$out/10_route.spef \
+  openroad -exit -no_init $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+read_spef -corner slow $out/10_route.spef
+read_spef -corner fast $out/10_route.spef
 report_stage_slack "eco before repair"
 
 # Note every cell's place and master, so that only changed cells move and only their nets are rerouted
@@ -21,11 +23,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair on the extracted wires, with room from the fillers
+# Repair on the extracted wires, with room from the fillers.
+# Sign-off's slow corner takes 12% more wire capacitance than this nominal extraction, which read 0.45 ns
+# worse on the slice, and its fast corner 12% less, so both repairs keep a margin.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
-repair_timing -hold -hold_margin 0.02
+
+repair_design
+repair_timing -setup -setup_margin 0.45 -repair_tns 100 -skip_last_gasp -skip_buffering
+repair_timing -hold -hold_margin 0.05
 
 # Legalize the new and resized cells around the unchanged ones
 set locked {}
@@ -64,6 +70,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/eco_antennas.rpt
 
 # Fill the rows again
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}

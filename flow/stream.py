@@ -8,16 +8,21 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 design = os.environ["DESIGN"]
 out_dir = os.environ["OUT_DIR"]
-lefs = os.environ["STREAM_LEFS"].split()
-layouts = os.environ["STREAM_GDS"].split()
+lefs = [os.path.abspath(name) for name in os.environ["STREAM_LEFS"].split()]
+layouts = [os.path.abspath(name) for name in os.environ["STREAM_GDS"].split()]
 
-# Read the DEF with absolute LEF paths, so that no via is lost
+# Read the DEF with absolute LEF paths, because relative ones count from the DEF's folder and a
+# missing LEF loses vias and the size of a macro, which turns an R180 instance about the wrong point
 tech = pya.Technology()
 tech.load(os.path.join(platform, "sg13g2.lyt"))
 options = tech.load_layout_options
 options.lefdef_config.map_file = os.path.join(platform, "sg13g2.map")
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
+missing = [name for name in lefs + layouts if not os.path.exists(name)]
+if missing:
+    print("stream: missing " + " ".join(missing))
+    sys.exit(1)
 layout = pya.Layout()
 layout.read(os.path.join(out_dir, "final.def"), options)
 top_index = layout.cell(design).cell_index()

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every run below was made with ``make`` from the commit named in its record, on
-15 cores with the thread count pinned (4 or 8). Timing is at the slow corner
-(1.08 V, 125 C) with 5% OCV derates, 0.22 ns setup uncertainty and ideal
-clocks, with scan flops in. Hold is at the fast corner before any hold repair.
-No run has reached detailed routing yet, so there is no DRC count.
+Every run below was made with ``make`` on 15 cores with the thread count
+pinned (4, 6 or 8). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+derates and 0.22 ns setup uncertainty, with scan flops in. The first table
+holds the trial runs up to global routing (commit d11b834), with ideal clocks
+and hold before any repair. The second table holds the runs of the first full
+pass, with clock trees, which reach detailed routing and GDS.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +254,229 @@ global-route parasitics the top is at -1.11 ns with 388 overflows::
    * - ``top-halfsum-290`` (power in two half sums)
      - -0.245
      - -2.13
+
+First full pass
+---------------
+
+These runs were made from the RTL of commit d11b834 on the frozen outline
+(slices 1500 x 480 um, spine 264.6 um, die 3030 x 1225 um). Setup and hold
+come from each stage's own timing: placement estimates up to the clock tree,
+global-route estimates at global routing, and the flow's nominal extraction
+(OpenRCX) after detailed routing. Sign-off figures are in the records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - GRT overflow
+     - DRC
+     - Cells
+   * - ``slice-cts-100``
+     - slice
+     - clock tree
+     - -1.015
+     - -9.41
+     - 0.040
+     -
+     -
+     - 29,072
+   * - ``slice-cts-200``
+     - slice
+     - clock tree
+     - -0.026
+     - -0.18
+     - 0.040
+     -
+     -
+     - 29,430
+   * - ``slice-route``
+     - slice
+     - detailed route
+     - -0.886
+     - -37.7
+     - 0.015
+     - 112
+     - 0
+     - about 29,600
+   * - ``slice-final``
+     - slice
+     - GDS, ``signoff run``
+     - -1.338 (sign-off)
+     - -75.7
+     - -0.003
+     - 112
+     - 0
+     - 29,521
+   * - ``top-channel-rows``
+     - top
+     - global route
+     - -4.027
+     - -137.3
+     - -0.383
+     - 7,072
+     -
+     - 40,564
+   * - ``top-early``
+     - top
+     - detailed route
+     - 0.010
+     - 0.0
+     - 0.038
+     - 0
+     - 0
+     - about 41,800
+   * - ``top-final``
+     - top
+     - GDS, ``signoff run``
+     - TOP_SETUP_ROW
+     - TOP_TNS_ROW
+     - TOP_HOLD_ROW
+     - 0
+     - 0
+     - TOP_CELLS_ROW
+
+slice-cts-100 and slice-cts-200
+-------------------------------
+
+The first clock tree, with buffers every 100 um, put the slice's registers
+0.88 to 2.08 ns behind the clock pin. Setup repair after the tree then strung
+37 ``rebuffer`` cells in series on a side branch of one path, which became the
+worst path at -1.01 ns::
+
+    4.15 ^ rebuffer14973/X (sg13g2_buf_1)
+    ...
+    8.21 ^ rebuffer14937/X (sg13g2_buf_1)
+
+With buffers at most 200 um apart the registers sit 1.31 to 1.51 ns behind
+the pin, and the SRAM clocks at 1.46 ns, so the skew fell to 0.2 ns. The
+clock stage now removes every string of three or more rebuffer cells after
+the first repair and repairs again without buffering::
+
+    repair: removing 120 rebuffer cells in chains
+    cts: setup WNS -0.026 ns, TNS -0.18 ns at slow, hold WNS 0.040 ns at fast, 0.052 ns at slow
+
+Hold is repaired at both corners, 170 buffers, most of them on the SRAM
+inputs, which need about 0.8 ns of hold at the slow corner. The same removal
+after global routing crashed the resizer (signal 11), so the global-route
+stage sizes gates only.
+
+top-channel-rows and top-early
+------------------------------
+
+With rows in the 30 um channels, the placer filled them with logic and
+global routing overflowed 7,072 times, most of it in both channels and along
+the south edge, on the ``scan_in`` and ``scan_out`` nets of the south-edge
+feed (1,486 and 981 of the overflowing gcells). The top now keeps rows in the
+spine only (254 rows removed), and the same netlist routes globally without
+overflow::
+
+    Total           610575        238719           39.10%             0 /  0 /  0
+
+The run ``top-early`` was built from the slice's views of its clock-tree
+database (``slice-cts-200``), so that the top's flow could be run while the
+slice was routed. Its tree puts the slice pins at 1.15 to 1.25 ns and their
+registers 0.06 to 0.16 ns after the spine's mean of 2.46 ns. Detailed routing
+ended with no violation, and the extracted top met setup (+0.010 ns) and hold
+(+0.038 ns). Flat timing on the placed databases showed a slice register that
+drove both a coefficient and the long wire to the top's ``scan_out`` pin,
+which the slice's own timing saw as 30 fF, and which cost -1.08 ns inside the
+slice. Every net that leaves a slice is now driven by a buffer at the slice
+pin (451 buffers), which ``top-early`` already has.
+
+slice-route
+-----------
+
+Global routing left 112 overflows, spread over the middle of the slice on
+Metal3. Detailed routing started at 11,182 violations and ended with none
+after fourteen iterations, mostly Metal2 spacing and shorts at the pins::
+
+    Metal Spacing     1416     44      7
+    Short             1266   1078     70
+
+The flow's extraction read -0.886 ns of setup and +0.015 ns of hold. A full
+``signoff run`` on this database read -1.338 ns of setup and -0.003 ns of hold
+(two SRAM data inputs at the fast corner), and failed these checks besides:
+
+- 9,210 Metal2 and 620 Metal3 minimum-area errors. The final stage extracted
+  before it wrote the database, and extraction drops the router's patches.
+  The final stage now writes first, and the ECO stage extracts in a session
+  of its own.
+- 20 nets over the antenna ratio on Metal3 (up to 347 against 200).
+- Seven clock pins with 278 ps of slew at the typical corner (limit 150), all
+  on one leaf net of 570 um.
+- Equivalence and the RTL check, which compared the scan paths. The scan that
+  the flow inserts is now listed under ``[[inserted]]``.
+
+ECO on the routed databases
+---------------------------
+
+The ECO stage repairs on the extracted wires with 0.45 ns of setup margin and
+0.05 ns of hold margin, because sign-off's slow corner reads about 0.45 ns
+worse than the flow's nominal extraction and its fast corner takes 12% less
+wire capacitance. It took four attempts to run:
+
+- The resizer needs global routes for the nets it changes (RSZ-0074), which a
+  routed database does not hold, so the stage routes globally first.
+- Repair of antennas on the detailed routes, followed by a second detailed
+  route, stopped with DRT-0352 (congested guides) after 45 diodes. The stage
+  no longer repairs antennas.
+- ``repair_clock_nets`` with a 150 um limit inserted ``sg13g2_buf_1`` cells
+  into the clock trees (281 in 153 nets at the top), and the top's registers
+  then sat up to 6.7 ns behind the clock pin (-2.29 ns of setup). It is no
+  longer called, so the slice's long leaf net stays.
+- The router reads its own off-grid pin access back as non-orthogonal wires
+  (DRT-1010) and reroutes those nets, which is harmless but slow.
+
+slice-final
+-----------
+
+The slice's final database is the routed one of ``slice-route``; the final
+stage now writes the database before it extracts. A full ``signoff run``
+passed 24 checks, LVS, DRC, routing, the grid and the IR drop (0.153%) among
+them, and failed four::
+
+    SIGNOFF FAIL tap_slice (not signed off): 24 passed; failed: antenna, slack, clocks, electrical
+
+- slack: setup -1.338 ns on 198 endpoints of the coefficient update, hold
+  -0.003 ns on two SRAM data inputs at the fast corner.
+- antenna: 20 nets, worst ratio 347 against 200.
+- clocks: 278 ps of slew on seven clock pins of one leaf net at typical.
+- electrical: three pins over the slew limit and six over the capacitance
+  limit at the slow corner.
+
+The ECO run on this database (sizing on the extracted wires with 0.45 ns of
+margin, hold buffers, rerouting of 1,166 nets) predicted -0.16 ns with the
+margin but read -2.56 ns and -0.24 ns of hold after the reroute, because a
+new fanout buffer's net and a clock leaf took long detours through the
+crowded middle of the slice. The pass keeps the database before the ECO.
+
+top-final
+---------
+
+The top was built again from synthesis on the routed slice's views, with one
+row of the spine kept clear of each slice row. In ``top-early`` the spine's
+outermost rails lay on the slice edge, touched the slices' Metal1
+obstruction (four shorts at sign-off) and got no via to the straps, and the
+static drop on them reached 7.7% of VDD. The top's tree now puts the slices'
+registers 0.003 to 0.050 ns after the spine's mean of 2.698 ns::
+
+    clock: u_slice0 pin at 1.306 ns, registers at 2.743 ns, +0.044 ns from the spine's mean 2.698 ns
+    clock: u_slice3 pin at 1.265 ns, registers at 2.702 ns, +0.003 ns from the spine's mean 2.698 ns
+
+Global routing had no overflow, detailed routing ended with no violation, and
+the flow's extraction read -0.208 ns of setup and +0.041 ns of hold.
+TOP_SIGNOFF_PARAGRAPH
+
+Flat timing of ``slice-final`` and ``top-final`` together, on the parasitics
+that sign-off extracted, gives -1.346 ns of setup (inside ``u_slice1``, the
+slice's own worst path) and -0.014 ns of hold at an SRAM input. The clock
+reaches the registers of every level within 0.25 ns of each other at the slow
+corner. Of the slice ports, the partial sums (4.9 ns outside against 2.5),
+``rst_n`` (3.7 ns against 2.5, with -0.52 ns of flat slack), the scan ports in
+mission mode, the error inputs of the far slices and some configuration
+inputs miss their budgets, 45 port buses in all (doc/constraints.rst).

@@ -6,6 +6,13 @@ synth = "build/tap_slice/1_synth.v"
 odb = "build/tap_slice/final.odb"
 gds = "build/tap_slice/final.gds"
 
+# Scan flops and chains are stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan stage swaps every flop for a scan flop and stitches the chains by placement after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tap_slice.func.sdc"]

@@ -24,12 +24,14 @@ foreach slice [get_cells -filter "ref_name == tap_slice" *] {
   puts "macros: $name at $x $y $orientation"
 }
 
-# Keep rows only in the spine. Cells in the channels took the vertical tracks that the south-edge
-# feed needs to reach the spine, and global routing overflowed along both channels.
+# Keep rows only in the spine, one row clear of the slices. Cells in the channels took the vertical tracks
+# that the south-edge feed needs to reach the spine, and global routing overflowed along both channels.
+# A rail on the slice edge touches the slice's obstruction and gets no via to the straps.
 cut_rows -halo_width_x 0 -halo_width_y 0
 set block [ord::get_db_block]
-set spine_bottom [[[$block findInst u_slice3] getBBox] yMax]
-set spine_top [[[$block findInst u_slice0] getBBox] yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spine_bottom [expr {[[[$block findInst u_slice3] getBBox] yMax] + $row_height}]
+set spine_top [expr {[[[$block findInst u_slice0] getBBox] yMin] - $row_height}]
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -50,7 +52,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tap_slice" *] 
   set name [regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _]
   insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name slice_out_$name -net_name slice_out_$name
+    -buffer_name slice_out_$name -net_name slice_pin_$name
 
   # Leave the buffer to the placer, which keeps it near the pin
   set driver [[sta::sta_to_db_net $net] getFirstOutput]

@@ -1,0 +1,27 @@
+name,figure,value
+tap_slice,bench_acquire32_error1_db,-29
+tap_slice,bench_acquire64_error1_db,-33.6
+tap_slice,bench_bubbles_packets_error1_db,-30.4
+tap_slice,bench_carrier_offset_error1_db,-27.9
+tap_slice,bench_carrier_offset_error2_db,-30.2
+tap_slice,bench_clear_acquire_error1_db,-28.2
+tap_slice,bench_clear_acquire_error2_db,-26.7
+tap_slice,bench_cycles,6025
+tap_slice,bench_mode_change_error1_db,-31
+tap_slice,bench_mode_change_error2_db,-26.4
+tap_slice,bench_sustained_from_ns,19085.4
+tap_slice,bench_sustained_to_ns,43686.5
+tap_slice,bench_symbols_per_cycle,2
+tap_slice,bench_workload_error1_db,-28.1
+tap_slice,cell_area_um2,335666
+tap_slice,core_area_um2,692500
+tap_slice,die_area_um2,720000
+tap_slice,excepted_endpoints,0
+tap_slice,exceptions,2
+tap_slice,hold_slack_ns,-0.003215
+tap_slice,period_ns,7.272
+tap_slice,power_mw,53.9915
+tap_slice,setup_slack_ns,-1.3377
+tap_slice,synth_cells,23656
+tap_slice,timed_endpoints,3874
+tap_slice,wire_length_um,1.18695e+06

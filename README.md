@@ -9,42 +9,45 @@ two 10-bit complex symbols per clock (275 Msym/s). The design has four
 hardened tap-slice partitions (`tap_slice`, two 256x32 two-port SRAMs each)
 and the top (`jaluit_eq`) that sums, derotates, slices and forms the error.
 
-![Placed top level](runs/jaluit_eq_placed.png)
+![Routed top level](runs/jaluit_eq_routed.png)
 
-The picture shows the placed top level (run `top-halfsum-290`): the four
-slices as grey blocks in two rows, the top's own cells in the spine between
-them, and the clock and scan feeds in the channels.
+The picture is the top's GDS (run `top-final` in runs/README.rst): the four
+slices in two rows with their SRAMs (yellow) along the outer edges, and the
+top's own logic in the spine between them.
 
-**Status: not signed off.** The design is at the trial-netlist stage. The RTL
-passes its testbench, coverage and mutants, and both levels are placed, but
-no clock tree, detailed routing, GDS or full `signoff run` exists yet.
+**Status: not signed off.** Both levels reach GDS and a full `signoff run`.
+Neither passes: every check that fails, and every target that the project's
+own scripts miss, stands in `signoff/pending` with its figure. The RTL is
+frozen (doc/spec.rst, RTL freeze) on the outline below.
 
 ## Targets and results
 
-Figures come from the runs `slice-hier-480` and `top-halfsum-290` recorded
-in `runs/README.rst`, both made on the tree of commit d11b834, whose RTL,
-constraints and flow are unchanged since, and from `signoff run --only` on
-the RTL.
+The layout figures come from the runs `slice-final` and `top-final`
+(runs/README.rst), built by `make` from this commit on the RTL of commit
+d11b834, and from full `signoff run`s of both levels on them. Flat timing and
+the other own checks were run on the same databases.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | 2.0 symbols per clock | 2.000 | bench `workload` |
 | Error loop | at most 16 cycles | 15 | `scripts/loop_count.py` |
 | Coefficient accumulate | one cycle | one cycle | `scripts/loop_count.py` |
-| Bench on RTL | all runs pass | 12 of 12 | `signoff --only bench` |
-| Coverage | 90% lines and branches | passed | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | passed, 2 survivors | `signoff --only mutants` |
-| Setup, slice, slow corner | 0 ns | -0.13 ns placed, -1.30 ns at global route | `slice-hier-480` |
-| Setup, top, slow corner | 0 ns | -0.245 ns placed, -1.11 ns at global route | `top-halfsum-290` |
-| Hold, fast corner | 0 ns | not repaired yet (-0.27 ns slice, -1.38 ns top) | `slice-hier-480`, `top-halfsum-290` |
-| Slice utilization | 54% | 54% of the scanned netlist, 62.2% placed | `slice-hier-480` |
-| Spine utilization | 58% | 54.8% of the scanned netlist, 55.9% placed | `top-halfsum-290` |
-| Outline | about 2:1 | 3030 x 1251 um, 2.42:1 (open) | `doc/floorplan.rst` |
-| Channels between slices | at most 30 um | 30 um | `doc/floorplan.rst` |
-| Full scan, slice | every flop on 4 chains | 868 of 868 flops flushed in simulation | `make scan-sim-slice` |
-| Full scan, top | every own flop on 4 chains | 4 chains of 643 flops stitched, not simulated | `top-halfsum-290` |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Bench, coverage, mutants | pass | pass at both levels | `signoff run` |
+| Setup, slow corner, slice | 0 ns | -1.338 ns (198 endpoints) | `signoff run`, slice |
+| Setup, slow corner, top | 0 ns | TOP_SETUP | `signoff run`, top, slice by its views |
+| Hold, fast corner | 0 ns | slice -0.003 ns, top TOP_HOLD | `signoff run` |
+| Flat timing, both levels | 0 ns | setup -1.346 ns, hold -0.014 ns | `make flat-timing` |
+| Slice ports within budget | every port, every instance | 45 port buses over in mission mode | `make flat-timing` |
+| Slice utilization | 54% at freeze | 54% of the scanned netlist, 67.1% of the final layout | `make targets` |
+| Spine utilization | 58% at freeze | 57.7% of the scanned netlist, 67.8% of the final layout | `make targets` |
+| Outline | about 2:1 | 3030 x 1225 um, 2.47:1 (missed) | `make targets` |
+| Channels between slices | at most 30 um | 29.76 um | `make targets` |
+| Clock across levels | balanced | register means 2.42 to 2.66 ns at slow, skew 0.55 ns | `make targets` |
+| Static IR drop | 3%, 1.5% per level | slice 0.153%, top TOP_IR | `signoff run` |
+| Full scan | every flop, 20 chains | 6,059 of 6,059 flops flushed | `make scan-sim-top` |
+| No unknown control output after reset | both levels | 0 unknown | `make xsim-slice`, `make xsim-top` |
+| DRC, LVS | clean | slice clean; top TOP_DRC | `signoff run` |
+| Antennas | clean | slice 20 nets over; top TOP_ANT | `signoff run` |
 
 ## Layout of the repository
 
@@ -52,19 +55,19 @@ the RTL.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, SRAM and clock gate behind wrappers |
 | `model/` | cycle-exact reference model (Python) |
-| `tb/`, `tests/` | self-checking testbench, case generator and generated cases |
+| `tb/`, `tests/` | self-checking testbench, case generator and generated cases, netlist benches |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `Makefile` | Yosys and OpenROAD stages with one checkpoint each |
-| `scripts/` | loop count, floorplan check, layout pictures, landing checks |
-| `signoff/`, `design.json`, `designs/` | sign-off configurations and the locked limits |
+| `flow/`, `Makefile` | Yosys, OpenROAD and KLayout stages with one checkpoint each |
+| `scripts/` | loop count, floorplan check, flat timing, targets, layout pictures, landing checks |
+| `signoff/`, `design.json`, `designs/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, constraints, verification, design review |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run tables, run records, sign-off figures and layout pictures |
 
 ## Tools
 
 The installed `signoff` command is the project's sign-off, and only its
 SIGNOFF PASS counts. Building needs Yosys (with `read_slang`), OpenROAD,
-Verilator, Icarus Verilog, KLayout's Python module (for pictures) and
+OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module and
 Python 3, all as installed on the project's machines, with the IHP SG13G2
 kit in `$PDK_ROOT` and the OpenROAD flow scripts' platform files in
 `$FLOW_HOME`.
@@ -78,28 +81,39 @@ The test command, which CI runs:
 It runs, and counts, the function checks of both levels
 (`signoff run --only lock,design,bench,coverage,mutants`), the loop count,
 the slice flow through placement with its floorplan check and scan shift
-simulation, `signoff run
---early` on the placed slice and on the synthesized top, and the slice
-abstract that the top reads.
+simulation, `signoff run --early` on the placed slice and on the synthesized
+top, and the slice abstract that the top reads.
 
-Other targets: `make grt-slice`, `make place-top`, `make grt-top`,
-`make check-top`, `make pictures`, and `python3 tests/gen_cases.py --jobs 3`
-to regenerate the bench cases from the model. `build/` holds every result
-and can be deleted at any time.
+The whole design, from a clean checkout to GDS, the sign-off runs of both
+levels and the project's own checks:
+
+    make signoff
+
+It builds the slice (`make final-slice`), its views (`make abstract-slice`,
+one corner a session), the top (`make final-top`), then runs `signoff run`
+on both levels, `make flat-timing`, the netlist simulations and
+`make targets`. `make handoff` collects the hand-off views (GDS, netlists,
+SPEF, SDC, the slice's LEF and Liberty) in `build/handoff`. Every stage of a
+level can be built alone (`make place-slice`, `make route-top` and so on), and
+`build/` can be deleted at any time. `make eco-slice` and `make eco-top` run
+the timing ECO on a routed database, which the runs so far do not use
+(runs/README.rst).
 
 ## Open items
 
-- Clock trees, hold repair, detailed routing, antennas, grid analysis, GDS,
-  hand-off views and the full `signoff run` at both levels are not built yet.
-- Setup is met within 2% (slice) and 4% (top) of the period at placement,
-  but not at global route (runs/README.rst).
-- The die is 2.42:1, above "about 2:1", because the SRAMs had to move side by
+- Setup: the slice misses by 1.34 ns at sign-off on its coefficient update
+  paths. The ECO stage on the routed database rerouted with detours and read
+  -2.56 ns, so the pass keeps the routed database.
+- Slice port budgets, derived from the first floorplan, do not fit the
+  frozen one: the partial sums need about 4.9 ns outside the slice against
+  2.5, and the reset about 3.7 against 2.5, with -0.52 ns of flat slack on
+  the slices' `rst_n`. They must be derived again (doc/constraints.rst).
+- Antennas: 20 slice nets over the ratio. Diodes come from global routes only.
+- One slice clock leaf of 570 um gives 278 ps of clock slew at typical.
+- The die is 2.47:1, above "about 2:1", because the SRAMs had to move side by
   side to route (doc/floorplan.rst, doc/design_review.rst T1).
 - Each slice has about 24,000 logic cells and the top about 38,000, against
   estimates of 18,000 and 15,000.
-- Flat timing across both levels, the four-state simulation of the final
-  netlist and the scan shift simulation of the top are not written yet. The
-  slice's scan shift simulation passes (868 of 868 flops).
 - Two mutants survive: an inverted reset value of the store's read address,
   which the fill counter masks, and one bit of a margin whose comparison with
   zero reads only the sign. Neither can change an output.
