@@ -333,12 +333,12 @@ global-route estimates at global routing, and the flow's nominal extraction
    * - ``top-final``
      - top
      - GDS, ``signoff run``
-     - TOP_SETUP_ROW
-     - TOP_TNS_ROW
-     - TOP_HOLD_ROW
+     - -0.496 (sign-off)
+     - -2.76
+     - 0.037
      - 0
      - 0
-     - TOP_CELLS_ROW
+     - 41,637
 
 slice-cts-100 and slice-cts-200
 -------------------------------
@@ -470,7 +470,28 @@ registers 0.003 to 0.050 ns after the spine's mean of 2.698 ns::
 
 Global routing had no overflow, detailed routing ended with no violation, and
 the flow's extraction read -0.208 ns of setup and +0.041 ns of hold.
-TOP_SIGNOFF_PARAGRAPH
+A full ``signoff run`` of the top passed placement, grid, routing, IR
+(0.18% on VDD, so 0.33% with the slice's 0.153%), clocks, equivalence and
+the netlist simulations, and failed these::
+
+    FAIL  antenna      0 of 1 items passed, 37 s
+    FAIL  electrical   16 of 19 items passed, 68 s
+    FAIL  slack        29 of 30 items passed, 69 s
+    FAIL  rtl          5 of 6 items passed, 219 s
+    ERROR lvs          10 of 11 items passed, 308 s
+
+Setup misses by 0.496 ns on 24 endpoints, the slicer's configuration
+registers behind their clock gate. Hold is met (+0.037 ns). LVS could not
+judge the slice instances, because the configuration named no GDS for the
+slice macro; with it named, ``signoff run --only lvs`` passes 10 of 10 items.
+The RTL check finds 119 registers whose next state differs, all behind 73 RTL
+registers that synthesis merged or recoded. Two nets break the antenna rule,
+eight pins exceed the capacitance limit, and 84 output ports have no port
+buffer. The design rule check of the whole
+die ran its decks for more than 50 minutes and was stopped before it ended,
+so this run has no DRC result and no verdict, and the checks after it
+(levels, goals and the record of figures) did not run. Two of its six extra
+decks had finished with no violation.
 
 Flat timing of ``slice-final`` and ``top-final`` together, on the parasitics
 that sign-off extracted, gives -1.346 ns of setup (inside ``u_slice1``, the

@@ -24,6 +24,7 @@ sdc = ["constraints/jaluit_eq.shift.sdc"]
 [[macro]]
 name = "tap_slice"
 lef = "build/tap_slice/tap_slice.lef"
+gds = "build/tap_slice/final.gds"
 lib = { slow = "build/tap_slice/tap_slice_slow.lib", typical = "build/tap_slice/tap_slice_typ.lib", fast = "build/tap_slice/tap_slice_fast.lib" }
 
 [[timing.port]]

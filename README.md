@@ -15,9 +15,12 @@ The picture is the top's GDS (run `top-final` in runs/README.rst): the four
 slices in two rows with their SRAMs (yellow) along the outer edges, and the
 top's own logic in the spine between them.
 
-**Status: not signed off.** Both levels reach GDS and a full `signoff run`.
-Neither passes: every check that fails, and every target that the project's
-own scripts miss, stands in `signoff/pending` with its figure. The RTL is
+**Status: not signed off.** Both levels reach GDS. The slice's full
+`signoff run` ends SIGNOFF FAIL on four checks; the top's full run was
+stopped during its design rule check after 50 minutes, with five checks
+failed before it. Every check that fails or has no result, and every target
+that the project's own scripts miss, stands in `signoff/pending` with its
+figure. The RTL is
 frozen (doc/spec.rst, RTL freeze) on the outline below.
 
 ## Targets and results
@@ -34,8 +37,8 @@ the other own checks were run on the same databases.
 | Coefficient accumulate | one cycle | one cycle | `scripts/loop_count.py` |
 | Bench, coverage, mutants | pass | pass at both levels | `signoff run` |
 | Setup, slow corner, slice | 0 ns | -1.338 ns (198 endpoints) | `signoff run`, slice |
-| Setup, slow corner, top | 0 ns | TOP_SETUP | `signoff run`, top, slice by its views |
-| Hold, fast corner | 0 ns | slice -0.003 ns, top TOP_HOLD | `signoff run` |
+| Setup, slow corner, top | 0 ns | -0.496 ns (24 endpoints) | `signoff run`, top, slice by its views |
+| Hold, fast corner | 0 ns | slice -0.003 ns, top +0.037 ns | `signoff run` |
 | Flat timing, both levels | 0 ns | setup -1.346 ns, hold -0.014 ns | `make flat-timing` |
 | Slice ports within budget | every port, every instance | 45 port buses over in mission mode | `make flat-timing` |
 | Slice utilization | 54% at freeze | 54% of the scanned netlist, 67.1% of the final layout | `make targets` |
@@ -43,11 +46,11 @@ the other own checks were run on the same databases.
 | Outline | about 2:1 | 3030 x 1225 um, 2.47:1 (missed) | `make targets` |
 | Channels between slices | at most 30 um | 29.76 um | `make targets` |
 | Clock across levels | balanced | register means 2.42 to 2.66 ns at slow, skew 0.55 ns | `make targets` |
-| Static IR drop | 3%, 1.5% per level | slice 0.153%, top TOP_IR | `signoff run` |
+| Static IR drop | 3%, 1.5% per level | slice 0.153%, top 0.18%, 0.33% together | `signoff run` |
 | Full scan | every flop, 20 chains | 6,059 of 6,059 flops flushed | `make scan-sim-top` |
 | No unknown control output after reset | both levels | 0 unknown | `make xsim-slice`, `make xsim-top` |
-| DRC, LVS | clean | slice clean; top TOP_DRC | `signoff run` |
-| Antennas | clean | slice 20 nets over; top TOP_ANT | `signoff run` |
+| DRC, LVS | clean | slice clean; top LVS clean, DRC not finished (stopped after 50 minutes) | `signoff run` |
+| Antennas | clean | slice 20 nets over; top 2 nets over | `signoff run` |
 
 ## Layout of the repository
 
@@ -108,7 +111,12 @@ the timing ECO on a routed database, which the runs so far do not use
   frozen one: the partial sums need about 4.9 ns outside the slice against
   2.5, and the reset about 3.7 against 2.5, with -0.52 ns of flat slack on
   the slices' `rst_n`. They must be derived again (doc/constraints.rst).
-- Antennas: 20 slice nets over the ratio. Diodes come from global routes only.
+- Top: setup misses by 0.496 ns into the slicer's configuration registers,
+  84 outputs have no port buffer, the RTL check finds registers that
+  synthesis recoded in the error unit, and the design rule check of the whole
+  die has not finished within a session (more than 50 minutes).
+- Antennas: 20 slice nets and 2 top nets over the ratio. Diodes come from
+  global routes only.
 - One slice clock leaf of 570 um gives 278 ps of clock slew at typical.
 - The die is 2.47:1, above "about 2:1", because the SRAMs had to move side by
   side to route (doc/floorplan.rst, doc/design_review.rst T1).
