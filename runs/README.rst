@@ -488,10 +488,10 @@ The RTL check finds 119 registers whose next state differs, all behind 73 RTL
 registers that synthesis merged or recoded. Two nets break the antenna rule,
 eight pins exceed the capacitance limit, and 84 output ports have no port
 buffer. The design rule check of the whole
-die ran its decks for more than 50 minutes and was stopped before it ended,
-so this run has no DRC result and no verdict, and the checks after it
-(levels, goals and the record of figures) did not run. Two of its six extra
-decks had finished with no violation.
+die was stopped after 82 minutes with one of its eight rule decks
+unfinished; the seven others found no violation. The run therefore has no
+DRC result and no verdict, and the checks after it (levels, goals and the
+record of figures) did not run.
 
 Flat timing of ``slice-final`` and ``top-final`` together, on the parasitics
 that sign-off extracted, gives -1.346 ns of setup (inside ``u_slice1``, the

@@ -17,8 +17,8 @@ top's own logic in the spine between them.
 
 **Status: not signed off.** Both levels reach GDS. The slice's full
 `signoff run` ends SIGNOFF FAIL on four checks; the top's full run was
-stopped during its design rule check after 50 minutes, with five checks
-failed before it. Every check that fails or has no result, and every target
+stopped during its design rule check after 82 minutes, with five checks
+failed before it and seven of its eight rule decks finished clean. Every check that fails or has no result, and every target
 that the project's own scripts miss, stands in `signoff/pending` with its
 figure. The RTL is
 frozen (doc/spec.rst, RTL freeze) on the outline below.
@@ -49,7 +49,7 @@ the other own checks were run on the same databases.
 | Static IR drop | 3%, 1.5% per level | slice 0.153%, top 0.18%, 0.33% together | `signoff run` |
 | Full scan | every flop, 20 chains | 6,059 of 6,059 flops flushed | `make scan-sim-top` |
 | No unknown control output after reset | both levels | 0 unknown | `make xsim-slice`, `make xsim-top` |
-| DRC, LVS | clean | slice clean; top LVS clean, DRC not finished (stopped after 50 minutes) | `signoff run` |
+| DRC, LVS | clean | slice clean; top LVS clean; DRC: 7 of 8 rule decks clean, one unfinished after 82 minutes | `signoff run` |
 | Antennas | clean | slice 20 nets over; top 2 nets over | `signoff run` |
 
 ## Layout of the repository
@@ -113,8 +113,8 @@ the timing ECO on a routed database, which the runs so far do not use
   the slices' `rst_n`. They must be derived again (doc/constraints.rst).
 - Top: setup misses by 0.496 ns into the slicer's configuration registers,
   84 outputs have no port buffer, the RTL check finds registers that
-  synthesis recoded in the error unit, and the design rule check of the whole
-  die has not finished within a session (more than 50 minutes).
+  synthesis recoded in the error unit, and one rule deck of the design rule check of the whole die did not
+  finish in 82 minutes.
 - Antennas: 20 slice nets and 2 top nets over the ratio. Diodes come from
   global routes only.
 - One slice clock leaf of 570 um gives 278 ps of clock slew at typical.
