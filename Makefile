@@ -63,14 +63,14 @@ PREVIOUS_final := route
 PREVIOUS_eco := route
 
 # Scripts that each stage runs
-SCRIPTS_synth = flow/synth.tcl flow/abc.script flow/netlist.tcl flow/common.tcl
+SCRIPTS_synth = flow/synth.tcl $(wildcard flow/$(1)/synth.tcl) flow/abc.script flow/netlist.tcl flow/common.tcl
 SCRIPTS_scan = flow/scan.tcl flow/common.tcl
 SCRIPTS_floorplan = flow/$(1)/floorplan.tcl flow/common.tcl
 SCRIPTS_macros = flow/$(1)/macros.tcl flow/common.tcl
 SCRIPTS_pins = flow/$(1)/pins.tcl flow/common.tcl
 SCRIPTS_pdn = flow/$(1)/pdn.tcl flow/common.tcl
 SCRIPTS_place = flow/place.tcl flow/scan_chains.tcl flow/$(1)/routing.tcl flow/common.tcl
-SCRIPTS_cts = flow/cts.tcl $(wildcard flow/$(1)/clock.tcl) $(LATENCY_$(1)) flow/$(1)/routing.tcl flow/common.tcl
+SCRIPTS_cts = flow/cts.tcl $(wildcard flow/$(1)/clock.tcl) $(wildcard flow/$(1)/ports.tcl) $(LATENCY_$(1)) flow/$(1)/routing.tcl flow/common.tcl
 SCRIPTS_grt = flow/grt.tcl $(wildcard flow/$(1)/diodes.tcl) flow/$(1)/routing.tcl flow/common.tcl
 SCRIPTS_route = flow/route.tcl flow/$(1)/routing.tcl flow/common.tcl
 SCRIPTS_eco = flow/eco.tcl flow/extract.tcl flow/$(1)/routing.tcl flow/common.tcl

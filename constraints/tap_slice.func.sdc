@@ -15,7 +15,7 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] tap_slice.interface.sdc]
 
 # Scan ports at the functional clock
-set_input_delay {*}$outside -max 2.0 [get_ports scan_in*]
+set_input_delay {*}$outside -max 3.5 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 2.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 3.5 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

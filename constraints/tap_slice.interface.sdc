@@ -17,16 +17,20 @@ set_output_delay {*}$outside -max 3.7 [get_ports {chain_lane_o chain_sample_o*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {chain_lane_o chain_sample_o*}]
 
 # Partial sums to the pair adders
-set_output_delay {*}$outside -max 2.5 [get_ports psum_*]
+set_output_delay {*}$outside -max 5.0 [get_ports psum_*]
 set_output_delay {*}$outside -min 0.0 [get_ports psum_*]
 
 # Error broadcast
-set_input_delay {*}$outside -max 2.0 [get_ports err_*]
+set_input_delay {*}$outside -max 3.1 [get_ports err_*]
 set_input_delay {*}$outside -min 0.0 [get_ports err_*]
 
-# Configuration, reset and scan enable
-set_input_delay {*}$outside -max 2.5 [get_ports {cfg_* rst_n scan_en}]
-set_input_delay {*}$outside -min 0.0 [get_ports {cfg_* rst_n scan_en}]
+# Configuration
+set_input_delay {*}$outside -max 3.0 [get_ports cfg_*]
+set_input_delay {*}$outside -min 0.0 [get_ports cfg_*]
+
+# Reset and scan enable
+set_input_delay {*}$outside -max 4.0 [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -min 0.0 [get_ports {rst_n scan_en}]
 
 # Slice index, tied at the top, so it never switches after power-up
 set_input_delay {*}$outside -max 0.5 [get_ports slice_index*]

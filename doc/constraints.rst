@@ -88,73 +88,70 @@ so that the last flop of every chain stays constrained.
 Slice budgets
 -------------
 
-The slice budgets were derived from the first floorplan: slices 1160 um wide
-and 530 um high, a spine of 140 um and channels of 30 um. The trial floorplan
-is wider (slices 1500 x 480 um, spine 290 um, doc/floorplan.rst), which
-lengthens the configuration feed to ``u_slice1`` and ``u_slice2`` to about
-2.3 mm and the chain hop across the spine to about 300 um. The budgets
-below have not been derived again for the frozen outline (slices
-1500 x 480 um, spine 264.6 um), and flat timing shows that several do not
-fit it (see Flat timing below). The figures are
-slow-corner estimates with the late derate. A scan flop has a clock-to-output
-delay of about 0.4 ns and a setup time of about 0.35 ns. A repeated wire on
-Metal3 or Metal4 (``sg13g2_buf_4`` about every 300 um) costs about 0.8 ns per
-mm. Every input is driven by ``sg13g2_buf_4``. One set of delays and one pin
-placement serve all four instances, because the lower row is the upper row
-turned by 180 degrees and every hop has the same length in both rows.
+The first slice budgets came from the first floorplan (slices 1160 um wide
+and 530 um high, a spine of 140 um). They were derived again for the frozen
+outline (slices 1500 x 480 um, spine 264.6 um, doc/floorplan.rst) from the
+delays that flat timing measured outside each slice port on runs
+``slice-final`` and ``top-final`` (see Flat timing below), worst instance,
+slow corner, with the late derate. Each budget covers the worst measured
+outside delay, and the slice keeps what the period leaves: 7.272 - 0.22 ns of
+uncertainty - the budget. A scan flop has a clock-to-output delay of about
+0.4 ns and a setup time of about 0.35 ns. Every input is driven by
+``sg13g2_buf_4``. One set of delays and one pin placement serve all four
+instances, because the lower row is the upper row turned by 180 degrees and
+every hop has the same length in both rows.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Delay (ns, min / max)
-     - Outside the slice
+     - Outside the slice, measured flat
+     - Left inside the slice
    * - ``chain_lane_i``, ``chain_sample_i``
      - input 0.0 / 3.7
-     - Register and output path of the previous slice (3.3), hop of at most
-       300 um along the spine edge or across the spine (0.4)
+     - 2.34 (register and output path of the previous slice, and the hop)
+     - 3.35 to the history register beside the pins
    * - ``chain_lane_o``, ``chain_sample_o``
      - output 0.0 / 3.7
-     - Hop (0.4), input path of the next slice up to its register (3.3)
+     - 2.94 (hop and input path of the next slice)
+     - 3.35 from the history register to the east pins
    * - ``psum_real0_o`` to ``psum_imag1_o``
-     - output 0.0 / 2.5
-     - Wire to the pair adder below the pins (0.1), 15-bit adder (1.5),
-       setup of the pair-sum register (0.35), margin (0.55)
+     - output 0.0 / 5.0
+     - 4.87 (wire from the pin across the spine, 15-bit pair adder, setup)
+     - 2.05 for the partial-sum register and its wire to the pins
    * - ``err_valid_i``, ``err_real_i``, ``err_imag_i``
-     - input 0.0 / 2.0
-     - Broadcast register at the centre (0.4), about 670 um to the pins of
-       the farthest slice (0.55), split to four slices (0.2), margin (0.85)
+     - input 0.0 / 3.1
+     - 3.05 (broadcast register at the centre, wire to the farthest slice)
+     - 3.95 to the error input register
    * - ``cfg_*``
-     - input 0.0 / 2.5
-     - Register in the input unit at the west end (0.4), up to 1.85 mm to the
-       pins of ``u_slice1`` and ``u_slice2`` (1.5), split to four slices (0.2),
-       margin (0.4)
+     - input 0.0 / 3.0
+     - 2.94 (register in the input unit at the west end, up to 1.85 mm of
+       wire to ``u_slice1`` and ``u_slice2``)
+     - 4.05 to the configuration registers and the clock gates' enables
    * - ``rst_n``, ``scan_en``
-     - input 0.0 / 2.5
-     - Outside budget at the top's pin (1.0), 600 um up the channel and
-       750 um along the spine (1.0), split to four slices (0.3), margin (0.2).
-       The trial placement (run ``top-spine-290``) missed this by 0.9 ns with
-       2.5 ns outside the top, so the top's budget was cut to 1.0 ns.
+     - input 0.0 / 4.0
+     - 3.68 (top budget of 1.0 at its pin, the reset tree across the die)
+     - 3.05, of which the hold clock gate at the tree's root needs about
+       1.1 ns for its early clock
    * - ``slice_index``
      - input 0.0 / 0.5
      - Tie cell at the top, which never switches after power-up
+     -
    * - ``scan_in``, ``scan_out`` in mission mode
-     - 0.0 / 2.0
-     - As at the top
+     - 0.0 / 3.5
+     - about 3.3 (the top's scan wiring from and to the south pins)
+     - 3.55
    * - ``scan_in``, ``scan_out`` in scan shift
      - 0.0 / 10.0
      - Tester budget at the top (8.0), up to 1.2 mm from the south pins
        (1.0), margin (1.0)
+     - 29.8
 
-The two halves of a chain hop share what the period leaves after the
-uncertainty and the hop (7.272 - 0.22 - 0.4 = 6.65 ns), 3.3 ns on each side.
-The chain outputs carry 60 fF for the hop wire. The partial sums and the scan
-outputs carry 30 fF.
-
-The output delays of the partial sums, the error and the configuration
-budgets grow with the slice width. At a slice width of 1410 um the
-configuration inputs have about 0.1 ns of margin left, so these budgets must
-be derived again when the width is frozen.
+The two halves of a chain hop keep the split of the first budgets, 3.7 ns
+on each side, because the chain already fits it in flat timing. The chain
+outputs carry 60 fF for the hop wire. The partial sums and the scan outputs
+carry 30 fF.
 
 All minimum delays are 0.0 ns, so hold is checked as if the far side launched
 at the clock edge with no delay.

@@ -26,11 +26,16 @@ read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/$design/routing.tcl
 
-# Time the routed slice on its extracted wires, an earlier one on placement estimates
+# Time the routed slice on its extracted wires with the corner's capacitance scale, an earlier one on
+# placement estimates at nominal capacitance
 set spef [file rootname $odb].spef
 if {[file exists $spef]} {
-  read_spef $spef
-  puts "abstract: wires from $spef"
+  set corner_spef [file rootname $odb]_$corner.spef
+  if {![file exists $corner_spef]} {
+    set corner_spef [dict get [write_corner_spefs $spef] $corner]
+  }
+  read_spef $corner_spef
+  puts "abstract: wires from $corner_spef"
 } else {
   estimate_parasitics -placement
   puts "abstract: wires estimated from placement"

@@ -19,6 +19,49 @@ proc read_views {} {
   }
 }
 
+# Wire capacitance of each corner as sign-off extracts it: 1.12 times nominal at slow, 0.88 at fast.
+# At nominal capacitance the routed slice read 0.45 ns better setup than sign-off did.
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# Set the platform's layer and wire resistance and capacitance again for both corners of the flow, with their scales
+proc scale_corner_rc {} {
+  global platform corner_cap_scale
+  set channel [open $platform/setRC.tcl]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach corner {slow fast} {
+    set scale [dict get $corner_cap_scale $corner]
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
+      set args [lrange $line 1 end]
+      set index [lsearch -exact $args -capacitance]
+      if {$index >= 0} {
+        lset args [expr {$index + 1}] [expr {[lindex $args [expr {$index + 1}]] * $scale}]
+      }
+      [lindex $line 0] {*}$args -corner $corner
+    }
+  }
+}
+
+# Write one copy of a SPEF for each corner, with its capacitance scale in the unit line, as sign-off does
+proc write_corner_spefs {spef} {
+  global corner_cap_scale
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  set files {}
+  dict for {corner scale} $corner_cap_scale {
+    set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]
+    require {$count == 1} "one capacitance unit line of 1 PF in $spef"
+    set name [file rootname $spef]_$corner.spef
+    set channel [open $name w]
+    puts -nonewline $channel $scaled
+    close $channel
+    dict set files $corner $name
+  }
+  return $files
+}
+
 # Open the checkpoint of the previous stage with its views and constraints
 proc load_stage {odb} {
   global platform
@@ -32,6 +75,11 @@ proc load_stage {odb} {
   puts -nonewline $messages
   require {![regexp {not found} $messages]} "a constraint in $::env(FUNC_SDC) matches nothing"
   source $platform/setRC.tcl
+  scale_corner_rc
+
+  # Repair to a tighter slew than the kit's 2.5 ns, so that weak gates get buffers on long wires:
+  # such gates (1.3 to 1.8 ns of slew) took over a nanosecond on the slice's worst paths after routing
+  set_max_transition 0.9 [current_design]
 
   # Leave the scan enable free, so that repair buffers its net and times the shift paths too
   unset_case_analysis [get_ports scan_en]

@@ -13,6 +13,54 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
 detailed_placement
 
+# Split leaf nets whose sinks lie far from their driver. The tree builder can leave a few sinks hundreds of
+# microns from the leaf buffer that it hangs them on (one such 570 um leaf broke the clock slew limit at typical);
+# a buffer at the far sinks' centre drives them instead.
+proc split_far_clock_leaves {max_distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$max_distance * $dbu}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    lassign [$driver getAvgXY] ok dx dy
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      # Only registers: buffers of the tree, clock gates and SRAMs keep their places in it
+      set sink [[$iterm getInst] getMaster]
+      if {[$sink isBlock] || [regexp {^sg13g2_(buf|s?lgcp)_} [$sink getName]]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} {
+        lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $far] == 0} continue
+    set x [expr {$sum_x / double([llength $far]) / $dbu}]
+    set y [expr {$sum_y / double([llength $far]) / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins [get_pins $far] \
+      -location [list $x $y] -buffer_name clkleaf_$count -net_name clkleaf_net_$count
+    puts [format "cts: %d sinks of %s moved to clkleaf_%d at %.1f %.1f" [llength $far] [$net getName] $count $x $y]
+    incr count
+  }
+  puts "cts: $count leaf nets split"
+}
+split_far_clock_leaves 150
+
+# The level's own port buffers, where it has any, once the scan chains reach their ports
+if {[file exists $::env(FLOW_DIR)/$design/ports.tcl]} {
+  source $::env(FLOW_DIR)/$design/ports.tcl
+}
+detailed_placement
+
 # Count port budgets from the built tree
 reload_constraints_after_tree
 estimate_parasitics -placement
@@ -23,10 +71,12 @@ report_clock_skew -setup -corner slow > $reports/cts_skew.rpt
 report_stage_slack "cts before repair"
 
 # Repair setup, then hold at both corners with a small margin, because the SRAM inputs need hold at the slow corner too
+# A setup margin of 0.3 ns, because global routing took the placed slice from -0.14 to -1.9 ns before repair
 repair_design
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -setup -repair_tns 100 -skip_last_gasp -setup_margin 0.3
 remove_buffer_chains
-repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
+repair_design
+repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering -setup_margin 0.3
 repair_timing -hold -hold_margin 0.04
 detailed_placement
 check_placement

@@ -13,8 +13,9 @@ global_route -allow_congestion
 # Time the routed wires, extracted in a session of its own
 exec env EXTRACT_ODB=$out/10_route.odb EXTRACT_SPEF=$out/10_route.spef \
   openroad -exit -no_init $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
-read_spef -corner slow $out/10_route.spef
-read_spef -corner fast $out/10_route.spef
+set spefs [write_corner_spefs $out/10_route.spef]
+read_spef -corner slow [dict get $spefs slow]
+read_spef -corner fast [dict get $spefs fast]
 report_stage_slack "eco before repair"
 
 # Note every cell's place and master, so that only changed cells move and only their nets are rerouted

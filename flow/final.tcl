@@ -21,8 +21,9 @@ write_sdc $out/final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
-read_spef -corner slow $out/final.spef
-read_spef -corner fast $out/final.spef
+set spefs [write_corner_spefs $out/final.spef]
+read_spef -corner slow [dict get $spefs slow]
+read_spef -corner fast [dict get $spefs fast]
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/final_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

@@ -11,21 +11,33 @@ if {[file exists $::env(FLOW_DIR)/$design/diodes.tcl]} {
   source $::env(FLOW_DIR)/$design/diodes.tcl
 }
 
-# Route and keep the congestion map
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+# Route and keep the congestion map. The worst nets are routed first, because Metal3, the only long horizontal
+# layer, detoured critical nets of the filter by two to three times their length in the crowded middle.
+estimate_parasitics -placement
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose \
+  -critical_nets_percentage 10
 estimate_parasitics -global_routing
 report_stage_slack "grt before repair"
 
-# Repair on the routed estimates, because placement estimates miss the detours.
-# Size gates only, because removing buffer chains after global routing crashes the resizer.
-repair_design
-repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
-repair_timing -hold -hold_margin 0.04
+# Repair on the routed estimates, because placement estimates miss the detours, and reroute only the nets
+# that legalizing moved. A full second route had moved other nets onto new detours and lost up to 1.5 ns.
+# Leave margin on slew and capacitance, because detailed routes of long nets came out up to 1.5 times their
+# global routes. Buffer chains are not removed here, because that crashes the resizer after global routing.
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental -allow_congestion
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+# Hold margin of 0.06 ns, because 0.04 left two SRAM data inputs 3 ps short at the fast corner after extraction
+repair_timing -hold -hold_margin 0.06
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion
 check_placement
+estimate_parasitics -global_routing
+report_stage_slack "grt after repair"
 
-# Route again around the repaired cells, then give long nets their antenna diodes
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion
+# Give long nets their antenna diodes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
 check_placement
 

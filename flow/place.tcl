@@ -6,7 +6,8 @@ source $::env(FLOW_DIR)/$design/routing.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Spread the cells
-global_placement -density $::env(PLACE_DENSITY) -timing_driven
+# Routability-driven as well, because the slice's only long horizontal layer overflowed in the middle
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
 # Stitch the chains along the placement
 stitch_scan_chains 4 0

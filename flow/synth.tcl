@@ -26,6 +26,11 @@ synth -top $design -booth -arith_tree -run :fine
 synth -top $design -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:
 opt -purge
 
+# The level's own steps ahead of flop mapping, where it has any
+if {[file exists $::env(FLOW_DIR)/$design/synth.tcl]} {
+  source $::env(FLOW_DIR)/$design/synth.tcl
+}
+
 # Map flops, leaving clock gates and scan flops to the later stages
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}

@@ -501,3 +501,126 @@ corner. Of the slice ports, the partial sums (4.9 ns outside against 2.5),
 ``rst_n`` (3.7 ns against 2.5, with -0.52 ns of flat slack), the scan ports in
 mission mode, the error inputs of the far slices and some configuration
 inputs miss their budgets, 45 port buses in all (doc/constraints.rst).
+
+Second pass
+-----------
+
+These runs rebuilt the slice from synthesis with the same RTL (commit
+d11b834) after the first sign-off runs. Timing from here on is read on wires
+with sign-off's capacitance scale (see ``slice-corner-scale``), so the flow's
+figures after routing equal sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - GRT overflow
+     - GRT WNS before / after repair (ns)
+     - DRC
+   * - ``slice-corner-scale``
+     - slice
+     - global route (stopped)
+     - -2.155
+     - -215.7
+     - -0.014
+     - 87
+     - -1.721 / -0.686
+     -
+   * - ``slice-incremental``
+     - slice
+     - GDS, ``signoff run``
+     - -0.959 (sign-off)
+     - -41.0
+     - 0.035
+     - 87
+     - -1.721 / -1.306
+     - 0
+   * - ``slice-metal1``
+     - slice
+     - detailed route (stopped)
+     -
+     -
+     -
+     - 155
+     - -1.302 / -1.226
+     - 20
+
+slice-corner-scale
+------------------
+
+Sign-off extracts with the kit's nominal rules and scales the capacitance by
+1.12 at the slow corner and by 0.88 at the fast corner (its SPEF files carry
+``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``). The flow had timed every stage
+at nominal capacitance, which is why the routed slice read -0.886 ns in the
+flow and -1.338 ns at sign-off, and why two SRAM inputs missed hold by 3 ps at
+the fast corner only at sign-off. The flow now sets each corner's layer and
+wire capacitance with that scale, and the final stage and the abstracts read
+a copy of the SPEF for each corner with the scaled unit line.
+
+The same run made these changes, each from a path of the first pass:
+
+- The slice's port budgets were derived again from flat timing
+  (doc/constraints.rst). The partial sums now have 5.0 ns outside the slice
+  instead of 2.5 ns, the error inputs 3.1, the configuration inputs 3.0,
+  ``rst_n`` and ``scan_en`` 4.0, and the scan ports in mission mode 3.5.
+- The flow repairs to a maximum slew of 0.9 ns instead of the kit's 2.5 ns.
+  On the first pass, gates of size 1 drove up to 600 um of Metal3 with 1.3 to
+  1.8 ns of slew and took over a nanosecond each on the worst paths::
+
+      2  140.5886    1.8127    1.4528    4.9076 ^ _34562_/Y (sg13g2_a21oi_1)
+
+- Global routing routes the 10% most critical nets first. The net above,
+  244 um long between its pins, was routed 599 um, 347 um of it on Metal4,
+  because Metal3 was full where it ran.
+- Clock leaf nets are split where a register sits more than 150 um from its
+  leaf buffer (9 nets in the slice), which removes the 570 um leaf net.
+- Repair at global routing may buffer, with 20% margin on slew and
+  capacitance, and repairs hold with 0.06 ns of margin.
+
+Before repair the slice read -1.721 ns on global routes; repair reached
+-0.686 ns. The stage then routed every net again around the repaired cells,
+and that second route put other nets on new detours: -2.155 ns. The run was
+stopped during detailed routing.
+
+slice-incremental
+-----------------
+
+Global routing now keeps its routes after repair and reroutes only the nets
+that legalizing moved (``global_route -start_incremental`` around
+``detailed_placement``), as the stock flow does. Running the repair itself
+inside the incremental mode made ``repair_design`` crawl (no progress after 15
+minutes), so repair runs outside it. A second round of setup repair after the
+antenna diodes stopped with EST-0104 (inconsistent parasitics state) and was
+taken out. After detailed routing the flow now repairs antennas on the
+detailed routes, with the fill taken out so that diodes find free sites, and
+routes again (one round, 20 nets to none, four minutes). The full
+``signoff run`` read::
+
+    OPEN  slack        29 of 30 items passed, 116 s
+          fail setup/func/slow_1p08V_125C: -0.9593 ns (at least 0), _50007_/Q to _49871_/D; 152 of 1808 endpoints miss
+
+The flow's own final timing read -0.959 ns as well. Antennas, clocks, hold,
+slew and capacitance now pass. The worst paths are the coefficient
+accumulate: the step register (``product_step``) fans out to the shifters of
+all six accumulators, followed by the 23-bit subtraction and saturation, and
+the accumulators sit behind their clock gate, whose branch the tree builder
+clocks about 0.2 ns before the free-running registers that launch the path.
+The electrical check found a new miss: 94 slice ports meet logic with no
+buffer between (the first pass had repair buffers on most of them).
+
+slice-metal1
+------------
+
+The requirements allow slice signals on Metal1, and Metal1 runs horizontally
+like Metal3, so this run gave the router Metal1 with a global-route
+adjustment of 0.7. Metal1 added only 5,343 gcell tracks against 139,801 on
+Metal3, but global routing read -1.302 ns before repair (against -1.721) and
+-1.226 ns after. Detailed routing did not converge: it held 20 violations
+from the seventh to the eighth iteration, against none at the same point
+without Metal1, and was stopped. Slice signals stay on Metal2 to Metal4.
+

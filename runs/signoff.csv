@@ -13,15 +13,15 @@ tap_slice,bench_sustained_from_ns,19085.4
 tap_slice,bench_sustained_to_ns,43686.5
 tap_slice,bench_symbols_per_cycle,2
 tap_slice,bench_workload_error1_db,-28.1
-tap_slice,cell_area_um2,335666
+tap_slice,cell_area_um2,347547
 tap_slice,core_area_um2,692500
 tap_slice,die_area_um2,720000
 tap_slice,excepted_endpoints,0
 tap_slice,exceptions,2
-tap_slice,hold_slack_ns,-0.003215
+tap_slice,hold_slack_ns,0.034578
 tap_slice,period_ns,7.272
-tap_slice,power_mw,53.9915
-tap_slice,setup_slack_ns,-1.3377
+tap_slice,power_mw,54.9154
+tap_slice,setup_slack_ns,-0.959302
 tap_slice,synth_cells,23656
 tap_slice,timed_endpoints,3874
-tap_slice,wire_length_um,1.18695e+06
+tap_slice,wire_length_um,1.22314e+06

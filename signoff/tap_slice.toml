@@ -34,27 +34,27 @@ load_ff = 60
 
 [[timing.port]]
 name = "psum_*"
-output_ns = [0.0, 2.5]
+output_ns = [0.0, 5.0]
 load_ff = 30
 
 [[timing.port]]
 name = "err_*"
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 3.1]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -65,13 +65,13 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 3.5]
 load_ff = 30
 
 [[timing.port]]
