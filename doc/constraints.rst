@@ -161,8 +161,8 @@ Flat timing
 
 ``make flat-timing`` times both levels flat and sets the delay that each
 slice port sees outside its slice beside the budget above. Run on
-``slice-final`` and ``top-final`` (runs/README.rst), mission mode, slow
-corner, worst instance:
+``slice-incremental`` and ``top-incremental`` (runs/README.rst), mission
+mode, slow corner, worst instance:
 
 .. list-table::
    :header-rows: 1
@@ -172,33 +172,34 @@ corner, worst instance:
      - Outside the slice (ns)
      - Instances over
    * - ``psum_*``
-     - 2.5
-     - 4.87
-     - all four
+     - 5.0
+     - 5.06
+     - ``u_slice0``, one bit
    * - ``rst_n``
-     - 2.5
-     - 3.68 (flat slack -0.52)
-     - ``u_slice0`` to ``u_slice2``
+     - 4.0
+     - 3.66 (flat slack +0.25)
+     - none
    * - ``scan_in``, ``scan_out`` in mission mode
-     - 2.0
-     - about 3.2
-     - all four
+     - 3.5
+     - 3.67, 3.27
+     - ``u_slice1``, ``scan_in`` only
    * - ``err_valid_i``, ``err_real_i``, ``err_imag_i``
-     - 2.0
-     - 2.53
-     - the slices farther from the centre
+     - 3.1
+     - 3.00
+     - none
    * - ``cfg_*``
-     - 2.5
-     - 2.83
-     - ``u_slice1``, ``u_slice2``
+     - 3.0
+     - 3.42 (``cfg_hold_i``)
+     - ``u_slice1``, ``cfg_hold_i`` and ``cfg_step_i``
    * - ``chain_*``
      - 3.7
-     - 2.94
+     - 2.57
      - none
 
-The partial sums need the pair adder and the wire from a pin near the
-middle of each slice. The budget of 2.5 ns leaves the slice 4.3 ns for a
-register and its pin, which takes less than 1 ns, so the split must move
-towards the top. The reset reaches the slices about 1.2 ns later than planned
-and fails flat; the top must register it nearer to the slices, or the budget
-must move. In scan shift only ``rst_n`` misses. Hold is met at every port.
+Every port has positive flat slack, so the misses above are in the split of
+the period and not in the paths. ``u_slice1`` is one of the two slices farthest
+from the input unit at the west end, and its configuration and scan inputs
+arrive 0.03 to 0.42 ns later than the budgets allow. At the fast corner two partial
+sum bits of ``u_slice1`` arrive 0.012 ns before the hold budget of 0. In scan
+shift every port meets its budget.
+

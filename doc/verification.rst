@@ -338,6 +338,16 @@ be run one by one:
      - A tightened hold budget on ``scan_in``, a missing or truncated SPEF,
        an SPEF of another design and an unreadable SDC line each ended the
        session with ``flat: FAIL``.
+   * - ``make antenna-strict``
+     - KLayout with a copy of the kit's antenna deck, written at run time
+       into ``build/``, that counts a diode only where it joins the net at or
+       below the layer being summed, on the top's GDS with the slices inside.
+       The kit's deck credits a diode that only a higher metal joins, and
+       sign-off's check reads the slice as an abstract without antenna
+       figures, so neither sees a long top wire into a slice input.
+     - On the top's GDS of the first full pass it marked 88 gates (438
+       markers); an output path that KLayout could not write ended it with
+       ``antenna: FAIL, no report``.
    * - ``make targets``
      - The floorplan check on both final databases, the loop count, the
        clock figures of flat timing and the static IR drop of both sign-off

@@ -549,6 +549,15 @@ figures after routing equal sign-off's.
      - 155
      - -1.302 / -1.226
      - 20
+   * - ``top-incremental``
+     - top
+     - GDS, ``signoff run``
+     - -1.562 (sign-off)
+     - -11.8
+     - 0.037
+     - 0
+     - -1.032 / -1.152
+     - 0
 
 slice-corner-scale
 ------------------
@@ -623,4 +632,59 @@ Metal3, but global routing read -1.302 ns before repair (against -1.721) and
 -1.226 ns after. Detailed routing did not converge: it held 20 violations
 from the seventh to the eighth iteration, against none at the same point
 without Metal1, and was stopped. Slice signals stay on Metal2 to Metal4.
+
+top-incremental
+---------------
+
+The top was built again from synthesis on the views of ``slice-incremental``,
+with the flow changes above. Synthesis now names every register after the
+wire it drives, and the comparison with the RTL, which had found 73 RTL
+registers without a partner, passes. A buffer now sits at each of the 157
+input and output ports, and the electrical check passes. The tree builder's
+leaves were split in 54 nets. Global routing had no overflow, and detailed
+routing ended with no violation after one round of antenna repair.
+
+The full ``signoff run`` passed 27 checks, among them antennas, electrical,
+the RTL comparison, LVS, IR (0.31%, 0.43% with the slice's 0.12%), clocks,
+the netlist simulations and the design rule check of the whole die (47
+minutes, every deck clean). It left setup and the ``levels`` check open,
+the latter because the slice's own run is OPEN::
+
+    OPEN  slack        29 of 30 items passed, 97 s
+          fail setup/func/slow_1p08V_125C: -1.562 ns (at least 0), u_input/input_sample[0]$_DFF_P_/Q to u_timing/product[0][15]$_DFF_P_/D; 28 of 5620 endpoints miss, by 11.79 ns in all
+    PASS  drc          3 of 3 items passed, 2797 s
+    SIGNOFF FAIL jaluit_eq (not signed off): 27 passed; failed: rtl; open: slack, levels
+
+The verdict is FAIL only because signoff/pending still held the row of the
+RTL comparison, which passed; the row has been removed since.
+
+The worst paths run from the input unit's sample registers into the products
+of the timing-error detector: 7.75 ns of logic, launched 0.31 ns after the
+capture clock. The next are the vectoring iterations of the error loop. The
+placed top read -0.383 ns, global routing -1.148 ns after repair, and the
+detailed routes lost another 0.41 ns on the same path.
+
+Flat timing of ``slice-incremental`` and ``top-incremental`` on sign-off's
+parasitics gives -1.562 ns of setup (the top's own path) and +0.016 ns of
+hold. ``rst_n`` now meets its budget with +0.25 ns of flat slack. Four port
+groups still exceed their budgets by 0.03 to 0.42 ns, all with positive flat
+slack (doc/constraints.rst). The slices' registers sit at 2.59 to 2.70 ns and
+the top's at a mean of 3.07 ns, so the two levels are 0.37 to 0.48 ns apart,
+against 0.003 to 0.05 ns in the top's own estimate after its tree.
+
+The scan shift runs flushed all 6,059 flops of both levels. The four-state
+reset runs failed on the new slice netlist. In the slice alone,
+``scan_out[2]`` is unknown every eighth cycle from cycle 16. That chain now
+ends on the update product register ``u_update/product_imag[0][44]``, which
+multiplies SRAM words that the idle inputs never write. In the top,
+``sym_data_o`` is unknown from cycle 45. With the previous slice netlist
+(``slice-final``) and the new top netlist the top's run passes, and the
+testbench passes on both final netlists in sign-off's gate-level runs. The
+cause is not yet found, and both runs stand as misses in signoff/pending.
+
+The strict antenna check (``make antenna-strict``) of the top's GDS, slices
+inside, marked two cell inputs of ``u_slice0`` with cumulative Metal4 ratios
+of 205.4 and 201.3 against 200, and the same check of the first pass's GDS
+marked 88. ``make targets`` met nine targets and missed the outline
+(2.47:1); the final layouts fill 69.5% of the slice and 71.2% of the spine.
 

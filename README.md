@@ -11,24 +11,26 @@ and the top (`jaluit_eq`) that sums, derotates, slices and forms the error.
 
 ![Routed top level](runs/jaluit_eq_routed.png)
 
-The picture is the top's GDS (run `top-final` in runs/README.rst): the four
-slices in two rows with their SRAMs (yellow) along the outer edges, and the
-top's own logic in the spine between them.
+The picture is the top's GDS (run `top-incremental` in runs/README.rst): the
+four slices in two rows with their SRAMs (yellow) along the outer edges, and
+the top's own logic in the spine between them.
 
-**Status: not signed off.** Both levels reach GDS. The slice's full
-`signoff run` ends SIGNOFF FAIL on four checks; the top's full run was
-stopped during its design rule check after 82 minutes, with five checks
-failed before it and seven of its eight rule decks finished clean. Every check that fails or has no result, and every target
-that the project's own scripts miss, stands in `signoff/pending` with its
-figure. The RTL is
-frozen (doc/spec.rst, RTL freeze) on the outline below.
+**Status: not signed off.** Both levels reach GDS and have had full
+`signoff run`s. The slice's run ends SIGNOFF OPEN with setup and its port
+buffers open; the top's run fails on setup and on the `levels` check, which
+needs the slice's run to pass. The top's run read SIGNOFF FAIL only because
+the pending list still held a row for its RTL comparison, which now passes;
+that row is gone. Every check that fails, and
+every target that the project's own scripts miss, stands in
+`signoff/pending` with its figure. The RTL is frozen (doc/spec.rst, RTL
+freeze) on the outline below.
 
 ## Targets and results
 
-The layout figures come from the runs `slice-final` and `top-final`
-(runs/README.rst), built by `make` from this commit on the RTL of commit
-d11b834, and from full `signoff run`s of both levels on them. Flat timing and
-the other own checks were run on the same databases.
+The layout figures come from the runs `slice-incremental` and
+`top-incremental` (runs/README.rst), built by `make` from commit f2bd646 on
+the RTL of commit d11b834, and from full `signoff run`s of both levels on
+them. Flat timing and the other own checks were run on the same databases.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -36,21 +38,21 @@ the other own checks were run on the same databases.
 | Error loop | at most 16 cycles | 15 | `scripts/loop_count.py` |
 | Coefficient accumulate | one cycle | one cycle | `scripts/loop_count.py` |
 | Bench, coverage, mutants | pass | pass at both levels | `signoff run` |
-| Setup, slow corner, slice | 0 ns | -1.338 ns (198 endpoints) | `signoff run`, slice |
-| Setup, slow corner, top | 0 ns | -0.496 ns (24 endpoints) | `signoff run`, top, slice by its views |
-| Hold, fast corner | 0 ns | slice -0.003 ns, top +0.037 ns | `signoff run` |
-| Flat timing, both levels | 0 ns | setup -1.346 ns, hold -0.014 ns | `make flat-timing` |
-| Slice ports within budget | every port, every instance | 45 port buses over in mission mode | `make flat-timing` |
-| Slice utilization | 54% at freeze | 54% of the scanned netlist, 67.1% of the final layout | `make targets` |
-| Spine utilization | 58% at freeze | 57.7% of the scanned netlist, 67.8% of the final layout | `make targets` |
+| Setup, slow corner, slice | 0 ns | -0.959 ns (152 endpoints) | `signoff run`, slice |
+| Setup, slow corner, top | 0 ns | -1.562 ns (28 endpoints) | `signoff run`, top, slice by its views |
+| Hold, fast corner | 0 ns | slice +0.035 ns, top +0.037 ns | `signoff run` |
+| Flat timing, both levels | 0 ns | setup -1.562 ns, hold +0.016 ns | `make flat-timing` |
+| Slice ports within budget | every port, every instance | 4 port groups over by 0.03 to 0.42 ns, all with positive flat slack | `make flat-timing` |
+| Slice utilization | 54% at freeze | 54% of the scanned netlist, 69.5% of the final layout | `make targets` |
+| Spine utilization | 58% at freeze | 57.7% of the scanned netlist, 71.2% of the final layout | `make targets` |
 | Outline | about 2:1 | 3030 x 1225 um, 2.47:1 (missed) | `make targets` |
 | Channels between slices | at most 30 um | 29.76 um | `make targets` |
-| Clock across levels | balanced | register means 2.42 to 2.66 ns at slow, skew 0.55 ns | `make targets` |
-| Static IR drop | 3%, 1.5% per level | slice 0.153%, top 0.18%, 0.33% together | `signoff run` |
+| Clock across levels | balanced | register means 2.59 to 3.07 ns at slow, the top 0.37 to 0.48 ns after the slices | `make flat-timing` |
+| Static IR drop | 3%, 1.5% per level | slice 0.12%, top 0.31%, 0.43% together | `signoff run` |
 | Full scan | every flop, 20 chains | 6,059 of 6,059 flops flushed | `make scan-sim-top` |
-| No unknown control output after reset | both levels | 0 unknown | `make xsim-slice`, `make xsim-top` |
-| DRC, LVS | clean | slice clean; top LVS clean; DRC: 7 of 8 rule decks clean, one unfinished after 82 minutes | `signoff run` |
-| Antennas | clean | slice 20 nets over; top 2 nets over | `signoff run` |
+| No unknown control output after reset | both levels | slice: `scan_out[2]` unknown; top: `sym_data_o` unknown (missed) | `make xsim-slice`, `make xsim-top` |
+| DRC, LVS | clean | clean at both levels | `signoff run` |
+| Antennas | clean | both levels clean at sign-off; the strict deck on the top's GDS finds two cell inputs in `u_slice0` at ratios 201 and 205 against 200 (missed) | `signoff run`, `scripts/strict_antenna.sh` |
 
 ## Layout of the repository
 
@@ -94,7 +96,8 @@ levels and the project's own checks:
 
 It builds the slice (`make final-slice`), its views (`make abstract-slice`,
 one corner a session), the top (`make final-top`), then runs `signoff run`
-on both levels, `make flat-timing`, the netlist simulations and
+on both levels, `make flat-timing`, the netlist simulations, the strict
+antenna check of the top's GDS (`make antenna-strict`, slices inside) and
 `make targets`. `make handoff` collects the hand-off views (GDS, netlists,
 SPEF, SDC, the slice's LEF and Liberty) in `build/handoff`. Every stage of a
 level can be built alone (`make place-slice`, `make route-top` and so on), and
@@ -104,20 +107,21 @@ the timing ECO on a routed database, which the runs so far do not use
 
 ## Open items
 
-- Setup: the slice misses by 1.34 ns at sign-off on its coefficient update
-  paths. The ECO stage on the routed database rerouted with detours and read
-  -2.56 ns, so the pass keeps the routed database.
-- Slice port budgets, derived from the first floorplan, do not fit the
-  frozen one: the partial sums need about 4.9 ns outside the slice against
-  2.5, and the reset about 3.7 against 2.5, with -0.52 ns of flat slack on
-  the slices' `rst_n`. They must be derived again (doc/constraints.rst).
-- Top: setup misses by 0.496 ns into the slicer's configuration registers,
-  84 outputs have no port buffer, the RTL check finds registers that
-  synthesis recoded in the error unit, and one rule deck of the design rule check of the whole die did not
-  finish in 82 minutes.
-- Antennas: 20 slice nets and 2 top nets over the ratio. Diodes come from
-  global routes only.
-- One slice clock leaf of 570 um gives 278 ps of clock slew at typical.
+- Setup: the slice misses by 0.959 ns at sign-off in its coefficient
+  accumulate, where the step register fans out to the shifters of all six
+  accumulators and the accumulators' gated clock branch arrives 0.2 ns
+  early. The top misses by 1.562 ns from the input unit's sample registers
+  into the timing-error products (7.75 ns of logic), then in the vectoring
+  iterations. Both are deeper than the flow can repair at the slow corner.
+- The tree builder balances gated branches against free ones only to about
+  0.2 to 0.3 ns, and after routing the top's registers sit 0.37 to 0.48 ns
+  after the slices'.
+- The slice has no port buffers (94 ports meet logic directly); the top's
+  ports are buffered.
+- Four slice port groups exceed their budgets in flat timing by 0.03 to
+  0.42 ns, with positive flat slack (doc/constraints.rst).
+- The four-state reset runs fail on the new slice netlist (signoff/pending);
+  the cause is not found.
 - The die is 2.47:1, above "about 2:1", because the SRAMs had to move side by
   side to route (doc/floorplan.rst, doc/design_review.rst T1).
 - Each slice has about 24,000 logic cells and the top about 38,000, against
