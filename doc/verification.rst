@@ -358,7 +358,10 @@ be run one by one:
 Known weaknesses of these checks: the netlist simulations do not use the
 cells' specify blocks, so a hold race behind a deeper clock branch would show
 as a short chain rather than pass unseen. The slice's four-state run reaches
-little of the store and the update. The flat timing reads the slice's
+little of the store and the update. It checks ``scan_out`` from cycle 16,
+which holds only while every chain ends on a register that the idle inputs
+define by then; since the second pass, chain 2 ends on an update product
+register fed by SRAM words that the run never writes. The flat timing reads the slice's
 parasitics as extracted alone, so coupling between the top's wires and the
 slice's at the slice edge is not counted.
 

@@ -679,8 +679,14 @@ ends on the update product register ``u_update/product_imag[0][44]``, which
 multiplies SRAM words that the idle inputs never write. In the top,
 ``sym_data_o`` is unknown from cycle 45. With the previous slice netlist
 (``slice-final``) and the new top netlist the top's run passes, and the
-testbench passes on both final netlists in sign-off's gate-level runs. The
-cause is not yet found, and both runs stand as misses in signoff/pending.
+testbench passes on both final netlists in sign-off's gate-level runs. With
+the cells' specify delays (Icarus ``-gspecify``, run by hand) the slice's
+``scan_out[2]`` is unknown only at cycles 16 and 18, so the rest was a race
+of the zero-delay run, and the top's ``sym_data_o`` is still unknown from
+cycle 41. Probes in the top's run show the slices' partial sums turning
+unknown at cycle 42 while the chain input, the hold, the store window and an
+accumulator are defined. The cause is not yet found, and both runs stand as
+misses in signoff/pending.
 
 The strict antenna check (``make antenna-strict``) of the top's GDS, slices
 inside, marked two cell inputs of ``u_slice0`` with cumulative Metal4 ratios
