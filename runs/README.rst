@@ -655,8 +655,13 @@ the latter because the slice's own run is OPEN::
     PASS  drc          3 of 3 items passed, 2797 s
     SIGNOFF FAIL jaluit_eq (not signed off): 27 passed; failed: rtl; open: slack, levels
 
-The verdict is FAIL only because signoff/pending still held the row of the
-RTL comparison, which passed; the row has been removed since.
+The verdict was FAIL only because signoff/pending still held the row of the
+RTL comparison, which passed. With that row removed, a second full run on
+the same databases (commit 11f62fb) passed 29 checks, the record of figures
+among them, and ended::
+
+    PASS  drc          3 of 3 items passed, 2608 s
+    SIGNOFF OPEN jaluit_eq (not signed off): 29 passed; open: slack, levels
 
 The worst paths run from the input unit's sample registers into the products
 of the timing-error detector: 7.75 ns of logic, launched 0.31 ns after the

@@ -17,10 +17,8 @@ the top's own logic in the spine between them.
 
 **Status: not signed off.** Both levels reach GDS and have had full
 `signoff run`s. The slice's run ends SIGNOFF OPEN with setup and its port
-buffers open; the top's run fails on setup and on the `levels` check, which
-needs the slice's run to pass. The top's run read SIGNOFF FAIL only because
-the pending list still held a row for its RTL comparison, which now passes;
-that row is gone. Every check that fails, and
+buffers open, and the top's ends SIGNOFF OPEN with setup and the `levels`
+check open, which needs the slice's run to pass. Every check that fails, and
 every target that the project's own scripts miss, stands in
 `signoff/pending` with its figure. The RTL is frozen (doc/spec.rst, RTL
 freeze) on the outline below.
