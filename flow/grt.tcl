@@ -19,6 +19,11 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 report_stage_slack "grt before repair"
 
+# Balance the level's clock against its partitions on the routed wires, where it has any
+if {[file exists $::env(FLOW_DIR)/$design/clock_balance.tcl]} {
+  source $::env(FLOW_DIR)/$design/clock_balance.tcl
+}
+
 # Repair on the routed estimates, because placement estimates miss the detours, and reroute only the nets
 # that legalizing moved. A full second route had moved other nets onto new detours and lost up to 1.5 ns.
 # Leave margin on slew and capacitance, because detailed routes of long nets came out up to 1.5 times their

@@ -29,7 +29,7 @@ place_group $chain_in $end_gap
 place_group $chain_out [expr {$width - $end_gap - [llength $chain_out] * $pitch}]
 
 # Partial sums at the middle, error west of them, control and test east
-set errors [get_ports {err_valid_i err_real_i* err_imag_i*}]
+set errors [get_ports {err_valid_i err_lane_i err_real_i* err_imag_i*}]
 set sums [get_ports {psum_real0_o* psum_imag0_o* psum_real1_o* psum_imag1_o*}]
 set control [get_ports {cfg_* rst_n clk scan_en scan_in* scan_out* slice_index*}]
 set sums_start [expr {round(($width - [llength $sums] * $pitch) / 2 / 0.48) * 0.48}]
