@@ -74,6 +74,15 @@ module jaluit_eq_tb;
   logic timing_due [8];
   logic have_previous;
   int accepted;
+  logic reset_status [16];
+  logic reset_feedback [8];
+  logic after_reset;
+  int reset_edges;
+  int short_resets;
+  int presented_in_reset;
+  int samples_after_reset;
+  int configs_after_reset;
+  logic random_start;
   int symbol_slots;
   int status_words;
   real error_sum [Windows];
@@ -153,6 +162,16 @@ module jaluit_eq_tb;
     word_t word;
     line = stimulus[cycle];
 
+    // Words presented during reset must leave no trace
+    if (reset_status[cycle % 16] && sym_valid_o === 1'b1 && sym_tag_o === 2'd3)
+      fail($sformatf("cycle %0d: status word of the configuration word presented in reset at cycle %0d", cycle,
+                     cycle - StatusLatency));
+    if (reset_feedback[cycle % 8] && fe_agc_valid_o === 1'b1)
+      fail($sformatf("cycle %0d: AGC update from the sample word presented in reset at cycle %0d", cycle,
+                     cycle - FeedbackLatency));
+    reset_status[cycle % 16] = 1'b0;
+    reset_feedback[cycle % 8] = 1'b0;
+
     if (sym_valid_o !== 1'b1 && (sym_tag_o !== 2'd0 || sym_data_o !== 40'd0))
       fail($sformatf("cycle %0d: invalid symbol slot with nonzero tag or data", cycle));
     if (fe_timing_valid_o !== 1'b1 && fe_timing_error_o !== 12'd0)
@@ -174,8 +193,30 @@ module jaluit_eq_tb;
         feedback_due[k] = 1'b0;
         timing_due[k] = 1'b0;
       end
+
+      // Count the reset and mark the word presented during it
+      reset_edges++;
+      if (cycle > 0 && stimulus[cycle - 1][72] && cycle + 1 < length && stimulus[cycle + 1][72])
+        short_resets++;
+      if (line[68] == 1'b1) begin
+        presented_in_reset++;
+        if (line[65:64] == 2'd3)
+          reset_status[(cycle + StatusLatency) % 16] = 1'b1;
+        else
+          reset_feedback[(cycle + FeedbackLatency) % 8] = 1'b1;
+      end
+      after_reset = 1'b1;
       return;
     end
+
+    // First word after reset
+    if (after_reset && line[68] == 1'b1) begin
+      if (line[65:64] == 2'd3)
+        configs_after_reset++;
+      else
+        samples_after_reset++;
+    end
+    after_reset = 1'b0;
 
     // Accepted word
     if (line[68] == 1'b1 && line[65:64] == 2'd3) begin
@@ -325,12 +366,20 @@ module jaluit_eq_tb;
     status_words = 0;
     skip_first = 1'b1;
     have_previous = 1'b0;
+    after_reset = 1'b0;
+    reset_edges = 0;
+    short_resets = 0;
+    presented_in_reset = 0;
+    samples_after_reset = 0;
+    configs_after_reset = 0;
     for (int k = 0; k < 8; k++) begin
       feedback_due[k] = 1'b0;
       timing_due[k] = 1'b0;
+      reset_feedback[k] = 1'b0;
     end
     for (int k = 0; k < 16; k++) begin
       status_due[k] = 1'b0;
+      reset_status[k] = 1'b0;
       status_address[k] = 4'd0;
       status_value[k] = 32'd0;
     end
@@ -377,6 +426,16 @@ module jaluit_eq_tb;
     $display("bench: test %s, %0d cycles, clock period %.3f ns, first reset at cycle %0d", test, length,
              period_ns, first_reset);
 
+    // Show the start state. A random start is asked with +start=random and set by the simulator's own option
+    // (+verilator+rand+reset+2), which the outputs must then show, because a start of zeros would pass unseen.
+    random_start = $test$plusargs("start=random");
+    $display("bench: %0s start, outputs before the first edge %0h %0h %0h %0h %0h %0h %0h",
+             random_start ? "random" : "zero", sym_valid_o, sym_tag_o, sym_data_o, fe_agc_valid_o,
+             fe_agc_level_o, fe_timing_valid_o, fe_timing_error_o);
+    if (random_start && {sym_valid_o, sym_tag_o, sym_data_o, fe_agc_valid_o, fe_agc_level_o, fe_timing_valid_o,
+                         fe_timing_error_o} === '0)
+      fail("random start asked, but every output starts at 0");
+
     // Clock and watchdog
     fork
       forever #(period_ns / 2.0) clk = ~clk;
@@ -415,6 +474,9 @@ module jaluit_eq_tb;
       if (test == "workload")
         report_throughput();
     end
+    $display("%0d reset edges, %0d of one cycle, %0d words presented in reset, %0d sample and %0d configuration %s",
+             reset_edges, short_resets, presented_in_reset, samples_after_reset, configs_after_reset,
+             "words in the first cycle after reset");
     $display("%0d cycles, %0d symbol pairs, %0d status words, %0d mismatches", length, symbol_slots,
              status_words, mismatches);
     $display("FIGURE cycles %0d", length);

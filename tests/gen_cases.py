@@ -20,6 +20,7 @@ CMA_RADIUS_32 = 226
 RADII_64 = (35, 84, 150, 243)
 STATUS_LATENCY = 9
 TAG_LINE_WORDS = 3
+PHASE_MASK = (1 << 20) - 1
 
 # Highest mean squared error of each measured window, in dB against the mean symbol energy
 ERROR_LIMITS_DB = {
@@ -199,6 +200,7 @@ class Case:
         self.expect = {}
         self.readout = 1 << 30
         self.readout_symbols = 0
+        self.requirements = []
 
     def cycle(self, rst_n, valid, tag, payload, window=0, sent=(0j, 0j)):
         self.cycles.append((rst_n, valid, tag, payload & (1 << 64) - 1, window, sent))
@@ -210,10 +212,11 @@ class Case:
         for _ in range(count):
             self.cycle(1, self.rng.getrandbits(1), self.rng.getrandbits(2), self.junk())
 
-    def reset(self, count=1, valid=None):
+    def reset(self, count=1, valid=None, tag=None):
         for _ in range(count):
             word_valid = self.rng.getrandbits(1) if valid is None else valid
-            self.cycle(0, word_valid, self.rng.getrandbits(2), self.junk())
+            word_tag = self.rng.getrandbits(2) if tag is None else tag
+            self.cycle(0, word_valid, word_tag, self.junk())
 
     def bubbles(self, count):
         for _ in range(count):
@@ -388,9 +391,10 @@ RESET_VALUES = (0x28, 0x1104, 46 | 131 << 10 | 243 << 20, 226 << 10, 12, 0xD5, 0
                 16384 | 8 << 18)
 
 
-def readback(case):
+def readback(case, changed=None):
+    changed = changed or {}
     for address, value in enumerate(RESET_VALUES):
-        case.packet([(address, case.rng.getrandbits(32))], busy=1, value=value)
+        case.packet([(address, case.rng.getrandbits(32))], busy=1, value=changed.get(address, value))
 
 
 # Every field away from its reset value, so that a copy that misses a reset shows after it
@@ -597,6 +601,127 @@ def case_agc_timing(seed):
     return case
 
 
+# Reset runs
+
+def reset_events(case):
+    counts = dict.fromkeys(("one_cycle", "alone", "sample_after", "packet_after", "in_packet",
+                            "sample_presented", "config_presented"), 0)
+    cycles = case.cycles
+    first_reset = next(i for i, c in enumerate(cycles) if c[0] == 0)
+    words = [(index, tag) for index, (rst_n, valid, tag, _, _, _) in enumerate(cycles)
+             if rst_n and valid and index > first_reset]
+    for index in range(1, len(cycles) - 1):
+        rst_n, valid, tag = cycles[index][:3]
+        if rst_n or not cycles[index - 1][0] or not cycles[index + 1][0]:
+            continue
+        counts["one_cycle"] += 1
+        before, after = cycles[index - 1], cycles[index + 1]
+        if not before[1] and not after[1] and not valid:
+            counts["alone"] += 1
+        if after[1]:
+            counts["packet_after" if after[2] == 3 else "sample_after"] += 1
+        if valid:
+            counts["config_presented" if tag == 3 else "sample_presented"] += 1
+        earlier = [word_tag for word_index, word_tag in words if word_index < index]
+        later = [word_tag for word_index, word_tag in words if word_index > index]
+        if earlier and later and earlier[-1] == 3 and later[0] == 3:
+            counts["in_packet"] += 1
+    return counts
+
+
+def require_resets(**least):
+    def check_resets(case, outputs, phases, model_class, seed):
+        counts = reset_events(case)
+        for name, count in least.items():
+            if counts[name] < count:
+                raise CheckFailed("%s: %d one-cycle resets of kind %s, at least %d needed"
+                                  % (case.name, counts[name], name, count))
+        return "  one-cycle resets: " + ", ".join("%s %d" % item for item in counts.items())
+    return check_resets
+
+
+# The model starts from a random state of its own, so a second seed must give the same outputs after reset.
+def require_start_free(case, outputs, phases, model_class, seed):
+    first_reset = next(i for i, c in enumerate(case.cycles) if c[0] == 0)
+    other, _ = simulate(case, model_class, seed + 1000)
+    for index in range(first_reset, len(case.cycles)):
+        if outputs[index] != other[index]:
+            raise CheckFailed("%s cycle %d: outputs after reset depend on the start state" % (case.name, index))
+    return "  outputs after reset are the same from two start states"
+
+
+def case_reset_short(seed):
+    case = Case("reset_short", seed)
+    rng = case.rng
+    link = Link(rng, channel="flat", snr_db=32.0, gain=1.0, phase=0.4)
+    words = link.transmit(frames(rng, 900, 0, RADII_32))
+    case.garbage(4)
+    case.bubbles(3)
+    case.reset(1, valid=0)
+    case.bubbles(3)
+    case.packet([step_sizes(step=2)], busy=0)
+    new_lock = lock(lock_count=77)
+
+    # Reset for one cycle in traffic, with and without a word presented, then a sample word
+    events = {
+        100: [lambda: case.reset(1, valid=0)],
+        130: [lambda: case.reset(1, valid=1, tag=0)],
+        160: [lambda: case.reset(1, valid=1, tag=3)],
+        190: [lambda: case.reset(1, valid=1, tag=2)],
+    }
+
+    # Reset for one cycle, then a packet
+    events[230] = [lambda: case.reset(1, valid=0),
+                   lambda: case.packet([step_sizes(step=3), lock(lock_count=100)], busy=0, illegal=0)]
+    events[290] = [lambda: case.reset(1, valid=1, tag=3), lambda: case.packet([lock()], busy=0)]
+    events[350] = [lambda: case.reset(1, valid=1, tag=0), lambda: case.packet([delay(12)], busy=0, value=12)]
+
+    # Reset inside a packet, so that only the words after it are written
+    events[410] = [lambda: case.packet([step_sizes(step=1), agc(target=9000, shift=2)]),
+                   lambda: case.reset(1, valid=1, tag=3),
+                   lambda: case.packet([new_lock], busy=0, value=new_lock[1])]
+    events[411] = [lambda: readback(case, {7: new_lock[1]})]
+
+    # Reset while a packet waits for its sample word, and while it is in flight
+    events[470] = [lambda: case.packet([phase_gains(2, 9)]), lambda: case.reset(1, valid=0)]
+    events[471] = [lambda: case.packet([lock()])]
+    events[472] = [lambda: readback(case)]
+    events[530] = [lambda: case.packet([step_sizes(step=1), control(adaptation=3)])]
+    events[532] = [lambda: case.reset(1, valid=1, tag=1), lambda: case.packet([lock()], busy=0)]
+    events[533] = [lambda: readback(case)]
+
+    # Reset between bubbles, two resets one sample word apart, and a reset right after a packet's sample word
+    events[600] = [lambda: case.bubbles(10), lambda: case.reset(1, valid=0), lambda: case.bubbles(10)]
+    events[650] = [lambda: case.reset(1, valid=1, tag=0)]
+    events[651] = [lambda: case.reset(1, valid=1, tag=3)]
+    events[700] = [lambda: case.packet([step_sizes(step=3)])]
+    events[701] = [lambda: case.reset(1, valid=1, tag=0)]
+    events[702] = [lambda: case.packet([lock()], busy=0)]
+    events[703] = [lambda: readback(case)]
+    case.play(words, events)
+    case.finish()
+    case.requirements.append(require_resets(one_cycle=15, alone=2, sample_after=6, packet_after=5, in_packet=1,
+                                            sample_presented=4, config_presented=3))
+    return case
+
+
+def case_reset_random(seed):
+    case = Case("reset_random", seed)
+    rng = case.rng
+    link = Link(rng, channel="echo", snr_db=32.0, gain=0.8, phase=1.2)
+    words = link.transmit(frames(rng, 900, 0, RADII_32))
+
+    # Run from the start state, then reset for one cycle and send a packet first
+    case.garbage(24)
+    case.reset(1, valid=1, tag=0)
+    case.packet(ACQUIRE + [lock()], busy=0)
+    case.play(full_scale(case, 40) + words, bubble_rate=0.05)
+    case.finish()
+    case.requirements.append(require_resets(one_cycle=1, packet_after=1))
+    case.requirements.append(require_start_free)
+    return case
+
+
 RUNS = {
     "workload": (case_workload, 11),
     "acquire32": (case_acquire32, 12),
@@ -610,6 +735,8 @@ RUNS = {
     "impulse": (case_impulse, 20),
     "clear_acquire": (case_clear_acquire, 21),
     "agc_timing": (case_agc_timing, 22),
+    "reset_short": (case_reset_short, 23),
+    "reset_random": (case_reset_random, 24),
 }
 
 
@@ -627,9 +754,11 @@ def load_model(path):
 def simulate(case, model_class, seed):
     model = model_class(seed)
     outputs = []
+    phases = []
     for rst_n, valid, tag, payload, _, _ in case.cycles:
         outputs.append(dict(model.step(rst_n, valid, tag, payload)))
-    return outputs
+        phases.append((model.theta, model.omega & PHASE_MASK))
+    return outputs, phases
 
 
 def signed(value, width):
@@ -765,8 +894,10 @@ def build(name, model_path):
     case = builder(seed)
     if len(case.cycles) > 32768:
         raise CheckFailed("%s: %d cycles exceed the bench depth" % (name, len(case.cycles)))
-    outputs = simulate(case, load_model(model_path), seed)
+    model_class = load_model(model_path)
+    outputs, phases = simulate(case, model_class, seed)
     figures, states = check(case, outputs)
+    notes = [requirement(case, outputs, phases, model_class, seed) for requirement in case.requirements]
     size = write_files(case, outputs)
     lines = ["%-16s %6d cycles %5d kB" % (name, len(case.cycles), size // 1024)]
     for window, (level, count) in figures.items():
@@ -776,7 +907,7 @@ def build(name, model_path):
     if changes:
         steps = ", ".join("%d from cycle %d" % (state, index) for index, state in changes)
         lines.append("  adaptation state in status words: " + steps)
-    return "\n".join(lines)
+    return "\n".join(lines + notes)
 
 
 def main():
