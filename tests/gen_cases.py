@@ -722,6 +722,91 @@ def case_reset_random(seed):
     return case
 
 
+# Store runs
+
+def require_contrast(variant, name):
+    def check_contrast(case, outputs, phases, model_class, seed):
+        other, _ = simulate(variant, model_class, seed)
+        bounds = case.segments + [len(case.cycles)]
+        for start, end in zip(bounds, bounds[1:]):
+            if outputs[start:end] == other[start:end]:
+                raise CheckFailed("%s cycles %d to %d: the outputs do not show the %s" % (case.name, start, end - 1,
+                                                                                         name))
+        return "  each of %d segments shows the %s" % (len(case.segments), name)
+    return check_contrast
+
+
+# Take large constant-modulus errors, so that every update moves the coefficients and a window read from another
+# address shows at the outputs within a few cycles. Clear the coefficients with each delay to keep them from clipping.
+def case_store_delays(seed, moved=False):
+    case = Case("store_delays", seed)
+    case.garbage(2)
+    case.reset(1)
+    case.packet([control(adaptation=1), step_sizes(step=0, cma_shift=0), radii_high(0, 1023)], busy=0)
+    case.play(full_scale(case, 40))
+    case.segments = []
+
+    # Put every legal delay in force in turn, and end on the reset delay
+    for cycles in list(range(1, 32)) + [12]:
+        written = cycles % 31 + 1 if moved else cycles
+        case.segments.append(len(case.cycles))
+        case.packet([delay(written)], busy=0, illegal=0, value=written)
+        if cycles in (1, 31):
+            case.packet([delay(0), delay(32)], busy=0, illegal=1, value=written)
+        case.packet([control(adaptation=1, clear=1)], busy=0)
+        case.play(full_scale(case, 36))
+    case.finish()
+    if not moved:
+        case.requirements.append(require_contrast(case_store_delays(seed, moved=True), "delay in force"))
+    return case
+
+
+# Phase runs
+
+# Count the frequency loads at whose edge a pilot correction turns theta. Both gains are equal in this run, so the
+# dropped frequency correction equals the phase correction.
+def require_frequency_meets(least):
+    def check_meets(case, outputs, phases, model_class, seed):
+        meets = 0
+        for start, value in case.frequency_writes:
+            load = next((index for index in range(start, len(phases)) if phases[index][1] == value), None)
+            if load is None or load == 0:
+                raise CheckFailed("%s cycle %d: frequency %#x never loaded" % (case.name, start, value))
+            theta, omega = phases[load - 1]
+            correction = (phases[load][0] - theta - 2 * omega) & PHASE_MASK
+            meets += correction != 0
+        if meets < least:
+            raise CheckFailed("%s: %d frequency loads meet a pilot correction, at least %d needed"
+                              % (case.name, meets, least))
+        return "  %d of %d frequency loads meet a pilot correction" % (meets, len(case.frequency_writes))
+    return check_meets
+
+
+def case_frequency_pilot(seed):
+    case = Case("frequency_pilot", seed)
+    rng = case.rng
+    link = Link(rng, channel="flat", snr_db=30.0, gain=1.0, offset_hz=1e6, phase=0.5)
+    words = link.transmit(frames(rng, 900, 0, RADII_32))
+    case.garbage(2)
+    case.reset(1)
+    case.packet([phase_gains(8, 8), frequency(frequency_step(1e6))], busy=0)
+    case.frequency_writes = []
+
+    # Write the frequency at every word distance from 0 to 15 after a pilot field
+    def write(value):
+        case.frequency_writes.append((len(case.cycles), value))
+        case.packet([frequency(value)], busy=0, value=value)
+
+    events = {}
+    for distance in range(16):
+        value = frequency_step(1e6) + 37 * (distance + 1) & PHASE_MASK
+        events[48 * (distance + 1) + distance] = [lambda value=value: write(value)]
+    case.play(words, events)
+    case.finish()
+    case.requirements.append(require_frequency_meets(2))
+    return case
+
+
 RUNS = {
     "workload": (case_workload, 11),
     "acquire32": (case_acquire32, 12),
@@ -737,6 +822,8 @@ RUNS = {
     "agc_timing": (case_agc_timing, 22),
     "reset_short": (case_reset_short, 23),
     "reset_random": (case_reset_random, 24),
+    "store_delays": (case_store_delays, 25),
+    "frequency_pilot": (case_frequency_pilot, 26),
 }
 
 
