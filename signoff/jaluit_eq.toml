@@ -79,3 +79,15 @@ modes = ["shift"]
 output_ns = [0.0, 3.3]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Reset, store and phase runs of the same testbench
+[[extra_bench]]
+top = "jaluit_eq_tb"
+files = ["tb/jaluit_eq_tb.sv"]
+plusargs = [
+  "+test=reset_short",
+  "+test=reset_random +start=random +verilator+rand+reset+2 +verilator+seed+101",
+  "+test=reset_random +start=random +verilator+rand+reset+2 +verilator+seed+202",
+  "+test=store_delays",
+  "+test=frequency_pilot",
+]
