@@ -729,7 +729,9 @@ def require_contrast(variant, name):
         other, _ = simulate(variant, model_class, seed)
         bounds = case.segments + [len(case.cycles)]
         for start, end in zip(bounds, bounds[1:]):
-            if outputs[start:end] == other[start:end]:
+            # Skip status words, which report the written delay itself
+            symbols = [index for index in range(start, end) if outputs[index]["sym_tag"] != 3]
+            if all(outputs[index] == other[index] for index in symbols):
                 raise CheckFailed("%s cycles %d to %d: the outputs do not show the %s" % (case.name, start, end - 1,
                                                                                          name))
         return "  each of %d segments shows the %s" % (len(case.segments), name)
