@@ -390,23 +390,66 @@ written after reset.
 Order where requests meet
 -------------------------
 
+Where two requests can meet on one register, store address or output slot,
+the table gives the outcome and the bench run that shows it. Each run is
+compared with the reference model cycle by cycle (Jaluit-EQ verification).
+
 .. list-table::
    :header-rows: 1
+   :widths: 28 50 22
 
-   * - Case
+   * - Meeting
      - Outcome
-   * - Configuration word while a packet is in flight
-     - rejected, ``busy`` in its status word, pending fields unchanged
-   * - Configuration word in the middle of sample traffic
-     - a hold slot with its status word, no sample lost, new values from the next sample word
-   * - Coefficient clear and a coefficient update in the same cycle
-     - the clear wins, that update is dropped, later updates apply to the cleared coefficients
-   * - Sample store write and read on one address in one cycle
-     - cannot occur, because ``delay`` 0 is illegal and every legal delay reads another address
+     - Run
+   * - Configuration word while a packet is in flight, up to and including the
+       edge that registers the marked slot in stage 13
+     - Rejected. Nothing is written and the status word has ``busy`` set.
+     - ``busy_packets``
+   * - Configuration word between sample words
+     - The word takes a hold slot with its status word. No sample is lost, and
+       the new values apply from the next sample word.
+     - ``config_fields``, ``bubbles_packets``
+   * - Status word and symbols for one output slot
+     - They never share a slot. The configuration word's hold slot carries its
+       status word, which therefore leaves ahead of the symbols of the three
+       sample words received before it. Those symbols leave, in order, in the
+       slots of the sample words that follow.
+     - ``bubbles_packets``, ``busy_packets``
+   * - Packet as the first word after reset
+     - Accepted. Its fields are written over the reset values and apply from
+       the next sample word, and its status words leave at the normal latency.
+     - ``reset_short``, ``reset_random``, ``acquire64``
+   * - Reset during a packet
+     - The words decoded before the reset edge are lost with their status
+       words. The words after it form a packet of their own, written over the
+       reset values.
+     - ``reset_short``
+   * - Reset while a packet waits for its sample word or is in flight
+     - The packet is lost. Every field returns to its reset value and the next
+       packet is not ``busy``.
+     - ``reset_mid``, ``reset_short``
    * - ``rst_n`` at 0 with a word presented
-     - the word is dropped
+     - The word is dropped. It leaves no status word, no AGC update and no
+       symbols.
+     - ``reset_mid``, ``reset_short``
+   * - Word presented in the cycle before the reset edge
+     - Lost, because it is still in the input register at the reset edge. Its
+       status word or symbols never leave.
+     - ``reset_short``
+   * - Sample store write (port A) and read (port B) on one address
+     - Cannot occur. Port B reads ``delay`` addresses below the address that
+       port A writes in the same cycle, and only delays 1 to 31 reach the
+       slices. A delay of 0 or 32 to 63 is flagged ``illegal`` and leaves the
+       delay in force.
+     - ``store_delays`` (every legal delay), ``config_fields`` (illegal delays)
+   * - Coefficient clear and coefficient update in the same cycle
+     - The clear wins and that update is dropped. Later updates apply to the
+       cleared coefficients.
+     - ``clear_acquire``, ``config_fields``
    * - Frequency write and a pilot correction in the same cycle
-     - the written frequency is loaded and that frequency correction is dropped, while the phase correction still applies
+     - The written frequency is loaded and that frequency correction is
+       dropped, while the phase correction still applies.
+     - ``frequency_pilot``
 
 Partition ports (tap_slice)
 ---------------------------

@@ -58,7 +58,27 @@ The generator fails, and writes nothing for that run, unless the model shows
 what the run is meant to show: every sample word leaves once and in order
 with its own tag, status words leave where and as expected (address, adaptation
 state, ``busy`` and ``illegal`` flags, read-back values), and each measured
-window meets its error level.
+window meets its error level. Some runs add their own conditions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - The generator fails it unless
+   * - ``reset_short``
+     - it holds at least 15 resets of one cycle, among them two between bubbles, six followed by a sample word,
+       five followed by a configuration word, one inside a packet, four with a sample word presented and three
+       with a configuration word presented during reset.
+   * - ``reset_random``
+     - its reset is one cycle long and followed by a configuration word, and the model gives the same outputs
+       from that reset on when it starts from a second random state.
+   * - ``store_delays``
+     - the symbol slots of every delay's stretch change when every written delay is moved by one (1 to 2, 31
+       to 1), so that a read from a wrong address would show at the outputs.
+   * - ``frequency_pilot``
+     - at least two frequency loads meet a pilot correction. The phase and frequency gains are equal in this
+       run, so the dropped frequency correction equals the applied phase correction and is not zero.
 
 Running
 -------
@@ -83,7 +103,25 @@ Then run each test from the repository root::
 
 ``+period_ns`` sets the clock period (7.272 ns when absent). A run passes when
 its last line is ``BENCH PASS``. A watchdog ends a run that takes more than
-twice its length. All twelve runs together simulate about 42,000 cycles.
+twice its length.
+
+Verilator starts every variable at 0 unless it is told otherwise. For a run
+from a random start, add ``+start=random`` for the testbench and Verilator's
+own options, which set every flop and every SRAM word of the design to a
+value drawn from the seed::
+
+    obj_dir/Vjaluit_eq_tb +test=reset_random +start=random +verilator+rand+reset+2 +verilator+seed+101
+
+The model is compared from the first reset edge on, so the outputs must not
+depend on the start state.
+
+design.json lists twelve runs, the most that sign-off's bench check takes,
+and they simulate about 42,000 cycles together. The sign-off configuration
+lists five more runs as an extra bench (``reset_short``, ``reset_random``
+from two random starts, ``store_delays`` and ``frequency_pilot``, about
+5,300 cycles), which sign-off's coverage and mutants checks run and its bench
+check does not. Run those five as above, or with
+``signoff run signoff/jaluit_eq.toml --only coverage``.
 
 Runs
 ----
@@ -156,6 +194,28 @@ Runs
      - Four input levels and a quarter-symbol timing offset with bubbles, the AGC at both clamps, and full-scale
        words that drive the timing error, the filter output and the rotator to their limits.
      - none
+   * - ``reset_short``
+     - Fifteen resets of exactly one cycle, the specified minimum, in sustained traffic with no random bubbles:
+       alone between bubbles, followed by a sample word and by a packet in the first cycle after reset, with a
+       sample word or a configuration word presented during reset, inside a packet, while a packet waits for
+       its sample word and while one is in flight, right after a packet's sample word, and two one word apart.
+       Rejected words read back every register after the resets that discard a packet.
+     - L3, R2-4
+   * - ``reset_random``
+     - The design starts from a random state (two Verilator seeds), runs 24 cycles of random words, then takes
+       a reset of one cycle with a sample word presented and a packet as the first word after it. Every output
+       must match the model from the reset edge on, through the five-word rule and the fill counter.
+     - L3, R2-4
+   * - ``store_delays``
+     - Every legal ``delay`` from 1 to 31 in turn and 12 at the end, each with a ``coefficient_clear`` and 36
+       full-scale words under large constant-modulus errors, so that each delay's store reads move the
+       coefficients. Delays 0 and 32 written beside 1 and 31 must be flagged illegal and leave the delay in
+       force.
+     - B3
+   * - ``frequency_pilot``
+     - A FREQUENCY write at every distance from 0 to 15 words after a pilot field, with a 1 MHz carrier offset,
+       so that the load of the written frequency meets a pilot correction in the same cycle.
+     - none
 
 Checks of the testbench
 -----------------------
@@ -172,6 +232,14 @@ specification in every run:
    * - reset
      - After an edge with ``rst_n`` at 0, every output valid, ``sym_tag_o``, ``sym_data_o`` and
        ``fe_agc_level_o`` are 0.
+   * - words in reset
+     - A configuration word presented at an edge with ``rst_n`` at 0 leaves no status word at the ninth edge
+       after it, and a sample word presented there gives no ``fe_agc_valid_o`` at the third edge after it. The
+       run prints how many resets were one cycle long and how many sample and configuration words came in the
+       first cycle after a reset.
+   * - random start
+     - With ``+start=random``, the outputs before the first edge must not all be 0, which shows that the
+       simulator applied the random start.
    * - idle outputs
      - ``sym_tag_o`` and ``sym_data_o`` are 0 while ``sym_valid_o`` is 0, and ``fe_timing_error_o`` is 0
        while ``fe_timing_valid_o`` is 0.
@@ -195,6 +263,17 @@ specification in every run:
    * - throughput
      - In ``workload``, every cycle of the sustained stretch, from 16 cycles after its first word to its
        last, carries a symbol pair.
+
+The checks of words in reset and of the random start were each seen to fail
+once. A copy of the RTL whose input register takes ``fe_valid_i`` during
+reset failed ``reset_short`` with ``AGC update from the sample word presented
+in reset`` and ``status word of the configuration word presented in reset``.
+``reset_random`` with ``+start=random`` but without Verilator's option failed
+with ``random start asked, but every output starts at 0``. Each new condition
+of the generator failed its run once on a changed copy: ``reset_short``
+without three of its resets, ``reset_random`` with a model whose phase is not
+reset, ``store_delays`` with the update stopped, and ``frequency_pilot`` with
+every write at one distance from the pilots.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +336,7 @@ each slice (O1), the tag alignment (O2) and the loop latency of 15 cycles with
 the store delay of 12 (B3) are checked wherever adaptation runs. The order and
 count check covers O2 and O3 in every run. The gate-level runs from random and
 all-ones starts cover the reset of gated registers (L3) together with
-``reset_mid``.
+``reset_mid``, ``reset_short`` and the random starts of ``reset_random``.
 
 Project checks beside the testbench
 -----------------------------------
@@ -368,6 +447,15 @@ slice's at the slice edge is not counted.
 Known weaknesses
 ----------------
 
+- Sign-off's bench check runs only the twelve runs of design.json, so a
+  failure of ``reset_short``, ``reset_random``, ``store_delays`` or
+  ``frequency_pilot`` shows only in its coverage and mutants checks or when
+  you run the five yourself.
+- The random start is Verilator's. The testbench sees only that the outputs
+  did not start at 0, not that every register did.
+- The check of words in reset looks for their status word and AGC update at
+  the fixed latencies of 9 and 3 cycles. A word taken during reset that
+  leaves neither shows only as a mismatch against the model.
 - Pilot phase errors come only from the error lane of each pilot word, and
   the pilot sits on the inner ring, so at 20 dB a single pilot field estimates
   the phase to about 4 degrees (32APSK) and 5 degrees (64APSK). This limits
