@@ -3,11 +3,27 @@
 import random
 
 SLICES = 4
-TAPS = 3
-MAIN_TAP = 8
+TAPS = 2
+WORD_SAMPLES = 4
+LANE_SAMPLES = 2
+
+# Filter geometry, derived from TAPS as in rtl/jaluit_pkg.sv (doc/spec.rst, Filter).
+# The main tap, 4 * round(TAPS / 2), holds the reset spike.
+MAIN_TAP = WORD_SAMPLES * ((TAPS + 1) // 2)
+# Slice s takes its window (TAPS + 2 samples, both lanes) s * (WORD_SAMPLES - TAPS) samples newer in its own history
+# than slice 0. Slice 0's lane 0, tap 0 sample sits WINDOW_DEPTH_WORDS whole words below its newest word, the least
+# that keeps the window of the last slice inside that slice's history.
+WINDOW_STEP = WORD_SAMPLES - TAPS
+WINDOW_DEPTH_WORDS = ((SLICES - 1) * WINDOW_STEP + LANE_SAMPLES) // WORD_SAMPLES
+WINDOW_OFFSET = -WORD_SAMPLES * WINDOW_DEPTH_WORDS
+# Words of history that hold slice 0's oldest window sample
+HISTORY_WORDS = WINDOW_DEPTH_WORDS + 1 + (TAPS - 1 + WORD_SAMPLES - 1) // WORD_SAMPLES
+# The output carries the symbols of word a - TAG_LINE_WORDS while slice 0 holds word a
+TAG_LINE_WORDS = MAIN_TAP // WORD_SAMPLES + WINDOW_DEPTH_WORDS
+# The filter span reaches back to word a - WINDOW_DEPTH_WORDS - TAPS
+VALID_WORDS = WINDOW_DEPTH_WORDS + TAPS + 1
 STORE_DEPTH = 32
 FILL_CYCLES = 32
-VALID_WORDS = 5
 
 TAG_PILOT = 1
 TAG_CONFIG = 3
@@ -113,7 +129,11 @@ def pack_samples(samples):
 
 
 def history_sample(history, offset):
-    return history[(3 - offset) // 4][offset % 4]
+    return history[(WORD_SAMPLES - 1 - offset) // WORD_SAMPLES][offset % WORD_SAMPLES]
+
+
+def window_offset(index, lane, tap):
+    return WINDOW_OFFSET + WINDOW_STEP * index + LANE_SAMPLES * lane - tap
 
 
 def vector_start(real, imag):
@@ -235,7 +255,7 @@ class TapSlice:
             return unpack_word(rng.getrandbits(64))
 
         registers = Registers()
-        registers.history = [word() for _ in range(3)]
+        registers.history = [word() for _ in range(HISTORY_WORDS)]
         registers.lane = rng.getrandbits(1)
         registers.products = [[pair(19) for _ in range(TAPS)] for _ in range(2)]
         registers.write_data = rng.getrandbits(64)
@@ -251,6 +271,7 @@ class TapSlice:
         registers.update_enable = rng.getrandbits(1)
         registers.delay = rng.getrandbits(5)
         registers.error = pair(12)
+        registers.error_lane = rng.getrandbits(1)
         registers.error_valid = rng.getrandbits(1)
         registers.error_step = rng.getrandbits(4)
         registers.error_clear = rng.getrandbits(1)
@@ -267,7 +288,7 @@ class TapSlice:
 
         # Shift chain and history
         if not hold:
-            new.history = [chain_samples, old.history[0], old.history[1]]
+            new.history = [chain_samples] + old.history[:-1]
             new.lane = chain_lane
 
         # Register products and store window
@@ -276,14 +297,14 @@ class TapSlice:
         for lane in (0, 1):
             row = []
             for tap in range(TAPS):
-                sample_real, sample_imag = history_sample(old.history, index - 4 + 2 * lane - tap)
+                sample_real, sample_imag = history_sample(old.history, window_offset(index, lane, tap))
                 coefficient_real, coefficient_imag = coefficients[tap]
                 row.append((coefficient_real * sample_real - coefficient_imag * sample_imag,
                             coefficient_real * sample_imag + coefficient_imag * sample_real))
             products.append(row)
         new.products = products
-        error_lane = old.lane ^ (index & 1) ^ 1
-        window = [history_sample(old.history, index - 4 + 2 * error_lane - tap) for tap in range(TAPS)]
+        # Store the whole window of both lanes, oldest sample first
+        window = [history_sample(old.history, window_offset(index, 0, TAPS - 1) + k) for k in range(TAPS + 2)]
         new.write_data = pack_samples(window)
 
         # Sum partial products
@@ -301,9 +322,10 @@ class TapSlice:
         new.fill = min(old.fill + 1, FILL_CYCLES)
 
         # Register error and configuration
-        error, error_valid, load = broadcast
+        error, error_valid, load, error_lane = broadcast
         update_enable = config["update_enable"] if load else old.update_enable
         new.error = error
+        new.error_lane = error_lane
         new.error_valid = int(error_valid and update_enable and old.fill == FILL_CYCLES)
         new.error_step = config["step"] if load else old.step
         new.error_clear = int(load and clear)
@@ -313,10 +335,13 @@ class TapSlice:
             new.delay = config["delay"] & (STORE_DEPTH - 1)
 
         # Multiply error by conjugate window
+        # Tap j of lane L takes window sample TAPS - 1 + 2L - j
         error_real, error_imag = old.error
+        window = unpack_word(old.read_data, TAPS + 2)
+        samples = [window[TAPS - 1 + LANE_SAMPLES * old.error_lane - tap] for tap in range(TAPS)]
         new.gradient = [(error_real * sample_real + error_imag * sample_imag,
                          error_imag * sample_real - error_real * sample_imag)
-                        for sample_real, sample_imag in unpack_word(old.read_data, TAPS)]
+                        for sample_real, sample_imag in samples]
         new.gradient_valid = old.error_valid
         new.gradient_step = old.error_step
         new.gradient_clear = old.error_clear
@@ -430,7 +455,7 @@ class JaluitEqModel:
         registers.sym_valid = bit()
         registers.sym_tag = rng.getrandbits(2)
         registers.sym_data = rng.getrandbits(40)
-        registers.tag_line = [(rng.getrandbits(2), bit(), bit()) for _ in range(4)]
+        registers.tag_line = [(rng.getrandbits(2), bit(), bit()) for _ in range(TAG_LINE_WORDS + 1)]
         registers.word_count = rng.getrandbits(3)
         registers.slots = [slot() for _ in range(15)]
         registers.pair_a = [pair(16) for _ in range(2)]
@@ -471,6 +496,7 @@ class JaluitEqModel:
         registers.broadcast = pair(12)
         registers.broadcast_valid = bit()
         registers.broadcast_load = bit()
+        registers.broadcast_lane = bit()
         return registers
 
     def step(self, rst_n, fe_valid, fe_tag, fe_sample):
@@ -559,9 +585,9 @@ class JaluitEqModel:
         if old.hold:
             entering = Slot(old.hold_kind, 0, 0, 0, 0, old.status)
         else:
-            new.tag_line = [(old.launch_tag, old.launch_lane, old.launch_marker)] + old.tag_line[:3]
+            new.tag_line = [(old.launch_tag, old.launch_lane, old.launch_marker)] + old.tag_line[:TAG_LINE_WORDS]
             new.word_count = min(old.word_count + 1, VALID_WORDS)
-            tag, lane, marker = new.tag_line[3]
+            tag, lane, marker = new.tag_line[TAG_LINE_WORDS]
             entering = Slot(SYMBOL, int(new.word_count >= VALID_WORDS), tag, lane, marker, 0)
         new.slots = [entering] + old.slots[:-1]
 
@@ -713,9 +739,10 @@ class JaluitEqModel:
                          saturate(round_shift(products[2] + products[3], 8), 12))
         new.broadcast_valid = int(slot(11).symbol_valid)
         new.broadcast_load = slot(11).marker
+        new.broadcast_lane = slot(11).lane
 
         # Advance slices
-        broadcast = (old.broadcast, old.broadcast_valid, old.broadcast_load)
+        broadcast = (old.broadcast, old.broadcast_valid, old.broadcast_load, old.broadcast_lane)
         chain = [(old.launch_samples, old.launch_lane)]
         chain += [(tap_slice.registers.history[0], tap_slice.registers.lane) for tap_slice in self.slices[:-1]]
         slice_states = [tap_slice.advance(reset, old.hold, samples, lane, broadcast, old.pending, old.pending_clear)

@@ -42,6 +42,7 @@ module eq_loop (
   output logic [9:0]  symbol_imag1,
   // stage 12: broadcast register to all four slices
   output logic        err_valid,
+  output logic        err_lane,       // error lane of the slot in stage 12
   output logic [11:0] err_real,
   output logic [11:0] err_imag,
   output logic        err_load,       // marker of the slot in stage 12, drives cfg_load_i
@@ -54,7 +55,7 @@ module eq_loop (
   logic               valid [1:12];
   logic               marker [1:12];
   logic               pilot [1:6];
-  logic               lane [1:4];
+  logic               lane [1:12];
   logic signed  [9:0] lane_cosine [3:10];
   logic signed  [9:0] lane_sine [3:10];
   logic signed  [9:0] error_z_real [5:7];
@@ -115,7 +116,7 @@ module eq_loop (
 
   always_ff @(posedge clk) begin
     lane[1] <= slot_lane;
-    for (int stage = 2; stage <= 4; stage++) begin
+    for (int stage = 2; stage <= 12; stage++) begin
       lane[stage] <= lane[stage - 1];
     end
   end
@@ -284,6 +285,7 @@ module eq_loop (
   );
 
   assign err_valid = valid[12];
+  assign err_lane = lane[12];
   assign err_load = marker[12];
 
 endmodule

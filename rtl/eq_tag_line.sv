@@ -32,13 +32,17 @@ module eq_tag_line
   output logic [37:0] output_status
 );
 
-  localparam logic [2:0] SPAN_WORDS = 3'd5;
+  // Word a-TAG_LINE_WORDS leaves the filter while slice 0 holds word a (doc/spec.rst, Filter)
+  localparam int ENTRIES = TAG_LINE_WORDS + 1;
+  localparam int SPAN_BITS = $clog2(VALID_WORDS + 1);
+  localparam logic [SPAN_BITS-1:0] SPAN_WORDS = SPAN_BITS'(VALID_WORDS);
+  localparam logic LANE_FLIP = TAG_LINE_WORDS % 2 == 1;
 
   logic             line_clk;
-  logic [3:0][1:0]  entry_tag;
-  logic [3:0]       entry_marker;
+  logic [ENTRIES-1:0][1:0] entry_tag;
+  logic [ENTRIES-1:0]       entry_marker;
   logic             newest_lane;
-  logic [2:0]       span_count;
+  logic [SPAN_BITS-1:0] span_count;
   logic             history_hold;
   logic             history_config;
   logic [37:0]      history_status;
@@ -71,11 +75,11 @@ module eq_tag_line
       newest_lane <= 1'b1;
       span_count <= '0;
     end else begin
-      entry_tag <= {entry_tag[2:0], launch_tag};
-      entry_marker <= {entry_marker[2:0], launch_marker};
+      entry_tag <= {entry_tag[ENTRIES-2:0], launch_tag};
+      entry_marker <= {entry_marker[ENTRIES-2:0], launch_marker};
       newest_lane <= launch_lane;
       if (span_count != SPAN_WORDS) begin
-        span_count <= span_count + 3'd1;
+        span_count <= span_count + 1'b1;
       end
     end
   end
@@ -95,8 +99,8 @@ module eq_tag_line
     history_status <= {status_busy, status_illegal, status_address, status_value};
   end
 
-  // Stage -1, entry of word a-3 or the hold kind
-  // Word a-3 is three toggles away from word a, so its lane is the inverse of the newest lane.
+  // Stage -1, entry of word a-TAG_LINE_WORDS or the hold kind
+  // That word is TAG_LINE_WORDS toggles away from word a, so its lane is the newest lane flipped for an odd count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_hold <= 1'b1;
@@ -106,9 +110,9 @@ module eq_tag_line
       product_span <= 1'b0;
     end else begin
       product_hold <= history_hold;
-      product_tag <= history_hold ? (history_config ? TAG_CONFIG : TAG_DATA) : entry_tag[3];
-      product_lane <= !newest_lane;
-      product_marker <= !history_hold && entry_marker[3];
+      product_tag <= history_hold ? (history_config ? TAG_CONFIG : TAG_DATA) : entry_tag[TAG_LINE_WORDS];
+      product_lane <= newest_lane ^ LANE_FLIP;
+      product_marker <= !history_hold && entry_marker[TAG_LINE_WORDS];
       product_span <= (span_count == SPAN_WORDS);
     end
   end

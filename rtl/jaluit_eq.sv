@@ -91,6 +91,7 @@ module jaluit_eq
 
   // Error broadcast
   logic                        err_valid;
+  logic                        err_lane;
   logic [ERROR_BITS-1:0]       err_real;
   logic [ERROR_BITS-1:0]       err_imag;
   logic                        err_load;
@@ -215,6 +216,7 @@ module jaluit_eq
     .psum_real1_o    (psum_real1[PSUM_BITS*0 +: PSUM_BITS]),
     .psum_imag1_o    (psum_imag1[PSUM_BITS*0 +: PSUM_BITS]),
     .err_valid_i     (err_valid),
+    .err_lane_i      (err_lane),
     .err_real_i      (err_real),
     .err_imag_i      (err_imag),
     .cfg_hold_i      (hold),
@@ -241,6 +243,7 @@ module jaluit_eq
     .psum_real1_o    (psum_real1[PSUM_BITS*1 +: PSUM_BITS]),
     .psum_imag1_o    (psum_imag1[PSUM_BITS*1 +: PSUM_BITS]),
     .err_valid_i     (err_valid),
+    .err_lane_i      (err_lane),
     .err_real_i      (err_real),
     .err_imag_i      (err_imag),
     .cfg_hold_i      (hold),
@@ -267,6 +270,7 @@ module jaluit_eq
     .psum_real1_o    (psum_real1[PSUM_BITS*2 +: PSUM_BITS]),
     .psum_imag1_o    (psum_imag1[PSUM_BITS*2 +: PSUM_BITS]),
     .err_valid_i     (err_valid),
+    .err_lane_i      (err_lane),
     .err_real_i      (err_real),
     .err_imag_i      (err_imag),
     .cfg_hold_i      (hold),
@@ -295,6 +299,7 @@ module jaluit_eq
     .psum_real1_o    (psum_real1[PSUM_BITS*3 +: PSUM_BITS]),
     .psum_imag1_o    (psum_imag1[PSUM_BITS*3 +: PSUM_BITS]),
     .err_valid_i     (err_valid),
+    .err_lane_i      (err_lane),
     .err_real_i      (err_real),
     .err_imag_i      (err_imag),
     .cfg_hold_i      (hold),
@@ -343,6 +348,7 @@ module jaluit_eq
     .symbol_real1        (symbol_real1),
     .symbol_imag1        (symbol_imag1),
     .err_valid           (err_valid),
+    .err_lane            (err_lane),
     .err_real            (err_real),
     .err_imag            (err_imag),
     .err_load            (err_load),

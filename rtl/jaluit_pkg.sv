@@ -3,8 +3,21 @@
 package jaluit_pkg;
 
   // Filter size
-  localparam int TAPS = 3;
+  localparam int TAPS = 2;
   localparam int SLICES = 4;
+  localparam int WORD_SAMPLES = 4;
+  localparam int LANE_SAMPLES = 2;
+
+  // Filter geometry, all derived from TAPS (doc/spec.rst, Filter)
+  // Tap of the whole filter that holds the reset spike, 4 * round(TAPS / 2)
+  localparam int MAIN_TAP = WORD_SAMPLES * ((TAPS + 1) / 2);
+  // Whole words between the newest word of slice 0 and the word that holds its lane 0, tap 0 sample, the least
+  // that keeps the window of slice 3, (SLICES - 1) * (WORD_SAMPLES - TAPS) samples newer, inside its own history
+  localparam int WINDOW_DEPTH_WORDS = ((SLICES - 1) * (WORD_SAMPLES - TAPS) + LANE_SAMPLES) / WORD_SAMPLES;
+  // Words between word a, the newest in slice 0, and the word whose symbols leave the filter
+  localparam int TAG_LINE_WORDS = MAIN_TAP / WORD_SAMPLES + WINDOW_DEPTH_WORDS;
+  // Sample words accepted after reset before the filter span holds none from before it
+  localparam int VALID_WORDS = WINDOW_DEPTH_WORDS + TAPS + 1;
 
   // Word formats
   localparam int SAMPLE_BITS = 8;

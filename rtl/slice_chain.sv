@@ -14,15 +14,16 @@ module slice_chain
   input  logic [WORD_BITS-1:0]              sample_i,
   output logic                              lane_o,
   output logic [WORD_BITS-1:0]              sample_o,
-  output logic [TAPS+1:0][SAMPLE_WIDTH-1:0] window_o,
-  output logic [TAPS-1:0][SAMPLE_WIDTH-1:0] error_window_o
+  output logic [TAPS+1:0][SAMPLE_WIDTH-1:0] window_o
 );
 
-  localparam int HISTORY_WORDS = 3;
-  localparam int WORD_SAMPLES = WORD_BITS / SAMPLE_WIDTH;
+  // Slice 0's window, offsets -WORD_SAMPLES * WINDOW_DEPTH_WORDS - (TAPS - 1) to -WORD_SAMPLES * WINDOW_DEPTH_WORDS
+  // + LANE_SAMPLES, must fit in the history, whose oldest word starts at offset -WORD_SAMPLES * (HISTORY_WORDS - 1)
+  localparam int HISTORY_WORDS = WINDOW_DEPTH_WORDS + 1 + (TAPS - 1 + WORD_SAMPLES - 1) / WORD_SAMPLES;
 
-  // Start the window of slice 0 at offset -6, which is history sample 2
-  localparam int WINDOW_BASE = 2 * WORD_SAMPLES - 4 - (TAPS - 1);
+  // Start the window of slice 0 at its oldest sample, counted from the oldest history sample
+  localparam int WINDOW_BASE = WORD_SAMPLES * (HISTORY_WORDS - 1 - WINDOW_DEPTH_WORDS) - (TAPS - 1);
+  localparam int WINDOW_STEP = WORD_SAMPLES - TAPS;
   localparam int WINDOW_BITS = (TAPS + 2) * SAMPLE_WIDTH;
 
   logic                                    chain_clk;
@@ -30,7 +31,6 @@ module slice_chain
   logic [HISTORY_WORDS-1:0][WORD_BITS-1:0] history;
   logic [HISTORY_WORDS*WORD_BITS-1:0]      next_history_bits;
   logic [TAPS+1:0][SAMPLE_WIDTH-1:0]       window;
-  logic                                    error_lane;
 
   // Freeze the chain in a hold cycle
   clock_gate u_hold_gate (
@@ -40,27 +40,22 @@ module slice_chain
     .gated_clk   (chain_clk)
   );
 
-  // Order the samples of the shifted history by offset
-  assign next_history_bits = {sample_i, history[0], history[1]};
+  // Order the samples of the shifted history by offset, oldest at bit 0
+  assign next_history_bits[(HISTORY_WORDS-1)*WORD_BITS +: WORD_BITS] = sample_i;
+  for (genvar word = 0; word < HISTORY_WORDS - 1; word++) begin : g_next_history
+    assign next_history_bits[(HISTORY_WORDS-2-word)*WORD_BITS +: WORD_BITS] = history[word];
+  end
 
-  // Shift the history, and register the window at offsets s-6 to s-2 with it.
+  // Shift the history, and register the window of slice s, WINDOW_STEP * s samples newer than slice 0's, with it.
   // The window register keeps the slice_index multiplexer out of the product stage.
   always_ff @(posedge chain_clk) begin
-    history[2] <= history[1];
-    history[1] <= history[0];
-    history[0] <= sample_i;
+    history <= {history[HISTORY_WORDS-2:0], sample_i};
     lane <= lane_i;
-    window <= next_history_bits[(WINDOW_BASE + int'(slice_index)) * SAMPLE_WIDTH +: WINDOW_BITS];
-    error_lane <= lane_i ^ slice_index[0] ^ 1'b1;
+    window <= next_history_bits[(WINDOW_BASE + WINDOW_STEP * int'(slice_index)) * SAMPLE_WIDTH +: WINDOW_BITS];
   end
 
   assign sample_o = history[0];
   assign lane_o = lane;
   assign window_o = window;
-
-  // Select the error lane window for the store
-  for (genvar tap = 0; tap < TAPS; tap++) begin : g_error_window
-    assign error_window_o[tap] = error_lane ? window_o[TAPS + 1 - tap] : window_o[TAPS - 1 - tap];
-  end
 
 endmodule

@@ -3,7 +3,7 @@
 module slice_store
   import jaluit_pkg::*;
 #(
-  localparam int STORE_BITS = TAPS * 2 * SAMPLE_BITS
+  localparam int STORE_BITS = (TAPS + 2) * 2 * SAMPLE_BITS
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -25,7 +25,6 @@ module slice_store
   logic [ADDRESS_BITS-1:0]         read_address;
   logic [WORD_BITS-1:0]            write_word;
   logic [WORD_BITS-1:0]            read_word;
-  logic [WORD_BITS-STORE_BITS-1:0] unused_read_bits;
 
   // Load the delay in force
   clock_gate u_config_gate (
@@ -43,7 +42,7 @@ module slice_store
     end
   end
 
-  // Register the write data
+  // Register the write data, the whole window of both lanes
   always_ff @(posedge clk) begin
     write_data <= window_i;
   end
@@ -68,8 +67,8 @@ module slice_store
     end
   end
 
-  // Split the word over the two SRAMs
-  assign write_word = WORD_BITS'(write_data);
+  // Split the word over the two SRAMs. At TAPS = 2 the window of TAPS + 2 samples fills the 64-bit word exactly.
+  assign write_word = write_data;
 
   sram_2p_256x32 u_sram_low (
     .clk        (clk),
@@ -93,10 +92,7 @@ module slice_store
 
   // Register the read data at the SRAM pins
   always_ff @(posedge clk) begin
-    window_o <= read_word[STORE_BITS-1:0];
+    window_o <= read_word;
   end
-
-  // Drop the zero padding
-  assign unused_read_bits = read_word[WORD_BITS-1:STORE_BITS];
 
 endmodule

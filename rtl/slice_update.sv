@@ -4,13 +4,14 @@ module slice_update
   import jaluit_pkg::*;
 #(
   localparam int COEFFICIENT_BITS = 10,
-  localparam int STORE_BITS = TAPS * 2 * SAMPLE_BITS
+  localparam int STORE_BITS = (TAPS + 2) * 2 * SAMPLE_BITS
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               scan_en,
   input  logic [1:0]                         slice_index,
   input  logic                               err_valid_i,
+  input  logic                               err_lane_i,
   input  logic signed [ERROR_BITS-1:0]       err_real_i,
   input  logic signed [ERROR_BITS-1:0]       err_imag_i,
   input  logic                               cfg_load_i,
@@ -26,10 +27,11 @@ module slice_update
   localparam int PRODUCT_BITS = ERROR_BITS + SAMPLE_BITS + 1;
   localparam int ACCUMULATOR_BITS = 22;
   localparam int COEFFICIENT_SHIFT = ACCUMULATOR_BITS - COEFFICIENT_BITS;
+  localparam int SAMPLE_WIDTH = 2 * SAMPLE_BITS;
 
-  // Place the reset spike of 1.0 on tap 8
-  localparam logic [1:0] SPIKE_SLICE = 2'd2;
-  localparam int SPIKE_TAP = 2;
+  // Place the reset spike of 1.0, half of full scale, on the filter's main tap
+  localparam logic [1:0] SPIKE_SLICE = 2'(MAIN_TAP / TAPS);
+  localparam int SPIKE_TAP = MAIN_TAP % TAPS;
   localparam logic signed [ACCUMULATOR_BITS-1:0] SPIKE = ACCUMULATOR_BITS'(256) <<< COEFFICIENT_SHIFT;
 
   logic                                config_clk;
@@ -40,12 +42,17 @@ module slice_update
 
   logic                                error_valid;
   logic                                error_clear;
+  logic                                error_lane;
   logic [3:0]                          error_step;
   logic signed [ERROR_BITS-1:0]        error_real;
   logic signed [ERROR_BITS-1:0]        error_imag;
 
+  logic signed [SAMPLE_BITS-1:0]       window_real [TAPS+2];
+  logic signed [SAMPLE_BITS-1:0]       window_imag [TAPS+2];
   logic signed [SAMPLE_BITS-1:0]       sample_real [TAPS];
   logic signed [SAMPLE_BITS-1:0]       sample_imag [TAPS];
+  logic signed [PRODUCT_BITS-1:0]      gradient_real [TAPS];
+  logic signed [PRODUCT_BITS-1:0]      gradient_imag [TAPS];
   logic                                product_valid;
   logic                                product_clear;
   logic [3:0]                          product_step;
@@ -95,7 +102,7 @@ module slice_update
   assign update_enable_now = cfg_load_i ? cfg_update_en_i : update_enable;
   assign step_now = cfg_load_i ? cfg_step_i : step;
 
-  // Register the error input
+  // Register the error input, with the lane of its slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
@@ -108,17 +115,33 @@ module slice_update
 
   always_ff @(posedge clk) begin
     error_step <= step_now;
+    error_lane <= err_lane_i;
     error_real <= err_real_i;
     error_imag <= err_imag_i;
   end
 
-  // Split the stored window into parts
+  // Split the stored window of both lanes into parts, and select the error lane's samples:
+  // tap j of lane L takes window sample TAPS - 1 + 2L - j, as in the filter
+  for (genvar index = 0; index < TAPS + 2; index++) begin : g_window
+    assign window_real[index] = store_window_i[SAMPLE_WIDTH*index +: SAMPLE_BITS];
+    assign window_imag[index] = store_window_i[SAMPLE_WIDTH*index+SAMPLE_BITS +: SAMPLE_BITS];
+  end
+
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_sample
-    assign sample_real[tap] = store_window_i[2*SAMPLE_BITS*tap +: SAMPLE_BITS];
-    assign sample_imag[tap] = store_window_i[2*SAMPLE_BITS*tap+SAMPLE_BITS +: SAMPLE_BITS];
+    assign sample_real[tap] = error_lane ? window_real[TAPS+1-tap] : window_real[TAPS-1-tap];
+    assign sample_imag[tap] = error_lane ? window_imag[TAPS+1-tap] : window_imag[TAPS-1-tap];
   end
 
   // Multiply the error by the conjugate window
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      gradient_real[tap] = PRODUCT_BITS'(error_real) * PRODUCT_BITS'(sample_real[tap])
+                         + PRODUCT_BITS'(error_imag) * PRODUCT_BITS'(sample_imag[tap]);
+      gradient_imag[tap] = PRODUCT_BITS'(error_imag) * PRODUCT_BITS'(sample_real[tap])
+                         - PRODUCT_BITS'(error_real) * PRODUCT_BITS'(sample_imag[tap]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -132,10 +155,8 @@ module slice_update
   always_ff @(posedge clk) begin
     product_step <= error_step;
     for (int tap = 0; tap < TAPS; tap++) begin
-      product_real[tap] <= PRODUCT_BITS'(error_real) * PRODUCT_BITS'(sample_real[tap])
-                         + PRODUCT_BITS'(error_imag) * PRODUCT_BITS'(sample_imag[tap]);
-      product_imag[tap] <= PRODUCT_BITS'(error_imag) * PRODUCT_BITS'(sample_real[tap])
-                         - PRODUCT_BITS'(error_real) * PRODUCT_BITS'(sample_imag[tap]);
+      product_real[tap] <= gradient_real[tap];
+      product_imag[tap] <= gradient_imag[tap];
     end
   end
 

@@ -18,6 +18,7 @@ module tap_slice
   output logic signed [PSUM_BITS-1:0]  psum_real1_o,
   output logic signed [PSUM_BITS-1:0]  psum_imag1_o,
   input  logic                         err_valid_i,
+  input  logic                         err_lane_i,
   input  logic signed [ERROR_BITS-1:0] err_real_i,
   input  logic signed [ERROR_BITS-1:0] err_imag_i,
   input  logic                         cfg_hold_i,
@@ -30,10 +31,9 @@ module tap_slice
 
   localparam int COEFFICIENT_BITS = 10;
   localparam int SAMPLE_WIDTH = 2 * SAMPLE_BITS;
-  localparam int STORE_BITS = TAPS * SAMPLE_WIDTH;
+  localparam int STORE_BITS = (TAPS + 2) * SAMPLE_WIDTH;
 
   logic [TAPS+1:0][SAMPLE_WIDTH-1:0]  window;
-  logic [TAPS-1:0][SAMPLE_WIDTH-1:0]  error_window;
   logic signed [COEFFICIENT_BITS-1:0] coefficient_real [TAPS];
   logic signed [COEFFICIENT_BITS-1:0] coefficient_imag [TAPS];
   logic signed [PSUM_BITS-1:0]        psum_real [2];
@@ -56,8 +56,7 @@ module tap_slice
     .sample_i       (chain_sample_i),
     .lane_o         (chain_lane_o),
     .sample_o       (chain_sample_o),
-    .window_o       (window),
-    .error_window_o (error_window)
+    .window_o       (window)
   );
 
   slice_fir u_fir (
@@ -78,7 +77,7 @@ module tap_slice
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .window_i    (error_window),
+    .window_i    (window),
     .cfg_load_i  (cfg_load_i),
     .cfg_delay_i (cfg_delay_i),
     .window_o    (store_window),
@@ -91,6 +90,7 @@ module tap_slice
     .scan_en            (scan_en),
     .slice_index        (slice_index),
     .err_valid_i        (err_valid_i),
+    .err_lane_i         (err_lane_i),
     .err_real_i         (err_real_i),
     .err_imag_i         (err_imag_i),
     .cfg_load_i         (cfg_load_i),

@@ -19,7 +19,9 @@ RADII_32 = (46, 131, 243)
 CMA_RADIUS_32 = 226
 RADII_64 = (35, 84, 150, 243)
 STATUS_LATENCY = 9
-TAG_LINE_WORDS = 3
+
+# Filter geometry of the reference model in use, set by build() from the model's constants
+GEOMETRY = {"TAPS": None, "SLICES": None, "TAG_LINE_WORDS": None}
 
 # Highest mean squared error of each measured window, in dB against the mean symbol energy
 ERROR_LIMITS_DB = {
@@ -534,9 +536,9 @@ def case_impulse(seed):
 
     # Read every tap back with the update stopped
     case.packet([control(adaptation=3, update_enable=0, phase_tracking=0)])
-    # Each read-out sample passes the six taps of its parity, so every tap must give one nonzero symbol
+    # Each read-out sample passes the SLICES * TAPS / 2 taps of its parity, so every tap must give one nonzero symbol
     case.readout = len(case.cycles)
-    case.readout_symbols = 24
+    case.readout_symbols = 4 * GEOMETRY["SLICES"] * GEOMETRY["TAPS"] // 2
     for position in range(4):
         samples = [0j] * 4
         samples[position] = complex(0.5, 0.5)
@@ -621,6 +623,8 @@ def load_model(path):
         raise SystemExit("cannot load the reference model from %s" % path)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
+    for name in GEOMETRY:
+        GEOMETRY[name] = getattr(module, name)
     return module.JaluitEqModel
 
 
@@ -716,7 +720,7 @@ def check(case, outputs):
     if readout < case.readout_symbols:
         raise CheckFailed("%s: %d nonzero symbols in the read-out, %d expected" % (case.name, readout,
                                                                                  case.readout_symbols))
-    if len(pending) != min(TAG_LINE_WORDS, max(accepted - 1, 0)):
+    if len(pending) != min(GEOMETRY["TAG_LINE_WORDS"], max(accepted - 1, 0)):
         raise CheckFailed("%s: %d words left in the pipeline at the end" % (case.name, len(pending)))
     figures = {}
     for window, (error, energy, count) in sorted(windows.items()):
@@ -761,11 +765,12 @@ def write_files(case, outputs):
 
 
 def build(name, model_path):
+    model_class = load_model(model_path)
     builder, seed = RUNS[name]
     case = builder(seed)
     if len(case.cycles) > 32768:
         raise CheckFailed("%s: %d cycles exceed the bench depth" % (name, len(case.cycles)))
-    outputs = simulate(case, load_model(model_path), seed)
+    outputs = simulate(case, model_class, seed)
     figures, states = check(case, outputs)
     size = write_files(case, outputs)
     lines = ["%-16s %6d cycles %5d kB" % (name, len(case.cycles), size // 1024)]
