@@ -43,7 +43,8 @@ module slice_update
   logic                                error_valid;
   logic                                error_clear;
   logic                                error_lane;
-  logic [3:0]                          error_step;
+  logic [TAPS-1:0][3:0]                error_step_real;
+  logic [TAPS-1:0][3:0]                error_step_imag;
   logic signed [ERROR_BITS-1:0]        error_real;
   logic signed [ERROR_BITS-1:0]        error_imag;
 
@@ -55,7 +56,6 @@ module slice_update
   logic signed [PRODUCT_BITS-1:0]      gradient_imag [TAPS];
   logic                                product_valid;
   logic                                product_clear;
-  logic [3:0]                          product_step;
   logic signed [PRODUCT_BITS-1:0]      product_real [TAPS];
   logic signed [PRODUCT_BITS-1:0]      product_imag [TAPS];
 
@@ -68,11 +68,10 @@ module slice_update
 
   function automatic logic signed [ACCUMULATOR_BITS-1:0] subtract_saturated(
     logic signed [ACCUMULATOR_BITS-1:0] accumulator,
-    logic signed [PRODUCT_BITS-1:0]     product,
-    logic [3:0]                         shift
+    logic signed [PRODUCT_BITS-1:0]     product
   );
     logic signed [ACCUMULATOR_BITS:0] difference;
-    difference = (ACCUMULATOR_BITS + 1)'(accumulator) - (ACCUMULATOR_BITS + 1)'(product >>> shift);
+    difference = (ACCUMULATOR_BITS + 1)'(accumulator) - (ACCUMULATOR_BITS + 1)'(product);
     if (difference[ACCUMULATOR_BITS] != difference[ACCUMULATOR_BITS-1]) begin
       subtract_saturated = {difference[ACCUMULATOR_BITS], {(ACCUMULATOR_BITS - 1){!difference[ACCUMULATOR_BITS]}}};
     end else begin
@@ -114,10 +113,23 @@ module slice_update
   end
 
   always_ff @(posedge clk) begin
-    error_step <= step_now;
     error_lane <= err_lane_i;
     error_real <= err_real_i;
     error_imag <= err_imag_i;
+  end
+
+  // Give the shifter of each product part its own copy of the step, which keeps the step's fanout short.
+  // The keep attribute stops synthesis from merging the equal copies.
+  for (genvar tap = 0; tap < TAPS; tap++) begin : g_step
+    (* keep *)
+    always_ff @(posedge clk) begin
+      error_step_real[tap] <= step_now;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      error_step_imag[tap] <= step_now;
+    end
   end
 
   // Split the stored window of both lanes into parts, and select the error lane's samples:
@@ -152,19 +164,19 @@ module slice_update
     end
   end
 
+  // Register each product already shifted by the step, which keeps the shift out of the accumulate
   always_ff @(posedge clk) begin
-    product_step <= error_step;
     for (int tap = 0; tap < TAPS; tap++) begin
-      product_real[tap] <= gradient_real[tap];
-      product_imag[tap] <= gradient_imag[tap];
+      product_real[tap] <= gradient_real[tap] >>> error_step_real[tap];
+      product_imag[tap] <= gradient_imag[tap] >>> error_step_imag[tap];
     end
   end
 
   // Accumulate with saturation
   always_comb begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      next_real[tap] = subtract_saturated(accumulator_real[tap], product_real[tap], product_step);
-      next_imag[tap] = subtract_saturated(accumulator_imag[tap], product_imag[tap], product_step);
+      next_real[tap] = subtract_saturated(accumulator_real[tap], product_real[tap]);
+      next_imag[tap] = subtract_saturated(accumulator_imag[tap], product_imag[tap]);
     end
   end
 
