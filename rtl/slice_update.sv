@@ -54,6 +54,7 @@ module slice_update
   logic signed [SAMPLE_BITS-1:0]       sample_imag [TAPS];
   logic signed [PRODUCT_BITS-1:0]      gradient_real [TAPS];
   logic signed [PRODUCT_BITS-1:0]      gradient_imag [TAPS];
+  logic                                product_clk;
   logic                                product_valid;
   logic                                product_clear;
   logic signed [PRODUCT_BITS-1:0]      product_real [TAPS];
@@ -164,11 +165,24 @@ module slice_update
     end
   end
 
-  // Register each product already shifted by the step, which keeps the shift out of the accumulate
-  always_ff @(posedge clk) begin
+  // Clock the product registers only for a valid error, so that they never take a store word that was not
+  // written since reset, and register each product already shifted by the step
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (error_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      product_real[tap] <= gradient_real[tap] >>> error_step_real[tap];
-      product_imag[tap] <= gradient_imag[tap] >>> error_step_imag[tap];
+      if (!rst_n) begin
+        product_real[tap] <= '0;
+        product_imag[tap] <= '0;
+      end else begin
+        product_real[tap] <= gradient_real[tap] >>> error_step_real[tap];
+        product_imag[tap] <= gradient_imag[tap] >>> error_step_imag[tap];
+      end
     end
   end
 
