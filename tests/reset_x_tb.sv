@@ -159,6 +159,7 @@ module reset_x_tb;
   wire  [14:0] psum_real1_o;
   wire  [14:0] psum_imag1_o;
   logic        err_valid_i;
+  logic        err_lane_i;
   logic [11:0] err_real_i;
   logic [11:0] err_imag_i;
   logic        cfg_hold_i;
@@ -184,6 +185,7 @@ module reset_x_tb;
     .psum_real1_o    (psum_real1_o),
     .psum_imag1_o    (psum_imag1_o),
     .err_valid_i     (err_valid_i),
+    .err_lane_i      (err_lane_i),
     .err_real_i      (err_real_i),
     .err_imag_i      (err_imag_i),
     .cfg_hold_i      (cfg_hold_i),
@@ -203,6 +205,7 @@ module reset_x_tb;
     chain_lane_i = 1'b0;
     chain_sample_i = sample_word(0);
     err_valid_i = 1'b0;
+    err_lane_i = 1'b0;
     err_real_i = '0;
     err_imag_i = '0;
     cfg_hold_i = 1'b0;
