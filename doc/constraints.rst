@@ -120,7 +120,7 @@ every hop has the same length in both rows.
      - output 0.0 / 5.0
      - 4.87 (wire from the pin across the spine, 15-bit pair adder, setup)
      - 2.05 for the partial-sum register and its wire to the pins
-   * - ``err_valid_i``, ``err_real_i``, ``err_imag_i``
+   * - ``err_valid_i``, ``err_lane_i``, ``err_real_i``, ``err_imag_i``
      - input 0.0 / 3.1
      - 3.05 (broadcast register at the centre, wire to the farthest slice)
      - 3.95 to the error input register

@@ -144,8 +144,8 @@ old values and those after it with the new ones. Each unit loads its fields
 when that word reaches it (doc/spec.rst, Configuration timing).
 
 A packet is in flight from the sample word that ends it until the slices have
-loaded its fields, which is three sample words and a fixed number of cycles
-later (doc/spec.rst). A configuration word that arrives while a packet is in
+loaded its fields, which is three sample words (``TAG_LINE_WORDS``, 3 at
+``TAPS`` = 2) and a fixed number of cycles later (doc/spec.rst). A configuration word that arrives while a packet is in
 flight is rejected. It writes nothing and its status word has the ``busy``
 flag set. To avoid this, send the next packet at least 17 cycles after the
 third sample word that follows the one that ended the previous packet.
@@ -454,6 +454,10 @@ ties to 0 to 3. Every output leaves from a register and every input except
      - in
      - 1
      - the error is valid
+   * - ``err_lane_i``
+     - in
+     - 1
+     - the error's lane: the lane of the slot's symbol that the error belongs to, which selects the window samples of the stored word (doc/spec.rst, Sample store)
    * - ``err_real_i``, ``err_imag_i``
      - in
      - 12, 12

@@ -4,14 +4,14 @@ Jaluit-EQ design specification
 Jaluit-EQ is the adaptive equalizer of a wideband satellite demodulator,
 built in IHP SG13G2 for one clock of 137.5 MHz (7.272 ns). In every cycle it
 takes one word of four T/2-spaced complex samples (two symbols) from the front
-end, filters it with a 12-tap fractionally spaced equalizer, removes the
+end, filters it with an 8-tap fractionally spaced equalizer, removes the
 carrier phase, and delivers two 10-bit complex symbols to the demapper, which
 is 275 Msym/s sustained. The coefficients adapt in every cycle from the error
 of one of the two symbols. Ports, registers and the status word are in
 doc/interface.rst.
 
 The design has two levels. Four identical partitions ``tap_slice``
-(``u_slice0`` to ``u_slice3``) each hold three complex taps, the sample delay
+(``u_slice0`` to ``u_slice3``) each hold ``TAPS`` = 2 complex taps, the sample delay
 chain, a sample store of two SRAMs and the coefficient update. The top
 ``jaluit_eq`` holds the input and configuration parser, the AGC and timing
 error detector, the tag line, the combiner, the phase estimator and rotator,
@@ -84,36 +84,73 @@ w-bit number. ``round_k(v)`` is ``(v + 2^(k-1)) >>> k``.
 Filter
 ------
 
-The filter has 12 complex taps c0 to c11 at T/2 spacing, three in each slice:
-slice s holds taps 3s, 3s+1 and 3s+2 as its local taps 0, 1 and 2. Each output
-pair (two symbols, lanes 0 and 1) is
+``TAPS`` (``rtl/jaluit_pkg.sv``, ``TAPS`` in the model) sets the number of
+complex taps in each slice and is 2. Every quantity below that depends on it is
+derived from it in the RTL and the model, and is given here as a formula with
+its value at ``TAPS`` = 2 (and, for comparison, at 3).
 
-    y_L = sum over k of c_k * x[e_L - k],  e_L = 4a - 4 + 2L
+TAPS takes the value from 2 to 4 whose measured slice count comes nearest the
+planned 18,000 cells: a trial synthesis gave 15,300 cells at 2 and 23,656 at 3.
+The slice as built here counts 16,489 cells (``make synth-slice``: 17,665 cells
+in ``reports/synth_stat.txt`` less the two SRAMs and the 1,174 buffers that
+``flow/netlist.tcl`` removes, RSZ-0026 in ``netlist.log``).
 
-where a is the index of the newest word in slice 0 and x[4n+i] is sample i of
-word n. Lane 1 is two samples (one symbol) later than lane 0.
+The filter has 4 * ``TAPS`` = 8 complex taps c0 to c7 at T/2 spacing, ``TAPS``
+in each slice: slice s holds taps ``TAPS`` * s + j as its local taps j = 0 to
+``TAPS`` - 1. The span is four symbols. Each output pair (two symbols, lanes 0
+and 1) is
+
+    y_L = sum over k of c_k * x[e_L - k],  e_L = 4a - 4D + 2L
+
+where a is the index of the newest word in slice 0, x[4n+i] is sample i of
+word n, and D is ``WINDOW_DEPTH_WORDS`` below. Lane 1 is two samples (one
+symbol) later than lane 0.
 
 With one register per hop, slice s holds word a-s in its newest history
-register. Each slice keeps three words of history, W[0] (newest, also its
-``chain_sample_o``), W[1] and W[2]. Counting the samples of W[0] as offsets 0
-to 3, of W[1] as -4 to -1 and of W[2] as -8 to -5, local tap j of lane L in
-slice s multiplies the sample at offset s - 4 + 2L - j. The window of both
-lanes is therefore the five samples at offsets s-6 to s-2, which slices 0 and 1
-find partly in W[2], and slices 2 and 3 partly in W[0]. All four partial sums
-of one pair leave their slices in the same cycle, so the top needs no
-alignment delay.
+register W[0]. Counting the samples of W[0] as offsets 0 to 3, of W[1] as -4 to
+-1 and so on, local tap j of lane L in slice s multiplies the sample at offset
+
+    -4D + (4 - TAPS) s + 2L - j
+
+so slice s takes its window of ``TAPS`` + 2 samples (both lanes) (4 - ``TAPS``) *
+s samples newer relative to its own history than slice 0. D is the least whole
+number of words that keeps the window of slice 3 inside its own history (newest
+offset at most 3), and the output pair must be a whole word, so
+
+    D = WINDOW_DEPTH_WORDS = (3 (4 - TAPS) + 2) div 4
+
+which is 2 at ``TAPS`` = 2 (1 at 3). The window of both lanes is then the
+offsets -4D - (``TAPS`` - 1) + (4 - ``TAPS``) s to -4D + 2 + (4 - ``TAPS``) s,
+at ``TAPS`` = 2 the four samples at offsets 2s-9 to 2s-6: slice 0's window sits
+two words deep, in W[3] and W[2], and slice 3's in W[1] and W[0]. Each slice
+keeps ``HISTORY_WORDS`` = D + 1 + ceil((``TAPS`` - 1) / 4) = 4 words of history
+(3 at ``TAPS`` = 3), W[0] (also its ``chain_sample_o``) to W[3]; the window
+register takes its samples from the shifted history at the same edge, so the
+oldest word register itself is never read and synthesis removes it. All four
+partial sums of one pair leave their slices in the same cycle, so the top needs
+no alignment delay.
 
 Each partial sum is formed in two register stages. The first registers, for
-each lane L and local tap j, the complex product c_j * x at offset s-4+2L-j
+each lane L and local tap j, the complex product c_j * x at the offset above
 (real and imaginary part, 19 bits each, 15 fractional bits). The second adds
-the three products of each part and registers ``(sum) >>> 5`` as the 15-bit
+the ``TAPS`` products of each part and registers ``(sum) >>> 5`` as the 15-bit
 partial sum.
 
 Reset, and a coefficient clear, load the value 1.0 (256, half of full scale)
-into the real part of tap 8 (slice 2, local tap 2) and zero into every other
-part. A filter of all zeros would give the blind errors no gradient. Tap 8 lies
-two whole words from tap 0, so the output carries the symbols of word a-3
-while slice 0 holds word a, and the tag line delays tags by three words.
+into the real part of the main tap 4 * round(``TAPS`` / 2) (``MAIN_TAP``), tap 4
+at ``TAPS`` = 2 (slice 2, local tap 0), and zero into every other part. A
+filter of all zeros would give the blind errors no gradient. The main tap lies
+``MAIN_TAP`` / 4 = 1 word from tap 0 and lane 0, tap 0 sits D = 2 words below
+word a, so the output carries the symbols of word a - ``TAG_LINE_WORDS`` with
+
+    TAG_LINE_WORDS = MAIN_TAP / 4 + D
+
+while slice 0 holds word a, and the tag line delays tags by that number of
+words: 3 at ``TAPS`` = 2 (1 + 2), as at ``TAPS`` = 3 (2 + 1). The filter span
+reaches back to word a - D - ``TAPS``, so a symbol slot is valid once
+``VALID_WORDS`` = D + ``TAPS`` + 1 = 5 sample words have been accepted (5 at
+``TAPS`` = 3 too). Both figures are checked by the bench: a tag line one word
+off would put every measured symbol against the wrong sent symbol.
 
 Sample delay chain and hold
 ---------------------------
@@ -121,10 +158,10 @@ Sample delay chain and hold
 The top launches each accepted sample word into slice 0 with its lane bit.
 The lane bit is 0 for the first sample word after reset and toggles with
 every sample word, so it never changes in a hold. In a hold cycle
-(``cfg_hold_i`` at 1) every chain and history register keeps its value. A
-slice derives the error lane of the pair it computes as
-``chain lane of W[0] XOR slice_index[0] XOR 1``, which is the lane bit of
-word a-3.
+(``cfg_hold_i`` at 1) every chain and history register keeps its value. The
+error lane of a slot is the lane bit of its word a - ``TAG_LINE_WORDS``, which
+the tag line carries with the slot; the top broadcasts it with the error
+(``err_lane_i``), so a slice needs no lane of its own for the update.
 
 Because the history is frozen, a hold slot repeats the sums of the slot
 before it. That slot is invalid: its output carries a status word or a bubble,
@@ -182,13 +219,13 @@ accumulates in one cycle.
      - derotator products
    * - 12
      - top
-     - derotated error in the broadcast register, with ``cfg_load_i``
+     - derotated error and its lane in the broadcast register, with ``cfg_load_i``
    * - 13
      - slice
-     - error input register; store read data at the SRAM pins
+     - error input register, with the error's lane and a copy of the step for each product part; store read data at the SRAM pins
    * - 14
      - slice
-     - error times the conjugate window
+     - error times the conjugate window of the error lane, shifted right by the step
    * - 15
      - slice
      - coefficient accumulate
@@ -302,27 +339,50 @@ Stage 12 registers
     err_imag = sat_12(round_8(e_imag * cos + e_real * sin))
 
 which is e turned back by exactly the phase that the rotator applied to that
-symbol. ``err_valid`` is 1 for a valid symbol slot.
+symbol. ``err_valid`` is 1 for a valid symbol slot, and ``err_lane`` is the
+slot's error lane, which the slot carries from stage 0.
 
 Update (stages 13 to 15, in each slice). Stage 13 registers the error, its
-valid (``err_valid_i`` and ``update_enable`` and the store filled, see Sample
-store), the step and the clear flag. Stage 14 registers, for each local tap j,
-``p_j = e * conj(x_j)`` (21 bits per part, 15 fractional bits), where x_j is
-sample j of the stored window. Stage 15 updates each part of each tap:
+lane (``err_lane_i``), its valid (``err_valid_i`` and ``update_enable`` and
+the store filled, see Sample store), the clear flag, and the step once for each
+part of each local tap (2 ``TAPS`` copies, which synthesis keeps apart), so
+that no step register drives more than one shifter. Stage 14 selects, for each
+local tap j, the sample x_j = window sample ``TAPS`` - 1 + 2L - j of the stored
+window of both lanes, L being the registered lane, and registers
 
-    acc_j = sat_22(acc_j - (p_j >>> step))      if valid
-    acc_j = reset value                          if clear
+    p_j = (e * conj(x_j)) >>> step
+
+(21 bits per part, 15 fractional bits before the shift). It takes a new value
+only for a valid error (its own clock gate) and resets to 0. Stage 15 updates
+each part of each tap with a subtraction and a saturation alone:
+
+    acc_j = sat_22(acc_j - p_j)      if valid
+    acc_j = reset value              if clear
+
+The shift sits in the product stage rather than in the accumulate, which it
+had shared with the step register's fanout to every accumulator (the slice's
+worst setup path, -0.959 ns at sign-off). The result is the same bit for bit,
+and the reference model keeps the shift in its accumulate.
 
 The coefficient that the filter uses is ``c_j = acc_j >>> 12``.
 
 Sample store
 ------------
 
-Each slice writes, in every cycle, the window of the error lane L of its slot,
-samples j = 0 to 2 at offsets s-4+2L-j, into the store. Sample j occupies bits
-16j+15 to 16j of a 64-bit word, in the input's format. ``u_sram_low`` holds
-bits 31 to 0 and ``u_sram_high`` bits 63 to 32 (bits 63 to 48 are written as
-0). The write data register is loaded with the product register (stage -1),
+Each slice writes, in every cycle, the whole window of its slot, both lanes,
+into the store: the ``TAPS`` + 2 = 4 samples of the filter's window register,
+oldest first (offsets 2s-9 to 2s-6 at ``TAPS`` = 2). Window sample i occupies
+bits 16i+15 to 16i of the 64-bit word, in the input's format, so the word is
+full: ``u_sram_low`` holds bits 31 to 0 (samples 0 and 1) and ``u_sram_high``
+bits 63 to 32 (samples 2 and 3), and every stored bit is read. The error lane's
+``TAPS`` samples are selected on the read side, in the product stage (Update),
+by the lane that the top broadcasts with the error: the slice cannot tell the
+stored word's lane from its addresses, because holds advance the addresses but
+not the lane. Storing only the error lane's window, as at ``TAPS`` = 3, would
+fill 32 bits at ``TAPS`` = 2 and leave the upper SRAM empty, which synthesis
+removes. At ``TAPS`` = 3 or 4 the window (80 or 96 bits) no longer fits two
+SRAMs, and such a build needs a third SRAM or the write-side lane selection
+back. The write data register is loaded from the window register (stage -1),
 and port A writes it at the partial-sum edge (stage 0).
 
 The write address is a 5-bit counter that starts at 0 after reset and advances
@@ -332,11 +392,16 @@ at stage ``delay`` and its data is registered at the SRAM pins one stage
 later. With ``delay`` = 12 the read data meets the slot's own error in stage
 13, so 12 is the reset value and the only value that pairs each error with its
 window. Address bits 7 to 5 are 0, so the store is 32 deep, and the lane is not
-stored because the error lane travels with the slot.
+stored because the error lane travels with the slot. The store's write and read
+timing did not change with ``TAPS`` = 2, so the reset value of ``delay`` stays
+12 and its legal range 1 to 31.
 
 The store is not reset. A fill counter that starts at reset lets a slice take
 errors only from the 33rd cycle after reset, when every word that the store
-can return has been written since reset. With a ``delay`` other than 12 the fill
+can return has been written since reset. The update product registers take a
+new value only for such an error, so they never hold a word that was not
+written since reset, and the four-state reset run of the slice sees no unknown
+there. With a ``delay`` other than 12 the fill
 counter does not cover the chain words, so the first errors after a reset can
 meet windows of words received before it. Such a delay is meant only for a
 design with another loop latency.
@@ -487,14 +552,16 @@ therefore the first that is handled with the new values, in every unit:
 
 The packet is in flight from the edge that launches its marker to the edge
 that registers the marked slot in stage 13. A configuration word decoded at
-that last edge is still rejected. The tag line delays the marker by three
-words, so that time depends on the sample words that follow.
+that last edge is still rejected. The tag line delays the marker by
+``TAG_LINE_WORDS`` = 3 words, so that time depends on the sample words that
+follow.
 
 Tag line and output
 -------------------
 
-The tag line holds the tag, lane bit and marker of the last four words (a to
-a-3) in step with slice 0's history, and holds with it. The slot pipeline takes, in
+The tag line holds the tag, lane bit and marker of the last ``TAG_LINE_WORDS``
++ 1 = 4 words (a to a-3, ``TAG_LINE_WORDS`` = 3, Filter) in step with slice 0's
+history, and holds with it. The slot pipeline takes, in
 every cycle, either the entry of word a-3 or, in a hold slot, the kind of the
 hold and the status word. A symbol slot is valid once five sample words have
 been accepted since reset. The output register takes, at stage 5:
@@ -539,12 +606,13 @@ that reset are:
   launch lane bit, the sample word counter and the span count;
 - the pending fields and command flags, ``busy``, and every in-force copy;
 - the broadcast valid and ``cfg_load``, the slices' stage 13 and 14 valid and
-  clear bits, the store's write address and fill flag;
+  clear bits, the slices' update product registers (to 0), the store's write
+  address and fill flag;
 - the coefficient accumulators (to the reset coefficients), theta and omega
   (to 0), the AGC level (to 2^19), the adaptation state and its counts;
 - every output register.
 
-History, chain words, products, sums, symbols and the sample store keep
+History, chain words, filter products, sums, symbols and the sample store keep
 whatever they hold. Each of them reaches an output only through a slot that
 the five-word rule, the fill counter or a valid bit masks until it has been
 overwritten after reset.
@@ -554,8 +622,9 @@ Clock gating
 
 Clock gates (``clock_gate``, which wraps ``sg13g2_slgcp_1``) gate the chain
 and history registers of each slice and the tag line with the inverse of the
-hold, the coefficient accumulators with their update or clear, and the
-configuration registers with their load. The enable of each gate is its
+hold, the update product registers with their valid error, the coefficient
+accumulators with their update or clear, and the configuration registers with
+their load. The enable of each gate is its
 functional enable OR reset, so that a synchronous reset reaches every gated
 register. Their test enable is ``scan_en``.
 
@@ -593,3 +662,13 @@ runs/ that names a later commit was built from that RTL. The outline is derived 
 
 After the freeze, a change of the RTL needs a reason from a report, a review
 or a failing test, and its commit message gives that reason.
+
+The outline above was derived from the RTL at ``TAPS`` = 3. At ``TAPS`` = 2
+(branch slice-rtl, commits 003a07b to d725dce) the slice's floorplan stage
+(``make place-slice``) reads 197,450 um2 of cells after scan and sizes the slice
+at 1500 x 390 um at 54%; placed, the slice meets setup within -0.900 ns at slow
+(``reports/place_setup.rpt``), now in the update product stage, where the lane
+selection, the 12x8 complex product and the step shift no longer fit one clock
+(-1.14 ns by ``estimate_parasitics -placement`` on that database, against -0.41
+ns before the shift moved there), while the accumulate gained about 0.5 ns
+(-0.39 to +0.09 ns). This is open.

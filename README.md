@@ -2,7 +2,7 @@
 
 Jaluit-EQ is the adaptive equalizer of a wideband satellite demodulator, in
 IHP SG13G2 at 137.5 MHz. Each clock it takes four T/2-spaced complex samples
-(two symbols) from the front end, filters them with a 12-tap fractionally
+(two symbols) from the front end, filters them with an 8-tap fractionally
 spaced equalizer, removes the carrier phase with a pilot-aided estimator,
 decides the 32APSK or 64APSK point and feeds the error back, so it delivers
 two 10-bit complex symbols per clock (275 Msym/s). The design has four
@@ -122,8 +122,15 @@ the timing ECO on a routed database, which the runs so far do not use
   the cause is not found.
 - The die is 2.47:1, above "about 2:1", because the SRAMs had to move side by
   side to route (doc/floorplan.rst, doc/design_review.rst T1).
-- Each slice has about 24,000 logic cells and the top about 38,000, against
-  estimates of 18,000 and 15,000.
+- Each slice had about 24,000 logic cells at TAPS = 3; at TAPS = 2 it has
+  16,489 (`make synth-slice`, cells less SRAMs and the buffers that
+  `flow/netlist.tcl` removes), against an estimate of 18,000. The top has about
+  38,000 against 15,000. The layout figures above are those of TAPS = 3.
+- At TAPS = 2 the update product stage (lane selection, complex product and
+  step shift) misses setup by about 0.9 ns after placement (doc/spec.rst, RTL
+  freeze).
+- `flow/tap_slice/pins.tcl` places only the ports it names, and needs the new
+  slice input `err_lane_i` in its error group before the slice can be placed.
 - Two mutants survive: an inverted reset value of the store's read address,
   which the fill counter masks, and one bit of a margin whose comparison with
   zero reads only the sign. Neither can change an output.
