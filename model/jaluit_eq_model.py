@@ -263,7 +263,7 @@ class TapSlice:
         registers.accumulators = [pair(22) for _ in range(TAPS)]
         registers.store = [rng.getrandbits(64) for _ in range(STORE_DEPTH)]
         registers.store_output = rng.getrandbits(64)
-        registers.read_data = rng.getrandbits(64)
+        registers.read_data = rng.getrandbits(16 * TAPS)
         registers.write_address = rng.getrandbits(5)
         registers.read_address = rng.getrandbits(5)
         registers.fill = rng.getrandbits(6) % (FILL_CYCLES + 1)
@@ -271,7 +271,6 @@ class TapSlice:
         registers.update_enable = rng.getrandbits(1)
         registers.delay = rng.getrandbits(5)
         registers.error = pair(12)
-        registers.error_lane = rng.getrandbits(1)
         registers.error_valid = rng.getrandbits(1)
         registers.error_step = rng.getrandbits(4)
         registers.error_clear = rng.getrandbits(1)
@@ -316,16 +315,16 @@ class TapSlice:
         store[old.write_address] = old.write_data
         new.store = store
         new.store_output = old.store[old.read_address]
-        new.read_data = old.store_output
+        error, error_valid, load, error_lane = broadcast
+        # Register the error lane's samples, window samples 2L to 2L + TAPS - 1
+        new.read_data = old.store_output >> (16 * LANE_SAMPLES * error_lane) & ((1 << 16 * TAPS) - 1)
         new.write_address = (old.write_address + 1) % STORE_DEPTH
         new.read_address = (new.write_address - old.delay) % STORE_DEPTH
         new.fill = min(old.fill + 1, FILL_CYCLES)
 
         # Register error and configuration
-        error, error_valid, load, error_lane = broadcast
         update_enable = config["update_enable"] if load else old.update_enable
         new.error = error
-        new.error_lane = error_lane
         new.error_valid = int(error_valid and update_enable and old.fill == FILL_CYCLES)
         new.error_step = config["step"] if load else old.step
         new.error_clear = int(load and clear)
@@ -335,10 +334,10 @@ class TapSlice:
             new.delay = config["delay"] & (STORE_DEPTH - 1)
 
         # Multiply error by conjugate window
-        # Tap j of lane L takes window sample TAPS - 1 + 2L - j
+        # Tap j takes lane sample TAPS - 1 - j
         error_real, error_imag = old.error
-        window = unpack_word(old.read_data, TAPS + 2)
-        samples = [window[TAPS - 1 + LANE_SAMPLES * old.error_lane - tap] for tap in range(TAPS)]
+        window = unpack_word(old.read_data, TAPS)
+        samples = [window[TAPS - 1 - tap] for tap in range(TAPS)]
         new.gradient = [(error_real * sample_real + error_imag * sample_imag,
                          error_imag * sample_real - error_real * sample_imag)
                         for sample_real, sample_imag in samples]

@@ -3,7 +3,9 @@
 module slice_store
   import jaluit_pkg::*;
 #(
-  localparam int STORE_BITS = (TAPS + 2) * 2 * SAMPLE_BITS
+  localparam int SAMPLE_WIDTH = 2 * SAMPLE_BITS,
+  localparam int STORE_BITS = (TAPS + 2) * SAMPLE_WIDTH,
+  localparam int LANE_BITS = TAPS * SAMPLE_WIDTH
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -11,7 +13,8 @@ module slice_store
   input  logic [STORE_BITS-1:0] window_i,
   input  logic                  cfg_load_i,
   input  logic [4:0]            cfg_delay_i,
-  output logic [STORE_BITS-1:0] window_o,
+  input  logic                  lane_i,
+  output logic [LANE_BITS-1:0]  window_o,
   output logic                  filled_o
 );
 
@@ -90,9 +93,11 @@ module slice_store
     .read_data  (read_word[63:32])
   );
 
-  // Register the read data at the SRAM pins
+  // Register the error lane's samples at the SRAM pins, window samples 2L to 2L + TAPS - 1 of lane L.
+  // The select is the unregistered lane port, which is valid in the same cycle as B_DOUT. B_DOUT arrives
+  // about 5.6 ns after the clock at the slow corner, so no more than this one multiplexer may follow it.
   always_ff @(posedge clk) begin
-    window_o <= read_word;
+    window_o <= lane_i ? read_word[LANE_SAMPLES*SAMPLE_WIDTH +: LANE_BITS] : read_word[LANE_BITS-1:0];
   end
 
 endmodule

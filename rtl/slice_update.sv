@@ -4,14 +4,13 @@ module slice_update
   import jaluit_pkg::*;
 #(
   localparam int COEFFICIENT_BITS = 10,
-  localparam int STORE_BITS = (TAPS + 2) * 2 * SAMPLE_BITS
+  localparam int LANE_BITS = TAPS * 2 * SAMPLE_BITS
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               scan_en,
   input  logic [1:0]                         slice_index,
   input  logic                               err_valid_i,
-  input  logic                               err_lane_i,
   input  logic signed [ERROR_BITS-1:0]       err_real_i,
   input  logic signed [ERROR_BITS-1:0]       err_imag_i,
   input  logic                               cfg_load_i,
@@ -19,7 +18,7 @@ module slice_update
   input  logic                               cfg_clear_i,
   input  logic [3:0]                         cfg_step_i,
   input  logic                               store_filled_i,
-  input  logic [STORE_BITS-1:0]              store_window_i,
+  input  logic [LANE_BITS-1:0]               store_window_i,
   output logic signed [COEFFICIENT_BITS-1:0] coefficient_real_o [TAPS],
   output logic signed [COEFFICIENT_BITS-1:0] coefficient_imag_o [TAPS]
 );
@@ -42,14 +41,11 @@ module slice_update
 
   logic                                error_valid;
   logic                                error_clear;
-  logic                                error_lane;
   logic [TAPS-1:0][3:0]                error_step_real;
   logic [TAPS-1:0][3:0]                error_step_imag;
   logic signed [ERROR_BITS-1:0]        error_real;
   logic signed [ERROR_BITS-1:0]        error_imag;
 
-  logic signed [SAMPLE_BITS-1:0]       window_real [TAPS+2];
-  logic signed [SAMPLE_BITS-1:0]       window_imag [TAPS+2];
   logic signed [SAMPLE_BITS-1:0]       sample_real [TAPS];
   logic signed [SAMPLE_BITS-1:0]       sample_imag [TAPS];
   logic signed [PRODUCT_BITS-1:0]      gradient_real [TAPS];
@@ -102,7 +98,7 @@ module slice_update
   assign update_enable_now = cfg_load_i ? cfg_update_en_i : update_enable;
   assign step_now = cfg_load_i ? cfg_step_i : step;
 
-  // Register the error input, with the lane of its slot
+  // Register the error input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
@@ -114,7 +110,6 @@ module slice_update
   end
 
   always_ff @(posedge clk) begin
-    error_lane <= err_lane_i;
     error_real <= err_real_i;
     error_imag <= err_imag_i;
   end
@@ -133,16 +128,10 @@ module slice_update
     end
   end
 
-  // Split the stored window of both lanes into parts, and select the error lane's samples:
-  // tap j of lane L takes window sample TAPS - 1 + 2L - j, as in the filter
-  for (genvar index = 0; index < TAPS + 2; index++) begin : g_window
-    assign window_real[index] = store_window_i[SAMPLE_WIDTH*index +: SAMPLE_BITS];
-    assign window_imag[index] = store_window_i[SAMPLE_WIDTH*index+SAMPLE_BITS +: SAMPLE_BITS];
-  end
-
+  // Split the error lane's samples into parts: tap j takes lane sample TAPS - 1 - j
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_sample
-    assign sample_real[tap] = error_lane ? window_real[TAPS+1-tap] : window_real[TAPS-1-tap];
-    assign sample_imag[tap] = error_lane ? window_imag[TAPS+1-tap] : window_imag[TAPS-1-tap];
+    assign sample_real[tap] = store_window_i[SAMPLE_WIDTH*(TAPS-1-tap) +: SAMPLE_BITS];
+    assign sample_imag[tap] = store_window_i[SAMPLE_WIDTH*(TAPS-1-tap)+SAMPLE_BITS +: SAMPLE_BITS];
   end
 
   // Multiply the error by the conjugate window

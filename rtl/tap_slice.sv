@@ -31,14 +31,14 @@ module tap_slice
 
   localparam int COEFFICIENT_BITS = 10;
   localparam int SAMPLE_WIDTH = 2 * SAMPLE_BITS;
-  localparam int STORE_BITS = (TAPS + 2) * SAMPLE_WIDTH;
+  localparam int LANE_BITS = TAPS * SAMPLE_WIDTH;
 
   logic [TAPS+1:0][SAMPLE_WIDTH-1:0]  window;
   logic signed [COEFFICIENT_BITS-1:0] coefficient_real [TAPS];
   logic signed [COEFFICIENT_BITS-1:0] coefficient_imag [TAPS];
   logic signed [PSUM_BITS-1:0]        psum_real [2];
   logic signed [PSUM_BITS-1:0]        psum_imag [2];
-  logic [STORE_BITS-1:0]              store_window;
+  logic [LANE_BITS-1:0]               store_window;
   logic                               store_filled;
   logic [3:0]                         unused_scan_in;
 
@@ -80,6 +80,7 @@ module tap_slice
     .window_i    (window),
     .cfg_load_i  (cfg_load_i),
     .cfg_delay_i (cfg_delay_i),
+    .lane_i      (err_lane_i),
     .window_o    (store_window),
     .filled_o    (store_filled)
   );
@@ -90,7 +91,6 @@ module tap_slice
     .scan_en            (scan_en),
     .slice_index        (slice_index),
     .err_valid_i        (err_valid_i),
-    .err_lane_i         (err_lane_i),
     .err_real_i         (err_real_i),
     .err_imag_i         (err_imag_i),
     .cfg_load_i         (cfg_load_i),
