@@ -278,6 +278,9 @@ class TapSlice:
         registers.gradient_valid = rng.getrandbits(1)
         registers.gradient_step = rng.getrandbits(4)
         registers.gradient_clear = rng.getrandbits(1)
+        registers.shifted = [pair(21) for _ in range(TAPS)]
+        registers.shifted_valid = rng.getrandbits(1)
+        registers.shifted_clear = rng.getrandbits(1)
         return registers
 
     def advance(self, reset, hold, chain_samples, chain_lane, broadcast, config, clear):
@@ -345,14 +348,18 @@ class TapSlice:
         new.gradient_step = old.error_step
         new.gradient_clear = old.error_clear
 
+        # Shift gradient by step
+        new.shifted = [(real >> old.gradient_step, imag >> old.gradient_step) for real, imag in old.gradient]
+        new.shifted_valid = old.gradient_valid
+        new.shifted_clear = old.gradient_clear
+
         # Accumulate coefficients
-        if old.gradient_clear:
+        if old.shifted_clear:
             new.accumulators = reset_accumulators(index)
-        elif old.gradient_valid:
-            new.accumulators = [(saturate(real - (gradient_real >> old.gradient_step), 22),
-                                 saturate(imag - (gradient_imag >> old.gradient_step), 22))
-                                for (real, imag), (gradient_real, gradient_imag)
-                                in zip(old.accumulators, old.gradient)]
+        elif old.shifted_valid:
+            new.accumulators = [(saturate(real - shifted_real, 22), saturate(imag - shifted_imag, 22))
+                                for (real, imag), (shifted_real, shifted_imag)
+                                in zip(old.accumulators, old.shifted)]
 
         if reset:
             new.accumulators = reset_accumulators(index)
@@ -365,6 +372,8 @@ class TapSlice:
             new.error_clear = 0
             new.gradient_valid = 0
             new.gradient_clear = 0
+            new.shifted_valid = 0
+            new.shifted_clear = 0
         return new
 
 

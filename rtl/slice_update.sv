@@ -41,8 +41,7 @@ module slice_update
 
   logic                                error_valid;
   logic                                error_clear;
-  logic [TAPS-1:0][3:0]                error_step_real;
-  logic [TAPS-1:0][3:0]                error_step_imag;
+  logic [3:0]                          error_step;
   logic signed [ERROR_BITS-1:0]        error_real;
   logic signed [ERROR_BITS-1:0]        error_imag;
 
@@ -53,8 +52,15 @@ module slice_update
   logic                                product_clk;
   logic                                product_valid;
   logic                                product_clear;
+  logic [3:0]                          product_step;
   logic signed [PRODUCT_BITS-1:0]      product_real [TAPS];
   logic signed [PRODUCT_BITS-1:0]      product_imag [TAPS];
+
+  logic                                shift_clk;
+  logic                                shift_valid;
+  logic                                shift_clear;
+  logic signed [PRODUCT_BITS-1:0]      shifted_real [TAPS];
+  logic signed [PRODUCT_BITS-1:0]      shifted_imag [TAPS];
 
   logic                                coefficient_clk;
   logic signed [ACCUMULATOR_BITS-1:0]  accumulator_real [TAPS];
@@ -110,22 +116,9 @@ module slice_update
   end
 
   always_ff @(posedge clk) begin
+    error_step <= step_now;
     error_real <= err_real_i;
     error_imag <= err_imag_i;
-  end
-
-  // Give the shifter of each product part its own copy of the step, which keeps the step's fanout short.
-  // The keep attribute stops synthesis from merging the equal copies.
-  for (genvar tap = 0; tap < TAPS; tap++) begin : g_step
-    (* keep *)
-    always_ff @(posedge clk) begin
-      error_step_real[tap] <= step_now;
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      error_step_imag[tap] <= step_now;
-    end
   end
 
   // Split the error lane's samples into parts: tap j takes lane sample TAPS - 1 - j
@@ -154,8 +147,12 @@ module slice_update
     end
   end
 
+  always_ff @(posedge clk) begin
+    product_step <= error_step;
+  end
+
   // Clock the product registers only for a valid error, so that they never take a store word that was not
-  // written since reset, and register each product already shifted by the step
+  // written since reset
   clock_gate u_product_gate (
     .clk         (clk),
     .enable      (error_valid || !rst_n),
@@ -169,8 +166,38 @@ module slice_update
         product_real[tap] <= '0;
         product_imag[tap] <= '0;
       end else begin
-        product_real[tap] <= gradient_real[tap] >>> error_step_real[tap];
-        product_imag[tap] <= gradient_imag[tap] >>> error_step_imag[tap];
+        product_real[tap] <= gradient_real[tap];
+        product_imag[tap] <= gradient_imag[tap];
+      end
+    end
+  end
+
+  // Shift the products by the step
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shift_valid <= 1'b0;
+      shift_clear <= 1'b0;
+    end else begin
+      shift_valid <= product_valid;
+      shift_clear <= product_clear;
+    end
+  end
+
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (product_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (!rst_n) begin
+        shifted_real[tap] <= '0;
+        shifted_imag[tap] <= '0;
+      end else begin
+        shifted_real[tap] <= product_real[tap] >>> product_step;
+        shifted_imag[tap] <= product_imag[tap] >>> product_step;
       end
     end
   end
@@ -178,8 +205,8 @@ module slice_update
   // Accumulate with saturation
   always_comb begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      next_real[tap] = subtract_saturated(accumulator_real[tap], product_real[tap]);
-      next_imag[tap] = subtract_saturated(accumulator_imag[tap], product_imag[tap]);
+      next_real[tap] = subtract_saturated(accumulator_real[tap], shifted_real[tap]);
+      next_imag[tap] = subtract_saturated(accumulator_imag[tap], shifted_imag[tap]);
     end
   end
 
@@ -195,7 +222,7 @@ module slice_update
   // Clock the accumulators only on an update, a clear or reset
   clock_gate u_coefficient_gate (
     .clk         (clk),
-    .enable      (product_valid || product_clear || !rst_n),
+    .enable      (shift_valid || shift_clear || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (coefficient_clk)
   );
@@ -203,7 +230,7 @@ module slice_update
   // Let a clear win over the update of the same slot
   always_ff @(posedge coefficient_clk) begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      if (!rst_n || product_clear) begin
+      if (!rst_n || shift_clear) begin
         accumulator_real[tap] <= reset_real[tap];
         accumulator_imag[tap] <= '0;
       end else begin
