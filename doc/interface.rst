@@ -413,7 +413,8 @@ Partition ports (tap_slice)
 
 The four slices are identical and differ only in ``slice_index``, which the top
 ties to 0 to 3. Every output leaves from a register and every input except
-``cfg_hold_i`` and ``rst_n`` enters a register.
+``cfg_hold_i``, ``err_lane_i`` and ``rst_n`` enters a register. ``err_lane_i``
+selects the store's read data through one multiplexer ahead of its register.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +458,7 @@ ties to 0 to 3. Every output leaves from a register and every input except
    * - ``err_lane_i``
      - in
      - 1
-     - the error's lane: the lane of the slot's symbol that the error belongs to, which selects the window samples of the stored word (doc/spec.rst, Sample store)
+     - the error's lane: the lane of the slot's symbol that the error belongs to, which selects the error lane's samples of the stored word as the store's read data register takes them, at the same edge as the error (doc/spec.rst, Sample store)
    * - ``err_real_i``, ``err_imag_i``
      - in
      - 12, 12

@@ -172,7 +172,7 @@ Error loop
 
 The loop runs from a slice's partial-sum register to the coefficient register
 of every slice. Each row is one register stage, numbered from the partial-sum
-register. The loop takes 15 cycles of the 16 allowed, and each coefficient
+register. The loop takes 16 cycles, the most allowed, and each coefficient
 accumulates in one cycle.
 
 .. list-table::
@@ -222,11 +222,14 @@ accumulates in one cycle.
      - derotated error and its lane in the broadcast register, with ``cfg_load_i``
    * - 13
      - slice
-     - error input register, with the error's lane and a copy of the step for each product part; store read data at the SRAM pins
+     - error input register with the step; the error lane's samples of the store read data at the SRAM pins
    * - 14
      - slice
-     - error times the conjugate window of the error lane, shifted right by the step
+     - error times the conjugate window of the error lane
    * - 15
+     - slice
+     - product shifted right by the step
+   * - 16
      - slice
      - coefficient accumulate
 
@@ -235,8 +238,8 @@ The output register (``sym_*``) takes the rotated symbols at stage 5.
 The angle and the magnitude are taken from the filter output y of the error
 lane rather than from z, so that the vectoring can start two stages earlier.
 One vectoring iteration takes about 2 ns at the slow corner, and this keeps it
-to three iterations a stage without spending the spare cycle of the loop. The
-rotator's phase is then subtracted from the angle of y.
+to three iterations a stage. The rotator's phase is then subtracted from the
+angle of y.
 
 Stage by stage
 ~~~~~~~~~~~~~~
@@ -342,27 +345,30 @@ which is e turned back by exactly the phase that the rotator applied to that
 symbol. ``err_valid`` is 1 for a valid symbol slot, and ``err_lane`` is the
 slot's error lane, which the slot carries from stage 0.
 
-Update (stages 13 to 15, in each slice). Stage 13 registers the error, its
-lane (``err_lane_i``), its valid (``err_valid_i`` and ``update_enable`` and
-the store filled, see Sample store), the clear flag, and the step once for each
-part of each local tap (2 ``TAPS`` copies, which synthesis keeps apart), so
-that no step register drives more than one shifter. Stage 14 selects, for each
-local tap j, the sample x_j = window sample ``TAPS`` - 1 + 2L - j of the stored
-window of both lanes, L being the registered lane, and registers
+Update (stages 13 to 16, in each slice). Stage 13 registers the error, its
+valid (``err_valid_i`` and ``update_enable`` and the store filled, see Sample
+store), the clear flag and the step. In the same stage the store registers the
+error lane's ``TAPS`` samples, and local tap j takes x_j, lane sample
+``TAPS`` - 1 - j (window sample ``TAPS`` - 1 + 2L - j of lane L). Stage 14
+registers the gradient
 
-    p_j = (e * conj(x_j)) >>> step
+    g_j = e * conj(x_j)
 
-(21 bits per part, 15 fractional bits before the shift). It takes a new value
-only for a valid error (its own clock gate) and resets to 0. Stage 15 updates
-each part of each tap with a subtraction and a saturation alone:
+(21 bits per part, 15 fractional bits), stage 15 registers
+
+    p_j = g_j >>> step
+
+and stage 16 updates each part of each tap with a subtraction and a
+saturation alone:
 
     acc_j = sat_22(acc_j - p_j)      if valid
     acc_j = reset value              if clear
 
-The shift sits in the product stage rather than in the accumulate, which it
-had shared with the step register's fanout to every accumulator (the slice's
-worst setup path, -0.959 ns at sign-off). The result is the same bit for bit,
-and the reference model keeps the shift in its accumulate.
+The registers of stages 14 and 15 take a new value only for a valid error,
+each through its own clock gate, and reset to 0. The step travels with the
+slot in one 4-bit register a stage. The shift has its own stage because the
+complex product and the shift together miss the clock at the slow corner, and
+a shift in the accumulate adds the step's fanout to the 23-bit subtraction.
 
 The coefficient that the filter uses is ``c_j = acc_j >>> 12``.
 
@@ -374,16 +380,24 @@ into the store: the ``TAPS`` + 2 = 4 samples of the filter's window register,
 oldest first (offsets 2s-9 to 2s-6 at ``TAPS`` = 2). Window sample i occupies
 bits 16i+15 to 16i of the 64-bit word, in the input's format, so the word is
 full: ``u_sram_low`` holds bits 31 to 0 (samples 0 and 1) and ``u_sram_high``
-bits 63 to 32 (samples 2 and 3), and every stored bit is read. The error lane's
-``TAPS`` samples are selected on the read side, in the product stage (Update),
-by the lane that the top broadcasts with the error: the slice cannot tell the
-stored word's lane from its addresses, because holds advance the addresses but
-not the lane. Storing only the error lane's window, as at ``TAPS`` = 3, would
-fill 32 bits at ``TAPS`` = 2 and leave the upper SRAM empty, which synthesis
-removes. At ``TAPS`` = 3 or 4 the window (80 or 96 bits) no longer fits two
-SRAMs, and such a build needs a third SRAM or the write-side lane selection
-back. The write data register is loaded from the window register (stage -1),
-and port A writes it at the partial-sum edge (stage 0).
+bits 63 to 32 (samples 2 and 3). Storing only the error lane's window, as at
+``TAPS`` = 3, would fill 32 bits at ``TAPS`` = 2 and leave the upper SRAM
+empty, which synthesis removes. At ``TAPS`` = 3 or 4 the window (80 or 96
+bits) no longer fits two SRAMs, and such a build needs a third SRAM or the
+write-side lane selection back. The write data register is loaded from the
+window register (stage -1), and port A writes it at the partial-sum edge
+(stage 0).
+
+The read data register takes only the error lane's ``TAPS`` samples, window
+samples 2L to 2L + ``TAPS`` - 1 of lane L (32 bits at ``TAPS`` = 2, one SRAM's
+word). A 2-input multiplexer ahead of it selects them by ``err_lane_i`` taken
+straight from the port. The slice cannot tell the stored word's lane from its
+addresses, because holds advance the addresses but not the lane, and the lane
+that the top broadcasts with the error is valid in the cycle in which
+``B_DOUT`` is (stage 13), so the read data register and the error input
+register capture at the same edge. ``B_DOUT`` arrives about 5.6 ns after the
+clock at the slow corner with OCV, and the multiplexer adds about 0.3 ns, so
+the path fits the 7.272 ns clock with one multiplexer and no more logic.
 
 The write address is a 5-bit counter that starts at 0 after reset and advances
 in every cycle, holds included. Port B reads the address ``delay`` below the
@@ -393,12 +407,13 @@ later. With ``delay`` = 12 the read data meets the slot's own error in stage
 13, so 12 is the reset value and the only value that pairs each error with its
 window. Address bits 7 to 5 are 0, so the store is 32 deep, and the lane is not
 stored because the error lane travels with the slot. The store's write and read
-timing did not change with ``TAPS`` = 2, so the reset value of ``delay`` stays
-12 and its legal range 1 to 31.
+timing changed neither with ``TAPS`` = 2 nor with the update's shift stage,
+which follows the pairing at stage 13, so the reset value of ``delay`` stays 12
+and its legal range 1 to 31.
 
 The store is not reset. A fill counter that starts at reset lets a slice take
 errors only from the 33rd cycle after reset, when every word that the store
-can return has been written since reset. The update product registers take a
+can return has been written since reset. The update product and shift registers take a
 new value only for such an error, so they never hold a word that was not
 written since reset, and the four-state reset run of the slice sees no unknown
 there. With a ``delay`` other than 12 the fill
@@ -605,9 +620,9 @@ that reset are:
   tag line's markers, the decode hold flag (which resets to a bubble), the
   launch lane bit, the sample word counter and the span count;
 - the pending fields and command flags, ``busy``, and every in-force copy;
-- the broadcast valid and ``cfg_load``, the slices' stage 13 and 14 valid and
-  clear bits, the slices' update product registers (to 0), the store's write
-  address and fill flag;
+- the broadcast valid and ``cfg_load``, the slices' stage 13 to 15 valid and
+  clear bits, the slices' update product and shift registers (to 0), the
+  store's write address and fill flag;
 - the coefficient accumulators (to the reset coefficients), theta and omega
   (to 0), the AGC level (to 2^19), the adaptation state and its counts;
 - every output register.
@@ -622,7 +637,8 @@ Clock gating
 
 Clock gates (``clock_gate``, which wraps ``sg13g2_slgcp_1``) gate the chain
 and history registers of each slice and the tag line with the inverse of the
-hold, the update product registers with their valid error, the coefficient
+hold, the update product registers with their valid error, the update shift
+registers with their valid product, the coefficient
 accumulators with their update or clear, and the configuration registers with
 their load. The enable of each gate is its
 functional enable OR reset, so that a synchronous reset reaches every gated
