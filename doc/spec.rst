@@ -680,11 +680,29 @@ After the freeze, a change of the RTL needs a reason from a report, a review
 or a failing test, and its commit message gives that reason.
 
 The outline above was derived from the RTL at ``TAPS`` = 3. At ``TAPS`` = 2
-(branch slice-rtl, commits 003a07b to d725dce) the slice's floorplan stage
-(``make place-slice``) reads 197,450 um2 of cells after scan and sizes the slice
-at 1500 x 390 um at 54%; placed, the slice meets setup within -0.900 ns at slow
-(``reports/place_setup.rpt``), now in the update product stage, where the lane
-selection, the 12x8 complex product and the step shift no longer fit one clock
-(-1.14 ns by ``estimate_parasitics -placement`` on that database, against -0.41
-ns before the shift moved there), while the accumulate gained about 0.5 ns
-(-0.39 to +0.09 ns). This is open.
+(branch slice-rtl, commits 003a07b to 966e755) the slice's floorplan stage
+(``make place-slice``) reads 201,544 um2 of cells after scan and sizes the
+slice at 1500 x 390 um at 54%. Placed, the slice misses setup by 0.078 ns at
+slow (TNS -0.58 ns, ``reports/place_setup.rpt``), in the filter's coefficient
+products and the update's complex product. Before the lane select moved to the
+SRAM pins and the shift into its own stage, it missed by 0.900 ns in the update
+product stage. With ``estimate_parasitics -placement`` on the placed database
+the groups are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Worst setup slack, ns
+   * - filter products (``u_fir``)
+     - -0.270
+   * - update products (stage 14)
+     - -0.210
+   * - coefficient accumulators (stage 16)
+     - -0.089
+   * - update shift (stage 15)
+     - +2.869
+   * - store read data (stage 13)
+     - +0.484
+
+The remaining setup miss is open.
