@@ -144,8 +144,8 @@ old values and those after it with the new ones. Each unit loads its fields
 when that word reaches it (doc/spec.rst, Configuration timing).
 
 A packet is in flight from the sample word that ends it until the slices have
-loaded its fields, which is three sample words and a fixed number of cycles
-later (doc/spec.rst). A configuration word that arrives while a packet is in
+loaded its fields, which is three sample words (``TAG_LINE_WORDS``, 3 at
+``TAPS`` = 2) and a fixed number of cycles later (doc/spec.rst). A configuration word that arrives while a packet is in
 flight is rejected. It writes nothing and its status word has the ``busy``
 flag set. To avoid this, send the next packet at least 17 cycles after the
 third sample word that follows the one that ended the previous packet.
@@ -456,7 +456,8 @@ Partition ports (tap_slice)
 
 The four slices are identical and differ only in ``slice_index``, which the top
 ties to 0 to 3. Every output leaves from a register and every input except
-``cfg_hold_i`` and ``rst_n`` enters a register.
+``cfg_hold_i``, ``err_lane_i`` and ``rst_n`` enters a register. ``err_lane_i``
+selects the store's read data through one multiplexer ahead of its register.
 
 .. list-table::
    :header-rows: 1
@@ -497,6 +498,10 @@ ties to 0 to 3. Every output leaves from a register and every input except
      - in
      - 1
      - the error is valid
+   * - ``err_lane_i``
+     - in
+     - 1
+     - the error's lane: the lane of the slot's symbol that the error belongs to, which selects the error lane's samples of the stored word as the store's read data register takes them, at the same edge as the error (doc/spec.rst, Sample store)
    * - ``err_real_i``, ``err_imag_i``
      - in
      - 12, 12

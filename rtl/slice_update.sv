@@ -4,7 +4,7 @@ module slice_update
   import jaluit_pkg::*;
 #(
   localparam int COEFFICIENT_BITS = 10,
-  localparam int STORE_BITS = TAPS * 2 * SAMPLE_BITS
+  localparam int LANE_BITS = TAPS * 2 * SAMPLE_BITS
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -18,7 +18,7 @@ module slice_update
   input  logic                               cfg_clear_i,
   input  logic [3:0]                         cfg_step_i,
   input  logic                               store_filled_i,
-  input  logic [STORE_BITS-1:0]              store_window_i,
+  input  logic [LANE_BITS-1:0]               store_window_i,
   output logic signed [COEFFICIENT_BITS-1:0] coefficient_real_o [TAPS],
   output logic signed [COEFFICIENT_BITS-1:0] coefficient_imag_o [TAPS]
 );
@@ -26,10 +26,11 @@ module slice_update
   localparam int PRODUCT_BITS = ERROR_BITS + SAMPLE_BITS + 1;
   localparam int ACCUMULATOR_BITS = 22;
   localparam int COEFFICIENT_SHIFT = ACCUMULATOR_BITS - COEFFICIENT_BITS;
+  localparam int SAMPLE_WIDTH = 2 * SAMPLE_BITS;
 
-  // Place the reset spike of 1.0 on tap 8
-  localparam logic [1:0] SPIKE_SLICE = 2'd2;
-  localparam int SPIKE_TAP = 2;
+  // Place the reset spike of 1.0, half of full scale, on the filter's main tap
+  localparam logic [1:0] SPIKE_SLICE = 2'(MAIN_TAP / TAPS);
+  localparam int SPIKE_TAP = MAIN_TAP % TAPS;
   localparam logic signed [ACCUMULATOR_BITS-1:0] SPIKE = ACCUMULATOR_BITS'(256) <<< COEFFICIENT_SHIFT;
 
   logic                                config_clk;
@@ -46,11 +47,20 @@ module slice_update
 
   logic signed [SAMPLE_BITS-1:0]       sample_real [TAPS];
   logic signed [SAMPLE_BITS-1:0]       sample_imag [TAPS];
+  logic signed [PRODUCT_BITS-1:0]      gradient_real [TAPS];
+  logic signed [PRODUCT_BITS-1:0]      gradient_imag [TAPS];
+  logic                                product_clk;
   logic                                product_valid;
   logic                                product_clear;
   logic [3:0]                          product_step;
   logic signed [PRODUCT_BITS-1:0]      product_real [TAPS];
   logic signed [PRODUCT_BITS-1:0]      product_imag [TAPS];
+
+  logic                                shift_clk;
+  logic                                shift_valid;
+  logic                                shift_clear;
+  logic signed [PRODUCT_BITS-1:0]      shifted_real [TAPS];
+  logic signed [PRODUCT_BITS-1:0]      shifted_imag [TAPS];
 
   logic                                coefficient_clk;
   logic signed [ACCUMULATOR_BITS-1:0]  accumulator_real [TAPS];
@@ -61,11 +71,10 @@ module slice_update
 
   function automatic logic signed [ACCUMULATOR_BITS-1:0] subtract_saturated(
     logic signed [ACCUMULATOR_BITS-1:0] accumulator,
-    logic signed [PRODUCT_BITS-1:0]     product,
-    logic [3:0]                         shift
+    logic signed [PRODUCT_BITS-1:0]     product
   );
     logic signed [ACCUMULATOR_BITS:0] difference;
-    difference = (ACCUMULATOR_BITS + 1)'(accumulator) - (ACCUMULATOR_BITS + 1)'(product >>> shift);
+    difference = (ACCUMULATOR_BITS + 1)'(accumulator) - (ACCUMULATOR_BITS + 1)'(product);
     if (difference[ACCUMULATOR_BITS] != difference[ACCUMULATOR_BITS-1]) begin
       subtract_saturated = {difference[ACCUMULATOR_BITS], {(ACCUMULATOR_BITS - 1){!difference[ACCUMULATOR_BITS]}}};
     end else begin
@@ -112,13 +121,22 @@ module slice_update
     error_imag <= err_imag_i;
   end
 
-  // Split the stored window into parts
+  // Split the error lane's samples into parts: tap j takes lane sample TAPS - 1 - j
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_sample
-    assign sample_real[tap] = store_window_i[2*SAMPLE_BITS*tap +: SAMPLE_BITS];
-    assign sample_imag[tap] = store_window_i[2*SAMPLE_BITS*tap+SAMPLE_BITS +: SAMPLE_BITS];
+    assign sample_real[tap] = store_window_i[SAMPLE_WIDTH*(TAPS-1-tap) +: SAMPLE_BITS];
+    assign sample_imag[tap] = store_window_i[SAMPLE_WIDTH*(TAPS-1-tap)+SAMPLE_BITS +: SAMPLE_BITS];
   end
 
   // Multiply the error by the conjugate window
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      gradient_real[tap] = PRODUCT_BITS'(error_real) * PRODUCT_BITS'(sample_real[tap])
+                         + PRODUCT_BITS'(error_imag) * PRODUCT_BITS'(sample_imag[tap]);
+      gradient_imag[tap] = PRODUCT_BITS'(error_imag) * PRODUCT_BITS'(sample_real[tap])
+                         - PRODUCT_BITS'(error_real) * PRODUCT_BITS'(sample_imag[tap]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -131,19 +149,64 @@ module slice_update
 
   always_ff @(posedge clk) begin
     product_step <= error_step;
+  end
+
+  // Clock the product registers only for a valid error, so that they never take a store word that was not
+  // written since reset
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (error_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      product_real[tap] <= PRODUCT_BITS'(error_real) * PRODUCT_BITS'(sample_real[tap])
-                         + PRODUCT_BITS'(error_imag) * PRODUCT_BITS'(sample_imag[tap]);
-      product_imag[tap] <= PRODUCT_BITS'(error_imag) * PRODUCT_BITS'(sample_real[tap])
-                         - PRODUCT_BITS'(error_real) * PRODUCT_BITS'(sample_imag[tap]);
+      if (!rst_n) begin
+        product_real[tap] <= '0;
+        product_imag[tap] <= '0;
+      end else begin
+        product_real[tap] <= gradient_real[tap];
+        product_imag[tap] <= gradient_imag[tap];
+      end
+    end
+  end
+
+  // Shift the products by the step
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shift_valid <= 1'b0;
+      shift_clear <= 1'b0;
+    end else begin
+      shift_valid <= product_valid;
+      shift_clear <= product_clear;
+    end
+  end
+
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (product_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (!rst_n) begin
+        shifted_real[tap] <= '0;
+        shifted_imag[tap] <= '0;
+      end else begin
+        shifted_real[tap] <= product_real[tap] >>> product_step;
+        shifted_imag[tap] <= product_imag[tap] >>> product_step;
+      end
     end
   end
 
   // Accumulate with saturation
   always_comb begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      next_real[tap] = subtract_saturated(accumulator_real[tap], product_real[tap], product_step);
-      next_imag[tap] = subtract_saturated(accumulator_imag[tap], product_imag[tap], product_step);
+      next_real[tap] = subtract_saturated(accumulator_real[tap], shifted_real[tap]);
+      next_imag[tap] = subtract_saturated(accumulator_imag[tap], shifted_imag[tap]);
     end
   end
 
@@ -159,7 +222,7 @@ module slice_update
   // Clock the accumulators only on an update, a clear or reset
   clock_gate u_coefficient_gate (
     .clk         (clk),
-    .enable      (product_valid || product_clear || !rst_n),
+    .enable      (shift_valid || shift_clear || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (coefficient_clk)
   );
@@ -167,7 +230,7 @@ module slice_update
   // Let a clear win over the update of the same slot
   always_ff @(posedge coefficient_clk) begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      if (!rst_n || product_clear) begin
+      if (!rst_n || shift_clear) begin
         accumulator_real[tap] <= reset_real[tap];
         accumulator_imag[tap] <= '0;
       end else begin
