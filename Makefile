@@ -123,12 +123,15 @@ SETTINGS_floorplan = $(SIZE_$(1))
 SETTINGS_macros = $(SIZE_$(1))
 SETTINGS_place = $(DENSITY_$(1))
 
+# Write the build folders into the stamps as build/<level>, which lets a copied build folder keep its stamps
+STAMP_PATHS = sed -e 's|  $(SLICE_DIR)/|  build/tap_slice/|' -e 's|  $(TOP_DIR)/|  build/jaluit_eq/|'
+
 # Content stamp and checkpoint of one stage of one level
 define stage_rules
 $(DIR_$(1))/$(2).sum: $(if $(PREVIOUS_$(2)),$(DIR_$(1))/$(CHECKPOINT_$(PREVIOUS_$(2)))) FORCE
 	@mkdir -p $(DIR_$(1))/reports
 	@sha256sum $(if $(PREVIOUS_$(2)),$(INPUTS_stage),$(INPUTS_synth)) \
-	  $(call SCRIPTS_$(2),$(1)) $(CONSTRAINTS) > $$@.new
+	  $(call SCRIPTS_$(2),$(1)) $(CONSTRAINTS) | $(STAMP_PATHS) > $$@.new
 	@echo '$(call SETTINGS_$(2),$(1))' | sha256sum >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) $(2) inputs changed"; fi
 
