@@ -28,12 +28,18 @@ layout.read(os.path.join(out_dir, "final.def"), options)
 top_index = layout.cell(design).cell_index()
 print(f"stream: read {design} with {len(lefs)} LEF files")
 
-# Empty the cells' abstracts, then load their layouts
+# Empty the cells' abstracts, then load their layouts.
+# Read each layout without adding to a cell that an earlier one filled, because a macro's GDS brings the
+# standard cells and vias again, and their shapes would be doubled. An emptied abstract is a ghost cell,
+# which the reader fills.
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
+reader = pya.LoadLayoutOptions()
+reader.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for name in layouts:
-    layout.read(name)
+    layout.read(name, reader)
     print(f"stream: merged {name}")
 
 # Keep only the design's own tree
