@@ -316,6 +316,7 @@ foreach line $budget_lines {
           fail "$source gives the $bit_direction $bit an $direction delay"
         }
         dict set budgets $bit $delay_side $value
+        dict set budget_lines_of $bit $delay_side [list $source $patterns]
         set matched 1
       }
     }
@@ -325,11 +326,12 @@ foreach line $budget_lines {
   }
 }
 
-# Choose the ports that the mode times, which in scan shift are the scan ports, reset and scan enable
+# Measure every port but the clock
+set shift_ports {scan_in scan_out rst_n scan_en}
 set checked {}
 dict for {bit bit_direction} $directions {
   regsub {\[\d+\]$} $bit {} port
-  if {$port eq $clock_port || ($mode eq "shift" && $port ni {scan_in scan_out rst_n scan_en})} {
+  if {$port eq $clock_port} {
     continue
   }
   if {![dict exists $budgets $bit $side]} {
@@ -431,22 +433,32 @@ foreach instance $instances {
         set status MISS
       }
     }
+
+    # List a functional port in scan shift as a figure only.
+    # Every scan flop takes its scan input then, but OpenSTA still times the functional data pins.
+    regsub {\[\d+\]$} $bit {} port
+    if {$mode eq "shift" && $port ni $shift_ports && ($status in {ok MISS unconstrained})} {
+      set status "figure only"
+    }
     lappend rows [list $instance $bit $direction $budget $outside_delay $margin $slack $status]
   }
 }
 
-# Write the per-bit table
+# Write the per-bit table, with the SDC line and port group of each budget
 set csv [open $out/ports.csv w]
-puts $csv "instance,port,direction,budget_ns,flat_outside_delay_ns,margin_ns,flat_slack_ns,status"
+puts $csv "mode,corner,check,instance,port,bit,direction,port_group,budget_ns,budget_source,flat_outside_delay_ns,margin_ns,flat_slack_ns,status"
 foreach row $rows {
   lassign $row instance bit direction budget outside_delay margin slack status
+  regsub {\[\d+\]$} $bit {} port
+  lassign [dict get $budget_lines_of $bit $side] source patterns
   set numbers {}
   foreach value [list $outside_delay $margin $slack] {
     lappend numbers [number $value "" 4]
   }
-  puts $csv [join [list $instance $bit $direction $budget {*}$numbers $status] ,]
+  puts $csv [join [list $mode $corner $check $instance $port $bit $direction $patterns $budget $source {*}$numbers $status] ,]
 }
 close $csv
+puts "flat: wrote [llength $rows] port bits to $out/ports.csv"
 
 # Gather one row per instance and port bus, with the bit of least margin
 set buses {}
@@ -508,7 +520,7 @@ foreach key [lsort -dictionary [dict keys $buses]] {
     set status "over budget in $count [expr {$count == 1 ? "bit" : "bits"}]"
   }
   puts $table [format "%-9s %-16s %9.3f %22s %9s %13s  %-20s %s" $instance $port $budget {*}$numbers $worst_bit $status]
-  if {$status ne "ok" && $status ne "no load" && ![string match constant* $status]} {
+  if {$count > 0 || ($status ni {ok "no load" "figure only"} && ![string match constant* $status])} {
     lappend misses [format "MISS %s %s %s, worst bit %s, outside delay %s ns, budget %.3f ns, margin %s ns" \
       $instance $port $status $worst_bit [lindex $numbers 0] $budget [lindex $numbers 1]]
   }
