@@ -247,19 +247,22 @@ scan-sim-slice: $(SLICE_DIR)/7_place.odb tests/scan_shift_tb.sv scripts/scan_net
 	  echo "scan: $$chained of $$flops scan flops flushed"; test "$$chained" = "$$flops"
 .PHONY: scan-sim-slice
 
-# Flat timing of the top and its four slices, one corner a session, four sessions at once
+# Flat timing of the top and its four slices on sign-off's netlists and parasitics, one corner a session,
+# four sessions at once
 STA ?= sta
 FLAT_DIR ?= build/flat
+FLAT_RUN ?=
+SIGNOFF_DIR ?= build/signoff
 flat-timing:
 	@for session in func_slow func_fast shift_slow shift_fast; do \
 	  rm -rf $(FLAT_DIR)/$$session && mkdir -p $(FLAT_DIR)/$$session; \
 	  echo "flat: running $$session"; \
 	  ( FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} FLAT_OUT=$(FLAT_DIR)/$$session \
-	    FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) TMPDIR=/tmp \
+	    FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) TMPDIR=/tmp \
 	    $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$session/session.log 2>&1; \
 	    echo $$? > $(FLAT_DIR)/$$session/status ) & \
 	done; wait
-	@python3 scripts/flat_summary.py $(FLAT_DIR)
+	@FLAT_RUN="$(FLAT_RUN)" python3 scripts/flat_summary.py $(FLAT_DIR)
 .PHONY: flat-timing
 
 # Netlist simulations of the final netlists (Icarus with the kit's cell models and the SRAM's behavioral models).

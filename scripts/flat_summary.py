@@ -122,9 +122,18 @@ def write_tables(root, tables):
              f"{root / 'ports.csv'} is one port bit of one instance in one session.",
              "In scan shift the functional ports are figures only, because every scan flop takes its scan input.",
              ""]
+    excerpt = lines[:2] + [
+        "Excerpt for runs/flat_ports.txt: both mission-mode sessions in full, and in scan shift the scan ports,",
+        "reset and scan enable, which that mode judges. Budget, delay outside the slice, margin to the budget",
+        "and flat slack in ns.", ""]
     for session, session_rows in tables.items():
-        lines += summary_lines(session, session_rows) + [""]
+        section = summary_lines(session, session_rows) + [""]
+        lines += section
+        if session.startswith("shift"):
+            section = [line for line in section if not line.startswith(("cfg", "chain", "err", "psum", "slice"))]
+        excerpt += section
     (root / "summary.txt").write_text("\n".join(lines))
+    (root / "excerpt.txt").write_text("\n".join(excerpt).rstrip() + "\n")
     print("\n".join(lines))
     return problems
 
