@@ -315,18 +315,47 @@ xsim-slice xsim-top: xsim-%: tests/reset_x_tb.sv
 	@grep -q '^xsim: PASS' $(NETSIM_DIR)/xsim_$*.log
 .PHONY: scan-sim-top xsim-slice xsim-top
 
-# Hand-off views of both levels
+# Hand-off views of both levels, named by level
 HANDOFF_DIR ?= build/handoff
-handoff: $(TOP_DIR)/final.odb abstract-slice
-	@mkdir -p $(HANDOFF_DIR)
-	@for view in final.gds final.v final_pg.v final.spef final.sdc; do \
+HANDOFF_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+HANDOFF_FINAL = final.gds final.v final_pg.v final_slow.spef final_fast.spef
+HANDOFF_ABSTRACT = tap_slice.lef tap_slice_slow.lib tap_slice_typ.lib tap_slice_fast.lib
+HANDOFF_SDC = $(foreach level,jaluit_eq tap_slice,$(foreach mode,func shift interface,$(level).$(mode).sdc))
+HANDOFF_VIEWS = $(foreach level,jaluit_eq tap_slice,$(subst final,$(level),$(HANDOFF_FINAL))) \
+  $(HANDOFF_ABSTRACT) $(HANDOFF_SDC)
+$(foreach view,$(filter-out final.v,$(HANDOFF_FINAL)),$(SLICE_DIR)/$(view)): $(SLICE_DIR)/final.odb ;
+$(foreach view,$(filter-out final.v,$(HANDOFF_FINAL)),$(TOP_DIR)/$(view)): $(TOP_DIR)/final.odb ;
+
+handoff: $(foreach view,$(HANDOFF_FINAL),$(SLICE_DIR)/$(view) $(TOP_DIR)/$(view)) abstract-slice
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@for view in $(HANDOFF_FINAL); do \
 	  cp $(TOP_DIR)/$$view $(HANDOFF_DIR)/jaluit_eq$${view#final}; \
 	  cp $(SLICE_DIR)/$$view $(HANDOFF_DIR)/tap_slice$${view#final}; \
 	done
-	@cp $(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib $(ABSTRACT_DIR)/tap_slice_typ.lib \
-	  $(ABSTRACT_DIR)/tap_slice_fast.lib $(HANDOFF_DIR)/
-	@cp constraints/*.sdc $(HANDOFF_DIR)/
-	@echo "handoff: views in $(HANDOFF_DIR)"; ls $(HANDOFF_DIR)
+	@cp $(addprefix $(ABSTRACT_DIR)/,$(HANDOFF_ABSTRACT)) $(addprefix constraints/,$(HANDOFF_SDC)) $(HANDOFF_DIR)/
+	@$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_DIR)
+	@cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+
+# Check that every view is there and not empty, and that the top's GDS holds the slices and SRAMs as built
+handoff-check:
+	@missing=0; for view in $(HANDOFF_VIEWS); do \
+	  if [ -s $(HANDOFF_DIR)/$$view ]; then \
+	    printf 'handoff: %-24s %12d bytes\n' $$view $$(stat -c %s $(HANDOFF_DIR)/$$view); \
+	  else \
+	    echo "handoff: MISSING or empty $$view"; missing=$$((missing + 1)); \
+	  fi; \
+	done; test $$missing -eq 0 || { echo "handoff: $$missing views missing"; echo "handoff: FAIL"; exit 1; }
+	@HANDOFF_TOP_GDS=$(HANDOFF_DIR)/jaluit_eq.gds HANDOFF_SLICE_GDS=$(HANDOFF_DIR)/tap_slice.gds \
+	  HANDOFF_SRAM_GDS=$(SRAM_VIEWS)/gds/$(SRAM).gds $(HANDOFF_PYTHON) scripts/handoff_gds.py
+	@grep -q '^MACRO tap_slice' $(HANDOFF_DIR)/tap_slice.lef && grep -q 'LAYER Metal' $(HANDOFF_DIR)/tap_slice.lef || \
+	  { echo "handoff: tap_slice.lef has no macro with pin layers"; echo "handoff: FAIL"; exit 1; }
+	@for corner in slow fast; do \
+	  grep -q '^\*C_UNIT' $(HANDOFF_DIR)/jaluit_eq_$$corner.spef && grep -q '^\*C_UNIT' $(HANDOFF_DIR)/tap_slice_$$corner.spef || \
+	  { echo "handoff: $$corner SPEF has no unit line"; echo "handoff: FAIL"; exit 1; }; \
+	done
+	@echo "handoff: PASS"
+.PHONY: handoff handoff-check
 
 # Antenna check of the top's GDS, slices inside, that counts a diode only where it joins the net below the summed layer
 antenna-strict:
@@ -343,7 +372,7 @@ signoff: final-slice abstract-slice final-top
 	-$(MAKE) antenna-strict
 	$(MAKE) targets
 SIGNOFF_JOBS ?= 4
-.PHONY: handoff signoff
+.PHONY: signoff
 
 # Targets that the sign-off command does not measure, from the final databases and the other checks
 targets:
