@@ -699,3 +699,16 @@ of 205.4 and 201.3 against 200, and the same check of the first pass's GDS
 marked 88. ``make targets`` met nine targets and missed the outline
 (2.47:1); the final layouts fill 69.5% of the slice and 71.2% of the spine.
 
+
+Flat port summary
+-----------------
+
+``flat_ports.txt`` in this folder is an excerpt of the summary that ``make
+flat-timing`` writes, from ``slice-incremental`` with ``top-incremental`` at
+commit b8c6744. It gives the worst slice port of each port group and instance
+in mission mode at both corners, and the scan ports, ``rst_n`` and ``scan_en``
+in scan shift. The full table has 3,840 rows, every port bit of every instance
+in each of the four sessions. Against the records above, it adds two small
+misses that the earlier summary did not name: ``scan_in[1]`` of ``u_slice3``
+at 3.509 ns against 3.5 at slow, and three partial-sum bits of ``u_slice2``
+up to 24 ps under the hold budget at fast.

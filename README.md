@@ -96,8 +96,9 @@ It builds the slice (`make final-slice`), its views (`make abstract-slice`,
 one corner a session), the top (`make final-top`), then runs `signoff run`
 on both levels, `make flat-timing`, the netlist simulations, the strict
 antenna check of the top's GDS (`make antenna-strict`, slices inside) and
-`make targets`. `make handoff` collects the hand-off views (GDS, netlists,
-SPEF, SDC, the slice's LEF and Liberty) in `build/handoff`. Every stage of a
+`make targets`. `make handoff` builds and checks the hand-off views (GDS,
+netlists, SPEF, SDC, the slice's LEF and Liberty) in `build/handoff`, which
+the Jaluit-EQ integration guide lists. Every stage of a
 level can be built alone (`make place-slice`, `make route-top` and so on), and
 `build/` can be deleted at any time. `make eco-slice` and `make eco-top` run
 the timing ECO on a routed database, which the runs so far do not use
