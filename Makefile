@@ -123,12 +123,15 @@ SETTINGS_floorplan = $(SIZE_$(1))
 SETTINGS_macros = $(SIZE_$(1))
 SETTINGS_place = $(DENSITY_$(1))
 
+# Write the build folders into the stamps as build/<level>, which lets a copied build folder keep its stamps
+STAMP_PATHS = sed -e 's|  $(SLICE_DIR)/|  build/tap_slice/|' -e 's|  $(TOP_DIR)/|  build/jaluit_eq/|'
+
 # Content stamp and checkpoint of one stage of one level
 define stage_rules
 $(DIR_$(1))/$(2).sum: $(if $(PREVIOUS_$(2)),$(DIR_$(1))/$(CHECKPOINT_$(PREVIOUS_$(2)))) FORCE
 	@mkdir -p $(DIR_$(1))/reports
 	@sha256sum $(if $(PREVIOUS_$(2)),$(INPUTS_stage),$(INPUTS_synth)) \
-	  $(call SCRIPTS_$(2),$(1)) $(CONSTRAINTS) > $$@.new
+	  $(call SCRIPTS_$(2),$(1)) $(CONSTRAINTS) | $(STAMP_PATHS) > $$@.new
 	@echo '$(call SETTINGS_$(2),$(1))' | sha256sum >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) $(2) inputs changed"; fi
 
@@ -244,19 +247,22 @@ scan-sim-slice: $(SLICE_DIR)/7_place.odb tests/scan_shift_tb.sv scripts/scan_net
 	  echo "scan: $$chained of $$flops scan flops flushed"; test "$$chained" = "$$flops"
 .PHONY: scan-sim-slice
 
-# Flat timing of the top and its four slices, one corner a session, four sessions at once
+# Flat timing of the top and its four slices on sign-off's netlists and parasitics, one corner a session,
+# four sessions at once
 STA ?= sta
 FLAT_DIR ?= build/flat
+FLAT_RUN ?=
+SIGNOFF_DIR ?= build/signoff
 flat-timing:
 	@for session in func_slow func_fast shift_slow shift_fast; do \
 	  rm -rf $(FLAT_DIR)/$$session && mkdir -p $(FLAT_DIR)/$$session; \
 	  echo "flat: running $$session"; \
 	  ( FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} FLAT_OUT=$(FLAT_DIR)/$$session \
-	    FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) TMPDIR=/tmp \
+	    FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) TMPDIR=/tmp \
 	    $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$session/session.log 2>&1; \
 	    echo $$? > $(FLAT_DIR)/$$session/status ) & \
 	done; wait
-	@python3 scripts/flat_summary.py $(FLAT_DIR)
+	@FLAT_RUN="$(FLAT_RUN)" python3 scripts/flat_summary.py $(FLAT_DIR)
 .PHONY: flat-timing
 
 # Netlist simulations of the final netlists (Icarus with the kit's cell models and the SRAM's behavioral models).
@@ -309,18 +315,47 @@ xsim-slice xsim-top: xsim-%: tests/reset_x_tb.sv
 	@grep -q '^xsim: PASS' $(NETSIM_DIR)/xsim_$*.log
 .PHONY: scan-sim-top xsim-slice xsim-top
 
-# Hand-off views of both levels
+# Hand-off views of both levels, named by level
 HANDOFF_DIR ?= build/handoff
-handoff: $(TOP_DIR)/final.odb abstract-slice
-	@mkdir -p $(HANDOFF_DIR)
-	@for view in final.gds final.v final_pg.v final.spef final.sdc; do \
+HANDOFF_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+HANDOFF_FINAL = final.gds final.v final_pg.v final_slow.spef final_fast.spef
+HANDOFF_ABSTRACT = tap_slice.lef tap_slice_slow.lib tap_slice_typ.lib tap_slice_fast.lib
+HANDOFF_SDC = $(foreach level,jaluit_eq tap_slice,$(foreach mode,func shift interface,$(level).$(mode).sdc))
+HANDOFF_VIEWS = $(foreach level,jaluit_eq tap_slice,$(subst final,$(level),$(HANDOFF_FINAL))) \
+  $(HANDOFF_ABSTRACT) $(HANDOFF_SDC)
+$(foreach view,$(filter-out final.v,$(HANDOFF_FINAL)),$(SLICE_DIR)/$(view)): $(SLICE_DIR)/final.odb ;
+$(foreach view,$(filter-out final.v,$(HANDOFF_FINAL)),$(TOP_DIR)/$(view)): $(TOP_DIR)/final.odb ;
+
+handoff: $(foreach view,$(HANDOFF_FINAL),$(SLICE_DIR)/$(view) $(TOP_DIR)/$(view)) abstract-slice
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@for view in $(HANDOFF_FINAL); do \
 	  cp $(TOP_DIR)/$$view $(HANDOFF_DIR)/jaluit_eq$${view#final}; \
 	  cp $(SLICE_DIR)/$$view $(HANDOFF_DIR)/tap_slice$${view#final}; \
 	done
-	@cp $(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib $(ABSTRACT_DIR)/tap_slice_typ.lib \
-	  $(ABSTRACT_DIR)/tap_slice_fast.lib $(HANDOFF_DIR)/
-	@cp constraints/*.sdc $(HANDOFF_DIR)/
-	@echo "handoff: views in $(HANDOFF_DIR)"; ls $(HANDOFF_DIR)
+	@cp $(addprefix $(ABSTRACT_DIR)/,$(HANDOFF_ABSTRACT)) $(addprefix constraints/,$(HANDOFF_SDC)) $(HANDOFF_DIR)/
+	@$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_DIR)
+	@cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+
+# Check that every view is there and not empty, and that the top's GDS holds the slices and SRAMs as built
+handoff-check:
+	@missing=0; for view in $(HANDOFF_VIEWS); do \
+	  if [ -s $(HANDOFF_DIR)/$$view ]; then \
+	    printf 'handoff: %-24s %12d bytes\n' $$view $$(stat -c %s $(HANDOFF_DIR)/$$view); \
+	  else \
+	    echo "handoff: MISSING or empty $$view"; missing=$$((missing + 1)); \
+	  fi; \
+	done; test $$missing -eq 0 || { echo "handoff: $$missing views missing"; echo "handoff: FAIL"; exit 1; }
+	@HANDOFF_TOP_GDS=$(HANDOFF_DIR)/jaluit_eq.gds HANDOFF_SLICE_GDS=$(HANDOFF_DIR)/tap_slice.gds \
+	  HANDOFF_SRAM_GDS=$(SRAM_VIEWS)/gds/$(SRAM).gds $(HANDOFF_PYTHON) scripts/handoff_gds.py
+	@grep -q '^MACRO tap_slice' $(HANDOFF_DIR)/tap_slice.lef && grep -q 'LAYER Metal' $(HANDOFF_DIR)/tap_slice.lef || \
+	  { echo "handoff: tap_slice.lef has no macro with pin layers"; echo "handoff: FAIL"; exit 1; }
+	@for corner in slow fast; do \
+	  grep -q '^\*C_UNIT' $(HANDOFF_DIR)/jaluit_eq_$$corner.spef && grep -q '^\*C_UNIT' $(HANDOFF_DIR)/tap_slice_$$corner.spef || \
+	  { echo "handoff: $$corner SPEF has no unit line"; echo "handoff: FAIL"; exit 1; }; \
+	done
+	@echo "handoff: PASS"
+.PHONY: handoff handoff-check
 
 # Antenna check of the top's GDS, slices inside, that counts a diode only where it joins the net below the summed layer
 antenna-strict:
@@ -337,7 +372,7 @@ signoff: final-slice abstract-slice final-top
 	-$(MAKE) antenna-strict
 	$(MAKE) targets
 SIGNOFF_JOBS ?= 4
-.PHONY: handoff signoff
+.PHONY: signoff
 
 # Targets that the sign-off command does not measure, from the final databases and the other checks
 targets:
