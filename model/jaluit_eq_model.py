@@ -419,10 +419,10 @@ class JaluitEqModel:
         registers.level_updated = bit()
         registers.previous_samples = unpack_word(rng.getrandbits(64))
         registers.have_previous = bit()
-        registers.timing_products = [value(17) for _ in range(4)]
+        registers.timing_differences = [(value(9), value(8)) for _ in range(4)]
+        registers.timing_differences_valid = bit()
+        registers.timing_products = [value(16) for _ in range(4)]
         registers.timing_products_valid = bit()
-        registers.timing_sum = value(19)
-        registers.timing_sum_valid = bit()
         registers.fe_agc_valid = bit()
         registers.fe_agc_level = rng.getrandbits(10)
         registers.fe_timing_valid = bit()
@@ -538,22 +538,25 @@ class JaluitEqModel:
         new.fe_agc_level = old.level >> 10
 
         # Detect timing error
-        # Pair each on-time difference with the sample midway between its two samples.
-        new.timing_products_valid = int(is_sample and old.have_previous)
+        # Pair each on-time difference with the sample midway between its two samples. The
+        # differences and midpoint samples are registered first, then the products, then the
+        # scaled sum at the output.
+        new.timing_differences_valid = int(is_sample and old.have_previous)
         if is_sample:
             previous = old.previous_samples
-            new.timing_products = [
-                (samples[0][0] - previous[2][0]) * previous[3][0],
-                (samples[0][1] - previous[2][1]) * previous[3][1],
-                (samples[2][0] - samples[0][0]) * samples[1][0],
-                (samples[2][1] - samples[0][1]) * samples[1][1],
+            new.timing_differences = [
+                (samples[0][0] - previous[2][0], previous[3][0]),
+                (samples[0][1] - previous[2][1], previous[3][1]),
+                (samples[2][0] - samples[0][0], samples[1][0]),
+                (samples[2][1] - samples[0][1], samples[1][1]),
             ]
             new.previous_samples = samples
             new.have_previous = 1
-        new.timing_sum = sum(old.timing_products)
-        new.timing_sum_valid = old.timing_products_valid
-        new.fe_timing_valid = old.timing_sum_valid
-        new.fe_timing_error = unsigned(saturate(old.timing_sum >> 6, 12), 12) if old.timing_sum_valid else 0
+        new.timing_products = [difference * midpoint for difference, midpoint in old.timing_differences]
+        new.timing_products_valid = old.timing_differences_valid
+        new.fe_timing_valid = old.timing_products_valid
+        timing_sum = sum(old.timing_products)
+        new.fe_timing_error = unsigned(saturate(timing_sum >> 6, 12), 12) if old.timing_products_valid else 0
 
         # Shift tag line with slice 0
         if old.hold:
@@ -743,8 +746,8 @@ class JaluitEqModel:
         new.level = LEVEL_RESET
         new.level_updated = 0
         new.have_previous = 0
+        new.timing_differences_valid = 0
         new.timing_products_valid = 0
-        new.timing_sum_valid = 0
         new.fe_agc_valid = 0
         new.fe_agc_level = 0
         new.fe_timing_valid = 0

@@ -20,16 +20,13 @@ module eq_timing_error (
   logic signed [7:0]  previous_imag2;
   logic signed [7:0]  previous_real3;
   logic signed [7:0]  previous_imag3;
-  logic signed [8:0]  early_real;
-  logic signed [8:0]  early_imag;
-  logic signed [8:0]  late_real;
-  logic signed [8:0]  late_imag;
+  logic signed [8:0]  difference [4];
+  logic signed [7:0]  midpoint [4];
   logic signed [15:0] product [4];
   logic               previous_valid;
+  logic               difference_valid;
   logic               product_valid;
   logic signed [17:0] sum;
-  logic        [11:0] sum_scaled;
-  logic               sum_valid;
 
   // Unpack samples
   assign current_real0 = input_sample[7:0];
@@ -43,55 +40,51 @@ module eq_timing_error (
   assign previous_real3 = previous_sample[55:48];
   assign previous_imag3 = previous_sample[63:56];
 
-  // Differences across each midpoint
-  assign early_real = current_real0 - previous_real2;
-  assign early_imag = current_imag0 - previous_imag2;
-  assign late_real = current_real2 - current_real0;
-  assign late_imag = current_imag2 - current_imag0;
+  // Register the differences across each midpoint and the midpoint samples
+  // The sample registers fan out across the spine, so the subtraction and the multiply of one
+  // cycle missed the period. The differences and the multiplier operands are registered first.
+  always_ff @(posedge clk) begin
+    difference[0] <= 9'(current_real0) - 9'(previous_real2);
+    difference[1] <= 9'(current_imag0) - 9'(previous_imag2);
+    difference[2] <= 9'(current_real2) - 9'(current_real0);
+    difference[3] <= 9'(current_imag2) - 9'(current_imag0);
+    midpoint[0] <= previous_real3;
+    midpoint[1] <= previous_imag3;
+    midpoint[2] <= current_real1;
+    midpoint[3] <= current_imag1;
+  end
 
   // Products
   // Every product lies within +-32640 (255 times 128), so 16 bits are enough.
   always_ff @(posedge clk) begin
-    product[0] <= early_real * previous_real3;
-    product[1] <= early_imag * previous_imag3;
-    product[2] <= late_real * current_real1;
-    product[3] <= late_imag * current_imag1;
+    for (int k = 0; k < 4; k++) begin
+      product[k] <= 16'(difference[k] * midpoint[k]);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       previous_valid <= 1'b0;
+      difference_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
       previous_valid <= previous_valid || sample_word;
-      product_valid <= sample_word && previous_valid;
+      difference_valid <= sample_word && previous_valid;
+      product_valid <= difference_valid;
     end
   end
 
-  // Sum and scale
+  // Sum, scale and register the output
   // The scaled sum lies within -2025 to 2040, so sat_12 never clips and is left out.
   assign sum = 18'(product[0]) + 18'(product[1]) + 18'(product[2]) + 18'(product[3]);
 
-  always_ff @(posedge clk) begin
-    sum_scaled <= 12'(sum >>> 6);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= product_valid;
-    end
-  end
-
-  // Output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fe_timing_valid_o <= 1'b0;
       fe_timing_error_o <= '0;
     end else begin
-      fe_timing_valid_o <= sum_valid;
-      fe_timing_error_o <= sum_valid ? sum_scaled : 12'd0;
+      fe_timing_valid_o <= product_valid;
+      fe_timing_error_o <= product_valid ? 12'(sum >>> 6) : 12'd0;
     end
   end
 
