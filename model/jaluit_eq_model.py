@@ -627,7 +627,7 @@ class JaluitEqModel:
         new.squares = (filter_real * filter_real, filter_imag * filter_imag)
         new.vector = [vector_iterations(vector_start(filter_real, filter_imag), 0, 2),
                       vector_iterations(old.vector[0], 2, 5),
-                      vector_iterations(old.vector[1], 5, 8)]
+                      vector_iterations(old.vector[1], 5, 7)]
         new.magnitude = [sum(old.squares) >> 4] + old.magnitude[:2]
 
         # Carry error lane symbol and phase
@@ -654,7 +654,7 @@ class JaluitEqModel:
                      "state": state, "shift": shift, "good_ring": good_ring}] + old.ring[:4]
 
         # Finish angle of z
-        _, _, accumulated = vector_iterations(old.vector[2], 8, 10)
+        _, _, accumulated = vector_iterations(old.vector[2], 7, 10)
         new.angle = ((accumulated + 8 - 64 * old.error_index[2]) >> 4) % 1024
 
         # Decide point

@@ -36,12 +36,14 @@ module eq_vectoring (
   logic         [2:0] middle_turns;
   logic        [13:0] middle_angle;
   logic signed [13:0] late_real;
-  logic signed  [6:0] late_imag;
-  logic         [2:0] late_turns;
+  logic signed  [7:0] late_imag;
+  logic         [1:0] late_turns;
   logic        [13:0] late_angle;
+  logic               seventh_turn;
   logic signed  [5:0] last_imag;
   logic        [13:0] last_angle;
-  logic        [13:0] rounded;
+  logic        [13:0] rounded [4];
+  logic        [13:0] chosen;
   logic         [7:0] index [3:5];
 
   // Sum the angle steps of iterations, each added when the iteration turned clockwise
@@ -85,7 +87,7 @@ module eq_vectoring (
     endcase
   end
 
-  // Run iterations 1 to 7, three to a stage
+  // Run iterations 1 to 7: 1 in stage 3, 2 to 4 in stage 4, 5 and 6 in stage 5, 7 in stage 6
   for (genvar step = 1; step <= 7; step++) begin : g_iteration
     localparam int IN_BITS = IMAG_BITS[step - 1];
     localparam int OUT_BITS = IMAG_BITS[step];
@@ -106,6 +108,9 @@ module eq_vectoring (
     end else if (step == 5) begin : g_middle
       assign entry_real = middle_real;
       assign entry_imag = middle_imag;
+    end else if (step == 7) begin : g_late
+      assign entry_real = late_real;
+      assign entry_imag = late_imag;
     end else begin : g_chain
       assign entry_real = g_iteration[step - 1].result_real;
       assign entry_imag = g_iteration[step - 1].result_imag;
@@ -142,11 +147,13 @@ module eq_vectoring (
     middle_angle <= {early_turns[0], 13'd0} + turned_angle({1'b0, early_turns[2:1]}, 0, 2);
   end
 
-  // Register iterations 5 to 7 in stage 5
+  // Register iterations 5 and 6 in stage 5
+  // Three iterations in this stage missed the period, so iteration 7 moved to stage 6, which
+  // had only the direction of iteration 9 and the angle.
   always_ff @(posedge clk) begin
-    late_real <= g_iteration[7].result_real;
-    late_imag <= g_iteration[7].result_imag;
-    late_turns <= {g_iteration[7].turn, g_iteration[6].turn, g_iteration[5].turn};
+    late_real <= g_iteration[6].result_real;
+    late_imag <= g_iteration[6].result_imag;
+    late_turns <= {g_iteration[6].turn, g_iteration[5].turn};
     late_angle <= middle_angle + turned_angle(middle_turns, 2, 3);
   end
 
@@ -157,17 +164,29 @@ module eq_vectoring (
     index[5] <= index[4];
   end
 
-  // Run iteration 8 in stage 6
-  // The vector is not needed after it, so only its direction is formed.
-  assign last_imag = late_imag[6] ? 6'(late_imag) + 6'(late_real >>> 8) : 6'(late_imag) - 6'(late_real >>> 8);
+  // Run iteration 7 and then iteration 8 in stage 6
+  // The vector is not needed after iteration 8, so only its direction is formed.
+  assign seventh_turn = g_iteration[7].turn;
+  assign last_imag = g_iteration[7].result_imag[6]
+                   ? 6'(g_iteration[7].result_imag) + 6'(g_iteration[7].result_real >>> 8)
+                   : 6'(g_iteration[7].result_imag) - 6'(g_iteration[7].result_real >>> 8);
 
-  // Add the turns of iterations 5 to 8, the rounding and the lane phase, then the turn of iteration 9
-  assign last_angle = late_angle + turned_angle(late_turns, 5, 3) + turned_angle({2'b00, !late_imag[6]}, 8, 1)
+  // Add the turns of iterations 5 to 7, the rounding and the lane phase from registers, then
+  // the four sums with the turns of iterations 8 and 9, which the vector decides last
+  assign last_angle = late_angle + turned_angle({1'b0, late_turns}, 5, 2) + turned_angle({2'b00, seventh_turn}, 7, 1)
                     + 14'd8 - {index[5], 6'd0};
-  assign rounded = (last_imag < 6'sd0) ? last_angle - ARCTANGENT[9] : last_angle + ARCTANGENT[9];
+
+  always_comb begin
+    for (int turns = 0; turns < 4; turns++) begin
+      rounded[turns] = last_angle + (turns[1] ? ARCTANGENT[8] : -ARCTANGENT[8])
+                                  + (turns[0] ? ARCTANGENT[9] : -ARCTANGENT[9]);
+    end
+  end
+
+  assign chosen = rounded[{!g_iteration[7].result_imag[6], !last_imag[5]}];
 
   always_ff @(posedge clk) begin
-    angle <= 10'(rounded >> 4);
+    angle <= 10'(chosen >> 4);
   end
 
 endmodule
