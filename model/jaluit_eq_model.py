@@ -415,8 +415,9 @@ class JaluitEqModel:
         registers.power = rng.getrandbits(18)
         registers.power_valid = bit()
         registers.agc = fields()
+        registers.level_step = value(19)
+        registers.step_valid = bit()
         registers.level = rng.getrandbits(20)
-        registers.level_updated = bit()
         registers.previous_samples = unpack_word(rng.getrandbits(64))
         registers.have_previous = bit()
         registers.timing_differences = [(value(9), value(8)) for _ in range(4)]
@@ -529,13 +530,14 @@ class JaluitEqModel:
         if is_sample:
             new.power = sum(real * real + imag * imag for real, imag in samples)
 
-        # Update AGC level
-        new.level_updated = old.power_valid
+        # Step the AGC level, and show the level of the same edge
+        new.step_valid = old.power_valid
         if old.power_valid:
-            level = old.level + ((old.agc["agc_target"] - old.power) >> old.agc["agc_shift"])
-            new.level = max(0, min(LEVEL_MAX, level))
-        new.fe_agc_valid = old.level_updated
-        new.fe_agc_level = old.level >> 10
+            new.level_step = (old.agc["agc_target"] - old.power) >> old.agc["agc_shift"]
+        if old.step_valid:
+            new.level = max(0, min(LEVEL_MAX, old.level + old.level_step))
+        new.fe_agc_valid = old.step_valid
+        new.fe_agc_level = new.level >> 10
 
         # Detect timing error
         # Pair each on-time difference with the sample midway between its two samples. The
@@ -744,7 +746,7 @@ class JaluitEqModel:
         new.power_valid = 0
         new.agc = RESET_FIELDS
         new.level = LEVEL_RESET
-        new.level_updated = 0
+        new.step_valid = 0
         new.have_previous = 0
         new.timing_differences_valid = 0
         new.timing_products_valid = 0

@@ -18,12 +18,10 @@ module eq_agc
   localparam logic [19:0] LEVEL_RESET = 20'h80000;
   localparam logic [19:0] LEVEL_MAX = 20'hfffff;
 
-  logic signed [SAMPLE_BITS-1:0] low_value;
-  logic signed [SAMPLE_BITS-1:0] high_value;
-  logic        [16:0] power_low_sum;
-  logic        [16:0] power_high_sum;
-  logic        [16:0] power_low;
-  logic        [16:0] power_high;
+  logic signed [SAMPLE_BITS-1:0] real_part;
+  logic signed [SAMPLE_BITS-1:0] imag_part;
+  logic        [15:0] sample_power_next [4];
+  logic        [15:0] sample_power [4];
   logic        [17:0] power;
   logic               power_valid;
   logic        [17:0] agc_target;
@@ -31,32 +29,26 @@ module eq_agc
   logic               target_clk;
   logic signed [18:0] power_error;
   logic signed [18:0] level_step;
+  logic               step_valid;
   logic signed [21:0] level_sum;
   logic        [19:0] level_next;
   logic        [19:0] level;
-  logic               level_valid;
 
-  // Sum the squares of each half word as one sum of products.
-  // The word power is registered as two half sums and added in the level stage,
-  // because one tree of all eight squares misses the period from the input register.
+  // Square each complex sample
+  // The input register fans out across the spine, so the word power is registered as the
+  // power of each sample, and the sum of the four, the error and the shift follow in the next
+  // stage. One tree of all eight squares, or of four, missed the period from the input register.
   always_comb begin
-    power_low_sum = '0;
-    power_high_sum = '0;
-    for (int part = 0; part < 4; part++) begin
-      low_value = input_sample[SAMPLE_BITS*part +: SAMPLE_BITS];
-      high_value = input_sample[SAMPLE_BITS*(part+4) +: SAMPLE_BITS];
-      power_low_sum = power_low_sum + 17'(16'(low_value * low_value));
-      power_high_sum = power_high_sum + 17'(16'(high_value * high_value));
+    for (int sample = 0; sample < 4; sample++) begin
+      real_part = input_sample[2*SAMPLE_BITS*sample +: SAMPLE_BITS];
+      imag_part = input_sample[2*SAMPLE_BITS*sample+SAMPLE_BITS +: SAMPLE_BITS];
+      sample_power_next[sample] = 16'(real_part * real_part) + 16'(imag_part * imag_part);
     end
   end
 
-  // Word power as two half sums
   always_ff @(posedge clk) begin
-    power_low <= power_low_sum;
-    power_high <= power_high_sum;
+    sample_power <= sample_power_next;
   end
-
-  assign power = 18'(power_low) + 18'(power_high);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,14 +76,29 @@ module eq_agc
     end
   end
 
-  // Step the level towards the target
+  // Register the step towards the target
+  assign power = 18'(sample_power[0]) + 18'(sample_power[1]) + 18'(sample_power[2]) + 18'(sample_power[3]);
   assign power_error = $signed({1'b0, agc_target}) - $signed({1'b0, power});
-  assign level_step = power_error >>> agc_shift;
+
+  always_ff @(posedge clk) begin
+    level_step <= power_error >>> agc_shift;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= power_valid;
+    end
+  end
+
+  // Step the level and clamp it to the unsigned range
   assign level_sum = $signed({2'b00, level}) + 22'(level_step);
 
-  // Clamp to the unsigned range
   always_comb begin
-    if (level_sum[21]) begin
+    if (!step_valid) begin
+      level_next = level;
+    end else if (level_sum[21]) begin
       level_next = '0;
     end else if (level_sum[20]) begin
       level_next = LEVEL_MAX;
@@ -103,23 +110,19 @@ module eq_agc
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       level <= LEVEL_RESET;
-      level_valid <= 1'b0;
     end else begin
-      if (power_valid) begin
-        level <= level_next;
-      end
-      level_valid <= power_valid;
+      level <= level_next;
     end
   end
 
-  // Output register
+  // Output register, which takes the level of the same edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fe_agc_valid_o <= 1'b0;
       fe_agc_level_o <= '0;
     end else begin
-      fe_agc_valid_o <= level_valid;
-      fe_agc_level_o <= level[19:10];
+      fe_agc_valid_o <= step_valid;
+      fe_agc_level_o <= level_next[19:10];
     end
   end
 
