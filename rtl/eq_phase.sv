@@ -27,7 +27,7 @@ module eq_phase
   logic               phase_tracking;
   logic         [3:0] phase_gain;
   logic         [3:0] frequency_gain;
-  logic        [19:0] theta;
+  logic        [19:0] theta_biased;   // theta + 2048, the rounding of the table index
   logic        [19:0] omega;
   logic        [19:0] lane_phase1;
   logic         [7:0] index0;
@@ -67,9 +67,11 @@ module eq_phase
   end
 
   // Index the table for both lanes
-  assign lane_phase1 = theta + omega;
-  assign index0 = 8'((theta + 20'd2048) >> 12);
-  assign index1 = 8'((lane_phase1 + 20'd2048) >> 12);
+  // The phase register holds theta plus the rounding offset of the index, so that lane 0 reads
+  // its index straight from the register and lane 1 after one addition.
+  assign lane_phase1 = theta_biased + omega;
+  assign index0 = theta_biased[19:12];
+  assign index1 = lane_phase1[19:12];
 
   eq_sincos u_sincos0 (
     .index            (index0),
@@ -118,10 +120,10 @@ module eq_phase
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      theta <= 20'd0;
+      theta_biased <= 20'd2048;
       omega <= 20'd0;
     end else begin
-      theta <= theta + theta_step + theta_correction + 20'(theta_round);
+      theta_biased <= theta_biased + theta_step + theta_correction + 20'(theta_round);
       if (load && cfg_frequency_write) begin
         omega <= cfg_frequency;
       end else begin
