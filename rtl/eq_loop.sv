@@ -15,6 +15,7 @@ module eq_loop (
   input  logic        slot_lane,      // error lane of the slot
   input  logic        slot_pilot,     // the slot's word is a pilot word
   input  logic        slot_marker,    // the slot's word carries a packet's marker
+  input  logic        marker_launch,  // decode of the sample word that ends a packet, from the input unit
   // pending configuration fields, steady while a packet is in flight
   input  logic        cfg_modulation,
   input  logic [1:0]  cfg_adaptation,
@@ -226,6 +227,7 @@ module eq_loop (
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .load               (marker[3]),
+    .marker_launch      (marker_launch),
     .cfg_modulation     (cfg_modulation),
     .cfg_radius0        (cfg_radius0),
     .cfg_radius1        (cfg_radius1),

@@ -7,6 +7,7 @@ module eq_slicer
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               load,
+  input  logic               marker_launch,
   input  logic               cfg_modulation,
   input  logic         [9:0] cfg_radius0,
   input  logic         [9:0] cfg_radius1,
@@ -55,9 +56,13 @@ module eq_slicer
   logic               config_clk;
   logic         [9:0] pending_radius [4];
   logic        [10:0] pending_span [3];
-  logic         [9:0] local_radius [4];
-  logic        [10:0] local_span [3];
-  logic         [9:0] local_cma_radius;
+  logic        [10:0] square_operand_next;
+  logic               square_run;
+  logic         [2:0] square_count;
+  logic               square_operand_valid;
+  logic         [2:0] square_operand_index;
+  logic        [10:0] square_operand;
+  logic        [21:0] staged_square [8];
   logic               modulation;
   logic         [9:0] radius [4];
   logic        [19:0] radius_square [4];
@@ -107,18 +112,47 @@ module eq_slicer
     end
   end
 
-  // Register the pending radii next to the squarers
-  // The squarers then start from local registers instead of the configuration parser. The
-  // pending fields are steady for at least ten cycles before the load edge, so the extra
-  // cycle is hidden.
+  // Square the pending radii, their sums and the constant-modulus radius while the packet loads
+  // The squares change only when a configuration loads, so one squarer forms them one a cycle
+  // from the edge that launches the packet's marker: operands 0 to 3 are R0 to R3, 4 to 6 the
+  // sums R_i + R_(i+1), and 7 is cma_radius. The pending fields stay steady from that edge until
+  // the slices load, the last square is staged at the ninth edge after it, and the marked slot
+  // reaches the load edge of this unit no earlier than the tenth (three more sample words
+  // through the tag line, then stages 0 to 4).
+  always_comb begin
+    case (square_count)
+      3'd0, 3'd1, 3'd2, 3'd3: square_operand_next = 11'(pending_radius[square_count[1:0]]);
+      3'd4, 3'd5, 3'd6: square_operand_next = pending_span[2'(square_count - 3'd4)];
+      default: square_operand_next = 11'(cfg_cma_radius);
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      local_radius[i] <= pending_radius[i];
+    if (!rst_n) begin
+      square_run <= 1'b0;
+      square_count <= 3'd0;
+      square_operand_valid <= 1'b0;
+    end else begin
+      if (marker_launch) begin
+        square_run <= 1'b1;
+        square_count <= 3'd0;
+      end else if (square_run) begin
+        square_run <= square_count != 3'd7;
+        square_count <= square_count + 3'd1;
+      end
+      square_operand_valid <= square_run;
     end
-    for (int i = 0; i < 3; i++) begin
-      local_span[i] <= pending_span[i];
+  end
+
+  always_ff @(posedge clk) begin
+    square_operand <= square_operand_next;
+    square_operand_index <= square_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (square_operand_valid) begin
+      staged_square[square_operand_index] <= 22'(square_operand) * 22'(square_operand);
     end
-    local_cma_radius <= cfg_cma_radius;
   end
 
   // Gate the in-force configuration
@@ -148,12 +182,12 @@ module eq_slicer
     end else begin
       modulation <= cfg_modulation;
       for (int i = 0; i < 4; i++) begin
-        radius[i] <= local_radius[i];
-        radius_square[i] <= 20'(local_radius[i]) * 20'(local_radius[i]);
+        radius[i] <= pending_radius[i];
+        radius_square[i] <= staged_square[i][19:0];
       end
-      cma_square <= 20'(local_cma_radius) * 20'(local_cma_radius);
+      cma_square <= staged_square[7][19:0];
       for (int i = 0; i < 3; i++) begin
-        threshold[i] <= 22'(local_span[i]) * 22'(local_span[i]);
+        threshold[i] <= staged_square[4 + i];
       end
       ring_threshold <= cfg_ring_threshold;
     end

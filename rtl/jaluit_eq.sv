@@ -319,6 +319,7 @@ module jaluit_eq
     .slot_lane           (slot_lane),
     .slot_pilot          (slot_pilot),
     .slot_marker         (slot_marker),
+    .marker_launch       (marker_launch),
     .cfg_modulation      (cfg_modulation),
     .cfg_adaptation      (cfg_adaptation),
     .cfg_phase_tracking  (cfg_phase_tracking),
