@@ -87,8 +87,51 @@ module eq_vectoring (
     endcase
   end
 
-  // Run iterations 1 to 7: 1 in stage 3, 2 to 4 in stage 4, 5 and 6 in stage 5, 7 in stage 6
+  // Run iterations 2 and 3 of stage 4 as one step
+  // Iteration 2 turns by the sign of the stage register, so both turns of iteration 3 can be
+  // formed from the register alone, each as one sum with X - (Y >> 3) = (8X - Y + 7) >> 3 and
+  // X + (Y >> 3) = (8X + Y) >> 3. The turn of iteration 3 then picks one, and the chain of
+  // the stage is one multi-operand sum and one iteration shorter. The sums are exact: the parts
+  // stay within the widths of the iteration they replace.
+  logic               second_turn;
+  logic               third_turn;
+  logic signed [17:0] pair_real;
+  logic signed [17:0] pair_imag;
+  logic signed [17:0] pair_real_shifted;
+  logic signed [17:0] pair_imag_shifted;
+  logic signed [17:0] third_imag;
+  logic signed [17:0] fourth_real [4];
+  logic signed [17:0] fourth_imag [4];
+  logic signed [13:0] pair_result_real;
+  logic signed  [9:0] pair_result_imag;
+
+  assign pair_real = 18'(early_real);
+  assign pair_imag = 18'(early_imag);
+  assign pair_real_shifted = 18'(early_real >>> 2);
+  assign pair_imag_shifted = 18'(early_imag >>> 2);
+  assign second_turn = !early_imag[11];
+
+  // Index {turn of iteration 2, turn of iteration 3}
+  always_comb begin
+    fourth_imag[3] = (8 * pair_imag - 8 * pair_real_shifted - pair_real - pair_imag_shifted + 18'sd7) >>> 3;
+    fourth_real[3] = (8 * pair_real + 8 * pair_imag_shifted + pair_imag - pair_real_shifted) >>> 3;
+    fourth_imag[2] = (8 * pair_imag - 8 * pair_real_shifted + pair_real + pair_imag_shifted) >>> 3;
+    fourth_real[2] = (8 * pair_real + 8 * pair_imag_shifted - pair_imag + pair_real_shifted + 18'sd7) >>> 3;
+    fourth_imag[1] = (8 * pair_imag + 8 * pair_real_shifted - pair_real + pair_imag_shifted + 18'sd7) >>> 3;
+    fourth_real[1] = (8 * pair_real - 8 * pair_imag_shifted + pair_imag + pair_real_shifted) >>> 3;
+    fourth_imag[0] = (8 * pair_imag + 8 * pair_real_shifted + pair_real - pair_imag_shifted) >>> 3;
+    fourth_real[0] = (8 * pair_real - 8 * pair_imag_shifted - pair_imag - pair_real_shifted + 18'sd7) >>> 3;
+  end
+
+  assign third_imag = second_turn ? pair_imag - pair_real_shifted : pair_imag + pair_real_shifted;
+  assign third_turn = !third_imag[17];
+  assign pair_result_real = 14'(fourth_real[{second_turn, third_turn}]);
+  assign pair_result_imag = 10'(fourth_imag[{second_turn, third_turn}]);
+
+  // Run iterations 1 and 4 to 7: 1 in stage 3, 4 in stage 4 after the pair, 5 and 6 in stage 5,
+  // 7 in stage 6
   for (genvar step = 1; step <= 7; step++) begin : g_iteration
+   if (step != 2 && step != 3) begin : g_step
     localparam int IN_BITS = IMAG_BITS[step - 1];
     localparam int OUT_BITS = IMAG_BITS[step];
 
@@ -102,9 +145,9 @@ module eq_vectoring (
     if (step == 1) begin : g_start
       assign entry_real = start_real;
       assign entry_imag = start_imag;
-    end else if (step == 2) begin : g_early
-      assign entry_real = early_real;
-      assign entry_imag = early_imag;
+    end else if (step == 4) begin : g_pair
+      assign entry_real = pair_result_real;
+      assign entry_imag = pair_result_imag;
     end else if (step == 5) begin : g_middle
       assign entry_real = middle_real;
       assign entry_imag = middle_imag;
@@ -112,8 +155,8 @@ module eq_vectoring (
       assign entry_real = late_real;
       assign entry_imag = late_imag;
     end else begin : g_chain
-      assign entry_real = g_iteration[step - 1].result_real;
-      assign entry_imag = g_iteration[step - 1].result_imag;
+      assign entry_real = g_iteration[step - 1].g_step.result_real;
+      assign entry_imag = g_iteration[step - 1].g_step.result_imag;
     end
 
     // Turn towards the positive real axis
@@ -128,22 +171,23 @@ module eq_vectoring (
         result_imag = OUT_BITS'(entry_imag) + OUT_BITS'(entry_real >>> step);
       end
     end
+   end
   end
 
   // Register iterations 0 and 1 in stage 3
   always_ff @(posedge clk) begin
-    early_real <= g_iteration[1].result_real;
-    early_imag <= g_iteration[1].result_imag;
-    early_turns <= {g_iteration[1].turn, upward, fold};
+    early_real <= g_iteration[1].g_step.result_real;
+    early_imag <= g_iteration[1].g_step.result_imag;
+    early_turns <= {g_iteration[1].g_step.turn, upward, fold};
   end
 
   // Register iterations 2 to 4 in stage 4
   // The angle runs one stage behind the vector and adds the turns that the stage before
   // registered, which keeps the angle adders off the direction chain.
   always_ff @(posedge clk) begin
-    middle_real <= g_iteration[4].result_real;
-    middle_imag <= g_iteration[4].result_imag;
-    middle_turns <= {g_iteration[4].turn, g_iteration[3].turn, g_iteration[2].turn};
+    middle_real <= g_iteration[4].g_step.result_real;
+    middle_imag <= g_iteration[4].g_step.result_imag;
+    middle_turns <= {g_iteration[4].g_step.turn, third_turn, second_turn};
     middle_angle <= {early_turns[0], 13'd0} + turned_angle({1'b0, early_turns[2:1]}, 0, 2);
   end
 
@@ -151,9 +195,9 @@ module eq_vectoring (
   // Three iterations in this stage missed the period, so iteration 7 moved to stage 6, which
   // had only the direction of iteration 9 and the angle.
   always_ff @(posedge clk) begin
-    late_real <= g_iteration[6].result_real;
-    late_imag <= g_iteration[6].result_imag;
-    late_turns <= {g_iteration[6].turn, g_iteration[5].turn};
+    late_real <= g_iteration[6].g_step.result_real;
+    late_imag <= g_iteration[6].g_step.result_imag;
+    late_turns <= {g_iteration[6].g_step.turn, g_iteration[5].g_step.turn};
     late_angle <= middle_angle + turned_angle(middle_turns, 2, 3);
   end
 
@@ -166,10 +210,10 @@ module eq_vectoring (
 
   // Run iteration 7 and then iteration 8 in stage 6
   // The vector is not needed after iteration 8, so only its direction is formed.
-  assign seventh_turn = g_iteration[7].turn;
-  assign last_imag = g_iteration[7].result_imag[6]
-                   ? 6'(g_iteration[7].result_imag) + 6'(g_iteration[7].result_real >>> 8)
-                   : 6'(g_iteration[7].result_imag) - 6'(g_iteration[7].result_real >>> 8);
+  assign seventh_turn = g_iteration[7].g_step.turn;
+  assign last_imag = g_iteration[7].g_step.result_imag[6]
+                   ? 6'(g_iteration[7].g_step.result_imag) + 6'(g_iteration[7].g_step.result_real >>> 8)
+                   : 6'(g_iteration[7].g_step.result_imag) - 6'(g_iteration[7].g_step.result_real >>> 8);
 
   // Add the turns of iterations 5 to 7, the rounding and the lane phase from registers, then
   // the four sums with the turns of iterations 8 and 9, which the vector decides last
@@ -183,7 +227,7 @@ module eq_vectoring (
     end
   end
 
-  assign chosen = rounded[{!g_iteration[7].result_imag[6], !last_imag[5]}];
+  assign chosen = rounded[{!g_iteration[7].g_step.result_imag[6], !last_imag[5]}];
 
   always_ff @(posedge clk) begin
     angle <= 10'(chosen >> 4);
