@@ -27,6 +27,10 @@ module eq_phase
   logic               phase_tracking;
   logic         [3:0] phase_gain;
   logic         [3:0] frequency_gain;
+  logic               theta_round_enable;
+  logic         [3:0] theta_round_bit;
+  logic               omega_round_enable;
+  logic         [3:0] omega_round_bit;
   logic        [19:0] theta_biased;   // theta + 2048, the rounding of the table index
   logic        [19:0] omega;
   logic        [19:0] lane_phase1;
@@ -59,10 +63,18 @@ module eq_phase
       phase_tracking <= RESET_PHASE_TRACKING;
       phase_gain <= RESET_PHASE_GAIN;
       frequency_gain <= RESET_FREQUENCY_GAIN;
+      theta_round_enable <= RESET_PHASE_GAIN != 4'd0;
+      theta_round_bit <= RESET_PHASE_GAIN - 4'd1;
+      omega_round_enable <= RESET_FREQUENCY_GAIN != 4'd0;
+      omega_round_bit <= RESET_FREQUENCY_GAIN - 4'd1;
     end else begin
       phase_tracking <= cfg_phase_tracking;
       phase_gain <= cfg_phase_gain;
       frequency_gain <= cfg_frequency_gain;
+      theta_round_enable <= cfg_phase_gain != 4'd0;
+      theta_round_bit <= cfg_phase_gain - 4'd1;
+      omega_round_enable <= cfg_frequency_gain != 4'd0;
+      omega_round_bit <= cfg_frequency_gain - 4'd1;
     end
   end
 
@@ -112,8 +124,10 @@ module eq_phase
   assign omega_correction = correct ? scaled_error >>> frequency_gain : 20'sd0;
 
   // Round to nearest by adding the last bit shifted out
-  assign theta_round = correct && phase_gain != 4'd0 && scaled_error[5'(phase_gain) - 5'd1];
-  assign omega_round = correct && frequency_gain != 4'd0 && scaled_error[5'(frequency_gain) - 5'd1];
+  // Which bit that is, and whether a gain of 0 leaves the product unshifted, changes only when the
+  // configuration loads, so both are registered with the gains.
+  assign theta_round = correct && theta_round_enable && scaled_error[theta_round_bit];
+  assign omega_round = correct && omega_round_enable && scaled_error[omega_round_bit];
 
   // Advance the phase by two symbols
   assign theta_step = symbol ? {omega[18:0], 1'b0} : 20'd0;
