@@ -26,20 +26,19 @@ module eq_derotator (
     return value[11:0];
   endfunction
 
-  // Multiply by the error lane phase, and add the rounding constant to one product of each part
-  // Every product lies within +-2^19, so the constant fits.
+  // Multiply by the error lane phase
   always_ff @(posedge clk) begin
-    real_cosine <= 22'(e_real) * 22'(cosine) + 22'sd128;
+    real_cosine <= 22'(e_real) * 22'(cosine);
     imag_sine <= 22'(e_imag) * 22'(sine);
-    imag_cosine <= 22'(e_imag) * 22'(cosine) + 22'sd128;
+    imag_cosine <= 22'(e_imag) * 22'(cosine);
     real_sine <= 22'(e_real) * 22'(sine);
   end
 
   // Turn back by the phase, round and saturate
   assign real_sum = 23'(real_cosine) - 23'(imag_sine);
   assign imag_sum = 23'(imag_cosine) + 23'(real_sine);
-  assign real_rounded = 15'(real_sum >>> 8);
-  assign imag_rounded = 15'(imag_sum >>> 8);
+  assign real_rounded = 15'((real_sum + 23'sd128) >>> 8);
+  assign imag_rounded = 15'((imag_sum + 23'sd128) >>> 8);
 
   always_ff @(posedge clk) begin
     err_real <= saturate(real_rounded);

@@ -26,21 +26,19 @@ module eq_rotator (
     return value[9:0];
   endfunction
 
-  // Multiply by the lane phase, and add the rounding constant to one product of each part
-  // Every product lies within +-2^19, so the constant fits. It is then no longer added in the
-  // stage that sums, rounds and saturates.
+  // Multiply by the lane phase
   always_ff @(posedge clk) begin
-    real_cosine <= 22'(y_real) * 22'(cosine) + 22'sd512;
+    real_cosine <= 22'(y_real) * 22'(cosine);
     imag_sine <= 22'(y_imag) * 22'(sine);
-    imag_cosine <= 22'(y_imag) * 22'(cosine) + 22'sd512;
+    imag_cosine <= 22'(y_imag) * 22'(cosine);
     real_sine <= 22'(y_real) * 22'(sine);
   end
 
   // Turn by minus the phase, round and saturate
   assign real_sum = 23'(real_cosine) + 23'(imag_sine);
   assign imag_sum = 23'(imag_cosine) - 23'(real_sine);
-  assign real_rounded = 13'(real_sum >>> 10);
-  assign imag_rounded = 13'(imag_sum >>> 10);
+  assign real_rounded = 13'((real_sum + 23'sd512) >>> 10);
+  assign imag_rounded = 13'((imag_sum + 23'sd512) >>> 10);
 
   always_ff @(posedge clk) begin
     z_real <= saturate(real_rounded);
