@@ -23,6 +23,33 @@ module eq_phase
   output logic         [7:0] error_index
 );
 
+  typedef logic signed [9:0] wave_t [256];
+
+  // Quarter-wave table Q[i] = round(256 sin(2 pi i / 256)), as in eq_sincos
+  localparam int QUARTER [65] = '{
+    0, 6, 13, 19, 25, 31, 38, 44, 50, 56, 62, 68, 74, 80, 86, 92, 98,
+    104, 109, 115, 121, 126, 132, 137, 142, 147, 152, 157, 162, 167,
+    172, 177, 181, 185, 190, 194, 198, 202, 206, 209, 213, 216, 220,
+    223, 226, 229, 231, 234, 237, 239, 241, 243, 245, 247, 248, 250,
+    251, 252, 253, 254, 255, 255, 256, 256, 256
+  };
+
+  // Unfold the quarter wave into the signed sine of every 8-bit index
+  function automatic wave_t sine_wave();
+    wave_t wave;
+    for (int index = 0; index < 256; index++) begin
+      case (index / 64)
+        0: wave[index] = 10'(QUARTER[index % 64]);
+        1: wave[index] = 10'(QUARTER[64 - index % 64]);
+        2: wave[index] = 10'(-QUARTER[index % 64]);
+        default: wave[index] = 10'(-QUARTER[64 - index % 64]);
+      endcase
+    end
+    return wave;
+  endfunction
+
+  localparam wave_t SINE = sine_wave();
+
   logic               config_clk;
   logic               phase_tracking;
   logic         [3:0] phase_gain;
@@ -36,10 +63,6 @@ module eq_phase
   logic        [19:0] lane_phase1;
   logic         [7:0] index0;
   logic         [7:0] index1;
-  logic         [8:0] sine_magnitude [2];
-  logic               sine_negative [2];
-  logic         [8:0] cosine_magnitude [2];
-  logic               cosine_negative [2];
   logic signed  [9:0] table_sine [2];
   logic signed  [9:0] table_cosine [2];
   logic               correct;
@@ -85,27 +108,13 @@ module eq_phase
   assign index0 = theta_biased[19:12];
   assign index1 = lane_phase1[19:12];
 
-  eq_sincos u_sincos0 (
-    .index            (index0),
-    .sine_magnitude   (sine_magnitude[0]),
-    .sine_negative    (sine_negative[0]),
-    .cosine_magnitude (cosine_magnitude[0]),
-    .cosine_negative  (cosine_negative[0])
-  );
-
-  eq_sincos u_sincos1 (
-    .index            (index1),
-    .sine_magnitude   (sine_magnitude[1]),
-    .sine_negative    (sine_negative[1]),
-    .cosine_magnitude (cosine_magnitude[1]),
-    .cosine_negative  (cosine_negative[1])
-  );
-
-  // Apply the signs of the table values
+  // Read the signed sine and cosine of both lanes from one table of the whole turn
+  // The quarter-wave table with its fold and negation took the longest path of stage 2 behind
+  // the lane-1 index. A table of signed values over all 256 indexes reads in one step.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      table_sine[lane] = sine_negative[lane] ? -10'(sine_magnitude[lane]) : 10'(sine_magnitude[lane]);
-      table_cosine[lane] = cosine_negative[lane] ? -10'(cosine_magnitude[lane]) : 10'(cosine_magnitude[lane]);
+      table_sine[lane] = SINE[lane == 0 ? index0 : index1];
+      table_cosine[lane] = SINE[8'((lane == 0 ? index0 : index1) + 8'd64)];
     end
   end
 
