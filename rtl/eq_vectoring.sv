@@ -90,18 +90,24 @@ module eq_vectoring (
   // Run iterations 2 and 3 of stage 4 as one step
   // Iteration 2 turns by the sign of the stage register, so both turns of iteration 3 can be
   // formed from the register alone, each as one sum with X - (Y >> 3) = (8X - Y + 7) >> 3 and
-  // X + (Y >> 3) = (8X + Y) >> 3. The turn of iteration 3 then picks one, and the chain of
-  // the stage is one multi-operand sum and one iteration shorter. The sums are exact: the parts
-  // stay within the widths of the iteration they replace.
+  // X + (Y >> 3) = (8X + Y) >> 3. The turn of iteration 2 only inverts operands (an inverted
+  // operand is its negation less 1, which the constants make up), and the turn of iteration 3
+  // picks one of the two sums. The chain of the stage is one multi-operand sum and one
+  // iteration shorter. The sums are exact: the parts stay within the widths of the iterations
+  // they replace.
   logic               second_turn;
   logic               third_turn;
   logic signed [17:0] pair_real;
   logic signed [17:0] pair_imag;
   logic signed [17:0] pair_real_shifted;
   logic signed [17:0] pair_imag_shifted;
+  logic signed [17:0] turned_real;          // -s (R >> 2), less 1 when turning clockwise
+  logic signed [17:0] turned_real_times8;   // -8 s (R >> 2), less 1 when turning clockwise
+  logic signed [17:0] turned_imag;          // -s (I >> 2), less 1 when turning clockwise
+  logic signed [17:0] turned_imag_times8;   // 8 s (I >> 2), less 1 when turning anticlockwise
   logic signed [17:0] third_imag;
-  logic signed [17:0] fourth_real [4];
-  logic signed [17:0] fourth_imag [4];
+  logic signed [17:0] fourth_real [2];
+  logic signed [17:0] fourth_imag [2];
   logic signed [13:0] pair_result_real;
   logic signed  [9:0] pair_result_imag;
 
@@ -111,22 +117,23 @@ module eq_vectoring (
   assign pair_imag_shifted = 18'(early_imag >>> 2);
   assign second_turn = !early_imag[11];
 
-  // Index {turn of iteration 2, turn of iteration 3}
-  always_comb begin
-    fourth_imag[3] = (8 * pair_imag - 8 * pair_real_shifted - pair_real - pair_imag_shifted + 18'sd7) >>> 3;
-    fourth_real[3] = (8 * pair_real + 8 * pair_imag_shifted + pair_imag - pair_real_shifted) >>> 3;
-    fourth_imag[2] = (8 * pair_imag - 8 * pair_real_shifted + pair_real + pair_imag_shifted) >>> 3;
-    fourth_real[2] = (8 * pair_real + 8 * pair_imag_shifted - pair_imag + pair_real_shifted + 18'sd7) >>> 3;
-    fourth_imag[1] = (8 * pair_imag + 8 * pair_real_shifted - pair_real + pair_imag_shifted + 18'sd7) >>> 3;
-    fourth_real[1] = (8 * pair_real - 8 * pair_imag_shifted + pair_imag + pair_real_shifted) >>> 3;
-    fourth_imag[0] = (8 * pair_imag + 8 * pair_real_shifted + pair_real - pair_imag_shifted) >>> 3;
-    fourth_real[0] = (8 * pair_real - 8 * pair_imag_shifted - pair_imag - pair_real_shifted + 18'sd7) >>> 3;
-  end
+  assign turned_real = second_turn ? ~pair_real_shifted : pair_real_shifted;
+  assign turned_real_times8 = second_turn ? ~(pair_real_shifted <<< 3) : (pair_real_shifted <<< 3);
+  assign turned_imag = second_turn ? ~pair_imag_shifted : pair_imag_shifted;
+  assign turned_imag_times8 = second_turn ? (pair_imag_shifted <<< 3) : ~(pair_imag_shifted <<< 3);
+
+  // Index the turn of iteration 3
+  assign fourth_imag[1] = ((pair_imag <<< 3) + turned_real_times8 - pair_real + turned_imag
+                           + (second_turn ? 18'sd9 : 18'sd7)) >>> 3;
+  assign fourth_imag[0] = ((pair_imag <<< 3) + turned_real_times8 + pair_real - turned_imag) >>> 3;
+  assign fourth_real[1] = ((pair_real <<< 3) + turned_imag_times8 + pair_imag + turned_real + 18'sd1) >>> 3;
+  assign fourth_real[0] = ((pair_real <<< 3) + turned_imag_times8 - pair_imag - turned_real
+                           + (second_turn ? 18'sd6 : 18'sd8)) >>> 3;
 
   assign third_imag = second_turn ? pair_imag - pair_real_shifted : pair_imag + pair_real_shifted;
   assign third_turn = !third_imag[17];
-  assign pair_result_real = 14'(fourth_real[{second_turn, third_turn}]);
-  assign pair_result_imag = 10'(fourth_imag[{second_turn, third_turn}]);
+  assign pair_result_real = 14'(fourth_real[third_turn]);
+  assign pair_result_imag = 10'(fourth_imag[third_turn]);
 
   // Run iterations 1 and 4 to 7: 1 in stage 3, 4 in stage 4 after the pair, 5 and 6 in stage 5,
   // 7 in stage 6
