@@ -370,6 +370,14 @@ for every sample word that has a sample word before it since reset. It is 0
 otherwise. The AGC level rises while the input power is below
 ``agc_target``.
 
+Both feedbacks of a sample word leave in the same cycle, four cycles after the
+cycle in which the word is presented: a word presented in cycle n (taken by
+the input register at the edge that ends cycle n) updates
+``fe_agc_valid_o``/``fe_agc_level_o`` and ``fe_timing_valid_o``/``fe_timing_error_o``
+at the third edge after that one, so they can be read in cycle n + 4. The
+timing-error detector is pipelined in three register stages (differences,
+products, scaled sum) and keeps this latency.
+
 Reset
 -----
 

@@ -161,10 +161,10 @@ accumulates in one cycle.
      - rotated symbols z of both lanes; squared magnitude; vectoring iterations 2 to 4
    * - 5
      - top
-     - ring decision and the ring's parameters; vectoring iterations 5 to 7
+     - ring decision and the ring's parameters; vectoring iterations 5 and 6
    * - 6
      - top
-     - vectoring iterations 8 and 9, angle of the error lane's z
+     - vectoring iterations 7 to 9, angle of the error lane's z
    * - 7
      - top
      - point decision; magnitude error; pilot phase error
@@ -198,7 +198,7 @@ The output register (``sym_*``) takes the rotated symbols at stage 5.
 The angle and the magnitude are taken from the filter output y of the error
 lane rather than from z, so that the vectoring can start two stages earlier.
 One vectoring iteration takes about 2 ns at the slow corner, and this keeps it
-to three iterations a stage without spending the spare cycle of the loop. The
+to at most three iterations a stage without spending the spare cycle of the loop. The
 rotator's phase is then subtracted from the angle of y.
 
 Stage by stage
@@ -233,12 +233,19 @@ both parts:
     else:            v_real -= v_imag >>> i;  v_imag += v_real >>> i;  acc -= T_i
 
 with T = 2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5. Iterations 0 and 1 run
-in stage 3, 2 to 4 in stage 4, 5 to 7 in stage 5, and 8 and 9 in stage 6,
+in stage 3, 2 to 4 in stage 4, 5 and 6 in stage 5, and 7 to 9 in stage 6,
 which registers the angle of z
 
     A = ((acc + 8 - 64 * p_L) >>> 4) mod 1024
 
-where p_L is the 8-bit table index of the error lane's phase.
+where p_L is the 8-bit table index of the error lane's phase. Stage 4 turns
+iteration 2 by the sign of its register and forms both results of iteration 3
+directly from the register, each as one exact sum
+(``X - (Y >> 3) = (8X - Y + 7) >> 3``, ``X + (Y >> 3) = (8X + Y) >> 3``),
+which the turn of iteration 3 picks; iteration 4 follows. Stage 6 adds the
+registered turns, the rounding and the lane phase once, forms the four sums
+with the turns of iterations 8 and 9 beside the vector, and registers the one
+that the vector decides.
 
 Ring decision (stage 5). With rings 0 to M-1 (M is 3 for 32APSK and 4 for
 64APSK) and thresholds ``T_i = (R_i + R_{i+1})^2`` for i up to M-2, the ring r
@@ -247,6 +254,16 @@ ring's point count N_r, its angle step P_r, its radius R_r and the square S of
 the radius that the error uses (``cma_radius`` in constant-modulus adaptation,
 R_r otherwise), together with the adaptation state and error shift in use. It
 also registers m2 and the good-ring flag ``|m2 - R_r^2| >>> 6 <= ring_threshold``.
+
+The squares R_i^2, the thresholds T_i and ``cma_radius``^2 change only when a
+configuration loads, and are held in force beside the radii. One squarer forms
+them from the pending fields, one a cycle in the order R0 to R3, the three sums
+R_i + R_{i+1} and ``cma_radius``, starting at the edge that launches a packet's
+marker. The pending fields stay steady from that edge until the slices load the
+packet. The last square is staged at the ninth edge after it, and the marked
+slot reaches the load edge of the slicer (stage 4) at the tenth edge at the
+earliest: three more sample words through the tag line, then stages 0 to 4.
+Reset loads the squares of the reset radii.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +399,8 @@ Phase estimator
 
 The phase unit holds the phase theta and the phase step per symbol omega. Lane
 0 is turned by theta and lane 1 by theta + omega. The phase table index of a
-lane is ``((theta_L + 2048) >> 12) mod 256``.
+lane is ``((theta_L + 2048) >> 12) mod 256``. The register holds theta + 2048,
+so that lane 0 reads its index from it and lane 1 after one addition.
 
 At the edge that registers a slot in stage 2, the unit registers the cosine
 and sine of both lanes from the present theta and omega, and updates:
@@ -417,23 +435,30 @@ cos(p) = sin(p + 64).
 AGC and timing error
 --------------------
 
-For each accepted sample word the input unit registers the word power
-``p = sum over its four samples of (real^2 + imag^2)`` (18 bits unsigned, 14
-fractional bits), held as two half sums that the next stage adds. In the next cycle the AGC level register (20 bits unsigned)
-takes ``clamp(level + ((agc_target - p) >>> agc_shift), 0, 2^20 - 1)``, and in
-the cycle after that ``fe_agc_level_o`` shows its bits 19 to 10 with
-``fe_agc_valid_o`` at 1. The level resets to 2^19.
+For each accepted sample word the AGC registers the power
+``real^2 + imag^2`` of each of its four samples (16 bits unsigned, 14
+fractional bits) at the edge after the word is accepted. At the next edge it
+registers the step ``(agc_target - p) >>> agc_shift``, where ``p`` is the word
+power, the sum of the four (18 bits unsigned). At the edge after that the AGC
+level register (20 bits unsigned) takes ``clamp(level + step, 0, 2^20 - 1)``,
+and ``fe_agc_level_o`` takes bits 19 to 10 of that new level, with
+``fe_agc_valid_o`` at 1. In cycles without a step, ``fe_agc_level_o`` shows the
+level as it is. The level resets to 2^19.
 
 The Gardner detector uses the word and the sample word before it (x' for its
 samples):
 
     e_t = (x0 - x'2) . x'3  +  (x2 - x0) . x1
 
-where ``a . b`` is ``a_real b_real + a_imag b_imag``. The four products are
-registered in the cycle after the word is accepted, their sum in the next, and
-``fe_timing_error_o = sat_12(sum >>> 6)`` leaves with ``fe_timing_valid_o`` in
-the same cycle as the AGC level of that word. The latency from the input pins
-to both outputs is three cycles.
+where ``a . b`` is ``a_real b_real + a_imag b_imag``. The four differences
+(9 bits) and the four samples that they multiply are registered at the edge
+after the word is accepted, the four products (16 bits) at the next, and
+``fe_timing_error_o = sat_12(sum >>> 6)`` of their sum at the edge after that,
+with ``fe_timing_valid_o``, in the same cycle as the AGC level of that word.
+Both outputs change at the third edge after the edge at which the input
+register takes the word from the pins. Each stage of the AGC and of the
+detector has at most one multiply or one multi-operand sum, because the input
+register fans out across the spine.
 
 Configuration timing
 --------------------
@@ -568,9 +593,13 @@ doc/floorplan.rst, with the port budgets of the slice.
 RTL freeze
 ----------
 
-The RTL is frozen. Its last change is commit d11b834 (registered filter
-window, the AGC word power as two half sums), and every layout figure in
-runs/ that names a later commit was built from that RTL. The outline is derived from it and fixed:
+The RTL is frozen. Its last change before the layout runs is commit d11b834
+(registered filter window, the AGC word power as two half sums), and every
+layout figure in runs/ that names a later commit was built from that RTL. The
+top's own units changed after it for setup at the slow corner and for the
+squares that change only with the configuration (branch top-rtl, each commit
+with its reason); they are smaller than at the freeze, so the outline stays.
+The outline is derived from the frozen RTL and fixed:
 
 .. list-table::
    :header-rows: 1
@@ -593,3 +622,92 @@ runs/ that names a later commit was built from that RTL. The outline is derived 
 
 After the freeze, a change of the RTL needs a reason from a report, a review
 or a failing test, and its commit message gives that reason.
+
+Size of the top by unit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan gave the top's own logic 15,000 cells, without a split by unit. The
+table gives the cells of each unit as Yosys counts them per module before
+flattening, at the end of the flow's mapping (``flow/synth.tcl`` up to
+``flatten``, ABC's buffers included, which the flow removes before placement),
+for the RTL at the freeze and for the RTL of branch top-rtl. The placed top
+(``make place-top`` with the slice views of ``slice-incremental``) had 41,627
+cells and 525,525 um2 at the freeze and has 39,319 cells and 510,307 um2 now,
+slice pin buffers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells at the freeze
+     - Cells now
+     - Change
+   * - AGC (u_agc)
+     - 3,406
+     - 3,443
+     - +37
+   * - input and configuration (u_input)
+     - 666
+     - 666
+     - +0
+   * - slot pipeline and carries of the loop (u_loop)
+     - 454
+     - 454
+     - +0
+   * - combiner
+     - 1,553
+     - 1,553
+     - +0
+   * - derotator
+     - 3,601
+     - 3,601
+     - +0
+   * - error and adaptation
+     - 2,326
+     - 2,326
+     - +0
+   * - magnitude
+     - 1,511
+     - 1,511
+     - +0
+   * - phase estimator
+     - 1,806
+     - 1,898
+     - +92
+   * - rotator, lane 0
+     - 3,529
+     - 3,529
+     - +0
+   * - rotator, lane 1
+     - 3,529
+     - 3,529
+     - +0
+   * - slicer (with its point table)
+     - 8,467
+     - 5,592
+     - -2875
+   * - vectoring
+     - 2,040
+     - 2,803
+     - +763
+   * - output (u_output)
+     - 183
+     - 183
+     - +0
+   * - tag line (u_tag_line)
+     - 410
+     - 410
+     - +0
+   * - timing-error detector (u_timing)
+     - 2,463
+     - 2,497
+     - +34
+   * - clock gates of the units
+     - 15
+     - 15
+     - +0
+   * - all own cells
+     - 35,959
+     - 34,010
+     - -1949
+
