@@ -448,14 +448,15 @@ class JaluitEqModel:
         registers.power = rng.getrandbits(18)
         registers.power_valid = bit()
         registers.agc = fields()
+        registers.level_step = value(19)
+        registers.step_valid = bit()
         registers.level = rng.getrandbits(20)
-        registers.level_updated = bit()
         registers.previous_samples = unpack_word(rng.getrandbits(64))
         registers.have_previous = bit()
-        registers.timing_products = [value(17) for _ in range(4)]
+        registers.timing_differences = [(value(9), value(8)) for _ in range(4)]
+        registers.timing_differences_valid = bit()
+        registers.timing_products = [value(16) for _ in range(4)]
         registers.timing_products_valid = bit()
-        registers.timing_sum = value(19)
-        registers.timing_sum_valid = bit()
         registers.fe_agc_valid = bit()
         registers.fe_agc_level = rng.getrandbits(10)
         registers.fe_timing_valid = bit()
@@ -563,31 +564,35 @@ class JaluitEqModel:
         if is_sample:
             new.power = sum(real * real + imag * imag for real, imag in samples)
 
-        # Update AGC level
-        new.level_updated = old.power_valid
+        # Step the AGC level, and show the level of the same edge
+        new.step_valid = old.power_valid
         if old.power_valid:
-            level = old.level + ((old.agc["agc_target"] - old.power) >> old.agc["agc_shift"])
-            new.level = max(0, min(LEVEL_MAX, level))
-        new.fe_agc_valid = old.level_updated
-        new.fe_agc_level = old.level >> 10
+            new.level_step = (old.agc["agc_target"] - old.power) >> old.agc["agc_shift"]
+        if old.step_valid:
+            new.level = max(0, min(LEVEL_MAX, old.level + old.level_step))
+        new.fe_agc_valid = old.step_valid
+        new.fe_agc_level = new.level >> 10
 
         # Detect timing error
-        # Pair each on-time difference with the sample midway between its two samples.
-        new.timing_products_valid = int(is_sample and old.have_previous)
+        # Pair each on-time difference with the sample midway between its two samples. The
+        # differences and midpoint samples are registered first, then the products, then the
+        # scaled sum at the output.
+        new.timing_differences_valid = int(is_sample and old.have_previous)
         if is_sample:
             previous = old.previous_samples
-            new.timing_products = [
-                (samples[0][0] - previous[2][0]) * previous[3][0],
-                (samples[0][1] - previous[2][1]) * previous[3][1],
-                (samples[2][0] - samples[0][0]) * samples[1][0],
-                (samples[2][1] - samples[0][1]) * samples[1][1],
+            new.timing_differences = [
+                (samples[0][0] - previous[2][0], previous[3][0]),
+                (samples[0][1] - previous[2][1], previous[3][1]),
+                (samples[2][0] - samples[0][0], samples[1][0]),
+                (samples[2][1] - samples[0][1], samples[1][1]),
             ]
             new.previous_samples = samples
             new.have_previous = 1
-        new.timing_sum = sum(old.timing_products)
-        new.timing_sum_valid = old.timing_products_valid
-        new.fe_timing_valid = old.timing_sum_valid
-        new.fe_timing_error = unsigned(saturate(old.timing_sum >> 6, 12), 12) if old.timing_sum_valid else 0
+        new.timing_products = [difference * midpoint for difference, midpoint in old.timing_differences]
+        new.timing_products_valid = old.timing_differences_valid
+        new.fe_timing_valid = old.timing_products_valid
+        timing_sum = sum(old.timing_products)
+        new.fe_timing_error = unsigned(saturate(timing_sum >> 6, 12), 12) if old.timing_products_valid else 0
 
         # Shift tag line with slice 0
         if old.hold:
@@ -658,7 +663,7 @@ class JaluitEqModel:
         new.squares = (filter_real * filter_real, filter_imag * filter_imag)
         new.vector = [vector_iterations(vector_start(filter_real, filter_imag), 0, 2),
                       vector_iterations(old.vector[0], 2, 5),
-                      vector_iterations(old.vector[1], 5, 8)]
+                      vector_iterations(old.vector[1], 5, 7)]
         new.magnitude = [sum(old.squares) >> 4] + old.magnitude[:2]
 
         # Carry error lane symbol and phase
@@ -685,7 +690,7 @@ class JaluitEqModel:
                      "state": state, "shift": shift, "good_ring": good_ring}] + old.ring[:4]
 
         # Finish angle of z
-        _, _, accumulated = vector_iterations(old.vector[2], 8, 10)
+        _, _, accumulated = vector_iterations(old.vector[2], 7, 10)
         new.angle = ((accumulated + 8 - 64 * old.error_index[2]) >> 4) % 1024
 
         # Decide point
@@ -776,10 +781,10 @@ class JaluitEqModel:
         new.power_valid = 0
         new.agc = RESET_FIELDS
         new.level = LEVEL_RESET
-        new.level_updated = 0
+        new.step_valid = 0
         new.have_previous = 0
+        new.timing_differences_valid = 0
         new.timing_products_valid = 0
-        new.timing_sum_valid = 0
         new.fe_agc_valid = 0
         new.fe_agc_level = 0
         new.fe_timing_valid = 0

@@ -23,19 +23,46 @@ module eq_phase
   output logic         [7:0] error_index
 );
 
+  typedef logic signed [9:0] wave_t [256];
+
+  // Quarter-wave table Q[i] = round(256 sin(2 pi i / 256)), as in eq_sincos
+  localparam int QUARTER [65] = '{
+    0, 6, 13, 19, 25, 31, 38, 44, 50, 56, 62, 68, 74, 80, 86, 92, 98,
+    104, 109, 115, 121, 126, 132, 137, 142, 147, 152, 157, 162, 167,
+    172, 177, 181, 185, 190, 194, 198, 202, 206, 209, 213, 216, 220,
+    223, 226, 229, 231, 234, 237, 239, 241, 243, 245, 247, 248, 250,
+    251, 252, 253, 254, 255, 255, 256, 256, 256
+  };
+
+  // Unfold the quarter wave into the signed sine of every 8-bit index
+  function automatic wave_t sine_wave();
+    wave_t wave;
+    for (int index = 0; index < 256; index++) begin
+      case (index / 64)
+        0: wave[index] = 10'(QUARTER[index % 64]);
+        1: wave[index] = 10'(QUARTER[64 - index % 64]);
+        2: wave[index] = 10'(-QUARTER[index % 64]);
+        default: wave[index] = 10'(-QUARTER[64 - index % 64]);
+      endcase
+    end
+    return wave;
+  endfunction
+
+  localparam wave_t SINE = sine_wave();
+
   logic               config_clk;
   logic               phase_tracking;
   logic         [3:0] phase_gain;
   logic         [3:0] frequency_gain;
-  logic        [19:0] theta;
+  logic               theta_round_enable;
+  logic         [3:0] theta_round_bit;
+  logic               omega_round_enable;
+  logic         [3:0] omega_round_bit;
+  logic        [19:0] theta_biased;   // theta + 2048, the rounding of the table index
   logic        [19:0] omega;
   logic        [19:0] lane_phase1;
   logic         [7:0] index0;
   logic         [7:0] index1;
-  logic         [8:0] sine_magnitude [2];
-  logic               sine_negative [2];
-  logic         [8:0] cosine_magnitude [2];
-  logic               cosine_negative [2];
   logic signed  [9:0] table_sine [2];
   logic signed  [9:0] table_cosine [2];
   logic               correct;
@@ -59,39 +86,35 @@ module eq_phase
       phase_tracking <= RESET_PHASE_TRACKING;
       phase_gain <= RESET_PHASE_GAIN;
       frequency_gain <= RESET_FREQUENCY_GAIN;
+      theta_round_enable <= RESET_PHASE_GAIN != 4'd0;
+      theta_round_bit <= RESET_PHASE_GAIN - 4'd1;
+      omega_round_enable <= RESET_FREQUENCY_GAIN != 4'd0;
+      omega_round_bit <= RESET_FREQUENCY_GAIN - 4'd1;
     end else begin
       phase_tracking <= cfg_phase_tracking;
       phase_gain <= cfg_phase_gain;
       frequency_gain <= cfg_frequency_gain;
+      theta_round_enable <= cfg_phase_gain != 4'd0;
+      theta_round_bit <= cfg_phase_gain - 4'd1;
+      omega_round_enable <= cfg_frequency_gain != 4'd0;
+      omega_round_bit <= cfg_frequency_gain - 4'd1;
     end
   end
 
   // Index the table for both lanes
-  assign lane_phase1 = theta + omega;
-  assign index0 = 8'((theta + 20'd2048) >> 12);
-  assign index1 = 8'((lane_phase1 + 20'd2048) >> 12);
+  // The phase register holds theta plus the rounding offset of the index, so that lane 0 reads
+  // its index straight from the register and lane 1 after one addition.
+  assign lane_phase1 = theta_biased + omega;
+  assign index0 = theta_biased[19:12];
+  assign index1 = lane_phase1[19:12];
 
-  eq_sincos u_sincos0 (
-    .index            (index0),
-    .sine_magnitude   (sine_magnitude[0]),
-    .sine_negative    (sine_negative[0]),
-    .cosine_magnitude (cosine_magnitude[0]),
-    .cosine_negative  (cosine_negative[0])
-  );
-
-  eq_sincos u_sincos1 (
-    .index            (index1),
-    .sine_magnitude   (sine_magnitude[1]),
-    .sine_negative    (sine_negative[1]),
-    .cosine_magnitude (cosine_magnitude[1]),
-    .cosine_negative  (cosine_negative[1])
-  );
-
-  // Apply the signs of the table values
+  // Read the signed sine and cosine of both lanes from one table of the whole turn
+  // The quarter-wave table with its fold and negation took the longest path of stage 2 behind
+  // the lane-1 index. A table of signed values over all 256 indexes reads in one step.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      table_sine[lane] = sine_negative[lane] ? -10'(sine_magnitude[lane]) : 10'(sine_magnitude[lane]);
-      table_cosine[lane] = cosine_negative[lane] ? -10'(cosine_magnitude[lane]) : 10'(cosine_magnitude[lane]);
+      table_sine[lane] = SINE[lane == 0 ? index0 : index1];
+      table_cosine[lane] = SINE[8'((lane == 0 ? index0 : index1) + 8'd64)];
     end
   end
 
@@ -110,18 +133,20 @@ module eq_phase
   assign omega_correction = correct ? scaled_error >>> frequency_gain : 20'sd0;
 
   // Round to nearest by adding the last bit shifted out
-  assign theta_round = correct && phase_gain != 4'd0 && scaled_error[5'(phase_gain) - 5'd1];
-  assign omega_round = correct && frequency_gain != 4'd0 && scaled_error[5'(frequency_gain) - 5'd1];
+  // Which bit that is, and whether a gain of 0 leaves the product unshifted, changes only when the
+  // configuration loads, so both are registered with the gains.
+  assign theta_round = correct && theta_round_enable && scaled_error[theta_round_bit];
+  assign omega_round = correct && omega_round_enable && scaled_error[omega_round_bit];
 
   // Advance the phase by two symbols
   assign theta_step = symbol ? {omega[18:0], 1'b0} : 20'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      theta <= 20'd0;
+      theta_biased <= 20'd2048;
       omega <= 20'd0;
     end else begin
-      theta <= theta + theta_step + theta_correction + 20'(theta_round);
+      theta_biased <= theta_biased + theta_step + theta_correction + 20'(theta_round);
       if (load && cfg_frequency_write) begin
         omega <= cfg_frequency;
       end else begin
