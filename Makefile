@@ -176,7 +176,7 @@ check-slice: $(SLICE_DIR)/7_place.odb
 # Slice abstract for the top, one corner a session, from the routed slice unless another database is named
 abstract-slice: $(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib $(ABSTRACT_DIR)/tap_slice_typ.lib \
   $(ABSTRACT_DIR)/tap_slice_fast.lib
-$(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib &: $(ABSTRACT_ODB) flow/abstract.tcl
+$(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib &: $(ABSTRACT_ODB) flow/abstract.tcl flow/abstract_antenna.py
 	@mkdir -p $(ABSTRACT_DIR)
 	@echo "abstract: tap_slice slow from $(ABSTRACT_ODB)"
 	@$(call ENV,tap_slice) CORNER=slow ABSTRACT_ODB=$(ABSTRACT_ODB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
@@ -321,6 +321,26 @@ handoff: $(TOP_DIR)/final.odb abstract-slice
 	  $(ABSTRACT_DIR)/tap_slice_fast.lib $(HANDOFF_DIR)/
 	@cp constraints/*.sdc $(HANDOFF_DIR)/
 	@echo "handoff: views in $(HANDOFF_DIR)"; ls $(HANDOFF_DIR)
+
+# Cells by class at each checkpoint of a level, from synthesis to the final database
+GROWTH_STAGES ?= 1_synth 2_scan 7_place 8_cts 9_grt final
+LEVEL_slice = tap_slice
+LEVEL_top = jaluit_eq
+growth-slice growth-top: growth-%:
+	@for stage in $(GROWTH_STAGES); do \
+	  GROWTH_ODB=$(DIR_$(LEVEL_$*))/$$stage.odb $(OPENROAD) -exit -no_init scripts/cell_growth.tcl \
+	    > $(DIR_$(LEVEL_$*))/reports/growth_$$stage.txt 2>&1 || \
+	    { tail -n 20 $(DIR_$(LEVEL_$*))/reports/growth_$$stage.txt; exit 1; }; \
+	  grep '^growth:' $(DIR_$(LEVEL_$*))/reports/growth_$$stage.txt; \
+	done
+
+# A buffer at every signal port of a level's tree and later databases
+PORTS_STAGE ?= 8_cts
+ports-slice ports-top: ports-%:
+	@PORTS_ODB=$(DIR_$(LEVEL_$*))/$(PORTS_STAGE).odb $(OPENROAD) -exit -no_init scripts/port_buffers.tcl \
+	  > $(DIR_$(LEVEL_$*))/reports/ports_$(PORTS_STAGE).txt 2>&1; status=$$?; \
+	  grep '^ports:' $(DIR_$(LEVEL_$*))/reports/ports_$(PORTS_STAGE).txt; exit $$status
+.PHONY: growth-slice growth-top ports-slice ports-top
 
 # Antenna check of the top's GDS, slices inside, that counts a diode only where it joins the net below the summed layer
 antenna-strict:
