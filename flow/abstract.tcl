@@ -58,4 +58,9 @@ puts "abstract: $views/tap_slice_$corner.lib, clock tree [expr {$has_tree ? {pro
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/tap_slice.lef
   puts "abstract: $views/tap_slice.lef"
+
+  # Add the pins' antenna figures, which write_abstract_lef leaves out, so that the top's antenna repair
+  # sees the gates behind each slice input and the driver behind each output
+  set ::env(ABSTRACT_LEF) $views/tap_slice.lef
+  exec openroad -python -exit $::env(FLOW_DIR)/abstract_antenna.py >@ stdout 2>@ stderr
 }
