@@ -9,8 +9,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# Hold the scan enable high, which shifts every chain
-set_case_analysis 1 [get_ports scan_en]
+# Leave the scan enable free, so that its tree to the scan flops and the clock gates' test enables is timed
+# as data at the shift clock, from the input delay of the interface budgets. The chains shift while it is high.
 
 source [file join [file dirname [info script]] tap_slice.interface.sdc]
 

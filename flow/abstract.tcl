@@ -24,6 +24,9 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built $has_tree
 read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
+
+# Leave the scan enable free, so that the views carry its setup and hold for the top's shift mode
+unset_case_analysis [get_ports scan_en]
 source $::env(FLOW_DIR)/$design/routing.tcl
 
 # Time the routed slice on its extracted wires with the corner's capacitance scale, an earlier one on
