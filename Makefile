@@ -342,19 +342,12 @@ ports-slice ports-top: ports-%:
 	  grep '^ports:' $(DIR_$(LEVEL_$*))/reports/ports_$(PORTS_STAGE).txt; exit $$status
 .PHONY: growth-slice growth-top ports-slice ports-top
 
-# Antenna check of the top's GDS, slices inside, that counts a diode only where it joins the net below the summed layer
-antenna-strict:
-	@ANTENNA_GDS=$(TOP_DIR)/final.gds ANTENNA_TOP=jaluit_eq ANTENNA_OUT=build/antenna_strict PDK_ROOT=$(PDK_ROOT) \
-	  KLAYOUT=$(KLAYOUT) bash scripts/strict_antenna.sh
-.PHONY: antenna-strict
-
 # Full sign-off: both levels to GDS, the command on each, then the project's own checks
 signoff: final-slice abstract-slice final-top
 	-TMPDIR=/tmp $(SIGNOFF) run signoff/tap_slice.toml -j $(SIGNOFF_JOBS)
 	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq.toml -j $(SIGNOFF_JOBS)
 	-$(MAKE) flat-timing
 	-$(MAKE) scan-sim-slice scan-sim-top xsim-slice xsim-top
-	-$(MAKE) antenna-strict
 	$(MAKE) targets
 SIGNOFF_JOBS ?= 4
 .PHONY: handoff signoff

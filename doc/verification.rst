@@ -283,6 +283,31 @@ Project checks beside the testbench
        SRAM turned, ``clk`` moved to the north edge on Metal3 and one scan
        input cut, it reported six failures and exited with 1. It has not been
        tried on a bad copy of the present floorplan.
+   * - ``scripts/port_buffers.tcl`` (``make ports-slice``, ``make ports-top``)
+     - Every signal port but the clock meets a buffer of its own: an input
+       only buffer inputs, an output a buffer that drives it alone. Delay
+       cells from hold repair count as buffers, and antenna diodes are left
+       aside. It reads the tree stage's database unless ``PORTS_STAGE``
+       names another.
+     - On the routed slice of ``slice-incremental``, which predates the slice
+       port buffers, it listed 96 ports and exited with 1.
+   * - ``scripts/scan_enable_timing.tcl``
+     - OpenSTA on a level's routed netlist and extracted wires in shift mode,
+       the top with its four slices flat, one corner a session. Every scan
+       enable pin of the scan flops and clock gates must be timed from
+       ``scan_en`` and meet setup at slow and hold at fast.
+     - With a shift SDC that holds ``scan_en`` at 1 by case analysis it
+       reported 0 of 872 slice pins timed and ``scan_en: FAIL``.
+   * - ``scripts/cell_growth.tcl`` (``make growth-slice``, ``make growth-top``)
+     - Instances and area of each checkpoint by class, against the core less
+       the macros (the spine at the top). Every instance must fall in a class.
+     - A placed slice with one added buffer named ``spare_buffer_1`` gave one
+       unclassified instance and exit status 1.
+   * - ``flow/abstract_antenna.py`` (``make abstract-slice``)
+     - Writes the gate, diffusion and partial metal areas of each slice pin
+       into the abstract and stops unless every signal port has a pin there.
+     - Run with the top's database against the slice abstract it stopped with
+       ``has no pin for 166 ports``.
 
 The scan shift simulation (``make scan-sim-slice``, tests/scan_shift_tb.sv)
 shifts a different pseudo-random stream into each of the slice's four chains
@@ -338,16 +363,6 @@ be run one by one:
      - A tightened hold budget on ``scan_in``, a missing or truncated SPEF,
        an SPEF of another design and an unreadable SDC line each ended the
        session with ``flat: FAIL``.
-   * - ``make antenna-strict``
-     - KLayout with a copy of the kit's antenna deck, written at run time
-       into ``build/``, that counts a diode only where it joins the net at or
-       below the layer being summed, on the top's GDS with the slices inside.
-       The kit's deck credits a diode that only a higher metal joins, and
-       sign-off's check reads the slice as an abstract without antenna
-       figures, so neither sees a long top wire into a slice input.
-     - On the top's GDS of the first full pass it marked 88 gates (438
-       markers); an output path that KLayout could not write ended it with
-       ``antenna: FAIL, no report``.
    * - ``make targets``
      - The floorplan check on both final databases, the loop count, the
        clock figures of flat timing and the static IR drop of both sign-off

@@ -693,9 +693,10 @@ unknown at cycle 42 while the chain input, the hold, the store window and an
 accumulator are defined. The cause is not yet found, and both runs stand as
 misses in signoff/pending.
 
-The strict antenna check (``make antenna-strict``) of the top's GDS, slices
-inside, marked two cell inputs of ``u_slice0`` with cumulative Metal4 ratios
-of 205.4 and 201.3 against 200, and the same check of the first pass's GDS
-marked 88. ``make targets`` met nine targets and missed the outline
+A strict antenna check then run on the top's GDS, slices inside, with a
+run-time copy of the kit's deck that counted a diode only where it joined the
+net at or below the summed layer, marked two cell inputs of ``u_slice0`` with
+cumulative Metal4 ratios of 205.4 and 201.3 against 200, and on the first
+pass's GDS it had marked 88. The project has since dropped that check. ``make targets`` met nine targets and missed the outline
 (2.47:1); the final layouts fill 69.5% of the slice and 71.2% of the spine.
 

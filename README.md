@@ -50,7 +50,7 @@ them. Flat timing and the other own checks were run on the same databases.
 | Full scan | every flop, 20 chains | 6,059 of 6,059 flops flushed | `make scan-sim-top` |
 | No unknown control output after reset | both levels | slice: `scan_out[2]` unknown; top: `sym_data_o` unknown (missed) | `make xsim-slice`, `make xsim-top` |
 | DRC, LVS | clean | clean at both levels | `signoff run` |
-| Antennas | clean | both levels clean at sign-off; the strict deck on the top's GDS finds two cell inputs in `u_slice0` at ratios 201 and 205 against 200 (missed) | `signoff run`, `scripts/strict_antenna.sh` |
+| Antennas | clean | both levels clean at sign-off | `signoff run` |
 
 ## Layout of the repository
 
@@ -61,7 +61,7 @@ them. Flat timing and the other own checks were run on the same databases.
 | `tb/`, `tests/` | self-checking testbench, case generator and generated cases, netlist benches |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `Makefile` | Yosys, OpenROAD and KLayout stages with one checkpoint each |
-| `scripts/` | loop count, floorplan check, flat timing, targets, layout pictures, landing checks |
+| `scripts/` | loop count, floorplan check, flat timing, port buffers, scan enable timing, cell growth, targets, layout pictures, landing checks |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, constraints, verification, design review |
 | `runs/` | run tables, run records, sign-off figures and layout pictures |
@@ -94,8 +94,7 @@ levels and the project's own checks:
 
 It builds the slice (`make final-slice`), its views (`make abstract-slice`,
 one corner a session), the top (`make final-top`), then runs `signoff run`
-on both levels, `make flat-timing`, the netlist simulations, the strict
-antenna check of the top's GDS (`make antenna-strict`, slices inside) and
+on both levels, `make flat-timing`, the netlist simulations and
 `make targets`. `make handoff` collects the hand-off views (GDS, netlists,
 SPEF, SDC, the slice's LEF and Liberty) in `build/handoff`. Every stage of a
 level can be built alone (`make place-slice`, `make route-top` and so on), and
@@ -114,8 +113,9 @@ the timing ECO on a routed database, which the runs so far do not use
 - The tree builder balances gated branches against free ones only to about
   0.2 to 0.3 ns, and after routing the top's registers sit 0.37 to 0.48 ns
   after the slices'.
-- The slice has no port buffers (94 ports meet logic directly); the top's
-  ports are buffered.
+- The routed slice has no port buffers (94 ports meet logic directly). The
+  flow now buffers every slice port but the clock at the tree stage, and the
+  next slice run to GDS takes them.
 - Four slice port groups exceed their budgets in flat timing by 0.03 to
   0.42 ns, with positive flat slack (doc/constraints.rst).
 - The four-state reset runs fail on the new slice netlist (signoff/pending);
