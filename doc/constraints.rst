@@ -3,7 +3,8 @@ Timing constraints
 
 Jaluit-EQ has one clock, ``clk``, and two modes. In mission mode (``func``)
 the period is 7.272 ns and ``scan_en`` is held at 0. In scan shift
-(``shift``) the period is 40 ns and ``scan_en`` is held at 1. Each level has
+(``shift``) the period is 40 ns and ``scan_en`` is left free, so that its
+tree to the scan flops and the clock gates is timed as data. Each level has
 one SDC file for each mode and one file of interface budgets that both modes
 read.
 
@@ -15,13 +16,13 @@ read.
    * - ``constraints/jaluit_eq.func.sdc``
      - Top clock in mission mode, derates, scan enable at 0, scan ports
    * - ``constraints/jaluit_eq.shift.sdc``
-     - Top clock in scan shift, derates, scan enable at 1, tester budgets
+     - Top clock in scan shift, derates, scan enable free, tester budgets
    * - ``constraints/jaluit_eq.interface.sdc``
      - Top drivers, loads and port budgets of the functional ports
    * - ``constraints/tap_slice.func.sdc``
      - Slice clock in mission mode, derates, scan enable at 0, scan ports
    * - ``constraints/tap_slice.shift.sdc``
-     - Slice clock in scan shift, derates, scan enable at 1, scan budgets
+     - Slice clock in scan shift, derates, scan enable free, scan budgets
    * - ``constraints/tap_slice.interface.sdc``
      - Slice drivers, loads and port budgets, one set for all four instances
 
@@ -37,10 +38,46 @@ delay counts from the mean clock arrival at the registers of its level, which
 the same command gives the ideal clock, so one file serves every stage of the
 flow.
 
-The only exception is the case analysis on ``scan_en`` in each mode. The
+The only exception is the case analysis on ``scan_en`` in mission mode. The
 implementation flow lifts it after reading the SDC, so that repair buffers
-the scan enable and sees the shift paths. Sign-off reads the files as they
-are.
+the scan enable and sees the shift paths, and the slice's timing views are
+written with it lifted, so that they carry the setup and hold of the slice's
+``scan_en`` pin. Sign-off reads the files as they are.
+
+Scan enable
+-----------
+
+In scan shift ``scan_en`` keeps the input delay of the interface budgets
+(0.0 / 1.0 ns at the top, 0.0 / 4.0 ns at the slice) and reaches the scan
+enable pin (``SCE``) of every scan flop and clock gate as data at the 40 ns
+period. The chains shift while it is high. In mission mode it stays at 0 by
+case analysis, so the capture paths through the scan multiplexers are not
+timed there.
+
+``scripts/scan_enable_timing.tcl`` checks it on the routed netlists and the
+extracted wires, the top with its four slices flat, one corner a session.
+On the layouts of runs ``slice-incremental`` and ``top-incremental``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Enable pins timed
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+   * - ``tap_slice``
+     - 872 of 872 (868 scan flops, 4 clock gates)
+     - +32.538
+     - +0.116
+   * - ``jaluit_eq``, flat
+     - 6,090 of 6,090 (6,059 scan flops, 31 clock gates)
+     - +32.104
+     - +0.191
+
+Run it from the root of the repository, for example::
+
+    SCAN_LEVEL=tap_slice SCAN_CORNER=fast SLICE_DIR=build/tap_slice TOP_DIR=build/jaluit_eq \
+      FLOW_HOME=$FLOW_HOME PDK_ROOT=$PDK_ROOT sta -no_init -exit scripts/scan_enable_timing.tcl
 
 Top ports
 ---------
