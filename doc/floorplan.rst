@@ -91,10 +91,20 @@ Standard-cell rows exist only in the spine. The channels carry the feeds of
 the south-edge pins and nothing else, because cells placed there took the
 vertical tracks that the feed needs (run ``top-channel-rows`` in runs/). Every
 net that leaves a slice is driven by a ``sg13g2_buf_4`` at the slice pin, so
-the long wires of the top never load a register inside a slice. Antenna
-diodes (``sg13g2_antennanp``) sit beside every slice input and beside every
-gate that a slice output drives, because the slice abstract has no antenna
-figures.
+the long wires of the top never load a register inside a slice.
+
+The slice abstract carries antenna figures for every signal pin, which the
+abstract stage reads from the routed slice: the gate area behind each input
+(``ANTENNAGATEAREA``), the diffusion area of the driver behind each output
+(``ANTENNADIFFAREA``) and the area of the pin's own wires inside the slice on
+each layer (``ANTENNAPARTIALMETALAREA``). The top's antenna repair therefore
+treats a slice pin like a cell pin and puts a diode (``sg13g2_antennanp``)
+only where a net needs one. At global route of run ``top-incremental``,
+checked again with these figures and no other diodes, 54 nets broke the
+antenna rule, 39 of them at slice inputs of the error and configuration
+broadcasts (cumulative ratios up to about 2,100 against 200). The repair put
+in 56 diodes and left none. The earlier flow put a diode beside every slice
+input and every gate that a slice output drives, 964 in all.
 
 Pins of the top: ``fe_*`` on the west edge, ``sym_*`` on the east edge,
 ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` on the south edge

@@ -6,11 +6,6 @@ source $::env(FLOW_DIR)/$design/routing.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set reports $out/reports
 
-# Add the level's own antenna diodes, where it needs them
-if {[file exists $::env(FLOW_DIR)/$design/diodes.tcl]} {
-  source $::env(FLOW_DIR)/$design/diodes.tcl
-}
-
 # Route and keep the congestion map. The worst nets are routed first, because Metal3, the only long horizontal
 # layer, detoured critical nets of the filter by two to three times their length in the crowded middle.
 estimate_parasitics -placement
@@ -37,7 +32,8 @@ check_placement
 estimate_parasitics -global_routing
 report_stage_slack "grt after repair"
 
-# Give long nets their antenna diodes
+# Give long nets their antenna diodes. The slice abstract carries the gate area behind each slice input and the
+# driver's diffusion area behind each output, so nets into and out of the slices are repaired like any other.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
 check_placement
 
