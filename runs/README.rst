@@ -697,6 +697,159 @@ A strict antenna check then run on the top's GDS, slices inside, with a
 run-time copy of the kit's deck that counted a diode only where it joined the
 net at or below the summed layer, marked two cell inputs of ``u_slice0`` with
 cumulative Metal4 ratios of 205.4 and 201.3 against 200, and on the first
-pass's GDS it had marked 88. The project has since dropped that check. ``make targets`` met nine targets and missed the outline
-(2.47:1); the final layouts fill 69.5% of the slice and 71.2% of the spine.
+pass's GDS it had marked 88. The project has since dropped that check.
+``make targets`` met nine targets and missed the outline (2.47:1); the final
+layouts fill 69.5% of the slice and 71.2% of the spine.
 
+
+slice-port-buffers
+------------------
+
+The tree stage of ``slice-incremental`` was run again from its placed
+database with the slice port buffers (``flow/tap_slice/ports.tcl``).
+``buffer_ports`` put in 237 buffers, and the three inputs that repair had
+already given a single fanout buffer (``scan_en``, ``rst_n`` and one
+``slice_index`` bit) needed none of their own. ``make ports-slice`` found all
+240 signal ports buffered. The tree stage read -0.728 ns before repair and
+-0.763 ns after (TNS -13.65 ns), against -0.484 and -0.167 ns without port
+buffers, with the worst paths still in the coefficient accumulate.
+
+Global routing then read -1.540 ns before repair. Repair reached -0.698 ns,
+but after hold repair and the incremental reroute the stage read -5.893 ns
+(TNS -206.4 ns). The worst path runs through a string of 15 ``rebuffer``
+cells (3.4 ns) that setup repair left on the accumulate path, the failure
+that ``remove_buffer_chains`` removes at the tree stage and that the global
+route stage does not remove. The run was not taken further, so the port
+buffers are not yet on a routed slice.
+
+top-antenna-figures
+-------------------
+
+The top of ``top-incremental`` was built again from synthesis on slice views
+written with antenna figures, from the routed slice of
+``slice-incremental``. At global route, ``check_antennas`` and
+``repair_antennas`` read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice abstract
+     - Diodes at the slice edges
+     - Nets over the rule
+     - Of them at a slice pin
+     - Diodes added by repair
+     - Nets after repair
+   * - no figures
+     - 964
+     - 12
+     - 0
+     - 10
+     - 0
+   * - no figures
+     - none
+     - 32
+     - 0
+     - 36
+     - 0
+   * - figures
+     - 964
+     - 12
+     - 0
+     - 10
+     - 0
+   * - figures
+     - none
+     - 54
+     - 39
+     - 56
+     - 0
+
+Without figures the check never sees a slice pin. With them, 39 nets of the
+error and configuration broadcasts break the rule at slice inputs
+(cumulative ratios up to about 2,100 against 200), and repair clears all of
+them with one diode a pin. The flow now builds the top this way. Its routed
+top had 3 nets and then 1 over the rule on the detailed routes, which two
+rounds of repair cleared with 6 diodes (62 in all, against 977 before), with
+no routing rule violation. ``signoff run --only antenna`` on it, with the
+figured abstract as the slice's LEF, passed 1 of 1 items. Setup at the final
+stage read -1.321 ns (TNS -10.22 ns) and hold +0.045 ns.
+
+Cell growth
+-----------
+
+``make growth-slice`` and ``make growth-top`` on the checkpoints of
+``slice-incremental`` and ``top-incremental`` give the share of the core
+less the SRAMs (slice) and of the spine (top) that each class takes. Logic
+keeps its instance count from the scanned netlist on, so its growth is the
+sizing done by repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slice, scanned (%)
+     - Slice, final (%)
+     - Top, scanned (%)
+     - Top, final (%)
+   * - logic from synthesis
+     - 51.54
+     - 52.19
+     - 52.97
+     - 53.31
+   * - scan over plain flops
+     - 2.52
+     - 2.52
+     - 4.68
+     - 4.68
+   * - design repair
+     -
+     - 8.30
+     -
+     - 5.42
+   * - clock tree
+     -
+     - 2.34
+     -
+     - 3.45
+   * - tie cells
+     - 0.00
+     - 2.05
+     - 0.00
+     - 2.35
+   * - timing repair
+     -
+     - 1.22
+     -
+     - 0.64
+   * - hold buffers
+     -
+     - 0.74
+     -
+     - 0.36
+   * - antenna diodes
+     -
+     - 0.13
+     -
+     - 0.66
+   * - port buffers
+     -
+     -
+     -
+     - 0.31
+   * - clock gates
+     - 0.02
+     - 0.02
+     - 0.06
+     - 0.06
+   * - total
+     - 54.09
+     - 69.51
+     - 57.71
+     - 71.24
+
+Design repair (``place``, ``fanout``, ``wire`` and ``load_slew`` buffers,
+4,253 in the slice and 4,755 at the top) is the largest addition, most of it
+from the repair inside timing-driven placement. The tie cells come from
+placement, which gives every flop without a reset and every tied SRAM pin its own
+tie cell in place
+of the single one from synthesis.

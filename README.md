@@ -114,8 +114,10 @@ the timing ECO on a routed database, which the runs so far do not use
   0.2 to 0.3 ns, and after routing the top's registers sit 0.37 to 0.48 ns
   after the slices'.
 - The routed slice has no port buffers (94 ports meet logic directly). The
-  flow now buffers every slice port but the clock at the tree stage, and the
-  next slice run to GDS takes them.
+  flow now buffers every slice port but the clock at the tree stage, but the
+  first slice run with them read -5.893 ns at global route, through a string
+  of 15 rebuffer cells that setup repair left on the coefficient accumulate
+  (run `slice-port-buffers` in runs/README.rst).
 - Four slice port groups exceed their budgets in flat timing by 0.03 to
   0.42 ns, with positive flat slack (doc/constraints.rst).
 - The four-state reset runs fail on the new slice netlist (signoff/pending);
