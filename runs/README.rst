@@ -850,6 +850,5 @@ sizing done by repair.
 Design repair (``place``, ``fanout``, ``wire`` and ``load_slew`` buffers,
 4,253 in the slice and 4,755 at the top) is the largest addition, most of it
 from the repair inside timing-driven placement. The tie cells come from
-placement, which gives every flop without a reset and every tied SRAM pin its own
-tie cell in place
-of the single one from synthesis.
+placement, which gives every flop without a reset and every tied SRAM pin its
+own tie cell in place of the single one from synthesis.
