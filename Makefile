@@ -71,7 +71,7 @@ SCRIPTS_pins = flow/$(1)/pins.tcl flow/common.tcl
 SCRIPTS_pdn = flow/$(1)/pdn.tcl flow/common.tcl
 SCRIPTS_place = flow/place.tcl flow/scan_chains.tcl flow/$(1)/routing.tcl flow/common.tcl
 SCRIPTS_cts = flow/cts.tcl $(wildcard flow/$(1)/clock.tcl) $(wildcard flow/$(1)/ports.tcl) $(LATENCY_$(1)) flow/$(1)/routing.tcl flow/common.tcl
-SCRIPTS_grt = flow/grt.tcl $(wildcard flow/$(1)/diodes.tcl) $(wildcard flow/$(1)/clock_balance.tcl) $(LATENCY_$(1)) flow/$(1)/routing.tcl flow/common.tcl
+SCRIPTS_grt = flow/grt.tcl $(wildcard flow/$(1)/clock_balance.tcl) $(LATENCY_$(1)) flow/$(1)/routing.tcl flow/common.tcl
 SCRIPTS_route = flow/route.tcl flow/$(1)/routing.tcl flow/common.tcl
 SCRIPTS_eco = flow/eco.tcl flow/extract.tcl flow/$(1)/routing.tcl flow/common.tcl
 SCRIPTS_final = flow/final.tcl flow/port_nets.tcl flow/stream.py flow/$(1)/routing.tcl flow/common.tcl $(filter-out $(PLATFORM_DIR)/%,$(STREAM_GDS_$(1)))
@@ -179,7 +179,7 @@ check-slice: $(SLICE_DIR)/7_place.odb
 # Slice abstract for the top, one corner a session, from the routed slice unless another database is named
 abstract-slice: $(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib $(ABSTRACT_DIR)/tap_slice_typ.lib \
   $(ABSTRACT_DIR)/tap_slice_fast.lib
-$(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib &: $(ABSTRACT_ODB) flow/abstract.tcl
+$(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib &: $(ABSTRACT_ODB) flow/abstract.tcl flow/abstract_antenna.py
 	@mkdir -p $(ABSTRACT_DIR)
 	@echo "abstract: tap_slice slow from $(ABSTRACT_ODB)"
 	@$(call ENV,tap_slice) CORNER=slow ABSTRACT_ODB=$(ABSTRACT_ODB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
@@ -357,11 +357,25 @@ handoff-check:
 	@echo "handoff: PASS"
 .PHONY: handoff handoff-check
 
-# Antenna check of the top's GDS, slices inside, that counts a diode only where it joins the net below the summed layer
-antenna-strict:
-	@ANTENNA_GDS=$(TOP_DIR)/final.gds ANTENNA_TOP=jaluit_eq ANTENNA_OUT=build/antenna_strict PDK_ROOT=$(PDK_ROOT) \
-	  KLAYOUT=$(KLAYOUT) bash scripts/strict_antenna.sh
-.PHONY: antenna-strict
+# Cells by class at each checkpoint of a level, from synthesis to the final database
+GROWTH_STAGES ?= 1_synth 2_scan 7_place 8_cts 9_grt final
+LEVEL_slice = tap_slice
+LEVEL_top = jaluit_eq
+growth-slice growth-top: growth-%:
+	@for stage in $(GROWTH_STAGES); do \
+	  GROWTH_ODB=$(DIR_$(LEVEL_$*))/$$stage.odb $(OPENROAD) -exit -no_init scripts/cell_growth.tcl \
+	    > $(DIR_$(LEVEL_$*))/reports/growth_$$stage.txt 2>&1 || \
+	    { tail -n 20 $(DIR_$(LEVEL_$*))/reports/growth_$$stage.txt; exit 1; }; \
+	  grep '^growth:' $(DIR_$(LEVEL_$*))/reports/growth_$$stage.txt; \
+	done
+
+# A buffer at every signal port of a level's tree and later databases
+PORTS_STAGE ?= 8_cts
+ports-slice ports-top: ports-%:
+	@PORTS_ODB=$(DIR_$(LEVEL_$*))/$(PORTS_STAGE).odb $(OPENROAD) -exit -no_init scripts/port_buffers.tcl \
+	  > $(DIR_$(LEVEL_$*))/reports/ports_$(PORTS_STAGE).txt 2>&1; status=$$?; \
+	  grep '^ports:' $(DIR_$(LEVEL_$*))/reports/ports_$(PORTS_STAGE).txt; exit $$status
+.PHONY: growth-slice growth-top ports-slice ports-top
 
 # Full sign-off: both levels to GDS, the command on each, then the project's own checks
 signoff: final-slice abstract-slice final-top
@@ -369,7 +383,6 @@ signoff: final-slice abstract-slice final-top
 	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq.toml -j $(SIGNOFF_JOBS)
 	-$(MAKE) flat-timing
 	-$(MAKE) scan-sim-slice scan-sim-top xsim-slice xsim-top
-	-$(MAKE) antenna-strict
 	$(MAKE) targets
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff

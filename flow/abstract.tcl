@@ -24,6 +24,9 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built $has_tree
 read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
+
+# Leave the scan enable free, so that the views carry its setup and hold for the top's shift mode
+unset_case_analysis [get_ports scan_en]
 source $::env(FLOW_DIR)/$design/routing.tcl
 
 # Time the routed slice on its extracted wires with the corner's capacitance scale, an earlier one on
@@ -58,4 +61,9 @@ puts "abstract: $views/tap_slice_$corner.lib, clock tree [expr {$has_tree ? {pro
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/tap_slice.lef
   puts "abstract: $views/tap_slice.lef"
+
+  # Add the pins' antenna figures, which write_abstract_lef leaves out, so that the top's antenna repair
+  # sees the gates behind each slice input and the driver behind each output
+  set ::env(ABSTRACT_LEF) $views/tap_slice.lef
+  exec openroad -python -exit $::env(FLOW_DIR)/abstract_antenna.py >@ stdout 2>@ stderr
 }
