@@ -156,3 +156,54 @@ proc require {condition message} {
     error "check failed: $message"
   }
 }
+
+# Name of an instance pin as the timer knows it
+proc sta_pin_name {inst mterm} {
+  regsub -all {([][*?])} [string map {\\ ""} [$inst getName]] {\\\1} name
+  return $name/$mterm
+}
+
+# Delay each clock gate whose registers the tree clocks early
+proc balance_gated_branches {buffer_delay} {
+  set block [ord::get_db_block]
+  set mean [mean_clock_arrival clk slow]
+  set inserted 0
+  foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+
+    # Collect the registers behind the gate through the buffers of its tree
+    set sum 0.0
+    set sinks 0
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set sink [$iterm getInst]
+        set master [[$sink getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+          lappend nets [[$sink findITerm X] getNet]
+        } elseif {[string match *df* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set sum [expr {$sum + [get_property [get_pins [sta_pin_name $sink CLK]] arrival_max_rise]}]
+          incr sinks
+        }
+      }
+    }
+    if {$sinks == 0} continue
+    set early [expr {$mean - $sum / $sinks}]
+    set count [expr {max(0, int(floor($early / $buffer_delay + 0.25)))}]
+    lassign [[$gate findITerm CLK] getAvgXY] ok x y
+    set dbu [$block getDbUnitsPerMicron]
+    for {set index 0} {$index < $count} {incr index} {
+      set pin [get_pins [sta_pin_name $gate CLK]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkgate_delay_${inserted} -net_name clkgate_delay_net_${inserted}
+      incr inserted
+    }
+    puts [format "clock: %s clocks %d registers %.3f ns before the mean %.3f ns, %d delay buffers" \
+      [$gate getName] $sinks $early $mean $count]
+  }
+  puts "clock: $inserted gate delay buffers"
+}

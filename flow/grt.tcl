@@ -14,6 +14,15 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 report_stage_slack "grt before repair"
 
+# Delay the clock gates whose registers the routed tree clocks early. Placement estimates of the tree put the
+# gated branches of the slice within 0.09 ns of the mean, and after global routing the product registers sat
+# 0.39 ns before the registers that feed them.
+global_route -start_incremental
+balance_gated_branches 0.1
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+
 # Balance the level's clock against its partitions on the routed wires, where it has any
 if {[file exists $::env(FLOW_DIR)/$design/clock_balance.tcl]} {
   source $::env(FLOW_DIR)/$design/clock_balance.tcl
@@ -22,12 +31,13 @@ if {[file exists $::env(FLOW_DIR)/$design/clock_balance.tcl]} {
 # Repair on the routed estimates, because placement estimates miss the detours, and reroute only the nets
 # that legalizing moved. A full second route had moved other nets onto new detours and lost up to 1.5 ns.
 # Leave margin on slew and capacitance, because detailed routes of long nets came out up to 1.5 times their
-# global routes. Buffer chains are not removed here, because that crashes the resizer after global routing.
+# global routes.
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+# Size and swap only, because buffering here strung 15 to 28 rebuffer cells on single paths of the slice
+repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
 # Hold margin of 0.06 ns, because 0.04 left two SRAM data inputs 3 ps short at the fast corner after extraction
 repair_timing -hold -hold_margin 0.06
 global_route -start_incremental

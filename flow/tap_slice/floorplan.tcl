@@ -18,15 +18,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Set the width from the SRAM row and the height from the target utilization, unless they are given
+# Take the width fixed at RTL freeze, and set the height from the target utilization unless it is given
 set margin 5.04
-set halo 10.0
-set edge 20.0
 set target $::env(SLICE_UTILIZATION)
-set width [expr {ceil((2 * $macro_width + 4 * $halo + 2 * $edge + 2 * $margin) / 10.0) * 10}]
-if {$::env(SLICE_WIDTH) ne ""} {
-  set width $::env(SLICE_WIDTH)
-}
+set width $::env(SLICE_WIDTH)
+require {$width > $macro_width + 20} "slice width $width um leaves no room beside the SRAMs"
 set fitting_height [expr {($cell_area / $target + $macro_area) / ($width - 2 * $margin) + 2 * $margin}]
 set height [expr {ceil($fitting_height / 10.0) * 10}]
 if {$::env(SLICE_HEIGHT) ne ""} {

@@ -5,31 +5,59 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 
-# Place both SRAMs side by side along the north edge, pins facing the logic, low word west
-set west [sta::sta_to_db_inst [get_cells u_store/u_sram_low/u_macro]]
-set east [sta::sta_to_db_inst [get_cells u_store/u_sram_high/u_macro]]
-set sram_width [expr {[[$west getMaster] getWidth] / double($dbu)}]
-set sram_height [expr {[[$west getMaster] getHeight] / double($dbu)}]
-set gap 20.0
+set upper [sta::sta_to_db_inst [get_cells u_store/u_sram_low/u_macro]]
+set lower [sta::sta_to_db_inst [get_cells u_store/u_sram_high/u_macro]]
+set sram_width [expr {[[$upper getMaster] getWidth] / double($dbu)}]
+set sram_height [expr {[[$upper getMaster] getHeight] / double($dbu)}]
 set halo 10.0
 set row 3.78
-set site 0.48
 
-# Snap the origins to the site and row grid of the core
-set core_x [expr {[$core xMin] / double($dbu)}]
+# Count the SRAM nets that reach logic, and the store registers on them. Tied pins and the clock stay out.
+set channel_nets 0
+set store_registers {}
+foreach sram [list $upper $lower] {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {[string match *CLK [[$iterm getMTerm] getName]]} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+    set tied 0
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if {[string match sg13g2_tie* [$master getName]]} {
+        set tied 1
+      }
+      if {[string match sg13g2_*df* [$master getName]]} {
+        lappend store_registers [$other getInst]
+      }
+    }
+    if {!$tied} {
+      incr channel_nets
+    }
+  }
+}
+set store_registers [lsort -unique $store_registers]
+
+# Size the channel between the SRAMs for these nets on Metal3, the only long horizontal layer, at 0.42 um
+# tracks. The channel opens only to the east, so every net leaves through its mouth. Global routing keeps 85%
+# of Metal3 and the nets may take 60% of that, which leaves the rest to the store registers in the channel.
+set tracks [expr {$channel_nets / 0.85 / 0.6}]
+set channel [expr {ceil(($tracks * 0.42 + 2 * $halo) / $row) * $row}]
+puts [format "macros: %d SRAM nets, %d store registers, channel %.2f um" $channel_nets [llength $store_registers] $channel]
+
+# Stack the pair at the chain-input end of the north edge, upper R0 and lower MX, so that both pin rows face
+# the channel
+set x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-set west_x [expr {$core_x + round(($middle - $gap / 2 - $sram_width - $core_x) / $site) * $site}]
-set east_x [expr {$core_x + round(($middle + $gap / 2 - $core_x) / $site) * $site}]
-set y [expr {$core_y + floor(($core_top - $sram_height - $core_y) / $row) * $row}]
-place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation R0
-place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
-puts [format "macros: SRAMs at x %.2f and %.2f, y %.2f, gap %.2f um" $west_x $east_x $y \
-  [expr {$east_x - $west_x - $sram_width}]]
+set upper_y [expr {$core_y + floor(($core_top - $sram_height - $core_y) / $row) * $row}]
+set lower_y [expr {$upper_y - $channel - $sram_height}]
+require {$lower_y - $core_y > 2 * $halo} "no room below the SRAM pair"
+place_macro -macro_name [$upper getName] -location [list $x $upper_y] -orientation R0
+place_macro -macro_name [$lower getName] -location [list $x $lower_y] -orientation MX
+puts [format "macros: SRAMs at x %.2f, y %.2f (R0) and %.2f (MX)" $x $upper_y $lower_y]
 
 # Keep cells out of a halo round each SRAM
-foreach sram [list $west $east] {
+foreach sram [list $upper $lower] {
   $sram setPlacementStatus FIRM
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
