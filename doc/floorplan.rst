@@ -13,43 +13,76 @@ units in between.
 Slice
 -----
 
-Both SRAMs of a slice are placed R0, side by side along the north edge, with
-the low word (``u_store/u_sram_low``) west and the high word east. Their pins
-face south, straight into the logic. A halo of 10 um keeps cells away from
-each SRAM, and the gap between them is 20 um. Every signal pin lies on the
-south edge, on Metal2 and Metal4 alternately: ``chain_*_i`` at the west end,
-``chain_*_o`` at the east end, and the partial sums, error, configuration,
-clock, reset and scan pins in the middle.
+The slice is 1240 x 480 um. Its two SRAMs are stacked at the chain-input
+(west) end of the north edge: the upper one (``u_store/u_sram_low``) is placed
+R0 and the lower one (``u_store/u_sram_high``) MX, so that both pin rows face
+one channel between them. The channel is closed to the west by the slice
+edge and opens east into the logic. The store's read and write registers and
+its address counters are connected to nothing but SRAM pins and the logic
+east of the channel, and the placer puts them in the channel beside the pins.
+A halo of 10 um keeps other cells away from each SRAM.
 
-The first plan stacked the two SRAMs at the middle of the north edge, with
-the upper SRAM's pins facing a 50 um channel between them. That channel opens
-only to the east and west, and Metal3 is the slice's only long horizontal
-layer, so its nets crossed the SRAMs in global routing (11,107 overflows, run
-``slice-stacked-1360`` in runs/). Side by side, the same netlist routed with
-40 overflows (run ``slice-sbs-480``). doc/design_review.rst records the change.
+The channel height follows from its net count. The SRAM pins carry 148 nets
+that reach logic (64 data inputs, 64 read data outputs, the two addresses and
+enables), and every one leaves through the channel's east mouth on Metal3,
+the slice's only long horizontal layer, at 0.42 um tracks. Global routing
+keeps 85% of Metal3, and the nets may take 60% of that, so that the rest is
+left to the registers in the channel. This gives 122 um, plus both halos,
+rounded up to whole rows: 143.64 um. ``flow/tap_slice/macros.tcl`` counts the
+nets from the netlist and sizes the channel on every run.
 
-The slice width follows from the SRAM row: two SRAMs of 702.83 um, two halos
-on each, 20 um of logic at each end and the core margins give 1500 um. The
-height then follows from the target utilization of 54% of the standard-cell
-area of the scanned netlist over the core less the SRAMs. For the trial
-netlist (270,433 um2 of cells, 192,533 um2 of SRAM) this is 475 um, rounded
-up to 480 um.
+Every signal pin lies on the south edge, on Metal2 and Metal4 alternately,
+east of the SRAM pair, so that no pin lies under an SRAM and the SRAMs'
+Metal1 to Metal4 blockage stays away from the chain and partial-sum pins.
+From west to east the pins are ``chain_*_i``, the error broadcast, the partial
+sums, configuration, clock, reset and scan, and ``chain_*_o``. The 242 pins
+share the 503 um of free edge at a pitch of 1.92 um.
+
+The slice width is the free variable of the outline. It is set at RTL freeze
+so that the die comes out about 2:1 (see Top), and the height then follows
+from 54% utilization of the standard-cell area of the scanned netlist over
+the core less the SRAMs: 201,544 um2 of cells and 192,533 um2 of SRAM give
+470 um, rounded up to 480 um.
+
+Four arrangements of the SRAM pair were judged at global route, on the same
+netlist where the run allows it (runs/ has the records):
 
 .. list-table::
    :header-rows: 1
 
-   * - Quantity
-     - Value
-     - Run
-   * - slice outline
-     - 1500 x 480 um
-     - ``slice-hier-480``
-   * - cells after scan, before repair
-     - 270,433 um2
-     - ``slice-hier-480``
-   * - placed cells
-     - 28,713 cells, 311,112 um2, 62.2% of the core less the SRAMs
-     - ``slice-hier-480``
+   * - Arrangement
+     - Slice
+     - Overflow
+     - Placed WNS
+     - Global route WNS, TNS after repair
+   * - side by side along the north edge (``slice-sbs-1500``)
+     - 1500 x 390 um
+     - 2,298
+     - -0.078 ns
+     - -4.476 ns, -259.3 ns
+   * - stacked at the middle, channel open east and west (``slice-stack-centre``)
+     - 1240 x 480 um
+     - 6,362
+     - -0.075 ns
+     - -1.688 ns, -42.9 ns
+   * - stacked at the chain-input end, channel open east (``slice-stack-west``)
+     - 1240 x 480 um
+     - 2,901
+     - -0.341 ns
+     - -1.712 ns, -55.4 ns
+   * - first plan, stacked at the middle, lower SRAM facing the logic (``slice-stacked-1360``)
+     - 1360 um wide, three taps
+     - 11,107
+     - not placed to timing
+     - not run
+
+The arrangement at the chain-input end routes with about as little overflow
+as side by side, and its timing after repair is better than side by side,
+whose repair at global route strung rebuffer cells on single paths. The
+centred pair has more than twice the overflow, because its pins had to be
+split on both sides of it. SRAMs turned R90 were not run: a turned SRAM is
+702.83 um tall, more than the 480 um slice of a 2:1 die, and a slice tall
+enough for it gives a die of about 0.8:1.
 
 The slice grid has Metal1 rails, Metal5 straps over the SRAMs that cross
 their upright Metal4 supply pins, and vertical TopMetal1 straps of 4 um at a
