@@ -78,11 +78,11 @@ if {$design eq "tap_slice"} {
   foreach inst $macros {
     set sram_width [expr {max($sram_width, [um [[$inst getMaster] getWidth]])}]
   }
-  set width_ok [expr {$::env(SLICE_WIDTH) eq "" ? $die_width >= 2 * $sram_width + 40 : abs($die_width - $::env(SLICE_WIDTH)) < 0.01}]
+  set width_ok [expr {$die_width > $sram_width + 20 && abs($die_width - $::env(SLICE_WIDTH)) < 0.01}]
   set height_ok [expr {$::env(SLICE_HEIGHT) eq "" ? $die_height > 0 : abs($die_height - $::env(SLICE_HEIGHT)) < 0.01}]
   verdict outline [expr {$width_ok && $height_ok}] \
     [format "%.2f x %.2f um, flow width %s, height %s" $die_width $die_height \
-      [expr {$::env(SLICE_WIDTH) eq "" ? "from the SRAM row" : $::env(SLICE_WIDTH)}] \
+      $::env(SLICE_WIDTH) \
       [expr {$::env(SLICE_HEIGHT) eq "" ? "from utilization" : $::env(SLICE_HEIGHT)}]]
 } else {
   set slice [lindex $macros 0]
@@ -94,26 +94,26 @@ if {$design eq "tap_slice"} {
 # Macro placement
 set macro_boxes {}
 if {$design eq "tap_slice"} {
-  set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+  set srams [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $macros]
   verdict "SRAM count" [expr {[llength $srams] == 2}] "[llength $srams] SRAMs"
   if {[llength $srams] == 2} {
-    lassign $srams west east
-    set names [list [$west getName] [$east getName]]
+    lassign $srams upper lower
+    set names [list [$upper getName] [$lower getName]]
     verdict "SRAM names" [expr {[string match {u_store*u_sram_low*} [lindex $names 0]] && \
-      [string match {u_store*u_sram_high*} [lindex $names 1]]}] "west [lindex $names 0], east [lindex $names 1]"
-    set orientations [list [$west getOrient] [$east getOrient]]
-    verdict "SRAM orientation" [expr {$orientations eq {R0 R0}}] $orientations
-    set status [list [$west getPlacementStatus] [$east getPlacementStatus]]
+      [string match {u_store*u_sram_high*} [lindex $names 1]]}] "upper [lindex $names 0], lower [lindex $names 1]"
+    set orientations [list [$upper getOrient] [$lower getOrient]]
+    verdict "SRAM orientation" [expr {$orientations eq {R0 MX}}] $orientations
+    set status [list [$upper getPlacementStatus] [$lower getPlacementStatus]]
     verdict "SRAM fixed" [expr {[lsearch -not -all -regexp $status {^(FIRM|LOCKED|COVER)$}] eq ""}] $status
-    set west_box [$west getBBox]
-    set east_box [$east getBBox]
-    set north_gap [um [expr {[$core yMax] - max([$west_box yMax], [$east_box yMax])}]]
-    set gap [um [expr {[$east_box xMin] - [$west_box xMax]}]]
-    set centre_offset [um [expr {([$west_box xMin] + [$east_box xMax] - [$die xMin] - [$die xMax]) / 2}]]
-    verdict "SRAMs along the north edge" [expr {$north_gap >= 0 && $north_gap < 10 && abs($centre_offset) < 5 && \
-      [$west_box yMin] == [$east_box yMin]}] \
-      [format "%.2f um below the core top, %.2f um off the middle" $north_gap $centre_offset]
-    verdict "SRAM gap" [expr {$gap >= 2 * [um $halo] && $gap <= 40}] [format "%.2f um" $gap]
+    set upper_box [$upper getBBox]
+    set lower_box [$lower getBBox]
+    set north_gap [um [expr {[$core yMax] - [$upper_box yMax]}]]
+    set west_gap [um [expr {[$upper_box xMin] - [$core xMin]}]]
+    set channel [um [expr {[$upper_box yMin] - [$lower_box yMax]}]]
+    verdict "SRAMs stacked at the chain-input end" [expr {$north_gap >= 0 && $north_gap < 10 && abs($west_gap) < 0.5 && \
+      [$upper_box xMin] == [$lower_box xMin]}] \
+      [format "%.2f um below the core top, %.2f um from the west core edge" $north_gap $west_gap]
+    verdict "SRAM channel" [expr {$channel >= 2 * [um $halo] + 20 && $channel <= 200}] [format "%.2f um" $channel]
   }
   foreach sram $macros {
     lappend macro_boxes [box [$sram getBBox] $halo]
@@ -206,13 +206,13 @@ foreach bterm [$block getBTerms] {
   # Expected side of each port group
   if {$design eq "tap_slice"} {
     set expected south
-    set fraction [expr {$x / $die_width}]
+    set inside 1
     if {[string match chain_*_i* $name]} {
-      set inside [expr {$fraction < 0.25}]
+      lappend pin_x(chain_in) $x
     } elseif {[string match chain_*_o* $name]} {
-      set inside [expr {$fraction > 0.75}]
+      lappend pin_x(chain_out) $x
     } else {
-      set inside [expr {$fraction >= 0.25 && $fraction <= 0.75}]
+      lappend pin_x(middle) $x
     }
   } else {
     if {[string match fe_* $name]} {
@@ -231,7 +231,8 @@ foreach bterm [$block getBTerms] {
     lappend misplaced "$name $side $layer"
   }
   foreach keep_out $macro_boxes {
-    if {$design eq "tap_slice" && [overlaps [box $shape] $keep_out]} {
+    lassign $keep_out low_x low_y high_x high_y
+    if {$design eq "tap_slice" && [$shape xMax] > $low_x && [$shape xMin] < $high_x} {
       lappend misplaced "$name under an SRAM"
     }
   }
@@ -239,6 +240,14 @@ foreach bterm [$block getBTerms] {
 }
 verdict "pin sides and layers" [expr {[llength $misplaced] == 0}] \
   "$counts[expr {[llength $misplaced] ? ", wrong: [lrange $misplaced 0 9]" : ""}]"
+
+# Chain input west of every other slice pin, chain output east of them
+if {$design eq "tap_slice"} {
+  set ordered [expr {[info exists pin_x(chain_in)] && [info exists pin_x(chain_out)] && [info exists pin_x(middle)] && \
+    [tcl::mathfunc::max {*}$pin_x(chain_in)] < [tcl::mathfunc::min {*}$pin_x(middle)] && \
+    [tcl::mathfunc::min {*}$pin_x(chain_out)] > [tcl::mathfunc::max {*}$pin_x(middle)]}]
+  verdict "pin order" $ordered "chain inputs west, chain outputs east of the other pins"
+}
 
 # Routing layers set by the flow
 set top_level [[$tech findLayer $signal_top] getRoutingLevel]
