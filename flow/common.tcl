@@ -163,7 +163,8 @@ proc sta_pin_name {inst mterm} {
   return $name/$mterm
 }
 
-# Delay each clock gate whose registers the tree clocks early
+# Delay each clock gate whose registers the tree clocks early, or whose registers miss setup while the paths
+# they launch have slack to give. The delay for setup is at most 0.5 ns, to keep the hold repair it causes small.
 proc balance_gated_branches {buffer_delay} {
   set block [ord::get_db_block]
   set mean [mean_clock_arrival clk slow]
@@ -174,6 +175,8 @@ proc balance_gated_branches {buffer_delay} {
     # Collect the registers behind the gate through the buffers of its tree
     set sum 0.0
     set sinks 0
+    set capture 1e9
+    set launch 1e9
     set nets [list [[$gate findITerm GCLK] getNet]]
     while {[llength $nets] > 0} {
       set nets [lassign $nets net]
@@ -186,13 +189,19 @@ proc balance_gated_branches {buffer_delay} {
           lappend nets [[$sink findITerm X] getNet]
         } elseif {[string match *df* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
           set sum [expr {$sum + [get_property [get_pins [sta_pin_name $sink CLK]] arrival_max_rise]}]
+          set capture [expr {min($capture, [get_property [get_pins [sta_pin_name $sink D]] slack_max])}]
+          set launch [expr {min($launch, [get_property [get_pins [sta_pin_name $sink Q]] slack_max])}]
           incr sinks
         }
       }
     }
     if {$sinks == 0} continue
     set early [expr {$mean - $sum / $sinks}]
-    set count [expr {max(0, int(floor($early / $buffer_delay + 0.25)))}]
+    set delay [expr {max($early, 0.0)}]
+    if {$capture < 0} {
+      set delay [expr {max($delay, min(-$capture, $launch - 0.3, 0.5))}]
+    }
+    set count [expr {max(0, int(floor($delay / $buffer_delay + 0.25)))}]
     lassign [[$gate findITerm CLK] getAvgXY] ok x y
     set dbu [$block getDbUnitsPerMicron]
     for {set index 0} {$index < $count} {incr index} {
@@ -202,8 +211,8 @@ proc balance_gated_branches {buffer_delay} {
         -buffer_name clkgate_delay_${inserted} -net_name clkgate_delay_net_${inserted}
       incr inserted
     }
-    puts [format "clock: %s clocks %d registers %.3f ns before the mean %.3f ns, %d delay buffers" \
-      [$gate getName] $sinks $early $mean $count]
+    puts [format "clock: %s clocks %d registers %.3f ns before the mean %.3f ns, setup slack %.3f in, %.3f out, %d delay buffers" \
+      [$gate getName] $sinks $early $mean $capture $launch $count]
   }
   puts "clock: $inserted gate delay buffers"
 }
