@@ -71,7 +71,7 @@ netlist where the run allows it (runs/ has the records):
      - -0.341 ns
      - -1.712 ns, -55.4 ns
    * - first plan, stacked at the middle, lower SRAM facing the logic (``slice-stacked-1360``)
-     - 1360 um wide, three taps
+     - 1360 x 530 um, three taps
      - 11,107
      - not placed to timing
      - not run

@@ -865,3 +865,149 @@ Design repair (``place``, ``fanout``, ``wire`` and ``load_slew`` buffers,
 from the repair inside timing-driven placement. The tie cells come from
 placement, which gives every flop without a reset and every tied SRAM pin its
 own tie cell in place of the single one from synthesis.
+
+Third pass
+----------
+
+The third pass sets ``TAPS`` from measured counts, stacks the slice's SRAMs
+for a die of about 2:1, and moves the work of the slowest stages. Its runs
+were made on commits from 8e4ff97 on, at 4 threads for the trials and 8 for
+the builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Placed WNS (ns)
+     - GRT overflow
+     - GRT WNS before / after repair (ns)
+     - GRT TNS after repair (ns)
+     - Outline (um)
+   * - ``trial-synth-2``
+     - slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+   * - ``slice-proto-west``
+     - slice
+     - global route
+     - -0.675
+     - 5,976
+     - -2.233 / not run
+     -
+     - 1210 x 460
+   * - ``slice-proto-centre``
+     - slice
+     - global route
+     - -1.083
+     - 15,185
+     - -2.921 / not run
+     -
+     - 1210 x 460
+   * - ``slice-proto-sbs``
+     - slice
+     - global route
+     - -0.194
+     - 4,815
+     - -1.787 / not run
+     -
+     - 1500 x 380
+   * - ``slice-stack-west``
+     - slice
+     - global route
+     - -0.341
+     - 2,901
+     - -2.491 / -1.712
+     - -55.4
+     - 1240 x 480
+   * - ``slice-stack-centre``
+     - slice
+     - global route
+     - -0.075
+     - 6,362
+     - -1.981 / -1.688
+     - -42.9
+     - 1240 x 480
+   * - ``slice-sbs-1500``
+     - slice
+     - global route
+     - -0.078
+     - 2,298
+     - -2.218 / -4.476
+     - -259.3
+     - 1500 x 390
+
+trial-synth-2
+~~~~~~~~~~~~~
+
+The slice was synthesized at ``TAPS`` = 2 with the flow's own synthesis and
+counted as ``trial-synth`` counted, cells of the mapped netlist less the
+buffers that ABC inserts and the flow removes (RSZ-0026 in netlist.log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - ABC buffers
+     - Count
+     - Off 18,000
+   * - ``TAPS`` = 3, RTL of the second pass
+     - 25,504
+     - 1,846
+     - 23,656
+     - 5,656
+   * - ``TAPS`` = 2, same RTL
+     - 16,341
+     - 1,041
+     - 15,300
+     - 2,700
+
+Two taps come nearest to 18,000, so ``TAPS`` is 2. At two taps the
+error-lane window is 32 bits, and synthesis removed the upper SRAM, whose
+outputs nothing read. The store now holds the whole window of both lanes in
+the 64-bit word, and the error's lane (``err_lane_i``, from the top's
+broadcast register) selects the lane's samples at the read data register. The
+slice of the final RTL counts 16,642 cells (17,851 less 1,207 ABC buffers).
+
+slice-proto-west, slice-proto-centre and slice-proto-sbs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first two-tap netlist, with the lane select in the product stage, was
+placed with the SRAMs stacked at the chain-input end, stacked at the middle
+with a channel open both ways, and side by side. The pins stayed where the
+side-by-side plan put them, so in both stacked runs the chain input and the
+middle pins lay under the SRAM pair. Two thirds of the overflow lay over the
+SRAMs, from nets that crossed them between those pins and the logic. The pin
+script now places pins only on the stretches of the south edge that no SRAM
+covers, and the later runs use it. The worst placed path of all three ran
+from the error lane register through a buffer tree of 1.6 ns to the lane
+multiplexers, which the final RTL moved to the read data register.
+
+slice-stack-west, slice-stack-centre and slice-sbs-1500
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final slice RTL was placed and routed globally in the three
+arrangements. The channel of each stacked pair was sized from the SRAM net
+count before the run (148 nets, at 60% of the 85% of Metal3 that global
+routing keeps: 143.64 um with one opening, 83.16 um with two)::
+
+    macros: 148 SRAM nets, 1 opening(s), channel 143.64 um
+    pins: 242 ports over 503 um of free edge, pitch 1.92 um
+
+The pair at the chain-input end routed with 2,901 overflows against 2,298
+side by side, and the centred pair with 6,362, most of it in the logic
+between the split pin groups. After repair at global route the stacked pairs
+read -1.71 and -1.69 ns, while side by side read -4.48 ns: its repair had
+strung 2 to 28 ``rebuffer`` cells on single paths (28 in the centred run).
+Global-route repair now sizes and swaps only (``-skip_buffering``). The pair
+at the chain-input end is kept, because it has the lower overflow of the two
+stacked arrangements and timing no worse than side by side. Its worst path
+after repair runs from a read data register in the channel into the update's
+product registers, whose gated clock arrives 0.36 ns before the launching
+register's.
