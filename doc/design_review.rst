@@ -157,3 +157,75 @@ same cases.
      - serious
      - The specification and RTL use x'3.
      - ``agc_timing`` and every run against the model
+
+Review of the two-tap slice and its stacked floorplan
+-----------------------------------------------------
+
+A reviewer who had no part in the change read the requirements, the
+specification and the floorplan with the slice at two taps and its SRAMs
+stacked at the chain-input end, and worked its cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The spine height of the side-by-side outline (264.6 um for a 3030 um die) would put the top's cells at 69.7% of a 2510 um spine.
+     - serious
+     - The spine height is derived by the top's floorplan stage from 58% of its own cells over the new die width, and the freeze tables give the new outline.
+     - run ``top-third``, ``make targets``
+   * - F2
+     - Over the core less the SRAMs the slice is at 54%, but the channel holds few cells, so the logic east of and below the pair is at 69 to 80%.
+     - serious
+     - None in the outline: the specification defines utilization over the core less the SRAMs, and the channel is core. The risk is routability, which global routing judged (2,901 overflows against 2,298 side by side) and detailed routing of the slice must confirm.
+     - runs ``slice-stack-west`` and ``slice-third``
+   * - F3
+     - The outline was stated three ways (stacked slice, side-by-side top table, three-tap freeze table).
+     - serious
+     - One outline, derived from the two-tap netlist at the new freeze, in the specification and the floorplan; the stale tables are replaced.
+     - doc/spec.rst and doc/floorplan.rst
+   * - F4
+     - A ``cfg_delay`` of 0 would read the address being written in the same cycle, which the SRAM does not resolve.
+     - moderate
+     - Already specified: 0 is outside the legal range 1 to 31, is ignored and flagged in the status word (doc/interface.rst).
+     - ``config_fields``, ``store_delays``
+   * - F5
+     - In MX the lower SRAM's supply pins move, so Metal5 straps placed from the slice origin could miss them.
+     - moderate
+     - The straps are a macro grid of each SRAM instance, placed from the instance's own box, and both supply nets are connected by pin name.
+     - sign-off's grid and IR checks of the slice
+   * - F6
+     - The read data registers beside pins spread over 703 um leave up to 700 um of wire in stage 14, which already missed.
+     - moderate
+     - The gated branch of the product registers is delayed when they miss setup and their own outputs have slack (stage 15 has about 2.9 ns), up to 0.5 ns.
+     - run ``slice-third`` (global route and sign-off timing)
+   * - F7
+     - The partial-sum pins of facing slices are about 700 um apart along the spine, not at the same x.
+     - minor
+     - None in the floorplan. The pair adder's inputs are budgeted with that wire, and flat timing checks every partial-sum port.
+     - ``make flat-timing``
+   * - F8
+     - Several widths and heights are not whole sites or rows.
+     - minor
+     - None: the core inside the margins is cut into whole rows and sites by the floorplan stage, and the die edge need not be on the site grid.
+     - ``make check-slice``
+   * - F9
+     - The clock check added one mean slice latency to each slice pin, where the slice's registers spread over 0.2 ns.
+     - minor
+     - The top now balances each slice's pin on global-route wires, and flat timing reports every register pair across the boundary.
+     - run ``top-third``, ``make flat-timing``
+   * - F10
+     - The specification still spoke of a spare loop cycle, which the shift stage now uses.
+     - minor
+     - Removed.
+     - doc/spec.rst
+   * - F11
+     - The channel was sized for the 148 nets at the SRAM pins, where about 110 cross its mouth once the lane multiplexers sit in the channel.
+     - minor
+     - None in this freeze: the larger channel leaves room for the store registers and was judged at global route. A smaller channel would give about 30 um back to the logic.
+     - run ``slice-stack-west``

@@ -238,7 +238,7 @@ The output register (``sym_*``) takes the rotated symbols at stage 5.
 The angle and the magnitude are taken from the filter output y of the error
 lane rather than from z, so that the vectoring can start two stages earlier.
 One vectoring iteration takes about 2 ns at the slow corner, and this keeps it
-to at most three iterations a stage without spending the spare cycle of the loop. The
+to at most three iterations a stage. The
 rotator's phase is then subtracted from the angle of y.
 
 Stage by stage
