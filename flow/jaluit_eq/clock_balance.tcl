@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spine_mean [mean_clock_arrival clk slow]
 global_route -start_incremental
+detailed_placement
 foreach inst_name {u_slice0 u_slice1 u_slice2 u_slice3} {
   set pin [get_pins $inst_name/clk]
   set offset [expr {[get_property $pin arrival_max_rise] + $slice_latency - $spine_mean}]
