@@ -169,6 +169,7 @@ proc balance_gated_branches {buffer_delay} {
   set block [ord::get_db_block]
   set mean [mean_clock_arrival clk slow]
   set inserted 0
+  set plan {}
   foreach gate [$block getInsts] {
     if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
 
@@ -202,8 +203,15 @@ proc balance_gated_branches {buffer_delay} {
       set delay [expr {max($delay, min(-$capture, $launch - 0.3, 0.5))}]
     }
     set count [expr {max(0, int(floor($delay / $buffer_delay + 0.25)))}]
+    lappend plan $gate $count
+    puts [format "clock: %s clocks %d registers %.3f ns before the mean %.3f ns, setup slack %.3f in, %.3f out, %d delay buffers" \
+      [$gate getName] $sinks $early $mean $capture $launch $count]
+  }
+
+  # Insert once every branch is measured, because timing is not updated inside incremental routing
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {gate count} $plan {
     lassign [[$gate findITerm CLK] getAvgXY] ok x y
-    set dbu [$block getDbUnitsPerMicron]
     for {set index 0} {$index < $count} {incr index} {
       set pin [get_pins [sta_pin_name $gate CLK]]
       insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -load_pins $pin \
@@ -211,8 +219,6 @@ proc balance_gated_branches {buffer_delay} {
         -buffer_name clkgate_delay_${inserted} -net_name clkgate_delay_net_${inserted}
       incr inserted
     }
-    puts [format "clock: %s clocks %d registers %.3f ns before the mean %.3f ns, setup slack %.3f in, %.3f out, %d delay buffers" \
-      [$gate getName] $sinks $early $mean $capture $launch $count]
   }
   puts "clock: $inserted gate delay buffers"
 }
