@@ -208,8 +208,12 @@ proc balance_gated_branches {buffer_delay} {
       [$gate getName] $sinks $early $mean $capture $launch $count]
   }
 
-  # Insert once every branch is measured, because timing is not updated inside incremental routing
+  # Insert once every branch is measured, because timing cannot be read inside incremental routing.
+  # Legalize first: inserting a buffer legalizes it, and the placer crashed on its first use (SIGFPE in
+  # pointOffMacro) when no detailed placement had run in the session.
   set dbu [$block getDbUnitsPerMicron]
+  global_route -start_incremental
+  detailed_placement
   foreach {gate count} $plan {
     lassign [[$gate findITerm CLK] getAvgXY] ok x y
     for {set index 0} {$index < $count} {incr index} {
@@ -220,5 +224,8 @@ proc balance_gated_branches {buffer_delay} {
       incr inserted
     }
   }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
   puts "clock: $inserted gate delay buffers"
 }

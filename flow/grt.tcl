@@ -17,14 +17,7 @@ report_stage_slack "grt before repair"
 # Delay the clock gates whose registers the routed tree clocks early. Placement estimates of the tree put the
 # gated branches of the slice within 0.09 ns of the mean, and after global routing the product registers sat
 # 0.39 ns before the registers that feed them.
-# Legalize once first: inserting a buffer legalizes it, and the placer crashed on its first use (SIGFPE in
-# pointOffMacro) when no detailed placement had run in the session.
-global_route -start_incremental
-detailed_placement
 balance_gated_branches 0.1
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
 
 # Balance the level's clock against its partitions on the routed wires, where it has any
 if {[file exists $::env(FLOW_DIR)/$design/clock_balance.tcl]} {

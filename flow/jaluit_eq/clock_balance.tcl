@@ -8,8 +8,6 @@ set buffer_delay 0.1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spine_mean [mean_clock_arrival clk slow]
-global_route -start_incremental
-detailed_placement
 set plan {}
 foreach inst_name {u_slice0 u_slice1 u_slice2 u_slice3} {
   set offset [expr {[get_property [get_pins $inst_name/clk] arrival_max_rise] + $slice_latency - $spine_mean}]
@@ -19,7 +17,11 @@ foreach inst_name {u_slice0 u_slice1 u_slice2 u_slice3} {
     $inst_name $offset $spine_mean $count]
 }
 
-# Place the delay buffers in the spine row beside each pin, once every slice is measured
+# Place the delay buffers in the spine row beside each pin, once every slice is measured, because timing
+# cannot be read inside incremental routing. Legalize first, because the first insertion of a session crashed
+# the placer when no detailed placement had run.
+global_route -start_incremental
+detailed_placement
 foreach {inst_name count} $plan {
   set pin [get_pins $inst_name/clk]
   set iterm [sta::sta_to_db_pin $pin]
