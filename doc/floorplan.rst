@@ -104,21 +104,18 @@ rounded up to whole rows. This is the outline of the RTL freeze.
    * - Quantity
      - Value
    * - slice
-     - 1500 x 480 um (54% of 270,433 um2 of cells after scan)
+     - 1240 x 480 um (54% of 201,544 um2 of cells after scan)
    * - die width
-     - 2 x 1500 + 30, rounded to whole sites: 3030 um
+     - 2 x 1240 + 30: 2510 um
    * - spine height
-     - 264.6 um (462,607 um2 of own cells after scan, 57.7% of the spine)
+     - 313.74 um (453,934 um2 of own cells after scan, 57.6% of the spine)
    * - die height
-     - 2 x 480 + 264.6, rounded up to whole rows: 1225 um
+     - 2 x 480 + 313.74, rounded up to whole rows: 1274 um
    * - aspect ratio
-     - 2.47:1
+     - 1.97:1
 
-Note that the aspect ratio is above the customer's "about 2:1". With the
-SRAMs side by side the slice cannot be narrower than about 1450 um, and at 54%
-utilization it is then 480 um high. A die of 2:1 at these utilizations would
-need slices of about 1340 x 534 um, which only the stacked arrangement allows,
-and that did not route. This item stays open (signoff/pending).
+The figures are those of the top's floorplan stage (run ``top-third``), which
+has not yet been carried to a routed die.
 
 Standard-cell rows exist only in the spine. The channels carry the feeds of
 the south-edge pins and nothing else, because cells placed there took the

@@ -678,13 +678,10 @@ doc/floorplan.rst, with the port budgets of the slice.
 RTL freeze
 ----------
 
-The RTL is frozen. Its last change before the layout runs is commit d11b834
-(registered filter window, the AGC word power as two half sums), and every
-layout figure in runs/ that names a later commit was built from that RTL. The
-top's own units changed after it for setup at the slow corner and for the
-squares that change only with the configuration (each commit
-with its reason); they are smaller than at the freeze, so the outline stays.
-The outline is derived from the frozen RTL and fixed:
+The RTL is frozen again at commit 1dcabaf, the last change of rtl/ (two taps
+per slice, the whole window in the store, the shift stage, the pipelined
+timing-error detector and AGC, the radius squares formed while a packet
+loads). The outline is derived from that netlist and fixed:
 
 .. list-table::
    :header-rows: 1
@@ -693,48 +690,24 @@ The outline is derived from the frozen RTL and fixed:
      - Derivation
      - Value
    * - slice width
-     - two SRAMs side by side with their halos, edges and margins
-     - 1500 um
+     - the free variable, set so that the die comes out about 2:1
+     - 1240 um
    * - slice height
-     - 54% of the slice's 270,433 um2 of cells after scan over the core less the SRAMs
+     - 54% of the slice's 201,544 um2 of cells after scan over the core less the SRAMs, rounded up
      - 480 um
    * - spine height
-     - 58% of the top's 462,607 um2 of own cells after scan over the spine
-     - 264.6 um
+     - 58% of the top's 453,934 um2 of own cells after scan over the spine, in whole rows
+     - 313.74 um
    * - die
      - two slices and a 30 um channel wide, two slices and the spine high
-     - 3030 x 1225 um
+     - 2510 x 1274 um, 1.97:1
 
 After the freeze, a change of the RTL needs a reason from a report, a review
 or a failing test, and its commit message gives that reason.
 
-The outline above was derived from the RTL at ``TAPS`` = 3. At ``TAPS`` = 2
-(commits 003a07b to 966e755) the slice's floorplan stage
-(``make place-slice``) reads 201,544 um2 of cells after scan and sizes the
-slice at 1500 x 390 um at 54%. Placed, the slice misses setup by 0.078 ns at
-slow (TNS -0.58 ns, ``reports/place_setup.rpt``), in the filter's coefficient
-products and the update's complex product. Before the lane select moved to the
-SRAM pins and the shift into its own stage, it missed by 0.900 ns in the update
-product stage. With ``estimate_parasitics -placement`` on the placed database
-the groups are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Registers
-     - Worst setup slack, ns
-   * - filter products (``u_fir``)
-     - -0.270
-   * - update products (stage 14)
-     - -0.210
-   * - coefficient accumulators (stage 16)
-     - -0.089
-   * - update shift (stage 15)
-     - +2.869
-   * - store read data (stage 13)
-     - +0.484
-
-The remaining setup miss is open.
+Placed at two taps, the slice missed setup by 0.078 ns at slow side by side
+(1500 x 390 um) before the floorplan changed, in the filter's coefficient
+products and the update's complex product.
 
 Size of the top by unit
 ~~~~~~~~~~~~~~~~~~~~~~~

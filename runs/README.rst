@@ -1011,3 +1011,26 @@ stacked arrangements and timing no worse than side by side. Its worst path
 after repair runs from a read data register in the channel into the update's
 product registers, whose gated clock arrives 0.36 ns before the launching
 register's.
+
+slice-third and top-third
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build of the frozen RTL (commit 1dcabaf) with the stacked floorplan
+reached global routing of the slice and the floorplan stage of the top. The
+slice's tree stage read -0.467 ns (TNS -1.45 ns) with the port buffers in, and
+global routing -2.926 ns before repair::
+
+    clock: u_update\/u_product_gate\/u_cell clocks 82 registers -0.062 ns before the mean 1.537 ns, setup slack -2.926 in, 2.780 out, 5 delay buffers
+
+The product registers, whose outputs feed the shift stage with 2.8 ns to
+spare, were given five delay buffers ahead of their clock gate. The first two
+attempts of that stage stopped, once in the placer (SIGFPE in
+``pointOffMacro`` on the first buffer insertion of a session) and once with
+EST-0104 (timing read inside incremental routing); both are fixed in the
+flow. The top's floorplan stage, on a slice abstract of the same placement,
+gave::
+
+    floorplan: 2510 x 1274 um die, spine 313.74 um, 453934 um2 of own cells, 57.6% of the spine
+
+Neither level has yet been routed or signed off with this RTL, so the
+sign-off figures of the README are still those of the second pass.

@@ -15,13 +15,14 @@ The picture is the top's GDS (run `top-incremental` in runs/README.rst): the
 four slices in two rows with their SRAMs (yellow) along the outer edges, and
 the top's own logic in the spine between them.
 
-**Status: not signed off.** Both levels reach GDS and have had full
-`signoff run`s. The slice's run ends SIGNOFF OPEN with setup and its port
-buffers open, and the top's ends SIGNOFF OPEN with setup and the `levels`
-check open, which needs the slice's run to pass. Every check that fails, and
-every target that the project's own scripts miss, stands in
-`signoff/pending` with its figure. The RTL is frozen (doc/spec.rst, RTL
-freeze) on the outline below.
+**Status: not signed off.** The slice now has two taps (nearest the planned
+18,000 cells, 16,642 measured), its SRAMs are stacked at the chain-input end
+for a die of about 2:1 (2510 x 1274 um at the floorplan stage), and the
+slowest stages of both levels were repipelined. This design has been run
+through global routing of the slice and the floorplan of the top, not yet to
+GDS, so the layout figures in the table below are still those of the
+three-tap second pass. Every open item stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
@@ -33,7 +34,7 @@ them. Flat timing and the other own checks were run on the same databases.
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | 2.0 symbols per clock | 2.000 | bench `workload` |
-| Error loop | at most 16 cycles | 15 | `scripts/loop_count.py` |
+| Error loop | at most 16 cycles | 16 | `scripts/loop_count.py` |
 | Coefficient accumulate | one cycle | one cycle | `scripts/loop_count.py` |
 | Bench, coverage, mutants | pass | pass at both levels | `signoff run` |
 | Setup, slow corner, slice | 0 ns | -0.959 ns (152 endpoints) | `signoff run`, slice |
@@ -43,7 +44,7 @@ them. Flat timing and the other own checks were run on the same databases.
 | Slice ports within budget | every port, every instance | 4 port groups over by 0.03 to 0.42 ns, all with positive flat slack | `make flat-timing` |
 | Slice utilization | 54% at freeze | 54% of the scanned netlist, 69.5% of the final layout | `make targets` |
 | Spine utilization | 58% at freeze | 57.7% of the scanned netlist, 71.2% of the final layout | `make targets` |
-| Outline | about 2:1 | 3030 x 1225 um, 2.47:1 (missed) | `make targets` |
+| Outline | about 2:1 | 2510 x 1274 um, 1.97:1 at the top's floorplan stage (run `top-third`); routed second pass 3030 x 1225 um, 2.47:1 | top floorplan log, `make targets` |
 | Channels between slices | at most 30 um | 29.76 um | `make targets` |
 | Clock across levels | balanced | register means 2.59 to 3.07 ns at slow, the top 0.37 to 0.48 ns after the slices | `make flat-timing` |
 | Static IR drop | 3%, 1.5% per level | slice 0.12%, top 0.31%, 0.43% together | `signoff run` |
