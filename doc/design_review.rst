@@ -202,8 +202,8 @@ stacked at the chain-input end, and worked its cases.
    * - F6
      - The read data registers beside pins spread over 703 um leave up to 700 um of wire in stage 14, which already missed.
      - moderate
-     - The gated branch of the product registers is delayed when they miss setup and their own outputs have slack (stage 15 has about 2.9 ns), up to 0.5 ns.
-     - run ``slice-third`` (global route and sign-off timing)
+     - Open. Delaying the gated branch of the product registers, whose outputs have about 2.9 ns of slack in stage 15, was tried at global route and stopped the flow (EST-0104), so it was taken out again.
+     - run ``slice-third`` (runs/)
    * - F7
      - The partial-sum pins of facing slices are about 700 um apart along the spine, not at the same x.
      - minor
@@ -217,8 +217,8 @@ stacked at the chain-input end, and worked its cases.
    * - F9
      - The clock check added one mean slice latency to each slice pin, where the slice's registers spread over 0.2 ns.
      - minor
-     - The top now balances each slice's pin on global-route wires, and flat timing reports every register pair across the boundary.
-     - run ``top-third``, ``make flat-timing``
+     - Open. Balancing each slice's pin on global-route wires was written with the gated-branch step and taken out with it. Flat timing reports every register pair across the boundary.
+     - ``make flat-timing``
    * - F10
      - The specification still spoke of a spare loop cycle, which the shift stage now uses.
      - minor

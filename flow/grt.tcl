@@ -14,16 +14,6 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 report_stage_slack "grt before repair"
 
-# Delay the clock gates whose registers the routed tree clocks early. Placement estimates of the tree put the
-# gated branches of the slice within 0.09 ns of the mean, and after global routing the product registers sat
-# 0.39 ns before the registers that feed them.
-balance_gated_branches 0.1
-
-# Balance the level's clock against its partitions on the routed wires, where it has any
-if {[file exists $::env(FLOW_DIR)/$design/clock_balance.tcl]} {
-  source $::env(FLOW_DIR)/$design/clock_balance.tcl
-}
-
 # Repair on the routed estimates, because placement estimates miss the detours, and reroute only the nets
 # that legalizing moved. A full second route had moved other nets onto new detours and lost up to 1.5 ns.
 # Leave margin on slew and capacitance, because detailed routes of long nets came out up to 1.5 times their

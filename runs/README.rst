@@ -1022,12 +1022,14 @@ global routing -2.926 ns before repair::
 
     clock: u_update\/u_product_gate\/u_cell clocks 82 registers -0.062 ns before the mean 1.537 ns, setup slack -2.926 in, 2.780 out, 5 delay buffers
 
-The product registers, whose outputs feed the shift stage with 2.8 ns to
-spare, were given five delay buffers ahead of their clock gate. The first two
-attempts of that stage stopped, once in the placer (SIGFPE in
-``pointOffMacro`` on the first buffer insertion of a session) and once with
-EST-0104 (timing read inside incremental routing); both are fixed in the
-flow. The top's floorplan stage, on a slice abstract of the same placement,
+The step was meant to give the product registers, whose outputs feed the
+shift stage with 2.8 ns to spare, five delay buffers ahead of their clock
+gate, and to delay each slice's clock pin at the top in the same way. All
+three attempts of the stage stopped: once in the placer (SIGFPE in
+``pointOffMacro`` on the first buffer insertion of a session) and twice with
+EST-0104 (inconsistent parasitics state) around the incremental reroute of the
+new buffers. The step was taken out of the flow again, so the gated branch of
+the product registers and the clock offset between the levels stay open. The top's floorplan stage, on a slice abstract of the same placement,
 gave::
 
     floorplan: 2510 x 1274 um die, spine 313.74 um, 453934 um2 of own cells, 57.6% of the spine
