@@ -1036,3 +1036,13 @@ gave::
 
 Neither level has yet been routed or signed off with this RTL, so the
 sign-off figures of the README are still those of the second pass.
+
+With the step taken out, the slice's global-route stage of the landed flow
+(commit ec41842) completes::
+
+    grt after repair: setup WNS -1.851 ns, TNS -47.04 ns at slow, hold WNS 0.063 ns at fast, 0.138 ns at slow
+    grt: setup WNS -1.851 ns, TNS -47.24 ns at slow, hold WNS -0.076 ns at fast, 0.153 ns at slow
+
+with 2,883 overflows before repair. The worst paths still end at the product
+registers, and the antenna diodes added after repair took hold at the fast
+corner to -0.076 ns. Detailed routing was not started.
