@@ -59,7 +59,7 @@ PREVIOUS_place := pdn
 PREVIOUS_cts := place
 PREVIOUS_grt := cts
 PREVIOUS_route := grt
-PREVIOUS_final := route
+PREVIOUS_final := eco
 PREVIOUS_eco := route
 
 # Scripts that each stage runs
@@ -70,10 +70,10 @@ SCRIPTS_macros = flow/$(1)/macros.tcl flow/common.tcl
 SCRIPTS_pins = flow/$(1)/pins.tcl flow/common.tcl
 SCRIPTS_pdn = flow/$(1)/pdn.tcl flow/common.tcl
 SCRIPTS_place = flow/place.tcl flow/scan_chains.tcl flow/$(1)/routing.tcl flow/common.tcl
-SCRIPTS_cts = flow/cts.tcl $(wildcard flow/$(1)/clock.tcl) $(wildcard flow/$(1)/ports.tcl) $(LATENCY_$(1)) flow/$(1)/routing.tcl flow/common.tcl
+SCRIPTS_cts = flow/cts.tcl flow/clock_gates.tcl $(wildcard flow/$(1)/clock.tcl) $(wildcard flow/$(1)/ports.tcl) $(LATENCY_$(1)) flow/$(1)/routing.tcl flow/common.tcl
 SCRIPTS_grt = flow/grt.tcl flow/$(1)/routing.tcl flow/common.tcl
 SCRIPTS_route = flow/route.tcl flow/$(1)/routing.tcl flow/common.tcl
-SCRIPTS_eco = flow/eco.tcl flow/extract.tcl flow/$(1)/routing.tcl flow/common.tcl
+SCRIPTS_eco = flow/eco.tcl flow/extract.tcl $(wildcard flow/$(1)/eco_clock.tcl) $(LATENCY_$(1)) flow/$(1)/routing.tcl flow/common.tcl
 SCRIPTS_final = flow/final.tcl flow/port_nets.tcl flow/stream.py flow/$(1)/routing.tcl flow/common.tcl $(filter-out $(PLATFORM_DIR)/%,$(STREAM_GDS_$(1)))
 
 # Slice settings

@@ -42,7 +42,15 @@ The only exception is the case analysis on ``scan_en`` in mission mode. The
 implementation flow lifts it after reading the SDC, so that repair buffers
 the scan enable and sees the shift paths, and the slice's timing views are
 written with it lifted, so that they carry the setup and hold of the slice's
-``scan_en`` pin. Sign-off reads the files as they are.
+``scan_en`` pin. With the case analysis lifted, the flow would time the scan
+enable's setup within the 7.272 ns mission clock, where sign-off times it in
+the shift mode at 40 ns only; on the slice's global routes its 66 endpoints
+were then the worst setup paths (-1.15 ns, run ``slice-flush``) and drew
+repair away from the real ones. The flow therefore declares a setup false path
+from ``scan_en`` (``time_scan_enable_for_hold`` in ``flow/common.tcl``), and
+times its hold. This is a flow setting, not a constraint: the check that
+covers the setup it leaves out is sign-off's shift mode and
+``scripts/scan_enable_timing.tcl`` below. Sign-off reads the files as they are.
 
 Scan enable
 -----------

@@ -14,22 +14,33 @@ Slice
 -----
 
 The slice is 1240 x 480 um. Its two SRAMs are stacked at the chain-input
-(west) end of the north edge: the upper one (``u_store/u_sram_low``) is placed
-R0 and the lower one (``u_store/u_sram_high``) MX, so that both pin rows face
-one channel between them. The channel is closed to the west by the slice
-edge and opens east into the logic. The store's read and write registers and
-its address counters are connected to nothing but SRAM pins and the logic
-east of the channel, and the placer puts them in the channel beside the pins.
-A halo of 10 um keeps other cells away from each SRAM.
+(west) end: the upper one (``u_store/u_sram_low``) is placed R0 against the
+core's north edge and the lower one (``u_store/u_sram_high``) MX against its
+south edge, so that both pin rows face one channel between them. The channel
+is closed to the west by the slice edge and opens east into the logic. The
+store's read and write registers and its address counters are connected to
+nothing but SRAM pins and the logic east of the channel, and the placer puts
+them in the channel beside the pins. A halo of 10 um keeps other cells away
+from each SRAM.
 
-The channel height follows from its net count. The SRAM pins carry 148 nets
-that reach logic (64 data inputs, 64 read data outputs, the two addresses and
-enables), and every one leaves through the channel's east mouth on Metal3,
-the slice's only long horizontal layer, at 0.42 um tracks. Global routing
-keeps 85% of Metal3, and the nets may take 60% of that, so that the rest is
-left to the registers in the channel. This gives 122 um, plus both halos,
-rounded up to whole rows: 143.64 um. ``flow/tap_slice/macros.tcl`` counts the
-nets from the netlist and sizes the channel on every run.
+The channel must carry the SRAM nets. The SRAM pins carry 148 nets that reach
+logic (64 data inputs, 64 read data outputs, the two addresses and enables),
+and every one leaves through the channel's east mouth on Metal3, the slice's
+only long horizontal layer, at 0.42 um tracks. Global routing keeps 85% of
+Metal3, and the nets may take 60% of that, so that the rest is left to the
+registers in the channel. This gives 122 um, plus both halos, rounded up to
+whole rows: 143.64 um needed. With the pair against both core edges the
+channel is 188.11 um. ``flow/tap_slice/macros.tcl`` counts the nets from the
+netlist on every run and stops when the channel is narrower than they need.
+
+The first placement of the stacked pair (run ``slice-stack-west``) made the
+channel exactly 143.64 um and so left a strip of rows 42 um high under the
+lower SRAM. The placer filled the strip with filter logic, whose nets could
+leave it only eastward along the strip or over the SRAM, where the slice has
+no signal layer free: two thirds of the 2,850 global-route overflows lay over
+the lower SRAM and in the strip, and the worst setup path crossed the strip
+three times. With the lower SRAM against the south edge (run ``slice-flush``)
+the same netlist routes globally with 6 overflows.
 
 Every signal pin lies on the south edge, on Metal2 and Metal4 alternately,
 east of the SRAM pair, so that no pin lies under an SRAM and the SRAMs'
@@ -65,7 +76,17 @@ netlist where the run allows it (runs/ has the records):
      - 6,362
      - -0.075 ns
      - -1.688 ns, -42.9 ns
-   * - stacked at the chain-input end, channel open east (``slice-stack-west``)
+   * - stacked at the chain-input end against both core edges, channel open east (``slice-flush``)
+     - 1240 x 480 um
+     - 6
+     - -0.101 ns
+     - -2.037 ns, -55.1 ns
+   * - the same with the flow of the fourth pass (``slice-fourth``, below)
+     - 1240 x 480 um
+     - 3
+     - +0.018 ns
+     - -1.405 ns, -13.2 ns
+   * - stacked at the chain-input end, 42 um of rows under the lower SRAM (``slice-stack-west``)
      - 1240 x 480 um
      - 2,901
      - -0.341 ns
@@ -76,8 +97,14 @@ netlist where the run allows it (runs/ has the records):
      - not placed to timing
      - not run
 
-The arrangement at the chain-input end routes with about as little overflow
-as side by side, and its timing after repair is better than side by side,
+The global-route slack of ``slice-flush`` and the runs before it counts the
+scan enable's paths, which the flow then timed for setup within the
+functional clock (66 endpoints, up to -1.15 ns); sign-off times them in the
+shift mode only, and the flow now times them for hold only (doc/constraints.rst).
+
+The arrangement at the chain-input end against both core edges is kept. In
+its first form, with rows under the lower SRAM, it routed with about as much
+overflow as side by side, and its timing after repair is better than side by side,
 whose repair at global route strung rebuffer cells on single paths. The
 centred pair has more than twice the overflow, because its pins had to be
 split on both sides of it. SRAMs turned R90 were not run: a turned SRAM is

@@ -83,6 +83,15 @@ proc load_stage {odb} {
 
   # Leave the scan enable free, so that repair buffers its net and times the shift paths too
   unset_case_analysis [get_ports scan_en]
+  time_scan_enable_for_hold
+}
+
+# With the scan enable free, the flow would time it for setup within the functional clock, where sign-off
+# holds it by case analysis. Sign-off times its setup in the shift mode at 40 ns (scripts/scan_enable_timing.tcl
+# and the shift constraints), so the flow times it for hold only. At the slice's global route its 66 endpoints
+# had been the worst of the functional setup paths (-1.145 ns), and repair had spent its moves on them.
+proc time_scan_enable_for_hold {} {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Read the constraints again once the tree is built, so that port budgets count from the registers' mean arrival
@@ -93,6 +102,7 @@ proc reload_constraints_after_tree {} {
   unset_output_delay [all_outputs]
   read_sdc $::env(FUNC_SDC)
   unset_case_analysis [get_ports scan_en]
+  time_scan_enable_for_hold
 }
 
 # Print the worst slacks of a stage

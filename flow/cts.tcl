@@ -70,6 +70,14 @@ if {[file exists $::env(FLOW_DIR)/$design/clock.tcl]} {
 report_clock_skew -setup -corner slow > $reports/cts_skew.rpt
 report_stage_slack "cts before repair"
 
+# Useful skew at the clock gates whose registers miss setup, ahead of repair
+source $::env(FLOW_DIR)/clock_gates.tcl
+set gate_plan [delay_clock_gates sg13g2_buf_8 0.1 0.3 0.8 0.5]
+detailed_placement
+estimate_parasitics -placement
+report_clock_gates $gate_plan
+report_stage_slack "cts after gate delays"
+
 # Repair setup, then hold at both corners with a small margin, because the SRAM inputs need hold at the slow corner too
 # A setup margin of 0.3 ns, because global routing took the placed slice from -0.14 to -1.9 ns before repair
 repair_design

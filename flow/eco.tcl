@@ -7,9 +7,6 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 set reports $out/reports
 
-# Rebuild the global routes, which the resizer reads for the nets it changes
-global_route -allow_congestion
-
 # Time the routed wires, extracted in a session of its own
 exec env EXTRACT_ODB=$out/10_route.odb EXTRACT_SPEF=$out/10_route.spef \
   openroad -exit -no_init $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
@@ -24,30 +21,124 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair on the extracted wires, with room from the fillers.
+# Take the fillers out, to give room to new and larger cells
+remove_fillers
+
+# The level's own clock balance on the extracted wires, where it has one. Legalize before inserting: the
+# placer crashed on the first buffer insertion of a session that had run no detailed placement (SIGFPE in
+# pointOffMacro).
+if {[file exists $::env(FLOW_DIR)/$design/eco_clock.tcl]} {
+  detailed_placement
+  source $::env(FLOW_DIR)/$design/eco_clock.tcl
+  detailed_placement
+}
+
+# The resizer cannot run on the routed database: reading the nets it changes from global routes it stopped on
+# a net in the top row of cells (RSZ-0074, its route found to one of two pins), and with placement estimates
+# for them beside the extracted wires it stopped with EST-0104. So this stage sizes by itself, on the extracted
+# wires, which stay valid for a net whose driver changes size: on each path within the margin, every driver of
+# the kit's sized families whose stage, cell and wire, takes more than a threshold moves one size up. Clock tree
+# cells and clock gates are left alone.
 # Sign-off's slow corner takes 12% more wire capacitance than this nominal extraction, which read 0.45 ns
 # worse on the slice, and its fast corner 12% less, so both repairs keep a margin.
-remove_fillers
-global_route -start_incremental
+proc next_size {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base size]} {
+    return ""
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet ${base}_*] {
+    if {[regexp "^${base}_(\[0-9\]+)\$" [get_name $cell] -> other] && $other > $size} {
+      lappend sizes $other
+    }
+  }
+  if {[llength $sizes] == 0} {
+    return ""
+  }
+  return ${base}_[lindex [lsort -integer $sizes] 0]
+}
 
-repair_design
-repair_timing -setup -setup_margin 0.45 -repair_tns 100 -skip_last_gasp -skip_buffering
-repair_timing -hold -hold_margin 0.05
+proc upsize_round {margin threshold} {
+  set chosen {}
+  foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    set points [get_property $path points]
+    for {set index 1} {$index < [llength $points] - 1} {incr index} {
+      set pin [get_property [lindex $points $index] pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      if {[regexp {^(clkbuf|clkleaf|delaybuf|clkgate_delay|clkdelay|eco_clkdelay)} $name]} continue
+      set master [get_property $inst ref_name]
+      if {[string match sg13g2_*lgcp* $master]} continue
+      set stage [expr {[get_property [lindex $points [expr {$index + 1}]] arrival] - \
+        [get_property [lindex $points [expr {$index - 1}]] arrival]}]
+      if {$stage < $threshold || [dict exists $chosen $name]} continue
+      set bigger [next_size $master]
+      if {$bigger ne ""} {
+        dict set chosen $name $bigger
+      }
+    }
+  }
+  dict for {name bigger} $chosen {
+    replace_cell [get_cells $name] [lindex [get_lib_cells $bigger] 0]
+  }
+  return [dict size $chosen]
+}
 
-# Legalize the new and resized cells around the unchanged ones
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName] && \
-    [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Legalize the new and resized cells around the unchanged ones, which stay where they are
+proc legalize_changed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && [lindex [dict get $::before $name] 2] eq [[$inst getMaster] getName] && \
+      [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+set sized 0
+for {set round 1} {$round <= 6} {incr round} {
+  set count [upsize_round 0.45 0.3]
+  incr sized $count
+  report_stage_slack "eco sizing round $round, $count cells one size up"
+  if {$count == 0} break
 }
+
+legalize_changed
+
+# Hold: a delay cell ahead of each endpoint that misses hold at either corner, with a margin
+set hold_cells 0
+foreach corner {fast slow} {
+  set pins {}
+  foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max 0.05] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
+    incr hold_cells
+  }
+}
+report_stage_slack "eco after $sized size changes and $hold_cells hold cells, new nets unextracted"
+
+# Legalize the new and resized cells around the unchanged ones
+legalize_changed
+check_placement
 
 # Reroute every net of a cell that is new, moved or resized
 set touched {}
@@ -69,13 +160,32 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
+# Guides for every net: the router keeps the wires of the nets that have them and routes the others
+global_route -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/eco_antennas.rpt
 
-# Fill the rows again
+# Fill the rows again, then repair antennas on the new routes as the routing stage does
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+  incr round
+  remove_fillers
+  # The global routes of this stage run over the routed nets and finish with congestion, which the diodes'
+  # reroute would mark in the guides and the router would refuse (DRT-0352)
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+  check_placement
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+puts "eco: $round rounds of antenna repair"
+check_antennas -report_file $reports/eco_antennas.rpt
 check_placement
+set drc_count 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set drc_count [llength [regexp -all -inline {violation type} [exec cat $reports/eco_drc.rpt]]]
+}
+puts "eco: $drc_count routing rule violations"
 
 write_db $out/11_eco.odb

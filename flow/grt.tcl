@@ -15,9 +15,10 @@ estimate_parasitics -global_routing
 report_stage_slack "grt before repair"
 
 # Repair on the routed estimates, because placement estimates miss the detours, and reroute only the nets
-# that legalizing moved. A full second route had moved other nets onto new detours and lost up to 1.5 ns.
-# Leave margin on slew and capacitance, because detailed routes of long nets came out up to 1.5 times their
-# global routes.
+# that legalizing moved. A full route after repair was tried twice: it read 0.9 ns better on one database
+# and 0.17 ns worse on the next, where it left a repaired path's inverter on a new, longer route, so the
+# remaining sizing goes to the ECO stage on extracted wires. Leave margin on slew and capacitance, because
+# detailed routes of long nets came out up to 1.5 times their global routes.
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement

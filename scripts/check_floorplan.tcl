@@ -109,10 +109,13 @@ if {$design eq "tap_slice"} {
     set lower_box [$lower getBBox]
     set north_gap [um [expr {[$core yMax] - [$upper_box yMax]}]]
     set west_gap [um [expr {[$upper_box xMin] - [$core xMin]}]]
+    set south_gap [um [expr {[$lower_box yMin] - [$core yMin]}]]
     set channel [um [expr {[$upper_box yMin] - [$lower_box yMax]}]]
     verdict "SRAMs stacked at the chain-input end" [expr {$north_gap >= 0 && $north_gap < 10 && abs($west_gap) < 0.5 && \
       [$upper_box xMin] == [$lower_box xMin]}] \
       [format "%.2f um below the core top, %.2f um from the west core edge" $north_gap $west_gap]
+    verdict "no rows under the lower SRAM" [expr {abs($south_gap) < 0.5}] \
+      [format "%.2f um above the core bottom" $south_gap]
     verdict "SRAM channel" [expr {$channel >= 2 * [um $halo] + 20 && $channel <= 200}] [format "%.2f um" $channel]
   }
   foreach sram $macros {

@@ -37,21 +37,26 @@ foreach sram [list $upper $lower] {
 }
 set store_registers [lsort -unique $store_registers]
 
-# Size the channel between the SRAMs for these nets on Metal3, the only long horizontal layer, at 0.42 um
-# tracks. The channel opens only to the east, so every net leaves through its mouth. Global routing keeps 85%
-# of Metal3 and the nets may take 60% of that, which leaves the rest to the store registers in the channel.
+# The channel must carry these nets on Metal3, the only long horizontal layer, at 0.42 um tracks. The channel
+# opens only to the east, so every net leaves through its mouth. Global routing keeps 85% of Metal3 and the nets
+# may take 60% of that, which leaves the rest to the store registers in the channel.
 set tracks [expr {$channel_nets / 0.85 / 0.6}]
-set channel [expr {ceil(($tracks * 0.42 + 2 * $halo) / $row) * $row}]
-puts [format "macros: %d SRAM nets, %d store registers, channel %.2f um" $channel_nets [llength $store_registers] $channel]
+set needed [expr {ceil(($tracks * 0.42 + 2 * $halo) / $row) * $row}]
 
-# Stack the pair at the chain-input end of the north edge, upper R0 and lower MX, so that both pin rows face
-# the channel
+# Stack the pair at the chain-input end, the upper SRAM R0 against the core's north edge and the lower one MX
+# against its south edge, so that both pin rows face the channel between them. A row strip left under the lower
+# SRAM (42 um at a channel of the needed width) drew logic that could leave only east along the strip: two
+# thirds of the slice's global-route overflow lay over the lower SRAM and in that strip, and the worst setup
+# path crossed it three times.
 set x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set upper_y [expr {$core_y + floor(($core_top - $sram_height - $core_y) / $row) * $row}]
-set lower_y [expr {$upper_y - $channel - $sram_height}]
-require {$lower_y - $core_y > 2 * $halo} "no room below the SRAM pair"
+set lower_y $core_y
+set channel [expr {$upper_y - $lower_y - $sram_height}]
+puts [format "macros: %d SRAM nets, %d store registers, channel %.2f um against %.2f um needed" \
+  $channel_nets [llength $store_registers] $channel $needed]
+require {$channel >= $needed} "the SRAM channel is narrower than its nets need"
 place_macro -macro_name [$upper getName] -location [list $x $upper_y] -orientation R0
 place_macro -macro_name [$lower getName] -location [list $x $lower_y] -orientation MX
 puts [format "macros: SRAMs at x %.2f, y %.2f (R0) and %.2f (MX)" $x $upper_y $lower_y]
