@@ -140,28 +140,21 @@ report_stage_slack "eco after $sized size changes and $hold_cells hold cells, ne
 legalize_changed
 check_placement
 
-# Reroute every net of a cell that is new, moved or resized
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
+# Route every signal net again on fresh global routes. Rerouting only the 166 nets of changed cells inside the
+# routed slice detoured them around the other nets' wires (11 mm more wire, one 107 um net routed at 1,122 um),
+# and the slice went from -1.584 ns to -2.336 ns after this stage.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "eco: [dict size $touched] nets rerouted"
-# Guides for every net: the router keeps the wires of the nets that have them and routes the others
-global_route -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
+puts "eco: $rerouted nets rerouted"
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt -allow_congestion \
+  -critical_nets_percentage 10
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill the rows again, then repair antennas on the new routes as the routing stage does
@@ -171,7 +164,7 @@ set round 0
 while {[check_antennas] > 0 && $round < 3} {
   incr round
   remove_fillers
-  # The global routes of this stage run over the routed nets and finish with congestion, which the diodes'
+  # The global routes of this stage finish with congestion, as at global route, which the diodes'
   # reroute would mark in the guides and the router would refuse (DRT-0352)
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
   check_placement
