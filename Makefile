@@ -377,15 +377,18 @@ ports-slice ports-top: ports-%:
 	  grep '^ports:' $(DIR_$(LEVEL_$*))/reports/ports_$(PORTS_STAGE).txt; exit $$status
 .PHONY: growth-slice growth-top ports-slice ports-top
 
-# Full sign-off: both levels to GDS, the command on each, then the project's own checks
-signoff: final-slice abstract-slice final-top
-	-TMPDIR=/tmp $(SIGNOFF) run signoff/tap_slice.toml -j $(SIGNOFF_JOBS)
-	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq.toml -j $(SIGNOFF_JOBS)
+# Full sign-off: both levels to GDS, the command on each, then the project's own checks. With make -j2 the
+# slice's sign-off runs while the top is built.
+signoff: signoff-slice signoff-top
 	-$(MAKE) flat-timing
 	-$(MAKE) scan-sim-slice scan-sim-top xsim-slice xsim-top
 	$(MAKE) targets
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff
+signoff-slice: final-slice abstract-slice
+	-TMPDIR=/tmp $(SIGNOFF) run signoff/tap_slice.toml -j $(SIGNOFF_JOBS)
+signoff-top: final-top
+	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq.toml -j $(SIGNOFF_JOBS)
+.PHONY: signoff signoff-slice signoff-top
 
 # Targets that the sign-off command does not measure, from the final databases and the other checks
 targets:

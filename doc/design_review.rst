@@ -182,8 +182,8 @@ stacked at the chain-input end, and worked its cases.
    * - F2
      - Over the core less the SRAMs the slice is at 54%, but the channel holds few cells, so the logic east of and below the pair is at 69 to 80%.
      - serious
-     - None in the outline: the specification defines utilization over the core less the SRAMs, and the channel is core. The risk is routability, which global routing judged (2,901 overflows against 2,298 side by side) and detailed routing of the slice must confirm.
-     - runs ``slice-stack-west`` and ``slice-third``
+     - None in the outline: the specification defines utilization over the core less the SRAMs, and the channel is core. The risk was routability. With the lower SRAM against the core's south edge the channel is 188 um and holds logic too, and the slice routes globally with 3 to 6 overflows against 2,901, and in detail with no rule violation.
+     - runs ``slice-stack-west``, ``slice-flush`` and ``slice-fourth``
    * - F3
      - The outline was stated three ways (stacked slice, side-by-side top table, three-tap freeze table).
      - serious
@@ -202,8 +202,8 @@ stacked at the chain-input end, and worked its cases.
    * - F6
      - The read data registers beside pins spread over 703 um leave up to 700 um of wire in stage 14, which already missed.
      - moderate
-     - Open. Delaying the gated branch of the product registers, whose outputs have about 2.9 ns of slack in stage 15, was tried at global route and stopped the flow (EST-0104), so it was taken out again.
-     - run ``slice-third`` (runs/)
+     - The gated branch of the product registers, whose outputs have about 2.5 ns of slack in stage 15, gets five delay buffers ahead of its clock gate at the tree stage, before repair (``flow/clock_gates.tcl``; at global route the step had stopped the flow with EST-0104). The product registers are no longer among the worst paths at the tree stage. The read data registers' long wires remain on the worst routed paths, listed in signoff/pending.
+     - run ``slice-fourth`` (runs/)
    * - F7
      - The partial-sum pins of facing slices are about 700 um apart along the spine, not at the same x.
      - minor
@@ -217,8 +217,8 @@ stacked at the chain-input end, and worked its cases.
    * - F9
      - The clock check added one mean slice latency to each slice pin, where the slice's registers spread over 0.2 ns.
      - minor
-     - Open. Balancing each slice's pin on global-route wires was written with the gated-branch step and taken out with it. Flat timing reports every register pair across the boundary.
-     - ``make flat-timing``
+     - The top's tree stage now measures each slice's registers (pin arrival plus the slice's mean latency) against the spine's mean and puts delay buffers ahead of each slice's clock pin: -0.43 to -0.38 ns before, -0.04 to +0.01 ns after. The ECO stage measures again on extracted wires. The spread inside a slice is not modelled by the mean; flat timing reports every register pair across the boundary.
+     - run ``top-fourth``, ``make flat-timing``
    * - F10
      - The specification still spoke of a spare loop cycle, which the shift stage now uses.
      - minor
@@ -227,5 +227,5 @@ stacked at the chain-input end, and worked its cases.
    * - F11
      - The channel was sized for the 148 nets at the SRAM pins, where about 110 cross its mouth once the lane multiplexers sit in the channel.
      - minor
-     - None in this freeze: the larger channel leaves room for the store registers and was judged at global route. A smaller channel would give about 30 um back to the logic.
-     - run ``slice-stack-west``
+     - The channel is now what the two SRAMs against both core edges leave, 188 um, and it holds logic beside the store registers; the rows that a channel sized to the nets had left under the lower SRAM caused two thirds of the overflow.
+     - runs ``slice-stack-west`` and ``slice-flush``

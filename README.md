@@ -91,7 +91,7 @@ top, and the slice abstract that the top reads.
 The whole design, from a clean checkout to GDS, the sign-off runs of both
 levels and the project's own checks:
 
-    make signoff
+    make -j2 signoff
 
 It builds the slice (`make final-slice`), its views (`make abstract-slice`,
 one corner a session), the top (`make final-top`), then runs `signoff run`
