@@ -195,10 +195,10 @@ accumulates in one cycle.
      - rotator products; squares of the error lane's y; vectoring of y, iterations 0 and 1
    * - 4
      - top
-     - rotated symbols z of both lanes; squared magnitude; vectoring iterations 2 to 4
+     - rotated symbols z of both lanes; squared magnitude; vectoring iterations 2 and 3
    * - 5
      - top
-     - ring decision and the ring's parameters; vectoring iterations 5 and 6
+     - ring decision and the ring's parameters; vectoring iterations 4 to 6
    * - 6
      - top
      - vectoring iterations 7 to 9, angle of the error lane's z
@@ -273,7 +273,7 @@ both parts:
     else:            v_real -= v_imag >>> i;  v_imag += v_real >>> i;  acc -= T_i
 
 with T = 2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5. Iterations 0 and 1 run
-in stage 3, 2 to 4 in stage 4, 5 and 6 in stage 5, and 7 to 9 in stage 6,
+in stage 3, 2 and 3 in stage 4, 4 to 6 in stage 5, and 7 to 9 in stage 6,
 which registers the angle of z
 
     A = ((acc + 8 - 64 * p_L) >>> 4) mod 1024
@@ -282,7 +282,10 @@ where p_L is the 8-bit table index of the error lane's phase. Stage 4 turns
 iteration 2 by the sign of its register and forms both results of iteration 3
 directly from the register, each as one exact sum
 (``X - (Y >> 3) = (8X - Y + 7) >> 3``, ``X + (Y >> 3) = (8X + Y) >> 3``),
-which the turn of iteration 3 picks; iteration 4 follows. Stage 6 adds the
+which the turn of iteration 3 picks. Iteration 4 moved to stage 5 after the
+routed top of the fourth pass missed setup by 0.23 ns in stage 4, where stage
+5 had 2.51 ns to spare (run ``top-fourth``); the turn of iteration 4 is the
+sign of the stage register. Stage 6 adds the
 registered turns, the rounding and the lane phase once, forms the four sums
 with the turns of iterations 8 and 9 beside the vector, and registers the one
 that the vector decides.

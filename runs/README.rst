@@ -1046,3 +1046,178 @@ With the step taken out, the slice's global-route stage of the landed flow
 with 2,883 overflows before repair. The worst paths still end at the product
 registers, and the antenna diodes added after repair took hold at the fast
 corner to -0.076 ns. Detailed routing was not started.
+
+Fourth pass
+-----------
+
+The fourth pass routes both levels of the two-tap design for the first time.
+Its runs were made on commits from 99e0b39 to 7bcb1c8, at 6 or 8 threads, in
+folders of their own; the release run is listed last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Placed WNS (ns)
+     - Tree WNS (ns)
+     - GRT overflow
+     - GRT WNS before / after repair (ns)
+     - Routed WNS before ECO, TNS (ns)
+   * - ``slice-stack-west`` routed
+     - slice
+     - detailed route, stopped
+     - -0.341
+     - -0.467
+     - 2,883
+     - -2.926 / -1.851
+     -
+   * - ``slice-gate-skew``
+     - slice
+     - global route
+     - -0.341
+     - -0.006
+     - 2,850
+     - -2.559 / -1.927
+     -
+   * - ``slice-flush``
+     - slice
+     - detailed route
+     - -0.101
+     - +0.135
+     - 6
+     - -0.779 / -2.037
+     - not extracted
+   * - ``slice-fourth``
+     - slice
+     - ECO, GDS
+     - +0.018
+     - +0.237
+     - 3
+     - -1.055 / -1.405
+     - -1.584, -8.56
+   * - ``top-fourth``
+     - top
+     - ECO
+     - -0.051
+     - -0.227
+     - 0
+     - -0.769 / -0.782
+     - -0.181, -0.77
+
+slice-stack-west routed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The landed third-pass slice (2,883 overflows) was given to detailed routing
+at 8 threads. After six iterations it still had 1,982 violations (13,365,
+6,070, 5,045, 2,310, 2,063, 1,982) and was stopped as not converging.
+
+slice-gate-skew
+~~~~~~~~~~~~~~~
+
+``flow/clock_gates.tcl`` gives a clock gate delay buffers at the tree stage,
+before repair, when its registers miss setup and the paths they launch have
+slack. On the third-pass floorplan::
+
+    clock: gate u_update\/u_product_gate\/u_cell, 82 registers at 1.419 ns, setup slack -0.915 ns in and 4.212 ns out, 5 delay buffers
+    clock: gate u_update\/u_product_gate\/u_cell now clocks its registers at 1.928 ns, setup slack -0.457 ns in
+    cts: setup WNS -0.006 ns, TNS -0.01 ns at slow, hold WNS 0.041 ns at fast, 0.164 ns at slow
+
+The tree stage went from -0.467 to -0.006 ns, but global routing still read
+-1.927 ns after repair. Its worst path zigzagged over 600 um: from a read
+data register at (575, 34) to (666, 257), back to (287, 234), to the south
+edge at (223, 11) and along it to (72, 11). The congestion map put two thirds
+of the 2,850 overflows over the lower SRAM and in the 42 um strip of rows
+below it (x 0 to 700 um, y 0 to 180 um), where the overflow read capacity 0:
+the strip's nets could leave only along the strip, and with Metal2 to Metal4
+as the slice's signal layers nothing crosses an SRAM.
+
+slice-flush
+~~~~~~~~~~~
+
+The lower SRAM goes against the core's south edge (``flow/tap_slice/macros.tcl``),
+which removes the strip and widens the channel to 188.11 um against the
+143.64 um that its nets need::
+
+    macros: 148 SRAM nets, 74 store registers, channel 188.11 um against 143.64 um needed
+    macros: SRAMs at x 5.28, y 332.64 (R0) and 7.56 (MX)
+
+Global overflow fell from 2,850 to 6, and detailed routing converged to no
+violation. Global-route slack read -0.779 ns before repair and -2.037 ns
+after it. A fresh global route of the repaired database read -1.145 ns, and
+sorting its 144 failing endpoints by start showed the cause of most of the
+loss: 66 start at ``scan_en``, which the flow timed for setup within the
+mission clock, 15 at ``rst_n`` (-0.567 ns, a ``nor3_1`` driving 0.07 pF), and
+the worst register path was -0.49 ns. This run's routed database was
+overwritten by a build with the previous scripts before it was extracted, so
+it has no routed figure.
+
+slice-fourth
+~~~~~~~~~~~~
+
+The flow now times ``scan_en`` for hold only (doc/constraints.rst). A full
+second global route after repair was tried once and read -1.571 ns against
+-1.405 ns for the incremental routes (it left a repaired path's ``inv_1`` on a
+longer route), so the incremental routes stay::
+
+    place: 20104 cells, 228789 um2, 11.38 um2 per cell, 60.4% of the core less the macros
+    place: setup WNS 0.018 ns, TNS 0.00 ns at slow, hold WNS -0.258 ns at fast
+    cts: setup WNS 0.237 ns, TNS 0.00 ns at slow, hold WNS 0.040 ns at fast, 0.052 ns at slow
+    grt: setup WNS -1.405 ns, TNS -13.17 ns at slow, hold WNS 0.062 ns at fast, 0.079 ns at slow
+    route: 2 rounds of antenna repair on the detailed routes
+    route: 0 routing rule violations
+    eco before repair: setup WNS -1.584 ns, TNS -8.56 ns at slow, hold WNS -0.024 ns at fast, -0.050 ns at slow
+
+The ECO stage's resizer could not run on the routed database. Reading the
+nets it changes from global routes it stopped on a net in the top row of
+cells::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_34537_/Q' and net 'coefficient_imag\[17\]' at grid (968400, 464400): found route to 1 pins, expected 2
+
+and with placement estimates for those nets beside the extracted wires it
+stopped with EST-0104 (inconsistent parasitics state). Leaving that net and
+its driver untouched (``set_dont_touch``) did not help: the same error came
+back nine times. The stage now sizes by itself on the extracted wires: on
+each path within 0.45 ns of failing, each driver whose stage takes more than
+0.3 ns goes one size up, in rounds, and each endpoint that misses hold gets a
+delay cell::
+
+    eco sizing round 1, 65 cells one size up: setup WNS -0.940 ns, TNS -3.01 ns at slow, hold WNS -0.024 ns at fast, -0.050 ns at slow
+    eco sizing round 2, 11 cells one size up: setup WNS -0.828 ns, TNS -2.46 ns at slow, hold WNS -0.024 ns at fast, -0.050 ns at slow
+    eco after 81 size changes and 12 hold cells, new nets unextracted: setup WNS -0.828 ns, TNS -2.48 ns at slow, hold WNS 0.023 ns at fast, 0.051 ns at slow
+
+Rerouting only the 166 nets of the changed cells, inside the routed slice,
+detoured them around the other nets' wires: 11 mm more wire, one 107 um net
+routed at 1,122 um, and the final stage read -2.336 ns. The stage now
+reroutes every signal net on fresh global routes.
+
+top-fourth
+~~~~~~~~~~
+
+The top on an abstract of ``slice-fourth``'s routed database, before its ECO.
+The slice's registers came out 0.38 to 0.43 ns before the spine's at the tree
+stage, because the tree builder sees a slice's clock pin as one sink and not
+the 1.43 ns inside it. ``flow/jaluit_eq/clock.tcl`` now puts delay buffers
+ahead of each slice's clock pin::
+
+    clock: u_slice0 before pin at 1.608 ns, registers at 3.037 ns, -0.428 ns from the spine's mean 3.465 ns
+    clock: u_slice0 gets 4 delay buffers
+    clock: u_slice0 after pin at 2.017 ns, registers at 3.446 ns, -0.017 ns from the spine's mean 3.463 ns
+    clock: u_slice1 after pin at 1.989 ns, registers at 3.418 ns, -0.044 ns from the spine's mean 3.463 ns
+    cts: setup WNS -0.227 ns, TNS -0.77 ns at slow, hold WNS 0.040 ns at fast, 0.163 ns at slow
+    grt: setup WNS -0.782 ns, TNS -11.45 ns at slow, hold WNS 0.051 ns at fast, 0.221 ns at slow
+    route: 0 routing rule violations
+    eco before repair: setup WNS -0.181 ns, TNS -0.77 ns at slow, hold WNS 0.045 ns at fast, 0.202 ns at slow
+
+On the extracted wires two slices were early again, and the ECO's clock step
+measured and balanced them::
+
+    eco: u_slice1 registers -0.293 ns from the spine's mean 3.438 ns, 3 delay buffers
+    eco: u_slice3 registers -0.255 ns from the spine's mean 3.438 ns, 3 delay buffers
+    eco: u_slice1 registers now -0.002 ns from the spine's mean, on estimates for the new nets
+
+The spine's registers sit 3.4 ns after the clock pin: the tree builder put
+17 delay buffers at the root of the register tree, and the cause was not
+traced in this pass. The long insertion costs the spine OCV derating on its
+unshared branches and is open.
