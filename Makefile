@@ -385,9 +385,9 @@ signoff: signoff-slice signoff-top
 	$(MAKE) targets
 SIGNOFF_JOBS ?= 4
 signoff-slice: final-slice abstract-slice
-	-TMPDIR=/tmp $(SIGNOFF) run signoff/tap_slice.toml -j $(SIGNOFF_JOBS)
+	-TMPDIR=/tmp $(SIGNOFF) run signoff/tap_slice.toml -j $(SIGNOFF_JOBS) --record
 signoff-top: final-top
-	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq.toml -j $(SIGNOFF_JOBS)
+	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq.toml -j $(SIGNOFF_JOBS) --record
 .PHONY: signoff signoff-slice signoff-top
 
 # Targets that the sign-off command does not measure, from the final databases and the other checks
