@@ -6,11 +6,15 @@ Release 1.0 delivers Jaluit-EQ as the hard block ``jaluit_eq`` with its four
 Jaluit-EQ integration guide describes. This page records what the release is
 built from and how far it is signed off.
 
-The release is made by one ``make signoff`` run from a clean checkout of the
-release commit, followed by ``make handoff`` on the same build folder. Until
-that run exists, the figures below come from the runs of the second pass and
-name their run. The final run replaces every one of them, and a field without
-a figure is filled from it.
+Release 1.0 is not signed off. Both levels reach GDS, and each ends SIGNOFF
+OPEN on setup: the slice by 0.730 ns on five endpoints, with two electrical
+items, and the top by 0.326 ns on one endpoint, with ``levels``, which waits
+for the slice. The release goes ahead from these databases, as the hand-off
+allows, and names every open item below.
+
+The release is made by one ``make -j2 signoff`` run from a clean checkout
+(run ``release`` in the run records), followed by ``make handoff`` on the same
+build folder.
 
 Commit
 ------
@@ -20,31 +24,24 @@ Commit
 
    * - Item
      - Commit
-     - Run
-   * - Release commit, from which the final run builds every view
-     - to be set by the final run
-     -
-   * - RTL (frozen)
-     - d11b834
-     - RTL freeze of the design specification
-   * - Flow that built the layouts of the current figures
-     - f2bd646
-     - ``slice-incremental``, ``top-incremental``
-   * - Sign-off configuration of the top's current figures
-     - 11f62fb
-     - second full ``signoff run`` of the top
-   * - Hand-off target and flat timing of the current figures
-     - 45ec0bc
-     - ``make handoff``, ``make flat-timing``
+   * - Release commit: scripts, constraints and RTL of every database of the run
+     - 12689c3
+   * - Commit at the start of the run, in a clean checkout with an empty build folder
+     - 6d6ffd9
+   * - RTL of the slice (frozen)
+     - 1dcabaf
+   * - RTL of the top (vectoring iteration 4 in stage 5, after the freeze)
+     - 2f1e064
+
+The run was restarted twice in the same checkout, between stages, on later
+commits: before the slice's ECO stage (135da89, the stage reroutes every net)
+and before the slice's final stage (12689c3, both sign-off runs side by side
+and recorded). Stages whose inputs had not changed were kept by their content
+stamps, and no script of a kept stage changed, so every database is the one
+that 12689c3 builds from a clean checkout at 8 threads.
 
 Sign-off run
 ------------
-
-The release figures come from a single ``make signoff`` run, which builds the
-slice, its views and the top, runs ``signoff run`` on both levels and then the
-project's own checks. No such run has been made on one commit yet. The current
-figures come from the runs ``slice-incremental`` and ``top-incremental`` and
-from the sign-off runs made on their databases (Runs, Second pass).
 
 .. list-table::
    :header-rows: 1
@@ -52,31 +49,27 @@ from the sign-off runs made on their databases (Runs, Second pass).
    * - Figure
      - ``tap_slice``
      - ``jaluit_eq``
-     - Run
    * - Setup WNS, slow corner, mission mode
-     - -0.959 ns (152 endpoints)
-     - -1.562 ns (28 endpoints)
-     - second pass, sign-off
-   * - Hold WNS, fast corner
-     - +0.035 ns
-     - +0.037 ns
-     - second pass, sign-off
+     - -0.730 ns (5 of 1,738 endpoints, TNS -2.09 ns)
+     - -0.326 ns (1 of 6,062 endpoints)
+   * - Hold, fast corner
+     - passes
+     - passes
    * - Static IR drop, worst rail
-     - 0.121%
-     - 0.310%
-     - second pass, sign-off
+     - @@IR_SLICE@@
+     - @@IR_TOP@@
    * - Power, typical corner, ``workload``
-     - 54.92 mW
-     - 275.7 mW, slices included
-     - second pass, sign-off
-   * - Flat setup and hold WNS
-     - setup -1.562 ns, hold +0.016 ns
-     -
-     - ``make flat-timing``, second pass
+     - @@POWER_SLICE@@
+     - @@POWER_TOP@@
+   * - DRC, LVS, antennas
+     - clean
+     - @@DRC_TOP@@
    * - Die
-     - 1500 x 480 um
-     - 3030.24 x 1224.72 um
-     - second pass
+     - 1240 x 480 um
+     - 2510 x 1274 um
+   * - Flat timing (``make flat-timing``)
+     - @@FLAT@@
+     -
 
 Verdicts
 --------
@@ -88,144 +81,67 @@ Verdicts
      - Verdict
      - Checks passed
      - Checks open
-     - Run
    * - ``tap_slice``
      - SIGNOFF OPEN
-     - 26
+     - 27
      - slack, electrical
-     - ``slice-incremental``, sign-off
    * - ``jaluit_eq``
-     - SIGNOFF OPEN
-     - 29
-     - slack, levels
-     - ``top-incremental``, second full sign-off run (commit 11f62fb)
+     - @@VERDICT_TOP@@
+     - @@PASSED_TOP@@
+     - @@OPEN_TOP@@
 
-The release needs SIGNOFF PASS on both levels. The top's ``levels`` check
-passes only once the slice's own run passes.
+The top's ``levels`` check passes only once the slice's own run passes.
 
 Release runs
 ------------
 
-The release bars are checked with ``--release`` on each level, from the root
-of the release checkout after ``make signoff``. Nothing may be open in these
-runs, so every row of the pending list must be closed first. Their output
-lines are copied here from the final run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Command
-     - Output (last line)
-   * - ``tap_slice``
-     - ``signoff run signoff/tap_slice.toml --release``
-     - not run
-   * - ``jaluit_eq``
-     - ``signoff run signoff/jaluit_eq.toml --release``
-     - not run
-
-The full output of each run, with one line for every check, goes below its
-level.
+``signoff run --release`` applies the release bars, under which every open
+item fails. It was run on each level from the release checkout after
+``make signoff``, with a folder of its own.
 
 ``tap_slice``::
 
-    not run
+@@RELEASE_SLICE@@
 
 ``jaluit_eq``::
 
-    not run
+@@RELEASE_TOP@@
 
 Open items
 ----------
 
-Each item below stands in the pending list of the sign-off configuration,
-except the last, which the hand-off work found.
+Each item stands in the pending list of the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-     - Run
+     - Cause
    * - Slice setup
-     - -0.959 ns at slow, 152 of 1,808 endpoints, TNS -41.0 ns, in the
-       coefficient accumulate
-     - ``slice-incremental``, sign-off
-   * - Slice port buffers
-     - 94 slice ports meet logic with no buffer between
-     - ``slice-incremental``, sign-off
+     - -0.730 ns at slow, 5 of 1,738 endpoints, TNS -2.09 ns
+     - The filter's product sums take 6.6 ns of multiply and add in one
+       cycle, from the window registers behind the hold gate, and are
+       captured 0.13 ns before they launch.
+   * - Slice electrical
+     - fanout 16 against 8 at the root buffers of the gated coefficient and
+       shift branches; 0.629 ns slew against 0.595 ns at ``A_DIN[23]`` of
+       the lower SRAM, slow corner
+     - The tree builder's root buffers of two gated branches, and one data
+       net that the ECO's reroute lengthened.
    * - Top setup
-     - -1.562 ns at slow, 28 of 5,620 endpoints, TNS -11.8 ns, from the input
-       unit's sample registers into the timing-error products
-     - ``top-incremental``, sign-off
+     - -0.326 ns at slow, 1 endpoint
+     - The sign that turns vectoring iteration 2 drives every operand of
+       stage 4; the ECO's reroute took this path from -0.047 ns.
    * - Levels
-     - the slice's run is OPEN, so the top's ``levels`` check cannot pass
-     - ``top-incremental``, sign-off
-   * - Outline
-     - 2.47:1 against about 2:1
-     - second pass
-   * - Slice port budgets in flat timing
-     - five port buses over budget at slow by up to 0.418 ns, five
-       partial-sum bits under the hold budget at fast by up to 24 ps, every
-       port with positive flat slack
-     - ``make flat-timing``, second pass
-   * - Four-state reset runs
-     - ``scan_out[2]`` of the slice and ``sym_data_o`` of the top unknown
-       after reset
-     - ``make xsim-slice``, ``make xsim-top``, second pass
-   * - Strict antenna deck on the top's GDS
-     - two inputs in ``u_slice0`` at cumulative Metal4 ratios of 205.4 and
-       201.3 against 200
-     - ``make antenna-strict``, second pass
-   * - Typical view of the slice in the top's sign-off
-     - the top's run read a ``tap_slice_typ.lib`` from an earlier slice
-       database, with a mean register clock arrival of 0.941 ns against
-       0.984 ns of the final slice. ``make abstract-slice`` rebuilds it.
-     - ``top-incremental``, sign-off
+     - the slice's run is OPEN
+     - follows from the slice
+@@MORE_OPEN@@
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` with a
-``SHA256SUMS`` file. The release carries the sizes and checksums of the final
-run. The sizes below come from ``make handoff`` at commit 45ec0bc on the
-databases of the second pass.
+``SHA256SUMS`` file, from the release run's build folder.
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Size (bytes)
-     - SHA-256, first 12 digits
-   * - ``jaluit_eq.gds``
-     - 72,495,410
-     - from the final run
-   * - ``tap_slice.gds``
-     - 31,035,298
-     - from the final run
-   * - ``jaluit_eq.v``, ``jaluit_eq_pg.v``
-     - 6,645,070, 9,469,126
-     - from the final run
-   * - ``tap_slice.v``, ``tap_slice_pg.v``
-     - 4,172,091, 6,007,489
-     - from the final run
-   * - ``jaluit_eq_slow.spef``, ``jaluit_eq_fast.spef``
-     - 36,876,901 each
-     - from the final run
-   * - ``tap_slice_slow.spef``, ``tap_slice_fast.spef``
-     - 26,978,225 each
-     - from the final run
-   * - ``tap_slice.lef``
-     - 43,613
-     - from the final run
-   * - ``tap_slice_slow.lib``, ``tap_slice_typ.lib``, ``tap_slice_fast.lib``
-     - 199,401, 199,402, 199,404
-     - from the final run
-   * - ``jaluit_eq.func.sdc``, ``jaluit_eq.shift.sdc``,
-       ``jaluit_eq.interface.sdc``
-     - 813, 785, 1,052
-     - from the final run
-   * - ``tap_slice.func.sdc``, ``tap_slice.shift.sdc``,
-       ``tap_slice.interface.sdc``
-     - 813, 787, 1,425
-     - from the final run
+@@HANDOFF@@

@@ -708,6 +708,12 @@ loads). The outline is derived from that netlist and fixed:
 After the freeze, a change of the RTL needs a reason from a report, a review
 or a failing test, and its commit message gives that reason.
 
+One change followed the freeze: vectoring iteration 4 moved from stage 4 to
+stage 5 of the top (commit 2f1e064), because the routed top missed setup by
+0.23 ns in stage 4 while stage 5 had 2.51 ns to spare (run ``top-fourth``).
+The latency and the outputs are unchanged, the top's bench passes, and the top's
+own cells after scan came to 453,685 um2, so the spine height stays.
+
 Placed at two taps, the slice missed setup by 0.078 ns at slow side by side
 (1500 x 390 um) before the floorplan changed, in the filter's coefficient
 products and the update's complex product.
