@@ -7,20 +7,24 @@ in the chip as a macro, feed its supplies on TopMetal2, and time it with the
 netlists and SPEF of both levels. This guide gives what the chip must provide
 at the block's boundary and which views you receive.
 
-The figures are provisional. Unless a table says otherwise, they come from the
-routed databases of runs ``slice-incremental`` and ``top-incremental`` (Runs,
-Second pass), from the sign-off runs of both levels on those databases (the
-top's second full run at commit 11f62fb), and from ``make flat-timing`` and
-``make handoff`` on the same databases at commit 45ec0bc. The next full run
-replaces every figure. The functional behaviour of the ports is in the
+The figures come from the release run, one ``make -j2 signoff`` from a clean
+checkout of commit 12689c3. This run builds both levels, signs off each level
+on its final database and then runs ``make flat-timing`` on the same
+databases. The outline, pins and supplies are measured on the top's database
+after its power grid stage, where pins and straps are final. Every table
+names the run of its figures. The figures remain provisional until both
+levels are signed off. The functional behaviour of the ports is in the
 Jaluit-EQ interface.
 
 Outline
 -------
 
-The outline is 3030.24 x 1224.72 um, with its origin at the lower left corner.
+The outline is 2510.4 x 1273.86 um, with its origin at the lower left corner.
 The GDS cell ``jaluit_eq`` has the same origin, so you place it with the
-outline's corner at the chosen point. Every slice is 1500 x 480 um.
+outline's corner at the chosen point. Every slice is 1240 x 480 um and
+contains its two SRAMs stacked at its west end. The lower row is placed R180,
+so the SRAMs of ``u_slice3`` and ``u_slice2`` lie at the east end of their
+instances. The slices of each row are 29.6 um apart.
 
 .. list-table::
    :header-rows: 1
@@ -29,19 +33,19 @@ outline's corner at the chosen point. Every slice is 1500 x 480 um.
      - Origin of its outline (um)
      - Orientation
    * - ``u_slice0``
-     - 0, 744.72
+     - 0, 793.86
      - R0
    * - ``u_slice1``
-     - 1529.76, 744.72
+     - 1269.6, 793.86
      - R0
    * - ``u_slice3``
-     - 0, 0
+     - 0.32, 0
      - R180
    * - ``u_slice2``
-     - 1529.76, 0
+     - 1269.92, 0
      - R180
 
-The top's own logic sits in the spine between the two rows (y 480 to 744.72).
+The top's own logic sits in the spine between the two rows (y 480 to 793.86).
 The spine's standard-cell rows run to the west and east edges, so the wells
 and implants of the cells at the row ends reach up to 0.27 um beyond the
 outline on NWell, Activ and pSD. Keep the chip's own cells at the kit's well
@@ -71,19 +75,19 @@ edge, with the lowest bit first in every bus.
        ``fe_valid_i``
      - Metal3, Metal5
      - 1.26
-     - y 555.24, y 668.64
+     - y 579.60, y 693.00
    * - East
      - ``sym_data_o[39:0]``, ``sym_tag_o[1:0]``, ``sym_valid_o``
      - Metal3, Metal5
      - 2.52
-     - y 558.18, y 664.02
+     - y 582.96, y 688.80
    * - South
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - Metal2, Metal4
      - 0.48
-     - x 1504.80, x 1524.96
+     - x 1244.64, x 1264.80
 
-The south pins sit in the 29.76 um channel between ``u_slice3`` and
+The south pins sit in the 29.6 um channel between ``u_slice3`` and
 ``u_slice2``. The block uses Metal1 to Metal5 for its signals and TopMetal1 and
 TopMetal2 for its grid, so route nothing of the chip over it.
 
@@ -106,16 +110,17 @@ width of the block.
      - y 10.0, y 1219.6
      - 75.6
    * - VDD
-     - 16
-     - y 47.8, y 1181.8
+     - 17
+     - y 47.8, y 1257.4
      - 75.6
 
 TopMetal2 is the top layer of the kit, so the chip's grid can reach the block
 only where these straps end at the west and east edges. Continue them there
 with TopMetal2 straps of the chip's grid at the same height and width, and
 feed those from the chip's TopMetal1. Inside, the block's TopMetal2 lands on
-the top's TopMetal1 straps over the spine and on the slices' TopMetal1 supply
-pins (vertical, 4 um wide, 75.6 um pitch).
+the top's TopMetal1 straps over the spine, on one strap of each net in the
+channel between the slices, and on the slices' TopMetal1 supply pins
+(vertical, 4 um wide, 75.6 um pitch).
 
 The static IR-drop budget is 3% of VDD, 1.5% for each level. Sign-off computes
 the drop with ideal supplies at the block's own pins, so the drop of the chip's
@@ -132,64 +137,36 @@ what the chip allots.
      - Run
    * - ``tap_slice``
      - 1.5%
-     - 0.121% (1.45 mV)
-     - 0.099% (1.19 mV)
-     - ``slice-incremental``, sign-off
-   * - ``jaluit_eq``, own logic
-     - 1.5%
-     - 0.244% (2.93 mV)
-     - 0.310% (3.72 mV)
-     - ``top-incremental``, sign-off
-   * - Both levels, worst rail
-     - 3%
-     - 0.365%
-     - 0.409%
-     -
+     - 0.792% (9.51 mV)
+     - 0.109% (1.30 mV)
+     - release run, sign-off of ``tap_slice``
+
+The drop of the top's own logic, and so the sum of both levels, is not yet
+measured on this build.
 
 Clock
 -----
 
-``clk`` enters at the south pin at x 1504.80 um on Metal2. The top's tree
+``clk`` enters at the south pin at x 1244.64 um on Metal2. The top's tree
 drives the top's own registers and the four slices' clock pins, and each slice
 has its own tree behind its pin. Drive ``clk`` with the same strength as the
 data inputs (``sg13g2_buf_4`` in the constraints) and balance your tree to the
-block's insertion delay below.
+block's insertion delay, the clock arrival at its registers.
 
-The table gives the clock arrival at the registers, measured from the ``clk``
-pin in flat timing on sign-off's parasitics, midway between early and late
-arrival at each register. The typical corner comes from the top's sign-off
-clock check, which reports the top's own registers only.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Top's registers, mean (min to max) (ns)
-     - Slice registers, means of the four slices (ns)
-     - Skew over all 6,075 clock pins (ns)
-     - Run
-   * - Slow (1.08 V, 125 C)
-     - 3.070 (2.889 to 3.231)
-     - 2.591 to 2.696
-     - 0.776
-     - flat timing, func
-   * - Typical (1.20 V, 25 C)
-     - 1.946
-     -
-     -
-     - ``top-incremental``, sign-off
-   * - Fast (1.32 V, -40 C)
-     - 1.340 (1.238 to 1.412)
-     - 1.145 to 1.207
-     - 0.343
-     - flat timing, func
+The clock arrival at the registers is measured from the ``clk`` pin in flat
+timing on sign-off's parasitics, midway between early and late arrival at each
+register. It is not yet measured on this build.
 
 The port budgets below count from the mean arrival at the top's registers, not
 from the ``clk`` pin. In the constraint files this is ``at_mean_arrival clk``,
 which the written SDC resolves to ``-reference_pin`` on the clock pin of a
-register at that mean. At the slow corner the slices' registers are clocked
-0.37 to 0.48 ns before the top's. This is inside the block and already counted
-in its timing.
+register at that mean. The top's clock tree sees each slice's clock pin as a
+single sink, although the slice has its own tree behind it. To avoid clocking
+the slices' registers early, the flow puts delay buffers ahead of each slice's
+clock pin until the slice's registers are level with the top's own. In the
+release run the tree stage placed three or four per slice, and the ECO stage
+added up to three more per slice after measuring on the extracted wires. What
+offset remains is inside the block and already counted in its timing.
 
 Port budgets
 ------------
@@ -236,11 +213,11 @@ and about 3.7 ns for the symbol outputs. The front end and the demapper must
 meet the remaining 4.7 and 3.3 ns on their side.
 
 ``rst_n`` and ``scan_en`` fan out to every register of the top and of the four
-slices through trees that cross the die. With the chip's 1.0 ns, ``rst_n``
-reaches the registers of ``u_slice0`` 3.66 ns after the clock, against the
-slice's own budget of 4.0 ns and with 0.25 ns of flat slack. The chip must
-therefore launch both from registers clocked by ``clk`` and placed next to the
-south edge, with no logic between. ``rst_n`` is a synchronous reset, active
+slices through trees that cross the die, and each slice allows them 4.0 ns
+after the clock at its own pins. Their flat delay to the slices' registers is
+not yet measured on this build. The chip must therefore launch both from
+registers clocked by ``clk`` and placed next to the south edge, with no logic
+between. ``rst_n`` is a synchronous reset, active
 low, and one cycle at 0 resets the whole design.
 
 ``scan_en`` must be held at 0 in mission mode and at 1 while the chains shift.
@@ -254,8 +231,9 @@ Scan
 The block has 20 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
 to 3 hold the top's own flops, and chains 4s to 4s+3 run through ``u_slice<s>``
 (slice chain 0 to 3 in order). The chains shift at 25 MHz (40 ns) with
-``scan_en`` at 1. Every flop is a scan flop, 6,059 in all, and the scan shift
-simulation flushes all of them (``make scan-sim-top``).
+``scan_en`` at 1. Every flop is a scan flop, 6,102 in all (2,806 in the top
+and 824 in each slice, release run). The scan shift simulation
+(``make scan-sim-top``) is not yet run on this build's netlists.
 
 .. list-table::
    :header-rows: 1
@@ -263,26 +241,26 @@ simulation flushes all of them (``make scan-sim-top``).
    * - Chains
      - Owner
      - Flops per chain
-   * - 0
+   * - 0, 2
      - top
-     - 646
-   * - 1, 2, 3
+     - 701
+   * - 1, 3
      - top
-     - 647
+     - 702
    * - 4 to 7
      - ``u_slice0``
-     - 217
+     - 206
    * - 8 to 11
      - ``u_slice1``
-     - 217
+     - 206
    * - 12 to 15
      - ``u_slice2``
-     - 217
+     - 206
    * - 16 to 19
      - ``u_slice3``
-     - 217
+     - 206
 
-One load or unload takes 647 shift cycles, so 25.9 us at 25 MHz. In scan shift
+One load or unload takes 702 shift cycles, so 28.1 us at 25 MHz. In scan shift
 the chip has 8.0 ns for ``scan_in`` after the clock and 8.0 ns for
 ``scan_out`` before the next clock, both counted from the mean clock arrival at
 the top's registers.
@@ -290,7 +268,7 @@ the top's registers.
 Power
 -----
 
-Sign-off computes 275.7 mW at the typical corner (1.20 V, 25 C) in mission
+Sign-off computes the power at the typical corner (1.20 V, 25 C) in mission
 mode, with the activity of the whole bench test ``workload``, 6,025 cycles at
 7.272 ns (43.8 us). It acquires over the ``echo`` channel and then runs about
 3,400 cycles of sustained sample words at two symbols per clock. The activity
@@ -302,105 +280,27 @@ comes from a simulation without cell delays, so glitch power is left out.
    * - Part
      - Power (mW)
      - Run
-   * - Four slices, 54.92 mW each from the slice's own run
-     - 219.66
-     - ``slice-incremental``, sign-off
-   * - Top's own logic, internal
-     - 34.32
-     - ``top-incremental``, sign-off
-   * - Top's own logic, switching
-     - 21.67
-     - ``top-incremental``, sign-off
-   * - Top's own logic, leakage
-     - 0.008
-     - ``top-incremental``, sign-off
-   * - Total
-     - 275.65
-     -
+   * - Four slices, 45.54 mW each from the slice's own run
+     - 182.14
+     - release run, sign-off of ``tap_slice``
 
-Of the top's own 56.0 mW, the clock tree takes 15.82 mW. Within each slice the
-two SRAMs take 16.67 mW.
+Within each slice the two SRAMs take 16.77 mW and the clock tree 6.54 mW. The
+power of the top's own logic, and so the block's total, is not yet measured on
+this build.
 
 Slice ports in the flat design
 ------------------------------
 
 ``make flat-timing`` times the top and its four slices flat on sign-off's
 netlists and parasitics, one session for each mode and corner. It writes one
-table with every slice port bit of every instance (960 bits, 3,840 rows over
-the four sessions): its budget and the SDC line that sets it, its delay outside
-the slice in the assembled design, the margin to the budget and the flat slack.
-It also writes the worst port of each port group and instance. The run
-records hold an excerpt (Runs, Flat port summary). The budgets are the slice's
-(Timing constraints, Slice budgets), one set for all four instances.
+table with every slice port bit of every instance: its budget and the SDC line
+that sets it, its delay outside the slice in the assembled design, the margin
+to the budget and the flat slack. It also writes the worst port of each port
+group and instance. The budgets are the slice's (Timing constraints, Slice
+budgets), one set for all four instances.
 
-Flat setup WNS is -1.562 ns at the slow corner, inside the top. Flat hold WNS
-is +0.016 ns at the fast corner. The table gives the worst instance of each
-port group in mission mode, run ``slice-incremental`` with ``top-incremental``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port group
-     - Budget, max (ns)
-     - Worst delay, slow (ns)
-     - Worst flat slack, slow (ns)
-     - Worst delay, fast (ns)
-     - Over budget
-   * - ``chain_*_i``
-     - 3.7
-     - 2.571 (``u_slice1``)
-     - 3.103
-     - 0.263
-     - none
-   * - ``chain_*_o``
-     - 3.7
-     - 2.553 (``u_slice1``)
-     - 3.103
-     - 0.168
-     - none
-   * - ``psum_*``
-     - 5.0
-     - 5.060 (``u_slice0``)
-     - 1.143
-     - -0.024 (``u_slice2``)
-     - one bit of ``u_slice0`` at slow, five bits of ``u_slice1`` and
-       ``u_slice2`` at fast, by 0.5 to 24 ps
-   * - ``err_*``
-     - 3.1
-     - 2.999 (``u_slice0``)
-     - 2.736
-     - 0.264
-     - none
-   * - ``cfg_*``
-     - 3.0
-     - 3.418 (``u_slice1``)
-     - 1.785
-     - 0.346
-     - four bits of ``u_slice1`` (``cfg_hold_i``, ``cfg_step_i``)
-   * - ``rst_n``, ``scan_en``
-     - 4.0
-     - 3.663 (``u_slice0``)
-     - 0.248
-     - 0.381
-     - none
-   * - ``scan_in``, mission mode
-     - 3.5
-     - 3.669 (``u_slice1``)
-     - 2.325
-     - 0.131
-     - two bits of ``u_slice1``, one of ``u_slice3``
-   * - ``scan_out``, mission mode
-     - 3.5
-     - 3.266 (``u_slice1``)
-     - 2.822
-     - 0.333
-     - none
-
-Every port has positive flat slack, so the misses lie in the split of the
-period between the levels and not in the paths. In scan shift every scan port,
-``rst_n`` and ``scan_en`` meet their budgets (``scan_in`` at 9.669 ns against
-10.0). The functional ports are listed in scan shift as figures only, because
-every scan flop takes its scan input then.
+Flat timing is not yet measured on this build, so no flat slack or port delay
+is given here.
 
 Hand-off views
 --------------
@@ -475,8 +375,10 @@ the GDS.
 What is not signed off
 ----------------------
 
-Neither level is signed off. Both sign-off runs end SIGNOFF OPEN, and every
-open item stands in the pending list of the sign-off configuration.
+Neither level is signed off. The slice's run ends SIGNOFF OPEN, and every open
+item stands in the pending list of the sign-off configuration. The top's
+sign-off, the flat timing and the netlist simulations of the release run are
+not yet measured on this build, so their items are not listed here.
 
 .. list-table::
    :header-rows: 1
@@ -485,34 +387,16 @@ open item stands in the pending list of the sign-off configuration.
      - Figure
      - Run
    * - Slice setup
-     - -0.959 ns at slow, 152 of 1,808 endpoints (TNS -41.0 ns), in the
-       coefficient accumulate
-     - ``slice-incremental``
-   * - Slice port buffers
-     - 94 slice ports meet logic with no buffer between
-     - ``slice-incremental``
-   * - Top setup
-     - -1.562 ns at slow, 28 of 5,620 endpoints (TNS -11.8 ns), from the input
-       unit's sample registers into the timing-error products
-     - ``top-incremental``
-   * - Levels
-     - the top cannot pass while the slice's run is OPEN
-     - ``top-incremental``
-   * - Outline
-     - 2.47:1 against about 2:1
-     - both
-   * - Slice port budgets in flat timing
-     - ``cfg_hold_i`` and ``cfg_step_i`` of ``u_slice1``, ``scan_in`` of
-       ``u_slice1`` and ``u_slice3`` and one partial-sum bit of ``u_slice0``
-       are over budget at slow by up to 0.418 ns. Five partial-sum bits of
-       ``u_slice1`` and ``u_slice2`` are under the hold budget at fast by up
-       to 24 ps. Every port has positive flat slack.
-     - flat timing
-   * - Four-state reset runs
-     - ``scan_out[2]`` of the slice and ``sym_data_o`` of the top unknown
-       after reset in zero-delay netlist simulation
-     - ``make xsim-slice``, ``make xsim-top``
+     - -0.730 ns at slow, 5 of 1,738 endpoints (TNS -2.09 ns), in the filter
+       product sum from the window registers
+     - release run, sign-off of ``tap_slice``
+   * - Slice electrical
+     - fanout 16 against 8 at the root buffers of two gated clock subtrees
+       (``clkbuf_0_u_update/coefficient_clk`` and
+       ``clkbuf_0_u_update/shift_clk``), at every corner. Slew 0.629 ns
+       against 0.595 ns at the SRAM pin
+       ``u_store/u_sram_high/u_macro/A_DIN[23]`` at slow.
+     - release run, sign-off of ``tap_slice``
    * - Strict antenna deck on the top's GDS
-     - two inputs in ``u_slice0`` at cumulative Metal4 ratios of 205.4 and
-       201.3 against 200
+     - not yet measured on this build
      - ``make antenna-strict``
