@@ -10,11 +10,10 @@ at the block's boundary and which views you receive.
 The figures come from the release run, one ``make -j2 signoff`` from a clean
 checkout of commit 12689c3. This run builds both levels, signs off each level
 on its final database and then runs ``make flat-timing`` on the same
-databases. The outline, pins and supplies are measured on the top's database
-after its power grid stage, where pins and straps are final. Every table
-names the run of its figures. The figures remain provisional until both
-levels are signed off. The functional behaviour of the ports is in the
-Jaluit-EQ interface.
+databases. The outline, pins and supplies are measured on the top's final
+database of that run. Every table names the run of its figures. The figures
+remain provisional until both levels are signed off. The functional behaviour
+of the ports is in the Jaluit-EQ interface.
 
 Outline
 -------
@@ -47,10 +46,11 @@ instances. The slices of each row are 29.6 um apart.
 
 The top's own logic sits in the spine between the two rows (y 480 to 793.86).
 The spine's standard-cell rows run to the west and east edges, so the wells
-and implants of the cells at the row ends reach up to 0.27 um beyond the
-outline on NWell, Activ and pSD. Keep the chip's own cells at the kit's well
-spacing from the west and east edges to avoid a spacing error at the
-boundary.
+and implants of the cells at the row ends reach beyond the outline. In the GDS
+of the release run NWell extends 0.27 um past the west edge and 0.24 um past
+the east edge, and pSD 0.10 and 0.07 um. Keep the chip's own cells at the
+kit's well spacing from the west and east edges to avoid a spacing error at
+the boundary.
 
 Pins
 ----
@@ -140,9 +140,16 @@ what the chip allots.
      - 0.792% (9.51 mV)
      - 0.109% (1.30 mV)
      - release run, sign-off of ``tap_slice``
-
-The drop of the top's own logic, and so the sum of both levels, is not yet
-measured on this build.
+   * - ``jaluit_eq``, own logic
+     - 1.5%
+     - 0.194% (2.33 mV)
+     - 0.145% (1.74 mV)
+     - release run, sign-off of ``jaluit_eq``
+   * - Both levels, worst rail
+     - 3%
+     - 0.986%
+     - 0.254%
+     - release run, sum of both levels
 
 Clock
 -----
@@ -153,9 +160,34 @@ has its own tree behind its pin. Drive ``clk`` with the same strength as the
 data inputs (``sg13g2_buf_4`` in the constraints) and balance your tree to the
 block's insertion delay, the clock arrival at its registers.
 
-The clock arrival at the registers is measured from the ``clk`` pin in flat
-timing on sign-off's parasitics, midway between early and late arrival at each
-register. It is not yet measured on this build.
+The table gives the clock arrival at the registers, measured from the ``clk``
+pin in flat timing on sign-off's parasitics, midway between early and late
+arrival at each register. The typical corner comes from the top's sign-off
+clock check, which reports the top's own registers only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top's registers, mean (min to max) (ns)
+     - Slice registers, means of the four slices (ns)
+     - Skew over all 6,118 registers (ns)
+     - Run
+   * - Slow (1.08 V, 125 C)
+     - 3.415 (3.152 to 3.573)
+     - 3.008 to 3.089
+     - 0.752
+     - release run, flat timing, func
+   * - Typical (1.20 V, 25 C)
+     - 2.165
+     -
+     -
+     - release run, sign-off of ``jaluit_eq``
+   * - Fast (1.32 V, -40 C)
+     - 1.491 (1.363 to 1.591)
+     - 1.284 to 1.367
+     - 0.383
+     - release run, flat timing, func
 
 The port budgets below count from the mean arrival at the top's registers, not
 from the ``clk`` pin. In the constraint files this is ``at_mean_arrival clk``,
@@ -165,8 +197,11 @@ single sink, although the slice has its own tree behind it. To avoid clocking
 the slices' registers early, the flow puts delay buffers ahead of each slice's
 clock pin until the slice's registers are level with the top's own. In the
 release run the tree stage placed three or four per slice, and the ECO stage
-added up to three more per slice after measuring on the extracted wires. What
-offset remains is inside the block and already counted in its timing.
+added up to three more per slice and then estimated every slice within
+0.022 ns of the top's registers. In flat timing on sign-off's parasitics the
+slices' registers are still clocked 0.33 to 0.41 ns before the top's at the
+slow corner and 0.12 to 0.21 ns before them at the fast corner. This offset is
+inside the block and already counted in its timing.
 
 Port budgets
 ------------
@@ -213,17 +248,20 @@ and about 3.7 ns for the symbol outputs. The front end and the demapper must
 meet the remaining 4.7 and 3.3 ns on their side.
 
 ``rst_n`` and ``scan_en`` fan out to every register of the top and of the four
-slices through trees that cross the die, and each slice allows them 4.0 ns
-after the clock at its own pins. Their flat delay to the slices' registers is
-not yet measured on this build. The chip must therefore launch both from
-registers clocked by ``clk`` and placed next to the south edge, with no logic
-between. ``rst_n`` is a synchronous reset, active
-low, and one cycle at 0 resets the whole design.
+slices through trees that cross the die. With the chip's 1.0 ns, ``rst_n``
+reaches the registers of ``u_slice0`` 3.28 ns after the clock, against the
+slice's own budget of 4.0 ns and with 1.09 ns of flat slack (release run, flat
+timing at the slow corner). The chip must therefore launch both from registers
+clocked by ``clk`` and placed next to the south edge, with no logic between.
+``rst_n`` is a synchronous reset, active low, and one cycle at 0 resets the
+whole design.
 
 ``scan_en`` must be held at 0 in mission mode and at 1 while the chains shift.
-Sign-off holds it constant in each mode, so its switch is timed only in the
-flow, which lifts that case analysis and repairs the scan enable to the same
-1.0 ns budget.
+Sign-off holds it at 0 in mission mode and times it as data at the 40 ns
+period in scan shift, with the same 1.0 ns input delay. The flow lifts the
+mission-mode case analysis so that repair buffers the scan enable, and times
+only its hold. Its delay to the slices in scan shift is given under Slice
+ports in the flat design.
 
 Scan
 ----
@@ -232,8 +270,11 @@ The block has 20 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
 to 3 hold the top's own flops, and chains 4s to 4s+3 run through ``u_slice<s>``
 (slice chain 0 to 3 in order). The chains shift at 25 MHz (40 ns) with
 ``scan_en`` at 1. Every flop is a scan flop, 6,102 in all (2,806 in the top
-and 824 in each slice, release run). The scan shift simulation
-(``make scan-sim-top``) is not yet run on this build's netlists.
+and 824 in each slice, release run). On the release run's netlists the
+slice's scan shift simulation (``make scan-sim-slice``) flushes every flop
+of the slice. The simulation of the whole block (``make scan-sim-top``) did
+not run there, so the flush of the top's chains is not measured on this
+build.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +309,7 @@ the top's registers.
 Power
 -----
 
-Sign-off computes the power at the typical corner (1.20 V, 25 C) in mission
+Sign-off computes 240.5 mW at the typical corner (1.20 V, 25 C) in mission
 mode, with the activity of the whole bench test ``workload``, 6,025 cycles at
 7.272 ns (43.8 us). It acquires over the ``echo`` channel and then runs about
 3,400 cycles of sustained sample words at two symbols per clock. The activity
@@ -283,24 +324,109 @@ comes from a simulation without cell delays, so glitch power is left out.
    * - Four slices, 45.54 mW each from the slice's own run
      - 182.14
      - release run, sign-off of ``tap_slice``
+   * - Top's own logic, internal
+     - 36.50
+     - release run, sign-off of ``jaluit_eq``
+   * - Top's own logic, switching
+     - 21.88
+     - release run, sign-off of ``jaluit_eq``
+   * - Top's own logic, leakage
+     - 0.007
+     - release run, sign-off of ``jaluit_eq``
+   * - Total
+     - 240.53
+     - release run, sign-off of ``jaluit_eq``
 
-Within each slice the two SRAMs take 16.77 mW and the clock tree 6.54 mW. The
-power of the top's own logic, and so the block's total, is not yet measured on
-this build.
+Of the top's own 58.39 mW, the clock tree takes 17.15 mW. Within each slice
+the two SRAMs take 16.77 mW and the clock tree 6.54 mW.
 
 Slice ports in the flat design
 ------------------------------
 
 ``make flat-timing`` times the top and its four slices flat on sign-off's
 netlists and parasitics, one session for each mode and corner. It writes one
-table with every slice port bit of every instance: its budget and the SDC line
-that sets it, its delay outside the slice in the assembled design, the margin
-to the budget and the flat slack. It also writes the worst port of each port
-group and instance. The budgets are the slice's (Timing constraints, Slice
-budgets), one set for all four instances.
+table with every slice port bit of every instance (964 bits, 3,856 rows over
+the four sessions): its budget and the SDC line that sets it, its delay
+outside the slice in the assembled design, the margin to the budget and the
+flat slack. It also writes the worst port of each port group and instance.
+The budgets are the slice's (Timing constraints, Slice budgets), one set for
+all four instances.
 
-Flat timing is not yet measured on this build, so no flat slack or port delay
-is given here.
+Flat setup WNS is -0.711 ns at the slow corner (TNS -8.31 ns), inside
+``u_slice1`` on the path that the slice's own sign-off reports. Flat hold WNS
+is -0.005 ns at the fast corner, from a partial-sum register of ``u_slice2``
+into the top's combiner. The table gives the worst instance of each port group
+in mission mode, from the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Budget, max (ns)
+     - Worst delay, slow (ns)
+     - Worst flat slack, slow (ns)
+     - Worst delay, fast (ns)
+     - Over budget
+   * - ``chain_*_i``
+     - 3.7
+     - 3.676 (``u_slice1``)
+     - 1.665
+     - 0.232
+     - none
+   * - ``chain_*_o``
+     - 3.7
+     - 3.403 (``u_slice2``)
+     - 1.665
+     - 0.325
+     - none
+   * - ``psum_*``
+     - 5.0
+     - 4.715 (``u_slice1``)
+     - 1.526
+     - -0.134 (``u_slice2``)
+     - one bit of ``u_slice0`` and 41 bits of ``u_slice2`` at fast, by up to
+       134 ps
+   * - ``err_*``
+     - 3.1
+     - 3.509 (``u_slice3``)
+     - 1.789
+     - 0.317
+     - six bits of ``u_slice3`` (``err_real_i``, ``err_imag_i``) at slow
+   * - ``cfg_*``
+     - 3.0
+     - 3.251 (``u_slice1``)
+     - 2.002
+     - 0.243
+     - three bits of ``u_slice1`` (``cfg_delay_i``, ``cfg_hold_i``) at slow
+   * - ``rst_n``, ``scan_en``
+     - 4.0
+     - 3.283 (``u_slice0``)
+     - 1.090
+     - 0.477
+     - none
+   * - ``scan_in``, mission mode
+     - 3.5
+     - 3.061 (``u_slice3``)
+     - 2.750
+     - 0.087
+     - none
+   * - ``scan_out``, mission mode
+     - 3.5
+     - 3.096 (``u_slice3``)
+     - 2.043
+     - 0.116
+     - none
+
+Every slow-corner port has positive flat slack, so the misses at slow lie in
+the split of the period between the levels and not in the paths. At the fast
+corner one partial-sum bit of ``u_slice2`` (``psum_imag0_o[0]``) also has
+negative flat slack, on the path of the flat hold WNS above. In scan shift
+``scan_in`` and ``scan_out`` meet their 10.0 ns budgets (``scan_in`` at
+9.061 ns) and ``rst_n`` meets its 4.0 ns. ``scan_en`` misses its 4.0 ns in
+every instance, at 6.091 ns in ``u_slice0``, 24.225 ns in ``u_slice1``,
+7.141 ns in ``u_slice2`` and 16.473 ns in ``u_slice3``, with at least 8.789 ns
+of flat slack at the 40 ns period. The functional ports are listed in scan
+shift as figures only, because every scan flop takes its scan input then.
 
 Hand-off views
 --------------
@@ -375,10 +501,10 @@ the GDS.
 What is not signed off
 ----------------------
 
-Neither level is signed off. The slice's run ends SIGNOFF OPEN, and every open
-item stands in the pending list of the sign-off configuration. The top's
-sign-off, the flat timing and the netlist simulations of the release run are
-not yet measured on this build, so their items are not listed here.
+Neither level is signed off. In the release run the slice's sign-off ends
+SIGNOFF OPEN with slack and electrical open, and the top's ends SIGNOFF OPEN
+with slack and levels open. Every open item of both runs stands in the pending
+list of the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -397,6 +523,27 @@ not yet measured on this build, so their items are not listed here.
        against 0.595 ns at the SRAM pin
        ``u_store/u_sram_high/u_macro/A_DIN[23]`` at slow.
      - release run, sign-off of ``tap_slice``
+   * - Top setup
+     - -0.326 ns at slow, 1 of 6,062 endpoints, in the vectoring unit from
+       ``early_imag`` into the entry registers of iteration 4
+     - release run, sign-off of ``jaluit_eq``
+   * - Levels
+     - the top cannot pass while the slice's run is OPEN
+     - release run, sign-off of ``jaluit_eq``
+   * - Flat timing
+     - setup -0.711 ns at slow inside ``u_slice1``, hold -0.005 ns at fast at
+       a partial-sum bit of ``u_slice2``. Nine slice input bits are over their
+       budget at slow by up to 0.409 ns, 42 partial-sum bits are under the hold
+       budget at fast by up to 134 ps, and ``scan_en`` is over the slice's
+       budget in scan shift in all four instances.
+     - release run, flat timing
+   * - Four-state reset run of the slice
+     - ``scan_out[1]`` of the slice unknown after reset in zero-delay netlist
+       simulation
+     - release run, ``make xsim-slice``
+   * - Four-state reset run of the top
+     - not measured on this build
+     - ``make xsim-top``
    * - Strict antenna deck on the top's GDS
-     - not yet measured on this build
+     - not measured on this build
      - ``make antenna-strict``
