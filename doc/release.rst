@@ -56,19 +56,19 @@ Sign-off run
      - passes
      - passes
    * - Static IR drop, worst rail
-     - @@IR_SLICE@@
-     - @@IR_TOP@@
+     - 0.79% (VDD, 9.51 mV)
+     - 0.19% (VDD), 0.99% with a slice
    * - Power, typical corner, ``workload``
-     - @@POWER_SLICE@@
-     - @@POWER_TOP@@
+     - 45.5 mW
+     - 240.5 mW, slices included
    * - DRC, LVS, antennas
      - clean
-     - @@DRC_TOP@@
+     - clean
    * - Die
      - 1240 x 480 um
      - 2510 x 1274 um
    * - Flat timing (``make flat-timing``)
-     - @@FLAT@@
+     - setup -0.711 ns, hold -0.005 ns (top with its four slices)
      -
 
 Verdicts
@@ -86,9 +86,9 @@ Verdicts
      - 27
      - slack, electrical
    * - ``jaluit_eq``
-     - @@VERDICT_TOP@@
-     - @@PASSED_TOP@@
-     - @@OPEN_TOP@@
+     - SIGNOFF OPEN
+     - 28
+     - slack, levels
 
 The top's ``levels`` check passes only once the slice's own run passes.
 
@@ -97,15 +97,97 @@ Release runs
 
 ``signoff run --release`` applies the release bars, under which every open
 item fails. It was run on each level from the release checkout after
-``make signoff``, with a folder of its own.
+``make signoff``, with a folder of its own. Both runs fail, on the items that the
+sign-off run left open. The lines below are the runs' check lines, cut at 230
+characters; the bracketed reasons are the pending list as the checkout held
+it during the run.
 
 ``tap_slice``::
 
-@@RELEASE_SLICE@@
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  structure    6 of 6 items passed, 10 s
+    PASS  equiv        6 of 6 items passed, 27 s
+    PASS  placement    3 of 3 items passed, 35 s
+    PASS  antenna      1 of 1 items passed, 54 s
+    PASS  routing      6 of 6 items passed, 136 s
+    PASS  grid         7 of 7 items passed, 142 s
+    PASS  bench        15 of 15 items passed, 142 s
+    PASS  lvs          10 of 10 items passed, 153 s
+    PASS  power        3 of 3 items passed, 160 s
+    PASS  crossings    4 of 4 items passed, 173 s
+    PASS  coverage     3 of 3 items passed, 180 s
+    PASS  parasitics   3 of 3 items passed, 194 s
+    PASS  corners      12 of 12 items passed, 194 s
+    FAIL  electrical   11 of 19 items passed, 194 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_store/u_sram_high/u_macro/A_DIN[23] 0.6286 ns (at most 0.5952) [open: the slice port buffers (237 at the tree stage, run slice-third) are not yet on a routed slice, so t
+            fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_0_u_update/coefficient_clk/X 16 (at most 8), clkbuf_0_u_update/shift_clk/X 16 (at most 8) [open: the slice port buffers (237 at the tree stage, run slice-third) a
+            fail fanout/func/typ_1p20V_25C: 2 pins over; worst clkbuf_0_u_update/coefficient_clk/X 16 (at most 8), clkbuf_0_u_update/shift_clk/X 16 (at most 8) [open: the slice port buffers (237 at the tree stage, run slice-third) are
+            fail fanout/func/fast_1p32V_m40C: 2 pins over; worst clkbuf_0_u_update/coefficient_clk/X 16 (at most 8), clkbuf_0_u_update/shift_clk/X 16 (at most 8) [open: the slice port buffers (237 at the tree stage, run slice-third) a
+            fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_store/u_sram_high/u_macro/A_DIN[23] 0.6286 ns (at most 0.5952) [open: the slice port buffers (237 at the tree stage, run slice-third) are not yet on a routed slice, so
+            fail fanout/shift/slow_1p08V_125C: 2 pins over; worst clkbuf_0_u_update/coefficient_clk/X 16 (at most 8), clkbuf_0_u_update/shift_clk/X 16 (at most 8) [open: the slice port buffers (237 at the tree stage, run slice-third)
+            fail fanout/shift/typ_1p20V_25C: 2 pins over; worst clkbuf_0_u_update/coefficient_clk/X 16 (at most 8), clkbuf_0_u_update/shift_clk/X 16 (at most 8) [open: the slice port buffers (237 at the tree stage, run slice-third) ar
+            fail fanout/shift/fast_1p32V_m40C: 2 pins over; worst clkbuf_0_u_update/coefficient_clk/X 16 (at most 8), clkbuf_0_u_update/shift_clk/X 16 (at most 8) [open: the slice port buffers (237 at the tree stage, run slice-third)
+    FAIL  slack        29 of 30 items passed, 194 s
+            fail setup/func/slow_1p08V_125C: -0.73047 ns (at least 0), _17757_/Q to _27103_/D; 5 of 1738 endpoints miss, by 2.094 ns in all [open: the two-tap slice with its stacked SRAMs has not reached sign-off; at global route it r
+    PASS  macros       7 of 7 items passed, 226 s
+    PASS  clocks       10 of 10 items passed, 232 s
+    PASS  constrained  19 of 19 items passed, 232 s
+    PASS  exceptions   3 of 3 items passed, 232 s
+    PASS  sdc          20 of 20 items passed, 232 s
+    PASS  ir           2 of 2 items passed, 248 s
+    PASS  gatesim      24 of 24 items passed, 253 s
+    PASS  drc          3 of 3 items passed, 262 s
+    PASS  mutants      2 of 2 items passed, 270 s
+    PASS  rtl          7 of 7 items passed, 371 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF FAIL tap_slice (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 ``jaluit_eq``::
 
-@@RELEASE_TOP@@
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  structure    6 of 6 items passed, 52 s
+    PASS  equiv        6 of 6 items passed, 85 s
+    PASS  crossings    4 of 4 items passed, 150 s
+    PASS  grid         7 of 7 items passed, 152 s
+    PASS  macros       7 of 7 items passed, 161 s
+    PASS  placement    3 of 3 items passed, 161 s
+    PASS  coverage     3 of 3 items passed, 177 s
+    PASS  power        3 of 3 items passed, 193 s
+    PASS  parasitics   3 of 3 items passed, 212 s
+    PASS  electrical   19 of 19 items passed, 213 s
+    FAIL  slack        29 of 30 items passed, 213 s
+            fail setup/func/slow_1p08V_125C: -0.32639 ns (at least 0), u_loop/u_vectoring/early_imag[11]$_DFF_P_/Q to u_loop/u_vectoring/g_iteration[4].g_step.entry_imag[8]$_DFF_P_/D; 1 of 6062 endpoints miss, by 0.3264 ns in all [ope
+    PASS  corners      12 of 12 items passed, 213 s
+    PASS  antenna      1 of 1 items passed, 223 s
+    PASS  routing      6 of 6 items passed, 322 s
+    PASS  lvs          10 of 10 items passed, 492 s
+    PASS  bench        15 of 15 items passed, 511 s
+    PASS  exceptions   3 of 3 items passed, 556 s
+    PASS  clocks       10 of 10 items passed, 556 s
+    PASS  constrained  19 of 19 items passed, 556 s
+    PASS  sdc          20 of 20 items passed, 556 s
+    PASS  ir           2 of 2 items passed, 674 s
+    PASS  drc          3 of 3 items passed, 695 s
+    PASS  gatesim      24 of 24 items passed, 714 s
+    PASS  rtl          7 of 7 items passed, 829 s
+    PASS  mutants      2 of 2 items passed, 880 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail tap_slice: build/signoff/tap_slice/report.json says OPEN [open: the slice's run has not passed, so the top cannot pass this check]
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF FAIL jaluit_eq (not signed off): 29 passed; failed: slack, levels; not applicable: frozen, rebuilt, faults
 
 Open items
 ----------
@@ -136,7 +218,22 @@ Each item stands in the pending list of the sign-off configuration.
    * - Levels
      - the slice's run is OPEN
      - follows from the slice
-@@MORE_OPEN@@
+   * - Flat timing and port budgets
+     - flat setup -0.711 ns inside ``u_slice1``, flat hold -0.005 ns at a
+       partial-sum bit of ``u_slice2``; four input groups over their setup
+       budgets by up to 0.409 ns, partial sums of two slices up to 0.134 ns
+       under the hold budget, ``scan_en`` in shift at 6.1 to 24.2 ns against
+       4.0 ns
+     - The slice's own miss; the slices' registers sit 0.33 to 0.41 ns before
+       the top's at slow; the budgets were not derived again for this
+       floorplan, and the flow times the scan enable for hold only.
+   * - Scan shift simulation of the top
+     - 6,050 of 6,102 scan flops flushed
+     - Two of each slice's chains come out short in the top only; not traced.
+   * - Four-state reset run of the slice
+     - ``scan_out[1]`` unknown from cycle 16
+     - A zero-delay race of the SRAM clock behind the tree's delay buffers in
+       the netlist simulation, traced earlier and not fixed.
 
 Hand-off views
 --------------
@@ -144,4 +241,78 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff`` with a
 ``SHA256SUMS`` file, from the release run's build folder.
 
-@@HANDOFF@@
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Size (bytes)
+     - SHA-256, first 12 digits
+   * - ``jaluit_eq.gds``
+     - 62,324,932
+     - 60142755cb06
+   * - ``jaluit_eq.v``
+     - 6,515,264
+     - 2a0193beba73
+   * - ``jaluit_eq_pg.v``
+     - 9,318,662
+     - 0f5a3dd924b8
+   * - ``jaluit_eq_slow.spef``
+     - 35,148,931
+     - ce8b6b1fd338
+   * - ``jaluit_eq_fast.spef``
+     - 35,148,931
+     - cdbcef6665b9
+   * - ``tap_slice.gds``
+     - 22,195,550
+     - 309f83351054
+   * - ``tap_slice.v``
+     - 3,081,771
+     - 655ac78f0419
+   * - ``tap_slice_pg.v``
+     - 4,476,067
+     - 77a0c9eb32e0
+   * - ``tap_slice_slow.spef``
+     - 18,983,900
+     - bee24bb2512a
+   * - ``tap_slice_fast.spef``
+     - 18,983,900
+     - 8d2e48d69c7e
+   * - ``tap_slice.lef``
+     - 79,387
+     - f736de01657f
+   * - ``tap_slice_slow.lib``
+     - 200,414
+     - c5459f150522
+   * - ``tap_slice_typ.lib``
+     - 200,412
+     - 5f922c1e0750
+   * - ``tap_slice_fast.lib``
+     - 200,418
+     - 0061c6a3dd96
+   * - ``jaluit_eq.func.sdc``
+     - 813
+     - 7b9c5a450970
+   * - ``jaluit_eq.shift.sdc``
+     - 911
+     - 3496acf1f199
+   * - ``jaluit_eq.interface.sdc``
+     - 1,052
+     - f0557827678c
+   * - ``tap_slice.func.sdc``
+     - 813
+     - 66ca9180b75e
+   * - ``tap_slice.shift.sdc``
+     - 913
+     - 4532e2314cbc
+   * - ``tap_slice.interface.sdc``
+     - 1,425
+     - 983d7ef1ad36
+
+``make handoff-check`` passed on these views: every view present, the top's GDS
+holding four slices and eight SRAMs, the LEF with pin layers and both SPEF
+files with their unit lines.
+
+The project's own checks of the same build: ``make targets`` met 10 of 10,
+``make scan-sim-slice`` flushed 824 of 824 flops and ``make xsim-top`` passed;
+``make scan-sim-top`` flushed 6,050 of 6,102 flops and ``make xsim-slice``
+failed, both listed above and in the pending list.

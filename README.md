@@ -39,17 +39,17 @@ the netlist simulations and `make targets` on the same databases.
 | Setup, slow corner, top | 0 ns | -0.326 ns (1 of 6,062 endpoints) | `signoff run`, top, slice by its views |
 | Hold, fast corner | 0 ns | slice +0.059 ns, top +0.044 ns (flow's final timing) | `signoff run` passes hold at both levels |
 | Electrical (slew, capacitance, fanout) | clean | slice: fanout 16 at two clock-branch roots, one SRAM input at 0.629 ns slew; top clean | `signoff run` |
-| Flat timing, both levels | 0 ns | FLAT_RESULT | `make flat-timing` |
-| Slice ports within budget | every port, every instance | PORT_RESULT | `make flat-timing` |
+| Flat timing, both levels | 0 ns | setup -0.711 ns (inside `u_slice1`, the slice's own miss), hold -0.005 ns at a partial-sum bit of `u_slice2`, fast corner | `make flat-timing` |
+| Slice ports within budget | every port, every instance | misses at slow: `cfg_delay_i`, `cfg_hold_i` of `u_slice1` and `err_real_i`, `err_imag_i` of `u_slice3`, up to 0.409 ns, each with positive flat slack; at fast 42 partial-sum bits of `u_slice0` and `u_slice2` up to 0.134 ns under the hold budget; `scan_en` in shift 6.1 to 24.2 ns against 4.0 ns, flat slack at least 8.8 ns | `make flat-timing` |
 | Slice utilization | 54% at freeze | 54% of the scanned netlist, 66.1% of the final layout | `make targets`, `make growth-slice` |
-| Spine utilization | 58% at freeze | 57.6% of the scanned netlist | top floorplan stage |
+| Spine utilization | 58% at freeze | 57.6% of the scanned netlist, 68.7% of the final layout | `make targets` |
 | Outline | about 2:1 | 2510 x 1274 um, 1.97:1 | top floorplan stage, final GDS |
 | Channels between slices | at most 30 um | 29.76 um | `make targets` |
-| Clock across levels | slices within the top's skew | slice registers within 0.022 ns of the spine's mean at slow after the ECO's balance (estimates for the new buffers) | top ECO stage |
-| Static IR drop | 3%, 1.5% per level | IR_RESULT | `signoff run` |
-| Full scan | every flop, 20 chains | SCAN_RESULT | `make scan-sim-top` |
-| No unknown control output after reset | both levels | XSIM_RESULT | `make xsim-slice`, `make xsim-top` |
-| DRC, LVS | clean | DRC_RESULT | `signoff run` |
+| Clock across levels | slices within the top's skew | slices' registers 0.33 to 0.41 ns before the top's at slow, 0.12 to 0.21 ns at fast (the ECO stage had estimated 0.022 ns) | `make flat-timing`, `make targets` |
+| Static IR drop | 3%, 1.5% per level | slice 0.79%, top 0.19%, 0.99% together | `signoff run` |
+| Full scan | every flop, 20 chains | slice 824 of 824 flops flushed; top 6,050 of 6,102 (13 flops of each slice not seen at the chain outputs, cause not traced) | `make scan-sim-top` |
+| No unknown control output after reset | both levels | top passes (9,856 output bits checked, none unknown); slice fails, `scan_out[1]` unknown from cycle 16 | `make xsim-slice`, `make xsim-top` |
+| DRC, LVS | clean | clean at both levels | `signoff run` |
 | Antennas | clean | both levels clean at sign-off | `signoff run` |
 
 ## Layout of the repository
@@ -115,6 +115,23 @@ the timing ECO stage on a routed database, which the final stage reads.
 - Slice electrical: the root buffers of the gated coefficient and shift
   clock branches drive 16 loads against a limit of 8, and one SRAM data
   input (`A_DIN[23]` of the lower SRAM) sees 0.629 ns of slew against 0.595 ns.
+- Clock across levels: flat timing on sign-off's parasitics puts the slices'
+  registers 0.33 to 0.41 ns before the top's at slow, where the top's ECO
+  stage, from the slice view's mean latency and estimates for its new
+  buffers, measured them within 0.022 ns. The cause of the difference is not
+  traced. Flat hold misses by 5 ps at a partial-sum bit of `u_slice2`.
+- Port budgets: four slice input groups miss their setup budgets and the
+  partial sums of two slices their hold budgets in flat timing (README table),
+  and the top delivers `scan_en` in shift mode 6.1 to 24.2 ns after the clock
+  against the slice's 4.0 ns budget, because the flow now times the scan
+  enable for hold only. The budgets were not derived again for this floorplan.
+- The slice's four-state reset run fails: `scan_out[1]` is unknown from
+  cycle 16 (`make xsim-slice`). The cause found earlier, a zero-delay race of
+  the SRAM clock behind the tree's delay buffers in the netlist simulation,
+  is not fixed.
+- The top's scan shift simulation flushes 6,050 of 6,102 scan flops: two of
+  each slice's four chains come out 8 and 5 flops short of the 206 that the
+  slice's own run flushes. The cause is not traced.
 - The spine's registers sit 3.4 ns behind the clock pin, because the tree
   builder puts 17 delay buffers at the root of the register tree; the cause
   is not traced.
