@@ -20,8 +20,9 @@ outer ends, and the top's own logic in the spine between them.
 Both levels reach GDS. The slice ends SIGNOFF OPEN on setup (-0.730 ns, 5
 endpoints) and two electrical items, and the top ends SIGNOFF OPEN on setup
 (-0.326 ns, 1 endpoint) and on `levels`, which waits for the slice. Every
-other check of both levels passes. Every open item stands in
-`signoff/pending` with its figure and cause.
+other sign-off check of both levels passes. The project's own flat timing,
+the slice's four-state reset run and the top's scan flush have misses (table
+below). Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -37,17 +38,17 @@ the netlist simulations and `make targets` on the same databases.
 | Bench, coverage, mutants | pass | pass at both levels | `signoff run` |
 | Setup, slow corner, slice | 0 ns | -0.730 ns (5 of 1,738 endpoints, TNS -2.09 ns) | `signoff run`, slice |
 | Setup, slow corner, top | 0 ns | -0.326 ns (1 of 6,062 endpoints) | `signoff run`, top, slice by its views |
-| Hold, fast corner | 0 ns | slice +0.059 ns, top +0.044 ns (flow's final timing) | `signoff run` passes hold at both levels |
+| Hold, every corner | 0 ns | passes at both levels (flow's final stage: slice +0.059 ns, top +0.044 ns at fast) | `signoff run` |
 | Electrical (slew, capacitance, fanout) | clean | slice: fanout 16 at two clock-branch roots, one SRAM input at 0.629 ns slew; top clean | `signoff run` |
 | Flat timing, both levels | 0 ns | setup -0.711 ns (inside `u_slice1`, the slice's own miss), hold -0.005 ns at a partial-sum bit of `u_slice2`, fast corner | `make flat-timing` |
 | Slice ports within budget | every port, every instance | misses at slow: `cfg_delay_i`, `cfg_hold_i` of `u_slice1` and `err_real_i`, `err_imag_i` of `u_slice3`, up to 0.409 ns, each with positive flat slack; at fast 42 partial-sum bits of `u_slice0` and `u_slice2` up to 0.134 ns under the hold budget; `scan_en` in shift 6.1 to 24.2 ns against 4.0 ns, flat slack at least 8.8 ns | `make flat-timing` |
 | Slice utilization | 54% at freeze | 54% of the scanned netlist, 66.1% of the final layout | `make targets`, `make growth-slice` |
 | Spine utilization | 58% at freeze | 57.6% of the scanned netlist, 68.7% of the final layout | `make targets` |
 | Outline | about 2:1 | 2510 x 1274 um, 1.97:1 | top floorplan stage, final GDS |
-| Channels between slices | at most 30 um | 29.76 um | `make targets` |
+| Channels between slices | at most 30 um | 29.60 um | `make targets` |
 | Clock across levels | slices within the top's skew | slices' registers 0.33 to 0.41 ns before the top's at slow, 0.12 to 0.21 ns at fast (the ECO stage had estimated 0.022 ns) | `make flat-timing`, `make targets` |
 | Static IR drop | 3%, 1.5% per level | slice 0.79%, top 0.19%, 0.99% together | `signoff run` |
-| Full scan | every flop, 20 chains | slice 824 of 824 flops flushed; top 6,050 of 6,102 (13 flops of each slice not seen at the chain outputs, cause not traced) | `make scan-sim-top` |
+| Full scan | every flop, 20 chains | slice 824 of 824 flops flushed; top 6,050 of 6,102 (13 flops of each slice not seen at the chain outputs, cause not traced; run on the release build after the run) | `make scan-sim-slice`, `make scan-sim-top` |
 | No unknown control output after reset | both levels | top passes (9,856 output bits checked, none unknown); slice fails, `scan_out[1]` unknown from cycle 16 | `make xsim-slice`, `make xsim-top` |
 | DRC, LVS | clean | clean at both levels | `signoff run` |
 | Antennas | clean | both levels clean at sign-off | `signoff run` |
