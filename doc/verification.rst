@@ -478,7 +478,17 @@ Known weaknesses
 - With a ``delay`` other than 12, the first errors after a reset can meet
   windows of words received before it, so such a run is not predictable from
   a random start. No run uses another delay right after reset.
-- Two mutants survive (signoff mutants): the reset value of the store's read
-  address, which the fill counter masks, and bit 7 of the good-point margin,
-  whose comparison with zero reads only the sign bit. Neither can change an
-  output, but the tool could not prove that within its time limit.
+- In the release run's draws (sign-off's mutants check, which passed at both
+  levels) three mutants survive. In the top's draw, bit 7 of the good-point
+  margin stuck at 0, whose comparison with zero reads only the sign bit, and
+  ``cfg_load_i`` of ``u_slice0`` stuck at 0 in the update enable's load-cycle
+  bypass (``rtl/slice_update.sv`` line 104). The second changes an output:
+  a configuration word that switches the update off, with an error word in
+  the same cycle, would update the coefficients once more. No bench run
+  presents an error word in the cycle of such a configuration load, and that
+  run is still to be written. In the slice's draw, the reset of
+  ``product_valid`` and ``product_clear`` held inactive (line 141) cannot
+  change an output: the product and shift registers are reset in the same
+  cycle through their gated clocks, so the extra update that a stale
+  ``product_valid`` causes after a one-cycle reset subtracts zero, and a stale
+  clear resets accumulators that already hold their reset values.

@@ -138,9 +138,9 @@ the timing ECO stage on a routed database, which the final stage reads.
   is not traced.
 - The ECO stage sizes drivers itself, because the resizer stops on the
   routed database (RSZ-0074, EST-0104); it does not buffer long wires.
-- One slice mutant of the release run's draw survives: the reset of the
-  update stage's product valid held inactive (`rtl/slice_update.sv` line 141).
-  No bench run yet holds a product valid across a reset. Sign-off's mutant
-  check passes with it.
+- Three mutants of the release run's draws survive (doc/verification.rst).
+  One shows a missing bench run: an error word in the cycle of a
+  configuration load that switches the coefficient update off. The other two
+  cannot change an output. Sign-off's mutant check passes at both levels.
 - Pilot phase estimation uses only the error lane of each pilot word, which
   limits the phase accuracy at 64APSK (doc/verification.rst).
