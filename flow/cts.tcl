@@ -55,6 +55,51 @@ proc split_far_clock_leaves {max_distance} {
 }
 split_far_clock_leaves 150
 
+# Split clock nets that drive more than eight sinks. The H-tree of a gated branch can hang all sixteen of its
+# last-level buffers on its root buffer (the slice's coefficient and shift gates), where the kit allows eight.
+# Every sink of such a net then gets one more buffer, so the net's sinks stay balanced among themselves.
+proc split_wide_clock_nets {max_fanout} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      regsub -all {([][*?])} [string map {\\ ""} [[$iterm getInst] getName]] {\\\1} inst_name
+      lappend sinks [list $x $y $inst_name/[[$iterm getMTerm] getName]]
+    }
+    if {[llength $sinks] <= $max_fanout} continue
+    set groups [expr {int(ceil([llength $sinks] / double($max_fanout)))}]
+    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    set sorted [lsort -real -index 0 $sinks]
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+      set group [lrange $sorted $first [expr {$first + $size - 1}]]
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink x y name
+        lappend pins $name
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / double([llength $group] * $dbu)}]
+      set y [expr {$sum_y / double([llength $group] * $dbu)}]
+      set load_pins [get_pins $pins]
+      require {[llength $load_pins] == [llength $pins]} "every sink of [$net getName] found by the timer"
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $load_pins \
+        -location [list $x $y] -buffer_name clksplit_$count -net_name clksplit_net_$count
+      incr count
+    }
+    puts "cts: [$net getName] split into $groups nets of at most $size sinks"
+  }
+  puts "cts: $count split buffers"
+}
+split_wide_clock_nets 8
+
 # The level's own port buffers, where it has any, once the scan chains reach their ports
 if {[file exists $::env(FLOW_DIR)/$design/ports.tcl]} {
   source $::env(FLOW_DIR)/$design/ports.tcl

@@ -67,7 +67,7 @@ proc upsize_round {margin threshold} {
       if {[get_property $pin direction] ne "output"} continue
       set inst [get_cells -of_objects $pin]
       set name [get_full_name $inst]
-      if {[regexp {^(clkbuf|clkleaf|delaybuf|clkgate_delay|clkdelay|eco_clkdelay)} $name]} continue
+      if {[regexp {^(clkbuf|clkleaf|clksplit|delaybuf|clkgate_delay|clkdelay|eco_clkdelay|eco_skew)} $name]} continue
       set master [get_property $inst ref_name]
       if {[string match sg13g2_*lgcp* $master]} continue
       set stage [expr {[get_property [lindex $points [expr {$index + 1}]] arrival] - \
@@ -110,29 +110,139 @@ for {set round 1} {$round <= 6} {incr round} {
   if {$count == 0} break
 }
 
-legalize_changed
-
-# Hold: a delay cell ahead of each endpoint that misses hold at either corner, with a margin
-set hold_cells 0
-foreach corner {fast slow} {
-  set pins {}
-  foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-      -slack_max 0.05] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
-      lappend pins [get_full_name $pin]
+# Size up the drivers of macro inputs whose slew comes near the SRAM's 0.6 ns limit. A repair buffer at
+# the end of a long wire to a data input read 0.629 ns at sign-off.
+proc upsize_macro_drivers {max_slew} {
+  set chosen {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[get_property $pin slew_max] < $max_slew} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        set bigger [next_size [get_property $cell ref_name]]
+        if {$bigger ne "" && ![dict exists $chosen $name]} {
+          dict set chosen $name $bigger
+        }
+      }
     }
   }
-  foreach name [lsort -unique $pins] {
+  dict for {name bigger} $chosen {
+    replace_cell [get_cells $name] [lindex [get_lib_cells $bigger] 0]
+  }
+  return [dict size $chosen]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set count [upsize_macro_drivers 0.5]
+  incr sized $count
+  puts "eco slew round $round: $count drivers of macro inputs one size up"
+  if {$count == 0} break
+}
+
+# Delay the clock of registers that still miss setup where their own outputs have slack. On the slice, sizing
+# stopped at -0.83 ns with the window-to-product paths at their largest cells, while the product registers'
+# outputs had 5.4 ns to spare. A register keeps the hold margin of its data input at the fast corner.
+proc register_pin {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc delay_capture_clocks {buffer_cell target launch_reserve hold_reserve max_buffers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set endpoints {}
+  foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $target] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  set groups {}
+  foreach pin $endpoints {
+    if {[get_property $pin direction] ne "input"} continue
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {![string match sg13g2_*df* [get_property $cell ref_name]]} continue
+    if {[dict exists $::skew_buffers $name] && [dict get $::skew_buffers $name] >= $max_buffers} continue
+    set clock_pin [register_pin $cell CLK]
+    set launch [get_property [register_pin $cell Q] slack_max]
+    set hold [get_property $pin slack_min]
+    if {$launch - 0.15 < $launch_reserve || $hold < $hold_reserve} continue
+    dict lappend groups [get_nets -of_objects $clock_pin] [list $name $clock_pin]
+    dict set ::skew_cells $name $cell
+  }
+  dict for {net members} $groups {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member name clock_pin
+      lappend pins $clock_pin
+      lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] ok x y
+      incr sum_x $x
+      incr sum_y $y
+      dict incr ::skew_buffers $name
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pins \
+      -location [list [expr {$sum_x / double($count * $dbu)}] [expr {$sum_y / double($count * $dbu)}]] \
+      -buffer_name eco_skew_$::skew_count -net_name eco_skew_net_$::skew_count
+    incr ::skew_count
+  }
+  return [dict size $groups]
+}
+
+set skew_buffers {}
+set skew_cells {}
+set skew_count 0
+for {set round 1} {$round <= 12} {incr round} {
+  set count [delay_capture_clocks sg13g2_buf_2 0.15 0.6 0.12 12]
+  report_stage_slack "eco skew round $round, $count clock delay buffers"
+  if {$count == 0} break
+}
+dict for {name count} $skew_buffers {
+  set cell [dict get $skew_cells $name]
+  puts [format "eco: %s clock %d buffers later, setup slack %.3f ns in and %.3f ns out" $name $count \
+    [get_property [register_pin $cell D] slack_max] [get_property [register_pin $cell Q] slack_max]]
+}
+
+legalize_changed
+
+# Hold: a delay cell ahead of each endpoint that misses hold at either corner, with a margin, in rounds.
+# The larger delay cell goes where a register's clock was delayed above and its scan input misses by more.
+set hold_cells 0
+for {set round 1} {$round <= 4} {incr round} {
+  set misses {}
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max 0.05] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+        set name [get_full_name $pin]
+        set slack [get_property $path slack]
+        if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+          dict set misses $name $slack
+        }
+      }
+    }
+  }
+  if {[dict size $misses] == 0} break
+  dict for {name slack} $misses {
     set pin [get_pins $name]
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] ok x y
     set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+    set cell [expr {$slack < -0.15 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
     incr hold_cells
   }
+  report_stage_slack "eco hold round $round, [dict size $misses] delay cells"
 }
 report_stage_slack "eco after $sized size changes and $hold_cells hold cells, new nets unextracted"
 

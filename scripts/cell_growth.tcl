@@ -14,7 +14,7 @@ proc class_of {inst} {
   if {[regexp {^sg13g2_(fill|decap)_} $master]} { return fill }
   if {$master eq "sg13g2_antennanp"} { return antenna }
   if {[regexp {^sg13g2_tie(hi|lo)$} $master]} { return tie }
-  if {[regexp {^(clkbuf_|clkload[0-9]|delaybuf_|clkleaf_|clkgate_delay_|clkdelay_|eco_clkdelay_)} $name]} { return clock_tree }
+  if {[regexp {^(clkbuf_|clkload[0-9]|delaybuf_|clkleaf_|clksplit_|clkgate_delay_|clkdelay_|eco_clkdelay_|eco_skew_)} $name]} { return clock_tree }
   if {[regexp {^(input|output)(_|[0-9])|^slice_out_} $name]} { return port_buffers }
   if {[regexp {^(hold[0-9]|eco_hold_)} $name]} { return hold }
   if {[regexp {^(rebuffer|split|clone)[0-9]} $name]} { return timing_repair }
