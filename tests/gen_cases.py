@@ -3,6 +3,7 @@
 
 import argparse
 import cmath
+import copy
 import importlib.util
 import math
 import os
@@ -349,8 +350,64 @@ def case_config_fields(seed):
         events[100 + 100 * index] = [lambda writes=writes, gaps=gaps, illegal=illegal:
                                      case.packet(writes, gaps, dirty=True, busy=0, illegal=illegal)]
     case.play(words, events)
+    update_toggles(case, steps=(0, 3))
     case.finish()
+    case.requirements.append(require_load_enable)
     return case
+
+
+# Switch the update off and on under large constant-modulus errors. The load slot's own error is valid, and the
+# slices must take it with the new enable, so a slice that used the enable in force would update once more or once
+# less. Each round starts from cleared coefficients to keep them off the accumulator limits.
+def update_toggles(case, steps):
+    case.toggles = []
+    for step in steps:
+        case.packet([control(adaptation=1, clear=1), step_sizes(step=step, cma_shift=0), radii_high(0, 1023)],
+                    busy=0)
+        case.play(full_scale(case, 24))
+        for enable in (0, 1):
+            case.toggles.append(len(case.cycles))
+            case.packet([control(adaptation=1, update_enable=enable)], busy=0)
+            case.play(full_scale(case, 40))
+
+
+# Step a copy of the model from the given state, with one slice taking the error of the next load slot with the
+# enable in force before that load
+def run_enable_in_force(model, cycles, lost):
+    model = copy.deepcopy(model)
+    fill_cycles = type(model).step.__globals__["FILL_CYCLES"]
+    outputs = []
+    pending = True
+    for rst_n, valid, tag, payload, _, _ in cycles:
+        registers = model.registers
+        before = model.slices[lost].registers
+        load = pending and rst_n and registers.broadcast_load
+        outputs.append(dict(model.step(rst_n, valid, tag, payload)))
+        if load:
+            pending = False
+            filled = before.fill == fill_cycles
+            model.slices[lost].registers.error_valid = int(registers.broadcast_valid and before.update_enable
+                                                           and filled)
+    return outputs
+
+
+def require_load_enable(case, outputs, phases, model_class, seed):
+    model = model_class(seed)
+    bounds = case.toggles + [len(case.cycles)]
+    shown = 0
+    for index, (rst_n, valid, tag, payload, _, _) in enumerate(case.cycles):
+        if index in case.toggles:
+            end = bounds[bounds.index(index) + 1]
+            for lost in range(GEOMETRY["SLICES"]):
+                other = run_enable_in_force(model, case.cycles[index:end], lost)
+                if other == outputs[index:end]:
+                    raise CheckFailed("%s cycles %d to %d: slice %d with the enable in force at its load gives "
+                                      "the same outputs" % (case.name, index, end - 1, lost))
+                shown += 1
+        if index >= case.toggles[-1]:
+            break
+        model.step(rst_n, valid, tag, payload)
+    return "  each of %d update enable loads shows in every slice (%d contrasts)" % (len(case.toggles), shown)
 
 
 def case_bubbles_packets(seed):
