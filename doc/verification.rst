@@ -79,6 +79,9 @@ window meets its error level. Some runs add their own conditions:
    * - ``frequency_pilot``
      - at least two frequency loads meet a pilot correction. The phase and frequency gains are equal in this
        run, so the dropped frequency correction equals the applied phase correction and is not zero.
+   * - ``config_fields``
+     - each of its four loads of ``update_enable`` changes the outputs when any one slice takes the error of the
+       load slot with the enable in force before the load instead of the loaded one.
 
 Running
 -------
@@ -150,7 +153,10 @@ Runs
        the AGC driven to both clamps, ``coefficient_clear``, ``update_enable`` at 0, unused bits set, two writes
        to one register in one packet, and bubbles inside packets. Addresses 9 to 15 and delays 0, 32, 45 and 63
        must be flagged illegal and leave the delay in force. A delay of 13 is legal and its result must match
-       the model.
+       the model. The run ends with two rounds of forced constant-modulus adaptation on full-scale words
+       (``cma_radius`` 1023, ``step`` 0 and then 3), each from cleared coefficients, in which ``update_enable``
+       is switched off and on again by packets of their own. The error of each load slot is large and valid,
+       so it must be taken with the loaded enable.
      - O5, O6, L5, R2-2
    * - ``bubbles_packets``
      - A bubble in about 30% of the cycles and packets of one to six words, some interrupted by bubbles, with
@@ -272,8 +278,27 @@ in reset`` and ``status word of the configuration word presented in reset``.
 with ``random start asked, but every output starts at 0``. Each new condition
 of the generator failed its run once on a changed copy: ``reset_short``
 without three of its resets, ``reset_random`` with a model whose phase is not
-reset, ``store_delays`` with the update stopped, and ``frequency_pilot`` with
-every write at one distance from the pilots.
+reset, ``store_delays`` with the update stopped, ``frequency_pilot`` with
+every write at one distance from the pilots, and ``config_fields`` with only 24
+words after each switch of ``update_enable``, which end before the load shows
+at the outputs.
+
+Note that a configuration load always comes with a valid error. The marked
+slot that raises ``cfg_load_i`` is the sample word that ends the packet, not
+the configuration word, whose own hold slot carries no error. Once five
+sample words have been accepted since reset, ``err_valid_i`` is therefore 1
+in every load cycle, and the slices must update or not by the loaded ``update_enable``
+(``update_enable_now`` in the update unit). The closing rounds of
+``config_fields`` check this with errors large enough to move every slice's
+coefficients. A copy of the RTL with ``cfg_load_i`` of ``u_slice0`` stuck at 0
+in that selection failed ``config_fields`` with a mismatch of ``sym_data_o``
+from cycle 2520, ten cycles after the first load that switches the update
+off. Before these rounds, three loads switched ``update_enable``. The one
+that switches it on in ``config_fields`` comes with a ``coefficient_clear``,
+which wins over the update. At the other two, an update taken with the
+enable in force would change the outputs only through slices 1 and 2
+(``config_fields``, an error of a few LSBs) or slice 3 (``impulse``, where the
+load slot's window is zero in the other slices), and not through slice 0.
 
 .. list-table::
    :header-rows: 1
@@ -478,17 +503,17 @@ Known weaknesses
 - With a ``delay`` other than 12, the first errors after a reset can meet
   windows of words received before it, so such a run is not predictable from
   a random start. No run uses another delay right after reset.
-- In the release run's draws (sign-off's mutants check, which passed at both
-  levels) three mutants survive. In the top's draw, bit 7 of the good-point
-  margin stuck at 0, whose comparison with zero reads only the sign bit, and
-  ``cfg_load_i`` of ``u_slice0`` stuck at 0 in the update enable's load-cycle
-  bypass (``rtl/slice_update.sv`` line 104). The second changes an output:
-  a configuration word that switches the update off, with an error word in
-  the same cycle, would update the coefficients once more. No bench run
-  presents an error word in the cycle of such a configuration load, and that
-  run is still to be written. In the slice's draw, the reset of
-  ``product_valid`` and ``product_clear`` held inactive (line 141) cannot
-  change an output: the product and shift registers are reset in the same
-  cycle through their gated clocks, so the extra update that a stale
-  ``product_valid`` causes after a one-cycle reset subtracts zero, and a stale
-  clear resets accumulators that already hold their reset values.
+- In the top's draw of sign-off's mutants check, one mutant survives: bit 7
+  of the good-point margin stuck at 0 (``rtl/eq_error.sv`` line 143). The
+  comparison with zero reads only the sign bit, so it cannot change an
+  output. The draw catches 29 of 30 mutants over all modules and 20 of 20 in
+  control logic.
+- In the slice's draw, the reset of ``product_valid`` and ``product_clear``
+  held inactive (``rtl/slice_update.sv`` line 141) survives and cannot change
+  an output. The product and shift registers are reset in the same cycle
+  through their gated clocks, so the extra update that a stale
+  ``product_valid`` causes after a one-cycle reset subtracts zero, and a
+  stale clear resets accumulators that already hold their reset values. The
+  draw catches 29 of 30 mutants over all modules and 20 of 20 in control
+  logic. ``config_fields`` is on the slice's run list too, so a fault of the
+  update enable's selection in the slice's own draw meets the same rounds.

@@ -138,9 +138,8 @@ the timing ECO stage on a routed database, which the final stage reads.
   is not traced.
 - The ECO stage sizes drivers itself, because the resizer stops on the
   routed database (RSZ-0074, EST-0104); it does not buffer long wires.
-- Three mutants of the release run's draws survive (doc/verification.rst).
-  One shows a missing bench run: an error word in the cycle of a
-  configuration load that switches the coefficient update off. The other two
-  cannot change an output. Sign-off's mutant check passes at both levels.
+- One mutant survives in each level's draw (doc/verification.rst), and
+  neither can change an output. Sign-off's mutant check passes at both
+  levels, with 29 of 30 and 20 of 20 caught in each.
 - Pilot phase estimation uses only the error lane of each pilot word, which
   limits the phase accuracy at 64APSK (doc/verification.rst).
