@@ -381,7 +381,7 @@ ports-slice ports-top: ports-%:
 # slice's sign-off runs while the top is built.
 signoff: signoff-slice signoff-top
 	-$(MAKE) flat-timing
-	-$(MAKE) scan-sim-slice scan-sim-top xsim-slice xsim-top
+	-$(MAKE) -k scan-sim-slice scan-sim-top xsim-slice xsim-top
 	$(MAKE) targets
 SIGNOFF_JOBS ?= 4
 signoff-slice: final-slice abstract-slice
