@@ -179,13 +179,15 @@ check-slice: $(SLICE_DIR)/7_place.odb
 # Slice abstract for the top, one corner a session, from the routed slice unless another database is named
 abstract-slice: $(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib $(ABSTRACT_DIR)/tap_slice_typ.lib \
   $(ABSTRACT_DIR)/tap_slice_fast.lib
-$(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib &: $(ABSTRACT_ODB) flow/abstract.tcl flow/abstract_antenna.py
+$(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib &: $(ABSTRACT_ODB) flow/abstract.tcl flow/abstract_antenna.py \
+  flow/common.tcl $(call CONSTRAINTS,tap_slice)
 	@mkdir -p $(ABSTRACT_DIR)
 	@echo "abstract: tap_slice slow from $(ABSTRACT_ODB)"
 	@$(call ENV,tap_slice) CORNER=slow ABSTRACT_ODB=$(ABSTRACT_ODB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	  $(OPENROAD) -exit -no_init flow/abstract.tcl > $(ABSTRACT_DIR)/abstract_slow.log 2>&1 || \
 	  { tail -n 20 $(ABSTRACT_DIR)/abstract_slow.log; exit 1; }
-$(ABSTRACT_DIR)/tap_slice_typ.lib $(ABSTRACT_DIR)/tap_slice_fast.lib: $(ABSTRACT_DIR)/tap_slice_%.lib: $(ABSTRACT_ODB) flow/abstract.tcl
+$(ABSTRACT_DIR)/tap_slice_typ.lib $(ABSTRACT_DIR)/tap_slice_fast.lib: $(ABSTRACT_DIR)/tap_slice_%.lib: $(ABSTRACT_ODB) flow/abstract.tcl \
+  flow/common.tcl $(call CONSTRAINTS,tap_slice)
 	@mkdir -p $(ABSTRACT_DIR)
 	@echo "abstract: tap_slice $* from $(ABSTRACT_ODB)"
 	@$(call ENV,tap_slice) CORNER=$* ABSTRACT_ODB=$(ABSTRACT_ODB) ABSTRACT_DIR=$(ABSTRACT_DIR) \

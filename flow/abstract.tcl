@@ -44,18 +44,23 @@ if {[file exists $spef]} {
   puts "abstract: wires estimated from placement"
 }
 
-# Model the clock port without its driving cell, which would add its delay to every arc
-set_drive 0 [get_ports clk]
+write_timing_model -library_name tap_slice_$corner $views/tap_slice_$corner.lib
+puts "abstract: $views/tap_slice_$corner.lib, clock tree [expr {$has_tree ? {propagated} : {ideal}}]"
 
-# Record the mean clock arrival at the registers, which the top's tree allows for
-set latency [mean_clock_arrival clk]
+# Record the mean clock arrival at the registers from the clock net's first loads, which the top's tree allows
+# for. A buf_8 of the top's tree drives the pin, so its slew is set for this measure only, after the view.
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+set load_sum 0.0
+set clock_net [[$block findBTerm clk] getNet]
+set loads [get_pins -of_objects [get_nets [$clock_net getName]] -filter "direction == input"]
+foreach pin $loads {
+  set load_sum [expr {$load_sum + [pin_clock_arrival $pin]}]
+}
+set latency [expr {[mean_clock_arrival clk] - $load_sum / [llength $loads]}]
 set channel [open $views/tap_slice_$corner.latency w]
 puts $channel [format %.4f $latency]
 close $channel
-puts [format "abstract: mean register clock arrival %.3f ns" $latency]
-
-write_timing_model -library_name tap_slice_$corner $views/tap_slice_$corner.lib
-puts "abstract: $views/tap_slice_$corner.lib, clock tree [expr {$has_tree ? {propagated} : {ideal}}]"
+puts [format "abstract: mean register clock arrival %.3f ns after the clock pin's %d loads" $latency [llength $loads]]
 
 # Write the physical abstract once
 if {$corner eq "slow"} {

@@ -105,6 +105,16 @@ proc reload_constraints_after_tree {} {
   time_scan_enable_for_hold
 }
 
+# Clock arrival at a pin at one corner, midway between early and late as sign-off's mean clock arrival takes it
+proc pin_clock_arrival {pin {corner ""}} {
+  sta::worst_slack_cmd max
+  set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+  if {$corner eq ""} {
+    set corner [lindex [dict keys $times] 0]
+  }
+  return [sta::time_sta_ui [dict get $times $corner]]
+}
+
 # Print the worst slacks of a stage
 proc report_stage_slack {stage} {
   puts [format "%s: setup WNS %.3f ns, TNS %.2f ns at slow, hold WNS %.3f ns at fast, %.3f ns at slow" $stage \

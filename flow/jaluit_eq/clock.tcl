@@ -14,7 +14,7 @@ proc slice_offsets {slice_latency label} {
   set spine_mean [mean_clock_arrival clk slow]
   set offsets {}
   foreach inst_name {u_slice0 u_slice1 u_slice2 u_slice3} {
-    set pin_arrival [get_property [get_pins $inst_name/clk] arrival_max_rise]
+    set pin_arrival [pin_clock_arrival [get_pins $inst_name/clk] slow]
     set offset [expr {$pin_arrival + $slice_latency - $spine_mean}]
     dict set offsets $inst_name $offset
     puts [format "clock: %s %s pin at %.3f ns, registers at %.3f ns, %+.3f ns from the spine's mean %.3f ns" \

@@ -11,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 set spine_mean [mean_clock_arrival clk slow]
 set plan {}
 foreach inst_name {u_slice0 u_slice1 u_slice2 u_slice3} {
-  set offset [expr {[get_property [get_pins $inst_name/clk] arrival_max_rise] + $slice_latency - $spine_mean}]
+  set offset [expr {[pin_clock_arrival [get_pins $inst_name/clk] slow] + $slice_latency - $spine_mean}]
   set count [expr {max(0, int(round(-$offset / $buffer_delay)))}]
   lappend plan $inst_name $count
   puts [format "eco: %s registers %+.3f ns from the spine's mean %.3f ns, %d delay buffers" \
@@ -29,6 +29,6 @@ foreach {inst_name count} $plan {
   }
 }
 foreach inst_name {u_slice0 u_slice1 u_slice2 u_slice3} {
-  set offset [expr {[get_property [get_pins $inst_name/clk] arrival_max_rise] + $slice_latency - $spine_mean}]
+  set offset [expr {[pin_clock_arrival [get_pins $inst_name/clk] slow] + $slice_latency - $spine_mean}]
   puts [format "eco: %s registers now %+.3f ns from the spine's mean, on estimates for the new nets" $inst_name $offset]
 }
