@@ -266,20 +266,42 @@ flat-timing:
 .PHONY: flat-timing
 
 # Netlist simulations of the final netlists (Icarus with the kit's cell models and the SRAM's behavioral models).
-# They run without the cell models' specify blocks. These make Icarus six times slower and still let a flop behind a
-# deeper clock branch take the new value of the flop before it, which the scan shift would show as a short chain.
+# They run without the cell models' specify blocks, which make Icarus six times slower. Every scan flop is renamed
+# to the model in tests/netsim_cells.v, whose Q is delayed by 100 ps, because with zero-delay cells a flop behind a
+# deeper clock branch takes the new value of the flop ahead of it. The slice's product-gated flops lose 13 flops
+# of its chains that way.
 SLICE_NETLIST ?= $(SLICE_DIR)/final.v
 TOP_NETLIST ?= $(TOP_DIR)/final.v
 NETSIM_DIR ?= build/netsim
-NETSIM_MODELS = $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
+NETSIM_MODELS = tests/netsim_cells.v $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
   $(SRAM_VIEWS)/verilog/$(SRAM).v $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 NETSIM_TIMEOUT ?= 1200
 $(SLICE_DIR)/final.v: $(SLICE_DIR)/final.odb ;
 $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
 
+# Compare the delayed model with the kit's flop on random four-state inputs
+netsim-cells: tests/netsim_cells_tb.sv tests/netsim_cells.v
+	@mkdir -p $(NETSIM_DIR)
+	@iverilog -g2012 -DFUNCTIONAL -o $(NETSIM_DIR)/cells.vvp tests/netsim_cells_tb.sv tests/netsim_cells.v \
+	  $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v > $(NETSIM_DIR)/cells_compile.log 2>&1 || \
+	  { tail -n 20 $(NETSIM_DIR)/cells_compile.log; exit 1; }
+	@timeout $(NETSIM_TIMEOUT) vvp -n $(NETSIM_DIR)/cells.vvp | tee $(NETSIM_DIR)/cells.log
+	@grep -q '^cells: PASS' $(NETSIM_DIR)/cells.log
+
+# Rename the scan flops to the delayed model and check that none is left
+$(NETSIM_DIR)/tap_slice.v: $(SLICE_NETLIST) FORCE
+$(NETSIM_DIR)/jaluit_eq.v: $(TOP_NETLIST) FORCE
+$(NETSIM_DIR)/tap_slice.v $(NETSIM_DIR)/jaluit_eq.v:
+	@mkdir -p $(NETSIM_DIR)
+	@sed -E 's/^ sg13g2_sdfrbpq_[12] / netsim_sdfrbpq /' $< > $@
+	@renamed=$$(grep -c '^ netsim_sdfrbpq ' $@); flops=$$(grep -cE '^\s*sg13g2_sdfrbpq' $<); \
+	  left=$$(grep -c sg13g2_sdfrbpq $@); \
+	  echo "netsim: $$renamed of $$flops scan flops of $< renamed, $$left kit flop names left"; \
+	  test "$$renamed" = "$$flops" -a "$$left" = 0
+
 # Scan shift through the top's own chains and those of the four slices
 SCAN_WINDOW ?= 64
-scan-sim-top: $(TOP_NETLIST) $(SLICE_NETLIST) tests/scan_shift_tb.sv
+scan-sim-top: netsim-cells $(NETSIM_DIR)/jaluit_eq.v $(NETSIM_DIR)/tap_slice.v tests/scan_shift_tb.sv
 	@mkdir -p $(NETSIM_DIR)
 	@top_flops=$$(grep -c '^ sg13g2_sdfrbpq' $(TOP_NETLIST)) && \
 	  slice_flops=$$(grep -c '^ sg13g2_sdfrbpq' $(SLICE_NETLIST)) && \
@@ -289,8 +311,9 @@ scan-sim-top: $(TOP_NETLIST) $(SLICE_NETLIST) tests/scan_shift_tb.sv
 	  echo "$$(( top_flops + slices * slice_flops )) $$(( longest + $(SCAN_WINDOW) + 64 ))" > $(NETSIM_DIR)/scan_top.count
 	@read flops cycles < $(NETSIM_DIR)/scan_top.count && \
 	  iverilog -g2012 -DFUNCTIONAL -DSCAN_CHAINS=20 -DSCAN_CYCLES=$$cycles -DSCAN_WINDOW=$(SCAN_WINDOW) -DSCAN_FRONT_END \
-	  -DSCAN_DUT=jaluit_eq -o $(NETSIM_DIR)/scan_top.vvp tests/scan_shift_tb.sv $(TOP_NETLIST) $(SLICE_NETLIST) \
-	  $(NETSIM_MODELS) > $(NETSIM_DIR)/scan_top_compile.log 2>&1 || { tail -n 20 $(NETSIM_DIR)/scan_top_compile.log; exit 1; }
+	  -DSCAN_DUT=jaluit_eq -o $(NETSIM_DIR)/scan_top.vvp tests/scan_shift_tb.sv $(NETSIM_DIR)/jaluit_eq.v \
+	  $(NETSIM_DIR)/tap_slice.v $(NETSIM_MODELS) > $(NETSIM_DIR)/scan_top_compile.log 2>&1 || \
+	  { tail -n 20 $(NETSIM_DIR)/scan_top_compile.log; exit 1; }
 	@timeout $(NETSIM_TIMEOUT) vvp -n $(NETSIM_DIR)/scan_top.vvp | tee $(NETSIM_DIR)/scan_top.log
 	@grep -q '^scan: PASS' $(NETSIM_DIR)/scan_top.log
 	@read flops cycles < $(NETSIM_DIR)/scan_top.count; \
@@ -300,12 +323,12 @@ scan-sim-top: $(TOP_NETLIST) $(SLICE_NETLIST) tests/scan_shift_tb.sv
 # Reset from unknown flops for the specified minimum of one cycle, then check that no output is unknown
 XSIM_RESET_CYCLES ?= 1
 XSIM_RUN_CYCLES ?= 128
-XSIM_NETLISTS_slice = $(SLICE_NETLIST)
-XSIM_NETLISTS_top = $(TOP_NETLIST) $(SLICE_NETLIST)
+XSIM_NETLISTS_slice = $(NETSIM_DIR)/tap_slice.v
+XSIM_NETLISTS_top = $(NETSIM_DIR)/jaluit_eq.v $(NETSIM_DIR)/tap_slice.v
 XSIM_DEFINES_top = -DXSIM_TOP
 xsim-slice: $(XSIM_NETLISTS_slice)
 xsim-top: $(XSIM_NETLISTS_top)
-xsim-slice xsim-top: xsim-%: tests/reset_x_tb.sv
+xsim-slice xsim-top: xsim-%: netsim-cells tests/reset_x_tb.sv
 	@mkdir -p $(NETSIM_DIR)
 	@echo "xsim: $(XSIM_NETLISTS_$*)"
 	@iverilog -g2012 -DFUNCTIONAL -DXSIM_RESET_CYCLES=$(XSIM_RESET_CYCLES) -DXSIM_RUN_CYCLES=$(XSIM_RUN_CYCLES) \
@@ -313,7 +336,7 @@ xsim-slice xsim-top: xsim-%: tests/reset_x_tb.sv
 	  > $(NETSIM_DIR)/xsim_$*_compile.log 2>&1 || { tail -n 20 $(NETSIM_DIR)/xsim_$*_compile.log; exit 1; }
 	@timeout $(NETSIM_TIMEOUT) vvp -n $(NETSIM_DIR)/xsim_$*.vvp | tee $(NETSIM_DIR)/xsim_$*.log
 	@grep -q '^xsim: PASS' $(NETSIM_DIR)/xsim_$*.log
-.PHONY: scan-sim-top xsim-slice xsim-top
+.PHONY: netsim-cells scan-sim-top xsim-slice xsim-top
 
 # Hand-off views of both levels, named by level
 HANDOFF_DIR ?= build/handoff

@@ -37,6 +37,7 @@ check loop_count python3 scripts/loop_count.py
 check slice_place make place-slice THREADS=8
 check slice_floorplan make check-slice THREADS=8
 check slice_scan_shift make scan-sim-slice
+check netsim_cells make netsim-cells NETSIM_DIR=build/ci/netsim
 check slice_early signoff_partial build/ci/slice_early.out \
   signoff run signoff/tap_slice.toml --early build/tap_slice/7_place.odb --out build/ci/signoff_slice_early
 check slice_abstract make abstract-slice ABSTRACT_ODB=build/tap_slice/7_place.odb THREADS=8
