@@ -403,6 +403,10 @@ and gave it two drivers. Chains 0 and 1, which pass through those flops, then
 stayed unknown (x) for the whole run. scripts/scan_netlist.tcl now renames
 such nets before writing the netlist.
 
+The placed netlist has no clock tree yet. The chains of the final slice, with
+its tree and the delay buffers ahead of its clock gates, are flushed only
+inside the top by ``make scan-sim-top``.
+
 The netlist checks of the final layouts run with ``make signoff`` and can
 be run one by one:
 
@@ -412,14 +416,25 @@ be run one by one:
    * - Target
      - What it runs
      - Seen to fail
+   * - ``make netsim-cells``
+     - The delayed scan flop of the netlist simulations
+       (tests/netsim_cells.v) against the kit's ``sg13g2_sdfrbpq_1`` over
+       200,000 steps of random four-state inputs, Q compared 1 ns after each
+       step. Q must match in every step, and the kit's Q must be unknown in
+       some of them. The three targets below run it first.
+     - A behavioral flop in its place (an ``always`` block with asynchronous
+       reset) differed in 54,458 steps.
    * - ``make scan-sim-top``
      - The same shift through all twenty chains of the assembled netlists
-       (the top's and four copies of the slice's), 775 cycles, without the
-       cells' specify blocks.
+       (the top's and four copies of the slice's), 830 cycles, without the
+       cells' specify blocks and with the delayed scan flop.
      - With the scan input of one flop of top chain 1 cut in a copy of the
-       netlist it reported ``chain 1 does not repeat its input``.
+       netlist it reported ``chain 1 does not repeat its input``. With the
+       delayed flop, the scan input of one flop of slice chain 2 tied to 0
+       stopped chains 6, 10, 14 and 18 from repeating.
    * - ``make xsim-slice``, ``make xsim-top``
-     - Four-state Icarus runs of the final netlists from unknown flops:
+     - Four-state Icarus runs of the final netlists from unknown flops, with
+       the delayed scan flop:
        reset for the specified minimum of one cycle, then 128 cycles with
        defined inputs (for the top, bubbles and then sample words and a
        configuration packet). Every control output (``sym_valid_o``,
@@ -428,9 +443,10 @@ be run one by one:
        cycle after reset; ``scan_out`` from cycle 64 (top) or 16 (slice),
        because chains end on data registers that reset leaves alone.
      - With ``rst_n`` of ``u_slice2`` cut, ``sym_data_o`` went unknown from
-       cycle 22. A sweep of cut reset pins was caught in 19 of 20 top pins
-       and 21 of 23 slice pins by ``xsim-top``, but in only 3 of 23 by
-       ``xsim-slice``, whose stimulus does not reach the store.
+       cycle 22, and again with the delayed flop (169 unknown outputs). A
+       sweep of cut reset pins was caught in 19 of 20 top pins and 21 of 23
+       slice pins by ``xsim-top``, but in only 3 of 23 by ``xsim-slice``,
+       whose stimulus does not reach the store.
    * - ``make flat-timing``
      - OpenSTA on both levels' netlists and parasitics as sign-off extracted
        them (each slice's read under its instance path), one session per
@@ -449,15 +465,43 @@ be run one by one:
      - With no flat timing and no sign-off run it reported every target that
        rests on them as not measured and failed.
 
-Known weaknesses of these checks: the netlist simulations do not use the
-cells' specify blocks, so a hold race behind a deeper clock branch would show
-as a short chain rather than pass unseen. The slice's four-state run reaches
-little of the store and the update. It checks ``scan_out`` from cycle 16,
-which holds only while every chain ends on a register that the idle inputs
-define by then; since the second pass, chain 2 ends on an update product
-register fed by SRAM words that the run never writes. The flat timing reads the slice's
-parasitics as extracted alone, so coupling between the top's wires and the
-slice's at the slice edge is not counted.
+These three targets write a copy of each netlist to ``NETSIM_DIR`` in which
+every ``sg13g2_sdfrbpq_1`` and ``sg13g2_sdfrbpq_2`` is renamed to the
+delayed flop, and they stop unless every scan flop was renamed. A slice
+netlist with one flop line indented by one more space stopped with ``823 of
+824 scan flops renamed, 1 kit flop names left``.
+
+The delay is needed because the cells have no delay without their specify
+blocks. A flop whose clock passes more buffers than that of the flop ahead of
+it in a chain then takes the new value of that flop in the same time step.
+With the kit's flop, 13 links of every final slice did so, 8 in chain 2 and
+5 in chain 3, and the top's run flushed 6,050 of 6,102 flops. Every such link
+ends on an update product register behind ``u_update/u_product_gate``, 12
+buffers and gates from ``clk`` against 6 to 8 at the flop ahead, because the
+gate sits behind five ``clkgate_delay_*`` buffers. The first is the link from
+``u_update/accumulator_imag[1][3]`` to ``u_update/product_imag[1][17]`` at
+position 46 of chain 2. In static timing at the fast corner all 13 meet
+hold by 0.17 to 0.37 ns, so this was a fault of the simulation and not of the
+design. With the delayed flop the top's run flushes 6,102 of 6,102 and the
+final slice alone flushes all four chains with 206 flops each.
+
+Known weaknesses of these checks: with the delayed flop a hold fault cannot
+show in these simulations, so hold rests on static timing alone. The slice's
+four-state run reaches little of the store and the update. It checks
+``scan_out`` from cycle 16, which holds only while every chain ends on a
+register that the idle inputs define by then. Since the second pass, chain 2
+ends on an update product register fed by SRAM words that the run never
+writes. In the release build chain 1 ends on ``store_window[20]``, the
+store's read register, and the run fails with ``scan_out[1]`` unknown in
+cycle 16 only. The SRAM word at address 2 is written at the end of cycle 2,
+when bit 20 of the store's write data still comes from chain history that
+reset leaves alone. It is read at the end of cycle 14 and reaches
+``store_window[20]`` in cycle 16. An RTL simulation of the slice with the
+same testbench holds the same unknown in the same cycle, and the result does
+not change with the delayed flop, so this is not a race. The check stands as
+a listed miss. The flat timing reads the slice's parasitics as extracted
+alone, so coupling between the top's wires and the slice's at the slice edge
+is not counted.
 
 Known weaknesses
 ----------------

@@ -85,8 +85,9 @@ The test command, which CI runs:
 It runs, and counts, the function checks of both levels
 (`signoff run --only lock,design,bench,coverage,mutants`), the loop count,
 the slice flow through placement with its floorplan check and scan shift
-simulation, `signoff run --early` on the placed slice and on the synthesized
-top, and the slice abstract that the top reads.
+simulation, the netlist simulations' scan flop against the kit's
+(`make netsim-cells`), `signoff run --early` on the placed slice and on the
+synthesized top, and the slice abstract that the top reads.
 
 The whole design, from a clean checkout to GDS, the sign-off runs of both
 levels and the project's own checks:
