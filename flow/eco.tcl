@@ -102,9 +102,11 @@ proc legalize_changed {} {
   }
 }
 
+# Very slow stages get a wider margin. A string of buf_1 repeaters on slice_index (0.6 to 1.5 ns a stage)
+# went from within budget to -0.19 ns after the full reroute.
 set sized 0
 for {set round 1} {$round <= 6} {incr round} {
-  set count [upsize_round 0.45 0.3]
+  set count [expr {[upsize_round 0.45 0.3] + [upsize_round 1.0 0.6]}]
   incr sized $count
   report_stage_slack "eco sizing round $round, $count cells one size up"
   if {$count == 0} break
@@ -212,14 +214,15 @@ dict for {name count} $skew_buffers {
 
 legalize_changed
 
-# Hold: a delay cell ahead of each endpoint that misses hold at either corner, with a margin, in rounds.
+# Hold: a delay cell ahead of each endpoint that misses hold at either corner, in rounds. The margin of 0.1 ns
+# covers the delayed clocks above, whose new nets are timed without wires until the reroute (-0.08 ns at fast after it).
 # The larger delay cell goes where a register's clock was delayed above and its scan input misses by more.
 set hold_cells 0
 for {set round 1} {$round <= 4} {incr round} {
   set misses {}
   foreach corner {fast slow} {
     foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-        -slack_max 0.05] {
+        -slack_max 0.1] {
       set pin [get_property $path endpoint]
       if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
         set name [get_full_name $pin]
@@ -228,6 +231,12 @@ for {set round 1} {$round <= 4} {incr round} {
           dict set misses $name $slack
         }
       }
+    }
+  }
+  # Keep setup: a delay cell takes up to 0.4 ns at slow
+  dict for {name slack} $misses {
+    if {[get_property [get_pins $name] slack_max] < 0.5} {
+      dict unset misses $name
     }
   }
   if {[dict size $misses] == 0} break
