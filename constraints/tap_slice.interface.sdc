@@ -1,9 +1,7 @@
 # Tap slice interface budgets
 
 # Drivers and loads
-# The top's tree drives the clock pin, so the clock gets no driving cell here. A buf_4 on clk had put 0.30 ns
-# at slow into the slice's timing views and its latency, and the slices' registers came out early in flat timing.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.06 [get_ports {chain_lane_o chain_sample_o*}]
 set_load 0.03 [get_ports {psum_* scan_out*}]
 set_max_fanout 8 [current_design]

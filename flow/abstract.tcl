@@ -22,7 +22,23 @@ foreach inst [$block getInsts] {
   }
 }
 set ::clock_tree_built $has_tree
+
+# Leave the clock pin out of the constraints' driving cell, which write_timing_model would count into every
+# clock arc of the views (0.30 ns at slow for a buf_4). The top's tree drives the pin. No command removes a
+# driving cell once set, so the constraints are read through this filter.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  set ports {}
+  foreach port [lindex $args end] {
+    if {[get_full_name $port] ne "clk"} {
+      lappend ports $port
+    }
+  }
+  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+}
 read_sdc $::env(FUNC_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 source $platform/setRC.tcl
 
 # Leave the scan enable free, so that the views carry its setup and hold for the top's shift mode

@@ -137,15 +137,12 @@ proc upsize_macro_drivers {max_slew} {
 }
 
 for {set round 1} {$round <= 3} {incr round} {
-  set count [upsize_macro_drivers 0.5]
+  set count [upsize_macro_drivers 0.4]
   incr sized $count
   puts "eco slew round $round: $count drivers of macro inputs one size up"
   if {$count == 0} break
 }
 
-# Delay the clock of registers that still miss setup where their own outputs have slack. On the slice, sizing
-# stopped at -0.83 ns with the window-to-product paths at their largest cells, while the product registers'
-# outputs had 5.4 ns to spare. A register keeps the hold margin of its data input at the fast corner.
 proc register_pin {cell name} {
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin lib_pin_name] eq $name} {
@@ -155,6 +152,21 @@ proc register_pin {cell name} {
   return ""
 }
 
+# Buffer register outputs whose load comes near the kit's 300 fF. The window registers drive the taps, the
+# store and the chain, and two of them read 338 fF at sign-off after the full reroute.
+set load_buffers 0
+foreach cell [get_cells -filter "ref_name =~ sg13g2_sdfrbpq*"] {
+  set net [get_nets -of_objects [register_pin $cell Q]]
+  if {[$net capacitance [sta::find_scene slow] max] < 0.25e-12} continue
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_load_$load_buffers \
+    -net_name eco_load_net_$load_buffers
+  incr load_buffers
+}
+report_stage_slack "eco after $load_buffers buffers on register outputs"
+
+# Delay the clock of registers that still miss setup where their own outputs have slack. On the slice, sizing
+# stopped at -0.83 ns with the window-to-product paths at their largest cells, while the product registers'
+# outputs had 5.4 ns to spare. A register keeps the hold margin of its data input at the fast corner.
 proc delay_capture_clocks {buffer_cell target launch_reserve hold_reserve max_buffers} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -174,6 +186,7 @@ proc delay_capture_clocks {buffer_cell target launch_reserve hold_reserve max_bu
     set launch [get_property [register_pin $cell Q] slack_max]
     set hold [get_property $pin slack_min]
     if {$launch - 0.15 < $launch_reserve || $hold < $hold_reserve} continue
+    if {[pin_clock_arrival $clock_pin slow] - $::mean_arrival > $::port_skew} continue
     dict lappend groups [get_nets -of_objects $clock_pin] [list $name $clock_pin]
     dict set ::skew_cells $name $cell
   }
@@ -198,6 +211,11 @@ proc delay_capture_clocks {buffer_cell target launch_reserve hold_reserve max_bu
   return [dict size $groups]
 }
 
+# Every register keeps its clock within sign-off's port skew of the mean arrival (1.2 ns, less a margin),
+# because in the shift mode every register of a chain counts as a port register. One product register at the
+# end of a chain reached 1.38 ns.
+set mean_arrival [mean_clock_arrival clk slow]
+set port_skew 0.85
 set skew_buffers {}
 set skew_cells {}
 set skew_count 0
@@ -214,15 +232,16 @@ dict for {name count} $skew_buffers {
 
 legalize_changed
 
-# Hold: a delay cell ahead of each endpoint that misses hold at either corner, in rounds. The margin of 0.1 ns
-# covers the delayed clocks above, whose new nets are timed without wires until the reroute (-0.08 ns at fast after it).
+# Hold: a delay cell ahead of each endpoint that misses hold at either corner, in rounds. The margin of 0.1 ns,
+# 0.15 ns at scan inputs, covers the delayed clocks above, whose new nets are timed without wires until the
+# reroute (-0.08 ns at fast after it, and -0.025 ns at a scan input with 0.1 ns).
 # The larger delay cell goes where a register's clock was delayed above and its scan input misses by more.
 set hold_cells 0
 for {set round 1} {$round <= 4} {incr round} {
   set misses {}
   foreach corner {fast slow} {
     foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-        -slack_max 0.1] {
+        -slack_max 0.15] {
       set pin [get_property $path endpoint]
       if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
         set name [get_full_name $pin]
@@ -233,9 +252,9 @@ for {set round 1} {$round <= 4} {incr round} {
       }
     }
   }
-  # Keep setup: a delay cell takes up to 0.4 ns at slow
+  # Keep setup: a delay cell takes up to 0.4 ns at slow. Scan inputs keep the wider margin.
   dict for {name slack} $misses {
-    if {[get_property [get_pins $name] slack_max] < 0.5} {
+    if {[get_property [get_pins $name] slack_max] < 0.5 || ($slack >= 0.1 && ![string match */SCD $name])} {
       dict unset misses $name
     }
   }

@@ -18,7 +18,7 @@ proc class_of {inst} {
   if {[regexp {^(input|output)(_|[0-9])|^slice_out_} $name]} { return port_buffers }
   if {[regexp {^(hold[0-9]|eco_hold_)} $name]} { return hold }
   if {[regexp {^(rebuffer|split|clone)[0-9]} $name]} { return timing_repair }
-  if {[regexp {^(place|fanout|wire|load_slew|max_cap|max_length)[0-9]} $name]} { return design_repair }
+  if {[regexp {^(place|fanout|wire|load_slew|max_cap|max_length)[0-9]|^eco_load_} $name]} { return design_repair }
   if {[regexp {^sg13g2_s?lgcp_} $master]} { return clock_gates }
   if {[regexp {^sg13g2_sdf} $master]} { return scan }
   if {[regexp {^_[0-9]+_$} $leaf] || [string match {*[/$]*} $name]} { return logic }
