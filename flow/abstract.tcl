@@ -78,6 +78,21 @@ puts $channel [format %.4f $latency]
 close $channel
 puts [format "abstract: mean register clock arrival %.3f ns after the clock pin's %d loads" $latency [llength $loads]]
 
+# Give the view's clock tree paths the mean latency. The top's tree builder balances a block's clock pin
+# to its latest register, and registers that the ECO clocks later for useful skew put that at 2.57 ns
+# against a mean of 1.22 ns, which pushed the spine's registers 0.8 ns later.
+set channel [open $views/tap_slice_$corner.lib]
+set text [read $channel]
+close $channel
+set value [format %.5f $latency]
+set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[0-9.]+("\);)}
+set count [regsub -all $pattern $text "\\1$value\\2$value\\3" text]
+require {$count == 2} "both clock tree paths in $views/tap_slice_$corner.lib"
+set channel [open $views/tap_slice_$corner.lib w]
+puts -nonewline $channel $text
+close $channel
+puts "abstract: clock tree paths of the view set to $value ns"
+
 # Write the physical abstract once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/tap_slice.lef
