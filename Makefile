@@ -37,7 +37,7 @@ SHELL := /bin/bash
 all: grt-slice
 
 # Stage order and checkpoints
-STAGES := synth scan floorplan macros pins pdn place cts grt route final eco
+STAGES := synth scan floorplan macros pins pdn place cts grt route final eco eco2
 CHECKPOINT_synth := 1_synth.odb
 CHECKPOINT_scan := 2_scan.odb
 CHECKPOINT_floorplan := 3_floorplan.odb
@@ -49,6 +49,7 @@ CHECKPOINT_cts := 8_cts.odb
 CHECKPOINT_grt := 9_grt.odb
 CHECKPOINT_route := 10_route.odb
 CHECKPOINT_eco := 11_eco.odb
+CHECKPOINT_eco2 := 12_eco2.odb
 CHECKPOINT_final := final.odb
 PREVIOUS_scan := synth
 PREVIOUS_floorplan := scan
@@ -59,7 +60,8 @@ PREVIOUS_place := pdn
 PREVIOUS_cts := place
 PREVIOUS_grt := cts
 PREVIOUS_route := grt
-PREVIOUS_final := eco
+PREVIOUS_final := eco2
+PREVIOUS_eco2 := eco
 PREVIOUS_eco := route
 
 # Scripts that each stage runs
@@ -74,6 +76,7 @@ SCRIPTS_cts = flow/cts.tcl flow/clock_gates.tcl $(wildcard flow/$(1)/clock.tcl) 
 SCRIPTS_grt = flow/grt.tcl flow/$(1)/routing.tcl flow/common.tcl
 SCRIPTS_route = flow/route.tcl flow/$(1)/routing.tcl flow/common.tcl
 SCRIPTS_eco = flow/eco.tcl flow/extract.tcl $(wildcard flow/$(1)/eco_clock.tcl) $(LATENCY_$(1)) flow/$(1)/routing.tcl flow/common.tcl
+SCRIPTS_eco2 = flow/eco2.tcl $(call SCRIPTS_eco,$(1))
 SCRIPTS_final = flow/final.tcl flow/port_nets.tcl flow/stream.py flow/$(1)/routing.tcl flow/common.tcl $(filter-out $(PLATFORM_DIR)/%,$(STREAM_GDS_$(1)))
 
 # Slice settings
@@ -156,6 +159,7 @@ run_cts = $(call run_openroad,$(1),cts,flow/cts.tcl)
 run_grt = $(call run_openroad,$(1),grt,flow/grt.tcl)
 run_route = $(call run_openroad,$(1),route,flow/route.tcl)
 run_eco = $(call run_openroad,$(1),eco,flow/eco.tcl)
+run_eco2 = $(call run_openroad,$(1),eco2,flow/eco2.tcl)
 run_final = $(call run_openroad,$(1),final,flow/final.tcl) && \
   $(call ENV,$(1)) STREAM_LEFS="$(STREAM_LEFS_$(1))" STREAM_GDS="$(STREAM_GDS_$(1))" \
   $(KLAYOUT) -b -r flow/stream.py > $(DIR_$(1))/stream.log 2>&1 || { tail -n 20 $(DIR_$(1))/stream.log; exit 1; }; \
@@ -171,7 +175,7 @@ place-slice: $(SLICE_DIR)/7_place.odb
 cts-slice: $(SLICE_DIR)/8_cts.odb
 grt-slice: $(SLICE_DIR)/9_grt.odb
 route-slice: $(SLICE_DIR)/10_route.odb
-eco-slice: $(SLICE_DIR)/11_eco.odb
+eco-slice: $(SLICE_DIR)/12_eco2.odb
 final-slice: $(SLICE_DIR)/final.odb
 check-slice: $(SLICE_DIR)/7_place.odb
 	$(call ENV,tap_slice) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
@@ -203,7 +207,7 @@ place-top: $(TOP_DIR)/7_place.odb
 cts-top: $(TOP_DIR)/8_cts.odb
 grt-top: $(TOP_DIR)/9_grt.odb
 route-top: $(TOP_DIR)/10_route.odb
-eco-top: $(TOP_DIR)/11_eco.odb
+eco-top: $(TOP_DIR)/12_eco2.odb
 final-top: $(TOP_DIR)/final.odb
 check-top: $(TOP_DIR)/7_place.odb
 	$(call ENV,jaluit_eq) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl

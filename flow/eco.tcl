@@ -1,16 +1,20 @@
 # Timing ECO on the routed database
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage $out/10_route.odb
+# The stage runs twice, the second time on the first pass's database, because the full reroute moves paths
+# by up to 0.2 ns against the estimates that the first pass repaired on
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "10_route"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "11_eco"}]
+load_stage $out/$input.odb
 source $::env(FLOW_DIR)/$design/routing.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 set reports $out/reports
 
 # Time the routed wires, extracted in a session of its own
-exec env EXTRACT_ODB=$out/10_route.odb EXTRACT_SPEF=$out/10_route.spef \
+exec env EXTRACT_ODB=$out/$input.odb EXTRACT_SPEF=$out/$input.spef \
   openroad -exit -no_init $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
-set spefs [write_corner_spefs $out/10_route.spef]
+set spefs [write_corner_spefs $out/$input.spef]
 read_spef -corner slow [dict get $spefs slow]
 read_spef -corner fast [dict get $spefs fast]
 report_stage_slack "eco before repair"
@@ -291,9 +295,9 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $rerouted nets rerouted"
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt -allow_congestion \
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_$output.rpt -allow_congestion \
   -critical_nets_percentage 10
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill the rows again, then repair antennas on the new routes as the routing stage does
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
@@ -308,15 +312,15 @@ while {[check_antennas] > 0 && $round < 3} {
   check_placement
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "eco: $round rounds of antenna repair"
-check_antennas -report_file $reports/eco_antennas.rpt
+check_antennas -report_file $reports/${output}_antennas.rpt
 check_placement
 set drc_count 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set drc_count [llength [regexp -all -inline {violation type} [exec cat $reports/eco_drc.rpt]]]
+if {[file exists $reports/${output}_drc.rpt]} {
+  set drc_count [llength [regexp -all -inline {violation type} [exec cat $reports/${output}_drc.rpt]]]
 }
 puts "eco: $drc_count routing rule violations"
 
-write_db $out/11_eco.odb
+write_db $out/$output.odb

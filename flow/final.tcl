@@ -1,7 +1,7 @@
 # Final database and hand-off views
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage $out/11_eco.odb
+load_stage $out/12_eco2.odb
 source $::env(FLOW_DIR)/$design/routing.tcl
 set block [ord::get_db_block]
 set reports $out/reports
