@@ -179,12 +179,21 @@ eight sinks, because the kit limits every net to a fanout of eight, and with
 buffers at most 200 um apart. Clock gates (``sg13g2_slgcp_1``) sit behind
 ``clock_gate`` and are transparent while ``scan_en`` is 1.
 
-The slice's tree puts its registers 1.31 to 1.51 ns behind its clock pin at
-the slow corner, and its SRAM clock pins at 1.46 ns. The slice's timing views
-carry this latency as the clock pin's insertion delay, and the top's tree
-builder balances the slices' pins against it. The top's clock stage then
-checks that every slice's registers lie within 0.3 ns of the mean clock
-arrival at the spine's registers, and stops otherwise.
+The slice's tree puts its registers about 1.2 ns behind its clock pin at the
+slow corner (0.52 ns at fast). The abstract stage measures this mean latency
+from the clock pin's first loads, with the top's ``sg13g2_buf_8`` driving the
+pin, and writes it into the timing views as the clock pin's insertion delay.
+The views themselves are written without a driving cell on the clock pin,
+because the view would count that cell's delay into every clock arc. The
+view carries the mean rather than the latest register, because the ECO
+stage clocks a few registers up to 0.85 ns later for useful skew, and the top's
+tree builder balances a block's pin to the insertion delay of its view.
+
+The top's clock stage then compares each slice's registers (the pin's
+arrival midway between early and late, plus the mean latency) with the mean
+arrival at the spine's registers, puts delay buffers ahead of every slice pin
+that is early, and stops if any slice is still more than 0.15 ns away. Both
+ECO passes measure again on the extracted wires.
 
 .. list-table::
    :header-rows: 1

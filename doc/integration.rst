@@ -201,7 +201,10 @@ added up to three more per slice and then estimated every slice within
 0.022 ns of the top's registers. In flat timing on sign-off's parasitics the
 slices' registers are still clocked 0.33 to 0.41 ns before the top's at the
 slow corner and 0.12 to 0.21 ns before them at the fast corner. This offset is
-inside the block and already counted in its timing.
+inside the block and already counted in its timing. It comes from a driving
+cell on the clock pin in the slice's timing views (0.30 ns at slow) and from
+the pin's late arrival read against midway means (0.09 ns). Both are changed
+in the present scripts, which have not yet built a top.
 
 Port budgets
 ------------
@@ -273,9 +276,11 @@ to 3 hold the top's own flops, and chains 4s to 4s+3 run through ``u_slice<s>``
 and 824 in each slice, release run). On the release run's netlists the
 slice's scan shift simulation (``make scan-sim-slice``) flushes every flop
 of the slice. The simulation of the whole block (``make scan-sim-top``, run
-after the release run on its build folder) flushes 6,050 of the 6,102 flops:
-two of each slice's chains come out 8 and 5 flops short there. The cause is
-not traced, so test those chains with that in mind.
+after the release run on its build folder) flushed 6,050 of the 6,102 flops,
+because of a zero-delay race in the simulation behind the slices' deeper clock
+branches. With a scan flop model whose output has a delay of 100 ps it
+flushes all 6,102 on the same netlists, and static timing meets hold on every
+chain link.
 
 .. list-table::
    :header-rows: 1
@@ -539,9 +544,7 @@ list of the sign-off configuration.
        budget in scan shift in all four instances.
      - release run, flat timing
    * - Four-state reset run of the slice
-     - ``scan_out[1]`` of the slice unknown after reset in zero-delay netlist
-       simulation
+     - ``scan_out[1]`` of the slice unknown in cycle 16 after reset, from an
+       SRAM word written from chain history that reset leaves unknown (the same
+       in RTL)
      - release run, ``make xsim-slice``
-   * - Scan shift simulation of the whole block
-     - 6,050 of 6,102 scan flops flushed
-     - release build, ``make scan-sim-top``

@@ -13,16 +13,26 @@ and the top (`jaluit_eq`) that sums, derotates, slices and forms the error.
 
 The picture is the top's GDS from the release run (runs/README.rst, Fourth
 pass): the four slices in two rows with their stacked SRAMs (yellow) at the
-outer ends, and the top's own logic in the spine between them.
+outer ends, and the top's own logic in the spine between them. The slice's
+own picture (runs/tap_slice_routed.png) comes from run `rel3` of the fifth pass.
 
 **Status: not signed off.** Release 1.0 (doc/release.rst) comes from one
 `make -j2 signoff` run from a clean checkout (run `release`, commit 12689c3).
 Both levels reach GDS. The slice ends SIGNOFF OPEN on setup (-0.730 ns, 5
 endpoints) and two electrical items, and the top ends SIGNOFF OPEN on setup
 (-0.326 ns, 1 endpoint) and on `levels`, which waits for the slice. Every
-other sign-off check of both levels passes. The project's own flat timing,
-the slice's four-state reset run and the top's scan flush have misses (table
-below). Every open item stands in `signoff/pending` with its figure.
+other sign-off check of both levels passes. The project's own flat timing
+and the slice's four-state reset run have misses (table below). Every open
+item stands in `signoff/pending` with its figure.
+
+The scripts have changed since release 1.0 (runs/README.rst, Fifth pass). The
+slice now ends SIGNOFF FAIL in run `rel3` at commit 04c9299: setup -0.399 ns
+(29 endpoints), port skew of registers that the ECO clocked later (clocks),
+and one SRAM address input's slew at the typical and fast corners. Its fanout,
+capacitance, constraints and slow-corner slew items pass. The top at these
+scripts stops at its power grid stage on that slice's abstract (PSM-0069, the
+upper slices' VSS straps unconnected), so the top figures below are still
+those of release 1.0.
 
 ## Targets and results
 
@@ -36,10 +46,10 @@ the netlist simulations and `make targets` on the same databases.
 | Error loop | at most 16 cycles | 16 | `scripts/loop_count.py` |
 | Coefficient accumulate | one cycle | one cycle | `scripts/loop_count.py` |
 | Bench, coverage, mutants | pass | pass at both levels | `signoff run` |
-| Setup, slow corner, slice | 0 ns | -0.730 ns (5 of 1,738 endpoints, TNS -2.09 ns) | `signoff run`, slice |
+| Setup, slow corner, slice | 0 ns | -0.730 ns (5 of 1,738 endpoints, TNS -2.09 ns); run `rel3`: -0.399 ns (29 endpoints, TNS -2.33 ns) | `signoff run`, slice |
 | Setup, slow corner, top | 0 ns | -0.326 ns (1 of 6,062 endpoints) | `signoff run`, top, slice by its views |
 | Hold, every corner | 0 ns | passes at both levels (flow's final stage: slice +0.059 ns, top +0.044 ns at fast) | `signoff run` |
-| Electrical (slew, capacitance, fanout) | clean | slice: fanout 16 at two clock-branch roots, one SRAM input at 0.629 ns slew; top clean | `signoff run` |
+| Electrical (slew, capacitance, fanout) | clean | slice: fanout 16 at two clock-branch roots, one SRAM input at 0.629 ns slew; top clean. Run `rel3`: slice fanout and capacitance clean, `B_ADDR[7]` of the lower SRAM at 0.517 ns (typical, limit 0.476) and 0.458 ns (fast, limit 0.38) | `signoff run` |
 | Flat timing, both levels | 0 ns | setup -0.711 ns (inside `u_slice1`, the slice's own miss), hold -0.005 ns at a partial-sum bit of `u_slice2`, fast corner | `make flat-timing` |
 | Slice ports within budget | every port, every instance | misses at slow: `cfg_delay_i`, `cfg_hold_i` of `u_slice1` and `err_real_i`, `err_imag_i` of `u_slice3`, up to 0.409 ns, each with positive flat slack; at fast 42 partial-sum bits of `u_slice0` and `u_slice2` up to 0.134 ns under the hold budget; `scan_en` in shift 6.1 to 24.2 ns against 4.0 ns, flat slack at least 8.8 ns | `make flat-timing` |
 | Slice utilization | 54% at freeze | 54% of the scanned netlist, 66.1% of the final layout | `make targets`, `make growth-slice` |
@@ -48,8 +58,8 @@ the netlist simulations and `make targets` on the same databases.
 | Channels between slices | at most 30 um | 29.60 um | `make targets` |
 | Clock across levels | slices within the top's skew | slices' registers 0.33 to 0.41 ns before the top's at slow, 0.12 to 0.21 ns at fast (the ECO stage had estimated 0.022 ns) | `make flat-timing`, `make targets` |
 | Static IR drop | 3%, 1.5% per level | slice 0.79%, top 0.19%, 0.99% together | `signoff run` |
-| Full scan | every flop, 20 chains | slice 824 of 824 flops flushed; top 6,050 of 6,102 (13 flops of each slice not seen at the chain outputs, cause not traced; run on the release build after the run) | `make scan-sim-slice`, `make scan-sim-top` |
-| No unknown control output after reset | both levels | top passes (9,856 output bits checked, none unknown); slice fails, `scan_out[1]` unknown from cycle 16 | `make xsim-slice`, `make xsim-top` |
+| Full scan | every flop, 20 chains | slice 824 of 824 flops flushed; top 6,102 of 6,102 on the release netlists with the delayed scan flop model (6,050 in the release run, a zero-delay race of the simulation) | `make scan-sim-slice`, `make scan-sim-top` |
+| No unknown control output after reset | both levels | top passes (9,856 output bits checked, none unknown); slice fails, `scan_out[1]` unknown in cycle 16 | `make xsim-slice`, `make xsim-top` |
 | DRC, LVS | clean | clean at both levels | `signoff run` |
 | Antennas | clean | both levels clean at sign-off | `signoff run` |
 
@@ -102,43 +112,53 @@ netlists, SPEF, SDC, the slice's LEF and Liberty) in `build/handoff`, which
 the Jaluit-EQ integration guide lists. Every stage of a
 level can be built alone (`make place-slice`, `make route-top` and so on), and
 `build/` can be deleted at any time. `make eco-slice` and `make eco-top` run
-the timing ECO stage on a routed database, which the final stage reads.
+the timing ECO stage on a routed database in two passes (`11_eco.odb`,
+`12_eco2.odb`), and the final stage reads the second.
 
 ## Open items
 
-- Slice setup, -0.730 ns: the filter's product sums from the window registers
-  behind the hold gate take 6.6 ns of multiply and add in one cycle, and the
-  capturing registers are clocked 0.13 ns before the launching ones. The
-  flow's own ECO sizing brought the routed slice from -1.584 to -0.828 ns
-  before its reroute.
-- Top setup, -0.326 ns on one endpoint: the sign of `early_imag`, which
-  turns vectoring iteration 2, drives every operand of stage 4, and the
-  ECO's full reroute lengthened it (-0.047 ns before the ECO).
-- Slice electrical: the root buffers of the gated coefficient and shift
-  clock branches drive 16 loads against a limit of 8, and one SRAM data
-  input (`A_DIN[23]` of the lower SRAM) sees 0.629 ns of slew against 0.595 ns.
-- Clock across levels: flat timing on sign-off's parasitics puts the slices'
-  registers 0.33 to 0.41 ns before the top's at slow, where the top's ECO
-  stage, from the slice view's mean latency and estimates for its new
-  buffers, measured them within 0.022 ns. The cause of the difference is not
-  traced. Flat hold misses by 5 ps at a partial-sum bit of `u_slice2`.
+- Slice setup, -0.399 ns in run `rel3` (-0.730 ns in the release run): the
+  filter's product sums take 6.6 ns of multiply and add in one cycle. The ECO
+  sizes drivers, then clocks registers whose outputs have slack later (useful
+  skew), in two passes with a full reroute each. Run `rel2` reached -0.070 ns
+  that way but broke the port skew limits, and with the limits in place the
+  second pass started 0.42 ns worse than the first had estimated, because the
+  delayed clocks were timed on nets without wires.
+- Slice clocks: the ECO's delayed registers break sign-off's port skew
+  (0.5 ns from the mean for the 529 port registers of the functional mode,
+  1.2 ns for every chain register in shift mode). The ECO caps at 0.85 ns on
+  estimates and does not know which registers are port registers.
+- Slice electrical: one SRAM address input over the SRAM's slew limit at the
+  typical and fast corners, which the ECO does not check.
+- The top at the present scripts stops at its power grid stage on run
+  `rel3`'s slice abstract, whose supply pins equal those of run `rel2`'s,
+  with which the stage passes. The cause is not traced.
+- Top setup, -0.326 ns on one endpoint in the release run: the sign of
+  `early_imag`, which turns vectoring iteration 2, drives every operand of
+  stage 4, and the ECO's full reroute lengthened it (-0.047 ns before the
+  ECO).
+- Clock across levels: in the release run's flat timing the slices'
+  registers sit 0.33 to 0.41 ns before the top's at slow. The difference was
+  traced to a driving cell on the slice's clock pin in its views (0.30 ns) and
+  to the top reading the pin's late arrival against midway means (0.09 ns).
+  The views and the top's clock stages are changed, but no top has been built
+  on them yet. Flat hold misses by 5 ps at a partial-sum bit of `u_slice2`.
 - Port budgets: four slice input groups miss their setup budgets and the
   partial sums of two slices their hold budgets in flat timing (README table),
   and the top delivers `scan_en` in shift mode 6.1 to 24.2 ns after the clock
   against the slice's 4.0 ns budget, because the flow now times the scan
   enable for hold only. The budgets were not derived again for this floorplan.
-- The slice's four-state reset run fails: `scan_out[1]` is unknown from
-  cycle 16 (`make xsim-slice`). The cause found earlier, a zero-delay race of
-  the SRAM clock behind the tree's delay buffers in the netlist simulation,
-  is not fixed.
-- The top's scan shift simulation flushes 6,050 of 6,102 scan flops: two of
-  each slice's four chains come out 8 and 5 flops short of the 206 that the
-  slice's own run flushes. The cause is not traced.
-- The spine's registers sit 3.4 ns behind the clock pin, because the tree
-  builder puts 17 delay buffers at the root of the register tree; the cause
-  is not traced.
+- The slice's four-state reset run fails: `scan_out[1]` is unknown in cycle
+  16 (`make xsim-slice`). Chain 1 ends on the store's read register, which
+  reads an SRAM word written from chain history that reset leaves unknown. RTL
+  simulation shows the same unknown, so this is not a simulation race.
+- The spine's registers sat 3.4 ns behind the clock pin in the release run,
+  because the top's tree builder balances each slice pin to the latest
+  register in the slice view. The views now carry the mean latency, not yet
+  built at the top.
 - The ECO stage sizes drivers itself, because the resizer stops on the
-  routed database (RSZ-0074, EST-0104); it does not buffer long wires.
+  routed database (RSZ-0074, EST-0104); it buffers heavily loaded register
+  outputs but not long wires.
 - One mutant survives in each level's draw (doc/verification.rst), and
   neither can change an output. Sign-off's mutant check passes at both
   levels, with 29 of 30 and 20 of 20 caught in each.
