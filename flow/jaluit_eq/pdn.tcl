@@ -10,10 +10,12 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Set the TopMetal1 pitch so that one pair of straps falls in each channel between slices
-set channel_x [expr {[[[sta::sta_to_db_inst [get_cells u_slice0]] getBBox] xMax] / double($dbu)}]
+# Set the TopMetal1 pitch so that one pair of straps falls in each channel between slices, centred in it.
+# A strap 3 um from a slice's obstruction was left out over the upper row, whose supply then floated.
+set channel_start [expr {[[[sta::sta_to_db_inst [get_cells u_slice0]] getBBox] xMax] / double($dbu)}]
+set channel_end [expr {[[[sta::sta_to_db_inst [get_cells u_slice1]] getBBox] xMin] / double($dbu)}]
 set pitch 75.6
-set pair_offset [expr {fmod($channel_x + 4.0, $pitch)}]
+set pair_offset [expr {fmod(($channel_start + $channel_end) / 2.0 - 8.5, $pitch)}]
 
 # Rails, TopMetal1 straps over the spine and channels, TopMetal2 across the die as supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
