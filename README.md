@@ -29,10 +29,11 @@ The scripts have changed since release 1.0 (runs/README.rst, Fifth pass). The
 slice now ends SIGNOFF FAIL in run `rel3` at commit 04c9299: setup -0.399 ns
 (29 endpoints), port skew of registers that the ECO clocked later (clocks),
 and one SRAM address input's slew at the typical and fast corners. Its fanout,
-capacitance, constraints and slow-corner slew items pass. The top at these
-scripts stops at its power grid stage on that slice's abstract (PSM-0069, the
-upper slices' VSS straps unconnected), so the top figures below are still
-those of release 1.0.
+capacitance, constraints and slow-corner slew items pass. The top stopped at
+its power grid stage on that slice's abstract (PSM-0069, the upper slices'
+VSS straps unconnected); with the channel straps centred (commit a06389d) the
+stage passes, but no top has been built to sign-off on these scripts, so the
+top figures below are still those of release 1.0.
 
 ## Targets and results
 
@@ -130,9 +131,9 @@ the timing ECO stage on a routed database in two passes (`11_eco.odb`,
   estimates and does not know which registers are port registers.
 - Slice electrical: one SRAM address input over the SRAM's slew limit at the
   typical and fast corners, which the ECO does not check.
-- The top at the present scripts stops at its power grid stage on run
-  `rel3`'s slice abstract, whose supply pins equal those of run `rel2`'s,
-  with which the stage passes. The cause is not traced.
+- No top has been built to sign-off on the present scripts. The power grid
+  stage, which stopped on run `rel3`'s slice abstract, passes with the
+  channel straps centred.
 - Top setup, -0.326 ns on one endpoint in the release run: the sign of
   `early_imag`, which turns vectoring iteration 2, drives every operand of
   stage 4, and the ECO's full reroute lengthened it (-0.047 ns before the
