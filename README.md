@@ -11,10 +11,10 @@ and the top (`jaluit_eq`) that sums, derotates, slices and forms the error.
 
 ![Routed top level](runs/jaluit_eq_routed.png)
 
-The picture is the top's GDS from the release run (runs/README.rst, Fourth
-pass): the four slices in two rows with their stacked SRAMs (yellow) at the
+The picture is the top's GDS from run `rel3` (runs/README.rst, Fifth pass):
+the four slices in two rows with their stacked SRAMs (yellow) at the
 outer ends, and the top's own logic in the spine between them. The slice's
-own picture (runs/tap_slice_routed.png) comes from run `rel3` of the fifth pass.
+own picture (runs/tap_slice_routed.png) comes from the same run.
 
 **Status: not signed off.** Release 1.0 (doc/release.rst) comes from one
 `make -j2 signoff` run from a clean checkout (run `release`, commit 12689c3).
@@ -30,10 +30,12 @@ slice now ends SIGNOFF FAIL in run `rel3` at commit 04c9299: setup -0.399 ns
 (29 endpoints), port skew of registers that the ECO clocked later (clocks),
 and one SRAM address input's slew at the typical and fast corners. Its fanout,
 capacitance, constraints and slow-corner slew items pass. The top stopped at
-its power grid stage on that slice's abstract (PSM-0069, the upper slices'
-VSS straps unconnected); with the channel straps centred (commit a06389d) the
-stage passes, but no top has been built to sign-off on these scripts, so the
-top figures below are still those of release 1.0.
+its power grid stage on that slice's abstract (PSM-0069); with the channel
+straps centred (commit a06389d) it was built on the same abstract and misses
+setup by 0.146 ns on one endpoint, with its clocks, electrical, constraints
+and LVS items passing (the rest of its sign-off and the project's own checks
+on this build were not finished when this was written). The table gives the
+release 1.0 figures, and those of run `rel3` where marked.
 
 ## Targets and results
 
@@ -48,7 +50,7 @@ the netlist simulations and `make targets` on the same databases.
 | Coefficient accumulate | one cycle | one cycle | `scripts/loop_count.py` |
 | Bench, coverage, mutants | pass | pass at both levels | `signoff run` |
 | Setup, slow corner, slice | 0 ns | -0.730 ns (5 of 1,738 endpoints, TNS -2.09 ns); run `rel3`: -0.399 ns (29 endpoints, TNS -2.33 ns) | `signoff run`, slice |
-| Setup, slow corner, top | 0 ns | -0.326 ns (1 of 6,062 endpoints) | `signoff run`, top, slice by its views |
+| Setup, slow corner, top | 0 ns | -0.326 ns (1 of 6,062 endpoints); run `rel3`: -0.146 ns (1 endpoint) | `signoff run`, top, slice by its views |
 | Hold, every corner | 0 ns | passes at both levels (flow's final stage: slice +0.059 ns, top +0.044 ns at fast) | `signoff run` |
 | Electrical (slew, capacitance, fanout) | clean | slice: fanout 16 at two clock-branch roots, one SRAM input at 0.629 ns slew; top clean. Run `rel3`: slice fanout and capacitance clean, `B_ADDR[7]` of the lower SRAM at 0.517 ns (typical, limit 0.476) and 0.458 ns (fast, limit 0.38) | `signoff run` |
 | Flat timing, both levels | 0 ns | setup -0.711 ns (inside `u_slice1`, the slice's own miss), hold -0.005 ns at a partial-sum bit of `u_slice2`, fast corner | `make flat-timing` |
@@ -131,19 +133,19 @@ the timing ECO stage on a routed database in two passes (`11_eco.odb`,
   estimates and does not know which registers are port registers.
 - Slice electrical: one SRAM address input over the SRAM's slew limit at the
   typical and fast corners, which the ECO does not check.
-- No top has been built to sign-off on the present scripts. The power grid
-  stage, which stopped on run `rel3`'s slice abstract, passes with the
-  channel straps centred.
-- Top setup, -0.326 ns on one endpoint in the release run: the sign of
-  `early_imag`, which turns vectoring iteration 2, drives every operand of
-  stage 4, and the ECO's full reroute lengthened it (-0.047 ns before the
-  ECO).
+- Top setup, -0.146 ns on one endpoint in run `rel3` (-0.326 ns in the
+  release run), from vectoring stage 4 into stage 5. Its sign-off in that run
+  and flat timing on it were not finished when this was written.
 - Clock across levels: in the release run's flat timing the slices'
   registers sit 0.33 to 0.41 ns before the top's at slow. The difference was
   traced to a driving cell on the slice's clock pin in its views (0.30 ns) and
   to the top reading the pin's late arrival against midway means (0.09 ns).
-  The views and the top's clock stages are changed, but no top has been built
-  on them yet. Flat hold misses by 5 ps at a partial-sum bit of `u_slice2`.
+  The views and the top's clock stages are changed. In run `rel3` the top's
+  tree stage put every slice within 0.06 ns of the spine without delay
+  buffers; after routing the slices sat up to 0.48 ns early again, which the
+  first ECO pass corrected on its estimates. Flat timing of that build was
+  not finished when this was written. Flat hold misses by 5 ps at a
+  partial-sum bit of `u_slice2` in the release run.
 - Port budgets: four slice input groups miss their setup budgets and the
   partial sums of two slices their hold budgets in flat timing (README table),
   and the top delivers `scan_en` in shift mode 6.1 to 24.2 ns after the clock
@@ -155,8 +157,8 @@ the timing ECO stage on a routed database in two passes (`11_eco.odb`,
   simulation shows the same unknown, so this is not a simulation race.
 - The spine's registers sat 3.4 ns behind the clock pin in the release run,
   because the top's tree builder balances each slice pin to the latest
-  register in the slice view. The views now carry the mean latency, not yet
-  built at the top.
+  register in the slice view. The views now carry the mean latency, and the
+  spine's registers sit at 2.99 ns in run `rel3`.
 - The ECO stage sizes drivers itself, because the resizer stops on the
   routed database (RSZ-0074, EST-0104); it buffers heavily loaded register
   outputs but not long wires.
