@@ -32,10 +32,11 @@ and one SRAM address input's slew at the typical and fast corners. Its fanout,
 capacitance, constraints and slow-corner slew items pass. The top stopped at
 its power grid stage on that slice's abstract (PSM-0069); with the channel
 straps centred (commit a06389d) it was built on the same abstract and misses
-setup by 0.146 ns on one endpoint, with its clocks, electrical, constraints
-and LVS items passing (the rest of its sign-off and the project's own checks
-on this build were not finished when this was written). The table gives the
-release 1.0 figures, and those of run `rel3` where marked.
+setup by 0.146 ns on one endpoint, SIGNOFF OPEN on slack and levels, with
+every other item passing. In flat timing of that build every functional
+slice port is within its budget in every instance and the slices are within
+0.13 ns of the top's registers. The table gives the release 1.0 figures, and
+those of run `rel3` where marked.
 
 ## Targets and results
 
@@ -51,16 +52,16 @@ the netlist simulations and `make targets` on the same databases.
 | Bench, coverage, mutants | pass | pass at both levels | `signoff run` |
 | Setup, slow corner, slice | 0 ns | -0.730 ns (5 of 1,738 endpoints, TNS -2.09 ns); run `rel3`: -0.399 ns (29 endpoints, TNS -2.33 ns) | `signoff run`, slice |
 | Setup, slow corner, top | 0 ns | -0.326 ns (1 of 6,062 endpoints); run `rel3`: -0.146 ns (1 endpoint) | `signoff run`, top, slice by its views |
-| Hold, every corner | 0 ns | passes at both levels (flow's final stage: slice +0.059 ns, top +0.044 ns at fast) | `signoff run` |
+| Hold, every corner | 0 ns | passes at both levels (flow's final stage: slice +0.059 ns, top +0.044 ns at fast); run `rel3`: top passes (+0.083 ns), slice passes | `signoff run` |
 | Electrical (slew, capacitance, fanout) | clean | slice: fanout 16 at two clock-branch roots, one SRAM input at 0.629 ns slew; top clean. Run `rel3`: slice fanout and capacitance clean, `B_ADDR[7]` of the lower SRAM at 0.517 ns (typical, limit 0.476) and 0.458 ns (fast, limit 0.38) | `signoff run` |
-| Flat timing, both levels | 0 ns | setup -0.711 ns (inside `u_slice1`, the slice's own miss), hold -0.005 ns at a partial-sum bit of `u_slice2`, fast corner | `make flat-timing` |
-| Slice ports within budget | every port, every instance | misses at slow: `cfg_delay_i`, `cfg_hold_i` of `u_slice1` and `err_real_i`, `err_imag_i` of `u_slice3`, up to 0.409 ns, each with positive flat slack; at fast 42 partial-sum bits of `u_slice0` and `u_slice2` up to 0.134 ns under the hold budget; `scan_en` in shift 6.1 to 24.2 ns against 4.0 ns, flat slack at least 8.8 ns | `make flat-timing` |
+| Flat timing, both levels | 0 ns | setup -0.711 ns (inside `u_slice1`, the slice's own miss), hold -0.005 ns at a partial-sum bit of `u_slice2`, fast corner; run `rel3`: setup -0.399 ns (the slice's own miss), hold passes | `make flat-timing` |
+| Slice ports within budget | every port, every instance | misses at slow: `cfg_delay_i`, `cfg_hold_i` of `u_slice1` and `err_real_i`, `err_imag_i` of `u_slice3`, up to 0.409 ns, each with positive flat slack; at fast 42 partial-sum bits of `u_slice0` and `u_slice2` up to 0.134 ns under the hold budget; `scan_en` in shift 6.1 to 24.2 ns against 4.0 ns, flat slack at least 8.8 ns. Run `rel3`: every functional port within budget at both corners; `scan_en` in shift 4.6 to 19.3 ns against 4.0 ns, flat slack at least 13.8 ns (runs/flat_ports.txt) | `make flat-timing` |
 | Slice utilization | 54% at freeze | 54% of the scanned netlist, 66.1% of the final layout | `make targets`, `make growth-slice` |
 | Spine utilization | 58% at freeze | 57.6% of the scanned netlist, 68.7% of the final layout | `make targets` |
 | Outline | about 2:1 | 2510 x 1274 um, 1.97:1 | top floorplan stage, final GDS |
 | Channels between slices | at most 30 um | 29.60 um | `make targets` |
-| Clock across levels | slices within the top's skew | slices' registers 0.33 to 0.41 ns before the top's at slow, 0.12 to 0.21 ns at fast (the ECO stage had estimated 0.022 ns) | `make flat-timing`, `make targets` |
-| Static IR drop | 3%, 1.5% per level | slice 0.79%, top 0.19%, 0.99% together | `signoff run` |
+| Clock across levels | slices within the top's skew | slices' registers 0.33 to 0.41 ns before the top's at slow, 0.12 to 0.21 ns at fast; run `rel3`: 0.05 to 0.13 ns after them at slow, 0.03 to 0.08 ns at fast | `make flat-timing`, `make targets` |
+| Static IR drop | 3%, 1.5% per level | slice 0.79%, top 0.19%, 0.99% together; run `rel3`: 1.00% and 0.16%, 1.16% together | `signoff run` |
 | Full scan | every flop, 20 chains | slice 824 of 824 flops flushed; top 6,102 of 6,102 on the release netlists with the delayed scan flop model (6,050 in the release run, a zero-delay race of the simulation) | `make scan-sim-slice`, `make scan-sim-top` |
 | No unknown control output after reset | both levels | top passes (9,856 output bits checked, none unknown); slice fails, `scan_out[1]` unknown in cycle 16 | `make xsim-slice`, `make xsim-top` |
 | DRC, LVS | clean | clean at both levels | `signoff run` |
@@ -134,8 +135,7 @@ the timing ECO stage on a routed database in two passes (`11_eco.odb`,
 - Slice electrical: one SRAM address input over the SRAM's slew limit at the
   typical and fast corners, which the ECO does not check.
 - Top setup, -0.146 ns on one endpoint in run `rel3` (-0.326 ns in the
-  release run), from vectoring stage 4 into stage 5. Its sign-off in that run
-  and flat timing on it were not finished when this was written.
+  release run), from vectoring stage 4 into stage 5.
 - Clock across levels: in the release run's flat timing the slices'
   registers sit 0.33 to 0.41 ns before the top's at slow. The difference was
   traced to a driving cell on the slice's clock pin in its views (0.30 ns) and
@@ -143,14 +143,12 @@ the timing ECO stage on a routed database in two passes (`11_eco.odb`,
   The views and the top's clock stages are changed. In run `rel3` the top's
   tree stage put every slice within 0.06 ns of the spine without delay
   buffers; after routing the slices sat up to 0.48 ns early again, which the
-  first ECO pass corrected on its estimates. Flat timing of that build was
-  not finished when this was written. Flat hold misses by 5 ps at a
-  partial-sum bit of `u_slice2` in the release run.
-- Port budgets: four slice input groups miss their setup budgets and the
-  partial sums of two slices their hold budgets in flat timing (README table),
-  and the top delivers `scan_en` in shift mode 6.1 to 24.2 ns after the clock
-  against the slice's 4.0 ns budget, because the flow now times the scan
-  enable for hold only. The budgets were not derived again for this floorplan.
+  first ECO pass corrected on its estimates. Flat timing of that build puts
+  them 0.05 to 0.13 ns after the top's registers at slow.
+- Port budgets: in run `rel3` every functional slice port meets its budget
+  in every instance at both corners. The top delivers `scan_en` in shift mode
+  4.6 to 19.3 ns after the clock against the slice's 4.0 ns budget, because
+  the flow times the scan enable for hold only.
 - The slice's four-state reset run fails: `scan_out[1]` is unknown in cycle
   16 (`make xsim-slice`). Chain 1 ends on the store's read register, which
   reads an SRAM word written from chain history that reset leaves unknown. RTL
