@@ -14,6 +14,13 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 
 source [file join [file dirname [info script]] tap_slice.interface.sdc]
 
+# Scan enable budget of the shift mode, in place of the functional 4.0 ns of the interface budgets: the
+# enable changes only between shift and capture, so the top's distribution to the four slices takes 24 ns
+# of the 40 ns shift period (60%) and the slice's own the rest. The top's flow times the enable for hold
+# only, and its placement repair left it as a string of size-1 repeaters: 4.6 to 19.3 ns from the top's
+# clock to the slice pins at slow in the flat timing of run rel3, which missed the functional budget.
+set_input_delay {*}$outside -max 24.0 [get_ports scan_en]
+
 # Scan chains from and to the tester
 set_input_delay {*}$outside -max 10.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]

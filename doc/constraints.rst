@@ -55,10 +55,17 @@ covers the setup it leaves out is sign-off's shift mode and
 Scan enable
 -----------
 
-In scan shift ``scan_en`` keeps the input delay of the interface budgets
-(0.0 / 1.0 ns at the top, 0.0 / 4.0 ns at the slice) and reaches the scan
-enable pin (``SCE``) of every scan flop and clock gate as data at the 40 ns
-period. The chains shift while it is high. In mission mode it stays at 0 by
+In scan shift ``scan_en`` keeps the input delay of the top's interface
+budget (0.0 / 1.0 ns) and reaches the scan enable pin (``SCE``) of every scan
+flop and clock gate as data at the 40 ns period. At the slice the shift mode
+gives it a budget of its own, 0.0 / 24.0 ns in place of the functional
+0.0 / 4.0 ns: the enable changes only between shift and capture, so the top's
+distribution to the four slices takes 60% of the shift period and the slice's
+own the rest (``constraints/tap_slice.shift.sdc``). The flow times the enable
+for hold only, and the top's placement repair leaves it as a string of size-1
+repeaters across the die, which reached the slice pins 4.6 to 19.3 ns after
+the top's clock at slow in the flat timing of run rel3 (flat slack at least
+13.8 ns) and missed the functional 4.0 ns. The chains shift while it is high. In mission mode it stays at 0 by
 case analysis, so the capture paths through the scan multiplexers are not
 timed there.
 
@@ -192,6 +199,10 @@ every hop has the same length in both rows.
      - Tester budget at the top (8.0), up to 1.2 mm from the south pins
        (1.0), margin (1.0)
      - 29.8
+   * - ``scan_en`` in scan shift
+     - input 0.0 / 24.0
+     - 4.6 to 19.3 at slow (run rel3, flat), the top's repeaters across the die
+     - 16.0 of the 40 ns shift period, to every scan flop and clock gate
 
 The two halves of a chain hop keep the split of the first budgets, 3.7 ns
 on each side, because the chain already fits it in flat timing. The chain

@@ -61,32 +61,175 @@ proc next_size {master} {
   return ${base}_[lindex [lsort -integer $sizes] 0]
 }
 
-proc upsize_round {margin threshold} {
-  set chosen {}
+proc register_pin {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Driver pins of the paths within a margin whose stage takes more than a threshold, each with its stage's delay
+# (cell and wire, from the previous point's arrival to the next input's) and its path's slack. The first point
+# of a register's path is its output, whose stage counts from its clock pin: the launching register was never
+# sized while this began at the second point, and one such register, a scan flop of size 1, drove 137 fF of
+# wire in 0.92 ns on the slice's worst path of run rel3. Clock tree cells and clock gates are left alone.
+# The paths are read out first, because timing the clock pins frees the path objects.
+proc slow_stages {margin threshold} {
+  set paths {}
   foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
       -slack_max $margin] {
-    set points [get_property $path points]
-    for {set index 1} {$index < [llength $points] - 1} {incr index} {
-      set pin [get_property [lindex $points $index] pin]
+    set points {}
+    foreach point [get_property $path points] {
+      lappend points [list [get_property $point pin] [get_property $point arrival]]
+    }
+    lappend paths [list [get_property $path slack] $points]
+  }
+  set stages {}
+  foreach entry $paths {
+    lassign $entry slack points
+    for {set index 0} {$index < [llength $points] - 1} {incr index} {
+      set pin [lindex $points $index 0]
       if {[get_property $pin direction] ne "output"} continue
-      set inst [get_cells -of_objects $pin]
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst eq ""} continue
       set name [get_full_name $inst]
       if {[regexp {^(clkbuf|clkleaf|clksplit|delaybuf|clkgate_delay|clkdelay|eco_clkdelay|eco_skew)} $name]} continue
       set master [get_property $inst ref_name]
       if {[string match sg13g2_*lgcp* $master]} continue
-      set stage [expr {[get_property [lindex $points [expr {$index + 1}]] arrival] - \
-        [get_property [lindex $points [expr {$index - 1}]] arrival]}]
-      if {$stage < $threshold || [dict exists $chosen $name]} continue
-      set bigger [next_size $master]
-      if {$bigger ne ""} {
-        dict set chosen $name $bigger
+      set next [lindex $points [expr {$index + 1}] 1]
+      if {$index > 0} {
+        set stage [expr {$next - [lindex $points [expr {$index - 1}] 1]}]
+      } elseif {[string match sg13g2_*df* $master]} {
+        set stage [expr {$next - [pin_clock_arrival [register_pin $inst CLK] slow]}]
+      } else {
+        continue
+      }
+      if {$stage < $threshold} continue
+      set pin_name [get_full_name $pin]
+      if {![dict exists $stages $pin_name] || [lindex [dict get $stages $pin_name] 1] < $stage} {
+        dict set stages $pin_name [list $pin $stage $slack]
       }
     }
   }
+  return $stages
+}
+
+proc upsize_round {margin threshold} {
+  set chosen {}
+  dict for {pin_name entry} [slow_stages $margin $threshold] {
+    set inst [get_cells -of_objects [lindex $entry 0]]
+    set name [get_full_name $inst]
+    if {[dict exists $chosen $name]} continue
+    set bigger [next_size [get_property $inst ref_name]]
+    if {$bigger ne ""} {
+      dict set chosen $name $bigger
+    }
+  }
   dict for {name bigger} $chosen {
-    replace_cell [get_cells $name] [lindex [get_lib_cells $bigger] 0]
+    set cell [get_cells $name]
+    lappend ::size_changes $name [get_property $cell ref_name]
+    replace_cell $cell [lindex [get_lib_cells $bigger] 0]
   }
   return [dict size $chosen]
+}
+
+# Worst setup slack at slow from the paths themselves: after buffer insertion the scene's worst slack read
+# -7.48 ns where the worst path had -1.21
+proc worst_setup {} {
+  set path [lindex [find_timing_paths -corner slow -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  return [get_property $path slack]
+}
+
+# One round of sizing, taken back when it leaves the worst setup slack worse: a larger cell loads the stage
+# before it, and on the top of run rel3 the first pass's rounds took it from -0.777 to -0.980 ns.
+proc sizing_round {} {
+  set before [worst_setup]
+  set ::size_changes {}
+  set count [expr {[upsize_round 0.45 0.3] + [upsize_round 1.0 0.6]}]
+  if {[worst_setup] < $before - 0.002} {
+    foreach {master name} [lreverse $::size_changes] {
+      replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
+    }
+    puts [format "eco: %d size changes taken back, setup WNS %.3f ns against %.3f before" $count [worst_setup] $before]
+    return 0
+  }
+  return $count
+}
+
+# Input pins on a net, antenna diodes aside
+proc signal_loads {net} {
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {![string match sg13g2_antenna* [get_property [get_cells -of_objects $load] ref_name]]} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+proc pin_location {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Loads of a slow stage that have slack to spare, such as the scan input of the next register in a chain
+# 154 um away on the slice's worst path of run rel3, go behind a buffer beside the driver, so that the
+# critical load sees less wire.
+proc isolate_side_loads {margin threshold reserve min_distance} {
+  set count 0
+  dict for {pin_name entry} [slow_stages $margin $threshold] {
+    lassign $entry pin stage slack
+    set net [get_nets -of_objects $pin]
+    set loads [signal_loads $net]
+    lassign [pin_location $pin] x y
+    set side {}
+    set far 0
+    foreach load $loads {
+      set load_slack [get_property $load slack_max]
+      if {$load_slack > $slack + $reserve && $load_slack > 0.5 && $load_slack < 1e6} {
+        lappend side $load
+        lassign [pin_location $load] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) > $min_distance} {
+          set far 1
+        }
+      }
+    }
+    if {!$far || [llength $side] == [llength $loads]} continue
+    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $side -location [pin_location $pin] \
+      -buffer_name eco_side_$::eco_buffers -net_name eco_side_net_$::eco_buffers
+    incr ::eco_buffers
+    incr count
+  }
+  return $count
+}
+
+# A slow stage whose driver has no larger size (o21ai_1 and the like, 0.75 ns into 60 fF on the same path)
+# gets a buffer beside it that drives the wire.
+proc buffer_weak_drivers {margin threshold min_cap} {
+  set count 0
+  set corner [sta::find_scene slow]
+  dict for {pin_name entry} [slow_stages $margin $threshold] {
+    lassign $entry pin stage slack
+    # Logic gates of size 1 or 2 only: a buffer of the largest size would get a smaller one after it, round
+    # after round
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    if {[next_size $master] ne "" || ![regexp {_[12]$} $master]} continue
+    if {[regexp {^sg13g2_(buf|inv|dly|dlygate|antenna|tie|sdf|df)} $master]} continue
+    set net [get_nets -of_objects $pin]
+    if {[$net capacitance $corner max] < $min_cap} continue
+    # Antenna diodes stay on the driver's net: behind the buffer, sta read them as endpoints at -7.48 ns
+    set loads [signal_loads $net]
+    if {[llength $loads] == 0} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location [pin_location $pin] \
+      -buffer_name eco_drive_$::eco_buffers -net_name eco_drive_net_$::eco_buffers
+    incr ::eco_buffers
+    incr count
+  }
+  return $count
 }
 
 # Legalize the new and resized cells around the unchanged ones, which stay where they are
@@ -109,11 +252,15 @@ proc legalize_changed {} {
 # Very slow stages get a wider margin. A string of buf_1 repeaters on slice_index (0.6 to 1.5 ns a stage)
 # went from within budget to -0.19 ns after the full reroute.
 set sized 0
+set eco_buffers 0
 for {set round 1} {$round <= 6} {incr round} {
-  set count [expr {[upsize_round 0.45 0.3] + [upsize_round 1.0 0.6]}]
+  set isolated [isolate_side_loads 0.45 0.3 0.8 20]
+  set count [sizing_round]
   incr sized $count
-  report_stage_slack "eco sizing round $round, $count cells one size up"
-  if {$count == 0} break
+  set driven [buffer_weak_drivers 0.45 0.4 20e-15]
+  puts [format "eco sizing round %d, %d side loads buffered, %d cells one size up, %d weak drivers buffered: worst setup path %.3f ns" \
+    $round $isolated $count $driven [worst_setup]]
+  if {$isolated + $count + $driven == 0} break
 }
 
 # Size up the drivers of macro inputs whose slew comes near the SRAM's 0.6 ns limit. A repair buffer at
@@ -141,20 +288,32 @@ proc upsize_macro_drivers {max_slew} {
 }
 
 for {set round 1} {$round <= 3} {incr round} {
-  set count [upsize_macro_drivers 0.4]
+  set count [upsize_macro_drivers 0.3]
   incr sized $count
   puts "eco slew round $round: $count drivers of macro inputs one size up"
   if {$count == 0} break
 }
 
-proc register_pin {cell name} {
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] eq $name} {
-      return $pin
+# A macro input whose slew stays high gets a buffer of its own beside the pin. The SRAM's slew limit is
+# lower at the faster corners (0.595 ns at slow, 0.476 at typical, 0.38 at fast), and in run rel3 an address
+# pin read 0.577, 0.517 and 0.458 ns after the reroute, where this stage had looked only at 0.4 ns at slow.
+# At 0.3 ns at slow the fast corner's slew stays under its limit.
+proc buffer_macro_inputs {max_slew min_setup} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match RM_* [[$inst getMaster] getName]]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[get_property $pin is_clock] || [get_property $pin slew_max] < $max_slew} continue
+      if {[get_property $pin slack_max] < $min_setup} continue
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [pin_location $pin] -buffer_name eco_pin_$::eco_buffers -net_name eco_pin_net_$::eco_buffers
+      incr ::eco_buffers
+      incr count
     }
   }
-  return ""
+  return $count
 }
+puts "eco: [buffer_macro_inputs 0.3 0.5] macro inputs buffered at the pin"
 
 # Buffer register outputs whose load comes near the kit's 300 fF. The window registers drive the taps, the
 # store and the chain, and two of them read 338 fF at sign-off after the full reroute.
@@ -190,7 +349,9 @@ proc delay_capture_clocks {buffer_cell target launch_reserve hold_reserve max_bu
     set launch [get_property [register_pin $cell Q] slack_max]
     set hold [get_property $pin slack_min]
     if {$launch - 0.15 < $launch_reserve || $hold < $hold_reserve} continue
-    if {[pin_clock_arrival $clock_pin slow] - $::mean_arrival > $::port_skew} continue
+    set limit [expr {[dict exists $::port_registers $name] ? $::port_skew_func : $::port_skew_shift}]
+    set added [expr {[dict exists $::skew_buffers $name] ? [dict get $::skew_buffers $name] : 0}]
+    if {[pin_clock_arrival $clock_pin slow] + ($added + 2) * $::skew_step / 2 - $::mean_arrival > $limit} continue
     dict lappend groups [get_nets -of_objects $clock_pin] [list $name $clock_pin]
     dict set ::skew_cells $name $cell
   }
@@ -215,16 +376,56 @@ proc delay_capture_clocks {buffer_cell target launch_reserve hold_reserve max_bu
   return [dict size $groups]
 }
 
-# Every register keeps its clock within sign-off's port skew of the mean arrival (1.2 ns, less a margin),
-# because in the shift mode every register of a chain counts as a port register. One product register at the
-# end of a chain reached 1.38 ns.
-set mean_arrival [mean_clock_arrival clk slow]
-set port_skew 0.85
+# Registers on port paths of the functional mode: those that an input other than the clock reaches, or
+# that reach an output, with the scan enable held at 0 as in that mode. On the routed slice of run rel3
+# this gave the 529 port registers that sign-off counted.
+proc port_registers {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[llength [get_clocks -quiet [get_name $port]]] == 0} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell ne "" && [string match sg13g2_*df* [get_property $cell ref_name]]} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$cell ne "" && [string match sg13g2_*df* [get_property $cell ref_name]]} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  time_scan_enable_for_hold
+  return $registers
+}
+
+# Every register keeps its clock within sign-off's port skew of the mean arrival: 0.5 ns for the port
+# registers of the functional mode and 1.2 ns for every other register, which in the shift mode is a chain's
+# port register. A new buffer is counted at 0.2 ns, its delay with wires at slow, before it goes in, and each
+# limit keeps a margin for the reroute. The buffers that this pass added are timed without their wires,
+# which the reroute adds later, so each counts half a step more. In run rel3 the stage checked only the
+# arrival before each buffer, against 0.85 ns for every register, and a product register came out at
+# 0.986 ns in the functional mode and a chain register at 1.233 ns in the shift mode.
+# A register's own outputs keep 0.35 ns of setup beyond a buffer's estimate: with 0.6 ns, the top's one
+# failing endpoint of run rel3 (vectoring stage 7, -0.146 ns) was left alone, its outputs at 0.55 ns.
+set port_registers [port_registers]
+puts "eco: [dict size $port_registers] port registers in the functional mode"
+set port_skew_func 0.38
+set port_skew_shift 1.0
+set skew_step 0.2
 set skew_buffers {}
 set skew_cells {}
 set skew_count 0
 for {set round 1} {$round <= 12} {incr round} {
-  set count [delay_capture_clocks sg13g2_buf_2 0.15 0.6 0.12 12]
+  set mean_arrival [mean_clock_arrival clk slow]
+  set count [delay_capture_clocks sg13g2_buf_2 0.15 0.35 0.12 12]
   report_stage_slack "eco skew round $round, $count clock delay buffers"
   if {$count == 0} break
 }
