@@ -219,8 +219,13 @@ proc buffer_weak_drivers {margin threshold min_cap} {
     set master [get_property $inst ref_name]
     if {[next_size $master] ne "" || ![regexp {_[12]$} $master]} continue
     if {[regexp {^sg13g2_(buf|inv|dly|dlygate|antenna|tie|sdf|df)} $master]} continue
+    # Once for each driver: the net keeps its extracted capacitance after the change, and a second round
+    # would string buffers one after another (3 to 8 a round in the first trial)
+    set pin_name [get_full_name $pin]
+    if {[dict exists $::buffered_drivers $pin_name]} continue
     set net [get_nets -of_objects $pin]
     if {[$net capacitance $corner max] < $min_cap} continue
+    dict set ::buffered_drivers $pin_name 1
     # Antenna diodes stay on the driver's net: behind the buffer, sta read them as endpoints at -7.48 ns
     set loads [signal_loads $net]
     if {[llength $loads] == 0} continue
@@ -253,6 +258,7 @@ proc legalize_changed {} {
 # went from within budget to -0.19 ns after the full reroute.
 set sized 0
 set eco_buffers 0
+set buffered_drivers {}
 for {set round 1} {$round <= 6} {incr round} {
   set isolated [isolate_side_loads 0.45 0.3 0.8 20]
   set count [sizing_round]
