@@ -208,28 +208,32 @@ proc isolate_side_loads {margin threshold reserve min_distance} {
 
 # A slow stage whose driver has no larger size (o21ai_1 and the like, 0.75 ns into 60 fF on the same path)
 # gets a buffer beside it that drives the wire.
-proc buffer_weak_drivers {margin threshold min_cap} {
+proc buffer_weak_drivers {margin threshold min_cap min_register_cap} {
   set count 0
   set corner [sta::find_scene slow]
   dict for {pin_name entry} [slow_stages $margin $threshold] {
     lassign $entry pin stage slack
     # Logic gates of size 1 or 2 only: a buffer of the largest size would get a smaller one after it, round
     # after round
+    # A register at its largest size counts from a larger load: a window register of size 1 drove eight
+    # multipliers' inputs, 230 fF, in 1.27 ns on the slice's worst path after the first pass of run rel4.
     set inst [get_cells -of_objects $pin]
     set master [get_property $inst ref_name]
     if {[next_size $master] ne "" || ![regexp {_[12]$} $master]} continue
-    if {[regexp {^sg13g2_(buf|inv|dly|dlygate|antenna|tie|sdf|df)} $master]} continue
+    if {[regexp {^sg13g2_(buf|inv|dly|dlygate|antenna|tie)} $master]} continue
+    set register [regexp {^sg13g2_s?df} $master]
+    set buffer_cell [expr {$register ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
     # Once for each driver: the net keeps its extracted capacitance after the change, and a second round
     # would string buffers one after another (3 to 8 a round in the first trial)
     set pin_name [get_full_name $pin]
     if {[dict exists $::buffered_drivers $pin_name]} continue
     set net [get_nets -of_objects $pin]
-    if {[$net capacitance $corner max] < $min_cap} continue
+    if {[$net capacitance $corner max] < ($register ? $min_register_cap : $min_cap)} continue
     dict set ::buffered_drivers $pin_name 1
     # Antenna diodes stay on the driver's net: behind the buffer, sta read them as endpoints at -7.48 ns
     set loads [signal_loads $net]
     if {[llength $loads] == 0} continue
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location [pin_location $pin] \
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads -location [pin_location $pin] \
       -buffer_name eco_drive_$::eco_buffers -net_name eco_drive_net_$::eco_buffers
     incr ::eco_buffers
     incr count
@@ -254,6 +258,43 @@ proc legalize_changed {} {
   }
 }
 
+# Delay cells that hold no longer needs, on paths that miss setup, go one size down at a time while every
+# path through them keeps the hold margin. After the first pass of run rel4 the slice's reset paths from
+# rst_n carried three delay cells of 0.67 to 0.88 ns at slow, from hold repair at the earlier stages, and
+# missed setup by up to 0.62 ns.
+proc trim_delay_cells {margin hold_margin} {
+  set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  set cells {}
+  foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && [string match sg13g2_dlygate4sd* [get_property $cell ref_name]]} {
+        dict set cells [get_full_name $cell] 1
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $cells] {
+    set cell [get_cells $name]
+    while 1 {
+      set master [get_property $cell ref_name]
+      set index [lsearch -exact $ladder $master]
+      if {$index < 0 || $index == [llength $ladder] - 1} break
+      replace_cell $cell [lindex [get_lib_cells [lindex $ladder [expr {$index + 1}]]] 0]
+      if {[get_property [get_pins -of_objects $cell -filter "direction == output"] slack_min] < $hold_margin} {
+        replace_cell $cell [lindex [get_lib_cells $master] 0]
+        break
+      }
+      incr count
+    }
+  }
+  return $count
+}
+puts [format "eco: %d delay cells one size down, worst setup path %.3f ns" [trim_delay_cells 0.15 0.1] [worst_setup]]
+
 # Very slow stages get a wider margin. A string of buf_1 repeaters on slice_index (0.6 to 1.5 ns a stage)
 # went from within budget to -0.19 ns after the full reroute.
 set sized 0
@@ -263,7 +304,7 @@ for {set round 1} {$round <= 6} {incr round} {
   set isolated [isolate_side_loads 0.45 0.3 0.8 20]
   set count [sizing_round]
   incr sized $count
-  set driven [buffer_weak_drivers 0.45 0.4 20e-15]
+  set driven [buffer_weak_drivers 0.45 0.4 20e-15 120e-15]
   puts [format "eco sizing round %d, %d side loads buffered, %d cells one size up, %d weak drivers buffered: worst setup path %.3f ns" \
     $round $isolated $count $driven [worst_setup]]
   if {$isolated + $count + $driven == 0} break
