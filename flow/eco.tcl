@@ -462,6 +462,9 @@ proc port_registers {} {
 # 0.986 ns in the functional mode and a chain register at 1.233 ns in the shift mode.
 # A register's own outputs keep 0.35 ns of setup beyond a buffer's estimate: with 0.6 ns, the top's one
 # failing endpoint of run rel3 (vectoring stage 7, -0.146 ns) was left alone, its outputs at 0.55 ns.
+# The second pass times extracted wires and moves less in its reroute, so there they keep 0.2 ns: the
+# same endpoint stood at -0.042 ns after the first pass of a trial, its outputs at 0.39 ns.
+set launch_reserve [expr {$input eq "10_route" ? 0.35 : 0.2}]
 set port_registers [port_registers]
 puts "eco: [dict size $port_registers] port registers in the functional mode"
 set port_skew_func 0.38
@@ -472,7 +475,7 @@ set skew_cells {}
 set skew_count 0
 for {set round 1} {$round <= 12} {incr round} {
   set mean_arrival [mean_clock_arrival clk slow]
-  set count [delay_capture_clocks sg13g2_buf_2 0.15 0.35 0.12 12]
+  set count [delay_capture_clocks sg13g2_buf_2 0.15 $launch_reserve 0.12 12]
   report_stage_slack "eco skew round $round, $count clock delay buffers"
   if {$count == 0} break
 }
