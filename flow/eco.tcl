@@ -198,7 +198,19 @@ proc isolate_side_loads {margin threshold reserve min_distance} {
       }
     }
     if {!$far || [llength $side] == [llength $loads]} continue
-    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $side -location [pin_location $pin] \
+    # Size the buffer to the side loads' spread: a buf_2 that took five reset loads of the slice drove 0.46 pF
+    # after the reroute in 0.84 ns (1.43 ns of slew), and the reset path missed setup by 0.46 ns in run rel4.
+    set xs [list $x]
+    set ys [list $y]
+    foreach load $side {
+      lassign [pin_location $load] load_x load_y
+      lappend xs $load_x
+      lappend ys $load_y
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set buffer_cell [expr {$spread > 150 ? "sg13g2_buf_8" : ($spread > 50 ? "sg13g2_buf_4" : "sg13g2_buf_2")}]
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $side -location [pin_location $pin] \
       -buffer_name eco_side_$::eco_buffers -net_name eco_side_net_$::eco_buffers
     incr ::eco_buffers
     incr count
@@ -252,7 +264,16 @@ proc legalize_changed {} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  # Where a new or larger cell finds no room among the locked ones (DPL-0036 on the top's second pass of run
+  # rel4, two cells), every cell is legalized again, free; the full reroute below follows either way
+  if {[catch {detailed_placement} message]} {
+    puts "eco: legalizing around locked cells failed ($message); legalizing every cell"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    return
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -363,13 +384,17 @@ proc buffer_macro_inputs {max_slew min_setup} {
 puts "eco: [buffer_macro_inputs 0.3 0.5] macro inputs buffered at the pin"
 
 # Buffer register outputs whose load comes near the kit's 300 fF. The window registers drive the taps, the
-# store and the chain, and two of them read 338 fF at sign-off after the full reroute.
+# store and the chain, and two of them read 338 fF at sign-off after the full reroute. From 250 fF, one
+# window register still read 361.6 fF after the second pass of run rel4, so the stage starts at 200 fF.
 set load_buffers 0
 foreach cell [get_cells -filter "ref_name =~ sg13g2_sdfrbpq*"] {
-  set net [get_nets -of_objects [register_pin $cell Q]]
-  if {[$net capacitance [sta::find_scene slow] max] < 0.25e-12} continue
-  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_load_$load_buffers \
-    -net_name eco_load_net_$load_buffers
+  set pin [register_pin $cell Q]
+  set net [get_nets -of_objects $pin]
+  if {[$net capacitance [sta::find_scene slow] max] < 0.2e-12} continue
+  set loads [signal_loads $net]
+  if {[llength $loads] == 0} continue
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location [pin_location $pin] \
+    -buffer_name eco_load_$load_buffers -net_name eco_load_net_$load_buffers
   incr load_buffers
 }
 report_stage_slack "eco after $load_buffers buffers on register outputs"
