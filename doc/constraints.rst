@@ -65,7 +65,9 @@ own the rest (``constraints/tap_slice.shift.sdc``). The flow times the enable
 for hold only, and the top's placement repair leaves it as a string of size-1
 repeaters across the die, which reached the slice pins 4.6 to 19.3 ns after
 the top's clock at slow in the flat timing of run rel3 (flat slack at least
-13.8 ns) and missed the functional 4.0 ns. The chains shift while it is high. In mission mode it stays at 0 by
+13.8 ns) and missed the functional 4.0 ns. In the flat timing of the trial
+``top-fallback`` (runs/README.rst, Sixth pass) both shift-mode sessions pass
+against this budget. The chains shift while it is high. In mission mode it stays at 0 by
 case analysis, so the capture paths through the scan multiplexers are not
 timed there.
 

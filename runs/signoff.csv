@@ -39,15 +39,15 @@ tap_slice,bench_sustained_from_ns,19085.4
 tap_slice,bench_sustained_to_ns,43686.5
 tap_slice,bench_symbols_per_cycle,2
 tap_slice,bench_workload_error1_db,-29.5
-tap_slice,cell_area_um2,256990
+tap_slice,cell_area_um2,257331
 tap_slice,core_area_um2,571541
 tap_slice,die_area_um2,595200
 tap_slice,excepted_endpoints,0
 tap_slice,exceptions,1
-tap_slice,hold_slack_ns,0.027958
+tap_slice,hold_slack_ns,0.091188
 tap_slice,period_ns,7.272
-tap_slice,power_mw,46.9082
-tap_slice,setup_slack_ns,-0.399051
+tap_slice,power_mw,46.8965
+tap_slice,setup_slack_ns,-0.321165
 tap_slice,synth_cells,16642
 tap_slice,timed_endpoints,4564
-tap_slice,wire_length_um,895617
+tap_slice,wire_length_um,927410

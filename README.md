@@ -14,29 +14,31 @@ and the top (`jaluit_eq`) that sums, derotates, slices and forms the error.
 The picture is the top's GDS from run `rel3` (runs/README.rst, Fifth pass):
 the four slices in two rows with their stacked SRAMs (yellow) at the
 outer ends, and the top's own logic in the spine between them. The slice's
-own picture (runs/tap_slice_routed.png) comes from the same run.
+own picture (runs/tap_slice_routed.png) comes from run `rel4` (Sixth pass),
+whose top did not reach GDS.
 
 **Status: not signed off.** Release 1.0 (doc/release.rst) comes from one
 `make -j2 signoff` run from a clean checkout (run `release`, commit 12689c3).
 Both levels reach GDS. The slice ends SIGNOFF OPEN on setup (-0.730 ns, 5
 endpoints) and two electrical items, and the top ends SIGNOFF OPEN on setup
 (-0.326 ns, 1 endpoint) and on `levels`, which waits for the slice. Every
-other sign-off check of both levels passes. The project's own flat timing
-and the slice's four-state reset run have misses (table below). Every open
-item stands in `signoff/pending` with its figure.
+other sign-off check of both levels passes. Every open item stands in
+`signoff/pending` with its figure.
 
-The scripts have changed since release 1.0 (runs/README.rst, Fifth pass). The
-slice now ends SIGNOFF FAIL in run `rel3` at commit 04c9299: setup -0.399 ns
-(29 endpoints), port skew of registers that the ECO clocked later (clocks),
-and one SRAM address input's slew at the typical and fast corners. Its fanout,
-capacitance, constraints and slow-corner slew items pass. The top stopped at
-its power grid stage on that slice's abstract (PSM-0069); with the channel
-straps centred (commit a06389d) it was built on the same abstract and misses
-setup by 0.146 ns on one endpoint, SIGNOFF OPEN on slack and levels, with
-every other item passing. In flat timing of that build every functional
-slice port is within its budget in every instance and the slices are within
-0.13 ns of the top's registers. The table gives the release 1.0 figures, and
-those of run `rel3` where marked.
+The latest full build is run `rel4` (runs/README.rst, Sixth pass), every
+database built by the scripts of commit fc0da8c from a clean checkout. The
+slice ends SIGNOFF OPEN (27 passed; open: slack, electrical): it passes every clock item (port skew 0.449 of 0.5 ns in mission mode),
+its SRAM inputs' slew at every corner and its constraints, and misses setup
+by 0.321 ns on 19 endpoints and 300 fF by 61.6 fF at one register output.
+The top of `rel4` met setup and hold after its first ECO pass
+(+0.094 ns on the flow's extraction), then its second pass stopped on
+DPL-0036 (two cells unplaced around the locked ones), so `rel4` has no top
+GDS. In a trial on a copy of that build with the legalization fallback of
+commit 60d6ddf (runs/README.rst, `top-fallback`), the top passed every
+timing item at sign-off (+0.170 ns setup) with DRC, LVS, IR, clocks and
+electrical, and failed one antenna net at `scan_in[1]`; that trial is not a
+release. The table gives the release 1.0 figures, and those of runs `rel3`
+and `rel4` where marked.
 
 ## Targets and results
 
@@ -50,10 +52,10 @@ the netlist simulations and `make targets` on the same databases.
 | Error loop | at most 16 cycles | 16 | `scripts/loop_count.py` |
 | Coefficient accumulate | one cycle | one cycle | `scripts/loop_count.py` |
 | Bench, coverage, mutants | pass | pass at both levels | `signoff run` |
-| Setup, slow corner, slice | 0 ns | -0.730 ns (5 of 1,738 endpoints, TNS -2.09 ns); run `rel3`: -0.399 ns (29 endpoints, TNS -2.33 ns) | `signoff run`, slice |
-| Setup, slow corner, top | 0 ns | -0.326 ns (1 of 6,062 endpoints); run `rel3`: -0.146 ns (1 endpoint) | `signoff run`, top, slice by its views |
-| Hold, every corner | 0 ns | passes at both levels (flow's final stage: slice +0.059 ns, top +0.044 ns at fast); run `rel3`: top passes (+0.083 ns), slice passes | `signoff run` |
-| Electrical (slew, capacitance, fanout) | clean | slice: fanout 16 at two clock-branch roots, one SRAM input at 0.629 ns slew; top clean. Run `rel3`: slice fanout and capacitance clean, `B_ADDR[7]` of the lower SRAM at 0.517 ns (typical, limit 0.476) and 0.458 ns (fast, limit 0.38) | `signoff run` |
+| Setup, slow corner, slice | 0 ns | -0.730 ns (5 of 1,738 endpoints, TNS -2.09 ns); run `rel3`: -0.399 ns (29 endpoints, TNS -2.33 ns); run `rel4`: -0.321 ns (19 endpoints, TNS -3.31 ns) and one output at -0.061 ns | `signoff run`, slice |
+| Setup, slow corner, top | 0 ns | -0.326 ns (1 of 6,062 endpoints); run `rel3`: -0.146 ns (1 endpoint); run `rel4`: +0.094 ns after the first ECO pass (flow's extraction), no sign-off: the second pass stopped (DPL-0036); trial `top-fallback` (not a release): +0.170 ns at sign-off | `signoff run`, top, slice by its views |
+| Hold, every corner | 0 ns | passes at both levels (flow's final stage: slice +0.059 ns, top +0.044 ns at fast); run `rel3`: top passes (+0.083 ns), slice passes; run `rel4`: slice passes (+0.091 ns at fast) | `signoff run` |
+| Electrical (slew, capacitance, fanout) | clean | slice: fanout 16 at two clock-branch roots, one SRAM input at 0.629 ns slew; top clean. Run `rel3`: slice fanout and capacitance clean, `B_ADDR[7]` of the lower SRAM at 0.517 ns (typical, limit 0.476) and 0.458 ns (fast, limit 0.38). Run `rel4`: slice slew and fanout clean at every corner, one window register's output at 361.6 fF (limit 300) | `signoff run` |
 | Flat timing, both levels | 0 ns | setup -0.711 ns (inside `u_slice1`, the slice's own miss), hold -0.005 ns at a partial-sum bit of `u_slice2`, fast corner; run `rel3`: setup -0.399 ns (the slice's own miss), hold passes | `make flat-timing` |
 | Slice ports within budget | every port, every instance | misses at slow: `cfg_delay_i`, `cfg_hold_i` of `u_slice1` and `err_real_i`, `err_imag_i` of `u_slice3`, up to 0.409 ns, each with positive flat slack; at fast 42 partial-sum bits of `u_slice0` and `u_slice2` up to 0.134 ns under the hold budget; `scan_en` in shift 6.1 to 24.2 ns against 4.0 ns, flat slack at least 8.8 ns. Run `rel3`: every functional port within budget at both corners; `scan_en` in shift 4.6 to 19.3 ns against 4.0 ns, flat slack at least 13.8 ns (runs/flat_ports.txt) | `make flat-timing` |
 | Slice utilization | 54% at freeze | 54% of the scanned netlist, 66.1% of the final layout | `make targets`, `make growth-slice` |
@@ -61,9 +63,9 @@ the netlist simulations and `make targets` on the same databases.
 | Outline | about 2:1 | 2510 x 1274 um, 1.97:1 | top floorplan stage, final GDS |
 | Channels between slices | at most 30 um | 29.60 um | `make targets` |
 | Clock across levels | slices within the top's skew | slices' registers 0.33 to 0.41 ns before the top's at slow, 0.12 to 0.21 ns at fast; run `rel3`: 0.05 to 0.13 ns after them at slow, 0.03 to 0.08 ns at fast | `make flat-timing`, `make targets` |
-| Static IR drop | 3%, 1.5% per level | slice 0.79%, top 0.19%, 0.99% together; run `rel3`: 1.00% and 0.16%, 1.16% together | `signoff run` |
-| Full scan | every flop, 20 chains | slice 824 of 824 flops flushed; top 6,102 of 6,102 on the release netlists with the delayed scan flop model (6,050 in the release run, a zero-delay race of the simulation) | `make scan-sim-slice`, `make scan-sim-top` |
-| No unknown control output after reset | both levels | top passes (9,856 output bits checked, none unknown); slice fails, `scan_out[1]` unknown in cycle 16 | `make xsim-slice`, `make xsim-top` |
+| Static IR drop | 3%, 1.5% per level | slice 0.79%, top 0.19%, 0.99% together; run `rel3`: 1.00% and 0.16%, 1.16% together; run `rel4`: slice 1.23% | `signoff run` |
+| Full scan | every flop, 20 chains | slice 824 of 824 flops flushed (runs `release`, `rel3`, `rel4`); top 6,102 of 6,102 on the release netlists with the delayed scan flop model (6,050 in the release run, a zero-delay race of the simulation) and in run `rel3` | `make scan-sim-slice`, `make scan-sim-top` |
+| No unknown control output after reset | both levels | top passes (9,856 output bits checked, none unknown); slice fails, `scan_out[1]` unknown in cycle 16 (runs `rel3`, `rel4`) | `make xsim-slice`, `make xsim-top` |
 | DRC, LVS | clean | clean at both levels | `signoff run` |
 | Antennas | clean | both levels clean at sign-off | `signoff run` |
 
@@ -121,45 +123,40 @@ the timing ECO stage on a routed database in two passes (`11_eco.odb`,
 
 ## Open items
 
-- Slice setup, -0.399 ns in run `rel3` (-0.730 ns in the release run): the
-  filter's product sums take 6.6 ns of multiply and add in one cycle. The ECO
-  sizes drivers, then clocks registers whose outputs have slack later (useful
-  skew), in two passes with a full reroute each. Run `rel2` reached -0.070 ns
-  that way but broke the port skew limits, and with the limits in place the
-  second pass started 0.42 ns worse than the first had estimated, because the
-  delayed clocks were timed on nets without wires.
-- Slice clocks: the ECO's delayed registers break sign-off's port skew
-  (0.5 ns from the mean for the 529 port registers of the functional mode,
-  1.2 ns for every chain register in shift mode). The ECO caps at 0.85 ns on
-  estimates and does not know which registers are port registers.
-- Slice electrical: one SRAM address input over the SRAM's slew limit at the
-  typical and fast corners, which the ECO does not check.
-- Top setup, -0.146 ns on one endpoint in run `rel3` (-0.326 ns in the
-  release run), from vectoring stage 4 into stage 5.
-- Clock across levels: in the release run's flat timing the slices'
-  registers sit 0.33 to 0.41 ns before the top's at slow. The difference was
-  traced to a driving cell on the slice's clock pin in its views (0.30 ns) and
-  to the top reading the pin's late arrival against midway means (0.09 ns).
-  The views and the top's clock stages are changed. In run `rel3` the top's
-  tree stage put every slice within 0.06 ns of the spine without delay
-  buffers; after routing the slices sat up to 0.48 ns early again, which the
-  first ECO pass corrected on its estimates. Flat timing of that build puts
-  them 0.05 to 0.13 ns after the top's registers at slow.
+- Slice setup, -0.321 ns on 19 endpoints in run `rel4` (-0.399 ns in `rel3`,
+  -0.730 ns in the release run). The worst is a reset path that the ECO's
+  side-load step put behind a buffer of size 2, which drove 0.46 pF after the
+  reroute; the rest are the filter's tap products (a complex multiply and add,
+  7.7 ns of logic in one cycle) whose capture registers are at the port skew
+  limit. The ECO now sizes side-load buffers by their loads' spread (commit
+  60d6ddf, not yet built in a release); the products need an RTL balance of
+  the product stage, for example the four real products registered and the
+  complex sums moved into the partial-sum stage, at the same latency.
+- Slice electrical: one window register's output at 361.6 fF in run `rel4`
+  (limit 300 fF), after the reroute; the ECO now buffers register outputs
+  from 200 fF (commit 60d6ddf, not yet built in a release).
+- Top: run `rel4` met setup and hold after the first ECO pass (+0.094 ns on
+  the flow's extraction), then its second pass stopped on DPL-0036 with two
+  cells unplaced, so the top of `rel4` has no GDS and no sign-off run. The
+  ECO now legalizes every cell when the locked legalization fails (commit
+  60d6ddf).
+  In the trial `top-fallback` on a copy of that build the top passed every
+  timing item at sign-off (+0.170 ns) and failed one antenna net, the input
+  `scan_in[1]` on Metal2, which the ECO's three antenna rounds left over
+  and passed on.
+- Clock across levels: after routing the slices' registers sit up to 0.50 ns
+  before the spine's again (runs `rel3` and `rel4`), which the first ECO pass
+  corrects with delay buffers at the slice pins; flat timing of run `rel3`
+  puts them 0.05 to 0.13 ns after the top's registers at slow.
 - Port budgets: in run `rel3` every functional slice port meets its budget
-  in every instance at both corners. The top delivers `scan_en` in shift mode
-  4.6 to 19.3 ns after the clock against the slice's 4.0 ns budget, because
-  the flow times the scan enable for hold only.
+  in every instance at both corners. The scan enable in shift mode now has a
+  budget of its own at the slice (24 of the 40 ns, doc/constraints.rst),
+  which the top's 4.6 to 19.3 ns of run `rel3` meets; no flat run has read it
+  yet, since run `rel4`'s top did not finish.
 - The slice's four-state reset run fails: `scan_out[1]` is unknown in cycle
   16 (`make xsim-slice`). Chain 1 ends on the store's read register, which
   reads an SRAM word written from chain history that reset leaves unknown. RTL
   simulation shows the same unknown, so this is not a simulation race.
-- The spine's registers sat 3.4 ns behind the clock pin in the release run,
-  because the top's tree builder balances each slice pin to the latest
-  register in the slice view. The views now carry the mean latency, and the
-  spine's registers sit at 2.99 ns in run `rel3`.
-- The ECO stage sizes drivers itself, because the resizer stops on the
-  routed database (RSZ-0074, EST-0104); it buffers heavily loaded register
-  outputs but not long wires.
 - One mutant survives in each level's draw (doc/verification.rst), and
   neither can change an output. Sign-off's mutant check passes at both
   levels, with 29 of 30 and 20 of 20 caught in each.
