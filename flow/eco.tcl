@@ -578,8 +578,10 @@ detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 64 -verbo
 # Fill the rows again, then repair antennas on the new routes as the routing stage does
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+# Up to five rounds: on the top's second pass of the trial top-fallback three rounds left one net
+# (scan_in[1], ratio 906 on Metal2), which the stage passed on and sign-off then failed
 set round 0
-while {[check_antennas] > 0 && $round < 3} {
+while {[check_antennas] > 0 && $round < 5} {
   incr round
   remove_fillers
   # The global routes of this stage finish with congestion, as at global route, which the diodes'
@@ -591,7 +593,10 @@ while {[check_antennas] > 0 && $round < 3} {
   detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "eco: $round rounds of antenna repair"
-check_antennas -report_file $reports/${output}_antennas.rpt
+set antenna_nets [check_antennas -report_file $reports/${output}_antennas.rpt]
+if {$antenna_nets > 0} {
+  puts "eco: ANTENNA $antenna_nets nets still break an antenna rule after $round rounds, see $reports/${output}_antennas.rpt"
+}
 check_placement
 set drc_count 0
 if {[file exists $reports/${output}_drc.rpt]} {

@@ -143,7 +143,8 @@ the timing ECO stage on a routed database in two passes (`11_eco.odb`,
   In the trial `top-fallback` on a copy of that build the top passed every
   timing item at sign-off (+0.170 ns) and failed one antenna net, the input
   `scan_in[1]` on Metal2, which the ECO's three antenna rounds left over
-  and passed on.
+  and passed on; the ECO now runs up to five rounds and prints what is left
+  (not yet built in a release).
 - Clock across levels: after routing the slices' registers sit up to 0.50 ns
   before the spine's again (runs `rel3` and `rel4`), which the first ECO pass
   corrects with delay buffers at the slice pins; flat timing of run `rel3`
