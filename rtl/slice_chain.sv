@@ -47,11 +47,20 @@ module slice_chain
   end
 
   // Shift the history, and register the window of slice s, WINDOW_STEP * s samples newer than slice 0's, with it.
-  // The window register keeps the slice_index multiplexer out of the product stage.
+  // The window register keeps the slice_index multiplexer out of the product stage. Reset clears both, so that
+  // the sample store is written with defined words only.
   always_ff @(posedge chain_clk) begin
-    history <= {history[HISTORY_WORDS-2:0], sample_i};
+    if (!rst_n) begin
+      history <= '0;
+      window <= '0;
+    end else begin
+      history <= {history[HISTORY_WORDS-2:0], sample_i};
+      window <= next_history_bits[(WINDOW_BASE + WINDOW_STEP * int'(slice_index)) * SAMPLE_WIDTH +: WINDOW_BITS];
+    end
+  end
+
+  always_ff @(posedge chain_clk) begin
     lane <= lane_i;
-    window <= next_history_bits[(WINDOW_BASE + WINDOW_STEP * int'(slice_index)) * SAMPLE_WIDTH +: WINDOW_BITS];
   end
 
   assign sample_o = history[0];

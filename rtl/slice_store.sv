@@ -47,7 +47,11 @@ module slice_store
 
   // Register the write data, the whole window of both lanes
   always_ff @(posedge clk) begin
-    write_data <= window_i;
+    if (!rst_n) begin
+      write_data <= '0;
+    end else begin
+      write_data <= window_i;
+    end
   end
 
   // Advance the addresses in every cycle, holds included
