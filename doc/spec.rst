@@ -131,10 +131,14 @@ partial sums of one pair leave their slices in the same cycle, so the top needs
 no alignment delay.
 
 Each partial sum is formed in two register stages. The first registers, for
-each lane L and local tap j, the complex product c_j * x at the offset above
-(real and imaginary part, 19 bits each, 15 fractional bits). The second adds
-the ``TAPS`` products of each part and registers ``(sum) >>> 5`` as the 15-bit
-partial sum.
+each lane L and local tap j, the four real products of c_j and the sample x at
+the offset above (c_real * x_real, c_imag * x_imag, c_real * x_imag and
+c_imag * x_real, 18 bits each, 15 fractional bits). The second forms the
+complex products, real part c_real * x_real - c_imag * x_imag and imaginary
+part c_real * x_imag + c_imag * x_real, adds the ``TAPS`` products of each part
+and registers ``(sum) >>> 5`` as the 15-bit partial sum. The complex product
+is split over the two stages because two multiplies and their sum in one
+cycle missed the clock at the slow corner.
 
 Reset, and a coefficient clear, load the value 1.0 (256, half of full scale)
 into the real part of the main tap 4 * round(``TAPS`` / 2) (``MAIN_TAP``), tap 4
@@ -655,10 +659,12 @@ that reset are:
   (to 0), the AGC level (to 2^19), the adaptation state and its counts;
 - every output register.
 
-History, chain words, filter products, sums, symbols and the sample store keep
-whatever they hold. Each of them reaches an output only through a slot that
-the five-word rule, the fill counter or a valid bit masks until it has been
-overwritten after reset.
+Each slice's history and window registers and the store's write data register
+also reset, to 0, so that the sample store is written with defined words only.
+Filter products, sums, symbols and the sample store keep whatever they hold.
+Each of them reaches an output only through a slot that the five-word rule,
+the fill counter or a valid bit masks until it has been overwritten after
+reset.
 
 Clock gating
 ------------
