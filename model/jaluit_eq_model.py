@@ -362,6 +362,8 @@ class TapSlice:
                                 in zip(old.accumulators, old.shifted)]
 
         if reset:
+            new.history = [[(0, 0)] * WORD_SAMPLES for _ in range(HISTORY_WORDS)]
+            new.write_data = 0
             new.accumulators = reset_accumulators(index)
             new.write_address = 0
             new.fill = 0
