@@ -66,6 +66,9 @@ window meets its error level. Some runs add their own conditions:
 
    * - Run
      - The generator fails it unless
+   * - ``reset_mid``
+     - its outputs change when every slice keeps its history through the reset that follows the second stretch
+       of full-scale words, so that history left over from before a reset would show.
    * - ``reset_short``
      - it holds at least 15 resets of one cycle, among them two between bubbles, six followed by a sample word,
        five followed by a configuration word, one inside a packet, four with a sample word presented and three
@@ -174,7 +177,11 @@ Runs
        two resets in a row. Rejected words read back every register at its reset value after a reset. Further
        resets come with every field away from its reset value, with a ``frequency`` write and a
        ``coefficient_clear`` pending, and after full-scale words have filled the stores, where an error taken
-       before the fill counter allows it moves the coefficients at once.
+       before the fill counter allows it moves the coefficients at once. A second stretch of full-scale words
+       ends in a reset, and a packet as the first word after it loads ``delay`` 31 with ``step`` 0 and
+       ``cma_radius`` 1023. The first errors that the fill counter lets through then read store words written
+       in the first cycles after the reset, whose windows reach back into the cleared history, so a history,
+       window or store write data register that missed its reset moves the coefficients.
      - L3, R2-4
    * - ``mode_change``
      - 32APSK acquired to decision-directed, then a packet at a frame boundary that changes modulation, radii
@@ -279,9 +286,14 @@ with ``random start asked, but every output starts at 0``. Each new condition
 of the generator failed its run once on a changed copy: ``reset_short``
 without three of its resets, ``reset_random`` with a model whose phase is not
 reset, ``store_delays`` with the update stopped, ``frequency_pilot`` with
-every write at one distance from the pilots, and ``config_fields`` with only 24
+every write at one distance from the pilots, ``config_fields`` with only 24
 words after each switch of ``update_enable``, which end before the load shows
-at the outputs.
+at the outputs, and ``reset_mid`` with the packet after its second full-scale
+reset leaving ``delay`` at 12. Copies of the RTL without the reset of the
+chain history, of the window register or of the store's write data register
+each failed ``reset_mid`` with mismatches of ``sym_data_o``, from cycle 1416,
+1410 and 1409 (the reset is at cycle 1366). Each passed the run as it stood
+before that stretch was added.
 
 Note that a configuration load always comes with a valid error. The marked
 slot that raises ``cfg_load_i`` is the sample word that ends the packet, not

@@ -477,6 +477,37 @@ def stale_store(case):
     case.packet([step_sizes(), radii_high(0, CMA_RADIUS_32)])
 
 
+# Fill the histories with full-scale words before a reset, then load the longest store delay by a packet as the
+# first word after it. The first errors that the fill counter lets through then meet store words written in the
+# first cycles after the reset, whose windows still reach back into the history that the reset cleared.
+def stale_history(case):
+    case.play(full_scale(case, 40))
+    case.reset(1)
+    case.stale_reset = len(case.cycles) - 1
+    case.packet([delay(31), step_sizes(step=0, cma_shift=0), radii_high(0, 1023)], busy=0)
+    case.play(full_scale(case, 40))
+    case.packet([delay(12), step_sizes(), radii_high(0, CMA_RADIUS_32), control(clear=1)], busy=0)
+
+
+# Step the model with every slice keeping its history through the reset of stale_history()
+def require_history_reset(case, outputs, phases, model_class, seed):
+    model = model_class(seed)
+    changed = []
+    for index, (rst_n, valid, tag, payload, _, _) in enumerate(case.cycles):
+        histories = [tap_slice.registers.history for tap_slice in model.slices]
+        other = dict(model.step(rst_n, valid, tag, payload))
+        if index == case.stale_reset:
+            for tap_slice, history in zip(model.slices, histories):
+                tap_slice.registers.history = history
+        if other != outputs[index]:
+            changed.append(index)
+    if not changed:
+        raise CheckFailed("%s: a history kept through the reset of cycle %d leaves the outputs unchanged"
+                          % (case.name, case.stale_reset))
+    return "  a history kept through the reset of cycle %d changes %d cycles, the first %d cycles after it" % (
+        case.stale_reset, len(changed), changed[0] - case.stale_reset)
+
+
 def case_reset_mid(seed):
     case = Case("reset_mid", seed)
     rng = case.rng
@@ -504,6 +535,7 @@ def case_reset_mid(seed):
         1000: [lambda: case.packet([lock()]), lambda: case.reset(1), lambda: case.packet([lock()])],
         1001: [lambda: case.bubbles(2), lambda: readback(case)],
         1100: [lambda: stale_store(case)],
+        1120: [lambda: stale_history(case)],
         1150: [lambda: case.packet(NON_RESET)],
         1190: [lambda: case.reset(1)],
         1300: [lambda: case.packet([lock()]), lambda: case.reset(1)],
@@ -513,6 +545,7 @@ def case_reset_mid(seed):
     }
     case.play(words, events, bubble_rate=0.05)
     case.finish()
+    case.requirements.append(require_history_reset)
     return case
 
 
