@@ -115,9 +115,10 @@ if {[file exists $::env(FLOW_DIR)/$design/clock.tcl]} {
 report_clock_skew -setup -corner slow > $reports/cts_skew.rpt
 report_stage_slack "cts before repair"
 
-# Useful skew at the clock gates whose registers miss setup, ahead of repair
+# Useful skew at the clock gates whose registers miss setup, ahead of repair, with port registers kept 0.45 ns
+# from the mean arrival
 source $::env(FLOW_DIR)/clock_gates.tcl
-set gate_plan [delay_clock_gates sg13g2_buf_8 0.1 0.3 0.8 0.5]
+set gate_plan [delay_clock_gates sg13g2_buf_8 0.1 0.3 0.8 0.5 0.45]
 detailed_placement
 estimate_parasitics -placement
 report_clock_gates $gate_plan

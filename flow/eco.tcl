@@ -448,36 +448,6 @@ proc delay_capture_clocks {buffer_cell target launch_reserve hold_reserve max_bu
   return [dict size $groups]
 }
 
-# Registers on port paths of the functional mode: those that an input other than the clock reaches, or
-# that reach an output, with the scan enable held at 0 as in that mode. On the routed slice of run rel3
-# this gave the 529 port registers that sign-off counted.
-proc port_registers {} {
-  set_case_analysis 0 [get_ports scan_en]
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[llength [get_clocks -quiet [get_name $port]]] == 0} {
-      lappend inputs $port
-    }
-  }
-  set registers {}
-  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-    if {$cell ne "" && [string match sg13g2_*df* [get_property $cell ref_name]]} {
-      dict set registers [get_full_name $cell] 1
-    }
-  }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
-      -endpoint_path_count 100000 -unique_paths_to_endpoint] {
-    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
-    if {$cell ne "" && [string match sg13g2_*df* [get_property $cell ref_name]]} {
-      dict set registers [get_full_name $cell] 1
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  time_scan_enable_for_hold
-  return $registers
-}
-
 # Every register keeps its clock within sign-off's port skew of the mean arrival: 0.5 ns for the port
 # registers of the functional mode and 1.2 ns for every other register, which in the shift mode is a chain's
 # port register. A new buffer is counted at 0.2 ns, its delay with wires at slow, before it goes in, and each
