@@ -3,7 +3,8 @@
 THREADS ?= 8
 SLICE_UTILIZATION ?= 0.54
 SLICE_WIDTH ?= 1240
-SLICE_HEIGHT ?=
+# Slice height fixed at the RTL freeze (54% of the frozen netlist's cells gave 470 um, rounded up)
+SLICE_HEIGHT ?= 480
 SPINE_UTILIZATION ?= 0.58
 SPINE_HEIGHT ?=
 CHANNEL_WIDTH ?= 30
