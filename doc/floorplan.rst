@@ -53,7 +53,10 @@ The slice width is the free variable of the outline. It is set at RTL freeze
 so that the die comes out about 2:1 (see Top), and the height then follows
 from 54% utilization of the standard-cell area of the scanned netlist over
 the core less the SRAMs: 201,544 um2 of cells and 192,533 um2 of SRAM give
-470 um, rounded up to 480 um.
+470 um, rounded up to 480 um. The height is fixed at 480 um from the freeze
+on (``SLICE_HEIGHT`` in the Makefile). The product registers that the filter
+gained after the freeze bring the scanned netlist to 209,630 um2, which the
+480 um slice holds at 54.4%.
 
 Four arrangements of the SRAM pair were judged at global route, on the same
 netlist where the run allows it (runs/ has the records):

@@ -91,8 +91,8 @@ its value at ``TAPS`` = 2 (and, for comparison, at 3).
 
 TAPS takes the value from 2 to 4 whose measured slice count comes nearest the
 planned 18,000 cells: a trial synthesis gave 15,300 cells at 2 and 23,656 at 3.
-The slice as built here counts 16,489 cells (``make synth-slice``: 17,665 cells
-in ``reports/synth_stat.txt`` less the two SRAMs and the 1,174 buffers that
+The slice as built here counts 16,772 cells (``make synth-slice``: 17,925 cells
+in ``reports/synth_stat.txt`` less the two SRAMs and the 1,151 buffers that
 ``flow/netlist.tcl`` removes, RSZ-0026 in ``netlist.log``).
 
 The filter has 4 * ``TAPS`` = 8 complex taps c0 to c7 at T/2 spacing, ``TAPS``
@@ -719,6 +719,16 @@ stage 5 of the top (commit 2f1e064), because the routed top missed setup by
 0.23 ns in stage 4 while stage 5 had 2.51 ns to spare (run ``top-fourth``).
 The latency and the outputs are unchanged, the top's bench passes, and the top's
 own cells after scan came to 453,685 um2, so the spine height stays.
+
+Two changes of the slice followed, both in commit bfd605c. The filter's
+product stage registers the four real products of each tap in place of the
+complex product, because the routed slice missed setup by 0.321 ns at sign-off
+in the window-to-product paths, 7.7 ns of multiply and add (run rel4). The
+chain's history and window registers and the store's write data register now
+reset, because ``make xsim-slice`` failed on an SRAM word written from
+history that reset left unknown. The latency and the outputs are unchanged,
+and the bench passes at both levels. The slice's cells after scan came to 209,630 um2
+(201,544 at the freeze), and its height stays at 480 um.
 
 Placed at two taps, the slice missed setup by 0.078 ns at slow side by side
 (1500 x 390 um) before the floorplan changed, in the filter's coefficient
