@@ -42,6 +42,18 @@ foreach row [$block getRows] {
 }
 puts "macros: removed $removed rows outside the spine"
 
+# Keep Metal2 out of the channel between the lower slices above its pin strip. The south-edge inputs climb
+# about 480 um to the spine there, and on Metal2 that run broke the antenna rule at the first gate
+# (scan_in[3], ratio 943 against 200 in run rel7, where the diodes beside the gate join the net only above
+# Metal2 and so give no credit). On Metal4 the diodes count.
+set channel_west [[$block findInst u_slice3] getBBox]
+set channel_east [[$block findInst u_slice2] getBBox]
+set strip [expr {round(5.0 * $dbu)}]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal2] \
+  [$channel_west xMax] $strip [$channel_east xMin] [$channel_west yMax]
+puts [format "macros: Metal2 kept out of the lower channel from %.2f to %.2f um" \
+  [expr {$strip / double($dbu)}] [expr {[$channel_west yMax] / double($dbu)}]]
+
 # Drive every net that leaves a slice from a buffer at the slice pin. The slice is timed with a small pin load,
 # so a long wire at the top would otherwise load the register behind the pin and slow its paths inside the slice.
 set buffered 0
