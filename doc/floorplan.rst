@@ -153,6 +153,14 @@ vertical tracks that the feed needs (run ``top-channel-rows`` in runs/). Every
 net that leaves a slice is driven by a ``sg13g2_buf_4`` at the slice pin, so
 the long wires of the top never load a register inside a slice.
 
+The lower channel has a Metal2 obstruction from 5 um above the die edge to the
+top of the lower slices, so the south-edge inputs climb the 480 um to the
+spine on Metal4. On Metal2 that climb broke the antenna rule at the first gate
+in the spine (``scan_in[3]`` at a cumulative ratio of 920 against 200 after
+five rounds of repair in both ECO passes of run rel7), because the diodes
+beside the gate joined the net only above Metal2 and gave no diffusion credit
+there. The 5 um strip leaves the pins on Metal2 room to change layer.
+
 The slice abstract carries antenna figures for every signal pin, which the
 abstract stage reads from the routed slice: the gate area behind each input
 (``ANTENNAGATEAREA``), the diffusion area of the driver behind each output
