@@ -507,10 +507,17 @@ the GDS.
 What is not signed off
 ----------------------
 
-Neither level is signed off. In the release run the slice's sign-off ends
-SIGNOFF OPEN with slack and electrical open, and the top's ends SIGNOFF OPEN
-with slack and levels open. Every open item of both runs stands in the pending
-list of the sign-off configuration.
+The release run signed off neither level; the figures above are that run's.
+A later build, run rel8 in the run records (commit 6aede47), gives SIGNOFF
+PASS at both levels: the slice meets setup by 0.083 ns and hold by 0.068 ns,
+the top by 0.215 ns and 0.100 ns, with DRC, LVS, antennas, IR drop and every
+electrical and clock item passing. Its slice has 136 more product registers
+in the filter and resets its history, and the die, pins and supplies are
+those given here. rel8 has not been made a release, so its views are not the
+ones listed under Hand-off views.
+
+One item of that build stays open and stands in the pending list of the
+sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -518,33 +525,8 @@ list of the sign-off configuration.
    * - Item
      - Figure
      - Run
-   * - Slice setup
-     - -0.730 ns at slow, 5 of 1,738 endpoints (TNS -2.09 ns), in the filter
-       product sum from the window registers
-     - release run, sign-off of ``tap_slice``
-   * - Slice electrical
-     - fanout 16 against 8 at the root buffers of two gated clock subtrees
-       (``clkbuf_0_u_update/coefficient_clk`` and
-       ``clkbuf_0_u_update/shift_clk``), at every corner. Slew 0.629 ns
-       against 0.595 ns at the SRAM pin
-       ``u_store/u_sram_high/u_macro/A_DIN[23]`` at slow.
-     - release run, sign-off of ``tap_slice``
-   * - Top setup
-     - -0.326 ns at slow, 1 of 6,062 endpoints, in the vectoring unit from
-       ``early_imag`` into the entry registers of iteration 4
-     - release run, sign-off of ``jaluit_eq``
-   * - Levels
-     - the top cannot pass while the slice's run is OPEN
-     - release run, sign-off of ``jaluit_eq``
-   * - Flat timing
-     - setup -0.711 ns at slow inside ``u_slice1``, hold -0.005 ns at fast at
-       a partial-sum bit of ``u_slice2``. Nine slice input bits are over their
-       budget at slow by up to 0.409 ns, 42 partial-sum bits are under the hold
-       budget at fast by up to 134 ps, and ``scan_en`` is over the slice's
-       budget in scan shift in all four instances.
-     - release run, flat timing
-   * - Four-state reset run of the slice
-     - ``scan_out[1]`` of the slice unknown in cycle 16 after reset, from an
-       SRAM word written from chain history that reset leaves unknown (the same
-       in RTL)
-     - release run, ``make xsim-slice``
+   * - Slice port budget, flat
+     - four bits of ``psum_real0_o`` of ``u_slice1`` at 5.175 ns outside the
+       slice against the 5.0 ns budget at slow, flat slack +1.043 ns. Every
+       other port of every instance is within its budget at both corners.
+     - rel8, ``make flat-timing``

@@ -10,7 +10,9 @@ Release 1.0 is not signed off. Both levels reach GDS, and each ends SIGNOFF
 OPEN on setup: the slice by 0.730 ns on five endpoints, with two electrical
 items, and the top by 0.326 ns on one endpoint, with ``levels``, which waits
 for the slice. The release goes ahead from these databases, as the hand-off
-allows, and names every open item below.
+allows, and names every open item below. A later build, run rel8 in the run
+records (commit 6aede47), passes sign-off at both levels with one flat port
+budget missed; it has not been made a release.
 
 The release is made by one ``make -j2 signoff`` run from a clean checkout
 (run ``release`` in the run records), followed by ``make handoff`` on the same

@@ -528,15 +528,15 @@ four-state run reaches little of the store and the update. It checks
 ``scan_out`` from cycle 16, which holds only while every chain ends on a
 register that the idle inputs define by then. Since the second pass, chain 2
 ends on an update product register fed by SRAM words that the run never
-writes. In the release build chain 1 ends on ``store_window[20]``, the
-store's read register, and the run fails with ``scan_out[1]`` unknown in
-cycle 16 only. The SRAM word at address 2 is written at the end of cycle 2,
-when bit 20 of the store's write data still comes from chain history that
-reset leaves alone. It is read at the end of cycle 14 and reaches
-``store_window[20]`` in cycle 16. An RTL simulation of the slice with the
-same testbench holds the same unknown in the same cycle, and the result does
-not change with the delayed flop, so this is not a race. The check stands as
-a listed miss. The flat timing reads the slice's parasitics as extracted
+writes. In the release build chain 1 ended on ``store_window[20]``, the
+store's read register, and the run failed with ``scan_out[1]`` unknown in
+cycle 16 only. The SRAM word at address 2 was written at the end of cycle 2,
+when bit 20 of the store's write data still came from chain history that
+reset left alone, and was read into ``store_window[20]`` by cycle 16. An RTL
+simulation of the slice with the same testbench held the same unknown, and
+the delayed flop changed nothing, so it was no race. Commit bfd605c resets
+the history, window and write data registers, and the run passes since (runs
+rel6 and rel8). The flat timing reads the slice's parasitics as extracted
 alone, so coupling between the top's wires and the slice's at the slice edge
 is not counted.
 
@@ -556,9 +556,11 @@ Known weaknesses
   the pilot sits on the inner ring, so at 20 dB a single pilot field estimates
   the phase to about 4 degrees (32APSK) and 5 degrees (64APSK). This limits
   64APSK at low SNR.
-- With a ``delay`` other than 12, the first errors after a reset can meet
-  windows of words received before it, so such a run is not predictable from
-  a random start. No run uses another delay right after reset.
+- With a ``delay`` above 12, the first errors after a reset read store words
+  written in the first cycles after it, whose windows reach into the history.
+  Since commit bfd605c the history, window and store write data registers
+  reset, so these windows hold zeros and such a run is predictable from a
+  random start. ``reset_mid`` loads ``delay`` 31 right after a reset.
 - In the top's draw of sign-off's mutants check, one mutant survives: bit 7
   of the good-point margin stuck at 0 (``rtl/eq_error.sv`` line 143). The
   comparison with zero reads only the sign bit, so it cannot change an

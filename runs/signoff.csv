@@ -13,18 +13,18 @@ jaluit_eq,bench_sustained_from_ns,19085.4
 jaluit_eq,bench_sustained_to_ns,43686.5
 jaluit_eq,bench_symbols_per_cycle,2
 jaluit_eq,bench_workload_error1_db,-29.5
-jaluit_eq,cell_area_um2,549170
+jaluit_eq,cell_area_um2,547296
 jaluit_eq,core_area_um2,3.1979e+06
 jaluit_eq,die_area_um2,3.1979e+06
 jaluit_eq,excepted_endpoints,0
 jaluit_eq,exceptions,1
-jaluit_eq,hold_slack_ns,0.082751
+jaluit_eq,hold_slack_ns,0.099555
 jaluit_eq,period_ns,7.272
-jaluit_eq,power_mw,245.969
-jaluit_eq,setup_slack_ns,-0.145929
+jaluit_eq,power_mw,245.772
+jaluit_eq,setup_slack_ns,0.214902
 jaluit_eq,synth_cells,32307
 jaluit_eq,timed_endpoints,15123
-jaluit_eq,wire_length_um,1.91888e+06
+jaluit_eq,wire_length_um,1.93704e+06
 tap_slice,bench_acquire32_error1_db,-27
 tap_slice,bench_acquire64_error1_db,-33
 tap_slice,bench_bubbles_packets_error1_db,-30
@@ -39,15 +39,15 @@ tap_slice,bench_sustained_from_ns,19085.4
 tap_slice,bench_sustained_to_ns,43686.5
 tap_slice,bench_symbols_per_cycle,2
 tap_slice,bench_workload_error1_db,-29.5
-tap_slice,cell_area_um2,257331
+tap_slice,cell_area_um2,265247
 tap_slice,core_area_um2,571541
 tap_slice,die_area_um2,595200
 tap_slice,excepted_endpoints,0
 tap_slice,exceptions,1
-tap_slice,hold_slack_ns,0.091188
+tap_slice,hold_slack_ns,0.068449
 tap_slice,period_ns,7.272
-tap_slice,power_mw,46.8965
-tap_slice,setup_slack_ns,-0.321165
-tap_slice,synth_cells,16642
-tap_slice,timed_endpoints,4564
-tap_slice,wire_length_um,927410
+tap_slice,power_mw,46.8711
+tap_slice,setup_slack_ns,0.082665
+tap_slice,synth_cells,16772
+tap_slice,timed_endpoints,5264
+tap_slice,wire_length_um,757662

@@ -11,63 +11,58 @@ and the top (`jaluit_eq`) that sums, derotates, slices and forms the error.
 
 ![Routed top level](runs/jaluit_eq_routed.png)
 
-The picture is the top's GDS from run `rel3` (runs/README.rst, Fifth pass):
-the four slices in two rows with their stacked SRAMs (yellow) at the
-outer ends, and the top's own logic in the spine between them. The slice's
-own picture (runs/tap_slice_routed.png) comes from run `rel4` (Sixth pass),
-whose top did not reach GDS.
+The picture is the top's GDS from run `rel8` (runs/README.rst, Seventh
+pass): the four slices in two rows with their stacked SRAMs (yellow), the
+top's own logic in the spine between them, and the south-edge feed climbing
+the lower channel on Metal4. The slice's own picture
+(runs/tap_slice_routed.png) comes from the same run.
 
-**Status: not signed off.** Release 1.0 (doc/release.rst) comes from one
-`make -j2 signoff` run from a clean checkout (run `release`, commit 12689c3).
-Both levels reach GDS. The slice ends SIGNOFF OPEN on setup (-0.730 ns, 5
-endpoints) and two electrical items, and the top ends SIGNOFF OPEN on setup
-(-0.326 ns, 1 endpoint) and on `levels`, which waits for the slice. Every
-other sign-off check of both levels passes. Every open item stands in
-`signoff/pending` with its figure.
-
-The latest full build is run `rel4` (runs/README.rst, Sixth pass), every
-database built by the scripts of commit fc0da8c from a clean checkout. The
-slice ends SIGNOFF OPEN (27 passed; open: slack, electrical): it passes every clock item (port skew 0.449 of 0.5 ns in mission mode),
-its SRAM inputs' slew at every corner and its constraints, and misses setup
-by 0.321 ns on 19 endpoints and 300 fF by 61.6 fF at one register output.
-The top of `rel4` met setup and hold after its first ECO pass
-(+0.094 ns on the flow's extraction), then its second pass stopped on
-DPL-0036 (two cells unplaced around the locked ones), so `rel4` has no top
-GDS. In a trial on a copy of that build with the legalization fallback of
-commit 60d6ddf (runs/README.rst, `top-fallback`), the top passed every
-timing item at sign-off (+0.170 ns setup) with DRC, LVS, IR, clocks and
-electrical, and failed one antenna net at `scan_in[1]`; that trial is not a
-release. The table gives the release 1.0 figures, and those of runs `rel3`
-and `rel4` where marked.
+**Status: both levels SIGNOFF PASS in run `rel8`; one flat port budget
+missed.** Run `rel8` (runs/README.rst, Seventh pass) holds the databases
+that `make -j2 signoff THREADS=8` builds from a clean checkout of commit
+6aede47: the slice and the top's first stages come from a clean run of an
+earlier commit whose scripts for them are unchanged, kept by their content
+stamps, and the top was built from its macros stage on. Sign-off gives
+SIGNOFF PASS for `tap_slice` (29 passed) and for `jaluit_eq` (30 passed,
+`levels` included). The slice meets setup by 0.083 ns and hold by 0.068 ns,
+the top by 0.215 ns and 0.100 ns. Of the project's own checks, the scan shift
+through all 20 chains, both four-state runs and `make targets` pass, and
+`make flat-timing` fails on one budget: four bits of `psum_real0_o` of
+`u_slice1` spend 5.175 ns outside the slice against 5.0 ns, with +1.043 ns of
+flat slack. By the specification's rule the design is therefore not yet
+signed off; the miss stands in `signoff/pending`. Release 1.0
+(doc/release.rst, run `release`, commit 12689c3) was not signed off, and
+`rel8` has not been made a release.
 
 ## Targets and results
 
-All layout figures come from the release run: `make -j2 signoff` from a clean
-checkout, sign-off of each level by `signoff run`, then `make flat-timing`,
-the netlist simulations and `make targets` on the same databases.
+Every figure comes from run `rel8`: sign-off of each level by `signoff run`,
+then `make flat-timing`, the netlist simulations and `make targets` on the
+same databases.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | 2.0 symbols per clock | 2.000 | bench `workload` |
 | Error loop | at most 16 cycles | 16 | `scripts/loop_count.py` |
 | Coefficient accumulate | one cycle | one cycle | `scripts/loop_count.py` |
-| Bench, coverage, mutants | pass | pass at both levels | `signoff run` |
-| Setup, slow corner, slice | 0 ns | -0.730 ns (5 of 1,738 endpoints, TNS -2.09 ns); run `rel3`: -0.399 ns (29 endpoints, TNS -2.33 ns); run `rel4`: -0.321 ns (19 endpoints, TNS -3.31 ns) and one output at -0.061 ns | `signoff run`, slice |
-| Setup, slow corner, top | 0 ns | -0.326 ns (1 of 6,062 endpoints); run `rel3`: -0.146 ns (1 endpoint); run `rel4`: +0.094 ns after the first ECO pass (flow's extraction), no sign-off: the second pass stopped (DPL-0036); trial `top-fallback` (not a release): +0.170 ns at sign-off | `signoff run`, top, slice by its views |
-| Hold, every corner | 0 ns | passes at both levels (flow's final stage: slice +0.059 ns, top +0.044 ns at fast); run `rel3`: top passes (+0.083 ns), slice passes; run `rel4`: slice passes (+0.091 ns at fast) | `signoff run` |
-| Electrical (slew, capacitance, fanout) | clean | slice: fanout 16 at two clock-branch roots, one SRAM input at 0.629 ns slew; top clean. Run `rel3`: slice fanout and capacitance clean, `B_ADDR[7]` of the lower SRAM at 0.517 ns (typical, limit 0.476) and 0.458 ns (fast, limit 0.38). Run `rel4`: slice slew and fanout clean at every corner, one window register's output at 361.6 fF (limit 300) | `signoff run` |
-| Flat timing, both levels | 0 ns | setup -0.711 ns (inside `u_slice1`, the slice's own miss), hold -0.005 ns at a partial-sum bit of `u_slice2`, fast corner; run `rel3`: setup -0.399 ns (the slice's own miss), hold passes | `make flat-timing` |
-| Slice ports within budget | every port, every instance | misses at slow: `cfg_delay_i`, `cfg_hold_i` of `u_slice1` and `err_real_i`, `err_imag_i` of `u_slice3`, up to 0.409 ns, each with positive flat slack; at fast 42 partial-sum bits of `u_slice0` and `u_slice2` up to 0.134 ns under the hold budget; `scan_en` in shift 6.1 to 24.2 ns against 4.0 ns, flat slack at least 8.8 ns. Run `rel3`: every functional port within budget at both corners; `scan_en` in shift 4.6 to 19.3 ns against 4.0 ns, flat slack at least 13.8 ns (runs/flat_ports.txt) | `make flat-timing` |
-| Slice utilization | 54% at freeze | 54% of the scanned netlist, 66.1% of the final layout | `make targets`, `make growth-slice` |
-| Spine utilization | 58% at freeze | 57.6% of the scanned netlist, 68.7% of the final layout | `make targets` |
-| Outline | about 2:1 | 2510 x 1274 um, 1.97:1 | top floorplan stage, final GDS |
+| Bench, coverage, mutants | pass | pass at both levels (29 of 30 and 20 of 20 mutants caught at each) | `signoff run` |
+| Setup, slow corner, slice | 0 ns | +0.083 ns (5,264 endpoints) | `signoff run`, slice |
+| Setup, slow corner, top | 0 ns | +0.215 ns (15,123 endpoints) | `signoff run`, top, slice by its views |
+| Hold, every corner | 0 ns | slice +0.068 ns, top +0.100 ns, both at fast | `signoff run` |
+| Electrical (slew, capacitance, fanout) | clean | clean at both levels, every corner and mode | `signoff run` |
+| Port skew at port registers | 0.5 ns in mission mode | slice 0.409 ns, top 0.180 ns at slow | `signoff run` |
+| Flat timing, both levels | 0 ns | setup +0.215 ns at slow, hold +0.100 ns at fast (mission mode); shift mode passes | `make flat-timing` |
+| Slice ports within budget | every port, every instance | missed: `psum_real0_o` of `u_slice1`, 4 bits, 5.175 ns against 5.0 ns at slow (flat slack +1.043 ns); every other port within budget at both corners, `scan_en` in shift included (runs/flat_ports.txt) | `make flat-timing` |
+| Slice utilization | 54% at freeze | 54% of the frozen netlist (the current one, with the product registers added after the freeze, 54.4% on the fixed outline), 70.0% of the final layout | `make targets` |
+| Spine utilization | 58% at freeze | 57.6% of the scanned netlist, 69.5% of the final layout | `make targets` |
+| Outline | about 2:1 | 2510 x 1274 um, 1.97:1 | `make targets` |
 | Channels between slices | at most 30 um | 29.60 um | `make targets` |
-| Clock across levels | slices within the top's skew | slices' registers 0.33 to 0.41 ns before the top's at slow, 0.12 to 0.21 ns at fast; run `rel3`: 0.05 to 0.13 ns after them at slow, 0.03 to 0.08 ns at fast | `make flat-timing`, `make targets` |
-| Static IR drop | 3%, 1.5% per level | slice 0.79%, top 0.19%, 0.99% together; run `rel3`: 1.00% and 0.16%, 1.16% together; run `rel4`: slice 1.23% | `signoff run` |
-| Full scan | every flop, 20 chains | slice 824 of 824 flops flushed (runs `release`, `rel3`, `rel4`); top 6,102 of 6,102 on the release netlists with the delayed scan flop model (6,050 in the release run, a zero-delay race of the simulation) and in run `rel3` | `make scan-sim-slice`, `make scan-sim-top` |
-| No unknown control output after reset | both levels | top passes (9,856 output bits checked, none unknown); slice fails, `scan_out[1]` unknown in cycle 16 (runs `rel3`, `rel4`) | `make xsim-slice`, `make xsim-top` |
+| Clock across levels | slices within the top's skew | slices' registers 0.049 to 0.128 ns after the top's at slow, 0.021 to 0.079 ns at fast | `make flat-timing`, `make targets` |
+| Static IR drop | 3%, 1.5% per level | slice 0.38%, top 0.19%, 0.57% together | `signoff run` |
+| Full scan | every flop, 20 chains | slice 964 of 964 flops flushed, top 6,662 of 6,662 | `make scan-sim-slice`, `make scan-sim-top` |
+| No unknown control output after reset | both levels | both pass (slice 14,464 and top 9,856 output bits checked, none unknown) | `make xsim-slice`, `make xsim-top` |
 | DRC, LVS | clean | clean at both levels | `signoff run` |
-| Antennas | clean | both levels clean at sign-off | `signoff run` |
+| Antennas | clean | clean at both levels | `signoff run` |
 
 ## Layout of the repository
 
@@ -123,41 +118,19 @@ the timing ECO stage on a routed database in two passes (`11_eco.odb`,
 
 ## Open items
 
-- Slice setup, -0.321 ns on 19 endpoints in run `rel4` (-0.399 ns in `rel3`,
-  -0.730 ns in the release run). The worst is a reset path that the ECO's
-  side-load step put behind a buffer of size 2, which drove 0.46 pF after the
-  reroute; the rest are the filter's tap products (a complex multiply and add,
-  7.7 ns of logic in one cycle) whose capture registers are at the port skew
-  limit. The ECO now sizes side-load buffers by their loads' spread (commit
-  60d6ddf, not yet built in a release); the products need an RTL balance of
-  the product stage, for example the four real products registered and the
-  complex sums moved into the partial-sum stage, at the same latency.
-- Slice electrical: one window register's output at 361.6 fF in run `rel4`
-  (limit 300 fF), after the reroute; the ECO now buffers register outputs
-  from 200 fF (commit 60d6ddf, not yet built in a release).
-- Top: run `rel4` met setup and hold after the first ECO pass (+0.094 ns on
-  the flow's extraction), then its second pass stopped on DPL-0036 with two
-  cells unplaced, so the top of `rel4` has no GDS and no sign-off run. The
-  ECO now legalizes every cell when the locked legalization fails (commit
-  60d6ddf).
-  In the trial `top-fallback` on a copy of that build the top passed every
-  timing item at sign-off (+0.170 ns) and failed one antenna net, the input
-  `scan_in[1]` on Metal2, which the ECO's three antenna rounds left over
-  and passed on; the ECO now runs up to five rounds and prints what is left
-  (not yet built in a release).
-- Clock across levels: after routing the slices' registers sit up to 0.50 ns
-  before the spine's again (runs `rel3` and `rel4`), which the first ECO pass
-  corrects with delay buffers at the slice pins; flat timing of run `rel3`
-  puts them 0.05 to 0.13 ns after the top's registers at slow.
-- Port budgets: in run `rel3` every functional slice port meets its budget
-  in every instance at both corners. The scan enable in shift mode now has a
-  budget of its own at the slice (24 of the 40 ns, doc/constraints.rst),
-  which the top's 4.6 to 19.3 ns of run `rel3` meets; no flat run has read it
-  yet, since run `rel4`'s top did not finish.
-- The slice's four-state reset run fails: `scan_out[1]` is unknown in cycle
-  16 (`make xsim-slice`). Chain 1 ends on the store's read register, which
-  reads an SRAM word written from chain history that reset leaves unknown. RTL
-  simulation shows the same unknown, so this is not a simulation race.
+- Flat port budget: four bits of `psum_real0_o` of `u_slice1` spend 5.175 ns
+  outside the slice against the 5.0 ns budget (flat slack +1.043 ns, run
+  `rel8`). The top's flow repairs the whole path's slack and does not see the
+  slice's budget; run `rel6`, before the channel obstruction moved the top's
+  routes, met every budget. Listed in `signoff/pending`.
+- Run `rel8` is not one clean `make signoff` from start to end: its slice
+  and the top's first stages were kept from run `rel7` by their content
+  stamps (runs/README.rst, Seventh pass). A clean run of the same commit
+  (`rel9`) was started to confirm it; its slice's global-route database is
+  identical, byte for byte, to `rel7`'s.
+- The slice meets setup by 0.083 ns on a reset path and the top by
+  0.215 ns; the ECO stage closes both from about -0.3 ns (slice) and
+  -0.8 ns (top) at global route, so small changes upstream can reopen them.
 - One mutant survives in each level's draw (doc/verification.rst), and
   neither can change an output. Sign-off's mutant check passes at both
   levels, with 29 of 30 and 20 of 20 caught in each.
