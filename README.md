@@ -20,9 +20,8 @@ the lower channel on Metal4. The slice's own picture
 **Status: both levels SIGNOFF PASS in run `rel8`; one flat port budget
 missed.** Run `rel8` (runs/README.rst, Seventh pass) holds the databases
 that `make -j2 signoff THREADS=8` builds from a clean checkout of commit
-6aede47: the slice and the top's first stages come from a clean run of an
-earlier commit whose scripts for them are unchanged, kept by their content
-stamps, and the top was built from its macros stage on. Sign-off gives
+6aede47: the clean run `rel9` of that commit built the same final databases
+of both levels, byte for byte. Sign-off gives
 SIGNOFF PASS for `tap_slice` (29 passed) and for `jaluit_eq` (30 passed,
 `levels` included). The slice meets setup by 0.083 ns and hold by 0.068 ns,
 the top by 0.215 ns and 0.100 ns. Of the project's own checks, the scan shift
@@ -123,11 +122,12 @@ the timing ECO stage on a routed database in two passes (`11_eco.odb`,
   `rel8`). The top's flow repairs the whole path's slack and does not see the
   slice's budget; run `rel6`, before the channel obstruction moved the top's
   routes, met every budget. Listed in `signoff/pending`.
-- Run `rel8` is not one clean `make signoff` from start to end: its slice
-  and the top's first stages were kept from run `rel7` by their content
-  stamps (runs/README.rst, Seventh pass). A clean run of the same commit
-  (`rel9`) was started to confirm it; its slice's global-route database is
-  identical, byte for byte, to `rel7`'s.
+- Run `rel8` kept its slice and the top's first stages from run `rel7` by
+  their content stamps. A clean `make -j2 signoff THREADS=8` of the same
+  commit (run `rel9`, runs/README.rst, Seventh pass) built final databases
+  identical to `rel8`'s, byte for byte, at both levels (GDS identical by
+  `strmcmp`), and its slice sign-off ended SIGNOFF PASS; its top sign-off
+  had not finished when this was written.
 - The slice meets setup by 0.083 ns on a reset path and the top by
   0.215 ns; the ECO stage closes both from about -0.3 ns (slice) and
   -0.8 ns (top) at global route, so small changes upstream can reopen them.
