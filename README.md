@@ -126,8 +126,8 @@ the timing ECO stage on a routed database in two passes (`11_eco.odb`,
   their content stamps. A clean `make -j2 signoff THREADS=8` of the same
   commit (run `rel9`, runs/README.rst, Seventh pass) built final databases
   identical to `rel8`'s, byte for byte, at both levels (GDS identical by
-  `strmcmp`), and its slice sign-off ended SIGNOFF PASS; its top sign-off
-  had not finished when this was written.
+  `strmcmp`), and repeated every result: SIGNOFF PASS at both levels and
+  the same flat budget miss.
 - The slice meets setup by 0.083 ns on a reset path and the top by
   0.215 ns; the ECO stage closes both from about -0.3 ns (slice) and
   -0.8 ns (top) at global route, so small changes upstream can reopen them.
