@@ -66,19 +66,24 @@ PREVIOUS_eco2 := eco
 PREVIOUS_eco := route
 
 # Scripts that each stage runs
+# Routing resources of a level, and at the top the slice budgets that it repairs towards
+ROUTING = flow/$(1)/routing.tcl $(BUDGETS_$(1))
+BUDGETS_jaluit_eq = flow/jaluit_eq/budgets.tcl constraints/tap_slice.func.sdc constraints/tap_slice.interface.sdc \
+  $(LATENCY_jaluit_eq)
+
 SCRIPTS_synth = flow/synth.tcl $(wildcard flow/$(1)/synth.tcl) flow/abc.script flow/netlist.tcl flow/common.tcl
 SCRIPTS_scan = flow/scan.tcl flow/common.tcl
 SCRIPTS_floorplan = flow/$(1)/floorplan.tcl flow/common.tcl
 SCRIPTS_macros = flow/$(1)/macros.tcl flow/common.tcl
 SCRIPTS_pins = flow/$(1)/pins.tcl flow/common.tcl
 SCRIPTS_pdn = flow/$(1)/pdn.tcl flow/common.tcl
-SCRIPTS_place = flow/place.tcl flow/scan_chains.tcl flow/$(1)/routing.tcl flow/common.tcl
-SCRIPTS_cts = flow/cts.tcl flow/clock_gates.tcl $(wildcard flow/$(1)/clock.tcl) $(wildcard flow/$(1)/ports.tcl) $(LATENCY_$(1)) flow/$(1)/routing.tcl flow/common.tcl
-SCRIPTS_grt = flow/grt.tcl flow/$(1)/routing.tcl flow/common.tcl
-SCRIPTS_route = flow/route.tcl flow/$(1)/routing.tcl flow/common.tcl
-SCRIPTS_eco = flow/eco.tcl flow/extract.tcl $(wildcard flow/$(1)/eco_clock.tcl) $(LATENCY_$(1)) flow/$(1)/routing.tcl flow/common.tcl
+SCRIPTS_place = flow/place.tcl flow/scan_chains.tcl $(call ROUTING,$(1)) flow/common.tcl
+SCRIPTS_cts = flow/cts.tcl flow/clock_gates.tcl $(wildcard flow/$(1)/clock.tcl) $(wildcard flow/$(1)/ports.tcl) $(LATENCY_$(1)) $(call ROUTING,$(1)) flow/common.tcl
+SCRIPTS_grt = flow/grt.tcl $(call ROUTING,$(1)) flow/common.tcl
+SCRIPTS_route = flow/route.tcl $(call ROUTING,$(1)) flow/common.tcl
+SCRIPTS_eco = flow/eco.tcl flow/extract.tcl $(wildcard flow/$(1)/eco_clock.tcl) $(LATENCY_$(1)) $(call ROUTING,$(1)) flow/common.tcl
 SCRIPTS_eco2 = flow/eco2.tcl $(call SCRIPTS_eco,$(1))
-SCRIPTS_final = flow/final.tcl flow/port_nets.tcl flow/stream.py flow/$(1)/routing.tcl flow/common.tcl $(filter-out $(PLATFORM_DIR)/%,$(STREAM_GDS_$(1)))
+SCRIPTS_final = flow/final.tcl flow/port_nets.tcl flow/stream.py $(call ROUTING,$(1)) flow/common.tcl $(filter-out $(PLATFORM_DIR)/%,$(STREAM_GDS_$(1)))
 
 # Slice settings
 DIR_tap_slice = $(SLICE_DIR)
