@@ -214,6 +214,41 @@ carry 30 fF.
 All minimum delays are 0.0 ns, so hold is checked as if the far side launched
 at the clock edge with no delay.
 
+Budgets in the top's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow repairs towards these budgets. Its paths through a slice port
+are timed end to end from the slice's view, so a path with positive total
+slack can still spend more than its budget outside the slice: in run rel8 the
+top's flow never saw the 5.175 ns that four bits of ``psum_real0_o`` of
+``u_slice1`` took against 5.0 ns, with +1.043 ns of flat slack. From placement
+on, every stage of the top (``flow/jaluit_eq/budgets.tcl``) reads the maximum
+delays and the setup uncertainty of the slice's functional constraints and
+constrains each port pin of each instance, counted from the instance's clock
+pin:
+
+* a slice output gets an input delay of period - uncertainty - budget +
+  latency, which the top's loads must meet by the capture edge;
+* a slice input gets an output delay of period - uncertainty - budget -
+  latency, which the top's drivers must reach.
+
+The latency is the slow view's mean clock arrival at the slice's registers
+after its clock pin (``tap_slice_slow.latency``). A hop from one slice
+straight into the next would count both budgets and no register, so the
+paths from these start points to these end points are false for setup: the
+hop stays timed from the first slice's registers through the next slice's
+view. Only setup budgets are constrained; the hold budgets of 0.0 ns stay with
+hold repair and flat timing. Sign-off's constraints are unchanged.
+
+The constraint takes the clock pin's late arrival, where flat timing takes
+each instance's mean register arrival midway between early and late, and an
+input at its pin, ahead of the slice's port buffer that flat timing counts
+inside. It is therefore a little tighter than the flat check. Read on rel8's
+final top database: ``u_slice1`` ``psum_real0_o[2]`` at -0.226 ns (flat
+margin -0.175 ns) and ``u_slice3`` ``scan_out[0]`` at -0.075 ns (flat margin
++0.157 ns, where the flat design also moves the reference register of the
+top's own port budget); every other pin passed.
+
 Flat timing
 -----------
 
