@@ -155,6 +155,12 @@ uncertainty - the budget. A scan flop has a clock-to-output delay of about
 instances, because the lower row is the upper row turned by 180 degrees and
 every hop has the same length in both rows.
 
+The present floorplan (slices 1240 x 480 um with stacked SRAMs, spine
+313.74 um, doc/floorplan.rst) kept these budgets: the column measured flat
+below is from the runs of the derivation above, and flat timing of run rel11
+on the present floorplan finds every port of every instance within them at
+both corners and in both modes (Flat timing below), so none was changed.
+
 .. list-table::
    :header-rows: 1
 
@@ -253,9 +259,8 @@ Flat timing
 -----------
 
 ``make flat-timing`` times both levels flat and sets the delay that each
-slice port sees outside its slice beside the budget above. Run on
-``slice-incremental`` and ``top-incremental`` (runs/README.rst), mission
-mode, slow corner, worst instance:
+slice port sees outside its slice beside the budget above. Run rel11 (the
+release run, runs/README.rst), mission mode, slow corner, worst instance:
 
 .. list-table::
    :header-rows: 1
@@ -266,33 +271,32 @@ mode, slow corner, worst instance:
      - Instances over
    * - ``psum_*``
      - 5.0
-     - 5.06
-     - ``u_slice0``, one bit
+     - 4.470 (``u_slice3``)
+     - none
    * - ``rst_n``
      - 4.0
-     - 3.66 (flat slack +0.25)
+     - 3.575 (``u_slice0``, flat slack +0.434)
      - none
    * - ``scan_in``, ``scan_out`` in mission mode
      - 3.5
-     - 3.67, 3.27
-     - ``u_slice1``, ``scan_in`` only
-   * - ``err_valid_i``, ``err_real_i``, ``err_imag_i``
+     - 2.954, 2.752 (``u_slice1``)
+     - none
+   * - ``err_*``
      - 3.1
-     - 3.00
+     - 2.283 (``u_slice3``)
      - none
    * - ``cfg_*``
      - 3.0
-     - 3.42 (``cfg_hold_i``)
-     - ``u_slice1``, ``cfg_hold_i`` and ``cfg_step_i``
+     - 2.163 (``u_slice1``)
+     - none
    * - ``chain_*``
      - 3.7
-     - 2.57
+     - 2.492 (``u_slice3``)
      - none
 
-Every port has positive flat slack, so the misses above are in the split of
-the period and not in the paths. ``u_slice1`` is one of the two slices farthest
-from the input unit at the west end, and its configuration and scan inputs
-arrive 0.03 to 0.42 ns later than the budgets allow. At the fast corner two partial
-sum bits of ``u_slice1`` arrive 0.012 ns before the hold budget of 0. In scan
-shift every port meets its budget.
-
+At the fast corner every port stays above its hold budget of 0.0 ns (least
+0.035 ns, ``scan_in`` of ``u_slice0``), and in scan shift every port meets
+its budget, ``scan_en`` included (20.826 ns against 24.0 in ``u_slice1``).
+Before the top's flow constrained the slice pins to these budgets, the same
+floorplan gave 5.175 ns on four bits of ``psum_real0_o`` of ``u_slice1``
+(run rel8, flat slack +1.043 ns).

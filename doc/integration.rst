@@ -7,13 +7,14 @@ in the chip as a macro, feed its supplies on TopMetal2, and time it with the
 netlists and SPEF of both levels. This guide gives what the chip must provide
 at the block's boundary and which views you receive.
 
-The figures come from the release run, one ``make -j2 signoff`` from a clean
-checkout of commit 12689c3. This run builds both levels, signs off each level
-on its final database and then runs ``make flat-timing`` on the same
-databases. The outline, pins and supplies are measured on the top's final
-database of that run. Every table names the run of its figures. The figures
-remain provisional until both levels are signed off. The functional behaviour
-of the ports is in the Jaluit-EQ interface.
+The figures come from the release run of release 1.1, one ``make -j2
+signoff`` from a clean checkout of commit a00e8fc (run rel11 in the run
+records). This run builds both levels, signs off each level on its final
+database and then runs ``make flat-timing``, the netlist simulations and
+``make targets`` on the same databases. Both levels end SIGNOFF PASS. The
+outline, pins and supplies are measured on the top's final database of that
+run. Every table names the run of its figures. The functional behaviour of the
+ports is in the Jaluit-EQ interface.
 
 Outline
 -------
@@ -137,18 +138,18 @@ what the chip allots.
      - Run
    * - ``tap_slice``
      - 1.5%
-     - 0.792% (9.51 mV)
+     - 0.381% (4.58 mV)
      - 0.109% (1.30 mV)
      - release run, sign-off of ``tap_slice``
    * - ``jaluit_eq``, own logic
      - 1.5%
-     - 0.194% (2.33 mV)
-     - 0.145% (1.74 mV)
+     - 0.173% (2.08 mV)
+     - 0.136% (1.63 mV)
      - release run, sign-off of ``jaluit_eq``
    * - Both levels, worst rail
      - 3%
-     - 0.986%
-     - 0.254%
+     - 0.554%
+     - 0.244%
      - release run, sum of both levels
 
 Clock
@@ -171,23 +172,26 @@ clock check, which reports the top's own registers only.
    * - Corner
      - Top's registers, mean (min to max) (ns)
      - Slice registers, means of the four slices (ns)
-     - Skew over all 6,118 registers (ns)
+     - Skew over all 6,678 registers (ns)
      - Run
    * - Slow (1.08 V, 125 C)
-     - 3.415 (3.152 to 3.573)
-     - 3.008 to 3.089
-     - 0.752
+     - 2.482 (2.337 to 2.606)
+     - 2.501 to 2.645
+     - 0.757
      - release run, flat timing, func
    * - Typical (1.20 V, 25 C)
-     - 2.165
+     - 1.566
      -
      -
      - release run, sign-off of ``jaluit_eq``
    * - Fast (1.32 V, -40 C)
-     - 1.491 (1.363 to 1.591)
-     - 1.284 to 1.367
-     - 0.383
+     - 1.066 (1.005 to 1.122)
+     - 1.098 to 1.173
+     - 0.340
      - release run, flat timing, func
+
+The registers are the 2,806 scan flops of the top and, in each slice, its 964
+scan flops and the four clock pins of its two SRAMs.
 
 The port budgets below count from the mean arrival at the top's registers, not
 from the ``clk`` pin. In the constraint files this is ``at_mean_arrival clk``,
@@ -196,15 +200,12 @@ register at that mean. The top's clock tree sees each slice's clock pin as a
 single sink, although the slice has its own tree behind it. To avoid clocking
 the slices' registers early, the flow puts delay buffers ahead of each slice's
 clock pin until the slice's registers are level with the top's own. In the
-release run the tree stage placed three or four per slice, and the ECO stage
-added up to three more per slice and then estimated every slice within
-0.022 ns of the top's registers. In flat timing on sign-off's parasitics the
-slices' registers are still clocked 0.33 to 0.41 ns before the top's at the
-slow corner and 0.12 to 0.21 ns before them at the fast corner. This offset is
-inside the block and already counted in its timing. It comes from a driving
-cell on the clock pin in the slice's timing views (0.30 ns at slow) and from
-the pin's late arrival read against midway means (0.09 ns). Both are changed
-in the present scripts, which have not yet built a top.
+release run the tree stage needed none, and the ECO stage put one ahead of
+``u_slice0``, three ahead of ``u_slice1`` and two ahead of ``u_slice3``. In
+flat timing on sign-off's parasitics the slices' registers are clocked 0.019
+to 0.163 ns after the top's at the slow corner and 0.032 to 0.107 ns after
+them at the fast corner. This offset is inside the block and already counted
+in its timing.
 
 Port budgets
 ------------
@@ -252,8 +253,8 @@ meet the remaining 4.7 and 3.3 ns on their side.
 
 ``rst_n`` and ``scan_en`` fan out to every register of the top and of the four
 slices through trees that cross the die. With the chip's 1.0 ns, ``rst_n``
-reaches the registers of ``u_slice0`` 3.28 ns after the clock, against the
-slice's own budget of 4.0 ns and with 1.09 ns of flat slack (release run, flat
+reaches the registers of ``u_slice0`` 3.575 ns after the clock, against the
+slice's own budget of 4.0 ns and with 0.434 ns of flat slack (release run, flat
 timing at the slow corner). The chip must therefore launch both from registers
 clocked by ``clk`` and placed next to the south edge, with no logic between.
 ``rst_n`` is a synchronous reset, active low, and one cycle at 0 resets the
@@ -272,15 +273,11 @@ Scan
 The block has 20 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
 to 3 hold the top's own flops, and chains 4s to 4s+3 run through ``u_slice<s>``
 (slice chain 0 to 3 in order). The chains shift at 25 MHz (40 ns) with
-``scan_en`` at 1. Every flop is a scan flop, 6,102 in all (2,806 in the top
-and 824 in each slice, release run). On the release run's netlists the
-slice's scan shift simulation (``make scan-sim-slice``) flushes every flop
-of the slice. The simulation of the whole block (``make scan-sim-top``, run
-after the release run on its build folder) flushed 6,050 of the 6,102 flops,
-because of a zero-delay race in the simulation behind the slices' deeper clock
-branches. With a scan flop model whose output has a delay of 100 ps it
-flushes all 6,102 on the same netlists, and static timing meets hold on every
-chain link.
+``scan_en`` at 1. Every flop is a scan flop, 6,662 in all (2,806 in the top
+and 964 in each slice, release run). On the release run's netlists the
+slice's scan shift simulation (``make scan-sim-slice``) flushes all 964 flops
+of the slice, and the simulation of the whole block (``make scan-sim-top``)
+flushes all 6,662.
 
 .. list-table::
    :header-rows: 1
@@ -296,16 +293,16 @@ chain link.
      - 702
    * - 4 to 7
      - ``u_slice0``
-     - 206
+     - 241
    * - 8 to 11
      - ``u_slice1``
-     - 206
+     - 241
    * - 12 to 15
      - ``u_slice2``
-     - 206
+     - 241
    * - 16 to 19
      - ``u_slice3``
-     - 206
+     - 241
 
 One load or unload takes 702 shift cycles, so 28.1 us at 25 MHz. In scan shift
 the chip has 8.0 ns for ``scan_in`` after the clock and 8.0 ns for
@@ -315,7 +312,7 @@ the top's registers.
 Power
 -----
 
-Sign-off computes 240.5 mW at the typical corner (1.20 V, 25 C) in mission
+Sign-off computes 245.4 mW at the typical corner (1.20 V, 25 C) in mission
 mode, with the activity of the whole bench test ``workload``, 6,025 cycles at
 7.272 ns (43.8 us). It acquires over the ``echo`` channel and then runs about
 3,400 cycles of sustained sample words at two symbols per clock. The activity
@@ -327,24 +324,24 @@ comes from a simulation without cell delays, so glitch power is left out.
    * - Part
      - Power (mW)
      - Run
-   * - Four slices, 45.54 mW each from the slice's own run
-     - 182.14
+   * - Four slices, 46.87 mW each from the slice's own run
+     - 187.48
      - release run, sign-off of ``tap_slice``
    * - Top's own logic, internal
-     - 36.50
+     - 36.01
      - release run, sign-off of ``jaluit_eq``
    * - Top's own logic, switching
-     - 21.88
+     - 21.85
      - release run, sign-off of ``jaluit_eq``
    * - Top's own logic, leakage
-     - 0.007
+     - 0.008
      - release run, sign-off of ``jaluit_eq``
    * - Total
-     - 240.53
+     - 245.35
      - release run, sign-off of ``jaluit_eq``
 
-Of the top's own 58.39 mW, the clock tree takes 17.15 mW. Within each slice
-the two SRAMs take 16.77 mW and the clock tree 6.54 mW.
+Of the top's own 57.87 mW, the clock tree takes 16.24 mW. Within each slice
+the two SRAMs take 16.77 mW and the clock tree 6.86 mW.
 
 Slice ports in the flat design
 ------------------------------
@@ -358,11 +355,12 @@ flat slack. It also writes the worst port of each port group and instance.
 The budgets are the slice's (Timing constraints, Slice budgets), one set for
 all four instances.
 
-Flat setup WNS is -0.711 ns at the slow corner (TNS -8.31 ns), inside
-``u_slice1`` on the path that the slice's own sign-off reports. Flat hold WNS
-is -0.005 ns at the fast corner, from a partial-sum register of ``u_slice2``
-into the top's combiner. The table gives the worst instance of each port group
-in mission mode, from the release run.
+Flat setup WNS is +0.159 ns at the slow corner and flat hold WNS +0.106 ns at
+the fast corner, in mission mode; scan shift passes too (setup +13.251 ns at
+slow, hold +0.106 ns at fast). No port bit of any instance is over its budget
+in any session. The table gives the worst instance of each port group in
+mission mode, from the release run. At the fast corner the delay outside is
+checked against the minimum budget of 0.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -371,68 +369,66 @@ in mission mode, from the release run.
      - Budget, max (ns)
      - Worst delay, slow (ns)
      - Worst flat slack, slow (ns)
-     - Worst delay, fast (ns)
+     - Least delay, fast (ns)
      - Over budget
    * - ``chain_*_i``
      - 3.7
-     - 3.676 (``u_slice1``)
-     - 1.665
-     - 0.232
+     - 2.492 (``u_slice3``)
+     - 3.052
+     - 0.062
      - none
    * - ``chain_*_o``
      - 3.7
-     - 3.403 (``u_slice2``)
-     - 1.665
-     - 0.325
+     - 2.238 (``u_slice2``)
+     - 3.052
+     - 0.251
      - none
    * - ``psum_*``
      - 5.0
-     - 4.715 (``u_slice1``)
-     - 1.526
-     - -0.134 (``u_slice2``)
-     - one bit of ``u_slice0`` and 41 bits of ``u_slice2`` at fast, by up to
-       134 ps
+     - 4.470 (``u_slice3``)
+     - 1.603
+     - 0.130
+     - none
    * - ``err_*``
      - 3.1
-     - 3.509 (``u_slice3``)
-     - 1.789
-     - 0.317
-     - six bits of ``u_slice3`` (``err_real_i``, ``err_imag_i``) at slow
+     - 2.283 (``u_slice3``)
+     - 2.311
+     - 0.051
+     - none
    * - ``cfg_*``
      - 3.0
-     - 3.251 (``u_slice1``)
-     - 2.002
-     - 0.243
-     - three bits of ``u_slice1`` (``cfg_delay_i``, ``cfg_hold_i``) at slow
+     - 2.163 (``u_slice1``)
+     - 2.700
+     - 0.084
+     - none
    * - ``rst_n``, ``scan_en``
      - 4.0
-     - 3.283 (``u_slice0``)
-     - 1.090
-     - 0.477
+     - 3.575 (``u_slice0``)
+     - 0.434
+     - 0.287
      - none
    * - ``scan_in``, mission mode
      - 3.5
-     - 3.061 (``u_slice3``)
-     - 2.750
-     - 0.087
+     - 2.954 (``u_slice1``)
+     - 2.708
+     - 0.035
      - none
    * - ``scan_out``, mission mode
      - 3.5
-     - 3.096 (``u_slice3``)
-     - 2.043
-     - 0.116
+     - 2.752 (``u_slice1``)
+     - 2.625
+     - 0.207
      - none
 
-Every slow-corner port has positive flat slack, so the misses at slow lie in
-the split of the period between the levels and not in the paths. At the fast
-corner one partial-sum bit of ``u_slice2`` (``psum_imag0_o[0]``) also has
-negative flat slack, on the path of the flat hold WNS above. In scan shift
+The top's flow constrains every slice port pin to these budgets from its
+placement on (Timing constraints, Budgets in the top's flow), so that its
+repair does not spend a slice's share of the period. In scan shift
 ``scan_in`` and ``scan_out`` meet their 10.0 ns budgets (``scan_in`` at
-9.061 ns) and ``rst_n`` meets its 4.0 ns. ``scan_en`` misses its 4.0 ns in
-every instance, at 6.091 ns in ``u_slice0``, 24.225 ns in ``u_slice1``,
-7.141 ns in ``u_slice2`` and 16.473 ns in ``u_slice3``, with at least 8.789 ns
-of flat slack at the 40 ns period. The functional ports are listed in scan
-shift as figures only, because every scan flop takes its scan input then.
+8.954 ns), ``rst_n`` meets its 4.0 ns, and ``scan_en`` meets its 24.0 ns in
+every instance, from 5.013 ns in ``u_slice2`` to 20.826 ns in ``u_slice1``,
+with at least 13.251 ns of flat slack at the 40 ns period. The functional
+ports are listed in scan shift as figures only, because every scan flop takes
+its scan input then.
 
 Hand-off views
 --------------
@@ -504,29 +500,15 @@ The hand-off has no abstract of the top itself (LEF and Liberty of
 netlists and SPEF, and take the outline, pins and supplies from this guide and
 the GDS.
 
-What is not signed off
-----------------------
+Sign-off status
+---------------
 
-The release run signed off neither level; the figures above are that run's.
-A later build, run rel8 in the run records (commit 6aede47), gives SIGNOFF
-PASS at both levels: the slice meets setup by 0.083 ns and hold by 0.068 ns,
-the top by 0.215 ns and 0.100 ns, with DRC, LVS, antennas, IR drop and every
-electrical and clock item passing. Its slice has 136 more product registers
-in the filter and resets its history, and the die, pins and supplies are
-those given here. rel8 has not been made a release, so its views are not the
-ones listed under Hand-off views.
-
-One item of that build stays open and stands in the pending list of the
-sign-off configuration.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Run
-   * - Slice port budget, flat
-     - four bits of ``psum_real0_o`` of ``u_slice1`` at 5.175 ns outside the
-       slice against the 5.0 ns budget at slow, flat slack +1.043 ns. Every
-       other port of every instance is within its budget at both corners.
-     - rel8, ``make flat-timing``
+Both levels of the release run end SIGNOFF PASS in ``signoff run``: the slice
+with 29 checks passed, setup +0.083 ns at slow and hold +0.068 ns at fast;
+the top with 30 passed, ``levels`` included, setup +0.159 ns and hold
++0.108 ns. DRC, LVS, antennas, IR drop and every electrical and clock item
+pass at both levels. The project's own checks pass on the same databases:
+flat timing with every slice port within its budget, scan shift through all
+20 chains, the four-state runs of both levels and ``make targets``. Nothing
+stands in the pending list. The release bars (``signoff run --release``)
+are given in Jaluit-EQ release 1.1.

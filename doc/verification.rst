@@ -536,7 +536,7 @@ reset left alone, and was read into ``store_window[20]`` by cycle 16. An RTL
 simulation of the slice with the same testbench held the same unknown, and
 the delayed flop changed nothing, so it was no race. Commit bfd605c resets
 the history, window and write data registers, and the run passes since (runs
-rel6 and rel8). The flat timing reads the slice's parasitics as extracted
+rel6, rel8, rel10 and rel11). The flat timing reads the slice's parasitics as extracted
 alone, so coupling between the top's wires and the slice's at the slice edge
 is not counted.
 

@@ -13,18 +13,18 @@ jaluit_eq,bench_sustained_from_ns,19085.4
 jaluit_eq,bench_sustained_to_ns,43686.5
 jaluit_eq,bench_symbols_per_cycle,2
 jaluit_eq,bench_workload_error1_db,-29.5
-jaluit_eq,cell_area_um2,547296
+jaluit_eq,cell_area_um2,546632
 jaluit_eq,core_area_um2,3.1979e+06
 jaluit_eq,die_area_um2,3.1979e+06
 jaluit_eq,excepted_endpoints,0
 jaluit_eq,exceptions,1
-jaluit_eq,hold_slack_ns,0.099555
+jaluit_eq,hold_slack_ns,0.107903
 jaluit_eq,period_ns,7.272
-jaluit_eq,power_mw,245.772
-jaluit_eq,setup_slack_ns,0.214902
+jaluit_eq,power_mw,245.353
+jaluit_eq,setup_slack_ns,0.159042
 jaluit_eq,synth_cells,32307
 jaluit_eq,timed_endpoints,15123
-jaluit_eq,wire_length_um,1.93704e+06
+jaluit_eq,wire_length_um,1.92596e+06
 tap_slice,bench_acquire32_error1_db,-27
 tap_slice,bench_acquire64_error1_db,-33
 tap_slice,bench_bubbles_packets_error1_db,-30

@@ -11,33 +11,30 @@ and the top (`jaluit_eq`) that sums, derotates, slices and forms the error.
 
 ![Routed top level](runs/jaluit_eq_routed.png)
 
-The picture is the top's GDS from run `rel8` (runs/README.rst, Seventh
-pass): the four slices in two rows with their stacked SRAMs (yellow), the
-top's own logic in the spine between them, and the south-edge feed climbing
-the lower channel on Metal4. The slice's own picture
-(runs/tap_slice_routed.png) comes from the same run.
+The picture is the top's GDS from run `rel11`, the release run of release
+1.1 (runs/README.rst, Eighth pass): the four slices in two rows with their
+stacked SRAMs (yellow), the top's own logic in the spine between them, and
+the south-edge feed climbing the lower channel on Metal4. The slice's own
+picture (runs/tap_slice_routed.png) comes from the same run.
 
-**Status: both levels SIGNOFF PASS in run `rel8`; one flat port budget
-missed.** Run `rel8` (runs/README.rst, Seventh pass) holds the databases
-that `make -j2 signoff THREADS=8` builds from a clean checkout of commit
-6aede47: the clean run `rel9` of that commit built the same final databases
-of both levels, byte for byte. Sign-off gives
-SIGNOFF PASS for `tap_slice` (29 passed) and for `jaluit_eq` (30 passed,
-`levels` included). The slice meets setup by 0.083 ns and hold by 0.068 ns,
-the top by 0.215 ns and 0.100 ns. Of the project's own checks, the scan shift
-through all 20 chains, both four-state runs and `make targets` pass, and
-`make flat-timing` fails on one budget: four bits of `psum_real0_o` of
-`u_slice1` spend 5.175 ns outside the slice against 5.0 ns, with +1.043 ns of
-flat slack. By the specification's rule the design is therefore not yet
-signed off; the miss stands in `signoff/pending`. Release 1.0
-(doc/release.rst, run `release`, commit 12689c3) was not signed off, and
-`rel8` has not been made a release.
+**Status: signed off at both levels, release 1.1.** Run `rel11` is one
+`make -j2 signoff THREADS=8` from a clean checkout of commit a00e8fc into an
+empty build folder (runs/README.rst, Eighth pass). Sign-off gives SIGNOFF PASS
+for `tap_slice` (29 passed) and for `jaluit_eq` (30 passed, `levels`
+included). The slice meets setup by 0.083 ns and hold by 0.068 ns, the top by
+0.159 ns and 0.108 ns. The project's own checks pass on the same databases:
+flat timing at both corners and in both modes with every slice port of every
+instance within its budget, the scan shift through all 20 chains, both
+four-state runs and `make targets`. Nothing stands in `signoff/pending`.
+`signoff run --release` passes on both levels of the same build (30 and 31
+checks), and release 1.1 (doc/release.rst) is made from it with
+`make handoff`, whose check passes.
 
 ## Targets and results
 
-Every figure comes from run `rel8`: sign-off of each level by `signoff run`,
-then `make flat-timing`, the netlist simulations and `make targets` on the
-same databases.
+Every figure comes from run `rel11` (commit a00e8fc): sign-off of each level
+by `signoff run`, then `make flat-timing`, the netlist simulations and
+`make targets` on the same databases.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -46,18 +43,18 @@ same databases.
 | Coefficient accumulate | one cycle | one cycle | `scripts/loop_count.py` |
 | Bench, coverage, mutants | pass | pass at both levels (29 of 30 and 20 of 20 mutants caught at each) | `signoff run` |
 | Setup, slow corner, slice | 0 ns | +0.083 ns (5,264 endpoints) | `signoff run`, slice |
-| Setup, slow corner, top | 0 ns | +0.215 ns (15,123 endpoints) | `signoff run`, top, slice by its views |
-| Hold, every corner | 0 ns | slice +0.068 ns, top +0.100 ns, both at fast | `signoff run` |
+| Setup, slow corner, top | 0 ns | +0.159 ns (15,123 endpoints) | `signoff run`, top, slice by its views |
+| Hold, every corner | 0 ns | slice +0.068 ns, top +0.108 ns, both at fast | `signoff run` |
 | Electrical (slew, capacitance, fanout) | clean | clean at both levels, every corner and mode | `signoff run` |
-| Port skew at port registers | 0.5 ns in mission mode | slice 0.409 ns, top 0.180 ns at slow | `signoff run` |
-| Flat timing, both levels | 0 ns | setup +0.215 ns at slow, hold +0.100 ns at fast (mission mode); shift mode passes | `make flat-timing` |
-| Slice ports within budget | every port, every instance | missed: `psum_real0_o` of `u_slice1`, 4 bits, 5.175 ns against 5.0 ns at slow (flat slack +1.043 ns); every other port within budget at both corners, `scan_en` in shift included (runs/flat_ports.txt) | `make flat-timing` |
+| Port skew at port registers | 0.5 ns in mission mode | slice 0.409 ns, top 0.094 ns at slow | `signoff run` |
+| Flat timing, both levels | 0 ns | setup +0.159 ns at slow, hold +0.106 ns at fast (mission mode); shift mode passes (setup +13.251 ns, hold +0.106 ns) | `make flat-timing` |
+| Slice ports within budget | every port, every instance | met: every port bit of every instance within its budget at both corners and in both modes, `scan_en` in shift included; least margin 0.425 ns (`rst_n` of `u_slice0`), partial sums at most 4.470 ns against 5.0 ns (runs/flat_ports.txt) | `make flat-timing` |
 | Slice utilization | 54% at freeze | 54% of the frozen netlist (the current one, with the product registers added after the freeze, 54.4% on the fixed outline), 70.0% of the final layout | `make targets` |
-| Spine utilization | 58% at freeze | 57.6% of the scanned netlist, 69.5% of the final layout | `make targets` |
+| Spine utilization | 58% at freeze | 57.6% of the scanned netlist, 69.4% of the final layout | `make targets` |
 | Outline | about 2:1 | 2510 x 1274 um, 1.97:1 | `make targets` |
 | Channels between slices | at most 30 um | 29.60 um | `make targets` |
-| Clock across levels | slices within the top's skew | slices' registers 0.049 to 0.128 ns after the top's at slow, 0.021 to 0.079 ns at fast | `make flat-timing`, `make targets` |
-| Static IR drop | 3%, 1.5% per level | slice 0.38%, top 0.19%, 0.57% together | `signoff run` |
+| Clock across levels | slices within the top's skew | slices' registers 0.019 to 0.163 ns after the top's at slow, 0.032 to 0.107 ns at fast | `make flat-timing`, `make targets` |
+| Static IR drop | 3%, 1.5% per level | slice 0.38%, top 0.17%, 0.55% together | `signoff run` |
 | Full scan | every flop, 20 chains | slice 964 of 964 flops flushed, top 6,662 of 6,662 | `make scan-sim-slice`, `make scan-sim-top` |
 | No unknown control output after reset | both levels | both pass (slice 14,464 and top 9,856 output bits checked, none unknown) | `make xsim-slice`, `make xsim-top` |
 | DRC, LVS | clean | clean at both levels | `signoff run` |
@@ -117,20 +114,14 @@ the timing ECO stage on a routed database in two passes (`11_eco.odb`,
 
 ## Open items
 
-- Flat port budget: four bits of `psum_real0_o` of `u_slice1` spend 5.175 ns
-  outside the slice against the 5.0 ns budget (flat slack +1.043 ns, run
-  `rel8`). The top's flow repairs the whole path's slack and does not see the
-  slice's budget; run `rel6`, before the channel obstruction moved the top's
-  routes, met every budget. Listed in `signoff/pending`.
-- Run `rel8` kept its slice and the top's first stages from run `rel7` by
-  their content stamps. A clean `make -j2 signoff THREADS=8` of the same
-  commit (run `rel9`, runs/README.rst, Seventh pass) built final databases
-  identical to `rel8`'s, byte for byte, at both levels (GDS identical by
-  `strmcmp`), and repeated every result: SIGNOFF PASS at both levels and
-  the same flat budget miss.
+Nothing is pending at either level. Weaknesses that remain:
+
 - The slice meets setup by 0.083 ns on a reset path and the top by
-  0.215 ns; the ECO stage closes both from about -0.3 ns (slice) and
-  -0.8 ns (top) at global route, so small changes upstream can reopen them.
+  0.159 ns; the ECO stage closes the slice from about -0.3 ns at global route
+  and the top from -0.58 ns, so small changes upstream can reopen them.
+- The top's flow counts the slice budgets from the clock pin's late arrival,
+  a little tighter than flat timing, which counts from each instance's mean
+  register arrival (doc/constraints.rst, Budgets in the top's flow).
 - One mutant survives in each level's draw (doc/verification.rst), and
   neither can change an output. Sign-off's mutant check passes at both
   levels, with 29 of 30 and 20 of 20 caught in each.
