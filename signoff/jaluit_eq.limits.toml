@@ -44,7 +44,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 figure = "bench_symbols_per_cycle"
 min = 2.0
 
-# Outline at RTL freeze: 3030 x 1225 um from 54% utilization in the slices and 58% in the spine
+# Outline at RTL freeze: 2510 x 1274 um from 54% utilization in the slices and 58% in the spine
 [[goal]]
 figure = "die_area_um2"
-max = 3712000
+max = 3197910

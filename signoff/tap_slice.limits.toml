@@ -25,7 +25,7 @@ uncertainty_ns = [0.05, 0.22]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# Outline at RTL freeze: 1500 x 480 um from 54% utilization
+# Outline at RTL freeze: 1240 x 480 um from 54% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 720000
+max = 595210
