@@ -218,6 +218,83 @@ final-top: $(TOP_DIR)/final.odb
 check-top: $(TOP_DIR)/7_place.odb
 	$(call ENV,jaluit_eq) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
+# Release 1.2, a functional ECO on the released top. The patches in eco/ go onto a copy of the sources, whose
+# synthesized netlist is compared with the released one; the difference goes into the released database, and
+# the timing ECO stage runs on it with the released cells held in place and size.
+ECO_DIR ?= build/jaluit_eq_eco
+RELEASE_TOP_DIR ?= $(ECO_DIR)
+RELEASE_TOP_SIGNOFF ?= jaluit_eq-eco
+RELEASE_DESIGN ?= $(ECO_SOURCE)/design.json
+ECO_SOURCE = $(ECO_DIR)/src
+ECO_START ?= $(TOP_DIR)/final.odb
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED = rtl model tests tb design.json
+ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f | LC_ALL=C sort)
+ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLOW_LIBS_jaluit_eq)
+ECO_ENV = $(call ENV,jaluit_eq) OUT_DIR=$(ECO_DIR)
+STAMP_PATHS += -e 's|  $(ECO_DIR)/|  build/jaluit_eq_eco/|'
+
+# Content stamp and product of one ECO stage: name, input files, scripts, product; the recipe is eco_<name>
+define eco_stage
+$(ECO_DIR)/$(1).sum: $(2) FORCE
+	@mkdir -p $(ECO_DIR)/reports
+	@sha256sum $(2) $(3) | $(STAMP_PATHS) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: eco $(1) inputs changed"; fi
+$(4): $(ECO_DIR)/$(1).sum
+	$$(eco_$(1))
+endef
+
+eco_source = @echo "eco: $(words $(ECO_PATCHES)) patches onto a copy of the sources in $(ECO_SOURCE)" && \
+  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r $(ECO_COPIED) $(ECO_SOURCE)/ && \
+  for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done && \
+  { python3 $(ECO_SOURCE)/tests/gen_cases.py > $(ECO_DIR)/gen_cases.log 2>&1 || { tail -n 20 $(ECO_DIR)/gen_cases.log; exit 1; }; } && \
+  python3 eco/design_json.py $(ECO_SOURCE) > $(ECO_DIR)/design.json && mv $(ECO_DIR)/design.json $(ECO_SOURCE)/design.json
+eco_synth = @echo "synth: jaluit_eq from $(ECO_SOURCE)" && \
+  $(ECO_ENV) RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
+  $(YOSYS) -q -l $(ECO_DIR)/synth.log -c flow/synth.tcl >/dev/null && \
+  $(ECO_ENV) $(OPENROAD) -exit -no_init flow/netlist.tcl > $(ECO_DIR)/netlist.log 2>&1 || \
+  { tail -n 20 $(ECO_DIR)/synth.log $(ECO_DIR)/netlist.log; exit 1; }
+eco_diff = @ECO_OLD_NETLIST=$(TOP_DIR)/1_synth.v ECO_NEW_NETLIST=$(ECO_DIR)/1_synth.v ECO_LIBERTY="$(ECO_LIBERTY)" \
+  ECO_PATCH=$(ECO_DIR)/eco.patch python3 flow/eco_diff.py | tee $(ECO_DIR)/diff.log
+eco_run = @echo "$(1): jaluit_eq release 1.2" && $(ECO_ENV) $(2) $(OPENROAD) -exit -no_init $(3) > $(ECO_DIR)/$(1).log 2>&1 || \
+  { tail -n 20 $(ECO_DIR)/$(1).log; exit 1; }; grep -E "^[a-z]+: |^eco[ a-z0-9,]*:" $(ECO_DIR)/$(1).log
+ECO_FROZEN = ECO_FROZEN_CELLS=$(ECO_DIR)/start_cells.txt
+eco_function = $(call eco_run,function,ECO_START=$(ECO_START) ECO_PATCH=$(ECO_DIR)/eco.patch,flow/eco_function.tcl)
+eco_eco = $(call eco_run,eco,ECO_INPUT=10_function ECO_OUTPUT=11_eco $(ECO_FROZEN),flow/eco.tcl)
+eco_eco2 = $(call eco_run,eco2,$(ECO_FROZEN),flow/eco2.tcl)
+eco_final = $(call eco_run,final,,flow/final.tcl) && \
+  $(ECO_ENV) STREAM_LEFS="$(STREAM_LEFS_jaluit_eq)" STREAM_GDS="$(STREAM_GDS_jaluit_eq)" \
+  $(KLAYOUT) -b -r flow/stream.py > $(ECO_DIR)/stream.log 2>&1 || { tail -n 20 $(ECO_DIR)/stream.log; exit 1; }; \
+  grep "^stream: wrote" $(ECO_DIR)/stream.log
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.odb ;
+$(eval $(call eco_stage,source,$(ECO_COPIED_FILES) $(ECO_PATCHES),eco/design_json.py,$(ECO_SOURCE)/design.json))
+$(eval $(call eco_stage,synth,$(ECO_DIR)/source.sum $(ECO_SOURCE)/design.json $(SYNTH_LIBS_jaluit_eq) $(MACRO_LEFS_jaluit_eq),$(call SCRIPTS_synth,jaluit_eq) $(call CONSTRAINTS,jaluit_eq),$(ECO_DIR)/1_synth.v))
+$(eval $(call eco_stage,diff,$(TOP_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_LIBERTY),flow/eco_diff.py,$(ECO_DIR)/eco.patch))
+$(eval $(call eco_stage,function,$(ECO_DIR)/eco.patch $(ECO_START),flow/eco_function.tcl $(call ROUTING,jaluit_eq) flow/common.tcl constraints/jaluit_eq.func.sdc,$(ECO_DIR)/10_function.odb))
+$(eval $(call eco_stage,eco,$(ECO_DIR)/10_function.odb,$(call SCRIPTS_eco,jaluit_eq),$(ECO_DIR)/11_eco.odb))
+$(eval $(call eco_stage,eco2,$(ECO_DIR)/11_eco.odb,$(call SCRIPTS_eco2,jaluit_eq),$(ECO_DIR)/12_eco2.odb))
+$(eval $(call eco_stage,final,$(ECO_DIR)/12_eco2.odb,$(call SCRIPTS_final,jaluit_eq),$(ECO_DIR)/final.odb))
+$(foreach view,final.v final_pg.v final.gds final_slow.spef final_fast.spef,$(ECO_DIR)/$(view)): $(ECO_DIR)/final.odb ;
+
+# Check that the slice and the ECO's start are release 1.1's, byte for byte
+release-sums: $(ECO_START) abstract-slice
+	@grep -v '^#' runs/release_1.1.sha256 | sha256sum -c - && echo "release-sums: PASS" || \
+	  { echo "release-sums: FAIL"; exit 1; }
+
+# Write the cells that the ECO removed into the frozen table's exceptions, to be committed with the patches
+frozen-except: $(ECO_DIR)/10_function.odb
+	@python3 eco/frozen_except.py $(ECO_DIR)/removed_cells.txt signoff/jaluit_eq_eco.toml
+
+eco-source: $(ECO_SOURCE)/design.json
+synth-eco: $(ECO_DIR)/1_synth.v
+eco-function: $(ECO_DIR)/10_function.odb
+eco-timing: $(ECO_DIR)/12_eco2.odb
+final-eco: $(ECO_DIR)/final.odb
+clean-eco:
+	rm -rf $(ECO_DIR)
+.PHONY: release-sums frozen-except eco-source synth-eco eco-function eco-timing final-eco clean-eco
+
 clean-slice:
 	rm -rf $(SLICE_DIR)
 clean-top:
@@ -226,7 +303,9 @@ clean-top:
 # Layout pictures for runs/: the routed GDS of each level, and the placed cells as boxes
 PICTURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 pictures: runs/tap_slice_routed.png runs/jaluit_eq_routed.png
-runs/%_routed.png: build/%/final.gds scripts/gds_picture.py
+runs/jaluit_eq_routed.png: $(RELEASE_TOP_DIR)/final.gds scripts/gds_picture.py
+	@PICTURE_GDS=$< PICTURE_PNG=$@ FLOW_HOME=$(FLOW_HOME) $(PICTURE_PYTHON) scripts/gds_picture.py
+runs/tap_slice_routed.png: build/tap_slice/final.gds scripts/gds_picture.py
 	@PICTURE_GDS=$< PICTURE_PNG=$@ FLOW_HOME=$(FLOW_HOME) $(PICTURE_PYTHON) scripts/gds_picture.py
 build/pictures/%_placed.png: build/%/7_place.odb scripts/layout_picture.tcl scripts/layout_picture.py
 	@mkdir -p build/pictures
@@ -270,7 +349,8 @@ flat-timing:
 	  rm -rf $(FLAT_DIR)/$$session && mkdir -p $(FLAT_DIR)/$$session; \
 	  echo "flat: running $$session"; \
 	  ( FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} FLAT_OUT=$(FLAT_DIR)/$$session \
-	    FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) TMPDIR=/tmp \
+	    FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) FLAT_TOP_SIGNOFF=$(SIGNOFF_DIR)/$(RELEASE_TOP_SIGNOFF) \
+	    FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) TMPDIR=/tmp \
 	    $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$session/session.log 2>&1; \
 	    echo $$? > $(FLAT_DIR)/$$session/status ) & \
 	done; wait
@@ -283,7 +363,7 @@ flat-timing:
 # deeper clock branch takes the new value of the flop ahead of it. The slice's product-gated flops lose 13 flops
 # of its chains that way.
 SLICE_NETLIST ?= $(SLICE_DIR)/final.v
-TOP_NETLIST ?= $(TOP_DIR)/final.v
+TOP_NETLIST ?= $(RELEASE_TOP_DIR)/final.v
 NETSIM_DIR ?= build/netsim
 NETSIM_MODELS = tests/netsim_cells.v $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
   $(SRAM_VIEWS)/verilog/$(SRAM).v $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -350,6 +430,52 @@ xsim-slice xsim-top: xsim-%: netsim-cells tests/reset_x_tb.sv
 	@grep -q '^xsim: PASS' $(NETSIM_DIR)/xsim_$*.log
 .PHONY: netsim-cells scan-sim-top xsim-slice xsim-top
 
+# Top abstract for chip integration from the final top database: LEF and the Liberty of each corner, one corner
+# a session with the slice's view of that corner, and the budgets of each mode without sign-off's procedures
+TOP_ABSTRACT_DIR ?= build/top_abstract
+TOP_ABSTRACT_ODB ?= $(RELEASE_TOP_DIR)/final.odb
+TOP_ABSTRACT_VIEWS = jaluit_eq.lef jaluit_eq_slow.lib jaluit_eq_typ.lib jaluit_eq_fast.lib \
+  jaluit_eq_budget_func.sdc jaluit_eq_budget_shift.sdc
+TOP_ABSTRACT_ENV = DESIGN=jaluit_eq OUT_DIR=$(TOP_ABSTRACT_DIR) FLOW_DIR=flow THREADS=1 FLOW_HOME=$(FLOW_HOME) \
+  PDK_ROOT=$(PDK_ROOT) FUNC_SDC=constraints/jaluit_eq.func.sdc ABSTRACT_ODB=$(TOP_ABSTRACT_ODB) \
+  ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) SLICE_ABSTRACT_DIR=$(ABSTRACT_DIR)
+TOP_ABSTRACT_INPUTS = $(TOP_ABSTRACT_ODB) flow/top_abstract.tcl flow/common.tcl $(call CONSTRAINTS,jaluit_eq)
+abstract-top: $(addprefix $(TOP_ABSTRACT_DIR)/,$(TOP_ABSTRACT_VIEWS))
+$(TOP_ABSTRACT_DIR)/jaluit_eq.lef $(TOP_ABSTRACT_DIR)/jaluit_eq_slow.lib &: $(TOP_ABSTRACT_INPUTS) flow/abstract_antenna.py \
+  $(ABSTRACT_DIR)/tap_slice_slow.lib
+	@mkdir -p $(TOP_ABSTRACT_DIR)
+	@echo "abstract: jaluit_eq slow and LEF from $(TOP_ABSTRACT_ODB)"
+	@$(TOP_ABSTRACT_ENV) CORNER=slow $(OPENROAD) -exit -no_init flow/top_abstract.tcl \
+	  > $(TOP_ABSTRACT_DIR)/abstract_slow.log 2>&1 || { tail -n 20 $(TOP_ABSTRACT_DIR)/abstract_slow.log; exit 1; }
+	@grep '^abstract: ' $(TOP_ABSTRACT_DIR)/abstract_slow.log
+$(TOP_ABSTRACT_DIR)/jaluit_eq_typ.lib $(TOP_ABSTRACT_DIR)/jaluit_eq_fast.lib: $(TOP_ABSTRACT_DIR)/jaluit_eq_%.lib: \
+  $(TOP_ABSTRACT_INPUTS) $(ABSTRACT_DIR)/tap_slice_%.lib
+	@mkdir -p $(TOP_ABSTRACT_DIR)
+	@echo "abstract: jaluit_eq $* from $(TOP_ABSTRACT_ODB)"
+	@$(TOP_ABSTRACT_ENV) CORNER=$* $(OPENROAD) -exit -no_init flow/top_abstract.tcl \
+	  > $(TOP_ABSTRACT_DIR)/abstract_$*.log 2>&1 || { tail -n 20 $(TOP_ABSTRACT_DIR)/abstract_$*.log; exit 1; }
+	@grep '^abstract: ' $(TOP_ABSTRACT_DIR)/abstract_$*.log
+$(TOP_ABSTRACT_DIR)/jaluit_eq_budget_%.sdc: constraints/jaluit_eq.%.sdc constraints/jaluit_eq.interface.sdc \
+  scripts/budget_sdc.py
+	@python3 scripts/budget_sdc.py $< $@
+
+# Top Liberty against flat timing of the same database, at slow and fast, two single-threaded sessions at once
+CORRELATION_DIR ?= build/flat_corr
+CORRELATION_TABLE ?= runs/top_liberty_correlation.txt
+CORRELATION_RUN ?=
+correlation: $(TOP_ABSTRACT_DIR)/jaluit_eq_slow.lib $(TOP_ABSTRACT_DIR)/jaluit_eq_fast.lib
+	@for corner in slow fast; do \
+	  rm -rf $(CORRELATION_DIR)/$$corner && mkdir -p $(CORRELATION_DIR)/$$corner; \
+	  echo "correlation: flat session $$corner"; \
+	  ( CORRELATION_CORNER=$$corner CORRELATION_OUT=$(CORRELATION_DIR)/$$corner CORRELATION_TOP_DIR=$(RELEASE_TOP_DIR) \
+	    CORRELATION_SLICE_DIR=$(SLICE_DIR) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) TMPDIR=/tmp \
+	    $(STA) -no_init -no_splash -exit scripts/liberty_correlation.tcl > $(CORRELATION_DIR)/$$corner/session.log 2>&1; \
+	    echo $$? > $(CORRELATION_DIR)/$$corner/status ) & \
+	done; wait
+	@CORRELATION_RUN="$(CORRELATION_RUN)" python3 scripts/liberty_correlation.py --liberty-dir $(TOP_ABSTRACT_DIR) \
+	  --flat-dir $(CORRELATION_DIR) --table $(CORRELATION_TABLE)
+.PHONY: abstract-top correlation
+
 # Hand-off views of both levels, named by level
 HANDOFF_DIR ?= build/handoff
 HANDOFF_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -357,34 +483,47 @@ HANDOFF_FINAL = final.gds final.v final_pg.v final_slow.spef final_fast.spef
 HANDOFF_ABSTRACT = tap_slice.lef tap_slice_slow.lib tap_slice_typ.lib tap_slice_fast.lib
 HANDOFF_SDC = $(foreach level,jaluit_eq tap_slice,$(foreach mode,func shift interface,$(level).$(mode).sdc))
 HANDOFF_VIEWS = $(foreach level,jaluit_eq tap_slice,$(subst final,$(level),$(HANDOFF_FINAL))) \
-  $(HANDOFF_ABSTRACT) $(HANDOFF_SDC)
+  $(HANDOFF_ABSTRACT) $(HANDOFF_SDC) $(TOP_ABSTRACT_VIEWS)
 $(foreach view,$(filter-out final.v,$(HANDOFF_FINAL)),$(SLICE_DIR)/$(view)): $(SLICE_DIR)/final.odb ;
 $(foreach view,$(filter-out final.v,$(HANDOFF_FINAL)),$(TOP_DIR)/$(view)): $(TOP_DIR)/final.odb ;
 
-handoff: $(foreach view,$(HANDOFF_FINAL),$(SLICE_DIR)/$(view) $(TOP_DIR)/$(view)) abstract-slice
+handoff: $(foreach view,$(HANDOFF_FINAL),$(SLICE_DIR)/$(view) $(RELEASE_TOP_DIR)/$(view)) abstract-slice abstract-top
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for view in $(HANDOFF_FINAL); do \
-	  cp $(TOP_DIR)/$$view $(HANDOFF_DIR)/jaluit_eq$${view#final}; \
+	  cp $(RELEASE_TOP_DIR)/$$view $(HANDOFF_DIR)/jaluit_eq$${view#final}; \
 	  cp $(SLICE_DIR)/$$view $(HANDOFF_DIR)/tap_slice$${view#final}; \
 	done
 	@cp $(addprefix $(ABSTRACT_DIR)/,$(HANDOFF_ABSTRACT)) $(addprefix constraints/,$(HANDOFF_SDC)) $(HANDOFF_DIR)/
+	@cp $(addprefix $(TOP_ABSTRACT_DIR)/,$(TOP_ABSTRACT_VIEWS)) $(HANDOFF_DIR)/
 	@$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_DIR)
 	@cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
 
-# Check that every view is there and not empty, and that the top's GDS holds the slices and SRAMs as built
+# Check that every view is there and not empty, that the top's GDS holds the slices and SRAMs as built, that
+# each LEF has its macro with a layer on every pin, and that each Liberty view holds its cell
 handoff-check:
 	@missing=0; for view in $(HANDOFF_VIEWS); do \
 	  if [ -s $(HANDOFF_DIR)/$$view ]; then \
-	    printf 'handoff: %-24s %12d bytes\n' $$view $$(stat -c %s $(HANDOFF_DIR)/$$view); \
+	    printf 'handoff: %-26s %12d bytes\n' $$view $$(stat -c %s $(HANDOFF_DIR)/$$view); \
 	  else \
 	    echo "handoff: MISSING or empty $$view"; missing=$$((missing + 1)); \
 	  fi; \
 	done; test $$missing -eq 0 || { echo "handoff: $$missing views missing"; echo "handoff: FAIL"; exit 1; }
 	@HANDOFF_TOP_GDS=$(HANDOFF_DIR)/jaluit_eq.gds HANDOFF_SLICE_GDS=$(HANDOFF_DIR)/tap_slice.gds \
 	  HANDOFF_SRAM_GDS=$(SRAM_VIEWS)/gds/$(SRAM).gds $(HANDOFF_PYTHON) scripts/handoff_gds.py
-	@grep -q '^MACRO tap_slice' $(HANDOFF_DIR)/tap_slice.lef && grep -q 'LAYER Metal' $(HANDOFF_DIR)/tap_slice.lef || \
-	  { echo "handoff: tap_slice.lef has no macro with pin layers"; echo "handoff: FAIL"; exit 1; }
+	@for level in tap_slice jaluit_eq; do \
+	  read pins bare < <(awk -v name=$$level '/^MACRO /{macro = $$2} \
+	    macro == name && /^  PIN /{pin = $$2; layered = 0} macro == name && pin != "" && /^      LAYER /{layered = 1} \
+	    macro == name && pin != "" && $$0 == "  END " pin {pins++; if (!layered) bare++; pin = ""} \
+	    END {print pins + 0, bare + 0}' $(HANDOFF_DIR)/$$level.lef); \
+	  echo "handoff: $$level.lef has MACRO $$level with $$pins pins, $$bare of them without a layer"; \
+	  test "$$pins" -gt 0 -a "$$bare" -eq 0 || { echo "handoff: $$level.lef lacks the macro or a pin's layer"; \
+	    echo "handoff: FAIL"; exit 1; }; \
+	done
+	@for level in tap_slice jaluit_eq; do for corner in slow typ fast; do \
+	  grep -qE '^\s*cell ?\("?'$$level'"?\)' $(HANDOFF_DIR)/$${level}_$$corner.lib || \
+	  { echo "handoff: $${level}_$$corner.lib has no cell $$level"; echo "handoff: FAIL"; exit 1; }; \
+	done; done
 	@for corner in slow fast; do \
 	  grep -q '^\*C_UNIT' $(HANDOFF_DIR)/jaluit_eq_$$corner.spef && grep -q '^\*C_UNIT' $(HANDOFF_DIR)/tap_slice_$$corner.spef || \
 	  { echo "handoff: $$corner SPEF has no unit line"; echo "handoff: FAIL"; exit 1; }; \
@@ -415,23 +554,24 @@ ports-slice ports-top: ports-%:
 # Full sign-off: both levels to GDS, the command on each, then the project's own checks. With make -j2 the
 # slice's sign-off runs while the top is built.
 signoff: signoff-slice signoff-top
+	-$(MAKE) release-sums
 	-$(MAKE) flat-timing
 	-$(MAKE) -k scan-sim-slice scan-sim-top xsim-slice xsim-top
 	$(MAKE) targets
 SIGNOFF_JOBS ?= 4
 signoff-slice: final-slice abstract-slice
 	-TMPDIR=/tmp $(SIGNOFF) run signoff/tap_slice.toml -j $(SIGNOFF_JOBS) --record
-signoff-top: final-top
-	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq.toml -j $(SIGNOFF_JOBS) --record
+signoff-top: final-eco
+	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq_eco.toml -j $(SIGNOFF_JOBS) --record
 .PHONY: signoff signoff-slice signoff-top
 
 # Targets that the sign-off command does not measure, from the final databases and the other checks
-targets:
+targets: $(RELEASE_DESIGN)
 	@mkdir -p build/targets
 	@-$(call ENV,tap_slice) CHECK_ODB=$(SLICE_DIR)/final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
 	  > build/targets/check_tap_slice.log 2>&1
-	@-$(call ENV,jaluit_eq) CHECK_ODB=$(TOP_DIR)/final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	@-$(call ENV,jaluit_eq) CHECK_ODB=$(RELEASE_TOP_DIR)/final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
 	  > build/targets/check_jaluit_eq.log 2>&1
-	@-python3 scripts/loop_count.py > build/targets/loop_count.log 2>&1
-	@python3 scripts/targets.py
+	@-python3 scripts/loop_count.py --design $(RELEASE_DESIGN) > build/targets/loop_count.log 2>&1
+	@TARGETS_TOP_SIGNOFF=$(RELEASE_TOP_SIGNOFF) python3 scripts/targets.py
 .PHONY: targets

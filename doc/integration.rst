@@ -3,9 +3,10 @@ Jaluit-EQ integration
 
 Jaluit-EQ is delivered as one hard block, ``jaluit_eq``, with four hardened
 ``tap_slice`` partitions and eight 256x32 two-port SRAMs inside. You place it
-in the chip as a macro, feed its supplies on TopMetal2, and time it with the
-netlists and SPEF of both levels. This guide gives what the chip must provide
-at the block's boundary and which views you receive.
+in the chip as a macro from its LEF, feed its supplies on TopMetal2, and time
+it with its Liberty views or flat with the netlists and SPEF of both levels.
+This guide gives what the chip must provide at the block's boundary and which
+views you receive.
 
 The figures come from the release run of release 1.1, one ``make -j2
 signoff`` from a clean checkout of commit a00e8fc (run rel11 in the run
@@ -485,6 +486,19 @@ it checks that every view is there and not empty, and fails otherwise.
        ``tap_slice_slow.spef``, ``tap_slice_fast.spef``
      - ``make final-top``, ``make final-slice``
      - ``make handoff-check`` (not empty, with the capacitance unit line)
+   * - Top abstract, outline, pins, obstructions and antenna figures
+     - ``jaluit_eq.lef``
+     - ``make abstract-top``
+     - ``make handoff-check`` (macro ``jaluit_eq`` with a layer on every pin)
+   * - Top timing models
+     - ``jaluit_eq_slow.lib``, ``jaluit_eq_typ.lib``, ``jaluit_eq_fast.lib``
+     - ``make abstract-top``
+     - ``make handoff-check`` (cell ``jaluit_eq``), ``make correlation``
+       at slow and fast
+   * - Chip-level budgets by mode
+     - ``jaluit_eq_budget_func.sdc``, ``jaluit_eq_budget_shift.sdc``
+     - ``make abstract-top``, generated from the top's mode files
+     - ``make handoff-check``
 
 The netlists and SPEF are written by the final stage from the same database
 that sign-off reads. The SPEF files carry the corner's capacitance scale in
@@ -493,12 +507,90 @@ further scale. The ``_pg`` netlists include the supply connections for LVS.
 The mode files source the sign-off command's SDC procedures (``sdc.tcl``) for
 ``at_mean_arrival``. In another tool, replace ``{*}$outside`` with
 ``-clock clk -reference_pin`` on a register clock pin at the mean arrival, as
-the flow's written SDC does.
+the flow's written SDC does. The chip-level budget files need neither, as the
+next section describes.
 
-The hand-off has no abstract of the top itself (LEF and Liberty of
-``jaluit_eq``). Until the flow writes one, time the block flat with its
-netlists and SPEF, and take the outline, pins and supplies from this guide and
-the GDS.
+Top abstract
+------------
+
+``make abstract-top`` writes the top's abstract from its final database
+(``TOP_DIR``, ``build/jaluit_eq`` by default). The LEF comes from
+``write_abstract_lef`` with the used layers blocked over the whole outline
+(Metal1 to TopMetal2), and every signal pin carries its gate or diffusion
+area and its routed metal area by layer. Each Liberty view is written in a
+session of its own, with only that corner's cells, the slice's view of the
+same corner for the four slices and the top's extracted wires of the corner.
+The views are written with ``scan_en`` free, so they carry its setup and hold
+and the arcs of the scan ports, and without a driving cell on ``clk``. The
+data inputs keep the ``sg13g2_buf_4`` of the constraints, whose delay into each
+pin's own wire is part of the input arcs.
+
+The clock tree path of each view is the mean clock arrival at the top's own
+registers, the point from which the port budgets count: 2.120 ns at slow,
+1.377 ns at typical and 0.969 ns at fast, measured from a sharp edge at
+``clk`` (the Clock table above includes the constraints' driver of the pin).
+Your tree builder balances the pin to it. A timing tool with an ideal clock
+takes it off the view's arcs, so that the budget files, whose clock stays
+ideal, count every port delay from the block's registers as sign-off does.
+The budget files hold the clock, uncertainty, drivers, loads and port delays
+of each mode, and in mission mode the case analysis of ``scan_en``. Hold
+``scan_en`` at 0 there too, because its setup in the views (22.057 ns at slow)
+fits only the 40 ns shift period.
+
+``make correlation`` compares the views at slow and fast with flat timing of
+the same database, the top and its four slices linked from their netlists with
+their extracted parasitics. For every input it compares the setup and hold
+constraint against ``clk``, for every output the latest and earliest clock to
+output at 20 fF, and it takes the worst bit of each port group as well as the
+largest difference of any bit. It fails on a difference over 2% of the period
+(0.145 ns) that has no known cause, and on a file that is missing or that it
+cannot read. The table ``runs/top_liberty_correlation.txt`` comes from the
+databases of run rel11 (commit a00e8fc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Figure
+     - Liberty minus flat, slow (ns)
+     - Liberty minus flat, fast (ns)
+   * - ``fe_sample_i``, ``fe_tag_i``, ``fe_valid_i``
+     - setup, hold
+     - 0.000
+     - 0.000
+   * - ``rst_n``
+     - setup, hold
+     - -0.016, 0.000
+     - -0.009, 0.000
+   * - ``scan_en``
+     - setup, hold
+     - +0.147, 0.000
+     - +0.042, 0.000
+   * - ``scan_in``
+     - setup, hold (largest bit)
+     - -0.090, +0.090
+     - -0.043, +0.046
+   * - ``scan_out``
+     - clock to output, latest and earliest (largest bit)
+     - -0.047
+     - -0.017
+   * - ``sym_*``, ``fe_agc_*``, ``fe_timing_*``
+     - clock to output, latest and earliest
+     - -0.001
+     - -0.001
+
+The ports that end or start in the top's own logic match flat timing to the
+picosecond. The differences come from the slice views. The setup of
+``scan_en`` at slow is 0.147 ns pessimistic, over the limit, because the
+slice's view counts the ``sg13g2_buf_4`` that the slice's constraints put on
+its ``scan_en`` pin (0.150 ns into the pin's 0.109 pF) on top of the top's own
+driver of that pin. The script accepts this cause up to 0.2 ns. The figure
+matters only in scan shift, where ``scan_en`` has more than 13 ns of flat
+slack. The scan chains that run through a slice (``scan_in[4]`` to
+``scan_in[19]``) meet a delay cell at the slice pin whose delay grows with the
+slew that the top's long wire gives it, which the slice view's single setup
+value cannot follow. Their setup is therefore up to 0.090 ns optimistic at
+slow, within the limit, and their hold pessimistic by the same amount.
 
 Sign-off status
 ---------------

@@ -28,10 +28,30 @@ foreach inst [$block getInsts] {
 # Take the fillers out, to give room to new and larger cells
 remove_fillers
 
+# After a functional ECO on a released database, the cells of that database stay as they are: only new cells
+# are sized, legalized and moved, and only the nets of new cells are routed again, on incremental global routes.
+# ECO_FROZEN_CELLS names the file that lists the released database's cells.
+set frozen {}
+if {[info exists ::env(ECO_FROZEN_CELLS)]} {
+  set channel [open $::env(ECO_FROZEN_CELLS)]
+  foreach name [split [read $channel] \n] {
+    if {$name ne ""} {
+      dict set frozen $name 1
+    }
+  }
+  close $channel
+  puts "eco: [dict size $frozen] cells of the released database kept in place and size"
+  global_route -start_incremental
+}
+
+proc is_frozen {cell} {
+  return [dict exists $::frozen [[sta::sta_to_db_inst $cell] getName]]
+}
+
 # The level's own clock balance on the extracted wires, where it has one. Legalize before inserting: the
 # placer crashed on the first buffer insertion of a session that had run no detailed placement (SIGFPE in
 # pointOffMacro).
-if {[file exists $::env(FLOW_DIR)/$design/eco_clock.tcl]} {
+if {[file exists $::env(FLOW_DIR)/$design/eco_clock.tcl] && [dict size $frozen] == 0} {
   detailed_placement
   source $::env(FLOW_DIR)/$design/eco_clock.tcl
   detailed_placement
@@ -121,7 +141,7 @@ proc upsize_round {margin threshold} {
   dict for {pin_name entry} [slow_stages $margin $threshold] {
     set inst [get_cells -of_objects [lindex $entry 0]]
     set name [get_full_name $inst]
-    if {[dict exists $chosen $name]} continue
+    if {[dict exists $chosen $name] || [is_frozen $inst]} continue
     set bigger [next_size [get_property $inst ref_name]]
     if {$bigger ne ""} {
       dict set chosen $name $bigger
@@ -258,7 +278,10 @@ proc legalize_changed {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $::before $name] && [lindex [dict get $::before $name] 2] eq [[$inst getMaster] getName] && \
+    if {[dict exists $::frozen $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } elseif {[dict exists $::before $name] && [lindex [dict get $::before $name] 2] eq [[$inst getMaster] getName] && \
       [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -267,6 +290,9 @@ proc legalize_changed {} {
   # Where a new or larger cell finds no room among the locked ones (DPL-0036 on the top's second pass of run
   # rel4, two cells), every cell is legalized again, free; the full reroute below follows either way
   if {[catch {detailed_placement} message]} {
+    if {[dict size $::frozen] > 0} {
+      error "eco: legalizing the new cells around the released ones failed ($message)"
+    }
     puts "eco: legalizing around locked cells failed ($message); legalizing every cell"
     foreach inst $locked {
       $inst setPlacementStatus PLACED
@@ -292,7 +318,7 @@ proc trim_delay_cells {margin hold_margin} {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
       set cell [get_cells -quiet -of_objects $pin]
-      if {$cell ne "" && [string match sg13g2_dlygate4sd* [get_property $cell ref_name]]} {
+      if {$cell ne "" && [string match sg13g2_dlygate4sd* [get_property $cell ref_name]] && ![is_frozen $cell]} {
         dict set cells [get_full_name $cell] 1
       }
     }
@@ -343,7 +369,7 @@ proc upsize_macro_drivers {max_slew} {
         set cell [get_cells -of_objects $driver]
         set name [get_full_name $cell]
         set bigger [next_size [get_property $cell ref_name]]
-        if {$bigger ne "" && ![dict exists $chosen $name]} {
+        if {$bigger ne "" && ![dict exists $chosen $name] && ![is_frozen $cell]} {
           dict set chosen $name $bigger
         }
       }
@@ -532,17 +558,39 @@ check_placement
 # routed slice detoured them around the other nets' wires (11 mm more wire, one 107 um net routed at 1,122 um),
 # and the slice went from -1.584 ns to -2.336 ns after this stage.
 set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+if {[dict size $frozen] > 0} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $frozen [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
     incr rerouted
   }
+  puts "eco: $rerouted nets of new cells rerouted"
+  global_route -end_incremental -congestion_report_file $reports/congestion_$output.rpt -allow_congestion
+} else {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted nets rerouted"
+  global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_$output.rpt -allow_congestion \
+    -critical_nets_percentage 10
 }
-puts "eco: $rerouted nets rerouted"
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_$output.rpt -allow_congestion \
-  -critical_nets_percentage 10
 detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill the rows again, then repair antennas on the new routes as the routing stage does

@@ -73,9 +73,10 @@ set sram_lib [setting FLAT_SRAM_LIB \
   $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib]
 # Read the netlists and parasitics that sign-off extracted from each level's layout, one corner's at a time
 set signoff_dir [setting FLAT_SIGNOFF_DIR build/signoff]
-set top_netlist [setting FLAT_TOP_NETLIST $signoff_dir/jaluit_eq/layout/final.v]
+set top_signoff [setting FLAT_TOP_SIGNOFF $signoff_dir/jaluit_eq]
+set top_netlist [setting FLAT_TOP_NETLIST $top_signoff/layout/final.v]
 set slice_netlist [setting FLAT_SLICE_NETLIST $signoff_dir/tap_slice/layout/final.v]
-set top_spef [setting FLAT_TOP_SPEF $signoff_dir/jaluit_eq/parasitics/$stdcell_corner.spef]
+set top_spef [setting FLAT_TOP_SPEF $top_signoff/parasitics/$stdcell_corner.spef]
 set slice_spef [setting FLAT_SLICE_SPEF $signoff_dir/tap_slice/parasitics/$stdcell_corner.spef]
 set top_sdc [setting FLAT_TOP_SDC constraints/jaluit_eq.$mode.sdc]
 set slice_sdc [setting FLAT_SLICE_SDC constraints/tap_slice.$mode.sdc]

@@ -88,8 +88,9 @@ for corner in ("slow", "fast"):
 
 # Add up the static IR drop of both levels
 drops = {}
+folders = {"tap_slice": "tap_slice", "jaluit_eq": os.environ.get("TARGETS_TOP_SIGNOFF", "jaluit_eq")}
 for level in ("tap_slice", "jaluit_eq"):
-    report = f"{BUILD}/signoff/{level}/report.json"
+    report = f"{BUILD}/signoff/{folders[level]}/report.json"
     if os.path.exists(report):
         with open(report) as handle:
             value = json.load(handle).get("figures", {}).get("ir_drop_pct")

@@ -1,0 +1,117 @@
+Functional ECO of release 1.2
+=============================
+
+Release 1.2 changes the top's function on the released layout of release 1.1
+and keeps everything that the change does not touch. The slice does not change.
+The sources of release 1.1 stay as they are in ``rtl/``, ``model/``, ``tb/``
+and ``tests/``, so that ``make`` still rebuilds the released database from
+them. The change itself is a set of patches in ``eco/``, which the ECO stages
+apply to a copy of the sources and carry into that database.
+
+Stages
+------
+
+Each stage has a content stamp, as the other stages of the flow do, and its
+product lies in ``build/jaluit_eq_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Product
+     - Work
+   * - ``make eco-source``
+     - ``src/``
+     - copies ``rtl``, ``model``, ``tests``, ``tb`` and ``design.json``, applies every ``eco/*.patch`` with
+       ``patch -p1``, regenerates every case file of the copy from the patched model, and points the copy's
+       ``design.json`` at the copy (``eco/design_json.py``)
+   * - ``make synth-eco``
+     - ``1_synth.v``
+     - synthesizes the copy's RTL with the top's own synthesis script and the released slice views
+   * - (diff)
+     - ``eco.patch``
+     - compares the new netlist with the released one (``flow/eco_diff.py``) and writes the cells and
+       connections to add, the endpoints to rewire and the flops to add or remove
+   * - ``make eco-function``
+     - ``10_function.odb``
+     - applies the patch to the released ``build/jaluit_eq/final.odb`` (``flow/eco_function.tcl``)
+   * - ``make eco-timing``
+     - ``11_eco.odb``, ``12_eco2.odb``
+     - the timing ECO stage of the flow, twice, with the released cells held
+   * - ``make final-eco``
+     - ``final.odb``, ``final.gds``
+     - the final stage of the flow: netlists, parasitics and GDS
+
+``make signoff`` builds the released database first, exactly as release 1.1
+did, and then runs these stages and ``signoff run signoff/jaluit_eq_eco.toml``.
+The configuration shares everything but its files with
+``signoff/jaluit_eq.toml`` (``signoff/jaluit_eq.common.toml``) and adds the
+``[frozen]`` table. The own checks (flat timing, scan shift, four-state runs,
+``make targets``) read the ECO's database.
+
+Difference of the netlists
+--------------------------
+
+Synthesis maps each unit on its own before it flattens the netlist, so the
+units that the change does not touch come out cell for cell as before, but
+their cells are numbered afresh. The diff therefore matches nets by what they
+compute, not by name. Registers, ports and slice pins keep their names and
+are the leaves. Every net gets a structural key (cell, and the keys of its
+inputs by pin) and a value on 16,384 random patterns, the same patterns at
+the same leaves in both netlists.
+
+An endpoint (a register input, a slice input pin or an output port) is
+unchanged when its key equals the released one, or when its value equals the
+released one and the value tells patterns apart (each state on at least one
+pattern in 64). A changed endpoint's new cone is built from the new netlist
+down to nets whose key or telling value the released netlist already has,
+which are then read from the released cell that drives them. Constants get
+tie cells of their own. Matching by value is not a proof. Sign-off's
+``equiv`` check proves the final netlist against the new synthesis, register
+by register.
+
+Patch on the database
+---------------------
+
+``flow/eco_function.tcl`` works on the released database in this order:
+
+1. It takes the fill out and starts incremental global routing, so that the
+   router tracks every net that changes.
+2. It creates the new cells and connects them, and rewires each changed
+   endpoint. A new register becomes a scan flop (``sg13g2_sdfrbpq_1``) with a
+   tie cell on its reset pin, as the scan stage made every other register.
+3. It takes each removed register out of its scan chain, by handing what its
+   output still drives to the net of its scan input, and deletes it.
+4. It sweeps the logic that now drives nothing, from the nets that lost a
+   load, together with the antenna diodes on those nets.
+5. It puts each new cell at the mean of the pins on its nets, repeated so that
+   new cells settle among themselves.
+6. It clocks each new register from the clock net of the nearest register that
+   shares its clock in the new netlist, gives it that register's scan enable,
+   and puts it into that register's chain just ahead of it.
+7. It legalizes the new cells with every other cell locked.
+8. It removes the wires of every changed net, routes those nets on the
+   incremental global routes and in detail, puts the fill back and repairs
+   antennas as the timing ECO does.
+
+The timing ECO stage (``flow/eco.tcl``) then runs twice with
+``ECO_FROZEN_CELLS`` naming the released cells. It sizes only new cells,
+legalizes with the released cells locked and stops if they cannot stay, and
+routes again only the nets of new cells, on incremental global routes. The
+slice clock balance of the top is left as released.
+
+What stays
+----------
+
+The ``[frozen]`` table of ``signoff/jaluit_eq_eco.toml`` names the released
+database as the start and keeps its pins, pin order, outline and placement.
+The clock tree is not kept, because each new register joins a leaf net of
+the tree and each removed one leaves it. Sign-off reports the cells added,
+removed, resized and moved and the nets rerouted.
+
+Fallback
+--------
+
+If the new cells could not be placed without moving released cells, the
+top would be taken from placement again with pins, outline, macros and slice
+placement unchanged. That is a new layout, not this ECO.
