@@ -72,6 +72,10 @@ w-bit number. ``round_k(v)`` is ``(v + 2^(k-1)) >>> k``.
      - 10, unsigned
      - units of 2 pi / 1024
      - 0 to 2 pi
+   * - pilot phase error epsilon
+     - 11
+     - units of 2 pi / 2048
+     - -pi to pi
    * - error, each part
      - 12
      - 8
@@ -202,13 +206,14 @@ accumulates in one cycle.
      - rotated symbols z of both lanes; squared magnitude; vectoring iterations 2 and 3
    * - 5
      - top
-     - ring decision and the ring's parameters; vectoring iterations 4 to 6
+     - ring decision and the ring's parameters; vectoring iterations 4 to 6; pilot vectoring of the other lane's z,
+       iterations 0 and 1
    * - 6
      - top
-     - vectoring iterations 7 to 9, angle of the error lane's z
+     - vectoring iterations 7 to 9, angle of the error lane's z; turns of the pilot vectoring, iterations 2 to 4
    * - 7
      - top
-     - point decision; magnitude error; pilot phase error
+     - point decision; magnitude error; pilot phase error of both lanes
    * - 8
      - top
      - cosine and sine of the decided point; blind error product g
@@ -243,7 +248,9 @@ The angle and the magnitude are taken from the filter output y of the error
 lane rather than from z, so that the vectoring can start two stages earlier.
 One vectoring iteration takes about 2 ns at the slow corner, and this keeps it
 to at most three iterations a stage. The
-rotator's phase is then subtracted from the angle of y.
+rotator's phase is then subtracted from the angle of y. The pilot angle of the
+other lane needs only five iterations, so it is taken from that lane's z at
+stage 4 and fits stages 5 and 6 (Phase estimator).
 
 Stage by stage
 ~~~~~~~~~~~~~~
@@ -341,9 +348,9 @@ Ring i has N_i points at the angles 2 pi (k + 1/2) / N_i, k = 0 to N_i - 1.
 Point decision (stage 7). The point index is ``k = (A * N_r) >> 10`` and the
 point angle, in units of 2 pi / 256, is
 ``phi = (((2k + 1) * P_r + 64) >> 7) mod 256``. Stage 7 also registers the
-magnitude error ``dm = sat_12((m2 - S) >>> 6)`` (10 fractional bits), and for
-a pilot slot the phase error ``epsilon = ((A - 128 + 512) mod 1024) - 512``,
-signed, in units of 2 pi / 1024.
+magnitude error ``dm = sat_12((m2 - S) >>> 6)`` (10 fractional bits), and the
+pilot phase error epsilon of both lanes (Phase estimator), which the phase
+unit uses only for a valid pilot slot.
 
 Stage 8 registers ``cos(phi)`` and ``sin(phi)`` from the sine table and the
 blind error product ``g = z * dm`` (22 bits per part, 18 fractional bits).
@@ -499,8 +506,8 @@ The corrections come from the pilot phase error epsilon of stage 7 of an
 earlier slot, which is valid in the cycle after a valid pilot slot has passed
 stage 7 with ``phase_tracking`` at 1:
 
-    correction_theta = round_g(epsilon * 1024), g = phase_gain
-    correction_omega = round_g(epsilon * 1024), g = frequency_gain
+    correction_theta = round_g(epsilon * 512), g = phase_gain
+    correction_omega = round_g(epsilon * 512), g = frequency_gain
 
 and 0 otherwise (a gain of 0 takes the product unshifted). A plain shift here
 would bias omega by half a unit at every pilot, which leaves a static phase
@@ -518,6 +525,148 @@ cos(p) = sin(p + 64).
         172, 177, 181, 185, 190, 194, 198, 202, 206, 209, 213, 216, 220,
         223, 226, 229, 231, 234, 237, 239, 241, 243, 245, 247, 248, 250,
         251, 252, 253, 254, 255, 255, 256, 256, 256
+
+Pilot phase error
+~~~~~~~~~~~~~~~~~
+
+Both symbols of a pilot word are the pilot point, on ring 0 at 45 degrees.
+The pilot phase error of a slot is the sum of the errors of its two lanes,
+
+    epsilon = e_error + e_other
+
+which is 11 bits signed in units of 2 pi / 2048. It is therefore the mean of
+the two lane errors in units of 2 pi / 1024, so the corrections above keep the
+gain that they had with the error lane alone, and the sum needs no rounding.
+
+The error lane's error comes from the angle A of its z (Vectoring):
+
+    e_error = ((A - 128 + 512) mod 1024) - 512
+
+The other lane's error comes from a short vectoring of that lane's z, which is
+registered at stage 4 (Rotator). With I and Q its parts, the vector starts as
+
+    u = I + Q,  v = Q - I,  acc = 0
+
+which is z turned by exactly -45 degrees (and scaled by sqrt 2, which does not
+change the angle), so that a pilot at its nominal phase lies on the positive
+real axis. Iterations i = 0 to 4 follow with the rule and the table T of the
+vectoring above, on parts of 12 bits and a 14-bit accumulator, and
+
+    e_other = acc >>> 4
+
+which is 10 bits signed, from -274 to 273. The parts stay within 12 bits for
+every 10-bit z (checked over all 2^20 inputs). The accumulator is truncated
+rather than rounded. The floors of the iterations bias the short vectoring
+upwards by 0.3 degrees at 20 dB, almost one unit, and the truncation takes
+half a unit back. The mean error of both lanes then stays within 0.05 degrees
+of the error lane's own (0.15 degrees for 32APSK and 0.2 degrees for 64APSK).
+
+The five iterations cover 96.3 degrees either side of the pilot point. For a z
+further off, every turn has the sign of its error, and e_other stays at -274
+or 273. At exactly half a turn, and for z = 0, every turn is clockwise and
+e_other is 273. The error lane's error covers the whole turn, so a pilot more
+than 96.3 degrees off still turns theta the right way, by at least three
+quarters of the correction that the error lane alone would give. A symbol
+that the rotator saturates keeps its angle and is measured like any other.
+
+After iteration 4 the vector lies within atan(1/16) = 3.6 degrees of the real
+axis. Over phase errors of up to 20 degrees without noise, e_other differs from
+the true phase error by 2.1 degrees RMS and 4.1 degrees at most, for the pilot
+radii of both modulations. At 20 dB one pilot symbol has a phase error of
+about 18 degrees RMS for 32APSK and 24 degrees for 64APSK, so the short
+vectoring adds under 1% to the RMS of its lane. Each further iteration would
+cost one adder for each part and halve the residual, which the noise hides.
+For one field of 32APSK at 20 dB (verification, Pilot phase figure), four
+iterations give 8.41 degrees RMS, five 8.28 and six 8.27.
+
+Two other detectors were weighed against the short vectoring:
+
+- A second full vectoring of ten iterations would give the same accuracy
+  within that 1%. It cannot start from z at stage 4 and finish by stage 6, so
+  it would have to start from y in stage 3 beside the error lane's vectoring,
+  which costs about 2,750 cells.
+- A linear detector, v scaled by 1024 / (2 pi sqrt 2 R0), has the same noise
+  near the pilot point, but its gain follows the amplitude of the pilot, which
+  the equalizer sets and which differs from R0 during acquisition, and its
+  scale needs a multiplier by a constant derived from ``radius0``. Its output
+  also falls again beyond 90 degrees.
+
+The other lane's error is formed in stages 5 to 7 from the stage 4 registers
+of z, in logic of its own that shares no path with the vectoring of the error
+lane. Stage 5 holds one comparison and then one addition for each part, stage
+6 one addition for each part and then a comparison, and stage 7 a table and
+one 11-bit addition, where a stage of the vectoring holds three iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Logic
+     - Registered at the end of the stage
+   * - 5
+     - selects the z of the lane other than the slot's error lane, compares Q with I (the turn of iteration 0)
+       and forms iteration 1 with one sum for each part
+     - the vector after iteration 1 (12 bits each part), the turns of iterations 0 and 1
+   * - 6
+     - iteration 2, then the imaginary part of iteration 3, whose sign is the turn of iteration 4
+     - the five turns
+   * - 7
+     - e_other from the five turns (32 values) and its sum with e_error
+     - epsilon
+
+Iteration 0 shifts by nothing, so after it the vector is exactly 2 (Q, -I)
+when Q >= I and 2 (I, Q) otherwise, and stage 5 forms no sum for it. The
+vector after iteration 4 is not needed, only the turn of iteration 4.
+
+Epsilon is registered at stage 7 and valid in the same cycle as with one lane,
+so the corrections reach theta and omega at the same edges. The error loop
+(16 cycles), the coefficient accumulate (one cycle), the AGC, the timing
+error, the tags, the status words and every latency stay as they are. Only the
+symbols and what follows from them (errors, coefficients and adaptation state)
+change, through theta and omega.
+
+The other lane's error adds 32 flops (26 in stage 5, 5 in stage 6 and the
+eleventh bit of epsilon) and no clock gate. The table gives the cells of the
+units that it changes, as Yosys counts them per module with the flow's mapping
+steps (``flow/synth.tcl`` up to ``flatten``) run on ``eq_loop``. The combiner's
+RTL is unchanged, and its change shows how far the mapping of one unit moves
+with the rest of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells with one lane
+     - Cells with both lanes
+     - Change
+   * - pilot angle of the other lane (u_pilot_angle), new
+     - 0
+     - 679
+     - +679
+   * - slicer (u_slicer without u_sincos)
+     - 5,315
+     - 5,439
+     - +124
+   * - phase estimator
+     - 1,921
+     - 1,944
+     - +23
+   * - slot pipeline and carries of the loop (u_loop)
+     - 462
+     - 460
+     - -2
+   * - combiner
+     - 1,510
+     - 1,553
+     - +43
+   * - every other unit of ``eq_loop``
+     - 17,508
+     - 17,508
+     - +0
+   * - all of ``eq_loop``
+     - 26,716
+     - 27,583
+     - +867
 
 AGC and timing error
 --------------------

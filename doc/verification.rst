@@ -229,6 +229,77 @@ Runs
      - A FREQUENCY write at every distance from 0 to 15 words after a pilot field, with a 1 MHz carrier offset,
        so that the load of the written frequency meets a pilot correction in the same cycle.
      - none
+   * - ``pilot_phase``
+     - 28,000 words of 64APSK over the ``flat`` channel at 20 dB with a fixed carrier phase. It prints the RMS
+       phase error of the output symbols (``FIGURE pilot_phase_rms_deg``), which must not exceed the limit
+       given under Pilot phase measure.
+     - none
+
+Pilot phase measure
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the model, the case generator and the testbench by the
+patch ``eco/02_pilot_phase_tests.patch``, which ``make eco-source`` applies to
+a copy of the sources in ``build/jaluit_eq_eco/src`` and from which it
+regenerates every case of the copy. ``pilot_phase`` is a run of the ECO
+configuration's extra bench (``signoff/jaluit_eq_eco.toml``), since
+``design.json`` holds the twelve runs that sign-off allows. The testbench
+reads the copy's cases through ``+cases=``.
+
+``pilot_phase`` measures the pilot phase estimate from the output symbols
+alone, so it runs on a netlist as it does on the RTL. After reset it acquires
+with ``step`` 0. A packet at word 3,072 must report decision-directed
+adaptation, and it sets the reset step and ``phase_gain`` 3. From the frame
+start at word 4,096 to the end (1,494 stretches from cycle 4,118), the
+testbench takes for each stretch of 14 data words between two pilot fields
+the angle of the sum of z * conj(s) over its 28 symbols, where z is the output
+symbol and s the sent symbol rounded to the output format. The figure is the
+RMS of these angles in degrees, and the run fails when it is above 4.8
+degrees, whatever the comparison with the model gives. The testbench runs this
+test to its end after mismatches, so that the figure is always printed, with
+the mean angle beside it. Bit 3 of the window number in the expected file
+marks the words that the measure takes.
+
+At the reset ``phase_gain`` of 5 the loop averages over about 32 pilot
+words, so the phase error stays correlated over many stretches and the run
+holds few independent samples of it. With the generator's seed set to 27
+(its own), 28, 29 and 30, the figure of the error lane alone then ranged from
+4.17 to 5.28 degrees. The run therefore uses a gain of 3, which corrects by
+1/8 of each pilot word's error.
+
+The generator computes the figure twice on the same case. The model is
+cycle-exact, so its own figure is what the RTL must give. The second comes
+from a copy of the model whose pilot phase error is the error lane's alone,
+doubled into the units of the sum of both lanes, which gives the corrections
+of release 1.1 exactly. The generator fails unless the first is within the
+limit and the second above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pilot phase error
+     - Degrees RMS
+     - Margin to the limit
+   * - both lanes (the model)
+     - 4.21
+     - 0.59 below (14%)
+   * - error lane alone (release 1.1)
+     - 5.85
+     - 1.05 above (18%)
+
+With the seeds 28, 29 and 30, both lanes gave 4.04 to 4.20 degrees and the
+error lane alone 5.30 to 5.88, so the limit lies between them for each of
+those noise draws too. The run takes 28,027 cycles and under 0.2 s of
+Verilator time, and its case files take 1.5 MB.
+
+The measure was seen to fail on the RTL of release 1.1 (run ``pilot-old``,
+the patched bench and cases with the RTL of release 1.1), with ``pilot phase:
+1494 stretches of data words from cycle 4118, mean -1.57 deg, RMS 5.85 deg
+(limit 4.80 deg) FAIL`` and ``BENCH FAIL pilot phase error 5.85 deg RMS above
+4.80 deg`` besides its mismatches against the model. The generator failed
+with the model of release 1.1 (``pilot phase error 5.85 degrees RMS above 4.80
+degrees``) and with the limit raised to 6.0 degrees (``with the error lane
+alone the pilot phase error of 5.85 degrees RMS is within 6.00 degrees``).
 
 Checks of the testbench
 -----------------------
@@ -540,6 +611,58 @@ rel6, rel8, rel10 and rel11). The flat timing reads the slice's parasitics as ex
 alone, so coupling between the top's wires and the slice's at the slice edge
 is not counted.
 
+Pilot phase figure
+------------------
+
+``tests/phase_figure.py`` of the patched sources measures how closely one pilot field estimates the
+carrier phase, with the model's own detector arithmetic and without the loop
+or the equalizer. For each field it draws a true phase error uniformly within
+5 degrees either way and forms the four pilot symbols of the field's two
+words: the pilot point turned by that error, plus complex Gaussian noise of
+variance Es / (2 * 10^(SNR / 10)) in each part, where Es is the mean symbol
+energy of a stream with two pilot words after every 14 data words, as in the
+cases. Each symbol is rounded to the filter output y, so the equalization is
+perfect. The error lane is lane 0 in the first word and lane 1 in the second,
+as the lane bit alternates.
+
+The error lane's error is the model's vectoring of y at lane phase 0, and the
+other lane's the model's short vectoring of z, which the model's rotator forms
+from y at table index 0. The estimate of one lane (release 1.1) is the mean of
+the two words' e_error, in units of 2 pi / 1024, and the estimate of both
+lanes the mean of the two words' epsilon, in units of 2 pi / 2048. The figure
+is the RMS over all fields of the estimate less the true error. Its 95%
+interval comes from the standard error of the mean square, and the mean error
+is printed beside it.
+
+Run it after ``make eco-source`` (about 6 s)::
+
+    python3 build/jaluit_eq_eco/src/tests/phase_figure.py
+
+At 20 dB, with 100,000 fields for each modulation and seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modulation
+     - One lane, degrees RMS
+     - Both lanes, degrees RMS
+     - Ratio
+   * - 32APSK
+     - 11.70 (11.65 to 11.76)
+     - 8.28 (8.24 to 8.32)
+     - 0.707
+   * - 64APSK
+     - 15.70 (15.62 to 15.79)
+     - 11.04 (10.99 to 11.10)
+     - 0.703
+
+Both ratios lie at 1/sqrt(2) within their intervals, so the short vectoring of
+the other lane loses nothing that the noise shows. The mean errors are 0.15
+and 0.16 degrees (32APSK) and 0.20 and 0.24 degrees (64APSK). Seed 2 gives
+the same figures within 0.03 degrees. The figure leaves out the equalizer's
+noise and intersymbol interference and the averaging of the loop over many
+fields, so it is not the phase error of a link run.
+
 Known weaknesses
 ----------------
 
@@ -552,10 +675,11 @@ Known weaknesses
 - The check of words in reset looks for their status word and AGC update at
   the fixed latencies of 9 and 3 cycles. A word taken during reset that
   leaves neither shows only as a mismatch against the model.
-- Pilot phase errors come only from the error lane of each pilot word, and
-  the pilot sits on the inner ring, so at 20 dB a single pilot field estimates
-  the phase to about 4 degrees (32APSK) and 5 degrees (64APSK). This limits
-  64APSK at low SNR.
+- The pilot sits on the inner ring, 12.3 dB (32APSK) and 14.5 dB (64APSK)
+  below the mean energy of the data symbols. Even with the errors of both
+  lanes, one pilot field at 20 dB estimates the phase only to 8.3 degrees RMS
+  (32APSK) and 11.0 degrees (64APSK) (Pilot phase figure), so the loop must
+  average over many fields. This limits 64APSK at low SNR.
 - With a ``delay`` above 12, the first errors after a reset read store words
   written in the first cycles after it, whose windows reach into the history.
   Since commit bfd605c the history, window and store write data registers
