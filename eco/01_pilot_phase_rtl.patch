@@ -1,0 +1,212 @@
+diff --git a/rtl/eq_loop.sv b/rtl/eq_loop.sv
+index 04181e4..da3eb6d 100644
+--- a/rtl/eq_loop.sv
++++ b/rtl/eq_loop.sv
+@@ -80,7 +80,8 @@ module eq_loop (
+   logic        [19:0] magnitude;
+   logic         [9:0] angle;
+   logic signed [11:0] magnitude_error;
+-  logic signed  [9:0] epsilon;
++  logic signed  [9:0] pilot_error;
++  logic signed [10:0] epsilon;
+   logic               epsilon_valid;
+   logic signed [19:0] point_real;
+   logic signed [19:0] point_imag;
+@@ -222,6 +223,17 @@ module eq_loop (
+     end
+   end
+ 
++  // Measure the pilot angle of the other lane
++  eq_pilot_angle u_pilot_angle (
++    .clk         (clk),
++    .error_lane  (lane[4]),
++    .z_real0     (z_real0),
++    .z_imag0     (z_imag0),
++    .z_real1     (z_real1),
++    .z_imag1     (z_imag1),
++    .pilot_error (pilot_error)
++  );
++
+   // Decide ring and point
+   eq_slicer u_slicer (
+     .clk                (clk),
+@@ -239,6 +251,7 @@ module eq_loop (
+     .constant_modulus   (state_in_use == jaluit_pkg::STATE_CMA),
+     .magnitude          (magnitude),
+     .angle              (angle),
++    .pilot_error        (pilot_error),
+     .pilot              (valid[6] & pilot[6]),
+     .magnitude_error    (magnitude_error),
+     .epsilon            (epsilon),
+diff --git a/rtl/eq_phase.sv b/rtl/eq_phase.sv
+index d75af40..ad3365c 100644
+--- a/rtl/eq_phase.sv
++++ b/rtl/eq_phase.sv
+@@ -9,7 +9,7 @@ module eq_phase
+   input  logic               symbol,
+   input  logic               error_lane,
+   input  logic               load,
+-  input  logic signed  [9:0] epsilon,
++  input  logic signed [10:0] epsilon,
+   input  logic               epsilon_valid,
+   input  logic               cfg_phase_tracking,
+   input  logic         [3:0] cfg_phase_gain,
+@@ -128,7 +128,7 @@ module eq_phase
+ 
+   // Scale the pilot phase error
+   assign correct = epsilon_valid & phase_tracking;
+-  assign scaled_error = {epsilon, 10'd0};
++  assign scaled_error = {epsilon, 9'd0};
+   assign theta_correction = correct ? scaled_error >>> phase_gain : 20'sd0;
+   assign omega_correction = correct ? scaled_error >>> frequency_gain : 20'sd0;
+ 
+diff --git a/rtl/eq_pilot_angle.sv b/rtl/eq_pilot_angle.sv
+new file mode 100644
+index 0000000..83845a2
+--- /dev/null
++++ b/rtl/eq_pilot_angle.sv
+@@ -0,0 +1,105 @@
++// Pilot angle of the other lane
++
++module eq_pilot_angle (
++  input  logic               clk,
++  input  logic               error_lane,
++  input  logic signed  [9:0] z_real0,
++  input  logic signed  [9:0] z_imag0,
++  input  logic signed  [9:0] z_real1,
++  input  logic signed  [9:0] z_imag1,
++  output logic signed  [9:0] pilot_error
++);
++
++  localparam logic signed [13:0] ARCTANGENT [5] = '{
++    14'sd2048, 14'sd1209, 14'sd639, 14'sd324, 14'sd163
++  };
++
++  typedef logic signed [9:0] errors_t [32];
++
++  // Tabulate the angle of every set of five turns, truncated to units of 2 pi / 1024
++  function automatic errors_t turn_errors();
++    errors_t errors;
++    for (int turns = 0; turns < 32; turns++) begin
++      logic signed [13:0] total;
++      total = 14'sd0;
++      for (int i = 0; i < 5; i++) begin
++        total = turns[i] ? total + ARCTANGENT[i] : total - ARCTANGENT[i];
++      end
++      errors[turns] = 10'(total >>> 4);
++    end
++    return errors;
++  endfunction
++
++  localparam errors_t ERRORS = turn_errors();
++
++  logic signed  [9:0] real_part;
++  logic signed  [9:0] imag_part;
++  logic signed [10:0] negated_real;
++  logic signed [10:0] negated_imag;
++  logic               upward;
++  logic               first_turn;
++  logic signed [10:0] start_real;
++  logic signed [10:0] start_imag;
++  logic signed [10:0] start_real_negated;
++  logic signed [10:0] start_imag_negated;
++  logic signed [11:0] early_real;
++  logic signed [11:0] early_imag;
++  logic         [1:0] early_turns;
++  logic               second_turn;
++  logic signed [11:0] real_step;
++  logic signed [11:0] imag_step;
++  logic signed [11:0] middle_real;
++  logic signed [11:0] middle_imag;
++  logic               third_turn;
++  logic               fourth_turn;
++  logic         [4:0] turns;
++
++  // Select the lane other than the error lane
++  assign real_part = error_lane ? z_real0 : z_real1;
++  assign imag_part = error_lane ? z_imag0 : z_imag1;
++
++  // Negate both parts beside the turn of iteration 0
++  assign negated_real = -11'(real_part);
++  assign negated_imag = -11'(imag_part);
++
++  // Turn by -45 degrees and run iteration 0
++  // The turn by -45 degrees gives (I + Q, Q - I), and iteration 0 shifts by nothing, so the two
++  // together give exactly 2 (Q, -I) when Q >= I and 2 (I, Q) otherwise. Only the comparison is
++  // formed, and the factor 2 is a wire.
++  assign upward = imag_part >= real_part;
++  assign start_real = upward ? 11'(imag_part) : 11'(real_part);
++  assign start_imag = upward ? negated_real : 11'(imag_part);
++  assign start_real_negated = upward ? negated_imag : negated_real;
++  assign start_imag_negated = upward ? 11'(real_part) : negated_imag;
++
++  // Run iteration 1 with one sum for each part
++  assign first_turn = upward ? (real_part[9] || real_part == 10'sd0) : !imag_part[9];
++
++  always_ff @(posedge clk) begin
++    early_real <= {start_real, 1'b0} + 12'(first_turn ? start_imag : start_imag_negated);
++    early_imag <= {start_imag, 1'b0} + 12'(first_turn ? start_real_negated : start_real);
++    early_turns <= {first_turn, upward};
++  end
++
++  // Run iteration 2
++  // Each part takes one adder, which subtracts by inverting the shifted operand and carrying in 1.
++  assign second_turn = !early_imag[11];
++  assign real_step = early_imag >>> 2;
++  assign imag_step = early_real >>> 2;
++  assign middle_real = early_real + (second_turn ? real_step : ~real_step) + 12'(!second_turn);
++  assign middle_imag = early_imag + (second_turn ? ~imag_step : imag_step) + 12'(second_turn);
++
++  // Run iteration 3 for the turn of iteration 4 alone
++  // The vector after iteration 3 is not needed, so the sign of its imaginary part is formed as a
++  // comparison.
++  assign third_turn = !middle_imag[11];
++  assign fourth_turn = third_turn ? middle_imag >= (middle_real >>> 3) : middle_imag >= -(middle_real >>> 3);
++
++  always_ff @(posedge clk) begin
++    turns <= {fourth_turn, third_turn, second_turn, early_turns};
++  end
++
++  // Look up the angle of the turns for stage 7
++  assign pilot_error = ERRORS[turns];
++
++endmodule
+diff --git a/rtl/eq_slicer.sv b/rtl/eq_slicer.sv
+index 76e60d3..e0e86e1 100644
+--- a/rtl/eq_slicer.sv
++++ b/rtl/eq_slicer.sv
+@@ -18,9 +18,10 @@ module eq_slicer
+   input  logic               constant_modulus,
+   input  logic        [19:0] magnitude,
+   input  logic         [9:0] angle,
++  input  logic signed  [9:0] pilot_error,
+   input  logic               pilot,
+   output logic signed [11:0] magnitude_error,
+-  output logic signed  [9:0] epsilon,
++  output logic signed [10:0] epsilon,
+   output logic               epsilon_valid,
+   output logic signed [19:0] point_real,
+   output logic signed [19:0] point_imag,
+@@ -85,6 +86,7 @@ module eq_slicer
+   logic signed [20:0] magnitude_offset;
+   logic signed [14:0] scaled_offset;
+   logic         [7:0] point_angle;
++  logic         [9:0] lane_error;
+ 
+   logic         [8:0] sine_magnitude;
+   logic               sine_negative;
+@@ -262,10 +264,13 @@ module eq_slicer
+   assign magnitude_offset = 21'(ring_magnitude[6]) - 21'(ring_square[6]);
+   assign scaled_offset = 15'(magnitude_offset >>> 6);
+ 
++  // Add the pilot errors of both lanes
++  assign lane_error = angle - 10'd128;
++
+   always_ff @(posedge clk) begin
+     point_angle <= nearest_angle;
+     magnitude_error <= saturate(scaled_offset);
+-    epsilon <= angle - 10'd128;
++    epsilon <= {lane_error[9], lane_error} + 11'(pilot_error);
+   end
+ 
+   // Flag the pilot phase error
