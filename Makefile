@@ -487,7 +487,7 @@ HANDOFF_VIEWS = $(foreach level,jaluit_eq tap_slice,$(subst final,$(level),$(HAN
 $(foreach view,$(filter-out final.v,$(HANDOFF_FINAL)),$(SLICE_DIR)/$(view)): $(SLICE_DIR)/final.odb ;
 $(foreach view,$(filter-out final.v,$(HANDOFF_FINAL)),$(TOP_DIR)/$(view)): $(TOP_DIR)/final.odb ;
 
-handoff: $(foreach view,$(HANDOFF_FINAL),$(SLICE_DIR)/$(view) $(RELEASE_TOP_DIR)/$(view)) abstract-slice abstract-top
+handoff: $(foreach view,$(HANDOFF_FINAL),$(SLICE_DIR)/$(view) $(RELEASE_TOP_DIR)/$(view)) abstract-slice abstract-top correlation
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for view in $(HANDOFF_FINAL); do \
 	  cp $(RELEASE_TOP_DIR)/$$view $(HANDOFF_DIR)/jaluit_eq$${view#final}; \

@@ -229,3 +229,98 @@ stacked at the chain-input end, and worked its cases.
      - minor
      - The channel is now what the two SRAMs against both core edges leave, 188 um, and it holds logic beside the store registers; the rows that a channel sized to the nets had left under the lower SRAM caused two thirds of the overflow.
      - runs ``slice-stack-west`` and ``slice-flush``
+
+Review of release 1.2
+---------------------
+
+A reviewer who had no part in the change read the requirements, the
+specification with the pilot phase error of both lanes (in its first form,
+which summed the two errors into an 11-bit epsilon), the floorplan and the
+ECO plan (doc/eco.rst), and worked the cases of the change through them.
+The run ``eco-1.2`` is the ECO of release 1.2 on the released top, with its
+sign-off (runs/README.rst, Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A new register that joins the clock leaf of its nearest register can take a full leaf of eight loads past the kit's fanout limit of 8, and slow the released registers on it.
+     - serious
+     - Each new register joins the nearest leaf that has fewer than eight loads (``flow/eco_function.tcl``).
+     - sign-off ``electrical`` (fanout) and ``clocks`` of run ``eco-1.2``
+   * - R2
+     - The new netlist comes from synthesis without repair buffers, so new nets (the lane select drives 20 loads) and released nets that gain loads can break the fanout, slew and capacitance limits, and the timing ECO sizes only new cells.
+     - serious
+     - The functional stage runs ``repair_design`` on the changed nets, with every net that the patch left alone held, and gives back the size of any released cell that the repair changed. In run ``eco-1.2`` it added 72 buffers on 49 nets.
+     - sign-off ``electrical`` of run ``eco-1.2``
+   * - R3
+     - The plan had no timing estimate and no rule for a negative slack after the timing ECO.
+     - moderate
+     - A first trial of the ECO, with the summed epsilon, changed the phase unit's adders as well and missed setup by 12.3 ns on new cells legalized up to 232 um from their nets. The specification now takes the rounded mean, so that the phase unit does not change, and the patch shrank from 1,356 to 781 new logic cells. A slack that stays negative after the second timing pass is listed in signoff/pending, and the fallback of doc/eco.rst then applies.
+     - sign-off ``slack`` of run ``eco-1.2``
+   * - R4
+     - Matching by random patterns is no proof, and a difference on a small part of the input space can pass 16,384 patterns.
+     - moderate
+     - The diff compares the released synthesized netlist (``build/jaluit_eq/1_synth.v``) with the new one, and simulation counts only for cones that read no flop that one side lacks. Sign-off's ``equiv`` proves the final netlist against the new synthesis. The diff of the released sources against themselves gives an empty patch. A seeded difference on one minterm was not tried.
+     - sign-off ``equiv`` of run ``eco-1.2``
+   * - R5
+     - A changed clock-gate enable would not be found.
+     - minor
+     - None needed: every input pin of a state element, clock gates included, is an endpoint of the diff.
+     - ``flow/eco_diff.py``
+   * - R6
+     - A pilot correction that arrives around a configuration load takes the gains in force at the edge that applies it, which the specification does not say.
+     - moderate
+     - Unchanged from release 1.1, where the phase unit applies each correction with the gains registered at that edge. Documented here, not yet in doc/spec.rst.
+     - ``frequency_pilot`` (release 1.1 and 1.2 benches)
+   * - R7
+     - After a frequency write, up to six corrections of slots rotated with the old omega are added to the written value.
+     - moderate
+     - Unchanged from release 1.1 and not changed here: only the correction at the load edge itself is dropped.
+     - ``frequency_pilot``
+   * - R8
+     - The rotator clamps each part of z, which moves the other lane's angle by up to 6 degrees, where the specification said a saturated symbol keeps its angle.
+     - minor
+     - The specification gives the bound.
+     - doc/spec.rst
+   * - R9
+     - z = 0 gives e_other = 273, so a pilot field of zeros turns theta and omega, and near half a turn the two lane errors have opposite signs.
+     - minor
+     - Documented in the specification.
+     - doc/spec.rst
+   * - R10
+     - The width of the correction sum was not stated for large gains.
+     - minor
+     - With the rounded mean, epsilon lies within -393 to 392 and the corrections are release 1.1's, whose gains are at most 15.
+     - doc/spec.rst
+   * - R11
+     - The claim of an unchanged loop gain needs both formulas.
+     - minor
+     - With the rounded mean the phase unit is release 1.1's, and the one-lane figure of the generator takes the error lane's error doubled with the other lane's at 0, whose rounded mean is exactly release 1.1's epsilon.
+     - ``pilot_phase`` generator check
+   * - R12
+     - The reset of the new registers was not stated.
+     - minor
+     - The specification states that they hold data only and count only for slots whose stage 7 valid and pilot bits, which reset, are set.
+     - ``reset_mid``, ``reset_random``, ``make xsim-top``
+   * - R13
+     - The frozen check's exceptions and the slice clock balance during the ECO were not stated.
+     - minor
+     - The exceptions are the removed cells, written into signoff/jaluit_eq_eco.toml by ``eco/frozen_except.py``. The timing ECO leaves the slice clock balance as released, and flat timing measures it.
+     - sign-off ``frozen``, ``make flat-timing``
+   * - R14
+     - New flops may pile onto one chain, the new hop needs a hold check in shift mode, and the removal step handed over any load of a removed register.
+     - minor
+     - The removal step now hands over only scan inputs and buffers of the chain and stops on any other load. Shift-mode hold is in sign-off's shift mode and the timing ECO's hold repair, and the chain lengths are in doc/integration.rst.
+     - sign-off ``slack`` (shift mode), ``make scan-sim-top``
+   * - R15
+     - A word with a pilot in one lane only would feed a data symbol into epsilon.
+     - minor
+     - None: the tag belongs to the whole sample word (doc/interface.rst), so a pilot word holds two pilot symbols.
+     - doc/interface.rst

@@ -73,8 +73,8 @@ w-bit number. ``round_k(v)`` is ``(v + 2^(k-1)) >>> k``.
      - units of 2 pi / 1024
      - 0 to 2 pi
    * - pilot phase error epsilon
-     - 11
-     - units of 2 pi / 2048
+     - 10
+     - units of 2 pi / 1024
      - -pi to pi
    * - error, each part
      - 12
@@ -506,8 +506,8 @@ The corrections come from the pilot phase error epsilon of stage 7 of an
 earlier slot, which is valid in the cycle after a valid pilot slot has passed
 stage 7 with ``phase_tracking`` at 1:
 
-    correction_theta = round_g(epsilon * 512), g = phase_gain
-    correction_omega = round_g(epsilon * 512), g = frequency_gain
+    correction_theta = round_g(epsilon * 1024), g = phase_gain
+    correction_omega = round_g(epsilon * 1024), g = frequency_gain
 
 and 0 otherwise (a gain of 0 takes the product unshifted). A plain shift here
 would bias omega by half a unit at every pilot, which leaves a static phase
@@ -530,13 +530,19 @@ Pilot phase error
 ~~~~~~~~~~~~~~~~~
 
 Both symbols of a pilot word are the pilot point, on ring 0 at 45 degrees.
-The pilot phase error of a slot is the sum of the errors of its two lanes,
+The pilot phase error of a slot is the mean of the errors of its two lanes,
+rounded half to even,
 
-    epsilon = e_error + e_other
+    s = e_error + e_other
+    epsilon = (s + ((s >> 1) & 1)) >>> 1
 
-which is 11 bits signed in units of 2 pi / 2048. It is therefore the mean of
-the two lane errors in units of 2 pi / 1024, so the corrections above keep the
-gain that they had with the error lane alone, and the sum needs no rounding.
+which is 10 bits signed in units of 2 pi / 1024, from -393 to 392. The phase
+unit and its corrections are those of release 1.1, so the loop gain is what it
+was with the error lane alone (whose error was epsilon there). Round half to
+even adds the second bit of the sum before the shift and so carries no bias
+into omega, where a plain shift would bias epsilon by a quarter of a unit.
+The halving costs 2 pi / 2048 of resolution, far below the noise of one pilot
+symbol.
 
 The error lane's error comes from the angle A of its z (Vectoring):
 
@@ -566,8 +572,18 @@ further off, every turn has the sign of its error, and e_other stays at -274
 or 273. At exactly half a turn, and for z = 0, every turn is clockwise and
 e_other is 273. The error lane's error covers the whole turn, so a pilot more
 than 96.3 degrees off still turns theta the right way, by at least three
-quarters of the correction that the error lane alone would give. A symbol
-that the rotator saturates keeps its angle and is measured like any other.
+quarters of the correction that the error lane alone would give (except
+within 0.2 degrees of half a turn, where the two errors have opposite signs).
+A pilot field of zeros, such as a dropout, gives e_other = 273 in every word
+and so turns theta and omega by half of that. The rotator clamps each part of
+z on its own, so a saturated symbol of the other lane is measured up to 6
+degrees nearer to the closest multiple of 45 degrees, with the right sign. The
+error lane is measured from y, before the clamp.
+
+The registers of the other lane's error hold data only and have no reset.
+Their results count only for a slot whose stage 7 valid and pilot bits are
+set, and those bits reset, so the first correction after a reset comes from a
+pilot slot that entered stage 5 after it.
 
 After iteration 4 the vector lies within atan(1/16) = 3.6 degrees of the real
 axis. Over phase errors of up to 20 degrees without noise, e_other differs from
@@ -611,7 +627,7 @@ one 11-bit addition, where a stage of the vectoring holds three iterations.
      - iteration 2, then the imaginary part of iteration 3, whose sign is the turn of iteration 4
      - the five turns
    * - 7
-     - e_other from the five turns (32 values) and its sum with e_error
+     - e_other from the five turns (32 values), its sum with e_error and the halving
      - epsilon
 
 Iteration 0 shifts by nothing, so after it the vector is exactly 2 (Q, -I)
@@ -625,48 +641,11 @@ error, the tags, the status words and every latency stay as they are. Only the
 symbols and what follows from them (errors, coefficients and adaptation state)
 change, through theta and omega.
 
-The other lane's error adds 32 flops (26 in stage 5, 5 in stage 6 and the
-eleventh bit of epsilon) and no clock gate. The table gives the cells of the
-units that it changes, as Yosys counts them per module with the flow's mapping
-steps (``flow/synth.tcl`` up to ``flatten``) run on ``eq_loop``. The combiner's
-RTL is unchanged, and its change shows how far the mapping of one unit moves
-with the rest of the design.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Cells with one lane
-     - Cells with both lanes
-     - Change
-   * - pilot angle of the other lane (u_pilot_angle), new
-     - 0
-     - 679
-     - +679
-   * - slicer (u_slicer without u_sincos)
-     - 5,315
-     - 5,439
-     - +124
-   * - phase estimator
-     - 1,921
-     - 1,944
-     - +23
-   * - slot pipeline and carries of the loop (u_loop)
-     - 462
-     - 460
-     - -2
-   * - combiner
-     - 1,510
-     - 1,553
-     - +43
-   * - every other unit of ``eq_loop``
-     - 17,508
-     - 17,508
-     - +0
-   * - all of ``eq_loop``
-     - 26,716
-     - 27,583
-     - +867
+The other lane's error adds 31 flops (26 in stage 5 and 5 in stage 6) and no
+clock gate, and the phase unit does not change. The new unit
+``eq_pilot_angle`` maps to 679 cells. What the change costs in the released
+layout, the cells that the ECO adds, removes and buffers, is given in the run
+record of release 1.2 (runs/README.rst, Release 1.2).
 
 AGC and timing error
 --------------------

@@ -281,15 +281,16 @@ limit and the second above it.
      - Degrees RMS
      - Margin to the limit
    * - both lanes (the model)
-     - 4.21
-     - 0.59 below (14%)
+     - 4.26
+     - 0.54 below (13%)
    * - error lane alone (release 1.1)
      - 5.85
      - 1.05 above (18%)
 
-With the seeds 28, 29 and 30, both lanes gave 4.04 to 4.20 degrees and the
-error lane alone 5.30 to 5.88, so the limit lies between them for each of
-those noise draws too. The run takes 28,027 cycles and under 0.2 s of
+On a first draft of the change, which summed the two errors without halving
+them, the seeds 28, 29 and 30 gave 4.04 to 4.20 degrees for both lanes and
+5.30 to 5.88 for the error lane alone, so the limit lay between them for each
+of those noise draws too. The run takes 28,027 cycles and under 0.2 s of
 Verilator time, and its case files take 1.5 MB.
 
 The measure was seen to fail on the RTL of release 1.1 (run ``pilot-old``,
@@ -628,8 +629,8 @@ as the lane bit alternates.
 The error lane's error is the model's vectoring of y at lane phase 0, and the
 other lane's the model's short vectoring of z, which the model's rotator forms
 from y at table index 0. The estimate of one lane (release 1.1) is the mean of
-the two words' e_error, in units of 2 pi / 1024, and the estimate of both
-lanes the mean of the two words' epsilon, in units of 2 pi / 2048. The figure
+the two words' e_error, and the estimate of both lanes the mean of the two
+words' epsilon, both in units of 2 pi / 1024. The figure
 is the RMS over all fields of the estimate less the true error. Its 95%
 interval comes from the standard error of the mean square, and the mean error
 is printed beside it.

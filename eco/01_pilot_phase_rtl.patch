@@ -1,17 +1,15 @@
 diff --git a/rtl/eq_loop.sv b/rtl/eq_loop.sv
-index 04181e4..da3eb6d 100644
+index 04181e4..abdb4fd 100644
 --- a/rtl/eq_loop.sv
 +++ b/rtl/eq_loop.sv
-@@ -80,7 +80,8 @@ module eq_loop (
+@@ -80,6 +80,7 @@ module eq_loop (
    logic        [19:0] magnitude;
    logic         [9:0] angle;
    logic signed [11:0] magnitude_error;
--  logic signed  [9:0] epsilon;
 +  logic signed  [9:0] pilot_error;
-+  logic signed [10:0] epsilon;
+   logic signed  [9:0] epsilon;
    logic               epsilon_valid;
    logic signed [19:0] point_real;
-   logic signed [19:0] point_imag;
 @@ -222,6 +223,17 @@ module eq_loop (
      end
    end
@@ -38,28 +36,6 @@ index 04181e4..da3eb6d 100644
      .pilot              (valid[6] & pilot[6]),
      .magnitude_error    (magnitude_error),
      .epsilon            (epsilon),
-diff --git a/rtl/eq_phase.sv b/rtl/eq_phase.sv
-index d75af40..ad3365c 100644
---- a/rtl/eq_phase.sv
-+++ b/rtl/eq_phase.sv
-@@ -9,7 +9,7 @@ module eq_phase
-   input  logic               symbol,
-   input  logic               error_lane,
-   input  logic               load,
--  input  logic signed  [9:0] epsilon,
-+  input  logic signed [10:0] epsilon,
-   input  logic               epsilon_valid,
-   input  logic               cfg_phase_tracking,
-   input  logic         [3:0] cfg_phase_gain,
-@@ -128,7 +128,7 @@ module eq_phase
- 
-   // Scale the pilot phase error
-   assign correct = epsilon_valid & phase_tracking;
--  assign scaled_error = {epsilon, 10'd0};
-+  assign scaled_error = {epsilon, 9'd0};
-   assign theta_correction = correct ? scaled_error >>> phase_gain : 20'sd0;
-   assign omega_correction = correct ? scaled_error >>> frequency_gain : 20'sd0;
- 
 diff --git a/rtl/eq_pilot_angle.sv b/rtl/eq_pilot_angle.sv
 new file mode 100644
 index 0000000..83845a2
@@ -172,41 +148,43 @@ index 0000000..83845a2
 +
 +endmodule
 diff --git a/rtl/eq_slicer.sv b/rtl/eq_slicer.sv
-index 76e60d3..e0e86e1 100644
+index 76e60d3..294e4a8 100644
 --- a/rtl/eq_slicer.sv
 +++ b/rtl/eq_slicer.sv
-@@ -18,9 +18,10 @@ module eq_slicer
+@@ -18,6 +18,7 @@ module eq_slicer
    input  logic               constant_modulus,
    input  logic        [19:0] magnitude,
    input  logic         [9:0] angle,
 +  input  logic signed  [9:0] pilot_error,
    input  logic               pilot,
    output logic signed [11:0] magnitude_error,
--  output logic signed  [9:0] epsilon,
-+  output logic signed [10:0] epsilon,
-   output logic               epsilon_valid,
-   output logic signed [19:0] point_real,
-   output logic signed [19:0] point_imag,
-@@ -85,6 +86,7 @@ module eq_slicer
+   output logic signed  [9:0] epsilon,
+@@ -85,6 +86,9 @@ module eq_slicer
    logic signed [20:0] magnitude_offset;
    logic signed [14:0] scaled_offset;
    logic         [7:0] point_angle;
 +  logic         [9:0] lane_error;
++  logic signed [10:0] pilot_sum;
++  logic signed [10:0] pilot_even;
  
    logic         [8:0] sine_magnitude;
    logic               sine_negative;
-@@ -262,10 +264,13 @@ module eq_slicer
+@@ -262,10 +266,17 @@ module eq_slicer
    assign magnitude_offset = 21'(ring_magnitude[6]) - 21'(ring_square[6]);
    assign scaled_offset = 15'(magnitude_offset >>> 6);
  
-+  // Add the pilot errors of both lanes
++  // Average the pilot errors of both lanes
++  // The sum is halved with round half to even, which adds its second bit before the shift, so that the
++  // mean carries no bias into omega.
 +  assign lane_error = angle - 10'd128;
++  assign pilot_sum = {lane_error[9], lane_error} + 11'(pilot_error);
++  assign pilot_even = pilot_sum + $signed({10'd0, pilot_sum[1]});
 +
    always_ff @(posedge clk) begin
      point_angle <= nearest_angle;
      magnitude_error <= saturate(scaled_offset);
 -    epsilon <= angle - 10'd128;
-+    epsilon <= {lane_error[9], lane_error} + 11'(pilot_error);
++    epsilon <= pilot_even[10:1];
    end
  
    // Flag the pilot phase error

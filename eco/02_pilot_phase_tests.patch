@@ -23,7 +23,7 @@ diff -ruN a/model/jaluit_eq_model.py b/model/jaluit_eq_model.py
  QUARTER_SINE = (
      0, 6, 13, 19, 25, 31, 38, 44, 50, 56, 62, 68, 74, 80, 86, 92, 98,
      104, 109, 115, 121, 126, 132, 137, 142, 147, 152, 157, 162, 167,
-@@ -155,6 +159,26 @@
+@@ -155,6 +159,32 @@
      return real, imag, angle
  
  
@@ -47,31 +47,24 @@ diff -ruN a/model/jaluit_eq_model.py b/model/jaluit_eq_model.py
 +    return signed(accumulated >> 4, 10)
 +
 +
++# Halve the sum of both lanes' errors, rounding half to even so that the mean has no bias
++def pilot_mean(error_lane, other_lane):
++    total = error_lane + other_lane
++    return (total + ((total >> 1) & 1)) >> 1
++
++
  def register_image(fields, clear, address):
      if address == 0:
          return (fields["modulation"] | fields["adaptation"] << 1 | fields["update_enable"] << 3
-@@ -479,7 +503,8 @@
-         registers.omega = rng.getrandbits(20)
+@@ -480,6 +510,7 @@
          registers.phase = fields()
          registers.pilot_flag = bit()
--        registers.epsilon = value(10)
-+        registers.epsilon = value(11)
+         registers.epsilon = value(10)
 +        registers.pilot_vector = [(value(12), value(12), rng.getrandbits(14)) for _ in range(2)]
          registers.error_phase = [pair(10) for _ in range(6)]
          registers.lane_index = [rng.getrandbits(8) for _ in range(2)]
          registers.error_index = [rng.getrandbits(8) for _ in range(3)]
-@@ -623,8 +648,8 @@
-         correction_theta = 0
-         correction_omega = 0
-         if old.pilot_flag and old.phase["phase_tracking"]:
--            correction_theta = round_gain(old.epsilon * 1024, old.phase["phase_gain"])
--            correction_omega = round_gain(old.epsilon * 1024, old.phase["frequency_gain"])
-+            correction_theta = round_gain(old.epsilon * 512, old.phase["phase_gain"])
-+            correction_omega = round_gain(old.epsilon * 512, old.phase["frequency_gain"])
-         advance = 2 * old.omega if slot(1).kind == SYMBOL else 0
-         new.theta = (old.theta + advance + correction_theta) & PHASE_MASK
-         new.omega = (old.omega + correction_omega) & PHASE_MASK
-@@ -673,6 +698,10 @@
+@@ -673,6 +704,10 @@
          new.error_symbol = [old.symbols[symbol_lane]] + old.error_symbol[:4]
          new.error_phase = [old.lane_phase[2][symbol_lane]] + old.error_phase[:5]
  
@@ -82,7 +75,7 @@ diff -ruN a/model/jaluit_eq_model.py b/model/jaluit_eq_model.py
          # Load slicer configuration
          if slot(3).marker:
              new.slicer = old.pending
-@@ -693,7 +722,7 @@
+@@ -693,7 +728,7 @@
  
          # Finish angle of z
          _, _, accumulated = vector_iterations(old.vector[2], 7, 10)
@@ -91,13 +84,13 @@ diff -ruN a/model/jaluit_eq_model.py b/model/jaluit_eq_model.py
  
          # Decide point
          ring_stage6 = old.ring[1]
-@@ -701,7 +730,8 @@
+@@ -701,7 +736,8 @@
          point = (old.angle * points) >> 10
          new.point_angle = (((2 * point + 1) * RING_STEP[points] + 64) >> 7) % 256
          new.magnitude_error = saturate((old.magnitude[2] - ring_stage6["square"]) >> 6, 12)
 -        new.epsilon = ((old.angle - 128 + 512) % 1024) - 512
-+        # Sum the pilot phase errors of both lanes, in units of 2 pi / 2048
-+        new.epsilon = lane_error(old.angle) + pilot_error(old.pilot_vector[1][2])
++        # Average the pilot phase errors of both lanes
++        new.epsilon = pilot_mean(lane_error(old.angle), pilot_error(old.pilot_vector[1][2]))
          new.pilot_flag = int(slot(6).symbol_valid and slot(6).tag == TAG_PILOT)
  
          # Look up decided point and form blind product
@@ -392,8 +385,8 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
      return module.JaluitEqModel
  
  
-+# Take the pilot phase error from the error lane alone, as release 1.1 did. That lane's error doubled into the units
-+# of the sum of both lanes, with the other lane's error at 0, gives the corrections of release 1.1 exactly.
++# Take the pilot phase error from the error lane alone, as release 1.1 did. That lane's error doubled, with the other
++# lane's error at 0, has a rounded mean of exactly the error lane's error, which gives the corrections of release 1.1.
 +def one_lane_model(path):
 +    module = load_module(path, "jaluit_eq_model_one_lane")
 +    if not hasattr(module, "lane_error") or not hasattr(module, "pilot_error"):
@@ -593,16 +586,16 @@ diff -ruN a/tests/phase_figure.py b/tests/phase_figure.py
 +
 +        # Measure both pilot words, error lane 0 then 1
 +        errors = []
-+        sums = []
++        means = []
 +        for word in range(PILOT_WORDS):
 +            symbols = [pilot_symbol(model, rng, radii[0], phase, sigma) for _ in range(2)]
 +            error = error_lane(model, *symbols[word % 2])
 +            errors.append(error)
-+            sums.append(error + other_lane(model, *symbols[1 - word % 2]))
++            means.append(model.pilot_mean(error, other_lane(model, *symbols[1 - word % 2])))
 +
 +        # Compare the mean error of the field with the true phase
 +        one_lane.append(sum(errors) / PILOT_WORDS * 360 / 1024 - math.degrees(phase))
-+        both_lanes.append(sum(sums) / PILOT_WORDS * 360 / 2048 - math.degrees(phase))
++        both_lanes.append(sum(means) / PILOT_WORDS * 360 / 1024 - math.degrees(phase))
 +        if (field + 1) % (fields // 4) == 0:
 +            print("  %s: %d of %d fields" % (name, field + 1, fields), flush=True)
 +    return summary(one_lane), summary(both_lanes)
