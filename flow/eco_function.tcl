@@ -331,7 +331,8 @@ foreach inst $new_cells {
 }
 
 # Clock each new flop from the leaf net of its nearest peer whose leaf has room under the kit's fanout of 8,
-# and put it in that peer's chain just ahead of it
+# and put it in that peer's chain just ahead of it. One load is kept free for an antenna diode, since the
+# rerouted leaf took four on a full leaf in a trial.
 foreach name $new_flops {
   set inst [cell_named $name]
   lassign [$inst getLocation] x y
@@ -342,7 +343,7 @@ foreach name $new_flops {
     set peer [dict get $cells $peer_name]
     if {[$peer findITerm SCD] eq "NULL" || [$peer findITerm CLK] eq "NULL"} continue
     set peer_clock [[$peer findITerm CLK] getNet]
-    if {$peer_clock eq "NULL" || [[$peer findITerm SCD] getNet] eq "NULL" || [signal_loads $peer_clock] >= 8} continue
+    if {$peer_clock eq "NULL" || [[$peer findITerm SCD] getNet] eq "NULL" || [signal_loads $peer_clock] >= 7} continue
     lassign [$peer getLocation] peer_x peer_y
     set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
     if {$distance < $best} {
@@ -386,6 +387,7 @@ foreach inst [$block getInsts] {
     dict set start_masters [$inst getName] [$inst getMaster]
   }
 }
+estimate_parasitics -placement
 repair_design
 foreach net $held_nets {
   $net setDoNotTouch 0
@@ -401,6 +403,46 @@ dict for {name master} $start_masters {
   }
 }
 puts "eco: $restored released cells given back their size after the repair"
+
+# Power the new cells
+global_connect
+
+# Legalize the new cells among the locked released cells
+proc legalize_new {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+legalize_new
+
+# Repair setup on placement estimates with the released cells held, so that only new cells are sized and
+# buffered, and legalize after each round. The synthesized stage 5 of the pilot vectoring has 22 levels and
+# nets of 55 and 57 loads; on a trial layout it missed by 3.9 ns before this repair and by 0.7 ns after one.
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_names [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100 -max_passes 20
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  legalize_new
+  estimate_parasitics -placement
+  report_stage_slack "eco function, repair round $round on placement estimates"
+}
+
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_names [$inst getName]]} {
@@ -412,24 +454,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: [llength $new_cells] new cells after the repair of changed nets"
-
-# Power the new cells
-global_connect
-
-# Legalize the new cells among the locked start cells
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+puts "eco: [llength $new_cells] new cells after the repairs"
 set moved 0
 foreach inst $new_cells {
   if {![dict exists $positions [$inst getName]]} continue
