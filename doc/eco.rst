@@ -80,17 +80,33 @@ Patch on the database
 2. It creates the new cells and connects them, and rewires each changed
    endpoint. A new register becomes a scan flop (``sg13g2_sdfrbpq_1``) with a
    tie cell on its reset pin, as the scan stage made every other register.
-3. It takes each removed register out of its scan chain, by handing what its
-   output still drives to the net of its scan input, and deletes it.
-4. It sweeps the logic that now drives nothing, from the nets that lost a
-   load, together with the antenna diodes on those nets.
+3. It cuts the inputs of each removed register and sweeps the logic that now
+   drives nothing, from the nets that lost a load, together with the antenna
+   diodes on those nets.
+4. It takes each removed register out of its scan chain, by handing the scan
+   inputs and chain buffers on its output to the net of its scan input, stops
+   if any other load remains, deletes it and sweeps again.
 5. It puts each new cell at the mean of the pins on its nets, repeated so that
    new cells settle among themselves.
-6. It clocks each new register from the clock net of the nearest register that
-   shares its clock in the new netlist, gives it that register's scan enable,
-   and puts it into that register's chain just ahead of it.
-7. It legalizes the new cells with every other cell locked.
-8. It removes the wires of every changed net, routes those nets on the
+6. It puts each new register into the chain of the nearest register that
+   shares its clock in the new netlist, just ahead of it, with that register's
+   scan enable. It clocks the new registers in groups of up to eight, each
+   from a new leaf buffer of the tree's own cell (``sg13g2_buf_16``), since
+   most leaves of the released tree already drive eight registers, the kit's
+   fanout limit. A group's buffer hangs on the nearest net that drives the
+   leaf buffer of one of its peers and has at most six loads, which keeps it
+   in its peers' clock domain at the same depth of the tree and leaves a load
+   free for an antenna diode.
+7. It runs ``repair_design`` on placement estimates with every net that the
+   patch left alone held, and gives back the size of any released cell that
+   the repair changed, so that only buffers are added.
+8. It legalizes the new cells with every other cell locked, then twice runs
+   ``repair_timing`` for setup on placement estimates with the released cells
+   held (``set_dont_touch``), removes the strings of three or more new
+   ``rebuffer`` cells that the repair leaves, and legalizes after each round. The synthesized
+   netlist carries no repair, and stage 5 of the pilot vectoring has 22
+   levels and nets of 55 and 57 loads there.
+9. It removes the wires of every changed net, routes those nets on the
    incremental global routes and in detail, puts the fill back and repairs
    antennas as the timing ECO does.
 

@@ -207,10 +207,10 @@ accumulates in one cycle.
    * - 5
      - top
      - ring decision and the ring's parameters; vectoring iterations 4 to 6; pilot vectoring of the other lane's z,
-       iterations 0 and 1
+       iteration 0
    * - 6
      - top
-     - vectoring iterations 7 to 9, angle of the error lane's z; turns of the pilot vectoring, iterations 2 to 4
+     - vectoring iterations 7 to 9, angle of the error lane's z; pilot vectoring, iterations 1 and 2
    * - 7
      - top
      - point decision; magnitude error; pilot phase error of both lanes
@@ -250,7 +250,7 @@ One vectoring iteration takes about 2 ns at the slow corner, and this keeps it
 to at most three iterations a stage. The
 rotator's phase is then subtracted from the angle of y. The pilot angle of the
 other lane needs only five iterations, so it is taken from that lane's z at
-stage 4 and fits stages 5 and 6 (Phase estimator).
+stage 4 and fits stages 5 to 7 (Phase estimator).
 
 Stage by stage
 ~~~~~~~~~~~~~~
@@ -609,9 +609,11 @@ Two other detectors were weighed against the short vectoring:
 
 The other lane's error is formed in stages 5 to 7 from the stage 4 registers
 of z, in logic of its own that shares no path with the vectoring of the error
-lane. Stage 5 holds one comparison and then one addition for each part, stage
-6 one addition for each part and then a comparison, and stage 7 a table and
-one 11-bit addition, where a stage of the vectoring holds three iterations.
+lane. Stage 5 holds the lane select and one comparison, stage 6 two additions
+for each part, and stage 7 a comparison, a table and one 11-bit addition,
+where a stage of the vectoring holds three iterations. The lane select reads
+a register of the unit's own that takes the lane bit of stage 3, so that it
+does not wait for the fanout of the loop's stage 4 lane bit.
 
 .. list-table::
    :header-rows: 1
@@ -620,14 +622,15 @@ one 11-bit addition, where a stage of the vectoring holds three iterations.
      - Logic
      - Registered at the end of the stage
    * - 5
-     - selects the z of the lane other than the slot's error lane, compares Q with I (the turn of iteration 0)
-       and forms iteration 1 with one sum for each part
-     - the vector after iteration 1 (12 bits each part), the turns of iterations 0 and 1
+     - selects the z of the lane other than the slot's error lane, compares Q with I (the turn of iteration 0),
+       and forms the vector after iteration 0 and the turn of iteration 1
+     - the vector after iteration 0 and its negation (11 bits each part), the turns of iterations 0 and 1
    * - 6
-     - iteration 2, then the imaginary part of iteration 3, whose sign is the turn of iteration 4
-     - the five turns
+     - iterations 1 and 2, one sum for each part each
+     - the vector after iteration 2 (12 bits each part), the turns of iterations 0 to 2
    * - 7
-     - e_other from the five turns (32 values), its sum with e_error and the halving
+     - the imaginary part of iteration 3, whose sign is the turn of iteration 4, e_other from the five turns
+       (32 values), its sum with e_error and the halving
      - epsilon
 
 Iteration 0 shifts by nothing, so after it the vector is exactly 2 (Q, -I)
@@ -641,9 +644,9 @@ error, the tags, the status words and every latency stay as they are. Only the
 symbols and what follows from them (errors, coefficients and adaptation state)
 change, through theta and omega.
 
-The other lane's error adds 31 flops (26 in stage 5 and 5 in stage 6) and no
-clock gate, and the phase unit does not change. The new unit
-``eq_pilot_angle`` maps to 679 cells. What the change costs in the released
+The other lane's error adds 74 flops (one lane select, 46 in stage 5 and 27
+in stage 6) and no clock gate, and the phase unit does not change. The new unit
+``eq_pilot_angle`` maps to 556 cells (8,515 um2) on its own. What the change costs in the released
 layout, the cells that the ECO adds, removes and buffers, is given in the run
 record of release 1.2 (runs/README.rst, Release 1.2).
 

@@ -1,5 +1,5 @@
 diff --git a/rtl/eq_loop.sv b/rtl/eq_loop.sv
-index 04181e4..abdb4fd 100644
+index 04181e4..a566d91 100644
 --- a/rtl/eq_loop.sv
 +++ b/rtl/eq_loop.sv
 @@ -80,6 +80,7 @@ module eq_loop (
@@ -16,13 +16,13 @@ index 04181e4..abdb4fd 100644
  
 +  // Measure the pilot angle of the other lane
 +  eq_pilot_angle u_pilot_angle (
-+    .clk         (clk),
-+    .error_lane  (lane[4]),
-+    .z_real0     (z_real0),
-+    .z_imag0     (z_imag0),
-+    .z_real1     (z_real1),
-+    .z_imag1     (z_imag1),
-+    .pilot_error (pilot_error)
++    .clk              (clk),
++    .error_lane_early (lane[3]),
++    .z_real0          (z_real0),
++    .z_imag0          (z_imag0),
++    .z_real1          (z_real1),
++    .z_imag1          (z_imag1),
++    .pilot_error      (pilot_error)
 +  );
 +
    // Decide ring and point
@@ -38,15 +38,15 @@ index 04181e4..abdb4fd 100644
      .epsilon            (epsilon),
 diff --git a/rtl/eq_pilot_angle.sv b/rtl/eq_pilot_angle.sv
 new file mode 100644
-index 0000000..83845a2
+index 0000000..1dda16c
 --- /dev/null
 +++ b/rtl/eq_pilot_angle.sv
-@@ -0,0 +1,105 @@
+@@ -0,0 +1,126 @@
 +// Pilot angle of the other lane
 +
 +module eq_pilot_angle (
 +  input  logic               clk,
-+  input  logic               error_lane,
++  input  logic               error_lane_early,
 +  input  logic signed  [9:0] z_real0,
 +  input  logic signed  [9:0] z_imag0,
 +  input  logic signed  [9:0] z_real1,
@@ -76,6 +76,7 @@ index 0000000..83845a2
 +
 +  localparam errors_t ERRORS = turn_errors();
 +
++  logic               error_lane;
 +  logic signed  [9:0] real_part;
 +  logic signed  [9:0] imag_part;
 +  logic signed [10:0] negated_real;
@@ -86,17 +87,30 @@ index 0000000..83845a2
 +  logic signed [10:0] start_imag;
 +  logic signed [10:0] start_real_negated;
 +  logic signed [10:0] start_imag_negated;
++  logic signed [10:0] held_real;
++  logic signed [10:0] held_imag;
++  logic signed [10:0] held_real_negated;
++  logic signed [10:0] held_imag_negated;
++  logic         [1:0] early_turns;
 +  logic signed [11:0] early_real;
 +  logic signed [11:0] early_imag;
-+  logic         [1:0] early_turns;
 +  logic               second_turn;
 +  logic signed [11:0] real_step;
 +  logic signed [11:0] imag_step;
++  logic signed [11:0] next_real;
++  logic signed [11:0] next_imag;
 +  logic signed [11:0] middle_real;
 +  logic signed [11:0] middle_imag;
++  logic         [2:0] middle_turns;
 +  logic               third_turn;
 +  logic               fourth_turn;
-+  logic         [4:0] turns;
++
++  // Register the error lane beside the select
++  // The lane bit of stage 4 is taken from stage 3 into a register of this unit, which holds the same value
++  // as the loop's own, so that the select does not wait for that register's fanout tree across the spine.
++  always_ff @(posedge clk) begin
++    error_lane <= error_lane_early;
++  end
 +
 +  // Select the lane other than the error lane
 +  assign real_part = error_lane ? z_real0 : z_real1;
@@ -115,36 +129,43 @@ index 0000000..83845a2
 +  assign start_imag = upward ? negated_real : 11'(imag_part);
 +  assign start_real_negated = upward ? negated_imag : negated_real;
 +  assign start_imag_negated = upward ? 11'(real_part) : negated_imag;
-+
-+  // Run iteration 1 with one sum for each part
 +  assign first_turn = upward ? (real_part[9] || real_part == 10'sd0) : !imag_part[9];
 +
++  // Register the vector after iteration 0 with its negations and the first two turns
 +  always_ff @(posedge clk) begin
-+    early_real <= {start_real, 1'b0} + 12'(first_turn ? start_imag : start_imag_negated);
-+    early_imag <= {start_imag, 1'b0} + 12'(first_turn ? start_real_negated : start_real);
++    held_real <= start_real;
++    held_imag <= start_imag;
++    held_real_negated <= start_real_negated;
++    held_imag_negated <= start_imag_negated;
 +    early_turns <= {first_turn, upward};
 +  end
++
++  // Run iteration 1 with one sum for each part
++  assign early_real = {held_real, 1'b0} + 12'(early_turns[1] ? held_imag : held_imag_negated);
++  assign early_imag = {held_imag, 1'b0} + 12'(early_turns[1] ? held_real_negated : held_real);
 +
 +  // Run iteration 2
 +  // Each part takes one adder, which subtracts by inverting the shifted operand and carrying in 1.
 +  assign second_turn = !early_imag[11];
 +  assign real_step = early_imag >>> 2;
 +  assign imag_step = early_real >>> 2;
-+  assign middle_real = early_real + (second_turn ? real_step : ~real_step) + 12'(!second_turn);
-+  assign middle_imag = early_imag + (second_turn ? ~imag_step : imag_step) + 12'(second_turn);
++  assign next_real = early_real + (second_turn ? real_step : ~real_step) + 12'(!second_turn);
++  assign next_imag = early_imag + (second_turn ? ~imag_step : imag_step) + 12'(second_turn);
 +
-+  // Run iteration 3 for the turn of iteration 4 alone
++  always_ff @(posedge clk) begin
++    middle_real <= next_real;
++    middle_imag <= next_imag;
++    middle_turns <= {second_turn, early_turns};
++  end
++
++  // Run iteration 3 for the turn of iteration 4 alone, in stage 7 ahead of the table
 +  // The vector after iteration 3 is not needed, so the sign of its imaginary part is formed as a
 +  // comparison.
 +  assign third_turn = !middle_imag[11];
 +  assign fourth_turn = third_turn ? middle_imag >= (middle_real >>> 3) : middle_imag >= -(middle_real >>> 3);
 +
-+  always_ff @(posedge clk) begin
-+    turns <= {fourth_turn, third_turn, second_turn, early_turns};
-+  end
-+
-+  // Look up the angle of the turns for stage 7
-+  assign pilot_error = ERRORS[turns];
++  // Look up the angle of the turns
++  assign pilot_error = ERRORS[{fourth_turn, third_turn, middle_turns}];
 +
 +endmodule
 diff --git a/rtl/eq_slicer.sv b/rtl/eq_slicer.sv

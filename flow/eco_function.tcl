@@ -330,9 +330,8 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
-# Clock each new flop from the leaf net of its nearest peer whose leaf has room under the kit's fanout of 8,
-# and put it in that peer's chain just ahead of it. One load is kept free for an antenna diode, since the
-# rerouted leaf took four on a full leaf in a trial.
+# Put each new flop into the chain of its nearest peer, just ahead of it, with that peer's scan enable
+set flop_peer {}
 foreach name $new_flops {
   set inst [cell_named $name]
   lassign [$inst getLocation] x y
@@ -341,9 +340,7 @@ foreach name $new_flops {
   foreach peer_name [dict get $clock_peers $name] {
     if {![dict exists $cells $peer_name]} continue
     set peer [dict get $cells $peer_name]
-    if {[$peer findITerm SCD] eq "NULL" || [$peer findITerm CLK] eq "NULL"} continue
-    set peer_clock [[$peer findITerm CLK] getNet]
-    if {$peer_clock eq "NULL" || [[$peer findITerm SCD] getNet] eq "NULL" || [signal_loads $peer_clock] >= 7} continue
+    if {[$peer findITerm SCD] eq "NULL" || [[$peer findITerm SCD] getNet] eq "NULL"} continue
     lassign [$peer getLocation] peer_x peer_y
     set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
     if {$distance < $best} {
@@ -352,9 +349,9 @@ foreach name $new_flops {
     }
   }
   if {$nearest eq ""} {
-    error "eco: no clock leaf with room for $name"
+    error "eco: no chain peer for $name"
   }
-  attach [$inst findITerm CLK] [[$nearest findITerm CLK] getNet]
+  dict set flop_peer $name $nearest
   attach [$inst findITerm SCE] [[$nearest findITerm SCE] getNet]
   set chain_net [[$nearest findITerm SCD] getNet]
   set q_net [[$inst findITerm Q] getNet]
@@ -364,8 +361,81 @@ foreach name $new_flops {
   }
   attach [$inst findITerm SCD] $chain_net
   attach [$nearest findITerm SCD] $q_net
-  puts [format "eco: flop %s clocked and chained ahead of %s, %.1f um away" $name [$nearest getName] \
-    [expr {$best / double($dbu)}]]
+  puts [format "eco: flop %s chained ahead of %s, %.1f um away" $name [$nearest getName] [expr {$best / double($dbu)}]]
+}
+
+# Clock the new flops in groups of up to eight, each from a new leaf buffer of the tree's own cell. Most leaves
+# of the released tree already drive eight registers, the kit's fanout limit. A group's buffer hangs on the
+# nearest net that drives the leaf buffer of one of its peers and has at most six loads, so that it stays in
+# its peers' clock domain and one load is left for an antenna diode.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_16]
+set unclocked $new_flops
+set leaf_count 0
+while {[llength $unclocked] > 0} {
+  set first [cell_named [lindex $unclocked 0]]
+  lassign [$first getLocation] x y
+  set ranked {}
+  foreach name $unclocked {
+    lassign [[cell_named $name] getLocation] other_x other_y
+    lappend ranked [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $name]
+  }
+  set group {}
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 7] {
+    lappend group [lindex $entry 1]
+  }
+  set remaining {}
+  foreach name $unclocked {
+    if {[lsearch -exact $group $name] < 0} {
+      lappend remaining $name
+    }
+  }
+  set unclocked $remaining
+  set sum_x 0
+  set sum_y 0
+  foreach name $group {
+    lassign [[cell_named $name] getLocation] flop_x flop_y
+    incr sum_x $flop_x
+    incr sum_y $flop_y
+  }
+  set center_x [expr {$sum_x / [llength $group]}]
+  set center_y [expr {$sum_y / [llength $group]}]
+  set parent ""
+  set best 1e30
+  foreach name $group {
+    foreach peer_name [dict get $clock_peers $name] {
+      if {![dict exists $cells $peer_name]} continue
+      set leaf_net [[[dict get $cells $peer_name] findITerm CLK] getNet]
+      if {$leaf_net eq "NULL"} continue
+      set driver [$leaf_net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+      set parent_net [[[$driver getInst] findITerm A] getNet]
+      if {$parent_net eq "NULL" || [signal_loads $parent_net] > 6} continue
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $center_x) + abs($driver_y - $center_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set parent $parent_net
+      }
+    }
+  }
+  if {$parent eq ""} {
+    error "eco: no clock net with room for the group of [lindex $group 0]"
+  }
+  set leaf [odb::dbInst_create $block $leaf_master eco_clkleaf_$leaf_count]
+  set leaf_net [odb::dbNet_create $block eco_clkleaf_net_$leaf_count]
+  $leaf_net setSigType CLOCK
+  attach [$leaf findITerm A] $parent
+  [$leaf findITerm X] connect $leaf_net
+  touch $leaf_net
+  foreach name $group {
+    attach [[cell_named $name] findITerm CLK] $leaf_net
+  }
+  $leaf setLocation $center_x $center_y
+  $leaf setPlacementStatus PLACED
+  lappend new_cells $leaf
+  puts [format "eco: leaf buffer eco_clkleaf_%d for %d new flops, on %s %.1f um away" $leaf_count [llength $group] \
+    [$parent getName] [expr {$best / double($dbu)}]]
+  incr leaf_count
 }
 
 # Buffer the new and changed nets to the kit's fanout, slew and capacitance limits. The nets that the patch
@@ -424,6 +494,33 @@ proc legalize_new {} {
 }
 legalize_new
 
+# Remove the strings of three or more new rebuffer cells that repair_timing leaves on side paths. On a trial
+# layout one stage-5 path of the pilot vectoring ran through sixteen buf_1 in a row, 2.4 ns of its 5 ns miss.
+proc remove_new_buffer_chains {} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name] || [dict exists $::start_names $name]} continue
+    set chain [list $name]
+    set current $inst
+    while 1 {
+      set driver [[[$current findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set current [$driver getInst]
+      if {![string match rebuffer* [$current getName]] || [dict exists $::start_names [$current getName]]} break
+      lappend chain [$current getName]
+    }
+    if {[llength $chain] >= 3} {
+      lappend names {*}$chain
+    }
+  }
+  set names [lsort -unique $names]
+  puts "eco: removing [llength $names] new rebuffer cells in chains"
+  if {[llength $names] > 0} {
+    remove_buffers {*}[lmap name $names {get_cells $name}]
+  }
+}
+
 # Repair setup on placement estimates with the released cells held, so that only new cells are sized and
 # buffered, and legalize after each round. The synthesized stage 5 of the pilot vectoring has 22 levels and
 # nets of 55 and 57 loads; on a trial layout it missed by 3.9 ns before this repair and by 0.7 ns after one.
@@ -438,6 +535,7 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
+  remove_new_buffer_chains
   legalize_new
   estimate_parasitics -placement
   report_stage_slack "eco function, repair round $round on placement estimates"

@@ -89,8 +89,10 @@ The test command, which CI runs:
 
     make ci
 
-It runs, and counts, the function checks of both levels
-(`signoff run --only lock,design,bench,coverage,mutants`), the loop count,
+It runs, and counts, the function checks of both levels and of release 1.2's
+patched sources (`signoff run --only lock,design,bench,coverage,mutants` on
+`signoff/tap_slice.toml`, `signoff/jaluit_eq.toml` and, after
+`make eco-source`, `signoff/jaluit_eq_eco.toml`), the loop count of both,
 the slice flow through placement with its floorplan check and scan shift
 simulation, the netlist simulations' scan flop against the kit's
 (`make netsim-cells`), `signoff run --early` on the placed slice and on the
@@ -102,15 +104,32 @@ levels and the project's own checks:
     make -j2 signoff
 
 It builds the slice (`make final-slice`), its views (`make abstract-slice`,
-one corner a session), the top (`make final-top`), then runs `signoff run`
-on both levels, `make flat-timing`, the netlist simulations and
-`make targets`. `make handoff` builds and checks the hand-off views (GDS,
-netlists, SPEF, SDC, the slice's LEF and Liberty) in `build/handoff`, which
-the Jaluit-EQ integration guide lists. Every stage of a
+one corner a session), the released top of release 1.1 (`make final-top`),
+then release 1.2 as a functional ECO on that top (`make final-eco`,
+doc/eco.rst), runs `signoff run` on the slice and on the ECO's top
+(`signoff/jaluit_eq_eco.toml`), `make release-sums` (the slice views and the
+ECO's start against release 1.1's checksums), `make flat-timing`, the netlist
+simulations and `make targets`, all on release 1.2's databases. `make handoff` builds and checks the hand-off views (GDS,
+netlists, SPEF, SDC, the LEF and Liberty of the slice and of the top, the
+top's budget SDCs) in `build/handoff`, which the Jaluit-EQ integration guide
+lists, and runs `make correlation`, which compares the top's Liberty with
+flat timing of the same database (runs/top_liberty_correlation.txt). Every stage of a
 level can be built alone (`make place-slice`, `make route-top` and so on), and
 `build/` can be deleted at any time. `make eco-slice` and `make eco-top` run
 the timing ECO stage on a routed database in two passes (`11_eco.odb`,
 `12_eco2.odb`), and the final stage reads the second.
+
+Release 1.2 is built by patches in `eco/` that `make eco-source` applies to a
+copy of the sources in `build/jaluit_eq_eco/src`; `rtl/`, `model/`, `tb/`
+and `tests/` hold release 1.1. `make synth-eco`, `make eco-function`,
+`make eco-timing` and `make final-eco` are its stages, and
+`make frozen-except` writes the cells that the ECO removes into the frozen
+table of `signoff/jaluit_eq_eco.toml`.
+
+Release 1.1 stays buildable. From this checkout, `make final-top` builds its
+top exactly as released (`make release-sums` checks it against run rel11's
+checksums), and `signoff run signoff/jaluit_eq.toml` signs it off. From its
+own commit, `git checkout a00e8fc && make -j2 signoff`.
 
 ## Open items
 
