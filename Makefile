@@ -282,6 +282,17 @@ release-sums: $(ECO_START) abstract-slice
 	@grep -v '^#' runs/release_1.1.sha256 | sha256sum -c - && echo "release-sums: PASS" || \
 	  { echo "release-sums: FAIL"; exit 1; }
 
+# Fallback of release 1.2: the top built again from synthesis with the patched RTL, its pins, outline, slice
+# placement and macros as released. The released spine of 313.86 um came from utilization; 313.85 gives the
+# same 1273.86 um die after rounding up to whole rows, where 313.86 rounds to 1277.64 in floating point.
+FALLBACK_DIR ?= build/jaluit_eq_fallback
+final-fallback: $(ECO_SOURCE)/design.json
+	$(MAKE) final-top TOP_DIR=$(FALLBACK_DIR) SPINE_HEIGHT=313.85 \
+	  TOP_RTL="$$(ls $(ECO_SOURCE)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')"
+signoff-fallback: final-fallback
+	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq_fallback.toml -j $(SIGNOFF_JOBS)
+.PHONY: final-fallback signoff-fallback
+
 # Write the cells that the ECO removed into the frozen table's exceptions, to be committed with the patches
 frozen-except: $(ECO_DIR)/10_function.odb
 	@python3 eco/frozen_except.py $(ECO_DIR)/removed_cells.txt signoff/jaluit_eq_eco.toml

@@ -1,4 +1,4 @@
-include = "signoff/jaluit_eq.common.toml"
+include = ["signoff/jaluit_eq.common.toml", "signoff/jaluit_eq.patched.toml"]
 name = "jaluit_eq-eco"
 design = "build/jaluit_eq_eco/src/design.json"
 
@@ -111,16 +111,3 @@ except = [
   "u_loop.valid[5][1]$_DFF_P__2310",
 ]
 reason = "functional ECO of release 1.2 on the released top"
-
-# Reset, store, phase and pilot phase runs of the same testbench, on the copy's cases
-[[extra_bench]]
-top = "jaluit_eq_tb"
-files = ["build/jaluit_eq_eco/src/tb/jaluit_eq_tb.sv"]
-plusargs = [
-  "+test=reset_short +cases=build/jaluit_eq_eco/src/tests/cases/",
-  "+test=reset_random +start=random +verilator+rand+reset+2 +verilator+seed+101 +cases=build/jaluit_eq_eco/src/tests/cases/",
-  "+test=reset_random +start=random +verilator+rand+reset+2 +verilator+seed+202 +cases=build/jaluit_eq_eco/src/tests/cases/",
-  "+test=store_delays +cases=build/jaluit_eq_eco/src/tests/cases/",
-  "+test=frequency_pilot +cases=build/jaluit_eq_eco/src/tests/cases/",
-  "+test=pilot_phase +cases=build/jaluit_eq_eco/src/tests/cases/",
-]
