@@ -78,6 +78,21 @@ proc port_net {name} {
   return $net
 }
 
+# Note the pins of every signal net, so that each net whose pins change is routed again
+proc net_pins {net} {
+  set ids {}
+  foreach iterm [$net getITerms] {
+    lappend ids [$iterm getId]
+  }
+  return [list [lsort -integer $ids] [llength [$net getBTerms]]]
+}
+set start_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set start_pins [$net getName] [net_pins $net]
+  }
+}
+
 # Track the global routes of the nets that the patch changes, with the fill taken out
 remove_fillers
 global_route -start_incremental
@@ -562,11 +577,14 @@ foreach inst $new_cells {
 }
 puts [format "eco: new cells legalized, the farthest %.1f um from its start" [expr {$moved / double($dbu)}]]
 
-# Route the changed nets only, on incremental global routes
+# Route the changed nets only, on incremental global routes. A net counts as changed when its pins differ
+# from the start: the repair's buffers and the strings it took out again leave nets whose pins changed that
+# no step of this stage touched by name, and their old wires stopped global routing (GRT-0703).
 set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
