@@ -584,5 +584,5 @@ targets: $(RELEASE_DESIGN)
 	@-$(call ENV,jaluit_eq) CHECK_ODB=$(RELEASE_TOP_DIR)/final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
 	  > build/targets/check_jaluit_eq.log 2>&1
 	@-python3 scripts/loop_count.py --design $(RELEASE_DESIGN) > build/targets/loop_count.log 2>&1
-	@TARGETS_TOP_SIGNOFF=$(RELEASE_TOP_SIGNOFF) python3 scripts/targets.py
+	@TARGETS_TOP_SIGNOFF=$(RELEASE_TOP_SIGNOFF) TARGETS_FLAT_DIR=$(FLAT_DIR) python3 scripts/targets.py
 .PHONY: targets

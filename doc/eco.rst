@@ -106,9 +106,9 @@ Patch on the database
    ``rebuffer`` cells that the repair leaves, and legalizes after each round. The synthesized
    netlist carries no repair, and stage 5 of the pilot vectoring has 22
    levels and nets of 55 and 57 loads there.
-9. It removes the wires of every changed net, routes those nets on the
-   incremental global routes and in detail, puts the fill back and repairs
-   antennas as the timing ECO does.
+9. It removes the wires of every net whose pins differ from the start,
+   routes those nets on the incremental global routes and in detail, puts the
+   fill back and repairs antennas as the timing ECO does.
 
 The timing ECO stage (``flow/eco.tcl``) then runs twice with
 ``ECO_FROZEN_CELLS`` naming the released cells. It sizes only new cells,
@@ -128,6 +128,9 @@ removed, resized and moved and the nets rerouted.
 Fallback
 --------
 
-If the new cells could not be placed without moving released cells, the
-top would be taken from placement again with pins, outline, macros and slice
-placement unchanged. That is a new layout, not this ECO.
+``make final-fallback`` builds the top again from synthesis of the patched
+RTL in ``build/jaluit_eq_fallback``, with the released spine height, so that
+the outline, the pins, the slice placement and the grid come out as released,
+and ``make signoff-fallback`` signs it off with
+``signoff/jaluit_eq_fallback.toml``. That is a new layout, not this ECO, and
+``make signoff`` does not run it.

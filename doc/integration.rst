@@ -513,8 +513,8 @@ next section describes.
 Top abstract
 ------------
 
-``make abstract-top`` writes the top's abstract from its final database
-(``TOP_DIR``, ``build/jaluit_eq`` by default). The LEF comes from
+``make abstract-top`` writes the top's abstract from the final database of
+the release (``RELEASE_TOP_DIR``, ``build/jaluit_eq_eco`` for release 1.2). The LEF comes from
 ``write_abstract_lef`` with the used layers blocked over the whole outline
 (Metal1 to TopMetal2), and every signal pin carries its gate or diffusion
 area and its routed metal area by layer. Each Liberty view is written in a

@@ -75,7 +75,7 @@ else:
 
 # Read the clock figures of flat timing across both levels
 for corner in ("slow", "fast"):
-    flat = figures(f"{BUILD}/flat/func_{corner}/figures.txt")
+    flat = figures(os.path.join(os.environ.get("TARGETS_FLAT_DIR", f"{BUILD}/flat"), f"func_{corner}", "figures.txt"))
     prefix = f"flat_func_{corner}_clock_"
     if not flat or prefix + "skew" not in flat or flat.get(f"flat_func_{corner}_development"):
         record(f"clock skew and insertion, {corner}", "reported", "not measured", False)

@@ -15,6 +15,61 @@ start = "build/jaluit_eq/final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 # Cells that the functional ECO removed, written by eco/frozen_except.py from its removed_cells.txt
 except = [
+  "_34547_",
+  "_34549_",
+  "_34551_",
+  "_34552_",
+  "_34553_",
+  "_34555_",
+  "_34556_",
+  "_34557_",
+  "_34558_",
+  "_34559_",
+  "_34560_",
+  "_34561_",
+  "_34562_",
+  "_34563_",
+  "_34564_",
+  "_34565_",
+  "_34566_",
+  "_34567_",
+  "_34568_",
+  "_34569_",
+  "_34570_",
+  "_34571_",
+  "_34572_",
+  "_34573_",
+  "_34574_",
+  "_34575_",
+  "_34576_",
+  "_34577_",
+  "_34578_",
+  "_34579_",
+  "_34580_",
+  "_34582_",
+  "_34583_",
+  "_34584_",
+  "_34585_",
+  "_34586_",
+  "_34587_",
+  "_34588_",
+  "_34589_",
+  "_34590_",
+  "_34591_",
+  "_34592_",
+  "_34593_",
+  "_34594_",
+  "_34595_",
+  "_34596_",
+  "_34597_",
+  "_34598_",
+  "_34599_",
+  "_34600_",
+  "_34601_",
+  "_34602_",
+  "_34603_",
+  "_34604_",
+  "_34605_",
   "_34686_",
   "_34687_",
   "_34690_",
@@ -29,6 +84,12 @@ except = [
   "_34715_",
   "_34718_",
   "_34719_",
+  "_34731_",
+  "_34732_",
+  "_34733_",
+  "_34742_",
+  "_34743_",
+  "_34744_",
   "_41515_",
   "_41517_",
   "_41537_",
@@ -95,8 +156,19 @@ except = [
   "_56359_",
   "place10725",
   "place11145",
+  "place11209",
+  "place11210",
+  "place12299",
+  "place12300",
+  "place12301",
   "place9893",
   "place9894",
+  "u_loop.lane[0][5]$_DFF_P_",
+  "u_loop.lane[0][5]$_DFF_P__507",
+  "u_loop.lane[0][6]$_DFF_P_",
+  "u_loop.lane[0][6]$_DFF_P__508",
+  "u_loop.lane[0][7]$_DFF_P_",
+  "u_loop.lane[0][7]$_DFF_P__509",
   "u_loop.valid[3][0]$_DFF_P_",
   "u_loop.valid[3][0]$_DFF_P__2305",
   "u_loop.valid[3][1]$_DFF_P_",
