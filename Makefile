@@ -277,10 +277,13 @@ $(eval $(call eco_stage,eco2,$(ECO_DIR)/11_eco.odb,$(call SCRIPTS_eco2,jaluit_eq
 $(eval $(call eco_stage,final,$(ECO_DIR)/12_eco2.odb,$(call SCRIPTS_final,jaluit_eq),$(ECO_DIR)/final.odb))
 $(foreach view,final.v final_pg.v final.gds final_slow.spef final_fast.spef,$(ECO_DIR)/$(view)): $(ECO_DIR)/final.odb ;
 
-# Check that the slice and the ECO's start are release 1.1's, byte for byte
+# Check that the slice and the ECO's start are release 1.1's, byte for byte, and the GDS but for its dates
 release-sums: $(ECO_START) abstract-slice
-	@grep -v '^#' runs/release_1.1.sha256 | sha256sum -c - && echo "release-sums: PASS" || \
-	  { echo "release-sums: FAIL"; exit 1; }
+	@mkdir -p build/release
+	@grep -v '^#' runs/release_1.1.sha256 | grep -v '\.gds$$' | sha256sum -c - && \
+	  python3 scripts/gds_sum.py $$(grep '\.gds$$' runs/release_1.1.sha256 | cut -d' ' -f3) > build/release/gds.sum && \
+	  grep '\.gds$$' runs/release_1.1.sha256 | diff - build/release/gds.sum && sed 's/$$/: OK/' build/release/gds.sum && \
+	  echo "release-sums: PASS" || { echo "release-sums: FAIL"; exit 1; }
 
 # Fallback of release 1.2: the top built again from synthesis with the patched RTL, its pins, outline, slice
 # placement and macros as released. The released spine of 313.86 um came from utilization; 313.85 gives the
