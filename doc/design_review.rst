@@ -237,8 +237,8 @@ A reviewer who had no part in the change read the requirements, the
 specification with the pilot phase error of both lanes (in its first form,
 which summed the two errors into an 11-bit epsilon), the floorplan and the
 ECO plan (doc/eco.rst), and worked the cases of the change through them.
-The run ``eco-1.2`` is the ECO of release 1.2 on the released top, with its
-sign-off (runs/README.rst, Release 1.2).
+The run ``rel12`` holds the ECO of release 1.2 on the released top and its
+fallback, each with its sign-off (runs/README.rst, Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -252,23 +252,23 @@ sign-off (runs/README.rst, Release 1.2).
    * - R1
      - A new register that joins the clock leaf of its nearest register can take a full leaf of eight loads past the kit's fanout limit of 8, and slow the released registers on it.
      - serious
-     - Each new register joins the nearest leaf that has fewer than eight loads (``flow/eco_function.tcl``).
-     - sign-off ``electrical`` (fanout) and ``clocks`` of run ``eco-1.2``
+     - The new registers take new leaf buffers of the tree's own cell in groups of up to eight, each on a net of their peers' tree with at most six loads (``flow/eco_function.tcl``). In run rel12 ten leaf buffers carried the 77 new flops, and sign-off's fanout misses were on data nets only.
+     - sign-off ``electrical`` (fanout) and ``clocks`` of run ``rel12``
    * - R2
      - The new netlist comes from synthesis without repair buffers, so new nets (the lane select drives 20 loads) and released nets that gain loads can break the fanout, slew and capacitance limits, and the timing ECO sizes only new cells.
      - serious
-     - The functional stage runs ``repair_design`` on the changed nets, with every net that the patch left alone held, and gives back the size of any released cell that the repair changed. In run ``eco-1.2`` it added 72 buffers on 49 nets.
-     - sign-off ``electrical`` of run ``eco-1.2``
+     - The functional stage runs ``repair_design`` on the changed nets, with every net that the patch left alone held, and gives back the size of any released cell that the repair changed. In run ``rel12`` it left three fanout misses on released drivers whose nets the patch reads, which the stage may neither size nor repair (signoff/pending).
+     - sign-off ``electrical`` of run ``rel12``
    * - R3
      - The plan had no timing estimate and no rule for a negative slack after the timing ECO.
      - moderate
-     - A first trial of the ECO, with the summed epsilon, changed the phase unit's adders as well and missed setup by 12.3 ns on new cells legalized up to 232 um from their nets. The specification now takes the rounded mean, so that the phase unit does not change, and the patch shrank from 1,356 to 781 new logic cells. A slack that stays negative after the second timing pass is listed in signoff/pending, and the fallback of doc/eco.rst then applies.
-     - sign-off ``slack`` of run ``eco-1.2``
+     - A first trial of the ECO, with the summed epsilon, changed the phase unit's adders as well and missed setup by 12.3 ns on new cells legalized up to 232 um from their nets. The specification now takes the rounded mean, so that the phase unit does not change, and the patch shrank from 1,356 to 781 new logic cells. After the repairs of the function stage, the rebalanced pilot vectoring and new clock leaves, the ECO still missed by 1.868 ns in run rel12, which stands in signoff/pending; the fallback of doc/eco.rst, the same RTL placed again in the released outline, met setup.
+     - sign-off ``slack`` of runs rel12 (ECO and fallback)
    * - R4
      - Matching by random patterns is no proof, and a difference on a small part of the input space can pass 16,384 patterns.
      - moderate
      - The diff compares the released synthesized netlist (``build/jaluit_eq/1_synth.v``) with the new one, and simulation counts only for cones that read no flop that one side lacks. Sign-off's ``equiv`` proves the final netlist against the new synthesis. The diff of the released sources against themselves gives an empty patch. A seeded difference on one minterm was not tried.
-     - sign-off ``equiv`` of run ``eco-1.2``
+     - sign-off ``equiv`` of run ``rel12``
    * - R5
      - A changed clock-gate enable would not be found.
      - minor
@@ -317,7 +317,7 @@ sign-off (runs/README.rst, Release 1.2).
    * - R14
      - New flops may pile onto one chain, the new hop needs a hold check in shift mode, and the removal step handed over any load of a removed register.
      - minor
-     - The removal step now hands over only scan inputs and buffers of the chain and stops on any other load. Shift-mode hold is in sign-off's shift mode and the timing ECO's hold repair, and the chain lengths are in doc/integration.rst.
+     - The removal step now hands over only scan inputs and buffers of the chain and stops on any other load. Shift-mode hold is in sign-off's shift mode and the timing ECO's hold repair. The fallback stitches its chains anew by placement, and its chain lengths are in doc/integration.rst.
      - sign-off ``slack`` (shift mode), ``make scan-sim-top``
    * - R15
      - A word with a pilot in one lane only would feed a data symbol into epsilon.

@@ -8,14 +8,14 @@ it with its Liberty views or flat with the netlists and SPEF of both levels.
 This guide gives what the chip must provide at the block's boundary and which
 views you receive.
 
-The figures come from the release run of release 1.1, one ``make -j2
-signoff`` from a clean checkout of commit a00e8fc (run rel11 in the run
-records). This run builds both levels, signs off each level on its final
-database and then runs ``make flat-timing``, the netlist simulations and
-``make targets`` on the same databases. Both levels end SIGNOFF PASS. The
-outline, pins and supplies are measured on the top's final database of that
-run. Every table names the run of its figures. The functional behaviour of the
-ports is in the Jaluit-EQ interface.
+Release 1.2 (doc/release.rst) is built from the fallback layout of run
+rel12: the top built again with the pilot phase error of both lanes, in
+release 1.1's outline, with release 1.1's pins, slice placement and grid.
+The scan chains, the top abstract and the sign-off status below are release
+1.2's (run rel12). The other figures of this guide come from the release run
+of release 1.1, run rel11 (commit a00e8fc), and the release page gives the
+release 1.2 figures beside them. The functional behaviour of the ports is in
+the Jaluit-EQ interface.
 
 Outline
 -------
@@ -274,11 +274,13 @@ Scan
 The block has 20 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
 to 3 hold the top's own flops, and chains 4s to 4s+3 run through ``u_slice<s>``
 (slice chain 0 to 3 in order). The chains shift at 25 MHz (40 ns) with
-``scan_en`` at 1. Every flop is a scan flop, 6,662 in all (2,806 in the top
-and 964 in each slice, release run). On the release run's netlists the
+``scan_en`` at 1. Every flop is a scan flop, 6,730 in all (2,874 in the top
+and 964 in each slice, release 1.2). The fallback layout stitches the top's
+chains anew by placement, so their lengths and order differ from release
+1.1's (2,806 flops, 701 and 702 a chain). On release 1.2's netlists the
 slice's scan shift simulation (``make scan-sim-slice``) flushes all 964 flops
 of the slice, and the simulation of the whole block (``make scan-sim-top``)
-flushes all 6,662.
+flushes all 6,730.
 
 .. list-table::
    :header-rows: 1
@@ -288,10 +290,10 @@ flushes all 6,662.
      - Flops per chain
    * - 0, 2
      - top
-     - 701
+     - 718
    * - 1, 3
      - top
-     - 702
+     - 719
    * - 4 to 7
      - ``u_slice0``
      - 241
@@ -526,16 +528,16 @@ data inputs keep the ``sg13g2_buf_4`` of the constraints, whose delay into each
 pin's own wire is part of the input arcs.
 
 The clock tree path of each view is the mean clock arrival at the top's own
-registers, the point from which the port budgets count: 2.120 ns at slow,
-1.377 ns at typical and 0.969 ns at fast, measured from a sharp edge at
+registers, the point from which the port budgets count: 2.122 ns at slow,
+1.381 ns at typical and 0.975 ns at fast (release 1.2), measured from a sharp edge at
 ``clk`` (the Clock table above includes the constraints' driver of the pin).
 Your tree builder balances the pin to it. A timing tool with an ideal clock
 takes it off the view's arcs, so that the budget files, whose clock stays
 ideal, count every port delay from the block's registers as sign-off does.
 The budget files hold the clock, uncertainty, drivers, loads and port delays
 of each mode, and in mission mode the case analysis of ``scan_en``. Hold
-``scan_en`` at 0 there too, because its setup in the views (22.057 ns at slow)
-fits only the 40 ns shift period.
+``scan_en`` at 0 there too, because its setup in the views (5.990 ns at slow)
+is far from a mission-mode budget.
 
 ``make correlation`` compares the views at slow and fast with flat timing of
 the same database, the top and its four slices linked from their netlists with
@@ -545,7 +547,9 @@ output at 20 fF, and it takes the worst bit of each port group as well as the
 largest difference of any bit. It fails on a difference over 2% of the period
 (0.145 ns) that has no known cause, and on a file that is missing or that it
 cannot read. The table ``runs/top_liberty_correlation.txt`` comes from the
-databases of run rel11 (commit a00e8fc).
+fallback database of release 1.2 (run rel12; a build of the same scripts in
+a copy of rel11's folder gave the same database, byte for byte), and the
+table below summarises it.
 
 .. list-table::
    :header-rows: 1
@@ -560,20 +564,20 @@ databases of run rel11 (commit a00e8fc).
      - 0.000
    * - ``rst_n``
      - setup, hold
-     - -0.016, 0.000
-     - -0.009, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
    * - ``scan_en``
      - setup, hold
-     - +0.147, 0.000
-     - +0.042, 0.000
+     - +0.173, 0.000
+     - +0.041, 0.000
    * - ``scan_in``
      - setup, hold (largest bit)
-     - -0.090, +0.090
-     - -0.043, +0.046
+     - -0.057, +0.063
+     - -0.009 (worst bit), +0.015 (worst bit)
    * - ``scan_out``
      - clock to output, latest and earliest (largest bit)
-     - -0.047
-     - -0.017
+     - -0.046
+     - -0.010
    * - ``sym_*``, ``fe_agc_*``, ``fe_timing_*``
      - clock to output, latest and earliest
      - -0.001
@@ -581,26 +585,26 @@ databases of run rel11 (commit a00e8fc).
 
 The ports that end or start in the top's own logic match flat timing to the
 picosecond. The differences come from the slice views. The setup of
-``scan_en`` at slow is 0.147 ns pessimistic, over the limit, because the
+``scan_en`` at slow is 0.173 ns pessimistic, over the limit, because the
 slice's view counts the ``sg13g2_buf_4`` that the slice's constraints put on
-its ``scan_en`` pin (0.150 ns into the pin's 0.109 pF) on top of the top's own
-driver of that pin. The script accepts this cause up to 0.2 ns. The figure
-matters only in scan shift, where ``scan_en`` has more than 13 ns of flat
-slack. The scan chains that run through a slice (``scan_in[4]`` to
-``scan_in[19]``) meet a delay cell at the slice pin whose delay grows with the
-slew that the top's long wire gives it, which the slice view's single setup
-value cannot follow. Their setup is therefore up to 0.090 ns optimistic at
-slow, within the limit, and their hold pessimistic by the same amount.
+its ``scan_en`` pin on top of the top's own driver of that pin. The script
+accepts this cause up to 0.2 ns. The figure matters only in scan shift. The
+scan chains that run through a slice (``scan_in[4]`` to ``scan_in[19]``)
+meet a delay cell at the slice pin whose delay grows with the slew that the
+top's long wire gives it, which the slice view's single setup value cannot
+follow. Their setup is therefore up to 0.057 ns optimistic at slow, within the
+limit, and their hold pessimistic by about the same amount.
 
 Sign-off status
 ---------------
 
-Both levels of the release run end SIGNOFF PASS in ``signoff run``: the slice
-with 29 checks passed, setup +0.083 ns at slow and hold +0.068 ns at fast;
-the top with 30 passed, ``levels`` included, setup +0.159 ns and hold
-+0.108 ns. DRC, LVS, antennas, IR drop and every electrical and clock item
-pass at both levels. The project's own checks pass on the same databases:
-flat timing with every slice port within its budget, scan shift through all
-20 chains, the four-state runs of both levels and ``make targets``. Nothing
-stands in the pending list. The release bars (``signoff run --release``)
-are given in Jaluit-EQ release 1.1.
+In the release run of release 1.2 (run rel12) the slice ends SIGNOFF PASS
+with 29 checks passed, setup +0.083 ns at slow and hold +0.068 ns at fast,
+and the top's fallback layout with 30 passed, ``levels`` included, setup
++0.104 ns and hold +0.108 ns. DRC, LVS, antennas, IR drop and every
+electrical and clock item pass at both levels. The project's own checks pass
+on the same databases: flat timing with every slice port within its budget,
+scan shift through all 20 chains, the four-state runs of both levels and
+``make targets``. The functional ECO of the same change on release 1.1's
+layout is not signed off and is not delivered; signoff/pending lists its
+misses. The release bars are given in Jaluit-EQ releases.

@@ -1,5 +1,120 @@
-Jaluit-EQ release 1.1
-=====================
+Jaluit-EQ releases
+==================
+
+Each release delivers Jaluit-EQ as the hard block ``jaluit_eq`` with its four
+``tap_slice`` partitions, in IHP SG13G2 at 137.5 MHz, with the views that the
+Jaluit-EQ integration guide describes. This page records what each release is
+built from and how far it is signed off.
+
+Release 1.2
+-----------
+
+Release 1.2 takes the pilot phase error from both lanes of each pilot word
+(Jaluit-EQ design specification, Pilot phase error). The slice is release
+1.1's. The change was made first as a functional ECO on the released top of
+release 1.1, which is not signed off, and then as the fallback, the top built
+again from synthesis of the same RTL with the released outline, pins, slice
+placement and grid. Release 1.2 is made from the fallback.
+
+Release 1.2 is signed off from its fallback layout. In run rel12 the slice
+(release 1.1's, rebuilt byte for byte) and the fallback's top end SIGNOFF
+PASS, and the project's own checks pass on the same databases: flat timing
+with every slice port of every instance within its budget, scan shift through
+all 20 chains, the four-state runs of both levels and ``make targets``.
+``make release-sums`` shows the slice's database, GDS, LEF and Liberty and
+the released top equal to release 1.1's. The functional ECO of the same run
+is not signed off (Open items). {REL12_RELEASE}
+
+Commits and run
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Commit
+   * - Patches of release 1.2 (``eco/01_pilot_phase_rtl.patch``, ``eco/02_pilot_phase_tests.patch``)
+     - ed55610
+   * - ECO stages as run (function stage rerouting every net with changed pins)
+     - ece5679
+   * - Checkout at the end of run rel12 (fallback target, release sums)
+     - 39b6175
+
+Run rel12 is ``make -j2 signoff THREADS=8`` into an empty build folder from a
+clean checkout of commit 0721493; the checkout moved to ed55610 during the
+base top's timing ECO, and to ece5679 and 39b6175 before the ECO's function
+stage ran again, with no change in any file that the slice or the base top
+reads. In the same folder ``make final-fallback``, then ``signoff run
+--release --record`` on the fallback and on the slice, ``make release-sums``,
+``make flat-timing``, the netlist simulations and ``make targets`` on the
+fallback, and ``make handoff`` from the fallback's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tap_slice``
+     - ``jaluit_eq``, fallback
+     - ``jaluit_eq``, ECO
+   * - Verdict
+     - SIGNOFF PASS (29)
+     - SIGNOFF PASS (30)
+     - SIGNOFF FAIL (20 passed)
+   * - Setup WNS, slow corner, mission mode
+     - +0.083 ns
+     - +0.104 ns (15,463 endpoints)
+     - -1.868 ns (58 endpoints miss)
+   * - Hold WNS, fast corner
+     - +0.068 ns
+     - +0.108 ns
+     - +0.055 ns
+   * - Port skew, slow corner
+     - 0.409 ns of 0.5
+     - at most 0.332 ns of 0.5
+     -
+   * - Static IR drop, worst rail
+     - 0.38%
+     - 0.17% (2.06 mV), 0.55% with a slice
+     - not run (workload fails)
+   * - Power, typical corner, ``workload``
+     - 46.9 mW
+     - 247.8 mW, slices included
+     - not run
+   * - Cell area
+     - 265,247 um2
+     - 563,244 um2, slices not included (release 1.1: 546,632)
+     -
+   * - Registers of the top
+     -
+     - 2,874 (release 1.1: 2,806)
+     - 2,874
+   * - Die
+     - 1240 x 480 um
+     - 2510.4 x 1273.86 um, as release 1.1
+     - as release 1.1
+   * - Flat timing, top with its four slices
+     -
+     - setup +0.104 ns at slow, hold +0.108 ns at fast, every slice port within its budget
+     - not met
+   * - Pilot phase, ``pilot_phase`` run (64APSK, 20 dB)
+     -
+     - 4.26 degrees RMS, limit 4.80 (release 1.1: 5.85)
+     - as the fallback in RTL; the netlist mismatches
+
+Open items
+~~~~~~~~~~
+
+The functional ECO (``signoff/jaluit_eq_eco.toml``) ends SIGNOFF FAIL in run
+rel12, and signoff/pending lists each of its misses: setup -1.868 ns on the
+pilot vectoring's stage 5, one register whose cone the netlist diff kept
+(``equiv``, and with it ``rtl``, ``gatesim``, ``power`` and ``ir``), five
+open nets (``routing``, ``lvs``, ``parasitics``), three fanout misses on
+released drivers and 72 removed cells outside the frozen exceptions. ``make
+signoff`` runs the ECO, not the fallback, so it does not end in SIGNOFF PASS
+at the top.
+
+Release 1.1
+-----------
 
 Release 1.1 delivers Jaluit-EQ as the hard block ``jaluit_eq`` with its four
 ``tap_slice`` partitions, in IHP SG13G2 at 137.5 MHz, with the views that the
@@ -18,7 +133,7 @@ on the same build folder by ``make handoff``, ``make handoff-check`` and
 ``signoff run --release`` on each level, each with a folder of its own.
 
 Commit
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +155,7 @@ at ab870ac), gave final databases of both levels identical to rel11's, byte
 for byte.
 
 Sign-off run
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +193,7 @@ Sign-off run
      -
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +212,7 @@ Verdicts
      - none
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run --release`` applies the release bars, under which any open item
 fails. It was run on each level from the release checkout after
@@ -182,7 +297,7 @@ check lines. Both pass: ``tap_slice`` with 30 checks, ``jaluit_eq`` with 31,
     SIGNOFF PASS jaluit_eq: 31 passed; not applicable: frozen, rebuilt, faults
 
 Open items
-----------
+~~~~~~~~~~
 
 None: the pending list of the sign-off configuration is empty, and every own
 check passes. Weaknesses that remain, none of them a failing check:
@@ -201,7 +316,7 @@ check passes. Weaknesses that remain, none of them a failing check:
   Hand-off views).
 
 Release 1.0
------------
+~~~~~~~~~~~
 
 Release 1.0 (commit 12689c3) was built the same way and signed off neither
 level: the slice ended SIGNOFF OPEN at -0.730 ns of setup with two electrical
@@ -210,7 +325,7 @@ shift simulation and the slice's four-state run failed. Its views are
 replaced by those below.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` writes the views into ``build/handoff`` with a
 ``SHA256SUMS`` file, from the release run's build folder. The GDS and SPEF

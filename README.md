@@ -11,51 +11,64 @@ and the top (`jaluit_eq`) that sums, derotates, slices and forms the error.
 
 ![Routed top level](runs/jaluit_eq_routed.png)
 
-The picture is the top's GDS from run `rel11`, the release run of release
-1.1 (runs/README.rst, Eighth pass): the four slices in two rows with their
-stacked SRAMs (yellow), the top's own logic in the spine between them, and
-the south-edge feed climbing the lower channel on Metal4. The slice's own
+The picture is the top's GDS of release 1.2 from run `rel12`, the fallback
+layout (runs/README.rst, Release 1.2): the four slices in two rows with
+their stacked SRAMs (yellow), the top's own logic in the spine between them,
+and the south-edge feed climbing the lower channel on Metal4. The slice's own
 picture (runs/tap_slice_routed.png) comes from the same run.
 
-**Status: signed off at both levels, release 1.1.** Run `rel11` is one
-`make -j2 signoff THREADS=8` from a clean checkout of commit a00e8fc into an
-empty build folder (runs/README.rst, Eighth pass). Sign-off gives SIGNOFF PASS
-for `tap_slice` (29 passed) and for `jaluit_eq` (30 passed, `levels`
-included). The slice meets setup by 0.083 ns and hold by 0.068 ns, the top by
-0.159 ns and 0.108 ns. The project's own checks pass on the same databases:
-flat timing at both corners and in both modes with every slice port of every
-instance within its budget, the scan shift through all 20 chains, both
-four-state runs and `make targets`. Nothing stands in `signoff/pending`.
-`signoff run --release` passes on both levels of the same build (30 and 31
-checks), and release 1.1 (doc/release.rst) is made from it with
-`make handoff`, whose check passes.
+**Status: release 1.2 is signed off from its fallback layout; its functional
+ECO is not signed off.** Release 1.2 takes the pilot phase error from both
+lanes of each pilot word (doc/spec.rst, Pilot phase error), which improves
+the phase estimate of one pilot field by 1/sqrt(2) (8.28 and 11.04 degrees
+RMS at 20 dB for 32APSK and 64APSK, against 11.70 and 15.70) and gives
+4.26 degrees RMS on the bench's pilot phase run, whose limit of 4.80 degrees
+release 1.1 fails (5.85).
+
+Run `rel12` is `make -j2 signoff THREADS=8` into an empty build folder (its
+checkout moved from commit 0721493 to 39b6175 during the run, with no change
+to what the slice and the released top read; runs/README.rst, Release 1.2).
+It rebuilt the slice and the top of release 1.1 byte for byte (GDS but for
+its dates, `make release-sums`); the slice ends SIGNOFF PASS (29 passed).
+The functional ECO on the released top (`signoff/jaluit_eq_eco.toml`, with
+the `frozen` check) ends SIGNOFF FAIL: setup -1.868 ns on the new pilot
+vectoring, a register that the netlist diff took for unchanged, five open
+nets, three fanout misses and 72 removed cells outside the frozen exceptions
+(signoff/pending). The fallback, the top built again from synthesis of the
+same RTL with the released outline, pins and slice placement
+(`make final-fallback`, doc/eco.rst), ends SIGNOFF PASS (30 passed) in the same build
+folder: setup +0.104 ns, hold +0.108 ns. Release 1.2 (doc/release.rst) is
+made from the fallback's database. Release 1.1 stays as released
+(doc/release.rst, Release 1.1).
 
 ## Targets and results
 
-Every figure comes from run `rel11` (commit a00e8fc): sign-off of each level
-by `signoff run`, then `make flat-timing`, the netlist simulations and
-`make targets` on the same databases.
+Every figure comes from run `rel12` (release 1.2, the fallback layout of the
+top and the slice of release 1.1): sign-off of each level by `signoff run`,
+then `make flat-timing`, the netlist simulations and `make targets` on the
+same databases (runs/README.rst, Release 1.2). The functional ECO of the same
+run is not signed off (Open items).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | 2.0 symbols per clock | 2.000 | bench `workload` |
 | Error loop | at most 16 cycles | 16 | `scripts/loop_count.py` |
 | Coefficient accumulate | one cycle | one cycle | `scripts/loop_count.py` |
-| Bench, coverage, mutants | pass | pass at both levels (29 of 30 and 20 of 20 mutants caught at each) | `signoff run` |
+| Bench, coverage, mutants | pass | pass at both levels (29 of 30 and 20 of 20 mutants caught at each), pilot phase 4.26 degrees RMS against 4.80 | `signoff run` |
 | Setup, slow corner, slice | 0 ns | +0.083 ns (5,264 endpoints) | `signoff run`, slice |
-| Setup, slow corner, top | 0 ns | +0.159 ns (15,123 endpoints) | `signoff run`, top, slice by its views |
+| Setup, slow corner, top | 0 ns | +0.104 ns (15,463 endpoints) | `signoff run`, top, slice by its views |
 | Hold, every corner | 0 ns | slice +0.068 ns, top +0.108 ns, both at fast | `signoff run` |
 | Electrical (slew, capacitance, fanout) | clean | clean at both levels, every corner and mode | `signoff run` |
-| Port skew at port registers | 0.5 ns in mission mode | slice 0.409 ns, top 0.094 ns at slow | `signoff run` |
-| Flat timing, both levels | 0 ns | setup +0.159 ns at slow, hold +0.106 ns at fast (mission mode); shift mode passes (setup +13.251 ns, hold +0.106 ns) | `make flat-timing` |
-| Slice ports within budget | every port, every instance | met: every port bit of every instance within its budget at both corners and in both modes, `scan_en` in shift included; least margin 0.425 ns (`rst_n` of `u_slice0`), partial sums at most 4.470 ns against 5.0 ns (runs/flat_ports.txt) | `make flat-timing` |
-| Slice utilization | 54% at freeze | 54% of the frozen netlist (the current one, with the product registers added after the freeze, 54.4% on the fixed outline), 70.0% of the final layout | `make targets` |
-| Spine utilization | 58% at freeze | 57.6% of the scanned netlist, 69.4% of the final layout | `make targets` |
-| Outline | about 2:1 | 2510 x 1274 um, 1.97:1 | `make targets` |
+| Port skew at port registers | 0.5 ns in mission mode | slice 0.409 ns, top at most 0.332 ns at slow | `signoff run` |
+| Flat timing, both levels | 0 ns | setup +0.104 ns at slow, hold +0.108 ns at fast (mission mode); shift mode passes (setup +29.54 ns) | `make flat-timing` |
+| Slice ports within budget | every port, every instance | met at both corners and in both modes; least setup margin 0.448 ns (`psum_real0_o[0]` of `u_slice1`, 4.552 ns against 5.0 ns) | `make flat-timing` |
+| Slice utilization | 54% at freeze | 54% of the frozen netlist, 70.0% of the final layout | `make targets` |
+| Spine utilization | 58% at freeze | 59.0% of the scanned netlist of release 1.2 (57.6% at release 1.1's freeze), 71.5% of the final layout | `make targets`, floorplan stage |
+| Outline | about 2:1 | 2510 x 1274 um, 1.97:1, as release 1.1 | `make targets` |
 | Channels between slices | at most 30 um | 29.60 um | `make targets` |
-| Clock across levels | slices within the top's skew | slices' registers 0.019 to 0.163 ns after the top's at slow, 0.032 to 0.107 ns at fast | `make flat-timing`, `make targets` |
+| Clock across levels | slices within the top's skew | slices' registers 0.023 to 0.118 ns after the top's at slow, 0.013 to 0.052 ns at fast | `make flat-timing`, `make targets` |
 | Static IR drop | 3%, 1.5% per level | slice 0.38%, top 0.17%, 0.55% together | `signoff run` |
-| Full scan | every flop, 20 chains | slice 964 of 964 flops flushed, top 6,662 of 6,662 | `make scan-sim-slice`, `make scan-sim-top` |
+| Full scan | every flop, 20 chains | slice 964 of 964 flops flushed, top 6,730 of 6,730 | `make scan-sim-slice`, `make scan-sim-top` |
 | No unknown control output after reset | both levels | both pass (slice 14,464 and top 9,856 output bits checked, none unknown) | `make xsim-slice`, `make xsim-top` |
 | DRC, LVS | clean | clean at both levels | `signoff run` |
 | Antennas | clean | clean at both levels | `signoff run` |
@@ -133,16 +146,43 @@ own commit, `git checkout a00e8fc && make -j2 signoff`.
 
 ## Open items
 
-Nothing is pending at either level. Weaknesses that remain:
+The functional ECO of release 1.2 is not signed off; signoff/pending lists
+each of its misses in run rel12 with its cause and the attempts made:
 
-- The slice meets setup by 0.083 ns on a reset path and the top by
-  0.159 ns; the ECO stage closes the slice from about -0.3 ns at global route
-  and the top from -0.58 ns, so small changes upstream can reopen them.
+- Setup -1.868 ns at slow on stage 5 of the pilot vectoring. The 1,216 new
+  cells could only take the free sites among the locked released cells of a
+  spine at 69%, up to 298 um from their first place, and only new cells may
+  be sized. Four attempts went from -12.3 ns to -1.87 ns (runs/README.rst,
+  ECO trials).
+- `equiv`, `rtl`, `gatesim`, `power` and `ir`: one register
+  (`u_loop.u_error.automatic_state[0]`) keeps a released cone that the
+  netlist diff took for unchanged by its random patterns, because synthesis
+  named the loop's `valid` flops afresh.
+- `routing`, `lvs`, `parasitics`: five nets of new cells open after the
+  function stage's incremental route.
+- `electrical`: three released drivers over the fanout of 8, which the ECO
+  may neither size nor repair.
+- `frozen`: 72 removed cells outside the exceptions, which had been written
+  from an earlier patch; the list was written again from rel12 and not run
+  since.
+- `make signoff` therefore does not end in SIGNOFF PASS at the top, and its
+  own checks on the ECO's database (flat timing, targets) fail with it. The
+  release is made from the fallback, which `make signoff` does not build.
+
+Weaknesses that remain:
+
+- The fallback's top meets setup by 0.104 ns and hold by 0.108 ns, the
+  slice by 0.083 ns and 0.068 ns; the timing ECO stage closes the fallback
+  from -0.883 ns at global route and the slice from about -0.3 ns, so small
+  changes upstream can reopen them.
 - The top's flow counts the slice budgets from the clock pin's late arrival,
   a little tighter than flat timing, which counts from each instance's mean
   register arrival (doc/constraints.rst, Budgets in the top's flow).
 - One mutant survives in each level's draw (doc/verification.rst), and
-  neither can change an output. Sign-off's mutant check passes at both
-  levels, with 29 of 30 and 20 of 20 caught in each.
-- Pilot phase estimation uses only the error lane of each pilot word, which
-  limits the phase accuracy at 64APSK (doc/verification.rst).
+  neither can change an output.
+- The netlist diff of the ECO matches nets by random patterns where their
+  structure differs; only sign-off's `equiv` proves the result, and a seeded
+  difference on one minterm was not tried (doc/design_review.rst, R4).
+- The top's Liberty counts the slice view's own driver on `scan_en` again,
+  0.147 ns pessimistic at slow against flat timing, within the correlation's
+  accepted cause (doc/integration.rst, Top abstract).
