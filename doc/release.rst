@@ -23,7 +23,8 @@ with every slice port of every instance within its budget, scan shift through
 all 20 chains, the four-state runs of both levels and ``make targets``.
 ``make release-sums`` shows the slice's database, GDS, LEF and Liberty and
 the released top equal to release 1.1's. The functional ECO of the same run
-is not signed off (Open items). {REL12_RELEASE}
+is not signed off (Open items). ``signoff run --release`` passes on the slice (30 checks) and on the
+fallback's top (31 checks, ``levels`` and ``record`` included).
 
 Commits and run
 ~~~~~~~~~~~~~~~
@@ -100,6 +101,157 @@ fallback, and ``make handoff`` from the fallback's database.
      -
      - 4.26 degrees RMS, limit 4.80 (release 1.1: 5.85)
      - as the fallback in RTL; the netlist mismatches
+
+Release runs of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on the slice and on the fallback's top in run
+rel12, each with a folder of its own, after the recorded sign-off of the
+fallback. Both pass.
+
+``tap_slice``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  structure    6 of 6 items passed, 7 s
+    PASS  placement    3 of 3 items passed, 27 s
+    PASS  crossings    4 of 4 items passed, 30 s
+    PASS  grid         7 of 7 items passed, 36 s
+    PASS  antenna      1 of 1 items passed, 64 s
+    PASS  parasitics   3 of 3 items passed, 91 s
+    PASS  corners      12 of 12 items passed, 91 s
+    PASS  electrical   19 of 19 items passed, 91 s
+    PASS  slack        30 of 30 items passed, 91 s
+    PASS  routing      6 of 6 items passed, 110 s
+    PASS  coverage     3 of 3 items passed, 110 s
+    PASS  clocks       10 of 10 items passed, 125 s
+    PASS  exceptions   3 of 3 items passed, 125 s
+    PASS  constrained  19 of 19 items passed, 125 s
+    PASS  sdc          20 of 20 items passed, 125 s
+    PASS  bench        15 of 15 items passed, 126 s
+    PASS  lvs          10 of 10 items passed, 134 s
+    PASS  equiv        6 of 6 items passed, 153 s
+    PASS  macros       7 of 7 items passed, 153 s
+    PASS  power        3 of 3 items passed, 167 s
+    PASS  gatesim      24 of 24 items passed, 184 s
+    PASS  ir           2 of 2 items passed, 201 s
+    PASS  drc          3 of 3 items passed, 201 s
+    PASS  mutants      2 of 2 items passed, 209 s
+    PASS  rtl          7 of 7 items passed, 302 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS tap_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``jaluit_eq``, fallback (``signoff/jaluit_eq_fallback.toml``)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  bench        15 of 15 items passed, 15 s
+    PASS  antenna      1 of 1 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 36 s
+    PASS  placement    3 of 3 items passed, 45 s
+    PASS  structure    6 of 6 items passed, 49 s
+    PASS  crossings    4 of 4 items passed, 65 s
+    PASS  macros       7 of 7 items passed, 69 s
+    PASS  equiv        6 of 6 items passed, 69 s
+    PASS  parasitics   3 of 3 items passed, 77 s
+    PASS  electrical   19 of 19 items passed, 78 s
+    PASS  slack        30 of 30 items passed, 79 s
+    PASS  corners      12 of 12 items passed, 80 s
+    PASS  exceptions   3 of 3 items passed, 120 s
+    PASS  constrained  19 of 19 items passed, 122 s
+    PASS  clocks       10 of 10 items passed, 122 s
+    PASS  sdc          20 of 20 items passed, 124 s
+    PASS  coverage     3 of 3 items passed, 127 s
+    PASS  routing      6 of 6 items passed, 217 s
+    PASS  power        3 of 3 items passed, 238 s
+    PASS  gatesim      24 of 24 items passed, 362 s
+    PASS  lvs          10 of 10 items passed, 372 s
+    PASS  rtl          7 of 7 items passed, 395 s
+    PASS  drc          3 of 3 items passed, 396 s
+    PASS  mutants      2 of 2 items passed, 424 s
+    PASS  ir           2 of 2 items passed, 431 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS jaluit_eq-fallback: 31 passed; not applicable: frozen, rebuilt, faults
+
+Hand-off views of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff RELEASE_TOP_DIR=build/jaluit_eq_fallback`` in run rel12 wrote
+26 views into ``build/handoff`` and its check passed (four slices and eight
+SRAMs in the top's GDS, a layer on every pin of both LEFs, the cell in each
+Liberty view). Against release 1.1, the top's LEF, three Liberty views and
+two budget files are new. The slice's LEF and Liberty are release 1.1's, byte
+for byte. The sums are the SHA256SUMS file of the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256
+   * - ``jaluit_eq.gds``
+     - 90dcf5c0c08688afd38859bc93e2be7f65b3597f2320780fa1f0f18cb4245688
+   * - ``jaluit_eq.v``
+     - fa6e1b81970b0f5e71d32091745e6cf3a4ed6f32d65f257cbd9160e0dddeed01
+   * - ``jaluit_eq_pg.v``
+     - c4b7f720989d57bee23aecb7e49174832c8adc259bd361d7f44a0465a83f283e
+   * - ``jaluit_eq_slow.spef``
+     - e8caa5b20b96cf3180e445aee89dc73df15146b1f8b28ccbc47d7c5c151399fd
+   * - ``jaluit_eq_fast.spef``
+     - 2be101a53dc51167d2b54e69239a9b0cb88d5125c8c7eb818b67b5d6140d229d
+   * - ``tap_slice.gds``
+     - 22a7f7c4495c72a2f84d2923284f2ae37a504bd0199345c0d44eb745b2649c4b
+   * - ``tap_slice.v``
+     - 11bc75c50b8bbe05937cb77e786454a269e0462f4198b971cd379bb388f90131
+   * - ``tap_slice_pg.v``
+     - cc3cce05ff06d1f1108099ac2fbf9740864c4a2aafdd570a5157336eabf24e0e
+   * - ``tap_slice_slow.spef``
+     - 954442b7aa1dd5f60246a3cbef4661cf9ff6ab4c7884a93316611deb2ce13008
+   * - ``tap_slice_fast.spef``
+     - 821b202dca6c67aaeaf3bc0985328b899e462ff8906b975954a4ac733bfbd5b2
+   * - ``tap_slice.lef``
+     - be6cc0570e4022fd4acf932bf14f329389358adea2e5641a1b3db331375e1456
+   * - ``tap_slice_slow.lib``
+     - e5907f77b66dde445268466fe583413b83fb45f10ddd8d7e007d15952a1a6676
+   * - ``tap_slice_typ.lib``
+     - ac5149e65875b535444a744855d793a2f8cdbba3cadbb07236f14040c79fc9cb
+   * - ``tap_slice_fast.lib``
+     - 2aacb4eca5c988669f4ffce245612be31ff89059c3c3c4f1ceedf4b8641de1df
+   * - ``jaluit_eq.func.sdc``
+     - 7b9c5a450970c5bf777d143d375ac78f2def22e39da2de82478d765ad22cfebe
+   * - ``jaluit_eq.shift.sdc``
+     - 3496acf1f1995ce519a109cedb2f3ab0446fc3770ec22ea06ad5b19d0ea140b7
+   * - ``jaluit_eq.interface.sdc``
+     - f0557827678ca9e8debac97051c03f40af9f873cfa6975862b859497dff94fb9
+   * - ``tap_slice.func.sdc``
+     - 66ca9180b75ed9a083684a07dc6765c16621b4434b5bdaed588b7b7e8212ecc6
+   * - ``tap_slice.shift.sdc``
+     - ee7f8d70246e2f26d6d2c399fdbaaa7b52bd283ba4a6f703d6850b3dedf10d39
+   * - ``tap_slice.interface.sdc``
+     - 983d7ef1ad3636fe476124e14fa115249899ef3327ca03f0d0e9538285804cec
+   * - ``jaluit_eq.lef``
+     - 437c17b27597aa07165019e3c429ebb0b941184a64b3b3dd55cf64ca1160c945
+   * - ``jaluit_eq_slow.lib``
+     - 5a271d7cee6612035b14656c8458a15f130e79572373a9bdf03509a1c9b2b2bf
+   * - ``jaluit_eq_typ.lib``
+     - 09ed7e68db3f8dbba34469a74d737616f6c2b4bc3af4c0f36891c636ddf1956e
+   * - ``jaluit_eq_fast.lib``
+     - 2732db6f5a5a74cf04b61643f390d48e3d1a16a54118c444d8e231d8776ae768
+   * - ``jaluit_eq_budget_func.sdc``
+     - f25fdf6b3902d768cadfb6ef581f05949a83a7d11efba0188c967df4e988a499
+   * - ``jaluit_eq_budget_shift.sdc``
+     - 25b71ce63041cbf14d9a1f747b03c7a1bbebd03857ecd52ea0d02079a42e8a12
 
 Open items
 ~~~~~~~~~~
