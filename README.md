@@ -85,7 +85,8 @@ run is not signed off (Open items).
 | `constraints/` | SDC by level and mode |
 | `flow/`, `Makefile` | Yosys, OpenROAD and KLayout stages with one checkpoint each |
 | `scripts/` | loop count, floorplan check, flat timing, port buffers, scan enable timing, cell growth, targets, layout pictures, landing checks |
-| `signoff/`, `design.json`, `designs/` | sign-off configurations, the locked limits and the pending list |
+| `eco/` | release 1.2's RTL and test patches, applied to a copy of the sources by `make eco-source`, and the generators of the copy's description and of the frozen check's exceptions |
+| `signoff/`, `design.json`, `designs/` | sign-off configurations (release 1.1, its ECO and its fallback), the locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, constraints, verification, design review |
 | `runs/` | run tables, run records, sign-off figures and layout pictures |
 
