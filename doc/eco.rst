@@ -134,3 +134,15 @@ the outline, the pins, the slice placement and the grid come out as released,
 and ``make signoff-fallback`` signs it off with
 ``signoff/jaluit_eq_fallback.toml``. That is a new layout, not this ECO, and
 ``make signoff`` does not run it.
+
+Status
+------
+
+In run rel12 the ECO of release 1.2 ends SIGNOFF FAIL: it misses setup by
+1.868 ns on the pilot vectoring, keeps one released cone that the diff took
+for unchanged, leaves five nets of new cells open and three released drivers
+over the fanout limit, and removed cells outside the exception list.
+signoff/pending gives each miss with its cause. It moved no released cell and
+kept the pins, the pin order and the outline. Release 1.2 is made from the
+fallback, which ends SIGNOFF PASS in the same run (runs/README.rst, Release
+1.2).
