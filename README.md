@@ -142,6 +142,14 @@ and `tests/` hold release 1.1. `make synth-eco`, `make eco-function`,
 `make frozen-except` writes the cells that the ECO removes into the frozen
 table of `signoff/jaluit_eq_eco.toml`.
 
+Release 1.2 is made from the fallback, which `make signoff` does not build:
+after `make -j2 signoff`, run `make final-fallback`, `make signoff-fallback`
+(`signoff run signoff/jaluit_eq_fallback.toml`), then `make flat-timing`,
+the netlist simulations, `make targets` and `make handoff` with
+`RELEASE_TOP_DIR=build/jaluit_eq_fallback RELEASE_TOP_SIGNOFF=jaluit_eq-fallback`
+(and for the netlist simulations `TOP_NETLIST=build/jaluit_eq_fallback/final.v`),
+as run rel12 did (runs/README.rst, Release 1.2).
+
 Release 1.1 stays buildable. From this checkout, `make final-top` builds its
 top exactly as released (`make release-sums` checks it against run rel11's
 checksums), and `signoff run signoff/jaluit_eq.toml` signs it off. From its
