@@ -222,8 +222,9 @@ check-top: $(TOP_DIR)/7_place.odb
 # synthesized netlist is compared with the released one; the difference goes into the released database, and
 # the timing ECO stage runs on it with the released cells held in place and size.
 ECO_DIR ?= build/jaluit_eq_eco
-RELEASE_TOP_DIR ?= $(ECO_DIR)
-RELEASE_TOP_SIGNOFF ?= jaluit_eq-eco
+# The ECO is not signed off (signoff/pending): release 1.2 is the fallback below, and the own checks read it
+RELEASE_TOP_DIR ?= $(FALLBACK_DIR)
+RELEASE_TOP_SIGNOFF ?= jaluit_eq-fallback
 RELEASE_DESIGN ?= $(ECO_SOURCE)/design.json
 ECO_SOURCE = $(ECO_DIR)/src
 ECO_START ?= $(TOP_DIR)/final.odb
@@ -289,12 +290,14 @@ release-sums: $(ECO_START) abstract-slice
 # placement and macros as released. The released spine of 313.86 um came from utilization; 313.85 gives the
 # same 1273.86 um die after rounding up to whole rows, where 313.86 rounds to 1277.64 in floating point.
 FALLBACK_DIR ?= build/jaluit_eq_fallback
-final-fallback: $(ECO_SOURCE)/design.json
+final-fallback: $(ECO_SOURCE)/design.json abstract-slice
 	$(MAKE) final-top TOP_DIR=$(FALLBACK_DIR) SPINE_HEIGHT=313.85 \
 	  TOP_RTL="$$(ls $(ECO_SOURCE)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')"
-signoff-fallback: final-fallback
-	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq_fallback.toml -j $(SIGNOFF_JOBS)
-.PHONY: final-fallback signoff-fallback
+signoff-fallback: signoff-top
+# Sign-off of the functional ECO alone, which still fails (signoff/pending)
+signoff-eco: final-eco
+	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq_eco.toml -j $(SIGNOFF_JOBS)
+.PHONY: final-fallback signoff-fallback signoff-eco
 
 # Write the cells that the ECO removed into the frozen table's exceptions, to be committed with the patches
 frozen-except: $(ECO_DIR)/10_function.odb
@@ -575,8 +578,9 @@ signoff: signoff-slice signoff-top
 SIGNOFF_JOBS ?= 4
 signoff-slice: final-slice abstract-slice
 	-TMPDIR=/tmp $(SIGNOFF) run signoff/tap_slice.toml -j $(SIGNOFF_JOBS) --record
-signoff-top: final-eco
-	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq_eco.toml -j $(SIGNOFF_JOBS) --record
+# The top of release 1.2 is the fallback; its [frozen] table reads the released top of release 1.1
+signoff-top: final-fallback $(ECO_START)
+	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq_fallback.toml -j $(SIGNOFF_JOBS) --record
 .PHONY: signoff signoff-slice signoff-top
 
 # Targets that the sign-off command does not measure, from the final databases and the other checks
