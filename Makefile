@@ -303,6 +303,22 @@ signoff-eco: final-eco
 frozen-except: $(ECO_DIR)/10_function.odb
 	@python3 eco/frozen_except.py $(ECO_DIR)/removed_cells.txt signoff/jaluit_eq_eco.toml
 
+# Placement, free sites and routing usage of the ECO in the released spine, for runs/. The databases are read
+# as they stand: a prerequisite on them would restamp the ECO's stages and rebuild them, so only the scripts are.
+EVIDENCE_DIR ?= build/eco_evidence
+EVIDENCE_RUN ?=
+eco-evidence: scripts/eco_evidence.tcl scripts/eco_evidence.py
+	@mkdir -p $(EVIDENCE_DIR)
+	@echo "eco-evidence: $(ECO_DIR)/final.odb in the spine of $(TOP_DIR)"
+	@EVIDENCE_DIR=$(EVIDENCE_DIR) EVIDENCE_BIN=20 EVIDENCE_START_CELLS=$(ECO_DIR)/start_cells.txt \
+	  EVIDENCE_ECO_ODB=$(ECO_DIR)/final.odb EVIDENCE_PATHS=$(ECO_DIR)/reports/final_setup.rpt \
+	  EVIDENCE_RELEASED_ODB=$(TOP_DIR)/9_grt.odb EVIDENCE_FALLBACK_ODB=$(FALLBACK_DIR)/final.odb \
+	  $(OPENROAD) -exit -no_init scripts/eco_evidence.tcl > $(EVIDENCE_DIR)/evidence.log 2>&1 || \
+	  { tail -n 20 $(EVIDENCE_DIR)/evidence.log; exit 1; }; grep "^evidence: " $(EVIDENCE_DIR)/evidence.log
+	@EVIDENCE_DIR=$(EVIDENCE_DIR) EVIDENCE_RUN="$(EVIDENCE_RUN)" EVIDENCE_EXCERPT=runs/jaluit_eq_eco_placement.txt \
+	  EVIDENCE_PLACEMENT_PNG=runs/jaluit_eq_eco_placement.png EVIDENCE_DENSITY_PNG=runs/jaluit_eq_eco_density.png \
+	  $(PICTURE_PYTHON) scripts/eco_evidence.py
+
 eco-source: $(ECO_SOURCE)/design.json
 synth-eco: $(ECO_DIR)/1_synth.v
 eco-function: $(ECO_DIR)/10_function.odb
@@ -310,7 +326,7 @@ eco-timing: $(ECO_DIR)/12_eco2.odb
 final-eco: $(ECO_DIR)/final.odb
 clean-eco:
 	rm -rf $(ECO_DIR)
-.PHONY: release-sums frozen-except eco-source synth-eco eco-function eco-timing final-eco clean-eco
+.PHONY: release-sums frozen-except eco-evidence eco-source synth-eco eco-function eco-timing final-eco clean-eco
 
 clean-slice:
 	rm -rf $(SLICE_DIR)

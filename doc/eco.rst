@@ -42,12 +42,12 @@ product lies in ``build/jaluit_eq_eco``.
      - ``final.odb``, ``final.gds``
      - the final stage of the flow: netlists, parasitics and GDS
 
-``make signoff`` builds the released database first, exactly as release 1.1
-did, and then runs these stages and ``signoff run signoff/jaluit_eq_eco.toml``.
-The configuration shares everything but its files with
-``signoff/jaluit_eq.toml`` (``signoff/jaluit_eq.common.toml``) and adds the
-``[frozen]`` table. The own checks (flat timing, scan shift, four-state runs,
-``make targets``) read the ECO's database.
+``make signoff-eco`` builds the released database first, exactly as release
+1.1 did, and then runs these stages and ``signoff run
+signoff/jaluit_eq_eco.toml``. The configuration shares everything but its
+files with ``signoff/jaluit_eq.toml`` (``signoff/jaluit_eq.common.toml``)
+and adds the ``[frozen]`` table. Since the ECO is not signed off,
+``make signoff`` signs the fallback instead (Fallback below).
 
 Difference of the netlists
 --------------------------
@@ -130,10 +130,69 @@ Fallback
 
 ``make final-fallback`` builds the top again from synthesis of the patched
 RTL in ``build/jaluit_eq_fallback``, with the released spine height, so that
-the outline, the pins, the slice placement and the grid come out as released,
-and ``make signoff-fallback`` signs it off with
-``signoff/jaluit_eq_fallback.toml``. That is a new layout, not this ECO, and
-``make signoff`` does not run it.
+the outline, the pins, the slice placement and the grid come out as released.
+That is a new layout, not this ECO. ``make signoff`` builds it and signs it
+off with ``signoff/jaluit_eq_fallback.toml``, whose ``[frozen]`` table has
+the released database as its start and keeps the pins, the pin order and the
+outline. Its placement and clock tree are new, and the check's figures say
+so. The own checks (flat timing, scan shift, four-state runs,
+``make targets``) and ``make handoff`` read the fallback's database.
+
+Why the ECO does not fit the spine
+----------------------------------
+
+``make eco-evidence`` reads the ECO's final database, the released global
+route and the fallback, and draws runs/jaluit_eq_eco_placement.png and
+runs/jaluit_eq_eco_density.png with the excerpt
+runs/jaluit_eq_eco_placement.txt (run rel12). The pull of a new cell there
+is the mean of the other pins on its nets, with clock, power and scan pins
+left out.
+
+The ECO adds 1,519 cells of 21,453 um2 to the spine, counting the timing
+ECO's buffers and leaving out fill. That is 2.8% of the spine's 768,634 um2
+of sites, but the released cells, which the ECO holds in place and size,
+already cover 70.9% of them, and the free sites are the gaps between them.
+Within 50 um of the released lane registers of ``u_loop`` only 916 um2 are
+free, and within 100 um 6,169 um2. The new cells would need every free site
+within 192 um of those registers. The legalizer therefore spread them: 211
+new cells sit more than 100 um from their pull, 59 more than 200 um, and the
+67 flops of ``u_loop/u_pilot_angle`` lie 431 um from their centre on average,
+against 84 um for the 68 of the fallback, which was placed from scratch.
+
+The failing path of stage 5 shows the cost. Its two registers are 214 um
+apart, but its 23 cells are strung over 1,529 um of hops, four of them 141 to
+200 um long. The crowding also reaches the routing. Release 1.1's global
+route and the fallback's have no gcell over capacity in the spine, and the
+ECO's has 37 (51 gcell and layer pairs), all between x = 2,045 and 2,174 um,
+where the new logic gathers. The usage figures are the gcell grid that each
+database keeps, in which blocked and reserved tracks count as used, and the
+ECO's grid is its last incremental route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run rel12)
+     - ECO in the spine
+     - Fallback
+   * - Worst setup slack at slow, final stage
+     - -1.868 ns
+     - +0.104 ns
+   * - Pilot angle flops, mean distance from their centre
+     - 431 um
+     - 84 um
+   * - New cells over 100 um from their pull
+     - 211 of 1,431
+     - not measured
+   * - Spine gcells over capacity
+     - 37
+     - 0
+
+The new cells start at the mean of the pins on their nets, without regard to
+timing, before they are legalized. A timing-driven placement of the new cells
+among the locked ones was tried once (``eco-gpl``) and spread them further.
+Closing the difference near its logic needs released cells to move, which the
+``frozen`` check of the ECO does not allow, so release 1.2 takes the
+fallback.
 
 Status
 ------

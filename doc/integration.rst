@@ -516,7 +516,7 @@ Top abstract
 ------------
 
 ``make abstract-top`` writes the top's abstract from the final database of
-the release (``RELEASE_TOP_DIR``, ``build/jaluit_eq_eco`` for release 1.2). The LEF comes from
+the release (``RELEASE_TOP_DIR``, ``build/jaluit_eq_fallback`` for release 1.2). The LEF comes from
 ``write_abstract_lef`` with the used layers blocked over the whole outline
 (Metal1 to TopMetal2), and every signal pin carries its gate or diffusion
 area and its routed metal area by layer. Each Liberty view is written in a

@@ -121,34 +121,33 @@ levels and the project's own checks:
 
 It builds the slice (`make final-slice`), its views (`make abstract-slice`,
 one corner a session), the released top of release 1.1 (`make final-top`),
-then release 1.2 as a functional ECO on that top (`make final-eco`,
-doc/eco.rst), runs `signoff run` on the slice and on the ECO's top
-(`signoff/jaluit_eq_eco.toml`), `make release-sums` (the slice views and the
-ECO's start against release 1.1's checksums), `make flat-timing`, the netlist
-simulations and `make targets`, all on release 1.2's databases. `make handoff` builds and checks the hand-off views (GDS,
-netlists, SPEF, SDC, the LEF and Liberty of the slice and of the top, the
-top's budget SDCs) in `build/handoff`, which the Jaluit-EQ integration guide
-lists, and runs `make correlation`, which compares the top's Liberty with
-flat timing of the same database (runs/top_liberty_correlation.txt). Every stage of a
-level can be built alone (`make place-slice`, `make route-top` and so on), and
-`build/` can be deleted at any time. `make eco-slice` and `make eco-top` run
-the timing ECO stage on a routed database in two passes (`11_eco.odb`,
-`12_eco2.odb`), and the final stage reads the second.
+which is the start of the `frozen` check and of `make release-sums`, and
+the top of release 1.2 (`make final-fallback`, doc/eco.rst, Fallback). It
+then runs `signoff run` on the slice (`signoff/tap_slice.toml`) and on the
+top of release 1.2 (`signoff/jaluit_eq_fallback.toml`, with `frozen`
+keeping the released pins, pin order and outline), `make release-sums` (the
+slice views and the released top against release 1.1's checksums),
+`make flat-timing`, the netlist simulations and `make targets`, all on
+release 1.2's databases. `make handoff` builds and checks the hand-off views
+(GDS, netlists, SPEF, SDC, the LEF and Liberty of the slice and of the top,
+the top's budget SDCs) in `build/handoff`, which the Jaluit-EQ integration
+guide lists, and runs `make correlation`, which compares the top's Liberty
+with flat timing of the same database (runs/top_liberty_correlation.txt).
+Every stage of a level can be built alone (`make place-slice`,
+`make route-top` and so on), and `build/` can be deleted at any time.
+`make eco-slice` and `make eco-top` run the timing ECO stage on a routed
+database in two passes (`11_eco.odb`, `12_eco2.odb`), and the final stage
+reads the second.
 
-Release 1.2 is built by patches in `eco/` that `make eco-source` applies to a
-copy of the sources in `build/jaluit_eq_eco/src`; `rtl/`, `model/`, `tb/`
-and `tests/` hold release 1.1. `make synth-eco`, `make eco-function`,
-`make eco-timing` and `make final-eco` are its stages, and
-`make frozen-except` writes the cells that the ECO removes into the frozen
-table of `signoff/jaluit_eq_eco.toml`.
-
-Release 1.2 is made from the fallback, which `make signoff` does not build:
-after `make -j2 signoff`, run `make final-fallback`, `make signoff-fallback`
-(`signoff run signoff/jaluit_eq_fallback.toml`), then `make flat-timing`,
-the netlist simulations, `make targets` and `make handoff` with
-`RELEASE_TOP_DIR=build/jaluit_eq_fallback RELEASE_TOP_SIGNOFF=jaluit_eq-fallback`
-(and for the netlist simulations `TOP_NETLIST=build/jaluit_eq_fallback/final.v`),
-as run rel12 did (runs/README.rst, Release 1.2).
+The sources of release 1.2 are patches in `eco/` that `make eco-source`
+applies to a copy of the sources in `build/jaluit_eq_eco/src`; `rtl/`,
+`model/`, `tb/` and `tests/` hold release 1.1. The functional ECO on the
+released top, which is not signed off, has its own stages (`make synth-eco`,
+`make eco-function`, `make eco-timing`, `make final-eco`) and sign-off
+(`make signoff-eco`, `signoff/jaluit_eq_eco.toml`), and
+`make frozen-except` writes the cells that it removes into the frozen table
+of that configuration. `make eco-evidence` draws where the ECO put its new
+cells (runs/jaluit_eq_eco_placement.png).
 
 Release 1.1 stays buildable. From this checkout, `make final-top` builds its
 top exactly as released (`make release-sums` checks it against run rel11's
