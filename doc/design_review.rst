@@ -267,8 +267,8 @@ fallback, each with its sign-off (runs/README.rst, Release 1.2).
    * - R4
      - Matching by random patterns is no proof, and a difference on a small part of the input space can pass 16,384 patterns.
      - moderate
-     - The diff compares the released synthesized netlist (``build/jaluit_eq/1_synth.v``) with the new one, and simulation counts only for cones that read no flop that one side lacks. Sign-off's ``equiv`` proves the final netlist against the new synthesis. The diff of the released sources against themselves gives an empty patch. A seeded difference on one minterm was not tried.
-     - sign-off ``equiv`` of run ``rel12``
+     - The diff compares the released synthesized netlist (``build/jaluit_eq/1_synth.v``) with the new one, and a match by simulation counts only between nets that read the same leaves. Sign-off's ``equiv`` proves the final netlist against the new synthesis. The diff of the released sources against themselves gives an empty patch. ``tests/eco_diff_seed.py`` (in ``make ci``) seeds a change that is true on one pattern in a million, through an endpoint and through an inner net; the diff of run rel12 took one of them for no change, and the diff with its support rule (run ecofix) finds both.
+     - sign-off ``equiv`` of runs ``rel12`` (miss) and ``ecofix`` (pass), ``tests/eco_diff_seed.py``
    * - R5
      - A changed clock-gate enable would not be found.
      - minor

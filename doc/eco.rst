@@ -60,15 +60,27 @@ are the leaves. Every net gets a structural key (cell, and the keys of its
 inputs by pin) and a value on 16,384 random patterns, the same patterns at
 the same leaves in both netlists.
 
+Each net also has a support, the set of leaves that its cone reads, with a
+renamed register under its released name. A match by value counts only
+between nets of the same support. Random patterns rarely reach a condition
+of many registers, so without that rule a cone that reads ninety registers
+can pass for one that reads a single register. In run rel12 the new
+``automatic_state[0]`` cone was matched that way to an inverter of its own
+register and lost its reads of the counters and thresholds of the error
+unit.
+
 An endpoint (a register input, a slice input pin or an output port) is
 unchanged when its key equals the released one, or when its value equals the
-released one and the value tells patterns apart (each state on at least one
-pattern in 64). A changed endpoint's new cone is built from the new netlist
-down to nets whose key or telling value the released netlist already has,
-which are then read from the released cell that drives them. Constants get
-tie cells of their own. Matching by value is not a proof. Sign-off's
-``equiv`` check proves the final netlist against the new synthesis, register
-by register.
+released one, the value tells patterns apart (each state on at least one
+pattern in 64) and the supports are equal. A changed endpoint's new cone is
+built from the new netlist down to nets whose key, or whose telling value
+with the same support, the released netlist already has, which are then read
+from the released cell that drives them. Registers that synthesis named
+afresh are matched to released ones of the same clock by the key of their
+next state, or by its telling value with the same support. Constants get tie
+cells of their own. Matching by value is not a proof. Sign-off's ``equiv``
+check proves the final netlist against the new synthesis, register by
+register.
 
 Patch on the database
 ---------------------
@@ -97,18 +109,27 @@ Patch on the database
    leaf buffer of one of its peers and has at most six loads, which keeps it
    in its peers' clock domain at the same depth of the tree and leaves a load
    free for an antenna diode.
-7. It runs ``repair_design`` on placement estimates with every net that the
-   patch left alone held, and gives back the size of any released cell that
-   the repair changed, so that only buffers are added.
+7. It runs ``repair_design`` on placement estimates with every net whose pins
+   are as released held, and gives back the size of any released cell that
+   the repair changed, so that only buffers are added. A released net that
+   gains loads beyond the fanout limit of eight therefore gets new buffers.
 8. It legalizes the new cells with every other cell locked, then twice runs
    ``repair_timing`` for setup on placement estimates with the released cells
    held (``set_dont_touch``), removes the strings of three or more new
    ``rebuffer`` cells that the repair leaves, and legalizes after each round. The synthesized
    netlist carries no repair, and stage 5 of the pilot vectoring has 22
-   levels and nets of 55 and 57 loads there.
-9. It removes the wires of every net whose pins differ from the start,
-   routes those nets on the incremental global routes and in detail, puts the
-   fill back and repairs antennas as the timing ECO does.
+   levels and nets of 55 and 57 loads there. Taking out a string hands its
+   loads back to the driver ahead of it, so ``repair_design`` runs once more
+   on the changed nets.
+9. It removes the wires of every net whose pins differ from the start and
+   routes those nets on the incremental global routes. The router takes a
+   net that a removed buffer merged into another as routed by the merged
+   routes, and reroutes only nets whose pins moved, so it left five nets of
+   new cells without a global route in run rel12. A second incremental pass
+   therefore takes every changed net that still has no global route: the
+   new cells on it are set 20 um aside before the pass and put back during
+   it. The stage then routes in detail, puts the fill back and repairs
+   antennas as the timing ECO does.
 
 The timing ECO stage (``flow/eco.tcl``) then runs twice with
 ``ECO_FROZEN_CELLS`` naming the released cells. It sizes only new cells,
@@ -124,6 +145,12 @@ database as the start and keeps its pins, pin order, outline and placement.
 The clock tree is not kept, because each new register joins a leaf net of
 the tree and each removed one leaves it. Sign-off reports the cells added,
 removed, resized and moved and the nets rerouted.
+
+The cells that the function stage removed are the table's exceptions. The
+stage writes them to ``removed_cells.txt``, and ``make frozen-except`` puts
+them into the table with ``eco/frozen_except.py``. Run it after every run of
+the function stage and before sign-off, because a list from another patch
+names other cells.
 
 Fallback
 --------
@@ -188,20 +215,59 @@ ECO's grid is its last incremental route.
      - 0
 
 The new cells start at the mean of the pins on their nets, without regard to
-timing, before they are legalized. A timing-driven placement of the new cells
-among the locked ones was tried once (``eco-gpl``) and spread them further.
-Closing the difference near its logic needs released cells to move, which the
+timing, before they are legalized. Three other starts were tried and left
+out (runs/README.rst, ECO trials). A global placement of the new cells among
+the locked ones (``eco-gpl``) spread them further. Leaving port nets and
+released nets of more than 16 pins out of the mean (``eco-far``) improved the
+estimates from -1.02 to -0.83 ns, but the routed result was -1.43 ns. Drawing
+each new flop to the logic ahead of it only (``eco-flop``) gathered the
+pipeline of the pilot vectoring near the lane registers, and the legalizer
+then found no free site there for 42 of its flops (DPL-0036). Closing the
+difference near its logic needs released cells to move, which the
 ``frozen`` check of the ECO does not allow, so release 1.2 takes the
 fallback.
 
 Status
 ------
 
-In run rel12 the ECO of release 1.2 ends SIGNOFF FAIL: it misses setup by
-1.868 ns on the pilot vectoring, keeps one released cone that the diff took
-for unchanged, leaves five nets of new cells open and three released drivers
-over the fanout limit, and removed cells outside the exception list.
-signoff/pending gives each miss with its cause. It moved no released cell and
-kept the pins, the pin order and the outline. Release 1.2 is made from the
-fallback, which ends SIGNOFF PASS in the same run (runs/README.rst, Release
-1.2).
+In run rel12 the ECO of release 1.2 ended SIGNOFF FAIL. The diff had kept a
+value match for a cone of other leaves, five nets of new cells stayed
+unrouted, three nets of new cells drove up to 27 loads, and the exception
+list came from an earlier patch. Run ecofix carries the support rule of the
+diff, the second repair and the second routing pass of the function stage,
+and an exception list written from its own function stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run rel12
+     - Run ecofix
+   * - equiv
+     - ``automatic_state[0]`` differs
+     - 2,874 of 2,874 next states proved
+   * - rtl, gatesim, power, ir
+     - fail behind equiv
+     - pass
+   * - routing, lvs, parasitics
+     - 5 open nets
+     - 0 of 41,680 nets open
+   * - electrical
+     - 3 drivers over a fanout of 8
+     - worst fanout 8
+   * - frozen
+     - 72 removed cells not excepted
+     - 166 removed cells, all excepted
+   * - slack (setup, slow)
+     - -1.868 ns, 58 endpoints
+     - -1.138 ns, 21 endpoints
+
+Run ecofix adds 1,494 cells, removes 166, resizes and moves no released cell
+and reroutes 2,446 nets. It keeps the pins, the pin order and the outline.
+Run ecofix8, the same stages at 8 threads as ``make signoff-eco`` runs them,
+gives the same figures and setup, and its sign-off ends SIGNOFF OPEN with 31
+checks passed and ``slack`` open. Setup still fails, in the pilot angle unit
+from ``early_turns[1]`` to ``middle_imag[4]``, so the ECO is not signed off.
+signoff/pending gives the miss with its cause. Release 1.2 is made from the
+fallback, which ends SIGNOFF PASS in runs rel12 and rel13 (runs/README.rst,
+Release 1.2).

@@ -95,9 +95,6 @@ class Netlist:
             if direction == "input":
                 self.drivers[self.resolve(port)] = ("port", port)
 
-    def directions_of(self, master, pin):
-        return self.directions[master].get(pin)
-
     def resolve(self, net):
         seen = 0
         while net in self.alias:
@@ -272,6 +269,21 @@ class Signatures:
         return memo[net]
 
 
+# Name of the leaf that drives a net (a port, a state element under its released name, or nothing), or None for
+# a net driven by a cell of logic
+def leaf_key(netlist, net):
+    driver = netlist.drivers.get(net)
+    if driver is None:
+        return "undriven:" + net
+    if driver[0] == "port":
+        return "port:" + driver[1]
+    name, pin = driver
+    master = netlist.cells[name][0]
+    if SEQUENTIAL.match(master) or not master.startswith("sg13g2_"):
+        return "state:%s/%s" % (netlist.rename.get(name, name), pin)
+    return None
+
+
 # Values of every net on random patterns, the same patterns at the same state outputs and ports of both netlists
 class Simulation:
     def __init__(self, netlist, functions):
@@ -287,20 +299,16 @@ class Simulation:
         net = netlist.resolve(net)
         if net in self.values:
             return self.values[net]
-        driver = netlist.drivers.get(net)
-        if driver is None:
-            value = self.leaf("undriven:" + net)
-        elif driver[0] == "port":
-            value = self.leaf("port:" + driver[1])
+        key = leaf_key(netlist, net)
+        if key is not None:
+            value = self.leaf(key)
         else:
-            name, pin = driver
+            name, pin = netlist.drivers[net]
             master, pins = netlist.cells[name]
             if master == "sg13g2_tiehi":
                 value = ONES
             elif master == "sg13g2_tielo":
                 value = 0
-            elif SEQUENTIAL.match(master) or not master.startswith("sg13g2_"):
-                value = self.leaf("state:%s/%s" % (netlist.rename.get(name, name), pin))
             else:
                 inputs = {"ONES": ONES, "ZERO": 0}
                 for input_pin, input_net in pins.items():
@@ -311,24 +319,27 @@ class Simulation:
         return value
 
 
-# Whether a net depends on a flop that the other netlist lacks, where random patterns prove nothing
-def tainted(netlist, memo, net, lacking):
-    net = netlist.resolve(net)
-    if net in memo:
-        return memo[net]
-    memo[net] = False
-    driver = netlist.drivers.get(net)
-    result = False
-    if driver is not None and driver[0] != "port":
-        name, pin = driver
-        master, pins = netlist.cells[name]
-        if name in lacking:
-            result = True
-        elif not (SEQUENTIAL.match(master) or not master.startswith("sg13g2_") or TIE.match(master)):
-            result = any(tainted(netlist, memo, pins[input_pin], lacking) for input_pin in pins
-                         if input_pin != pin and netlist.directions_of(master, input_pin) == "input")
-    memo[net] = result
-    return result
+# Leaves that a net reads (ports, and state elements under their released names), one bit each, shared by
+# both netlists. A match by value counts only between nets that read the same leaves.
+class Supports(Signatures):
+    def leaf(self, key):
+        return 1 << self.intern(key)
+
+    def of(self, netlist, memo, net):
+        net = netlist.resolve(net)
+        if net in memo:
+            return memo[net]
+        key = leaf_key(netlist, net)
+        support = 0
+        if key is not None:
+            support = self.leaf(key)
+        else:
+            master, pins = netlist.cells[netlist.drivers[net][0]]
+            for input_pin in pins:
+                if not TIE.match(master) and self.directions[master].get(input_pin) == "input":
+                    support |= self.of(netlist, memo, pins[input_pin])
+        memo[net] = support
+        return support
 
 
 # A value that random patterns tell apart from others: each state on at least one pattern in 64
@@ -362,8 +373,11 @@ def main():
     print("eco diff: %d cells in %s, %d in %s" % (len(old.cells), old.path, len(new.cells), new.path))
 
     signatures = Signatures(directions)
+    supports = Supports(directions)
     old_memo = {}
     new_memo = {}
+    old_support = {}
+    new_support = {}
     old_points = endpoints(old, directions)
     new_points = endpoints(new, directions)
     old_simulation = Simulation(old, functions)
@@ -389,12 +403,14 @@ def main():
         existing[ident] = "pin:%s/%s" % (name, pin)
 
     # Match flops that synthesis named afresh to released ones with the same clock and next state, round by
-    # round, since each match can make the next states of others equal
+    # round, since each match can make the next states of others equal. A next state matched by value must
+    # also read the same leaves.
     old_state = {name for name, (master, _) in old.cells.items() if SEQUENTIAL.match(master)}
     new_state = {name for name, (master, _) in new.cells.items() if SEQUENTIAL.match(master)}
     rename = new.rename
     while True:
         new_memo.clear()
+        new_support.clear()
         new_simulation.values.clear()
         candidates = {}
         for name in sorted(old_state - new_state - set(rename.values())):
@@ -403,7 +419,8 @@ def main():
             value = old_simulation.of(pins["D"])
             candidates.setdefault(("key", clock, signatures.of(old, old_memo, pins["D"])), []).append(name)
             if telling(value):
-                candidates.setdefault(("value", clock, value), []).append(name)
+                support = supports.of(old, old_support, pins["D"])
+                candidates.setdefault(("value", clock, value, support), []).append(name)
         taken = set()
         for name in sorted(new_state - old_state - set(rename)):
             pins = new.cells[name][1]
@@ -411,7 +428,7 @@ def main():
             value = new_simulation.of(pins["D"])
             keys = [("key", clock, signatures.of(new, new_memo, pins["D"]))]
             if telling(value):
-                keys.append(("value", clock, value))
+                keys.append(("value", clock, value, supports.of(new, new_support, pins["D"])))
             for key in keys:
                 free = [old_name for old_name in candidates.get(key, []) if old_name not in taken]
                 if free:
@@ -421,32 +438,36 @@ def main():
         if not taken:
             break
     new_memo.clear()
+    new_support.clear()
     new_simulation.values.clear()
     print("eco diff: %d flops of the new netlist matched to released flops of other names" % len(rename))
 
-    # Endpoints whose function changed, and state elements added or removed. Simulation counts only where
-    # neither cone reads a flop that the other netlist lacks.
+    # Endpoints whose function changed, and state elements added or removed. An endpoint of another structure
+    # stays only where simulation tells its value apart and both cones read the same leaves, so that a flop
+    # which one netlist lacks or which stands at another stage cannot hide behind an equal value.
     added_state = new_state - old_state - set(rename)
     removed_state = old_state - new_state - set(rename.values())
-    new_taint = {}
-    old_taint = {}
     changed = []
     matched = 0
+    refused = 0
     for point, net in sorted(new_points.items()):
         ident = signatures.of(new, new_memo, net)
         old_point = (rename.get(point[0], point[0]), point[1])
         if old_point in old_points:
-            if signatures.of(old, old_memo, old_points[old_point]) != ident:
+            old_net = old_points[old_point]
+            if signatures.of(old, old_memo, old_net) != ident:
                 value = new_simulation.of(net)
-                if telling(value) and value == old_simulation.of(old_points[old_point]) and \
-                        not tainted(new, new_taint, net, added_state) and \
-                        not tainted(old, old_taint, old_points[old_point], removed_state):
-                    matched += 1
-                else:
+                if not telling(value) or value != old_simulation.of(old_net):
                     changed.append(point)
+                elif supports.of(new, new_support, net) != supports.of(old, old_support, old_net):
+                    changed.append(point)
+                    refused += 1
+                else:
+                    matched += 1
         elif point[0] != "port":
             changed.append(point)
-    print("eco diff: %d endpoints of another structure kept by simulation" % matched)
+    print("eco diff: %d endpoints of another structure kept by simulation, %d with equal values refused for "
+          "other leaves" % (matched, refused))
     added = sorted(added_state)
     removed = sorted(removed_state)
     for name in added + removed:
@@ -454,16 +475,19 @@ def main():
             fail("state element %s is not a plain flop" % name)
     print("eco diff: %d endpoints changed, %d flops added, %d flops removed" % (len(changed), len(added), len(removed)))
 
-    # Reference for each function that simulation tells apart, where the structure differs
+    # Reference for each function that simulation tells apart, where the structure differs, by value and leaves
     by_value = {}
     for net, driver in old.drivers.items():
         value = old_simulation.values[old.resolve(net)]
-        if not telling(value) or value in by_value or tainted(old, old_taint, net, removed_state):
+        if not telling(value):
+            continue
+        key = (value, supports.of(old, old_support, net))
+        if key in by_value:
             continue
         if driver[0] == "port":
-            by_value[value] = "port:%s" % driver[1]
+            by_value[key] = "port:%s" % driver[1]
         elif not TIE.match(old.cells[driver[0]][0]):
-            by_value[value] = "pin:%s/%s" % driver
+            by_value[key] = "pin:%s/%s" % driver
 
     # Build each changed endpoint's cone from new cells, down to functions the database already has
     operations = []
@@ -475,6 +499,7 @@ def main():
         if net in realized:
             return realized[net]
         ident = signatures.of(new, new_memo, net)
+        value_key = (new_simulation.of(net), supports.of(new, new_support, net))
         driver = new.drivers.get(net)
         if driver is None:
             fail("net %s of the new netlist has no driver" % net)
@@ -482,9 +507,8 @@ def main():
             reference = "tie:%s" % new.cells[driver[0]][0]
         elif ident in existing:
             reference = existing[ident]
-        elif telling(new_simulation.of(net)) and new_simulation.of(net) in by_value and \
-                not tainted(new, new_taint, net, added_state):
-            reference = by_value[new_simulation.of(net)]
+        elif telling(value_key[0]) and value_key in by_value:
+            reference = by_value[value_key]
         elif driver[0] != "port" and driver[0] in added:
             reference = "pin:%s/Q" % driver[0]
         elif driver[0] == "port" or driver[0] not in new.cells:

@@ -37,7 +37,7 @@ proc escaped {name} {
   return [string map {/ \\/ [ \\[ ] \\]} $name]
 }
 
-# Note every net whose connections change, for the reroute and the dead-logic sweep
+# Note every net whose connections change, for the dead-logic sweep
 set touched {}
 proc touch {net} {
   if {$net ne "NULL"} {
@@ -78,7 +78,7 @@ proc port_net {name} {
   return $net
 }
 
-# Note the pins of every signal net, so that each net whose pins change is routed again
+# Note the pins of every signal net, so that each net whose pins change is repaired and routed again
 proc net_pins {net} {
   set ids {}
   foreach iterm [$net getITerms] {
@@ -91,6 +91,18 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     dict set start_pins [$net getName] [net_pins $net]
   }
+}
+
+# Signal nets that are new or whose pins differ from the start, whichever step changed them
+proc changed_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $::start_pins $name] && [dict get $::start_pins $name] eq [net_pins $net]} continue
+    lappend nets $net
+  }
+  return $nets
 }
 
 # Track the global routes of the nets that the patch changes, with the fill taken out
@@ -453,18 +465,10 @@ while {[llength $unclocked] > 0} {
   incr leaf_count
 }
 
-# Buffer the new and changed nets to the kit's fanout, slew and capacitance limits. The nets that the patch
-# left alone are held, so the repair works on changed nets only.
+# Note the released cells and their sizes
 set start_names {}
 foreach name $start_cells {
   dict set start_names $name 1
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
 }
 set start_masters {}
 foreach inst [$block getInsts] {
@@ -472,22 +476,38 @@ foreach inst [$block getInsts] {
     dict set start_masters [$inst getName] [$inst getMaster]
   }
 }
-estimate_parasitics -placement
-repair_design
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
 
-# Give back the size of every released cell that the repair changed; its buffers stay
-set restored 0
-dict for {name master} $start_masters {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getMaster] ne $master} {
-    $inst swapMaster $master
-    incr restored
+# Buffer the changed nets to the kit's fanout, slew and capacitance limits with every other net held, then
+# give back the size of every released cell that the repair changed. A released net that gains loads beyond
+# the fanout limit therefore gets new buffers, since its driver keeps its size.
+proc repair_changed_nets {} {
+  set changed {}
+  foreach net [changed_nets] {
+    dict set changed [$net getName] 1
   }
+  set held_nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $changed [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  estimate_parasitics -placement
+  repair_design
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  set restored 0
+  dict for {name master} $::start_masters {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL" && [$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr restored
+    }
+  }
+  puts "eco: repair of [dict size $changed] changed nets, $restored released cells given back their size"
 }
-puts "eco: $restored released cells given back their size after the repair"
+repair_changed_nets
 
 # Power the new cells
 global_connect
@@ -556,15 +576,16 @@ for {set round 1} {$round <= 2} {incr round} {
   report_stage_slack "eco function, repair round $round on placement estimates"
 }
 
+# Repair the changed nets once more. Taking out a string of rebuffer cells hands all their loads back to the
+# driver ahead of them, which in run rel12 left nets of 18 to 27 loads for sign-off.
+repair_changed_nets
+global_connect
+legalize_new
+
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_names [$inst getName]]} {
     lappend new_cells $inst
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ni {POWER GROUND}} {
-        touch [$iterm getNet]
-      }
-    }
   }
 }
 puts "eco: [llength $new_cells] new cells after the repairs"
@@ -580,22 +601,68 @@ puts [format "eco: new cells legalized, the farthest %.1f um from its start" [ex
 # Route the changed nets only, on incremental global routes. A net counts as changed when its pins differ
 # from the start: the repair's buffers and the strings it took out again leave nets whose pins changed that
 # no step of this stage touched by name, and their old wires stopped global routing (GRT-0703).
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} continue
+set rerouted [changed_nets]
+foreach net $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_function.rpt -allow_congestion
+
+# Find the changed nets that are still without a global route
+proc nets_without_guides {nets} {
+  set missing {}
+  foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      lappend missing $net
+    }
+  }
+  return $missing
+}
+
+# Route those nets in a second incremental pass, with their new cells set 20 um aside before it starts and put
+# back once it runs. The router takes a net that a removed buffer merged into another as routed, and reroutes
+# only nets whose pins moved, so in run rel12 five such nets stayed unrouted.
+set missing [nets_without_guides $rerouted]
+puts "eco: [llength $missing] changed nets without a global route after the first pass"
+if {[llength $missing] > 0} {
+  set aside {}
+  foreach net $missing {
+    set found 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $start_names [$inst getName]]} {
+        dict set aside [$inst getName] [$inst getLocation]
+        set found 1
+      }
+    }
+    if {!$found} {
+      error "eco: net [$net getName] has no global route and no new cell"
+    }
+  }
+  set center [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  dict for {name place} $aside {
+    lassign $place x y
+    set step [expr {$x < $center ? 20 * $dbu : -20 * $dbu}]
+    [$block findInst $name] setLocation [expr {$x + $step}] $y
+  }
+  global_route -start_incremental
+  dict for {name place} $aside {
+    [$block findInst $name] setLocation {*}$place
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_function.rpt -allow_congestion
+  set missing [nets_without_guides $rerouted]
+  if {[llength $missing] > 0} {
+    error "eco: [llength $missing] changed nets still without a global route: [lmap net [lrange $missing 0 9] {$net getName}]"
+  }
+}
+
+# Route in detail with the fill back in place
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $reports/function_drc.rpt -droute_end_iter 64 -verbose 1
-puts "eco: $rerouted nets rerouted"
+puts "eco: [llength $rerouted] nets rerouted"
 
 # Repair antennas on the new routes as the timing ECO does
 set round 0
@@ -615,6 +682,7 @@ if {[file exists $reports/function_drc.rpt]} {
   set drc_count [llength [regexp -all -inline {violation type} [exec cat $reports/function_drc.rpt]]]
 }
 puts "eco: $drc_count routing rule violations"
+
 report_stage_slack "eco function, new nets unextracted"
 
 write_db $out/10_function.odb

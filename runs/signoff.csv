@@ -39,17 +39,18 @@ jaluit_eq-eco,bench_sustained_from_ns,19085.4
 jaluit_eq-eco,bench_sustained_to_ns,43686.5
 jaluit_eq-eco,bench_symbols_per_cycle,2
 jaluit_eq-eco,bench_workload_error1_db,-26.5
-jaluit_eq-eco,cell_area_um2,566149
+jaluit_eq-eco,cell_area_um2,565813
 jaluit_eq-eco,core_area_um2,3.1979e+06
 jaluit_eq-eco,die_area_um2,3.1979e+06
 jaluit_eq-eco,excepted_endpoints,0
 jaluit_eq-eco,exceptions,1
-jaluit_eq-eco,hold_slack_ns,0.055409
+jaluit_eq-eco,hold_slack_ns,0.102557
 jaluit_eq-eco,period_ns,7.272
-jaluit_eq-eco,setup_slack_ns,-1.8677
+jaluit_eq-eco,power_mw,249.582
+jaluit_eq-eco,setup_slack_ns,-1.13804
 jaluit_eq-eco,synth_cells,33208
 jaluit_eq-eco,timed_endpoints,15463
-jaluit_eq-eco,wire_length_um,2.11505e+06
+jaluit_eq-eco,wire_length_um,2.10437e+06
 jaluit_eq-fallback,bench_acquire32_error1_db,-25.6
 jaluit_eq-fallback,bench_acquire64_error1_db,-31.1
 jaluit_eq-fallback,bench_bubbles_packets_error1_db,-30.1

@@ -38,6 +38,7 @@ check eco_function signoff_partial build/ci/eco_function.out \
   signoff run signoff/jaluit_eq_eco.toml --only lock,design,bench,coverage,mutants -j "${CI_JOBS:-6}" --out build/ci/signoff_eco_function
 check loop_count python3 scripts/loop_count.py
 check eco_loop_count python3 scripts/loop_count.py --design build/jaluit_eq_eco/src/design.json
+check eco_diff_seed python3 tests/eco_diff_seed.py
 check slice_place make place-slice THREADS=8
 check slice_floorplan make check-slice THREADS=8
 check slice_scan_shift make scan-sim-slice
