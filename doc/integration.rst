@@ -9,10 +9,10 @@ This guide gives what the chip must provide at the block's boundary and which
 views you receive.
 
 Release 1.2 (doc/release.rst) is built from the fallback layout of run
-rel12: the top built again with the pilot phase error of both lanes, in
+rel13: the top built again with the pilot phase error of both lanes, in
 release 1.1's outline, with release 1.1's pins, slice placement and grid.
 The scan chains, the top abstract and the sign-off status below are release
-1.2's (run rel12). The other figures of this guide come from the release run
+1.2's (run rel13, whose databases equal run rel12's byte for byte). The other figures of this guide come from the release run
 of release 1.1, run rel11 (commit a00e8fc), and the release page gives the
 release 1.2 figures beside them. The functional behaviour of the ports is in
 the Jaluit-EQ interface.
@@ -547,9 +547,9 @@ output at 20 fF, and it takes the worst bit of each port group as well as the
 largest difference of any bit. It fails on a difference over 2% of the period
 (0.145 ns) that has no known cause, and on a file that is missing or that it
 cannot read. The table ``runs/top_liberty_correlation.txt`` comes from the
-fallback database of release 1.2 (run rel12; a build of the same scripts in
-a copy of rel11's folder gave the same database, byte for byte), and the
-table below summarises it.
+fallback database of release 1.2 (run rel13; runs rel12 and a build of the
+same scripts in a copy of rel11's folder gave the same database, byte for
+byte), and the table below summarises it.
 
 .. list-table::
    :header-rows: 1
@@ -598,13 +598,15 @@ limit, and their hold pessimistic by about the same amount.
 Sign-off status
 ---------------
 
-In the release run of release 1.2 (run rel12) the slice ends SIGNOFF PASS
-with 29 checks passed, setup +0.083 ns at slow and hold +0.068 ns at fast,
-and the top's fallback layout with 30 passed, ``levels`` included, setup
-+0.104 ns and hold +0.108 ns. DRC, LVS, antennas, IR drop and every
+In the release run of release 1.2 (run rel13, one ``make signoff``) the
+slice ends SIGNOFF PASS with 29 checks passed, setup +0.083 ns at slow and
+hold +0.068 ns at fast, and the top's fallback layout with 31 passed,
+``levels`` and ``frozen`` included, setup +0.104 ns and hold +0.108 ns.
+``frozen`` shows the top's pins, their order on each edge and the outline
+unchanged from release 1.1. DRC, LVS, antennas, IR drop and every
 electrical and clock item pass at both levels. The project's own checks pass
 on the same databases: flat timing with every slice port within its budget,
 scan shift through all 20 chains, the four-state runs of both levels and
 ``make targets``. The functional ECO of the same change on release 1.1's
-layout is not signed off and is not delivered; signoff/pending lists its
-misses. The release bars are given in Jaluit-EQ releases.
+layout is not signed off and is not delivered; it misses setup by
+1.138 ns (signoff/pending). The release bars are given in Jaluit-EQ releases.

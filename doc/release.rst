@@ -16,18 +16,21 @@ release 1.1, which is not signed off, and then as the fallback, the top built
 again from synthesis of the same RTL with the released outline, pins, slice
 placement and grid. Release 1.2 is made from the fallback.
 
-Release 1.2 is signed off from its fallback layout. In run rel12 the slice
-(release 1.1's, rebuilt byte for byte) and the fallback's top end SIGNOFF
-PASS, and the project's own checks pass on the same databases: flat timing
-with every slice port of every instance within its budget, scan shift through
-all 20 chains, the four-state runs of both levels and ``make targets``.
-``make release-sums`` shows the slice's database, GDS, LEF and Liberty and
-the released top equal to release 1.1's. The functional ECO of the same run
-is not signed off (Open items). ``signoff run --release`` passes on the slice (30 checks) and on the
-fallback's top (31 checks, ``levels`` and ``record`` included).
+Release 1.2 is signed off from its fallback layout. Run rel13 is one
+``make -j2 signoff THREADS=8`` from a clean checkout of commit b6e3960 into
+an empty build folder. The slice (release 1.1's, rebuilt byte for byte) and
+the fallback's top end SIGNOFF PASS, the top with the ``frozen`` check
+keeping the released pins, pin order and outline, and the project's own
+checks pass on the same databases: flat timing with every slice port of
+every instance within its budget, scan shift through all 20 chains, the
+four-state runs of both levels and ``make targets``. ``make release-sums``
+shows the slice's database, GDS, LEF and Liberty and the released top equal
+to release 1.1's. ``signoff run --release`` passes on the slice (30 checks)
+and on the fallback's top (32 checks, ``frozen``, ``levels`` and ``record``
+included). The functional ECO is not signed off (Open items).
 
-Commits and run
-~~~~~~~~~~~~~~~
+Commits and runs
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -36,111 +39,97 @@ Commits and run
      - Commit
    * - Patches of release 1.2 (``eco/01_pilot_phase_rtl.patch``, ``eco/02_pilot_phase_tests.patch``)
      - ed55610
-   * - ECO stages as run (function stage rerouting every net with changed pins)
-     - ece5679
-   * - Checkout at the end of run rel12 (fallback target, release sums)
-     - 39b6175
+   * - ``make signoff`` signing the fallback, with ``frozen`` (run rel13)
+     - b6e3960
 
-Run rel12 is ``make -j2 signoff THREADS=8`` into an empty build folder from a
-clean checkout of commit 0721493; the checkout moved to ed55610 during the
-base top's timing ECO, and to ece5679 and 39b6175 before the ECO's function
-stage ran again, with no change in any file that the slice or the base top
-reads. In the same folder ``make final-fallback``, then ``signoff run
---release --record`` on the fallback and on the slice, ``make release-sums``,
-``make flat-timing``, the netlist simulations and ``make targets`` on the
-fallback, and ``make handoff`` from the fallback's database.
+In rel13, ``make signoff`` was followed in the same folder by ``make handoff
+CORRELATION_RUN=rel13`` and by ``signoff run --release`` on both levels,
+each with a folder of its own. Run rel12, from a checkout that moved between
+0721493 and 39b6175 during the run, gave the same final databases byte for
+byte (runs/README.rst, Release 1.2).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure (run rel13)
      - ``tap_slice``
      - ``jaluit_eq``, fallback
-     - ``jaluit_eq``, ECO
    * - Verdict
      - SIGNOFF PASS (29)
-     - SIGNOFF PASS (30)
-     - SIGNOFF FAIL (20 passed)
+     - SIGNOFF PASS (31)
    * - Setup WNS, slow corner, mission mode
      - +0.083 ns
      - +0.104 ns (15,463 endpoints)
-     - -1.868 ns (58 endpoints miss)
    * - Hold WNS, fast corner
      - +0.068 ns
      - +0.108 ns
-     - +0.055 ns
    * - Port skew, slow corner
      - 0.409 ns of 0.5
      - at most 0.332 ns of 0.5
-     -
    * - Static IR drop, worst rail
      - 0.38%
      - 0.17% (2.06 mV), 0.55% with a slice
-     - not run (workload fails)
    * - Power, typical corner, ``workload``
      - 46.9 mW
      - 247.8 mW, slices included
-     - not run
    * - Cell area
      - 265,247 um2
      - 563,244 um2, slices not included (release 1.1: 546,632)
-     -
    * - Registers of the top
      -
      - 2,874 (release 1.1: 2,806)
-     - 2,874
    * - Die
      - 1240 x 480 um
      - 2510.4 x 1273.86 um, as release 1.1
-     - as release 1.1
+   * - ``frozen`` against release 1.1's top
+     -
+     - pins, pin order and outline unchanged; cells_added 6,729, cells_removed 5,357, cells_resized 25,987, cells_moved 34,523, nets_rerouted 44,382
    * - Flat timing, top with its four slices
      -
      - setup +0.104 ns at slow, hold +0.108 ns at fast, every slice port within its budget
-     - not met
    * - Pilot phase, ``pilot_phase`` run (64APSK, 20 dB)
      -
      - 4.26 degrees RMS, limit 4.80 (release 1.1: 5.85)
-     - as the fallback in RTL; the netlist mismatches
 
 Release runs of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` on the slice and on the fallback's top in run
-rel12, each with a folder of its own, after the recorded sign-off of the
-fallback. Both pass.
+rel13, each with a folder of its own, after the recorded sign-off of both.
+Both pass.
 
 ``tap_slice``::
 
-    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
     PASS  design       14 of 14 items passed, 1 s
     PASS  size         2 of 2 items passed, 3 s
-    PASS  structure    6 of 6 items passed, 7 s
-    PASS  placement    3 of 3 items passed, 27 s
-    PASS  crossings    4 of 4 items passed, 30 s
-    PASS  grid         7 of 7 items passed, 36 s
-    PASS  antenna      1 of 1 items passed, 64 s
-    PASS  parasitics   3 of 3 items passed, 91 s
-    PASS  corners      12 of 12 items passed, 91 s
-    PASS  electrical   19 of 19 items passed, 91 s
-    PASS  slack        30 of 30 items passed, 91 s
-    PASS  routing      6 of 6 items passed, 110 s
-    PASS  coverage     3 of 3 items passed, 110 s
-    PASS  clocks       10 of 10 items passed, 125 s
-    PASS  exceptions   3 of 3 items passed, 125 s
-    PASS  constrained  19 of 19 items passed, 125 s
-    PASS  sdc          20 of 20 items passed, 125 s
-    PASS  bench        15 of 15 items passed, 126 s
-    PASS  lvs          10 of 10 items passed, 134 s
-    PASS  equiv        6 of 6 items passed, 153 s
-    PASS  macros       7 of 7 items passed, 153 s
-    PASS  power        3 of 3 items passed, 167 s
-    PASS  gatesim      24 of 24 items passed, 184 s
-    PASS  ir           2 of 2 items passed, 201 s
-    PASS  drc          3 of 3 items passed, 201 s
-    PASS  mutants      2 of 2 items passed, 209 s
-    PASS  rtl          7 of 7 items passed, 302 s
+    PASS  structure    6 of 6 items passed, 9 s
+    PASS  equiv        6 of 6 items passed, 34 s
+    PASS  crossings    4 of 4 items passed, 37 s
+    PASS  placement    3 of 3 items passed, 71 s
+    PASS  coverage     3 of 3 items passed, 108 s
+    PASS  bench        15 of 15 items passed, 109 s
+    PASS  grid         7 of 7 items passed, 114 s
+    PASS  parasitics   3 of 3 items passed, 120 s
+    PASS  corners      12 of 12 items passed, 121 s
+    PASS  electrical   19 of 19 items passed, 121 s
+    PASS  slack        30 of 30 items passed, 121 s
+    PASS  antenna      1 of 1 items passed, 154 s
+    PASS  macros       7 of 7 items passed, 155 s
+    PASS  lvs          10 of 10 items passed, 179 s
+    PASS  power        3 of 3 items passed, 186 s
+    PASS  exceptions   3 of 3 items passed, 191 s
+    PASS  clocks       10 of 10 items passed, 191 s
+    PASS  constrained  19 of 19 items passed, 191 s
+    PASS  sdc          20 of 20 items passed, 191 s
+    PASS  routing      6 of 6 items passed, 209 s
+    PASS  gatesim      24 of 24 items passed, 231 s
+    PASS  drc          3 of 3 items passed, 245 s
+    PASS  ir           2 of 2 items passed, 246 s
+    PASS  mutants      2 of 2 items passed, 256 s
+    PASS  rtl          7 of 7 items passed, 350 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        1 of 1 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -150,50 +139,51 @@ fallback. Both pass.
 ``jaluit_eq``, fallback (``signoff/jaluit_eq_fallback.toml``)::
 
     PASS  lock         1 of 1 items passed, 0 s
-    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  design       14 of 14 items passed, 1 s
-    PASS  size         2 of 2 items passed, 7 s
-    PASS  bench        15 of 15 items passed, 15 s
-    PASS  antenna      1 of 1 items passed, 36 s
-    PASS  grid         7 of 7 items passed, 36 s
-    PASS  placement    3 of 3 items passed, 45 s
-    PASS  structure    6 of 6 items passed, 49 s
-    PASS  crossings    4 of 4 items passed, 65 s
-    PASS  macros       7 of 7 items passed, 69 s
-    PASS  equiv        6 of 6 items passed, 69 s
-    PASS  parasitics   3 of 3 items passed, 77 s
-    PASS  electrical   19 of 19 items passed, 78 s
-    PASS  slack        30 of 30 items passed, 79 s
-    PASS  corners      12 of 12 items passed, 80 s
-    PASS  exceptions   3 of 3 items passed, 120 s
-    PASS  constrained  19 of 19 items passed, 122 s
-    PASS  clocks       10 of 10 items passed, 122 s
-    PASS  sdc          20 of 20 items passed, 124 s
-    PASS  coverage     3 of 3 items passed, 127 s
-    PASS  routing      6 of 6 items passed, 217 s
-    PASS  power        3 of 3 items passed, 238 s
-    PASS  gatesim      24 of 24 items passed, 362 s
-    PASS  lvs          10 of 10 items passed, 372 s
-    PASS  rtl          7 of 7 items passed, 395 s
-    PASS  drc          3 of 3 items passed, 396 s
-    PASS  mutants      2 of 2 items passed, 424 s
-    PASS  ir           2 of 2 items passed, 431 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  bench        15 of 15 items passed, 17 s
+    PASS  placement    3 of 3 items passed, 32 s
+    PASS  antenna      1 of 1 items passed, 49 s
+    PASS  parasitics   3 of 3 items passed, 66 s
+    PASS  structure    6 of 6 items passed, 67 s
+    PASS  electrical   19 of 19 items passed, 71 s
+    PASS  slack        30 of 30 items passed, 71 s
+    PASS  corners      12 of 12 items passed, 71 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  equiv        6 of 6 items passed, 89 s
+    PASS  crossings    4 of 4 items passed, 92 s
+    PASS  macros       7 of 7 items passed, 98 s
+    PASS  coverage     3 of 3 items passed, 99 s
+    PASS  clocks       10 of 10 items passed, 110 s
+    PASS  exceptions   3 of 3 items passed, 110 s
+    PASS  constrained  19 of 19 items passed, 110 s
+    PASS  sdc          20 of 20 items passed, 117 s
+    PASS  frozen       3 of 3 items passed, 148 s
+    PASS  gatesim      24 of 24 items passed, 179 s
+    PASS  power        3 of 3 items passed, 217 s
+    PASS  routing      6 of 6 items passed, 235 s
+    PASS  ir           2 of 2 items passed, 304 s
+    PASS  mutants      2 of 2 items passed, 311 s
+    PASS  lvs          10 of 10 items passed, 360 s
+    PASS  drc          3 of 3 items passed, 374 s
+    PASS  rtl          7 of 7 items passed, 399 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       28 of 28 items passed, 0 s
-    SIGNOFF PASS jaluit_eq-fallback: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS jaluit_eq-fallback: 32 passed; not applicable: rebuilt, faults
 
 Hand-off views of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff RELEASE_TOP_DIR=build/jaluit_eq_fallback`` in run rel12 wrote
-26 views into ``build/handoff`` and its check passed (four slices and eight
-SRAMs in the top's GDS, a layer on every pin of both LEFs, the cell in each
-Liberty view). Against release 1.1, the top's LEF, three Liberty views and
-two budget files are new. The slice's LEF and Liberty are release 1.1's, byte
-for byte. The sums are the SHA256SUMS file of the hand-off.
+``make handoff CORRELATION_RUN=rel13`` wrote 26 views into ``build/handoff``
+and its check passed (four slices and eight SRAMs in the top's GDS, a layer
+on every pin of both LEFs, the cell in each Liberty view). Against release
+1.1, the top's LEF, three Liberty views and two budget files are new. The
+slice's LEF and Liberty are release 1.1's, byte for byte. The sums are the
+SHA256SUMS file of the hand-off. The GDS and SPEF files differ from rel12's
+only in their dates.
 
 .. list-table::
    :header-rows: 1
@@ -201,25 +191,25 @@ for byte. The sums are the SHA256SUMS file of the hand-off.
    * - View
      - SHA-256
    * - ``jaluit_eq.gds``
-     - 90dcf5c0c08688afd38859bc93e2be7f65b3597f2320780fa1f0f18cb4245688
+     - 551c7b04ce170ef5ae092535a5e73d06bac3da35420e9b7ce8185fbace02959f
    * - ``jaluit_eq.v``
      - fa6e1b81970b0f5e71d32091745e6cf3a4ed6f32d65f257cbd9160e0dddeed01
    * - ``jaluit_eq_pg.v``
      - c4b7f720989d57bee23aecb7e49174832c8adc259bd361d7f44a0465a83f283e
    * - ``jaluit_eq_slow.spef``
-     - e8caa5b20b96cf3180e445aee89dc73df15146b1f8b28ccbc47d7c5c151399fd
+     - 6719d4a58a4a5f6f8b82a172449741ce74f7c5d4067e7ce607b376b3f071dee4
    * - ``jaluit_eq_fast.spef``
-     - 2be101a53dc51167d2b54e69239a9b0cb88d5125c8c7eb818b67b5d6140d229d
+     - 5c5893c3a29dc873b77e416397251aa6852013d83b52eeed8e76d014ddd056c4
    * - ``tap_slice.gds``
-     - 22a7f7c4495c72a2f84d2923284f2ae37a504bd0199345c0d44eb745b2649c4b
+     - 38749a3fc9327eccbe0af5e7562cdbaa467a4ef436edafe2ad892e486b85f9db
    * - ``tap_slice.v``
      - 11bc75c50b8bbe05937cb77e786454a269e0462f4198b971cd379bb388f90131
    * - ``tap_slice_pg.v``
      - cc3cce05ff06d1f1108099ac2fbf9740864c4a2aafdd570a5157336eabf24e0e
    * - ``tap_slice_slow.spef``
-     - 954442b7aa1dd5f60246a3cbef4661cf9ff6ab4c7884a93316611deb2ce13008
+     - 2a7fa618a123f05c38407a4308f476bbde2da813154a4ab42cdcecf90f6f4374
    * - ``tap_slice_fast.spef``
-     - 821b202dca6c67aaeaf3bc0985328b899e462ff8906b975954a4ac733bfbd5b2
+     - 103a52260378394783d459e25be7f64b7a9e4e0498a7961517b0993e3b254ee7
    * - ``tap_slice.lef``
      - be6cc0570e4022fd4acf932bf14f329389358adea2e5641a1b3db331375e1456
    * - ``tap_slice_slow.lib``
@@ -256,14 +246,14 @@ for byte. The sums are the SHA256SUMS file of the hand-off.
 Open items
 ~~~~~~~~~~
 
-The functional ECO (``signoff/jaluit_eq_eco.toml``) ends SIGNOFF FAIL in run
-rel12, and signoff/pending lists each of its misses: setup -1.868 ns on the
-pilot vectoring's stage 5, one register whose cone the netlist diff kept
-(``equiv``, and with it ``rtl``, ``gatesim``, ``power`` and ``ir``), five
-open nets (``routing``, ``lvs``, ``parasitics``), three fanout misses on
-released drivers and 72 removed cells outside the frozen exceptions. ``make
-signoff`` runs the ECO, not the fallback, so it does not end in SIGNOFF PASS
-at the top.
+The functional ECO (``make signoff-eco``, ``signoff/jaluit_eq_eco.toml``)
+is not signed off. In run ecofix8 it passes every check but ``slack``:
+setup -1.138 ns at slow in the pilot angle unit, where the new cells
+sit in the free sites of the released spine, far from their logic
+(doc/eco.rst, Why the ECO does not fit the spine). signoff/pending gives the
+miss with its cause and the attempts made, and release 1.2 is made from the
+fallback. The fallback keeps the released pins, pin order and outline, but
+not the placement or the clock tree of the top's own cells.
 
 Release 1.1
 -----------

@@ -11,10 +11,11 @@ and the top (`jaluit_eq`) that sums, derotates, slices and forms the error.
 
 ![Routed top level](runs/jaluit_eq_routed.png)
 
-The picture is the top's GDS of release 1.2 from run `rel12`, the fallback
-layout (runs/README.rst, Release 1.2): the four slices in two rows with
-their stacked SRAMs (yellow), the top's own logic in the spine between them,
-and the south-edge feed climbing the lower channel on Metal4. The slice's own
+The picture is the top's GDS of release 1.2, the fallback layout
+(runs/README.rst, Release 1.2), from run `rel12`, whose databases run
+`rel13` rebuilt byte for byte: the four slices in two rows with their
+stacked SRAMs (yellow), the top's own logic in the spine between them, and
+the south-edge feed climbing the lower channel on Metal4. The slice's own
 picture (runs/tap_slice_routed.png) comes from the same run.
 
 **Status: release 1.2 is signed off from its fallback layout; its functional
@@ -25,31 +26,34 @@ RMS at 20 dB for 32APSK and 64APSK, against 11.70 and 15.70) and gives
 4.26 degrees RMS on the bench's pilot phase run, whose limit of 4.80 degrees
 release 1.1 fails (5.85).
 
-Run `rel12` is `make -j2 signoff THREADS=8` into an empty build folder (its
-checkout moved from commit 0721493 to 39b6175 during the run, with no change
-to what the slice and the released top read; runs/README.rst, Release 1.2).
-It rebuilt the slice and the top of release 1.1 byte for byte (GDS but for
-its dates, `make release-sums`); the slice ends SIGNOFF PASS (29 passed).
-The functional ECO on the released top (`signoff/jaluit_eq_eco.toml`, with
-the `frozen` check) ends SIGNOFF FAIL: setup -1.868 ns on the new pilot
-vectoring, a register that the netlist diff took for unchanged, five open
-nets, three fanout misses and 72 removed cells outside the frozen exceptions
-(signoff/pending). The fallback, the top built again from synthesis of the
-same RTL with the released outline, pins and slice placement
-(`make final-fallback`, doc/eco.rst), ends SIGNOFF PASS (30 passed) in the same build
-folder: setup +0.104 ns, hold +0.108 ns. `signoff run --release`
-passes on the slice and on the fallback (30 and 31 checks), and release 1.2
-(doc/release.rst) is made from the fallback's database with `make handoff`,
-whose check and correlation pass. Release 1.1 stays as released
-(doc/release.rst, Release 1.1).
+Run `rel13` is one `make -j2 signoff THREADS=8` from a clean checkout of
+commit b6e3960 into an empty build folder (runs/README.rst, Release 1.2).
+It rebuilt the slice and the released top of release 1.1 byte for byte (GDS
+but for its dates, `make release-sums`) and built the top of release 1.2 as
+the fallback: the top built again from synthesis of the new RTL with the
+released outline, pins and slice placement (`make final-fallback`,
+doc/eco.rst). The slice ends SIGNOFF PASS (29 passed) and the top SIGNOFF
+PASS (31 passed), with the `frozen` check keeping the released pins, pin
+order and outline; setup +0.104 ns and hold +0.108 ns at the top. The own
+checks pass on the same databases, `make handoff` and its correlation pass,
+and `signoff run --release` passes on both levels (30 and 32 checks).
+Release 1.2 (doc/release.rst) is made from these databases.
+
+The functional ECO on the released top (`make signoff-eco`,
+`signoff/jaluit_eq_eco.toml`) keeps every released cell in place and size
+but misses setup, because the new cells find free sites only far from their
+logic in a spine at 71% (doc/eco.rst, Why the ECO does not fit the spine;
+signoff/pending). Release 1.1 stays as released (doc/release.rst,
+Release 1.1).
 
 ## Targets and results
 
-Every figure comes from run `rel12` (release 1.2, the fallback layout of the
-top and the slice of release 1.1): sign-off of each level by `signoff run`,
-then `make flat-timing`, the netlist simulations and `make targets` on the
-same databases (runs/README.rst, Release 1.2). The functional ECO of the same
-run is not signed off (Open items).
+Every figure comes from run `rel13` at commit b6e3960 (release 1.2, the
+fallback layout of the top and the slice of release 1.1): `make signoff`,
+which runs `signoff run` on each level, then `make flat-timing`, the netlist
+simulations and `make targets` on the same databases (runs/README.rst,
+Release 1.2). Run `rel12` gave the same databases and figures. The
+functional ECO is not signed off (Open items).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -111,8 +115,9 @@ patched sources (`signoff run --only lock,design,bench,coverage,mutants` on
 `make eco-source`, `signoff/jaluit_eq_eco.toml`), the loop count of both,
 the slice flow through placement with its floorplan check and scan shift
 simulation, the netlist simulations' scan flop against the kit's
-(`make netsim-cells`), `signoff run --early` on the placed slice and on the
-synthesized top, and the slice abstract that the top reads.
+(`make netsim-cells`), the ECO netlist diff on a seeded pair of netlists
+(`tests/eco_diff_seed.py`), `signoff run --early` on the placed slice and on
+the synthesized top, and the slice abstract that the top reads.
 
 The whole design, from a clean checkout to GDS, the sign-off runs of both
 levels and the project's own checks:
@@ -156,28 +161,19 @@ own commit, `git checkout a00e8fc && make -j2 signoff`.
 
 ## Open items
 
-The functional ECO of release 1.2 is not signed off; signoff/pending lists
-each of its misses in run rel12 with its cause and the attempts made:
-
-- Setup -1.868 ns at slow on stage 5 of the pilot vectoring. The 1,216 new
-  cells could only take the free sites among the locked released cells of a
-  spine at 69%, up to 298 um from their first place, and only new cells may
-  be sized. Four attempts went from -12.3 ns to -1.87 ns (runs/README.rst,
-  ECO trials).
-- `equiv`, `rtl`, `gatesim`, `power` and `ir`: one register
-  (`u_loop.u_error.automatic_state[0]`) keeps a released cone that the
-  netlist diff took for unchanged by its random patterns, because synthesis
-  named the loop's `valid` flops afresh.
-- `routing`, `lvs`, `parasitics`: five nets of new cells open after the
-  function stage's incremental route.
-- `electrical`: three released drivers over the fanout of 8, which the ECO
-  may neither size nor repair.
-- `frozen`: 72 removed cells outside the exceptions, which had been written
-  from an earlier patch; the list was written again from rel12 and not run
-  since.
-- `make signoff` therefore does not end in SIGNOFF PASS at the top, and its
-  own checks on the ECO's database (flat timing, targets) fail with it. The
-  release is made from the fallback, which `make signoff` does not build.
+The functional ECO of release 1.2 (`make signoff-eco`) is not signed off.
+In run ecofix8 it keeps every released cell in place and size and passes
+`frozen` (pins, pin order, outline and placement), `equiv`, `rtl`,
+`routing`, `lvs`, `electrical` and the rest, but misses setup by -1.138
+ns at slow in the pilot angle unit (signoff/pending). The new cells find
+free sites only far from their logic in a spine whose released cells cover
+71% of its sites (doc/eco.rst, Why the ECO does not fit the spine, with
+runs/jaluit_eq_eco_placement.png and runs/jaluit_eq_eco_density.png). The
+attempts went from -12.3 ns to -1.138 ns, and two more starting places
+made it worse or could not be legalized (runs/README.rst, ECO trials).
+Release 1.2 is therefore the fallback, which keeps the released pins, pin
+order and outline but not the placement and clock tree of the top's own
+cells.
 
 Weaknesses that remain:
 
@@ -191,8 +187,8 @@ Weaknesses that remain:
 - One mutant survives in each level's draw (doc/verification.rst), and
   neither can change an output.
 - The netlist diff of the ECO matches nets by random patterns where their
-  structure differs; only sign-off's `equiv` proves the result, and a seeded
-  difference on one minterm was not tried (doc/design_review.rst, R4).
+  structure differs, only between nets that read the same leaves; only
+  sign-off's `equiv` proves the result (doc/design_review.rst, R4).
 - The top's Liberty counts the slice view's own driver on `scan_en` again,
   0.147 ns pessimistic at slow against flat timing, within the correlation's
   accepted cause (doc/integration.rst, Top abstract).
