@@ -42,7 +42,12 @@ Commits and runs
    * - ``make signoff`` signing the fallback, with ``frozen`` (run rel13)
      - b6e3960
 
-In rel13, ``make signoff`` was followed in the same folder by ``make handoff
+The later commits change nothing that ``make signoff`` builds from or that
+the sign-off of the slice and of the fallback reads: they add
+``make eco-evidence``, mend the ECO's own stages, drop the ECO's mended rows
+from signoff/pending, record the ECO's figures in runs/signoff.csv and add
+``tests/eco_diff_seed.py`` to ``make ci``. In rel13, ``make signoff`` was
+followed in the same folder by ``make handoff
 CORRELATION_RUN=rel13`` and by ``signoff run --release`` on both levels,
 each with a folder of its own. Run rel12, from a checkout that moved between
 0721493 and 39b6175 during the run, gave the same final databases byte for
