@@ -41,7 +41,8 @@ Release 1.2 (doc/release.rst) is made from these databases.
 
 The functional ECO on the released top (`make signoff-eco`,
 `signoff/jaluit_eq_eco.toml`) keeps every released cell in place and size
-but misses setup, because the new cells find free sites only far from their
+and passes every other check, but misses setup by 1.138 ns (run ecofix8),
+because the new cells find free sites only far from their
 logic in a spine at 71% (doc/eco.rst, Why the ECO does not fit the spine;
 signoff/pending). Release 1.1 stays as released (doc/release.rst,
 Release 1.1).
