@@ -6,7 +6,9 @@ SLICE_WIDTH ?= 1240
 # Slice height fixed at the RTL freeze (54% of the frozen netlist's cells gave 470 um, rounded up)
 SLICE_HEIGHT ?= 480
 SPINE_UTILIZATION ?= 0.58
-SPINE_HEIGHT ?=
+# Spine height of the released outline. Utilization gave 313.86 um at the freeze, which rounds up to a die of
+# 1277.64 um in floating point; 313.85 gives the released 1273.86 um after rounding up to whole rows.
+SPINE_HEIGHT ?= 313.85
 CHANNEL_WIDTH ?= 30
 SLICE_DENSITY ?= 0.62
 TOP_DENSITY ?= 0.62
@@ -218,115 +220,31 @@ final-top: $(TOP_DIR)/final.odb
 check-top: $(TOP_DIR)/7_place.odb
 	$(call ENV,jaluit_eq) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
-# Release 1.2, a functional ECO on the released top. The patches in eco/ go onto a copy of the sources, whose
-# synthesized netlist is compared with the released one; the difference goes into the released database, and
-# the timing ECO stage runs on it with the released cells held in place and size.
-ECO_DIR ?= build/jaluit_eq_eco
-# The ECO is not signed off (signoff/pending): release 1.2 is the fallback below, and the own checks read it
-RELEASE_TOP_DIR ?= $(FALLBACK_DIR)
-RELEASE_TOP_SIGNOFF ?= jaluit_eq-fallback
-RELEASE_DESIGN ?= $(ECO_SOURCE)/design.json
-ECO_SOURCE = $(ECO_DIR)/src
-ECO_START ?= $(TOP_DIR)/final.odb
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIED = rtl model tests tb design.json
-ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f | LC_ALL=C sort)
-ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLOW_LIBS_jaluit_eq)
-ECO_ENV = $(call ENV,jaluit_eq) OUT_DIR=$(ECO_DIR)
-STAMP_PATHS += -e 's|  $(ECO_DIR)/|  build/jaluit_eq_eco/|'
+# The own checks and the hand-off read the top built here
+RELEASE_TOP_DIR ?= $(TOP_DIR)
+RELEASE_TOP_SIGNOFF ?= jaluit_eq
+RELEASE_DESIGN ?= design.json
 
-# Content stamp and product of one ECO stage: name, input files, scripts, product; the recipe is eco_<name>
-define eco_stage
-$(ECO_DIR)/$(1).sum: $(2) FORCE
-	@mkdir -p $(ECO_DIR)/reports
-	@sha256sum $(2) $(3) | $(STAMP_PATHS) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: eco $(1) inputs changed"; fi
-$(4): $(ECO_DIR)/$(1).sum
-	$$(eco_$(1))
-endef
-
-eco_source = @echo "eco: $(words $(ECO_PATCHES)) patches onto a copy of the sources in $(ECO_SOURCE)" && \
-  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r $(ECO_COPIED) $(ECO_SOURCE)/ && \
-  for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done && \
-  { python3 $(ECO_SOURCE)/tests/gen_cases.py > $(ECO_DIR)/gen_cases.log 2>&1 || { tail -n 20 $(ECO_DIR)/gen_cases.log; exit 1; }; } && \
-  python3 eco/design_json.py $(ECO_SOURCE) > $(ECO_DIR)/design.json && mv $(ECO_DIR)/design.json $(ECO_SOURCE)/design.json
-eco_synth = @echo "synth: jaluit_eq from $(ECO_SOURCE)" && \
-  $(ECO_ENV) RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
-  $(YOSYS) -q -l $(ECO_DIR)/synth.log -c flow/synth.tcl >/dev/null && \
-  $(ECO_ENV) $(OPENROAD) -exit -no_init flow/netlist.tcl > $(ECO_DIR)/netlist.log 2>&1 || \
-  { tail -n 20 $(ECO_DIR)/synth.log $(ECO_DIR)/netlist.log; exit 1; }
-eco_diff = @ECO_OLD_NETLIST=$(TOP_DIR)/1_synth.v ECO_NEW_NETLIST=$(ECO_DIR)/1_synth.v ECO_LIBERTY="$(ECO_LIBERTY)" \
-  ECO_PATCH=$(ECO_DIR)/eco.patch python3 flow/eco_diff.py | tee $(ECO_DIR)/diff.log
-eco_run = @echo "$(1): jaluit_eq release 1.2" && $(ECO_ENV) $(2) $(OPENROAD) -exit -no_init $(3) > $(ECO_DIR)/$(1).log 2>&1 || \
-  { tail -n 20 $(ECO_DIR)/$(1).log; exit 1; }; grep -E "^[a-z]+: |^eco[ a-z0-9,]*:" $(ECO_DIR)/$(1).log
-ECO_FROZEN = ECO_FROZEN_CELLS=$(ECO_DIR)/start_cells.txt
-eco_function = $(call eco_run,function,ECO_START=$(ECO_START) ECO_PATCH=$(ECO_DIR)/eco.patch,flow/eco_function.tcl)
-eco_eco = $(call eco_run,eco,ECO_INPUT=10_function ECO_OUTPUT=11_eco $(ECO_FROZEN),flow/eco.tcl)
-eco_eco2 = $(call eco_run,eco2,$(ECO_FROZEN),flow/eco2.tcl)
-eco_final = $(call eco_run,final,,flow/final.tcl) && \
-  $(ECO_ENV) STREAM_LEFS="$(STREAM_LEFS_jaluit_eq)" STREAM_GDS="$(STREAM_GDS_jaluit_eq)" \
-  $(KLAYOUT) -b -r flow/stream.py > $(ECO_DIR)/stream.log 2>&1 || { tail -n 20 $(ECO_DIR)/stream.log; exit 1; }; \
-  grep "^stream: wrote" $(ECO_DIR)/stream.log
-
-$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.odb ;
-$(eval $(call eco_stage,source,$(ECO_COPIED_FILES) $(ECO_PATCHES),eco/design_json.py,$(ECO_SOURCE)/design.json))
-$(eval $(call eco_stage,synth,$(ECO_DIR)/source.sum $(ECO_SOURCE)/design.json $(SYNTH_LIBS_jaluit_eq) $(MACRO_LEFS_jaluit_eq),$(call SCRIPTS_synth,jaluit_eq) $(call CONSTRAINTS,jaluit_eq),$(ECO_DIR)/1_synth.v))
-$(eval $(call eco_stage,diff,$(TOP_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_LIBERTY),flow/eco_diff.py,$(ECO_DIR)/eco.patch))
-$(eval $(call eco_stage,function,$(ECO_DIR)/eco.patch $(ECO_START),flow/eco_function.tcl $(call ROUTING,jaluit_eq) flow/common.tcl constraints/jaluit_eq.func.sdc,$(ECO_DIR)/10_function.odb))
-$(eval $(call eco_stage,eco,$(ECO_DIR)/10_function.odb,$(call SCRIPTS_eco,jaluit_eq),$(ECO_DIR)/11_eco.odb))
-$(eval $(call eco_stage,eco2,$(ECO_DIR)/11_eco.odb,$(call SCRIPTS_eco2,jaluit_eq),$(ECO_DIR)/12_eco2.odb))
-$(eval $(call eco_stage,final,$(ECO_DIR)/12_eco2.odb,$(call SCRIPTS_final,jaluit_eq),$(ECO_DIR)/final.odb))
-$(foreach view,final.v final_pg.v final.gds final_slow.spef final_fast.spef,$(ECO_DIR)/$(view)): $(ECO_DIR)/final.odb ;
-
-# Check that the slice and the ECO's start are release 1.1's, byte for byte, and the GDS but for its dates
-release-sums: $(ECO_START) abstract-slice
+# Check that both levels are release 1.2's, byte for byte, and the GDS but for its dates
+RELEASE_SUMS ?= runs/release_1.2.sha256
+release-sums: $(TOP_DIR)/final.odb abstract-slice
 	@mkdir -p build/release
-	@grep -v '^#' runs/release_1.1.sha256 | grep -v '\.gds$$' | sha256sum -c - && \
-	  python3 scripts/gds_sum.py $$(grep '\.gds$$' runs/release_1.1.sha256 | cut -d' ' -f3) > build/release/gds.sum && \
-	  grep '\.gds$$' runs/release_1.1.sha256 | diff - build/release/gds.sum && sed 's/$$/: OK/' build/release/gds.sum && \
+	@grep -v '^#' $(RELEASE_SUMS) | grep -v '\.gds$$' | sha256sum -c - && \
+	  python3 scripts/gds_sum.py $$(grep '\.gds$$' $(RELEASE_SUMS) | cut -d' ' -f3) > build/release/gds.sum && \
+	  grep '\.gds$$' $(RELEASE_SUMS) | diff - build/release/gds.sum && sed 's/$$/: OK/' build/release/gds.sum && \
 	  echo "release-sums: PASS" || { echo "release-sums: FAIL"; exit 1; }
 
-# Fallback of release 1.2: the top built again from synthesis with the patched RTL, its pins, outline, slice
-# placement and macros as released. The released spine of 313.86 um came from utilization; 313.85 gives the
-# same 1273.86 um die after rounding up to whole rows, where 313.86 rounds to 1277.64 in floating point.
-FALLBACK_DIR ?= build/jaluit_eq_fallback
-final-fallback: $(ECO_SOURCE)/design.json abstract-slice
-	$(MAKE) final-top TOP_DIR=$(FALLBACK_DIR) SPINE_HEIGHT=313.85 \
-	  TOP_RTL="$$(ls $(ECO_SOURCE)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')"
-signoff-fallback: signoff-top
-# Sign-off of the functional ECO alone, which still fails (signoff/pending)
-signoff-eco: final-eco
-	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq_eco.toml -j $(SIGNOFF_JOBS)
-.PHONY: final-fallback signoff-fallback signoff-eco
-
-# Write the cells that the ECO removed into the frozen table's exceptions, to be committed with the patches
-frozen-except: $(ECO_DIR)/10_function.odb
-	@python3 eco/frozen_except.py $(ECO_DIR)/removed_cells.txt signoff/jaluit_eq_eco.toml
-
-# Placement, free sites and routing usage of the ECO in the released spine, for runs/. The databases are read
-# as they stand: a prerequisite on them would restamp the ECO's stages and rebuild them, so only the scripts are.
-EVIDENCE_DIR ?= build/eco_evidence
-EVIDENCE_RUN ?=
-eco-evidence: scripts/eco_evidence.tcl scripts/eco_evidence.py
-	@mkdir -p $(EVIDENCE_DIR)
-	@echo "eco-evidence: $(ECO_DIR)/final.odb in the spine of $(TOP_DIR)"
-	@EVIDENCE_DIR=$(EVIDENCE_DIR) EVIDENCE_BIN=20 EVIDENCE_START_CELLS=$(ECO_DIR)/start_cells.txt \
-	  EVIDENCE_ECO_ODB=$(ECO_DIR)/final.odb EVIDENCE_PATHS=$(ECO_DIR)/reports/final_setup.rpt \
-	  EVIDENCE_RELEASED_ODB=$(TOP_DIR)/9_grt.odb EVIDENCE_FALLBACK_ODB=$(FALLBACK_DIR)/final.odb \
-	  $(OPENROAD) -exit -no_init scripts/eco_evidence.tcl > $(EVIDENCE_DIR)/evidence.log 2>&1 || \
-	  { tail -n 20 $(EVIDENCE_DIR)/evidence.log; exit 1; }; grep "^evidence: " $(EVIDENCE_DIR)/evidence.log
-	@EVIDENCE_DIR=$(EVIDENCE_DIR) EVIDENCE_RUN="$(EVIDENCE_RUN)" EVIDENCE_EXCERPT=runs/jaluit_eq_eco_placement.txt \
-	  EVIDENCE_PLACEMENT_PNG=runs/jaluit_eq_eco_placement.png EVIDENCE_DENSITY_PNG=runs/jaluit_eq_eco_density.png \
-	  $(PICTURE_PYTHON) scripts/eco_evidence.py
-
-eco-source: $(ECO_SOURCE)/design.json
-synth-eco: $(ECO_DIR)/1_synth.v
-eco-function: $(ECO_DIR)/10_function.odb
-eco-timing: $(ECO_DIR)/12_eco2.odb
-final-eco: $(ECO_DIR)/final.odb
-clean-eco:
-	rm -rf $(ECO_DIR)
-.PHONY: release-sums frozen-except eco-evidence eco-source synth-eco eco-function eco-timing final-eco clean-eco
+# Die, rows and pins of each level of release 1.2, which the frozen checks start from. Written from the release
+# databases named here, which run rel13 built.
+RELEASE_DEF_SLICE_ODB ?= build/tap_slice/final.odb
+RELEASE_DEF_TOP_ODB ?= build/jaluit_eq/final.odb
+release-def:
+	@FLOW_HOME=$(FLOW_HOME) RELEASE_MACRO_LEFS="$(MACRO_LEFS_tap_slice)" RELEASE_ODB=$(RELEASE_DEF_SLICE_ODB) \
+	  RELEASE_DEF=signoff/release_1.2/tap_slice.def $(OPENROAD) -exit -no_init scripts/release_def.tcl | grep '^release def:'
+	@FLOW_HOME=$(FLOW_HOME) RELEASE_MACRO_LEFS="$(MACRO_LEFS_tap_slice) $(MACRO_LEFS_jaluit_eq)" \
+	  RELEASE_ODB=$(RELEASE_DEF_TOP_ODB) RELEASE_DEF=signoff/release_1.2/jaluit_eq.def \
+	  $(OPENROAD) -exit -no_init scripts/release_def.tcl | grep '^release def:'
+.PHONY: release-sums release-def
 
 clean-slice:
 	rm -rf $(SLICE_DIR)
@@ -594,9 +512,8 @@ signoff: signoff-slice signoff-top
 SIGNOFF_JOBS ?= 4
 signoff-slice: final-slice abstract-slice
 	-TMPDIR=/tmp $(SIGNOFF) run signoff/tap_slice.toml -j $(SIGNOFF_JOBS) --record
-# The top of release 1.2 is the fallback; its [frozen] table reads the released top of release 1.1
-signoff-top: final-fallback $(ECO_START)
-	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq_fallback.toml -j $(SIGNOFF_JOBS) --record
+signoff-top: final-top
+	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq.toml -j $(SIGNOFF_JOBS) --record
 .PHONY: signoff signoff-slice signoff-top
 
 # Targets that the sign-off command does not measure, from the final databases and the other checks

@@ -19,6 +19,7 @@
     "rtl/eq_rotator.sv",
     "rtl/eq_magnitude.sv",
     "rtl/eq_vectoring.sv",
+    "rtl/eq_pilot_angle.sv",
     "rtl/eq_slicer.sv",
     "rtl/eq_error.sv",
     "rtl/eq_derotator.sv",

@@ -61,6 +61,10 @@ RESET_FIELDS = {
 RING_POINTS = ((4, 12, 16), (4, 12, 20, 28))
 RING_STEP = {4: 4096, 12: 1365, 16: 1024, 20: 819, 28: 585}
 ARCTANGENT = (2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5)
+# Iterations of the pilot vectoring of the other lane, two in stage 5 and three in stage 6
+PILOT_ITERATIONS = 5
+# Angle of the pilot point, 45 degrees in units of 2 pi / 1024
+PILOT_ANGLE = 128
 QUARTER_SINE = (
     0, 6, 13, 19, 25, 31, 38, 44, 50, 56, 62, 68, 74, 80, 86, 92, 98,
     104, 109, 115, 121, 126, 132, 137, 142, 147, 152, 157, 162, 167,
@@ -153,6 +157,32 @@ def vector_iterations(vector, first, last):
         imag = signed(imag, 15)
         angle %= 16384
     return real, imag, angle
+
+
+def vector_angle(accumulated, index):
+    return ((accumulated + 8 - 64 * index) >> 4) % 1024
+
+
+def lane_error(angle):
+    return ((angle - PILOT_ANGLE + 512) % 1024) - 512
+
+
+def pilot_start(real, imag):
+    # Turn by -45 degrees onto the pilot's axis, exactly and with a gain of sqrt(2)
+    return real + imag, imag - real, 0
+
+
+# Truncate the pilot angle rather than round it
+# The floors of the short vectoring already bias its angle upwards by about half a unit, which the
+# truncation takes back.
+def pilot_error(accumulated):
+    return signed(accumulated >> 4, 10)
+
+
+# Halve the sum of both lanes' errors, rounding half to even so that the mean has no bias
+def pilot_mean(error_lane, other_lane):
+    total = error_lane + other_lane
+    return (total + ((total >> 1) & 1)) >> 1
 
 
 def register_image(fields, clear, address):
@@ -480,6 +510,7 @@ class JaluitEqModel:
         registers.phase = fields()
         registers.pilot_flag = bit()
         registers.epsilon = value(10)
+        registers.pilot_vector = [(value(12), value(12), rng.getrandbits(14)) for _ in range(2)]
         registers.error_phase = [pair(10) for _ in range(6)]
         registers.lane_index = [rng.getrandbits(8) for _ in range(2)]
         registers.error_index = [rng.getrandbits(8) for _ in range(3)]
@@ -673,6 +704,10 @@ class JaluitEqModel:
         new.error_symbol = [old.symbols[symbol_lane]] + old.error_symbol[:4]
         new.error_phase = [old.lane_phase[2][symbol_lane]] + old.error_phase[:5]
 
+        # Vector the other lane of z towards the pilot point
+        new.pilot_vector = [vector_iterations(pilot_start(*old.symbols[1 - symbol_lane]), 0, 2),
+                            vector_iterations(old.pilot_vector[0], 2, PILOT_ITERATIONS)]
+
         # Load slicer configuration
         if slot(3).marker:
             new.slicer = old.pending
@@ -693,7 +728,7 @@ class JaluitEqModel:
 
         # Finish angle of z
         _, _, accumulated = vector_iterations(old.vector[2], 7, 10)
-        new.angle = ((accumulated + 8 - 64 * old.error_index[2]) >> 4) % 1024
+        new.angle = vector_angle(accumulated, old.error_index[2])
 
         # Decide point
         ring_stage6 = old.ring[1]
@@ -701,7 +736,8 @@ class JaluitEqModel:
         point = (old.angle * points) >> 10
         new.point_angle = (((2 * point + 1) * RING_STEP[points] + 64) >> 7) % 256
         new.magnitude_error = saturate((old.magnitude[2] - ring_stage6["square"]) >> 6, 12)
-        new.epsilon = ((old.angle - 128 + 512) % 1024) - 512
+        # Average the pilot phase errors of both lanes
+        new.epsilon = pilot_mean(lane_error(old.angle), pilot_error(old.pilot_vector[1][2]))
         new.pilot_flag = int(slot(6).symbol_valid and slot(6).tag == TAG_PILOT)
 
         # Look up decided point and form blind product

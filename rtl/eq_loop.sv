@@ -80,6 +80,7 @@ module eq_loop (
   logic        [19:0] magnitude;
   logic         [9:0] angle;
   logic signed [11:0] magnitude_error;
+  logic signed  [9:0] pilot_error;
   logic signed  [9:0] epsilon;
   logic               epsilon_valid;
   logic signed [19:0] point_real;
@@ -222,6 +223,17 @@ module eq_loop (
     end
   end
 
+  // Measure the pilot angle of the other lane
+  eq_pilot_angle u_pilot_angle (
+    .clk              (clk),
+    .error_lane_early (lane[3]),
+    .z_real0          (z_real0),
+    .z_imag0          (z_imag0),
+    .z_real1          (z_real1),
+    .z_imag1          (z_imag1),
+    .pilot_error      (pilot_error)
+  );
+
   // Decide ring and point
   eq_slicer u_slicer (
     .clk                (clk),
@@ -239,6 +251,7 @@ module eq_loop (
     .constant_modulus   (state_in_use == jaluit_pkg::STATE_CMA),
     .magnitude          (magnitude),
     .angle              (angle),
+    .pilot_error        (pilot_error),
     .pilot              (valid[6] & pilot[6]),
     .magnitude_error    (magnitude_error),
     .epsilon            (epsilon),

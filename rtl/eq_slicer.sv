@@ -18,6 +18,7 @@ module eq_slicer
   input  logic               constant_modulus,
   input  logic        [19:0] magnitude,
   input  logic         [9:0] angle,
+  input  logic signed  [9:0] pilot_error,
   input  logic               pilot,
   output logic signed [11:0] magnitude_error,
   output logic signed  [9:0] epsilon,
@@ -85,6 +86,9 @@ module eq_slicer
   logic signed [20:0] magnitude_offset;
   logic signed [14:0] scaled_offset;
   logic         [7:0] point_angle;
+  logic         [9:0] lane_error;
+  logic signed [10:0] pilot_sum;
+  logic signed [10:0] pilot_even;
 
   logic         [8:0] sine_magnitude;
   logic               sine_negative;
@@ -262,10 +266,17 @@ module eq_slicer
   assign magnitude_offset = 21'(ring_magnitude[6]) - 21'(ring_square[6]);
   assign scaled_offset = 15'(magnitude_offset >>> 6);
 
+  // Average the pilot errors of both lanes
+  // The sum is halved with round half to even, which adds its second bit before the shift, so that the
+  // mean carries no bias into omega.
+  assign lane_error = angle - 10'd128;
+  assign pilot_sum = {lane_error[9], lane_error} + 11'(pilot_error);
+  assign pilot_even = pilot_sum + $signed({10'd0, pilot_sum[1]});
+
   always_ff @(posedge clk) begin
     point_angle <= nearest_angle;
     magnitude_error <= saturate(scaled_offset);
-    epsilon <= angle - 10'd128;
+    epsilon <= pilot_even[10:1];
   end
 
   // Flag the pilot phase error

@@ -33,11 +33,7 @@ check top_function signoff_partial build/ci/top_function.out \
   signoff run signoff/jaluit_eq.toml --only lock,design,bench,coverage,mutants -j "${CI_JOBS:-6}" --out build/ci/signoff_top_function
 check slice_function signoff_partial build/ci/slice_function.out \
   signoff run signoff/tap_slice.toml --only lock,design,bench,coverage,mutants -j "${CI_JOBS:-6}" --out build/ci/signoff_slice_function
-check eco_source make eco-source
-check eco_function signoff_partial build/ci/eco_function.out \
-  signoff run signoff/jaluit_eq_eco.toml --only lock,design,bench,coverage,mutants -j "${CI_JOBS:-6}" --out build/ci/signoff_eco_function
 check loop_count python3 scripts/loop_count.py
-check eco_loop_count python3 scripts/loop_count.py --design build/jaluit_eq_eco/src/design.json
 check eco_diff_seed python3 tests/eco_diff_seed.py
 check slice_place make place-slice THREADS=8
 check slice_floorplan make check-slice THREADS=8

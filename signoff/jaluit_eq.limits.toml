@@ -48,3 +48,8 @@ min = 2.0
 [[goal]]
 figure = "die_area_um2"
 max = 3197910
+
+# Power recovery of release 1.3: typical corner, the bench's workload, each slice counted by its own run
+[[goal]]
+figure = "power_mw"
+max = 212.0

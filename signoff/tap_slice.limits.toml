@@ -29,3 +29,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[goal]]
 figure = "die_area_um2"
 max = 595210
+
+# Power recovery of release 1.3: typical corner, the bench's workload
+[[goal]]
+figure = "power_mw"
+max = 40.0

@@ -89,3 +89,10 @@ load_ff = 30
 [[timing.port]]
 name = "clk"
 driver = "sg13g2_buf_4"
+
+# Release 1.2's die, rows and pins, written from its database by scripts/release_def.tcl. The top places the
+# four instances by them.
+[frozen]
+start = "signoff/release_1.2/tap_slice.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the top and its four instances hold release 1.2's slice pins, their order and the outline"

@@ -12,10 +12,12 @@ module jaluit_eq_tb;
   localparam int MinimumWindow = 1024;
   localparam int MaxReported = 8;
   localparam int Windows = 4;
+  localparam int TagPilot = 1;
   localparam real DefaultPeriodNs = 7.272;
 
   typedef struct packed {
     logic [1:0] tag;
+    // Error window in bits 2 to 0, pilot phase measure in bit 3
     logic [3:0] window;
     logic [39:0] sent;
   } word_t;
@@ -58,6 +60,7 @@ module jaluit_eq_tb;
   logic [127:0] expected [Depth];
 
   string test;
+  string cases;
   real period_ns;
   int length;
   int first_reset;
@@ -89,6 +92,15 @@ module jaluit_eq_tb;
   real energy_sum [Windows];
   int error_count [Windows];
 
+  // Pilot phase measure
+  real stretch_real;
+  real stretch_imag;
+  int stretch_symbols;
+  int stretches;
+  real angle_square_sum;
+  real angle_sum;
+  int phase_from;
+
   // Throughput window
   int window_start;
   int window_end;
@@ -105,6 +117,14 @@ module jaluit_eq_tb;
       "clear_acquire":   return window <= 2 ? -24.0 : 0.0;
       "mode_change":     return window == 1 ? -24.0 : window == 2 ? -22.0 : 0.0;
       default:           return 0.0;
+    endcase
+  endfunction
+
+  // Highest RMS phase error of the data words between pilot fields in degrees, 0 for none
+  function automatic real phase_limit_deg(string name);
+    case (name)
+      "pilot_phase": return 4.8;
+      default:       return 0.0;
     endcase
   endfunction
 
@@ -134,6 +154,27 @@ module jaluit_eq_tb;
   function automatic real power(logic [19:0] sent);
     return part(sent[9:0]) * part(sent[9:0]) + part(sent[19:10]) * part(sent[19:10]);
   endfunction
+
+  // Add z * conj(sent) of one symbol to the stretch
+  task automatic add_to_stretch(logic [19:0] seen, logic [19:0] sent);
+    stretch_real += part(seen[9:0]) * part(sent[9:0]) + part(seen[19:10]) * part(sent[19:10]);
+    stretch_imag += part(seen[19:10]) * part(sent[9:0]) - part(seen[9:0]) * part(sent[19:10]);
+    stretch_symbols++;
+  endtask
+
+  // Take the mean angle of a stretch of data words
+  task automatic close_stretch();
+    real angle;
+    if (stretch_symbols == 0)
+      return;
+    angle = $atan2(stretch_imag, stretch_real) * 180.0 / 3.141592653589793;
+    angle_square_sum += angle * angle;
+    angle_sum += angle;
+    stretches++;
+    stretch_real = 0.0;
+    stretch_imag = 0.0;
+    stretch_symbols = 0;
+  endtask
 
   // Compare every pin with the model
   task automatic compare(int cycle);
@@ -273,11 +314,21 @@ module jaluit_eq_tb;
         if (sym_tag_o !== word.tag)
           fail($sformatf("cycle %0d: tag %0d expected on this symbol pair, %0d seen", cycle, word.tag,
                          sym_tag_o));
-        if (word.window != 4'd0 && word.window < Windows) begin
-          error_sum[word.window] += distance(sym_data_o[19:0], word.sent[19:0])
-                                    + distance(sym_data_o[39:20], word.sent[39:20]);
-          energy_sum[word.window] += power(word.sent[19:0]) + power(word.sent[39:20]);
-          error_count[word.window] += 2;
+        if (word.window[2:0] != 3'd0 && word.window[2:0] < Windows) begin
+          error_sum[word.window[2:0]] += distance(sym_data_o[19:0], word.sent[19:0])
+                                         + distance(sym_data_o[39:20], word.sent[39:20]);
+          energy_sum[word.window[2:0]] += power(word.sent[19:0]) + power(word.sent[39:20]);
+          error_count[word.window[2:0]] += 2;
+        end
+
+        // Measure the phase over each stretch of data words between pilot fields
+        if (word.window[3] && phase_from < 0)
+          phase_from = cycle;
+        if (word.window[3] && word.tag == 2'(TagPilot)) begin
+          close_stretch();
+        end else if (word.window[3]) begin
+          add_to_stretch(sym_data_o[19:0], word.sent[19:0]);
+          add_to_stretch(sym_data_o[39:20], word.sent[39:20]);
         end
       end
       if (cycle >= window_start && cycle <= window_end)
@@ -329,6 +380,28 @@ module jaluit_eq_tb;
       if (level > limit)
         fail($sformatf("window %0d error %.1f dB above %.1f dB", window, level, limit));
     end
+  endtask
+
+  task automatic report_phase();
+    real limit;
+    real figure;
+    close_stretch();
+    limit = phase_limit_deg(test);
+    if (stretches == 0) begin
+      if (limit > 0.0)
+        fail("no stretch of data words measured the pilot phase");
+      return;
+    end
+    if (limit == 0.0) begin
+      fail("pilot phase measured without a limit");
+      return;
+    end
+    figure = $sqrt(angle_square_sum / stretches);
+    $display("pilot phase: %0d stretches of data words from cycle %0d, mean %.2f deg, RMS %.2f deg (limit %.2f deg) %s",
+             stretches, phase_from, angle_sum / stretches, figure, limit, figure > limit ? "FAIL" : "PASS");
+    $display("FIGURE %s_rms_deg %.2f", test, figure);
+    if (figure > limit)
+      fail($sformatf("pilot phase error %.2f deg RMS above %.2f deg", figure, limit));
   endtask
 
   task automatic report_throughput();
@@ -388,6 +461,13 @@ module jaluit_eq_tb;
       energy_sum[k] = 0.0;
       error_count[k] = 0;
     end
+    stretch_real = 0.0;
+    stretch_imag = 0.0;
+    stretch_symbols = 0;
+    stretches = 0;
+    angle_square_sum = 0.0;
+    angle_sum = 0.0;
+    phase_from = -1;
     window_slots = 0;
 
     if (!$value$plusargs("test=%s", test)) begin
@@ -403,8 +483,10 @@ module jaluit_eq_tb;
       stimulus[i] = '0;
       expected[i] = '0;
     end
-    stimulus_file = {"tests/cases/", test, "_stimulus.mem"};
-    expected_file = {"tests/cases/", test, "_expected.mem"};
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases/";
+    stimulus_file = {cases, test, "_stimulus.mem"};
+    expected_file = {cases, test, "_expected.mem"};
     $readmemh(stimulus_file, stimulus);
     $readmemh(expected_file, expected);
     length = 0;
@@ -455,22 +537,27 @@ module jaluit_eq_tb;
         compare(i);
         check_rules(i);
       end
-      if (mismatches >= MaxReported || failures >= MaxReported)
+      // A phase run goes on after mismatches, so that its figure is judged on its own
+      if ((mismatches >= MaxReported && phase_limit_deg(test) == 0.0) || failures >= MaxReported)
         break;
       if (i + 1 < length)
         {rst_n, fe_valid_i, fe_tag_i, fe_sample_i} = {stimulus[i + 1][72], stimulus[i + 1][68],
                                                       stimulus[i + 1][65:0]};
-      if (i % 4096 == 4095)
+      if (i % 4096 == 4095 && stretches > 0)
+        $display("cycle %0d: %0d symbol pairs, %0d status words, %0d mismatches, pilot phase %.2f deg RMS so far",
+                 i + 1, symbol_slots, status_words, mismatches, $sqrt(angle_square_sum / stretches));
+      else if (i % 4096 == 4095)
         $display("cycle %0d: %0d symbol pairs, %0d status words, %0d mismatches", i + 1, symbol_slots,
                  status_words, mismatches);
     end
 
     // End of run
-    if (mismatches < MaxReported && failures < MaxReported) begin
+    if ((mismatches < MaxReported || phase_limit_deg(test) > 0.0) && failures < MaxReported) begin
       if (pending.size() != (accepted > TagLineWords ? TagLineWords : (accepted > 0 ? accepted - 1 : 0)))
         fail($sformatf("%0d sample words still in the pipeline at the end, %0d expected", pending.size(),
                        TagLineWords));
       report_errors();
+      report_phase();
       if (test == "workload")
         report_throughput();
     end

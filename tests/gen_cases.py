@@ -39,6 +39,12 @@ ERROR_LIMITS_DB = {
     ("bubbles_packets", 1): -24.0,
 }
 
+# Highest RMS phase error of the data words between pilot fields, in degrees
+PHASE_LIMITS_DEG = {"pilot_phase": 4.8}
+
+# Window flag of the words whose symbols measure the pilot phase estimate
+PHASE_WINDOW = 8
+
 
 # Configuration words
 
@@ -236,7 +242,7 @@ class Case:
             self.expect[len(self.cycles)] = expect
             self.cycle(1, 1, 3, word)
 
-    def play(self, words, events=None, bubble_rate=0.0, window=0, window_words=0):
+    def play(self, words, events=None, bubble_rate=0.0, window=0, window_words=0, phase_words=0):
         events = events or {}
         for index, word in enumerate(words):
             for event in events.get(index, ()):
@@ -244,6 +250,8 @@ class Case:
             while bubble_rate and self.rng.random() < bubble_rate:
                 self.bubbles(1)
             measured = window if index >= len(words) - window_words else 0
+            if index >= len(words) - phase_words:
+                measured |= PHASE_WINDOW
             self.cycle(1, 1, word.tag, word.sample, measured, word.sent)
 
     def finish(self):
@@ -901,6 +909,31 @@ def case_frequency_pilot(seed):
     return case
 
 
+# Measure the pilot phase estimate of 64APSK at 20 dB. The pilot sits on the inner ring, 14.5 dB below the mean
+# symbol energy, so its phase errors are large enough to show how many lanes the estimator takes.
+PHASE_WORDS = 28000
+PHASE_SETTLED_WORDS = 4096
+
+
+def case_pilot_phase(seed):
+    case = Case("pilot_phase", seed)
+    rng = case.rng
+    radius = cma_radius(1, RADII_64)
+    link = Link(rng, channel="flat", snr_db=20.0, gain=0.8, phase=0.9)
+    words = link.transmit(frames(rng, PHASE_WORDS, 1, RADII_64))
+    case.garbage(2)
+    case.reset(2)
+    case.packet([control(modulation=1), radii_low(RADII_64), radii_high(RADII_64[3], radius)] + ACQUIRE)
+
+    # Track with the reset step once decision-directed, then measure from a frame start. The reset phase gain
+    # averages over so many pilot words that the figure moves by about 20% from one noise draw to another, so
+    # the loop takes 1/8 of each pilot word's error.
+    events = {3072: [lambda: case.packet([step_sizes(), phase_gains(phase_gain=3)], state=3)]}
+    case.play(words, events, phase_words=PHASE_WORDS - PHASE_SETTLED_WORDS)
+    case.finish()
+    return case
+
+
 RUNS = {
     "workload": (case_workload, 11),
     "acquire32": (case_acquire32, 12),
@@ -918,19 +951,37 @@ RUNS = {
     "reset_random": (case_reset_random, 24),
     "store_delays": (case_store_delays, 25),
     "frequency_pilot": (case_frequency_pilot, 26),
+    "pilot_phase": (case_pilot_phase, 27),
 }
 
 
 # Model
 
-def load_model(path):
-    spec = importlib.util.spec_from_file_location("jaluit_eq_model", path)
+def load_module(path, name):
+    spec = importlib.util.spec_from_file_location(name, path)
     if spec is None:
         raise SystemExit("cannot load the reference model from %s" % path)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
+    return module
+
+
+def load_model(path):
+    module = load_module(path, "jaluit_eq_model")
     for name in GEOMETRY:
         GEOMETRY[name] = getattr(module, name)
+    return module.JaluitEqModel
+
+
+# Take the pilot phase error from the error lane alone, as release 1.1 did. That lane's error doubled, with the other
+# lane's error at 0, has a rounded mean of exactly the error lane's error, which gives the corrections of release 1.1.
+def one_lane_model(path):
+    module = load_module(path, "jaluit_eq_model_one_lane")
+    if not hasattr(module, "lane_error") or not hasattr(module, "pilot_error"):
+        raise CheckFailed("the reference model %s takes no pilot phase error from each lane" % path)
+    lane_error = module.lane_error
+    module.lane_error = lambda angle: 2 * lane_error(angle)
+    module.pilot_error = lambda accumulated: 0
     return module.JaluitEqModel
 
 
@@ -967,6 +1018,8 @@ def check(case, outputs):
     windows = {}
     states = []
     readout = 0
+    stretch = [0j, 0]
+    angles = []
     for index, (rst_n, valid, tag, payload, window, sent) in enumerate(case.cycles):
         out = outputs[index]
         if index < first_reset:
@@ -1015,14 +1068,23 @@ def check(case, outputs):
                 readout += sum(1 for z in symbols_of(out["sym_data"]) if z)
             if out["sym_tag"] != tag_sent:
                 raise CheckFailed("%s: tag %d expected, %d seen" % (where, tag_sent, out["sym_tag"]))
-            if window:
-                error, energy, count = windows.get(window, (0.0, 0.0, 0))
+            if window & ~PHASE_WINDOW:
+                error, energy, count = windows.get(window & ~PHASE_WINDOW, (0.0, 0.0, 0))
                 for z, s in zip(symbols_of(out["sym_data"]), sent):
                     s = complex(quantize(s.real, 8, 10), quantize(s.imag, 8, 10)) / 256
                     error += abs(z - s) ** 2
                     energy += abs(s) ** 2
                     count += 1
-                windows[window] = (error, energy, count)
+                windows[window & ~PHASE_WINDOW] = (error, energy, count)
+
+            # Close a stretch of data words at each pilot word
+            if window & PHASE_WINDOW and tag_sent == 1:
+                close_stretch(stretch, angles)
+            elif window & PHASE_WINDOW:
+                for z, s in zip(symbols_of(out["sym_data"]), sent):
+                    s = complex(quantize(s.real, 8, 10), quantize(s.imag, 8, 10)) / 256
+                    stretch[0] += z * s.conjugate()
+                    stretch[1] += 1
 
     # Judge the run as a whole
     if readout < case.readout_symbols:
@@ -1042,7 +1104,46 @@ def check(case, outputs):
     for (name, window) in ERROR_LIMITS_DB:
         if name == case.name and window not in figures:
             raise CheckFailed("%s: window %d was not measured" % (case.name, window))
-    return figures, states
+    close_stretch(stretch, angles)
+    return figures, states, angles
+
+
+# Mean angle of z * conj(sent) over one stretch of data words
+def close_stretch(stretch, angles):
+    if stretch[1]:
+        angles.append(math.degrees(math.atan2(stretch[0].imag, stretch[0].real)))
+    stretch[:] = [0j, 0]
+
+
+def root_mean_square(angles):
+    return math.sqrt(sum(angle * angle for angle in angles) / len(angles))
+
+
+# Step the one-lane copy of the model through the same case, whose figure must be over the limit
+def require_phase_contrast(case, figure, model_path, seed):
+    outputs, _ = simulate(case, one_lane_model(model_path), seed)
+    _, _, angles = check(case, outputs)
+    one_lane = root_mean_square(angles)
+    limit = PHASE_LIMITS_DEG[case.name]
+    if one_lane <= limit:
+        raise CheckFailed("%s: with the error lane alone the pilot phase error of %.2f degrees RMS is within %.2f "
+                          "degrees" % (case.name, one_lane, limit))
+    return ("  error lane alone: %.2f degrees RMS, %.2f above the limit, where both lanes are %.2f below it"
+            % (one_lane, one_lane - limit, limit - figure))
+
+
+def judge_phase(name, angles):
+    limit = PHASE_LIMITS_DEG.get(name)
+    if limit is None and angles:
+        raise CheckFailed("%s: pilot phase measured without a stated limit" % name)
+    if limit is None:
+        return None
+    if not angles:
+        raise CheckFailed("%s: no stretch of data words measured the pilot phase" % name)
+    figure = root_mean_square(angles)
+    if figure > limit:
+        raise CheckFailed("%s: pilot phase error %.2f degrees RMS above %.2f degrees" % (name, figure, limit))
+    return figure
 
 
 # Files
@@ -1079,13 +1180,19 @@ def build(name, model_path):
     if len(case.cycles) > 32768:
         raise CheckFailed("%s: %d cycles exceed the bench depth" % (name, len(case.cycles)))
     outputs, phases = simulate(case, model_class, seed)
-    figures, states = check(case, outputs)
+    figures, states, angles = check(case, outputs)
+    phase = judge_phase(name, angles)
     notes = [requirement(case, outputs, phases, model_class, seed) for requirement in case.requirements]
+    if phase is not None:
+        notes.append(require_phase_contrast(case, phase, model_path, seed))
     size = write_files(case, outputs)
     lines = ["%-16s %6d cycles %5d kB" % (name, len(case.cycles), size // 1024)]
     for window, (level, count) in figures.items():
         lines.append("  window %d: %d symbols, error %.1f dB (limit %.1f dB)"
                      % (window, count, level, ERROR_LIMITS_DB[(name, window)]))
+    if phase is not None:
+        lines.append("  pilot phase: %d stretches, both lanes %.2f degrees RMS, mean %.2f (limit %.2f degrees)"
+                     % (len(angles), phase, sum(angles) / len(angles), PHASE_LIMITS_DEG[name]))
     changes = [(index, state) for k, (index, state) in enumerate(states) if k == 0 or states[k - 1][1] != state]
     if changes:
         steps = ", ".join("%d from cycle %d" % (state, index) for index, state in changes)
