@@ -516,6 +516,25 @@ signoff-top: final-top
 	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq.toml -j $(SIGNOFF_JOBS) --record
 .PHONY: signoff signoff-slice signoff-top
 
+# Power by kind and unit from each level's sign-off power report, and the power check again over the workload's
+# sustained stretch alone, each level in a configuration of its own written into build/power
+POWER_DIR ?= build/power
+power-report:
+	@mkdir -p $(POWER_DIR)
+	@python3 scripts/power_report.py --signoff $(SIGNOFF_DIR)/tap_slice --netlist $(SLICE_DIR)/final.v \
+	  | tee $(POWER_DIR)/tap_slice.txt
+	@python3 scripts/power_report.py --signoff $(SIGNOFF_DIR)/jaluit_eq --netlist $(TOP_DIR)/final.v \
+	  | tee $(POWER_DIR)/jaluit_eq.txt
+power-window:
+	@mkdir -p $(POWER_DIR)
+	@for level in tap_slice jaluit_eq; do \
+	  printf 'include = "signoff/%s.toml"\nname = "%s"\n\n[power]\nfrom_ns = "sustained_from_ns"\nto_ns = "sustained_to_ns"\n' \
+	    $$level $$level > $(POWER_DIR)/$$level.toml; \
+	  TMPDIR=/tmp $(SIGNOFF) run $(POWER_DIR)/$$level.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_DIR)/$$level \
+	    | tee $(POWER_DIR)/$$level.log | grep -E '^(PASS|FAIL|ERROR)|power_mw'; \
+	 done
+.PHONY: power-report power-window
+
 # Targets that the sign-off command does not measure, from the final databases and the other checks
 targets: $(RELEASE_DESIGN)
 	@mkdir -p build/targets

@@ -317,7 +317,9 @@ marker. The pending fields stay steady from that edge until the slices load the
 packet. The last square is staged at the ninth edge after it, and the marked
 slot reaches the load edge of the slicer (stage 4) at the tenth edge at the
 earliest: three more sample words through the tag line, then stages 0 to 4.
-Reset loads the squares of the reset radii.
+Reset loads the squares of the reset radii. The staging registers take a
+clock edge only while the squarer delivers a square (eight edges a packet),
+through a clock gate of their own, and hold their squares in between.
 
 .. list-table::
    :header-rows: 1
@@ -429,6 +431,24 @@ that the top broadcasts with the error is valid in the cycle in which
 register capture at the same edge. ``B_DOUT`` arrives about 5.6 ns after the
 clock at the slow corner with OCV, and the multiplexer adds about 0.3 ns, so
 the path fits the 7.272 ns clock with one multiplexer and no more logic.
+
+Port B reads only the SRAM that holds the lane the read data register will
+take: ``u_sram_low`` for lane 0 and ``u_sram_high`` for lane 1. The other
+SRAM's ``B_MEN`` is 0 in that cycle, so it is not read. The slice forms the
+lane itself, one cycle ahead of ``err_lane_i``. While a slot is in stage -1,
+the chain's lane register holds the lane bit of word a-s, and the slot's
+error lane is the lane bit of word a-3 (Sample delay chain and hold). The
+lane bit toggles with every sample word, so the error lane is that register
+inverted in slices 0 and 2 and unchanged in slices 1 and 3
+(``slice_index[0]`` is 0 in slices 0 and 2). A 13-stage lane line, which
+resets to 0 and advances in every cycle, holds holds included, carries it from
+stage 0 to stage 12, where it drives both ``B_MEN`` pins for the read issued
+at the end of that stage. In every slot whose error is valid this lane equals
+``err_lane_i`` in stage 13, whatever ``delay`` is in force, because it is the
+slot's own lane and not the stored word's. In a hold slot or before the chain
+holds five words after reset, the lane line can differ from ``err_lane_i``,
+and the read data register then takes a word that the update does not use,
+because the error is not valid.
 
 The write address is a 5-bit counter that starts at 0 after reset and advances
 in every cycle, holds included. Port B reads the address ``delay`` below the
@@ -741,7 +761,7 @@ The tag line holds the tag, lane bit and marker of the last ``TAG_LINE_WORDS``
 + 1 = 4 words (a to a-3, ``TAG_LINE_WORDS`` = 3, Filter) in step with slice 0's
 history, and holds with it. The slot pipeline takes, in
 every cycle, either the entry of word a-3 or, in a hold slot, the kind of the
-hold and the status word. A symbol slot is valid once five sample words have
+hold, and in the hold of a configuration word also its status word. A symbol slot is valid once five sample words have
 been accepted since reset. The output register takes, at stage 5:
 
 .. list-table::
@@ -785,7 +805,7 @@ that reset are:
 - the pending fields and command flags, ``busy``, and every in-force copy;
 - the broadcast valid and ``cfg_load``, the slices' stage 13 to 15 valid and
   clear bits, the slices' update product and shift registers (to 0), the
-  store's write address and fill flag;
+  store's write address, lane line and fill flag;
 - the coefficient accumulators (to the reset coefficients), theta and omega
   (to 0), the AGC level (to 2^19), the adaptation state and its counts;
 - every output register.
@@ -805,9 +825,21 @@ and history registers of each slice and the tag line with the inverse of the
 hold, the update product registers with their valid error, the update shift
 registers with their valid product, the coefficient
 accumulators with their update or clear, and the configuration registers with
-their load. The enable of each gate is its
+their load. The enable of each of these gates is its
 functional enable OR reset, so that a synchronous reset reaches every gated
 register. Their test enable is ``scan_en``.
+
+Two groups of registers without a reset are gated by their enable alone:
+
+- the slicer's eight staged squares, while the squarer delivers a square;
+- the seven status registers of the tag line's slot pipeline (stages -2 to
+  4), each while its stage holds a configuration slot. The enable of a stage
+  is the configuration flag or tag that the same edge registers beside the
+  status: ``hold_config`` for stage -2, the stage -2 configuration flag for
+  stage -1, and the tag of the stage before for stages 0 to 4. A slot that
+  leaves as a status word is a configuration slot in every stage, so the
+  output takes its own status word. Between configuration slots these
+  registers keep the last status word, which no output reads.
 
 Floorplan and clocking
 ----------------------
