@@ -55,6 +55,7 @@ module eq_slicer
   localparam angles_t ANGLES28 = point_angles(585);
 
   logic               config_clk;
+  logic               square_clk;
   logic         [9:0] pending_radius [4];
   logic        [10:0] pending_span [3];
   logic        [10:0] square_operand_next;
@@ -153,10 +154,16 @@ module eq_slicer
     square_operand_index <= square_count;
   end
 
-  always_ff @(posedge clk) begin
-    if (square_operand_valid) begin
-      staged_square[square_operand_index] <= 22'(square_operand) * 22'(square_operand);
-    end
+  // Gate the staged squares, which load only while a configuration is squared
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (square_operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
+    staged_square[square_operand_index] <= 22'(square_operand) * 22'(square_operand);
   end
 
   // Gate the in-force configuration

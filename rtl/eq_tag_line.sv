@@ -59,6 +59,11 @@ module eq_tag_line
   logic [4:1]       pipe_valid;
   logic [4:1][1:0]  pipe_tag;
   logic [4:1][37:0] pipe_status;
+  logic             history_status_clk;
+  logic             product_status_clk;
+  logic             slot_status_clk;
+  logic [4:1]       pipe_status_clk;
+  logic [4:1]       pipe_config;
 
   // Word entries, in step with the history of slice 0
   clock_gate u_line_gate (
@@ -95,7 +100,17 @@ module eq_tag_line
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate each status register to the slots of configuration words, the only ones whose status leaves. A slot
+  // that leaves as a status word is marked as a configuration slot in every stage, so each register still
+  // holds its status when the output takes it.
+  clock_gate u_history_status_gate (
+    .clk         (clk),
+    .enable      (hold_config),
+    .test_enable (scan_en),
+    .gated_clk   (history_status_clk)
+  );
+
+  always_ff @(posedge history_status_clk) begin
     history_status <= {status_busy, status_illegal, status_address, status_value};
   end
 
@@ -117,7 +132,14 @@ module eq_tag_line
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_product_status_gate (
+    .clk         (clk),
+    .enable      (history_config),
+    .test_enable (scan_en),
+    .gated_clk   (product_status_clk)
+  );
+
+  always_ff @(posedge product_status_clk) begin
     product_status <= history_status;
   end
 
@@ -140,7 +162,14 @@ module eq_tag_line
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_slot_status_gate (
+    .clk         (clk),
+    .enable      (product_tag == TAG_CONFIG),
+    .test_enable (scan_en),
+    .gated_clk   (slot_status_clk)
+  );
+
+  always_ff @(posedge slot_status_clk) begin
     slot_status <= product_status;
   end
 
@@ -159,8 +188,28 @@ module eq_tag_line
     end
   end
 
-  always_ff @(posedge clk) begin
-    pipe_status <= {pipe_status[3:1], slot_status};
+  assign pipe_config[1] = (slot_tag == TAG_CONFIG);
+  for (genvar stage = 2; stage <= 4; stage++) begin : g_pipe_config
+    assign pipe_config[stage] = (pipe_tag[stage - 1] == TAG_CONFIG);
+  end
+
+  for (genvar stage = 1; stage <= 4; stage++) begin : g_pipe_status
+    clock_gate u_status_gate (
+      .clk         (clk),
+      .enable      (pipe_config[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (pipe_status_clk[stage])
+    );
+
+    if (stage == 1) begin : g_first
+      always_ff @(posedge pipe_status_clk[stage]) begin
+        pipe_status[stage] <= slot_status;
+      end
+    end else begin : g_next
+      always_ff @(posedge pipe_status_clk[stage]) begin
+        pipe_status[stage] <= pipe_status[stage - 1];
+      end
+    end
   end
 
   assign output_hold = pipe_hold[4];

@@ -10,6 +10,8 @@ module slice_store
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
+  input  logic [1:0]            slice_index,
+  input  logic                  chain_lane_i,
   input  logic [STORE_BITS-1:0] window_i,
   input  logic                  cfg_load_i,
   input  logic [4:0]            cfg_delay_i,
@@ -20,6 +22,7 @@ module slice_store
 
   localparam int ADDRESS_BITS = 5;
   localparam logic [ADDRESS_BITS-1:0] LAST_ADDRESS = '1;
+  localparam int READ_STAGE = 12;
 
   logic                            config_clk;
   logic [ADDRESS_BITS-1:0]         delay;
@@ -28,6 +31,7 @@ module slice_store
   logic [ADDRESS_BITS-1:0]         read_address;
   logic [WORD_BITS-1:0]            write_word;
   logic [WORD_BITS-1:0]            read_word;
+  logic [READ_STAGE:0]             slot_lane;
 
   // Load the delay in force
   clock_gate u_config_gate (
@@ -74,6 +78,17 @@ module slice_store
     end
   end
 
+  // Carry each slot's error lane from stage 0 to the read at stage 12. The chain's lane register holds the lane of
+  // word a-s while the slot is in stage -1, and the error lane is that of word a-3, an odd number of words away
+  // in slices 0 and 2. The read data register needs only that lane's SRAM, so the other one is not read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_lane <= '0;
+    end else begin
+      slot_lane <= {slot_lane[READ_STAGE-1:0], chain_lane_i ^ !slice_index[0]};
+    end
+  end
+
   // Split the word over the two SRAMs. At TAPS = 2 the window of TAPS + 2 samples fills the 64-bit word exactly.
   assign write_word = write_data;
 
@@ -82,7 +97,7 @@ module slice_store
     .write_en   (1'b1),
     .write_addr (8'(write_address)),
     .write_data (write_word[31:0]),
-    .read_en    (1'b1),
+    .read_en    (!slot_lane[READ_STAGE]),
     .read_addr  (8'(read_address)),
     .read_data  (read_word[31:0])
   );
@@ -92,7 +107,7 @@ module slice_store
     .write_en   (1'b1),
     .write_addr (8'(write_address)),
     .write_data (write_word[63:32]),
-    .read_en    (1'b1),
+    .read_en    (slot_lane[READ_STAGE]),
     .read_addr  (8'(read_address)),
     .read_data  (read_word[63:32])
   );

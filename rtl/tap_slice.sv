@@ -74,15 +74,17 @@ module tap_slice
   assign psum_imag1_o = psum_imag[1];
 
   slice_store u_store (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .window_i    (window),
-    .cfg_load_i  (cfg_load_i),
-    .cfg_delay_i (cfg_delay_i),
-    .lane_i      (err_lane_i),
-    .window_o    (store_window),
-    .filled_o    (store_filled)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .slice_index  (slice_index),
+    .chain_lane_i (chain_lane_o),
+    .window_i     (window),
+    .cfg_load_i   (cfg_load_i),
+    .cfg_delay_i  (cfg_delay_i),
+    .lane_i       (err_lane_i),
+    .window_o     (store_window),
+    .filled_o     (store_filled)
   );
 
   slice_update u_update (
