@@ -7,8 +7,10 @@ set reports $out/reports
 
 # Build the tree with leaf clusters of eight, because the kit limits every net to a fanout of eight.
 # A hardened slice is a macro sink whose view gives its insertion delay, and the tree builder balances against it.
+# Only the root may be a buf_16: one switches 0.156 pJ a cycle in its own cells against 0.078 for a buf_8, and the
+# tree builder chose it for every level when it was on the list (212 of the slice's 224 clock buffers).
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 \
   -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
 detailed_placement
@@ -90,7 +92,7 @@ proc split_wide_clock_nets {max_fanout} {
       set y [expr {$sum_y / double([llength $group] * $dbu)}]
       set load_pins [get_pins $pins]
       require {[llength $load_pins] == [llength $pins]} "every sink of [$net getName] found by the timer"
-      insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $load_pins \
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $load_pins \
         -location [list $x $y] -buffer_name clksplit_$count -net_name clksplit_net_$count
       incr count
     }
@@ -99,6 +101,38 @@ proc split_wide_clock_nets {max_fanout} {
   puts "cts: $count split buffers"
 }
 split_wide_clock_nets 8
+
+# Take every leaf buffer of the tree down to a buf_4. A leaf drives at most eight registers within
+# its cluster, about 60 fF, and a buf_4 switches half the energy of a buf_8 and a quarter of a buf_16 in its own
+# cells, with a quarter of a buf_16's input capacitance on the level above. Every leaf slows by about the same.
+proc shrink_clock_leaves {leaf_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $leaf_cell]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_buf_(8|16)$} [[$inst getMaster] getName]]} continue
+    # A leaf drives registers, clock gates and the tree builder's dummy loads, inverters with no output net
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      set name [[$sink getMaster] getName]
+      if {[regexp {^sg13g2_(s?dfrbpq|s?lgcp)_} $name]} continue
+      if {[regexp {^sg13g2_inv_} $name] && [[$sink findITerm Y] getNet] eq "NULL"} continue
+      set leaf 0
+      break
+    }
+    if {!$leaf} continue
+    $inst swapMaster $master
+    incr count
+  }
+  puts "cts: $count leaf buffers taken down to $leaf_cell"
+}
+shrink_clock_leaves sg13g2_buf_4
 
 # The level's own port buffers, where it has any, once the scan chains reach their ports
 if {[file exists $::env(FLOW_DIR)/$design/ports.tcl]} {
