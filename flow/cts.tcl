@@ -7,10 +7,10 @@ set reports $out/reports
 
 # Build the tree with leaf clusters of eight, because the kit limits every net to a fanout of eight.
 # A hardened slice is a macro sink whose view gives its insertion delay, and the tree builder balances against it.
-# Only the root may be a buf_16: one switches 0.156 pJ a cycle in its own cells against 0.078 for a buf_8, and the
-# tree builder chose it for every level when it was on the list (212 of the slice's 224 clock buffers).
+# No buf_16 anywhere: one switches 0.156 pJ a cycle in its own cells against 0.078 for a buf_8, and the tree builder
+# chose it for every level when it was on the list (212 of the slice's 224 clock buffers).
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 \
   -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
 detailed_placement
