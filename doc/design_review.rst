@@ -202,8 +202,8 @@ stacked at the chain-input end, and worked its cases.
    * - F6
      - The read data registers beside pins spread over 703 um leave up to 700 um of wire in stage 14, which already missed.
      - moderate
-     - The gated branch of the product registers, whose outputs have about 2.5 ns of slack in stage 15, gets five delay buffers ahead of its clock gate at the tree stage, before repair (``flow/clock_gates.tcl``; at global route the step had stopped the flow with EST-0104). The product registers are no longer among the worst paths at the tree stage. The read data registers' long wires remain on the worst routed paths, listed in signoff/pending.
-     - run ``slice-fourth`` (runs/)
+     - The gated branch of the product registers, whose outputs have about 2.5 ns of slack in stage 15, gets five delay buffers ahead of its clock gate at the tree stage, before repair (``flow/clock_gates.tcl``; at global route the step had stopped the flow with EST-0104). The product registers are no longer among the worst paths at the tree stage. The read data registers' long wires stayed on the worst routed paths until the timing ECO stage closed them: the slice met setup from run rel7 on (+0.083 ns at sign-off), and the pending row of its slack was removed then.
+     - run ``slice-fourth`` (runs/), sign-off ``slack`` of the slice from run rel7 on
    * - F7
      - The partial-sum pins of facing slices are about 700 um apart along the spine, not at the same x.
      - minor

@@ -1,6 +1,17 @@
 Functional ECO of release 1.2
 =============================
 
+This page describes the functional ECO as release 1.2 built it. From release
+1.3 on, ``rtl/``, ``model/``, ``tb/`` and ``tests/`` hold release 1.2's
+sources with the patches applied, and the top is built from them in release
+1.2's outline and pins. The patches, the ECO's stages and sign-off
+configuration, ``flow/eco_function.tcl``, ``eco/`` and the fallback target
+stand at release 1.2's commit b6e3960, from which ``make -j2 signoff`` and
+``make signoff-eco`` rebuild them. The netlist diff (``flow/eco_diff.py``)
+and its seeded test (``tests/eco_diff_seed.py``, in ``make ci``) stay in the
+head for the next functional change, whose stages will be written with its
+patches.
+
 Release 1.2 changes the top's function on the released layout of release 1.1
 and keeps everything that the change does not touch. The slice does not change.
 The sources of release 1.1 stay as they are in ``rtl/``, ``model/``, ``tb/``
@@ -171,7 +182,8 @@ Why the ECO does not fit the spine
 ``make eco-evidence`` reads the ECO's final database, the released global
 route and the fallback, and draws runs/jaluit_eq_eco_placement.png and
 runs/jaluit_eq_eco_density.png with the excerpt
-runs/jaluit_eq_eco_placement.txt (run rel12). The pull of a new cell there
+runs/jaluit_eq_eco_placement.txt (run rel12). The target, its scripts and
+these three files are in the tree of commit b6e3960. The pull of a new cell there
 is the mean of the other pins on its nets, with clock, power and scan pins
 left out.
 
@@ -268,6 +280,7 @@ Run ecofix8, the same stages at 8 threads as ``make signoff-eco`` runs them,
 gives the same figures and setup, and its sign-off ends SIGNOFF OPEN with 31
 checks passed and ``slack`` open. Setup still fails, in the pilot angle unit
 from ``early_turns[1]`` to ``middle_imag[4]``, so the ECO is not signed off.
-signoff/pending gives the miss with its cause. Release 1.2 is made from the
+The miss and its cause stand among release 1.2's open items in
+doc/release.rst. Release 1.2 is made from the
 fallback, which ends SIGNOFF PASS in runs rel12 and rel13 (runs/README.rst,
 Release 1.2).

@@ -67,17 +67,19 @@ registers is a least-squares fit of each register's internal power against
 its clock edges and output toggles: 0.04 pJ an edge, 0.08 to 0.09 pJ an
 output toggle. The SRAM figure is two writes and two reads a cycle: the
 kit's Liberty charges 33.4 pJ for a write and 26.0 pJ for a read on an edge
-with ``*_MEN`` high and nothing with it low, so 4.60 mW a write port and
-3.58 mW a read port at 137.5 MHz, and 0.41 mW in the address and data pins.
+with ``*_MEN`` high (33.45 pJ and 26.01 pJ to four places) and nothing with
+it low, so 4.60 mW a write port and 3.58 mW a read port at 137.5 MHz, and
+0.41 mW in the address and data pins.
 
 Of the 224 clock buffers of the slice, 212 are ``sg13g2_buf_16`` and 101 of
 them are leaves, each driving at most eight registers. The top has 626 clock
-buffers, 566 of them ``sg13g2_buf_16`` and 337 of those leaves. A
-``sg13g2_buf_16`` switches 0.156 pJ a cycle in its own cells, a
-``sg13g2_buf_8`` 0.078 pJ and a ``sg13g2_buf_4`` 0.038 pJ (typical Liberty,
-both edges), so at 137.5 MHz a leaf costs 21.4 uW as a ``buf_16`` and 5.2 uW
-as a ``buf_4``, before the input capacitance that it puts on the level above
-(17.0 fF against 3.7 fF).
+buffers, 566 of them ``sg13g2_buf_16`` and 337 of those leaves. The typical
+Liberty gives a ``sg13g2_buf_16`` 0.156 pJ a cycle in its own cells, a
+``sg13g2_buf_8`` 0.078 pJ and a ``sg13g2_buf_4`` 0.038 pJ (both edges, at a
+small input slew), so 21.4 uW, 10.7 uW and 5.2 uW at 137.5 MHz. The slice's
+clock buffers average 19.2 uW of internal power in the report, a little
+below the Liberty figure at a small slew. A ``buf_4`` also puts 3.7 fF on the
+level above where a ``buf_16`` puts 17.0 fF.
 
 Release 1.2 by unit
 -------------------
@@ -119,7 +121,8 @@ a combinational cell the unit of the registers it feeds.
      - Of which registers
    * - clock root
      - 15.18
-     - none (the tree to 2,806 ungated registers and four slices)
+     - none (the tree to 2,352 ungated registers, 15 clock gates and four
+       slices)
    * - slicer (``u_loop/u_slicer``)
      - 5.01
      - 2.93
@@ -186,16 +189,17 @@ A gate's figure is the share of cycles in which its output clock pulses.
    * - top tag line entries (hold)
      - 0.996
      - 16
-   * - top configuration registers (11 gates)
+   * - top configuration registers (13 gates)
      - 0.000 to 0.001
-     - 211 in the slicer, 402 in all
+     - 211 in the slicer, 438 in all
 
-Everything else is clocked in every cycle: 665 of the slice's 964 registers
-and 2,179 of the top's 2,874 (the gated counts are those the trees reach).
-Among the top's, 158 staged squares of the slicer and 266 status registers of
-the tag line never change in the workload but at a configuration packet, and
-the 160 registers of the error lane's cosine and sine change in 0.3% of the
-cycles.
+The other registers are clocked in every cycle: 493 of the slice's 964 and
+2,352 of the top's 2,874. With the gates that are enabled in 99.3% of the
+cycles or more, 954 of the slice's registers and 2,436 of the top's take an
+edge in nearly every cycle. Among the top's, 158 staged squares of the
+slicer and 266 status registers of the tag line change only at a
+configuration packet in the workload, and the 160 registers of the error
+lane's cosine and sine change in 0.3% of the cycles.
 
 The workload and sustained traffic
 ----------------------------------

@@ -812,6 +812,8 @@ that reset are:
 
 Each slice's history and window registers and the store's write data register
 also reset, to 0, so that the sample store is written with defined words only.
+So does each slice's chain lane register, so that the lane line and both SRAM
+read enables are defined from the first cycle after reset.
 Filter products, sums, symbols and the sample store keep whatever they hold.
 Each of them reaches an output only through a slot that the five-word rule,
 the fill counter or a valid bit masks until it has been overwritten after
@@ -829,17 +831,19 @@ their load. The enable of each of these gates is its
 functional enable OR reset, so that a synchronous reset reaches every gated
 register. Their test enable is ``scan_en``.
 
-Two groups of registers without a reset are gated by their enable alone:
+Two groups of registers without a reset have gates whose enable is the
+functional enable alone, and whose test enable is ``scan_en`` as for the
+others:
 
-- the slicer's eight staged squares, while the squarer delivers a square;
+- the slicer's eight staged squares, enabled while the squarer delivers a
+  square;
 - the seven status registers of the tag line's slot pipeline (stages -2 to
-  4), each while its stage holds a configuration slot. The enable of a stage
-  is the configuration flag or tag that the same edge registers beside the
-  status: ``hold_config`` for stage -2, the stage -2 configuration flag for
-  stage -1, and the tag of the stage before for stages 0 to 4. A slot that
-  leaves as a status word is a configuration slot in every stage, so the
-  output takes its own status word. Between configuration slots these
-  registers keep the last status word, which no output reads.
+  4). The enable of each is the configuration flag or tag that the same edge
+  registers beside the status: ``hold_config`` for stage -2, the stage -2
+  configuration flag for stage -1, and the tag of the stage before for stages
+  0 to 4. A slot that leaves as a status word is a configuration slot in every
+  stage, so the output takes its own status word. Between configuration slots
+  these registers keep the last status word, which no output reads.
 
 Floorplan and clocking
 ----------------------

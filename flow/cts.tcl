@@ -102,37 +102,59 @@ proc split_wide_clock_nets {max_fanout} {
 }
 split_wide_clock_nets 8
 
-# Take every leaf buffer of the tree down to a buf_4. A leaf drives at most eight registers within
-# its cluster, about 60 fF, and a buf_4 switches half the energy of a buf_8 and a quarter of a buf_16 in its own
-# cells, with a quarter of a buf_16's input capacitance on the level above. Every leaf slows by about the same.
-proc shrink_clock_leaves {leaf_cell} {
+# Take the leaf buffers of the tree down to a buf_4. A leaf drives at most eight registers within its cluster,
+# about 60 fF, and a buf_4 switches half the energy of a buf_8 and a quarter of a buf_16 in its own cells, with a
+# quarter of a buf_16's input capacitance on the level above. A buf_4 leaf is about 0.15 ns slower at slow, which
+# a register that launches a near-critical path cannot give: on the slice's first trial, the read data registers
+# launched the update's product paths 0.15 ns later and the routed slice missed by 0.38 ns. A leaf whose registers
+# launch a path with less than the launch margin at the placement estimate keeps a buf_8.
+proc shrink_clock_leaves {leaf_cell launch_cell launch_margin} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $leaf_cell]
-  set count 0
+  set leaf_master [[ord::get_db] findMaster $leaf_cell]
+  set launch_master [[ord::get_db] findMaster $launch_cell]
+  set shrunk 0
+  set kept 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     if {![regexp {^sg13g2_buf_(8|16)$} [[$inst getMaster] getName]]} continue
+
     # A leaf drives registers, clock gates and the tree builder's dummy loads, inverters with no output net
     set leaf 1
+    set launch_slack 1e9
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set sink [$iterm getInst]
       set name [[$sink getMaster] getName]
-      if {[regexp {^sg13g2_(s?dfrbpq|s?lgcp)_} $name]} continue
+      if {[regexp {^sg13g2_s?dfrbpq_} $name]} {
+        regsub -all {([][*?])} [string map {\\ ""} [$sink getName]] {\\\1} sink_name
+        set slack [get_property [get_pins $sink_name/Q] slack_max]
+        if {$slack ne "INF"} {
+          set launch_slack [expr {min($launch_slack, $slack)}]
+        }
+        continue
+      }
+      if {[regexp {^sg13g2_s?lgcp_} $name]} continue
       if {[regexp {^sg13g2_inv_} $name] && [[$sink findITerm Y] getNet] eq "NULL"} continue
       set leaf 0
       break
     }
     if {!$leaf} continue
-    $inst swapMaster $master
-    incr count
+    if {$launch_slack < $launch_margin} {
+      $inst swapMaster $launch_master
+      incr kept
+    } else {
+      $inst swapMaster $leaf_master
+      incr shrunk
+    }
   }
-  puts "cts: $count leaf buffers taken down to $leaf_cell"
+  puts "cts: $shrunk leaf buffers taken down to $leaf_cell, $kept launching near-critical paths to $launch_cell"
 }
-shrink_clock_leaves sg13g2_buf_4
+estimate_parasitics -placement
+shrink_clock_leaves sg13g2_buf_4 sg13g2_buf_8 0.0
+estimate_parasitics -placement
 
 # The level's own port buffers, where it has any, once the scan chains reach their ports
 if {[file exists $::env(FLOW_DIR)/$design/ports.tcl]} {

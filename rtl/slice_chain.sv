@@ -59,8 +59,13 @@ module slice_chain
     end
   end
 
+  // Reset the lane too, because the store's lane line reads it for the SRAM read enables
   always_ff @(posedge chain_clk) begin
-    lane <= lane_i;
+    if (!rst_n) begin
+      lane <= 1'b0;
+    end else begin
+      lane <= lane_i;
+    end
   end
 
   assign sample_o = history[0];

@@ -32,6 +32,8 @@ module slice_store
   logic [WORD_BITS-1:0]            write_word;
   logic [WORD_BITS-1:0]            read_word;
   logic [READ_STAGE:0]             slot_lane;
+  logic                            lane_phase;
+  logic                            read_lane;
 
   // Load the delay in force
   clock_gate u_config_gate (
@@ -81,13 +83,19 @@ module slice_store
   // Carry each slot's error lane from stage 0 to the read at stage 12. The chain's lane register holds the lane of
   // word a-s while the slot is in stage -1, and the error lane is that of word a-3, an odd number of words away
   // in slices 0 and 2. The read data register needs only that lane's SRAM, so the other one is not read.
+  // The line holds the lane XOR a phase that toggles in every cycle, so that its registers change only at holds
+  // and not with the lane in every cycle. After 13 edges the phase is inverted, which the read undoes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      lane_phase <= 1'b0;
       slot_lane <= '0;
     end else begin
-      slot_lane <= {slot_lane[READ_STAGE-1:0], chain_lane_i ^ !slice_index[0]};
+      lane_phase <= !lane_phase;
+      slot_lane <= {slot_lane[READ_STAGE-1:0], chain_lane_i ^ !slice_index[0] ^ lane_phase};
     end
   end
+
+  assign read_lane = slot_lane[READ_STAGE] ^ !lane_phase;
 
   // Split the word over the two SRAMs. At TAPS = 2 the window of TAPS + 2 samples fills the 64-bit word exactly.
   assign write_word = write_data;
@@ -97,7 +105,7 @@ module slice_store
     .write_en   (1'b1),
     .write_addr (8'(write_address)),
     .write_data (write_word[31:0]),
-    .read_en    (!slot_lane[READ_STAGE]),
+    .read_en    (!read_lane),
     .read_addr  (8'(read_address)),
     .read_data  (read_word[31:0])
   );
@@ -107,7 +115,7 @@ module slice_store
     .write_en   (1'b1),
     .write_addr (8'(write_address)),
     .write_data (write_word[63:32]),
-    .read_en    (slot_lane[READ_STAGE]),
+    .read_en    (read_lane),
     .read_addr  (8'(read_address)),
     .read_data  (read_word[63:32])
   );

@@ -12,7 +12,10 @@ module sram_2p_256x32 (
 
   logic [31:0] unused_write_port_data;
 
-  // Tie the delay pins high as the datasheet requires, and hold BIST off
+  // Tie the delay pins high as the datasheet requires, and hold BIST off.
+  // Gate reads by B_MEN alone and hold B_REN high. The Liberty charges a read only on an edge with both high,
+  // and power analysis takes the two pins as independent, so one net on both would be charged for a quarter of
+  // the reads where it is high in half the cycles.
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (write_en),
@@ -34,7 +37,7 @@ module sram_2p_256x32 (
     .B_CLK       (clk),
     .B_MEN       (read_en),
     .B_WEN       (1'b0),
-    .B_REN       (read_en),
+    .B_REN       (1'b1),
     .B_ADDR      (read_addr),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),

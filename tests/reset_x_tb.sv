@@ -128,10 +128,23 @@ module reset_x_tb;
     check("fe_agc_level_o", fe_agc_level_o, 10, 0);
     check("fe_timing_error_o", fe_timing_error_o, 12, 0);
     check("scan_out", scan_out, 20, FlushCycles);
+    check_read_enables();
     symbol_words += sym_valid_o === 1'b1 && sym_tag_o !== 2'd3;
     status_words += sym_valid_o === 1'b1 && sym_tag_o === 2'd3;
     agc_updates += fe_agc_valid_o === 1'b1;
     timing_errors += fe_timing_valid_o === 1'b1;
+  endtask
+
+  // Check the SRAM read enables of every slice from the reset edge on
+  task automatic check_read_enables();
+    check("u_slice0 B_MEN", {dut.u_slice0.\u_store/u_sram_high/u_macro .B_MEN,
+                            dut.u_slice0.\u_store/u_sram_low/u_macro .B_MEN}, 2, 0);
+    check("u_slice1 B_MEN", {dut.u_slice1.\u_store/u_sram_high/u_macro .B_MEN,
+                            dut.u_slice1.\u_store/u_sram_low/u_macro .B_MEN}, 2, 0);
+    check("u_slice2 B_MEN", {dut.u_slice2.\u_store/u_sram_high/u_macro .B_MEN,
+                            dut.u_slice2.\u_store/u_sram_low/u_macro .B_MEN}, 2, 0);
+    check("u_slice3 B_MEN", {dut.u_slice3.\u_store/u_sram_high/u_macro .B_MEN,
+                            dut.u_slice3.\u_store/u_sram_low/u_macro .B_MEN}, 2, 0);
   endtask
 
   initial begin
@@ -220,7 +233,8 @@ module reset_x_tb;
     drive_idle();
   endtask
 
-  // Check the lane bit from the reset edge on, as every edge outside a hold loads it from the input.
+  // Check the lane bit and the SRAM read enables from the reset edge on, as every edge outside a hold loads the
+  // lane from the input and the read enables come from the reset lane line.
   // The other outputs come from chain, product and scan registers that reset leaves alone, so they are checked once
   // the inputs have flushed the chain and the product pipeline.
   task automatic check_outputs();
@@ -231,6 +245,7 @@ module reset_x_tb;
     check("psum_imag0_o", psum_imag0_o, 15, FlushCycles);
     check("psum_real1_o", psum_real1_o, 15, FlushCycles);
     check("psum_imag1_o", psum_imag1_o, 15, FlushCycles);
+    check("B_MEN", {dut.\u_store/u_sram_high/u_macro .B_MEN, dut.\u_store/u_sram_low/u_macro .B_MEN}, 2, 0);
   endtask
 
 `endif
@@ -250,6 +265,11 @@ module reset_x_tb;
     cycle = 0;
     rst_n = 1'b0;
     drive_idle();
+`ifndef XSIM_TOP
+
+    // Leave the lane input unknown during reset, as the slice ahead gives it until its own lane register resets
+    chain_lane_i = 1'bx;
+`endif
     $display("xsim: reset for %0d cycles, then %0d cycles", ResetCycles, RunCycles);
     repeat (ResetCycles) @(posedge clk);
     #1;
