@@ -324,3 +324,47 @@ fallback, each with its sign-off (runs/README.rst, Release 1.2).
      - minor
      - None: the tag belongs to the whole sample word (doc/interface.rst), so a pilot word holds two pilot symbols.
      - doc/interface.rst
+
+Review of release 1.3
+---------------------
+
+A reviewer who had no part in the power recovery read the requirements, the
+specification with the taken savings, the floorplan and the plan of
+doc/power.rst, and worked through them a hold in mid-traffic, a ``delay``
+write in mid-traffic, the first error after the fill counter at delays 12
+and 31, a reset during a store read, scan shift and capture with the new
+enables, the four-state reset run, the timing of the new enables, a status
+word beside other packets and bubbles, and a radii change while squares are
+staged. All of them keep every output unchanged, but for the findings below.
+The reviewer could not decide from the documents the timing of ``B_MEN`` at
+the SRAM pins and of the new gate enables, which sign-off's ``slack`` checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan's own figures miss both goals: 46.87 - 3.58 - 2.7 = 40.59 mW a slice and 212.09 mW in all, and the lane line's own 13 registers, which toggle with the lane in every cycle, add about 0.26 mW.
+     - serious
+     - The lane line holds the lane XOR a phase that toggles in every cycle, so that its registers change only at holds, and the clock tree's root is a ``buf_8`` too. A trial slice (run dev14) then showed that sign-off undercounts reads when ``B_MEN`` and ``B_REN`` share a net (power analysis takes them as independent and charged a quarter of the reads), so ``B_REN`` is held high and ``B_MEN`` alone gates the read. The measured figures and the goals' status are in runs/README.rst (Release 1.3).
+     - sign-off ``goals`` (``power_mw``) of both levels
+   * - P2
+     - After a one-cycle reset from unknown registers, the chain's lane register of each slice, which had no reset, carries an unknown lane into the lane line, and both ``B_MEN`` pins are unknown for up to five reads from the 14th cycle after reset.
+     - moderate
+     - Each slice's chain lane register resets to 0 (doc/spec.rst, Reset). The four-state runs check ``B_MEN`` of every SRAM from the reset edge on, and the slice's run leaves ``chain_lane_i`` unknown during reset. On the netlist of run dev14, built before the fix, ``make xsim-slice`` fails with ``chain_lane_o`` unknown in cycle 0 and ``B_MEN`` unknown from cycle 13.
+     - ``make xsim-slice``, ``make xsim-top``
+   * - P3
+     - The Clock gating section gave the status registers' enable once as the stage's own flag, which would load the status of the slot before, and did not give the new gates' test enable, without which the chains would not shift.
+     - minor
+     - One rule stands: the flag or tag that the same edge registers beside the status. ``scan_en`` is the test enable of every gate.
+     - ``bubbles_packets``, ``config_fields`` (status words against the model), ``make scan-sim-top``
+   * - P4
+     - Figures in doc/power.rst disagreed: the SRAM energies rounded, the buffer energies from the Liberty above the measured average, and the counts of ungated registers.
+     - minor
+     - The energies are given to four places, the measured average beside the Liberty figure, and the register counts from the same report.
+     - doc/power.rst

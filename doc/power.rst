@@ -234,7 +234,8 @@ Plan
 ----
 
 The savings are in order of milliwatts for the risk they carry. Each
-estimate comes from the figures above.
+estimate comes from the figures above, and the lane line's figures from the
+review of the plan (doc/design_review.rst, Review of release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -247,28 +248,30 @@ estimate comes from the figures above.
    * - read only the error lane's SRAM
      - both SRAMs are read in every cycle, and the read data register keeps
        one lane's half
-     - 3.58 mW a slice, 14.3 mW in all
-     - a 13-stage lane line (13 registers, one XOR) in each slice, no pin;
+     - 3.58 mW a slice less the lane line's 0.26 mW, or 0.12 mW with the line
+       held as lane XOR phase
+     - a 13-stage lane line (14 registers, two XORs) in each slice, no pin;
        the lane that drives ``B_MEN`` must equal ``err_lane_i`` in every slot
        whose error is valid (doc/spec.rst, Sample store)
      - yes
    * - clock tree of ``sg13g2_buf_8`` and smaller, leaves of ``sg13g2_buf_4``
      - the tree builder took ``sg13g2_buf_16`` for every level
-     - about 2.7 mW a slice (placed estimate of a trial tree) and 6 to 9 mW
-       at the top
-     - a leaf is about 0.05 ns slower, and every leaf alike; flow only
+     - about 3 mW a slice (trial trees on the placed slice: clock group 6.07
+       to 3.01 mW at the placement estimate) and 7 to 9 mW at the top
+     - a ``buf_4`` leaf is about 0.15 ns slower at slow, so leaves whose
+       registers launch a near-critical path keep a ``buf_8``; flow only
      - yes
    * - gate the tag line's status registers
      - 266 registers that only configuration slots use are clocked in every
        cycle
-     - 1.5 to 1.7 mW at the top
+     - 1.5 to 2.3 mW at the top
      - seven clock gates; each register must still hold its slot's status
        when the output takes it (doc/spec.rst, Clock gating)
      - yes
    * - gate the slicer's staged squares
      - 158 registers that load eight times a packet are clocked in every
        cycle
-     - 0.9 to 1.0 mW at the top
+     - 1.0 to 1.35 mW at the top
      - one clock gate
      - yes
    * - write only the error lane's half of each window
@@ -285,6 +288,14 @@ estimate comes from the figures above.
        read after a reset then meets the write of the same address, which the
        SRAM does not resolve
      - no
+   * - drop the window register and select the window from the history
+     - the window register copies four samples of the history
+     - about 0.4 mW a slice (64 registers less the 16 of the oldest word that
+       the select then needs)
+     - a four-way select on ``slice_index`` ahead of the products, whose
+       stage had 0.55 ns of slack on the trial slice; taken when the trial
+       showed the slice above its goal
+     - yes
    * - gate the lane cosine and sine line by a change of its data
      - 160 registers whose data changes in 0.3% of the cycles
      - about 0.9 mW at the top
@@ -292,9 +303,20 @@ estimate comes from the figures above.
        stage 3 to stage 10
      - no, held back for the loop's timing margin
 
-With all taken savings the estimate is 46.87 - 3.58 - 2.7 = 40.6 mW a slice
-and 60.33 - 8 - 1.6 - 1.0 = 49.7 mW for the top's own cells, 212.1 mW in
-all. The slice is the one at risk, and its figure rests on the clock tree.
+A trial slice with the first form of the plan (run dev14: a lane line of
+the plain lane, ``B_MEN`` and ``B_REN`` on one net, a ``buf_16`` root)
+measured 38.88 mW, with 11.42 mW in the SRAMs where two writes and one read a
+cycle take 12.78 mW. Sign-off's power analysis takes the pins of a
+``when`` condition as independent, so with both read pins on one net that is
+high in half the cycles it charged the read on a quarter of the edges
+(0.89 mW short a SRAM). ``B_REN`` is therefore held high and ``B_MEN`` alone
+gates the read, which the Liberty charges 0.30 pJ on an idle edge (0.04 mW a
+slice), and that trial stands for 40.67 mW. The lane line as lane XOR phase
+(0.15 mW) and the ``buf_8`` root and trunk (about 0.3 mW) bring the estimate
+to about 40.2 mW a slice. The slice is the level at risk, and
+runs/README.rst (Release 1.3) gives what was measured and whether the goal
+is met. The top's own cells come to about 48 to 50 mW, so the block lies
+near 209 mW.
 
 What the timing ECO's upsizing costs in power is reported from the final
 databases in runs/README.rst (Release 1.3).
