@@ -550,8 +550,13 @@ be run one by one:
        ``sym_tag_o``, ``fe_agc_valid_o``, ``fe_timing_valid_o`` and the
        outputs that the Reset section defines) must be 0 or 1 in every
        cycle after reset; ``scan_out`` from cycle 64 (top) or 16 (slice),
-       because chains end on data registers that reset leaves alone.
-     - With ``rst_n`` of ``u_slice2`` cut, ``sym_data_o`` went unknown from
+       because chains end on data registers that reset leaves alone. Since
+       release 1.3 both runs also check ``B_MEN`` of every SRAM from the
+       reset edge on, and the slice's run leaves ``chain_lane_i`` unknown
+       during reset, as the slice ahead gives it.
+     - On the slice netlist of run dev14, whose chain lane register had no
+       reset, ``xsim-slice`` failed with ``chain_lane_o`` unknown in cycle 0
+       and ``B_MEN`` unknown from cycle 13. With ``rst_n`` of ``u_slice2`` cut, ``sym_data_o`` went unknown from
        cycle 22, and again with the delayed flop (169 unknown outputs). A
        sweep of cut reset pins was caught in 19 of 20 top pins and 21 of 23
        slice pins by ``xsim-top``, but in only 3 of 23 by ``xsim-slice``,
@@ -683,8 +688,9 @@ Known weaknesses
   average over many fields. This limits 64APSK at low SNR.
 - With a ``delay`` above 12, the first errors after a reset read store words
   written in the first cycles after it, whose windows reach into the history.
-  Since commit bfd605c the history, window and store write data registers
-  reset, so these windows hold zeros and such a run is predictable from a
+  Since commit bfd605c the history and store write data registers reset (the
+  window register too, until release 1.3 selects the window from the
+  history), so these windows hold zeros and such a run is predictable from a
   random start. ``reset_mid`` loads ``delay`` 31 right after a reset.
 - In the top's draw of sign-off's mutants check, one mutant survives: bit 7
   of the good-point margin stuck at 0 (``rtl/eq_error.sv`` line 143). The
