@@ -225,7 +225,8 @@ RELEASE_TOP_DIR ?= $(TOP_DIR)
 RELEASE_TOP_SIGNOFF ?= jaluit_eq
 RELEASE_DESIGN ?= design.json
 
-# Check that both levels are release 1.2's, byte for byte, and the GDS but for its dates
+# Check that both levels are release 1.2's, byte for byte, and the GDS but for its dates: the rebuild of release
+# 1.2 from the sources of commit 566678f, which hold its RTL
 RELEASE_SUMS ?= runs/release_1.2.sha256
 release-sums: $(TOP_DIR)/final.odb abstract-slice
 	@mkdir -p build/release
@@ -505,7 +506,6 @@ ports-slice ports-top: ports-%:
 # Full sign-off: both levels to GDS, the command on each, then the project's own checks. With make -j2 the
 # slice's sign-off runs while the top is built.
 signoff: signoff-slice signoff-top
-	-$(MAKE) release-sums
 	-$(MAKE) flat-timing
 	-$(MAKE) -k scan-sim-slice scan-sim-top xsim-slice xsim-top
 	$(MAKE) targets
@@ -519,12 +519,15 @@ signoff-top: final-top
 # Power by kind and unit from each level's sign-off power report, and the power check again over the workload's
 # sustained stretch alone, each level in a configuration of its own written into build/power
 POWER_DIR ?= build/power
+power_report = FLOW_HOME=$(FLOW_HOME) MASTERS_MACRO_LEFS="$(MACRO_LEFS_tap_slice) $(ABSTRACT_DIR)/tap_slice.lef" \
+  MASTERS_ODB=$(DIR_$(1))/10_route.odb MASTERS_OUT=$(POWER_DIR)/$(1)_route_masters.txt \
+  $(OPENROAD) -exit -no_init scripts/cell_masters.tcl | grep '^masters:' && \
+  python3 scripts/power_report.py --signoff $(SIGNOFF_DIR)/$(1) --netlist $(DIR_$(1))/final.v \
+  --before-eco $(POWER_DIR)/$(1)_route_masters.txt | tee $(POWER_DIR)/$(1).txt
 power-report:
 	@mkdir -p $(POWER_DIR)
-	@python3 scripts/power_report.py --signoff $(SIGNOFF_DIR)/tap_slice --netlist $(SLICE_DIR)/final.v \
-	  | tee $(POWER_DIR)/tap_slice.txt
-	@python3 scripts/power_report.py --signoff $(SIGNOFF_DIR)/jaluit_eq --netlist $(TOP_DIR)/final.v \
-	  | tee $(POWER_DIR)/jaluit_eq.txt
+	@$(call power_report,tap_slice)
+	@$(call power_report,jaluit_eq)
 power-window:
 	@mkdir -p $(POWER_DIR)
 	@for level in tap_slice jaluit_eq; do \

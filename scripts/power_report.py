@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="final netlist of that level")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--period", type=float, default=7.272)
+    parser.add_argument("--before-eco", help="instance and master of each cell ahead of the timing ECO")
     arguments = parser.parse_args()
 
     rows = list(csv.DictReader(open(f"{arguments.signoff}/power/instances.tsv"), delimiter="\t"))
@@ -197,6 +198,29 @@ def main():
     print(f"{'unit':22s} {'total':>8s} " + " ".join(f"{which[:12]:>12s}" for which in kinds))
     for name, parts in sorted(by_unit.items(), key=lambda item: -sum(item[1].values())):
         print(f"{name:22s} {sum(parts.values()):8.3f} " + " ".join(f"{parts.get(which, 0.0):12.3f}" for which in kinds))
+
+    # Cells that the timing ECO added or resized, from the masters ahead of it
+    if arguments.before_eco:
+        before = dict(line.rstrip("\n").replace("\\", "").split("\t") for line in open(arguments.before_eco)
+                      if "\t" in line)
+        if not before:
+            fail(f"no instance read from {arguments.before_eco}")
+        added = [0, 0.0]
+        resized = [0, 0.0]
+        for row in rows:
+            power = float(row["total_w"]) * 1e3
+            name = row["instance"]
+            if kind(name, row["cell"]) == "other":
+                continue
+            if name not in before:
+                added[0] += 1
+                added[1] += power
+            elif before[name] != row["cell"]:
+                resized[0] += 1
+                resized[1] += power
+        print()
+        print(f"timing ECO: {added[0]} cells added, {added[1]:.3f} mW; {resized[0]} cells resized, "
+              f"{resized[1]:.3f} mW in their new sizes")
 
     # Clock gates: how often each is enabled in the workload, and how many registers it clocks
     print()
