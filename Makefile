@@ -235,8 +235,9 @@ release-sums: $(TOP_DIR)/final.odb abstract-slice
 	  grep '\.gds$$' $(RELEASE_SUMS) | diff - build/release/gds.sum && sed 's/$$/: OK/' build/release/gds.sum && \
 	  echo "release-sums: PASS" || { echo "release-sums: FAIL"; exit 1; }
 
-# Die, rows and pins of each level of release 1.2, which the frozen checks start from. Written from the release
-# databases named here, which run rel13 built.
+# Die, rows, pins and macros of each level of release 1.2, which the frozen checks start from. Written from the
+# release databases named here: run rel13's, or those that a build of commit 566678f gives (make release-sums),
+# from which run base14 wrote the same files.
 RELEASE_DEF_SLICE_ODB ?= build/tap_slice/final.odb
 RELEASE_DEF_TOP_ODB ?= build/jaluit_eq/final.odb
 release-def:

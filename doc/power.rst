@@ -304,19 +304,22 @@ review of the plan (doc/design_review.rst, Review of release 1.3).
      - no, held back for the loop's timing margin
 
 A trial slice with the first form of the plan (run dev14: a lane line of
-the plain lane, ``B_MEN`` and ``B_REN`` on one net, a ``buf_16`` root)
-measured 38.88 mW, with 11.42 mW in the SRAMs where two writes and one read a
-cycle take 12.78 mW. Sign-off's power analysis takes the pins of a
-``when`` condition as independent, so with both read pins on one net that is
-high in half the cycles it charged the read on a quarter of the edges
-(0.89 mW short a SRAM). ``B_REN`` is therefore held high and ``B_MEN`` alone
-gates the read, which the Liberty charges 0.30 pJ on an idle edge (0.04 mW a
-slice), and that trial stands for 40.67 mW. The lane line as lane XOR phase
-(0.15 mW) and the ``buf_8`` root and trunk (about 0.3 mW) bring the estimate
-to about 40.2 mW a slice. The slice is the level at risk, and
-runs/README.rst (Release 1.3) gives what was measured and whether the goal
-is met. The top's own cells come to about 48 to 50 mW, so the block lies
-near 209 mW.
+the plain lane, ``B_MEN`` and ``B_REN`` on one net, a ``buf_16`` root, the
+window register still in) measured 38.88 mW, with 11.42 mW in the SRAMs where
+two writes and one read a cycle take 12.78 mW. Sign-off's power analysis takes
+the pins of a ``when`` condition as independent, so with both read pins on
+one net that is high in half the cycles it charged the read on a quarter of
+the edges (0.89 mW short a SRAM). ``B_REN`` is therefore held high and
+``B_MEN`` alone gates the read, which the Liberty charges 0.30 pJ on an idle
+edge (0.04 mW a slice), and that trial stands for 40.67 mW. The lane line as
+lane XOR phase (0.15 mW), the ``buf_8`` root and trunk (about 0.3 mW) and the
+window taken from the history without its register (about 0.4 mW) were then
+added. The second trial slice with every taken saving (run dev14b) measured
+39.88 mW: 13.22 mW in the SRAMs, 3.41 mW in the clock tree (6.86 in release
+1.2), 9.24 mW in registers and 14.02 mW in logic and buffers. A trial top
+built on the first trial's slice views (run dev14t) measured its own cells
+as given in runs/README.rst (Release 1.3), which also gives the final
+figures of both levels.
 
 What the timing ECO's upsizing costs in power is reported from the final
 databases in runs/README.rst (Release 1.3).

@@ -253,12 +253,36 @@ Open items
 
 The functional ECO (``make signoff-eco``, ``signoff/jaluit_eq_eco.toml``)
 is not signed off. In run ecofix8 it passes every check but ``slack``:
-setup -1.138 ns at slow in the pilot angle unit, where the new cells
-sit in the free sites of the released spine, far from their logic
-(doc/eco.rst, Why the ECO does not fit the spine). signoff/pending gives the
-miss with its cause and the attempts made, and release 1.2 is made from the
-fallback. The fallback keeps the released pins, pin order and outline, but
-not the placement or the clock tree of the top's own cells.
+setup -1.138 ns at slow (21 of 6,198 endpoints, TNS -11.24 ns) in the pilot
+angle unit, from ``early_turns[1]`` to ``middle_imag[4]`` through 32 new
+cells, where the new cells sit in the free sites of the released spine, far
+from their logic (doc/eco.rst, Why the ECO does not fit the spine). The
+miss, its cause and the attempts made stood in signoff/pending of commit
+b6e3960, and release 1.2 is made from the fallback. The fallback keeps the
+released pins, pin order and outline, but not the placement or the clock
+tree of the top's own cells. From release 1.3 on, the ECO and its
+configuration are built only from that commit.
+
+Start of the frozen checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 on, the ``frozen`` check of each level starts from release
+1.2's die, rows, pins and macros, written from run rel13's final databases
+by ``scripts/release_def.tcl`` (``make release-def``) into
+signoff/release_1.2. The rebuild of release 1.2 in run base14 (commit
+566678f) gave the same two files byte for byte. DEF gives the core only as the extent of its rows, so
+the script writes whole rows over each level's core, where the top's
+database keeps rows in its spine alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``signoff/release_1.2/jaluit_eq.def``
+     - 57d029a1b70ec4f84674e93afe0ec46c6be5501e85ab2f00fde0377d2fe6f62c
+   * - ``signoff/release_1.2/tap_slice.def``
+     - 7b94c2c09a11040eb0c25e7369e777f3b33dc9b46292fdd774634dbcd5e189bf
 
 Release 1.1
 -----------
