@@ -188,7 +188,12 @@ There is one clock, ``clk``, from the south edge under the channel between
 ``u_slice3`` and ``u_slice2``. Each level builds its tree with leaf clusters of
 eight sinks, because the kit limits every net to a fanout of eight, and with
 buffers at most 200 um apart. Clock gates (``sg13g2_slgcp_1``) sit behind
-``clock_gate`` and are transparent while ``scan_en`` is 1.
+``clock_gate`` and are transparent while ``scan_en`` is 1. Since release 1.3
+no buffer of either tree is larger than ``sg13g2_buf_8``, and every leaf is a
+``sg13g2_buf_4`` but those whose registers launch a path with negative slack
+at the tree stage, which keep a ``sg13g2_buf_8`` (doc/power.rst). A leaf of
+eight registers takes about 0.15 ns more at slow as a ``buf_4``, and the
+trees and the slice's latency below are measured with it.
 
 The slice's tree puts its registers about 1.2 ns behind its clock pin at the
 slow corner (0.52 ns at fast). The abstract stage measures this mean latency

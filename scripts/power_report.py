@@ -83,20 +83,26 @@ def main():
             else:
                 loads[net].append((name, pin))
 
+    # Nets reached from a net through the cells that pass a clock, and the other cells that they reach
+    def tree_below(start, passing):
+        nets = set()
+        ends = []
+        frontier = [start]
+        while frontier:
+            net = frontier.pop()
+            if net in nets:
+                continue
+            nets.add(net)
+            for name, pin in loads[net]:
+                cell, pins = instances[name]
+                if re.match(passing, cell) and pin in ("A", "CLK"):
+                    frontier.extend(out_net for out_pin, out_net in pins.items() if out_pin in OUTPUT_PINS)
+                else:
+                    ends.append(name)
+        return nets, ends
+
     # Clock nets: everything reached from the clock port through buffers, inverters and clock gates
-    clock_nets = set()
-    frontier = [arguments.clock]
-    while frontier:
-        net = frontier.pop()
-        if net in clock_nets:
-            continue
-        clock_nets.add(net)
-        for name, pin in loads[net]:
-            cell = instances[name][0]
-            if re.match(r"sg13g2_(buf|inv|s?lgcp|dly)", cell) and pin in ("A", "CLK"):
-                for out_pin, out_net in instances[name][1].items():
-                    if out_pin in OUTPUT_PINS:
-                        frontier.append(out_net)
+    clock_nets = tree_below(arguments.clock, r"sg13g2_(buf|inv|s?lgcp|dly)")[0]
 
     # Kind of each instance
     def kind(name, cell):
@@ -233,20 +239,8 @@ def main():
         rate = activity.get(f"{name}/GCLK".replace("/", "."), (None, None))[0]
         if rate is None:
             fail(f"no activity on the output of {name}")
-        registers = 0
-        frontier = [gated]
-        seen = set()
-        while frontier:
-            net = frontier.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            for load, pin in loads[net]:
-                load_cell = instances[load][0]
-                if "dfrbp" in load_cell:
-                    registers += 1
-                elif re.match(r"sg13g2_(buf|inv)", load_cell):
-                    frontier.extend(net for pin, net in instances[load][1].items() if pin in OUTPUT_PINS)
+        ends = tree_below(gated, r"sg13g2_(buf|inv)")[1]
+        registers = sum(1 for load in ends if "dfrbp" in instances[load][0])
         print(f"{name:44s} {rate / (2e6 * frequency):8.3f} {registers:9d}")
 
 
