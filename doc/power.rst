@@ -293,9 +293,14 @@ review of the plan (doc/design_review.rst, Review of release 1.3).
      - about 0.4 mW a slice (64 registers less the 16 of the oldest word that
        the select then needs)
      - a four-way select on ``slice_index`` ahead of the products, whose
-       stage had 0.55 ns of slack on the trial slice; taken when the trial
-       showed the slice above its goal
-     - yes
+       stage had 0.55 ns of slack on the trial slice, and a multicycle
+       exception from ``slice_index`` (doc/constraints.rst); taken when the
+       trial showed the slice above its goal
+     - yes, but it saved nothing: synthesis had already merged most window
+       bits into history registers with the same inputs (24 window
+       registers were left in release 1.2), and the slice of release 1.3
+       keeps 978 registers, release 1.2's 964 and the 14 of the lane line;
+       the chain's registers take 2.78 mW against 2.65
    * - gate the lane cosine and sine line by a change of its data
      - 160 registers whose data changes in 0.3% of the cycles
      - about 0.9 mW at the top
