@@ -40,7 +40,7 @@ SHELL := /bin/bash
 all: grt-slice
 
 # Stage order and checkpoints
-STAGES := synth scan floorplan macros pins pdn place cts grt route final eco eco2
+STAGES := synth scan floorplan macros pins pdn place cts grt route final eco eco2 eco3
 CHECKPOINT_synth := 1_synth.odb
 CHECKPOINT_scan := 2_scan.odb
 CHECKPOINT_floorplan := 3_floorplan.odb
@@ -53,6 +53,7 @@ CHECKPOINT_grt := 9_grt.odb
 CHECKPOINT_route := 10_route.odb
 CHECKPOINT_eco := 11_eco.odb
 CHECKPOINT_eco2 := 12_eco2.odb
+CHECKPOINT_eco3 := 13_eco3.odb
 CHECKPOINT_final := final.odb
 PREVIOUS_scan := synth
 PREVIOUS_floorplan := scan
@@ -66,6 +67,11 @@ PREVIOUS_route := grt
 PREVIOUS_final := eco2
 PREVIOUS_eco2 := eco
 PREVIOUS_eco := route
+PREVIOUS_eco3 := eco2
+# The top's final stage reads a third ECO pass
+PREVIOUS_final_jaluit_eq := eco3
+# Stage ahead of a stage at a level
+previous = $(or $(PREVIOUS_$(2)_$(1)),$(PREVIOUS_$(2)))
 
 # Scripts that each stage runs
 # Routing resources of a level, and at the top the slice budgets that it repairs towards
@@ -85,6 +91,7 @@ SCRIPTS_grt = flow/grt.tcl $(call ROUTING,$(1)) flow/common.tcl
 SCRIPTS_route = flow/route.tcl $(call ROUTING,$(1)) flow/common.tcl
 SCRIPTS_eco = flow/eco.tcl flow/extract.tcl $(wildcard flow/$(1)/eco_clock.tcl) $(LATENCY_$(1)) $(call ROUTING,$(1)) flow/common.tcl
 SCRIPTS_eco2 = flow/eco2.tcl $(call SCRIPTS_eco,$(1))
+SCRIPTS_eco3 = flow/$(1)/eco3.tcl flow/extract.tcl $(call ROUTING,$(1)) flow/common.tcl
 SCRIPTS_final = flow/final.tcl flow/port_nets.tcl flow/stream.py $(call ROUTING,$(1)) flow/common.tcl $(filter-out $(PLATFORM_DIR)/%,$(STREAM_GDS_$(1)))
 
 # Slice settings
@@ -121,11 +128,12 @@ ENV = DESIGN=$(1) OUT_DIR=$(DIR_$(1)) FLOW_DIR=flow THREADS=$(THREADS) \
   RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
   MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(SYNTH_LIBS_$(1))" \
   SLOW_MACRO_LIBS="$(SLOW_LIBS_$(1))" FAST_MACRO_LIBS="$(FAST_LIBS_$(1))" TYP_MACRO_LIBS="$(TYP_LIBS_$(1))" \
-  SLICE_LATENCY_FILE=$(LATENCY_$(1)) FUNC_SDC=constraints/$(1).func.sdc PLACE_DENSITY=$(DENSITY_$(1)) $(SIZE_$(1))
+  SLICE_LATENCY_FILE=$(LATENCY_$(1)) FUNC_SDC=constraints/$(1).func.sdc PLACE_DENSITY=$(DENSITY_$(1)) $(SIZE_$(1)) \
+  FINAL_INPUT=$(basename $(CHECKPOINT_$(call previous,$(1),final)))
 
 # Inputs of a stage whose content decides a rerun
 INPUTS_synth = $(RTL_$(1)) $(SYNTH_LIBS_$(1)) $(MACRO_LEFS_$(1))
-INPUTS_stage = $(DIR_$(1))/$(CHECKPOINT_$(PREVIOUS_$(2)))
+INPUTS_stage = $(DIR_$(1))/$(CHECKPOINT_$(call previous,$(1),$(2)))
 CONSTRAINTS = constraints/$(1).func.sdc constraints/$(1).interface.sdc
 
 # Settings that each stage reads, beside its files
@@ -139,9 +147,9 @@ STAMP_PATHS = sed -e 's|  $(SLICE_DIR)/|  build/tap_slice/|' -e 's|  $(TOP_DIR)/
 
 # Content stamp and checkpoint of one stage of one level
 define stage_rules
-$(DIR_$(1))/$(2).sum: $(if $(PREVIOUS_$(2)),$(DIR_$(1))/$(CHECKPOINT_$(PREVIOUS_$(2)))) FORCE
+$(DIR_$(1))/$(2).sum: $(if $(call previous,$(1),$(2)),$(DIR_$(1))/$(CHECKPOINT_$(call previous,$(1),$(2)))) FORCE
 	@mkdir -p $(DIR_$(1))/reports
-	@sha256sum $(if $(PREVIOUS_$(2)),$(INPUTS_stage),$(INPUTS_synth)) \
+	@sha256sum $(if $(call previous,$(1),$(2)),$(INPUTS_stage),$(INPUTS_synth)) \
 	  $(call SCRIPTS_$(2),$(1)) $(CONSTRAINTS) | $(STAMP_PATHS) > $$@.new
 	@echo '$(call SETTINGS_$(2),$(1))' | sha256sum >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) $(2) inputs changed"; fi
@@ -168,6 +176,7 @@ run_grt = $(call run_openroad,$(1),grt,flow/grt.tcl)
 run_route = $(call run_openroad,$(1),route,flow/route.tcl)
 run_eco = $(call run_openroad,$(1),eco,flow/eco.tcl)
 run_eco2 = $(call run_openroad,$(1),eco2,flow/eco2.tcl)
+run_eco3 = $(call run_openroad,$(1),eco3,flow/$(1)/eco3.tcl)
 run_final = $(call run_openroad,$(1),final,flow/final.tcl) && \
   $(call ENV,$(1)) STREAM_LEFS="$(STREAM_LEFS_$(1))" STREAM_GDS="$(STREAM_GDS_$(1))" \
   $(KLAYOUT) -b -r flow/stream.py > $(DIR_$(1))/stream.log 2>&1 || { tail -n 20 $(DIR_$(1))/stream.log; exit 1; }; \
@@ -215,7 +224,7 @@ place-top: $(TOP_DIR)/7_place.odb
 cts-top: $(TOP_DIR)/8_cts.odb
 grt-top: $(TOP_DIR)/9_grt.odb
 route-top: $(TOP_DIR)/10_route.odb
-eco-top: $(TOP_DIR)/12_eco2.odb
+eco-top: $(TOP_DIR)/13_eco3.odb
 final-top: $(TOP_DIR)/final.odb
 check-top: $(TOP_DIR)/7_place.odb
 	$(call ENV,jaluit_eq) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl

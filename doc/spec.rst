@@ -902,6 +902,13 @@ Placed at two taps, the slice missed setup by 0.078 ns at slow side by side
 (1500 x 390 um) before the floorplan changed, in the filter's coefficient
 products and the update's complex product.
 
+Release 1.2 changed the pilot phase error (Pilot phase error). Release 1.3
+changes the RTL for power in the same outline, pins and pin order, with the
+reasons of doc/power.rst: the lane line and single SRAM read of the store,
+the reset of each slice's chain lane register, the gated status registers
+and staged squares, and the window taken from the history. Every output is
+unchanged, cycle for cycle.
+
 Size of the top by unit
 ~~~~~~~~~~~~~~~~~~~~~~~
 

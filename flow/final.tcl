@@ -1,7 +1,8 @@
 # Final database and hand-off views
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage $out/12_eco2.odb
+# The last ECO pass of the level, which the flow names
+load_stage $out/$::env(FINAL_INPUT).odb
 source $::env(FLOW_DIR)/$design/routing.tcl
 set block [ord::get_db_block]
 set reports $out/reports
