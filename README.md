@@ -120,6 +120,12 @@ the sign-off reports, with what the timing ECO added, and
 `make power-window` the power over the workload's sustained stretch alone.
 Every stage of a level can be built alone (`make place-slice`,
 `make route-top` and so on), and `build/` can be deleted at any time.
+`make eco-slice` runs the timing ECO on the routed database in two passes
+(`11_eco.odb`, `12_eco2.odb`). `make eco-top` adds a third pass at the top
+(`13_eco3.odb`, `flow/jaluit_eq/eco3.tcl`), which clocks the launching
+register of each endpoint that still misses from the net above its leaf and
+delays the capturing register's clock, where the other side has the slack.
+The final stage reads the last pass of its level.
 
 Earlier releases stay buildable from their own commits: release 1.2 with
 `git checkout b6e3960 && make -j2 signoff THREADS=8` (its functional ECO with
