@@ -574,10 +574,16 @@ be run one by one:
        session with ``flat: FAIL``.
    * - ``make targets``
      - The floorplan check on both final databases, the loop count, the
-       clock figures of flat timing and the static IR drop of both sign-off
-       runs added up, each against its target.
+       clock figures of flat timing, the static IR drop of both sign-off
+       runs added up, each against its target, and, since release 1.3, that
+       both bits of each slice's ``slice_index`` come from tie cells in the
+       final top netlist and spell its own number, the proof of the slice's
+       multicycle exception (doc/constraints.rst).
      - With no flat timing and no sign-off run it reported every target that
-       rests on them as not measured and failed.
+       rests on them as not measured and failed. On a copy of run base14's
+       top netlist with one tie cell of ``u_slice2`` replaced by a buffer it
+       reported ``u_slice2 not tied``, and with ``u_slice3`` on the same tie
+       both as not tied.
 
 These three targets write a copy of each netlist to ``NETSIM_DIR`` in which
 every ``sg13g2_sdfrbpq_1`` and ``sg13g2_sdfrbpq_2`` is renamed to the
