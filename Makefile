@@ -522,7 +522,9 @@ signoff: signoff-slice signoff-top
 SIGNOFF_JOBS ?= 4
 signoff-slice: final-slice abstract-slice
 	-TMPDIR=/tmp $(SIGNOFF) run signoff/tap_slice.toml -j $(SIGNOFF_JOBS) --record
-signoff-top: final-top
+# The top's sign-off reads the slice's report (levels, and lvs for the slice inside), which a slice run empties
+# first, so it waits for the slice's run; the top is still built beside it
+signoff-top: final-top signoff-slice
 	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq.toml -j $(SIGNOFF_JOBS) --record
 .PHONY: signoff signoff-slice signoff-top
 

@@ -8,14 +8,13 @@ it with its Liberty views or flat with the netlists and SPEF of both levels.
 This guide gives what the chip must provide at the block's boundary and which
 views you receive.
 
-Release 1.2 (doc/release.rst) is built from the fallback layout of run
-rel13: the top built again with the pilot phase error of both lanes, in
-release 1.1's outline, with release 1.1's pins, slice placement and grid.
-The scan chains, the top abstract and the sign-off status below are release
-1.2's (run rel13, whose databases equal run rel12's byte for byte). The other figures of this guide come from the release run
-of release 1.1, run rel11 (commit a00e8fc), and the release page gives the
-release 1.2 figures beside them. The functional behaviour of the ports is in
-the Jaluit-EQ interface.
+Release 1.3 (doc/release.rst) is built in run rel14 from release 1.2's
+function with less power (doc/power.rst), in release 1.2's outline, with its
+pins, pin order and slice placement. The power, supplies, clock, scan and
+sign-off figures below are release 1.3's (run rel14). The figures of the
+port budgets in the flat design and of the top abstract come from earlier
+release runs, whose run each section names. The functional behaviour of the
+ports is in the Jaluit-EQ interface.
 
 Outline
 -------
