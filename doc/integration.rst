@@ -138,19 +138,19 @@ what the chip allots.
      - Run
    * - ``tap_slice``
      - 1.5%
-     - 0.381% (4.58 mV)
-     - 0.109% (1.30 mV)
-     - release run, sign-off of ``tap_slice``
+     - 0.291% (3.49 mV)
+     - 0.236% (2.83 mV)
+     - run rel14, sign-off of ``tap_slice``
    * - ``jaluit_eq``, own logic
      - 1.5%
-     - 0.173% (2.08 mV)
-     - 0.136% (1.63 mV)
-     - release run, sign-off of ``jaluit_eq``
+     - 0.152% (1.83 mV)
+     - 0.126% (1.51 mV)
+     - run rel14, sign-off of ``jaluit_eq``
    * - Both levels, worst rail
      - 3%
-     - 0.554%
-     - 0.244%
-     - release run, sum of both levels
+     - 0.443%
+     - 0.362%
+     - run rel14, sum of both levels
 
 Clock
 -----
@@ -314,36 +314,47 @@ the top's registers.
 Power
 -----
 
-Sign-off computes 245.4 mW at the typical corner (1.20 V, 25 C) in mission
-mode, with the activity of the whole bench test ``workload``, 6,025 cycles at
-7.272 ns (43.8 us). It acquires over the ``echo`` channel and then runs about
-3,400 cycles of sustained sample words at two symbols per clock. The activity
-comes from a simulation without cell delays, so glitch power is left out.
+Sign-off computes 208.8 mW at the typical corner (1.20 V, 25 C) in mission
+mode for release 1.3, against 247.7 mW for release 1.2, with the activity of
+the whole bench test ``workload``, 6,025 cycles at 7.272 ns (43.8 us). It
+acquires over the ``echo`` channel and then runs 3,383 cycles of sustained
+sample words at two symbols per clock. The activity comes from a simulation
+without cell delays, so glitch power is left out. doc/power.rst gives where
+the power goes and what release 1.3 changed.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power (mW)
+     - Release 1.3 (mW)
+     - Release 1.2 (mW)
      - Run
-   * - Four slices, 46.87 mW each from the slice's own run
-     - 187.48
-     - release run, sign-off of ``tap_slice``
-   * - Top's own logic, internal
-     - 36.01
-     - release run, sign-off of ``jaluit_eq``
-   * - Top's own logic, switching
-     - 21.85
-     - release run, sign-off of ``jaluit_eq``
-   * - Top's own logic, leakage
-     - 0.008
-     - release run, sign-off of ``jaluit_eq``
+   * - Four slices, each from the slice's own run
+     - 159.53 (39.88 each)
+     - 187.37 (46.84 each)
+     - rel14 and base14, sign-off of ``tap_slice``
+   * - of which the eight SRAMs
+     - 52.90
+     - 67.07
+     - same runs
+   * - Top's own cells
+     - 49.27
+     - 60.33
+     - rel14 and base14, sign-off of ``jaluit_eq``
+   * - of which the top's clock tree
+     - 8.58
+     - 16.57
+     - same runs
    * - Total
-     - 245.35
-     - release run, sign-off of ``jaluit_eq``
+     - 208.80
+     - 247.70
+     - rel14 and base14
 
-Of the top's own 57.87 mW, the clock tree takes 16.24 mW. Within each slice
-the two SRAMs take 16.77 mW and the clock tree 6.86 mW.
+The SRAMs are written on both ports' enables in every cycle, 4.60 mW a
+write port at 137.5 MHz, and each slice reads one of its two SRAMs a cycle
+(3.58 mW), the one that holds the lane whose error returns. Over the
+sustained stretch alone the figures lie within 0.5% of the whole run's
+(``make power-window``).
 
 Slice ports in the flat design
 ------------------------------
