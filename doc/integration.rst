@@ -48,7 +48,7 @@ instances. The slices of each row are 29.6 um apart.
 The top's own logic sits in the spine between the two rows (y 480 to 793.86).
 The spine's standard-cell rows run to the west and east edges, so the wells
 and implants of the cells at the row ends reach beyond the outline. In the GDS
-of the release run NWell extends 0.27 um past the west edge and 0.24 um past
+of run rel11 NWell extends 0.27 um past the west edge and 0.24 um past
 the east edge, and pSD 0.10 and 0.07 um. Keep the chip's own cells at the
 kit's well spacing from the west and east edges to avoid a spacing error at
 the boundary.
@@ -163,8 +163,7 @@ block's insertion delay, the clock arrival at its registers.
 
 The table gives the clock arrival at the registers, measured from the ``clk``
 pin in flat timing on sign-off's parasitics, midway between early and late
-arrival at each register. The typical corner comes from the top's sign-off
-clock check, which reports the top's own registers only.
+arrival at each register.
 
 .. list-table::
    :header-rows: 1
@@ -172,26 +171,23 @@ clock check, which reports the top's own registers only.
    * - Corner
      - Top's registers, mean (min to max) (ns)
      - Slice registers, means of the four slices (ns)
-     - Skew over all 6,678 registers (ns)
+     - Skew over all 6,802 registers (ns)
      - Run
    * - Slow (1.08 V, 125 C)
-     - 2.482 (2.337 to 2.606)
-     - 2.501 to 2.645
-     - 0.757
-     - release run, flat timing, func
-   * - Typical (1.20 V, 25 C)
-     - 1.566
-     -
-     -
-     - release run, sign-off of ``jaluit_eq``
+     - 2.583 (2.324 to 3.181)
+     - 2.558 to 2.678
+     - 0.869
+     - run rel14, flat timing, func
    * - Fast (1.32 V, -40 C)
-     - 1.066 (1.005 to 1.122)
-     - 1.098 to 1.173
-     - 0.340
-     - release run, flat timing, func
+     - 1.048 (0.949 to 1.302)
+     - 1.031 to 1.075
+     - 0.370
+     - run rel14, flat timing, func
 
-The registers are the 2,806 scan flops of the top and, in each slice, its 964
-scan flops and the four clock pins of its two SRAMs.
+The registers are the 2,874 scan flops of the top and, in each slice, its 978
+scan flops and the four clock pins of its two SRAMs. The top's latest
+registers sit behind the third ECO pass's clock delay buffers (runs/README.rst,
+rel14).
 
 The port budgets below count from the mean arrival at the top's registers, not
 from the ``clk`` pin. In the constraint files this is ``at_mean_arrival clk``,
@@ -199,13 +195,14 @@ which the written SDC resolves to ``-reference_pin`` on the clock pin of a
 register at that mean. The top's clock tree sees each slice's clock pin as a
 single sink, although the slice has its own tree behind it. To avoid clocking
 the slices' registers early, the flow puts delay buffers ahead of each slice's
-clock pin until the slice's registers are level with the top's own. In the
-release run the tree stage needed none, and the ECO stage put one ahead of
-``u_slice0``, three ahead of ``u_slice1`` and two ahead of ``u_slice3``. In
-flat timing on sign-off's parasitics the slices' registers are clocked 0.019
-to 0.163 ns after the top's at the slow corner and 0.032 to 0.107 ns after
-them at the fast corner. This offset is inside the block and already counted
-in its timing.
+clock pin until the slice's registers are level with the top's own. In run
+rel14 the tree stage put one ahead of ``u_slice1`` and ``u_slice3`` and two
+ahead of ``u_slice2``, and the first ECO pass two more ahead of
+``u_slice0`` and one ahead of each other slice. In flat timing on sign-off's
+parasitics the slices' registers are clocked from 0.025 ns before to
+0.095 ns after the top's at the slow corner, and from 0.017 ns before to
+0.027 ns after them at the fast corner. This offset is inside the block and
+already counted in its timing.
 
 Port budgets
 ------------
@@ -254,7 +251,7 @@ meet the remaining 4.7 and 3.3 ns on their side.
 ``rst_n`` and ``scan_en`` fan out to every register of the top and of the four
 slices through trees that cross the die. With the chip's 1.0 ns, ``rst_n``
 reaches the registers of ``u_slice0`` 3.575 ns after the clock, against the
-slice's own budget of 4.0 ns and with 0.434 ns of flat slack (release run, flat
+slice's own budget of 4.0 ns and with 0.434 ns of flat slack (run rel11, flat
 timing at the slow corner). The chip must therefore launch both from registers
 clocked by ``clk`` and placed next to the south edge, with no logic between.
 ``rst_n`` is a synchronous reset, active low, and one cycle at 0 resets the
@@ -273,13 +270,11 @@ Scan
 The block has 20 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
 to 3 hold the top's own flops, and chains 4s to 4s+3 run through ``u_slice<s>``
 (slice chain 0 to 3 in order). The chains shift at 25 MHz (40 ns) with
-``scan_en`` at 1. Every flop is a scan flop, 6,730 in all (2,874 in the top
-and 964 in each slice, release 1.2). The fallback layout stitches the top's
-chains anew by placement, so their lengths and order differ from release
-1.1's (2,806 flops, 701 and 702 a chain). On release 1.2's netlists the
-slice's scan shift simulation (``make scan-sim-slice``) flushes all 964 flops
-of the slice, and the simulation of the whole block (``make scan-sim-top``)
-flushes all 6,730.
+``scan_en`` at 1. Every flop is a scan flop, 6,786 in all (2,874 in the top
+and 978 in each slice, release 1.3). On release 1.3's netlists the slice's
+scan shift simulation (``make scan-sim-slice``) flushes all 978 flops of the
+slice, and the simulation of the whole block (``make scan-sim-top``)
+flushes all 6,786 (run rel14).
 
 .. list-table::
    :header-rows: 1
@@ -293,20 +288,14 @@ flushes all 6,730.
    * - 1, 3
      - top
      - 719
-   * - 4 to 7
-     - ``u_slice0``
-     - 241
-   * - 8 to 11
-     - ``u_slice1``
-     - 241
-   * - 12 to 15
-     - ``u_slice2``
-     - 241
-   * - 16 to 19
-     - ``u_slice3``
-     - 241
+   * - 4s, 4s + 2
+     - ``u_slice<s>``
+     - 244
+   * - 4s + 1, 4s + 3
+     - ``u_slice<s>``
+     - 245
 
-One load or unload takes 702 shift cycles, so 28.1 us at 25 MHz. In scan shift
+One load or unload takes 719 shift cycles, so 28.8 us at 25 MHz. In scan shift
 the chip has 8.0 ns for ``scan_in`` after the clock and 8.0 ns for
 ``scan_out`` before the next clock, both counted from the mean clock arrival at
 the top's registers.
@@ -368,12 +357,15 @@ flat slack. It also writes the worst port of each port group and instance.
 The budgets are the slice's (Timing constraints, Slice budgets), one set for
 all four instances.
 
-Flat setup WNS is +0.159 ns at the slow corner and flat hold WNS +0.106 ns at
-the fast corner, in mission mode; scan shift passes too (setup +13.251 ns at
-slow, hold +0.106 ns at fast). No port bit of any instance is over its budget
-in any session. The table gives the worst instance of each port group in
-mission mode, from the release run. At the fast corner the delay outside is
-checked against the minimum budget of 0.0 ns.
+In run rel14 (release 1.3) flat setup WNS is +0.012 ns at the slow corner
+and flat hold WNS +0.096 ns at the fast corner, in mission mode; scan shift
+passes too (setup +29.43 ns at slow, hold +0.096 ns at fast). No port bit of
+any instance is over its budget in any session, and the least margin is
+0.498 ns (``scan_in`` of ``u_slice1``); runs/flat_ports.txt gives the worst
+port of each group and instance of that run. The table gives the worst
+instance of each port group in mission mode from the release run of release
+1.1 (run rel11). At the fast corner the delay outside is checked against
+the minimum budget of 0.0 ns.
 
 .. list-table::
    :header-rows: 1

@@ -6,6 +6,128 @@ Each release delivers Jaluit-EQ as the hard block ``jaluit_eq`` with its four
 Jaluit-EQ integration guide describes. This page records what each release is
 built from and how far it is signed off.
 
+Release 1.3
+-----------
+
+Release 1.3 recovers power at release 1.2's function, throughput, loop
+count, outline, pins and pin order (Jaluit-EQ power): 208.81 mW for the
+block at the typical corner on the ``workload`` run against 247.70 mW, and
+39.88 mW a slice against 46.84 mW. Release 1.2's locked testbench and case
+files pass unchanged at both levels.
+
+Release 1.3 is signed off in run rel14: one ``make -j2 signoff THREADS=4``
+from a clean checkout of commit ec39780 into an empty build folder, resumed
+in the same folder at commit da4e802 (the top's third ECO pass) after the
+top's second pass left one endpoint at -0.178 ns, and at 0eaf13d for flat
+timing (runs/README.rst, rel14). ``tap_slice`` ends SIGNOFF PASS (30
+checks) and ``jaluit_eq`` SIGNOFF PASS in its recorded run, each with
+``frozen`` keeping release 1.2's pins, pin order and outline, and
+``signoff run --release`` passes on both. The project's own checks pass on
+the same databases: flat timing at both corners and modes with every slice
+port of every instance within its budget (setup +0.012 ns, hold +0.096 ns),
+scan shift through all 20 chains (6,786 of 6,786 flops), the four-state runs
+of both levels with the SRAM read enables, the loop count (16 cycles) and
+``make targets`` (11 of 11). ``make handoff CORRELATION_RUN=rel14`` wrote and
+checked the 26 views, and the top's Liberty correlates with flat timing
+within its limit.
+
+Commits and runs
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Commit
+   * - Release 1.2's sources folded in, one configuration per level, frozen checks from release 1.2's DEF files (run base14 rebuilt release 1.2 byte for byte)
+     - 566678f
+   * - Start of run rel14
+     - ec39780
+   * - Third ECO pass of the top, run rel14 resumed
+     - da4e802
+   * - Flat timing's reader of the slice's multicycle line, flat timing and targets of rel14
+     - 0eaf13d
+
+Release runs of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+@RELEASE_LINES@
+
+Hand-off views of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff CORRELATION_RUN=rel14`` wrote 26 views into ``build/handoff``
+and its check passed. The SDC files differ from release 1.2's only in the
+slice's interface file (the multicycle from ``slice_index``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256
+   * - ``jaluit_eq.gds``
+     - 44b291bc4ae40c1f1a24f6d3f715a913e30aaf893bd39171b35a15791aec743e
+   * - ``jaluit_eq.v``
+     - 84747c0f09cd3369c2d33dfe3a4cfcb6ad0787e8c02ed538aedc52356c01d515
+   * - ``jaluit_eq_pg.v``
+     - 84dbe2e3c4ddf7621b9c1ed614af67ca213492a2901e606868520825bb20b574
+   * - ``jaluit_eq_slow.spef``
+     - 65f753ef941a78e747123d7e51be41913bd5283948946852da30d50d15819c96
+   * - ``jaluit_eq_fast.spef``
+     - 10f02eaec955089c050fcffd392681ff100180ae573e3ad40c6667f04a0cba90
+   * - ``tap_slice.gds``
+     - 951353c2c6ef0853146837b9d9fb9120f28266445d7bf387809fcf4858be6b49
+   * - ``tap_slice.v``
+     - 728dc9d6dabdd75fc58fdfa41a0fb5b3a7e5084bba04c3ed1866184df4f201b3
+   * - ``tap_slice_pg.v``
+     - b65195cda7982d663171ff63f40cbd2f7fc34c0ac25518c083dc7d5a1077cf1e
+   * - ``tap_slice_slow.spef``
+     - eaf440388d84bbf8d2c594b3e3b09ba9fd94d5df6730b1e82d2a36baf3b61a73
+   * - ``tap_slice_fast.spef``
+     - db01198ef7ef5d6651f96ea79e882515c0e0326a3a55b445b68f21487d0f2bbc
+   * - ``tap_slice.lef``
+     - 84184f3d3276061ac3458981934067fea7682cf829508bca369d2f25514862b1
+   * - ``tap_slice_slow.lib``
+     - 7a79bceb0d6bce745a55772cacdc35511ecde9228f96b794998313d338d6990b
+   * - ``tap_slice_typ.lib``
+     - fa68d8cf98b9d04a511f5e17e7449f1ec632208c8588af64c7bfe48ca32ef9e7
+   * - ``tap_slice_fast.lib``
+     - e8a0bcc1e1e455391f51dc3718499481e758867b80a9503a3d4730704c629150
+   * - ``jaluit_eq.func.sdc``
+     - 7b9c5a450970c5bf777d143d375ac78f2def22e39da2de82478d765ad22cfebe
+   * - ``jaluit_eq.shift.sdc``
+     - 3496acf1f1995ce519a109cedb2f3ab0446fc3770ec22ea06ad5b19d0ea140b7
+   * - ``jaluit_eq.interface.sdc``
+     - f0557827678ca9e8debac97051c03f40af9f873cfa6975862b859497dff94fb9
+   * - ``tap_slice.func.sdc``
+     - 66ca9180b75ed9a083684a07dc6765c16621b4434b5bdaed588b7b7e8212ecc6
+   * - ``tap_slice.shift.sdc``
+     - ee7f8d70246e2f26d6d2c399fdbaaa7b52bd283ba4a6f703d6850b3dedf10d39
+   * - ``tap_slice.interface.sdc``
+     - 1bccec9e3808e516e6862f0861951f0697ab9c6df164444480d3c0dea54d77d3
+   * - ``jaluit_eq.lef``
+     - 6adca77a1b7a36aad8463c118c776bd8109d8da695637c5c122b0caa2fdf1bac
+   * - ``jaluit_eq_slow.lib``
+     - 162fc39f61fa626439c396e93d9602b63070526c2cc7a1ba63efa8035b863b57
+   * - ``jaluit_eq_typ.lib``
+     - 508060140a1e470c7b166ae56bfc390cf8e38588bb94f8e460527ffa285b63c7
+   * - ``jaluit_eq_fast.lib``
+     - 43658d03befc2d6a39e7a5662ae228e7e66247bacda32fe3faf5ea67d5532780
+   * - ``jaluit_eq_budget_func.sdc``
+     - f25fdf6b3902d768cadfb6ef581f05949a83a7d11efba0188c967df4e988a499
+   * - ``jaluit_eq_budget_shift.sdc``
+     - 25b71ce63041cbf14d9a1f747b03c7a1bbebd03857ecd52ea0d02079a42e8a12
+
+Open items
+~~~~~~~~~~
+
+Nothing is pending. The margins are thinner than release 1.2's: setup
++0.028 ns at the slice and +0.012 ns at the top, hold +0.098 ns at the top,
+clock skew over all registers 0.869 ns at slow, and the slice lies 0.12 mW
+under its power goal. Release 1.2 stays buildable from commit b6e3960 (or
+from 566678f, which rebuilds its databases byte for byte), and release 1.1
+from a00e8fc.
+
 Release 1.2
 -----------
 

@@ -17,7 +17,7 @@ the spine between them, and the south-edge feed climbing the lower channel
 on Metal4. The slice's own picture (runs/tap_slice_routed.png) comes from
 the same run.
 
-**Status: @STATUS@**
+**Status: release 1.3 is signed off at both levels with both power goals met (run rel14).** The slice ends SIGNOFF PASS at 39.88 mW against 40.0, and the top SIGNOFF PASS at 208.81 mW for the whole block against 212.0, each with `frozen` keeping release 1.2's pins, pin order and outline, and `signoff run --release` passes on both. The project's own checks pass on the same databases. Setup and hold margins are smaller than release 1.2's (Open items).
 
 Release 1.3 recovers power at unchanged function, throughput, loop count,
 outline, pins and pin order (doc/power.rst). Each slice reads only the SRAM
@@ -30,7 +30,7 @@ output is release 1.2's, cycle for cycle.
 
 ## Targets and results
 
-Every figure comes from run `rel14` at commit @COMMIT@: `make -j2 signoff
+Every figure comes from run `rel14` at commit 0eaf13d (built from ec39780 and resumed at da4e802, runs/README.rst, rel14): `make -j2 signoff
 THREADS=4` from a clean checkout into an empty build folder, which runs
 `signoff run` on each level, then `make flat-timing`, the netlist
 simulations and `make targets` on the same databases (runs/README.rst,
@@ -39,27 +39,27 @@ commit 566678f, which rebuilt release 1.2 byte for byte.
 
 | Target | Required | Release 1.2 | Release 1.3 | Source |
 |---|---|---|---|---|
-| Power, slice | at most 40.0 mW | 46.84 mW | @SLICE_POWER@ | `signoff run`, slice, typical, `workload` |
-| Power, whole block | at most 212.0 mW | 247.70 mW | @TOP_POWER@ | `signoff run`, top, each slice by its own run |
+| Power, slice | at most 40.0 mW | 46.84 mW | 39.88 mW | `signoff run`, slice, typical, `workload` |
+| Power, whole block | at most 212.0 mW | 247.70 mW | 208.81 mW | `signoff run`, top, each slice by its own run |
 | Throughput | 2.0 symbols per clock | 2.000 | 2.000 | bench `workload` |
 | Error loop | at most 16 cycles | 16 | 16 | `scripts/loop_count.py` |
 | Coefficient accumulate | one cycle | one cycle | one cycle | `scripts/loop_count.py` |
-| Bench, coverage, mutants | pass | pass | @BENCH@ | `signoff run` |
-| Setup, slow corner, slice | 0 ns | +0.083 ns | @SLICE_SETUP@ | `signoff run`, slice |
-| Setup, slow corner, top | 0 ns | +0.104 ns | @TOP_SETUP@ | `signoff run`, top, slice by its views |
-| Hold, every corner | 0 ns | slice +0.068 ns, top +0.108 ns | @HOLD@ | `signoff run` |
-| Electrical (slew, capacitance, fanout) | clean | clean | @ELECTRICAL@ | `signoff run` |
-| Port skew at port registers | 0.5 ns in mission mode | pass | @SKEW@ | `signoff run` |
-| Flat timing, both levels | 0 ns | +0.104 ns setup, +0.108 ns hold | @FLAT@ | `make flat-timing` |
-| Slice ports within budget | every port, every instance | met | @PORTS@ | `make flat-timing` |
-| Pins, pin order, outline | release 1.2's | | @FROZEN@ | `signoff run`, `frozen` at both levels |
+| Bench, coverage, mutants | pass | pass | pass at both levels (29 of 30 and 20 of 20 mutants caught at each) | `signoff run` |
+| Setup, slow corner, slice | 0 ns | +0.083 ns | +0.028 ns | `signoff run`, slice |
+| Setup, slow corner, top | 0 ns | +0.104 ns | +0.012 ns | `signoff run`, top, slice by its views |
+| Hold, every corner | 0 ns | slice +0.068 ns, top +0.108 ns | slice +0.078 ns, top +0.098 ns, both at fast | `signoff run` |
+| Electrical (slew, capacitance, fanout) | clean | clean | clean at both levels | `signoff run` |
+| Port skew at port registers | 0.5 ns in mission mode | pass | pass at both levels | `signoff run` |
+| Flat timing, both levels | 0 ns | +0.104 ns setup, +0.108 ns hold | +0.012 ns setup at slow, +0.096 ns hold at fast; shift mode passes | `make flat-timing` |
+| Slice ports within budget | every port, every instance | met | met at both corners and in both modes; least margin 0.498 ns (`scan_in` of `u_slice1`) | `make flat-timing` |
+| Pins, pin order, outline | release 1.2's | | kept at both levels | `signoff run`, `frozen` at both levels |
 | Outline | about 2:1 | 2510 x 1274 um, 1.97:1 | as release 1.2 | `make targets` |
 | Channels between slices | at most 30 um | 29.60 um | 29.60 um | `make targets` |
-| Clock skew over all registers, slow | reported | 0.708 ns | @CLOCK_SKEW@ | `make targets` |
-| Static IR drop | 3%, 1.5% per level | 0.55% | @IR@ | `signoff run` |
-| Full scan | every flop, 20 chains | pass | @SCAN@ | `make scan-sim-slice`, `make scan-sim-top` |
-| No unknown control output after reset | both levels | pass | @XSIM@ | `make xsim-slice`, `make xsim-top` |
-| DRC, LVS, antennas | clean | clean | @DECKS@ | `signoff run` |
+| Clock skew over all registers, slow | reported | 0.708 ns | 0.869 ns | `make targets` |
+| Static IR drop | 3%, 1.5% per level | 0.55% | 0.44% (slice 0.29%, top 0.15%) | `signoff run` |
+| Full scan | every flop, 20 chains | pass | 978 of 978 and 6,786 of 6,786 flops flushed | `make scan-sim-slice`, `make scan-sim-top` |
+| No unknown control output after reset | both levels | pass | pass at both levels, SRAM read enables included | `make xsim-slice`, `make xsim-top` |
+| DRC, LVS, antennas | clean | clean | clean at both levels | `signoff run` |
 
 ## Layout of the repository
 
@@ -136,4 +136,31 @@ signoff THREADS=8`.
 
 ## Open items
 
-@OPEN@
+Nothing stands in signoff/pending. Weaknesses that remain:
+
+- Setup and hold margins are thinner than release 1.2's: the slice meets
+  setup by 0.028 ns (0.083 ns before) and the top by 0.012 ns (0.104 ns),
+  and the top meets hold by 0.098 ns (0.108 ns). The `buf_4` clock leaves
+  are about 0.15 ns slower, the slice's worst path is the update's product
+  stage and the top's is stage 3 of the vectoring, and the top needed its
+  third ECO pass for one endpoint (runs/README.rst, rel14). Clock skew over
+  all registers rose from 0.708 to 0.869 ns at slow.
+- The slice is 0.12 mW under its power goal, so a small change of the
+  slice's activity or layout can take it over.
+- Sign-off's power analysis takes the pins of a Liberty `when` condition as
+  independent. The SRAM wrapper holds `B_REN` high so that every read is
+  charged; a design that drives two correlated pins of a condition would be
+  undercounted (doc/power.rst).
+- Taking the slice's window from its history saved no power (synthesis had
+  already merged most of the window register) and left a multicycle
+  exception from `slice_index`, which `make targets` proves by the ties at
+  the top.
+- The run record of rel14 is one `make signoff` resumed at two later
+  commits in the same folder, as runs/README.rst records; the top's
+  recorded sign-off was run again after a race between the two levels'
+  sign-off runs, which `make signoff` now avoids.
+- One mutant survives in each level's draw (doc/verification.rst), and
+  neither can change an output.
+- The duplicates tool still lists `scripts/flat_timing.tcl` against
+  `scripts/liberty_correlation.tcl` and `flow/abstract.tcl` against
+  `flow/top_abstract.tcl`.
