@@ -208,7 +208,8 @@ The ``workload`` run is 6,025 cycles. It resets, sends a configuration packet,
 acquires, and then carries sustained traffic from 19,085 ns to 43,686 ns
 (``bench_sustained_from_ns`` and ``bench_sustained_to_ns``, 3,383 cycles of
 2.0 symbols each). ``make power-window`` runs sign-off's power check over
-that stretch alone on the same databases:
+that stretch alone on the same databases (run base14, release 1.2's
+databases; the slice reads 46.84 mW there with release 1.2's testbench):
 
 .. list-table::
    :header-rows: 1
@@ -217,11 +218,11 @@ that stretch alone on the same databases:
      - Whole run (mW)
      - Sustained stretch (mW)
    * - slice
-     - 46.87
-     - see Release 1.3 in runs/README.rst
+     - 46.84
+     - 47.01
    * - top, own cells
      - 60.33
-     - see Release 1.3 in runs/README.rst
+     - 60.45
 
 The whole run stands for mission traffic: 99.6% of its cycles carry sample
 words, the SRAMs are written and read in every cycle whatever the data, and
