@@ -162,5 +162,8 @@ Nothing stands in signoff/pending. Weaknesses that remain:
 - One mutant survives in each level's draw (doc/verification.rst), and
   neither can change an output.
 - The duplicates tool still lists `scripts/flat_timing.tcl` against
-  `scripts/liberty_correlation.tcl` and `flow/abstract.tcl` against
-  `flow/top_abstract.tcl`.
+  `scripts/liberty_correlation.tcl`, `flow/abstract.tcl` against
+  `flow/top_abstract.tcl`, and the antenna rounds of
+  `flow/jaluit_eq/eco3.tcl` against those of `flow/eco.tcl`, which would
+  share a procedure in `flow/common.tcl`; that file is read by every stage,
+  and release 1.3 was built without such a change.
