@@ -51,7 +51,51 @@ Commits and runs
 Release runs of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-@RELEASE_LINES@
+``signoff run --release`` on both levels in run rel14, each with a folder of
+its own, after the recorded sign-off of both.
+
+``tap_slice``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    6 of 6 items passed, 10 s
+    PASS  equiv        6 of 6 items passed, 30 s
+    PASS  placement    3 of 3 items passed, 39 s
+    PASS  frozen       3 of 3 items passed, 43 s
+    PASS  crossings    4 of 4 items passed, 44 s
+    PASS  antenna      1 of 1 items passed, 53 s
+    PASS  routing      6 of 6 items passed, 156 s
+    PASS  lvs          10 of 10 items passed, 159 s
+    PASS  grid         7 of 7 items passed, 199 s
+    PASS  parasitics   3 of 3 items passed, 285 s
+    PASS  corners      12 of 12 items passed, 285 s
+    PASS  electrical   19 of 19 items passed, 285 s
+    PASS  slack        30 of 30 items passed, 285 s
+    PASS  coverage     3 of 3 items passed, 285 s
+    PASS  bench        15 of 15 items passed, 313 s
+    PASS  macros       7 of 7 items passed, 315 s
+    PASS  drc          3 of 3 items passed, 323 s
+    PASS  power        3 of 3 items passed, 325 s
+    PASS  constrained  19 of 19 items passed, 349 s
+    PASS  clocks       10 of 10 items passed, 349 s
+    PASS  exceptions   3 of 3 items passed, 349 s
+    PASS  sdc          20 of 20 items passed, 349 s
+    PASS  ir           2 of 2 items passed, 363 s
+    PASS  gatesim      24 of 24 items passed, 367 s
+    PASS  mutants      2 of 2 items passed, 390 s
+    PASS  rtl          7 of 7 items passed, 432 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS tap_slice: 31 passed; not applicable: rebuilt, levels, faults
+
+``jaluit_eq``::
+
+@TOP_RELEASE_LINES@
+
 
 Hand-off views of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
