@@ -52,7 +52,8 @@ Release runs of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` on both levels in run rel14, each with a folder of
-its own, after the recorded sign-off of both.
+its own, after the recorded sign-off of both (the top's recorded sign-off as
+run again, runs/README.rst, rel14). Both pass.
 
 ``tap_slice``::
 
@@ -94,7 +95,41 @@ its own, after the recorded sign-off of both.
 
 ``jaluit_eq``::
 
-@TOP_RELEASE_LINES@
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  bench        15 of 15 items passed, 12 s
+    PASS  antenna      1 of 1 items passed, 49 s
+    PASS  placement    3 of 3 items passed, 50 s
+    PASS  structure    6 of 6 items passed, 58 s
+    PASS  grid         7 of 7 items passed, 60 s
+    PASS  equiv        6 of 6 items passed, 72 s
+    PASS  crossings    4 of 4 items passed, 73 s
+    PASS  parasitics   3 of 3 items passed, 78 s
+    PASS  electrical   19 of 19 items passed, 78 s
+    PASS  slack        30 of 30 items passed, 79 s
+    PASS  corners      12 of 12 items passed, 80 s
+    PASS  macros       7 of 7 items passed, 81 s
+    PASS  constrained  19 of 19 items passed, 115 s
+    PASS  exceptions   3 of 3 items passed, 115 s
+    PASS  clocks       10 of 10 items passed, 115 s
+    PASS  frozen       3 of 3 items passed, 116 s
+    PASS  sdc          20 of 20 items passed, 116 s
+    PASS  coverage     3 of 3 items passed, 127 s
+    PASS  gatesim      24 of 24 items passed, 164 s
+    PASS  power        3 of 3 items passed, 188 s
+    PASS  routing      6 of 6 items passed, 208 s
+    PASS  ir           2 of 2 items passed, 290 s
+    PASS  mutants      2 of 2 items passed, 312 s
+    PASS  lvs          10 of 10 items passed, 344 s
+    PASS  drc          3 of 3 items passed, 373 s
+    PASS  rtl          7 of 7 items passed, 379 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS jaluit_eq: 32 passed; not applicable: rebuilt, faults
 
 
 Hand-off views of release 1.3

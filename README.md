@@ -17,16 +17,13 @@ the spine between them, and the south-edge feed climbing the lower channel
 on Metal4. The slice's own picture (runs/tap_slice_routed.png) comes from
 the same run.
 
-**Status: release 1.3 meets both power goals; the slice is signed off and
-the top passes every check but `record` (run rel14).** The slice ends
-SIGNOFF PASS at 39.88 mW against 40.0, and `signoff run --release` passes on
-it. The top passed every check of `signoff run --release`, `frozen`, `lvs`
-and `levels` among them, at 208.81 mW for the whole block against 212.0, but
-`record`, which compared that figure with the 49.27 mW of a recorded run
-whose power counted no slice (runs/README.rst, rel14); its recorded sign-off
-is being run again on the same databases. The project's own checks pass on
-the same databases. Setup and hold margins are smaller than release 1.2's
-(Open items).
+**Status: release 1.3 is signed off at both levels with both power goals
+met (run rel14).** The slice ends SIGNOFF PASS at 39.88 mW against 40.0, and
+the top SIGNOFF PASS at 208.81 mW for the whole block against 212.0, each
+with `frozen` keeping release 1.2's pins, pin order and outline, and
+`signoff run --release` passes on both (31 and 32 checks). The project's own
+checks pass on the same databases. Setup and hold margins are smaller than
+release 1.2's (Open items).
 
 Release 1.3 recovers power at unchanged function, throughput, loop count,
 outline, pins and pin order (doc/power.rst). Each slice reads only the SRAM
