@@ -13,10 +13,17 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
 stitch_scan_chains 4 0
 require_constrained
 
+# Insert the spare clusters around the placed registers, outside the chains and the clock tree
+source $::env(FLOW_DIR)/spares.tcl
+source $::env(FLOW_DIR)/$design/spares.tcl
+insert_spare_clusters $spare_units
+global_connect
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design
 detailed_placement
+fix_spare_clusters
 
 # Repair setup on the placement estimates
 repair_timing -setup -repair_tns 0

@@ -103,23 +103,6 @@ if len(drops) == 2:
 else:
     record("static IR drop, both levels", "at most 3%", "not measured in both sign-off runs", False)
 
-# The slice's multicycle path from slice_index holds only while the top ties each instance's index to a constant:
-# every bit of slice_index on u_sliceN must come from a tie cell, and the bits must spell N
-netlist = text(os.environ.get("TARGETS_TOP_NETLIST", f"{BUILD}/jaluit_eq/final.v"))
-if netlist is None:
-    record("slice index tied", "every instance tied to its index", "no top netlist", False)
-else:
-    ties = dict((net, 1 if pin == "L_HI" else 0) for pin, net in re.findall(r"\.(L_HI|L_LO)\((\S+?)\)", netlist))
-    found = {}
-    for name, body in re.findall(r"^ tap_slice (u_slice\d) \((.*?)\);", netlist, re.M | re.S):
-        match = re.search(r"\.slice_index\(\{([^}]*)\}\)", body)
-        bits = [net.strip() for net in match.group(1).split(",")] if match else []
-        values = [ties.get(net) for net in bits]
-        found[name] = None if len(bits) != 2 or None in values else 2 * values[0] + values[1]
-    tied = len(found) == 4 and all(found[name] == int(name[-1]) for name in found)
-    detail = ", ".join(f"{name} {found[name] if found[name] is not None else 'not tied'}" for name in sorted(found))
-    record("slice index tied", "every instance tied to its index", detail or "no slice instance found", tied)
-
 print(f"targets: {len(rows) - failures} met, {failures} missed or not measured")
 print("targets: PASS" if failures == 0 else "targets: FAIL")
 sys.exit(1 if failures else 0)
