@@ -295,7 +295,7 @@ scan-sim-slice: $(SLICE_DIR)/7_place.odb tests/scan_shift_tb.sv scripts/scan_net
 	  > build/scan/compile.log 2>&1 || { tail -n 20 build/scan/compile.log; exit 1; }
 	@vvp -n build/scan/slice.vvp | tee build/scan/slice.log
 	@grep -q '^scan: PASS' build/scan/slice.log
-	@flops=$$(grep -c '^ sg13g2_sdfrbpq' build/scan/tap_slice.v); \
+	@flops=$$(grep '^ sg13g2_sdfrbpq' build/scan/tap_slice.v | grep -vc ' spare_'); \
 	  chained=$$(sed -n 's/^FIGURE scan_flops_in_chains //p' build/scan/slice.log); \
 	  echo "scan: $$chained of $$flops scan flops flushed"; test "$$chained" = "$$flops"
 .PHONY: scan-sim-slice
@@ -357,8 +357,8 @@ $(NETSIM_DIR)/tap_slice.v $(NETSIM_DIR)/jaluit_eq.v:
 SCAN_WINDOW ?= 64
 scan-sim-top: netsim-cells $(NETSIM_DIR)/jaluit_eq.v $(NETSIM_DIR)/tap_slice.v tests/scan_shift_tb.sv
 	@mkdir -p $(NETSIM_DIR)
-	@top_flops=$$(grep -c '^ sg13g2_sdfrbpq' $(TOP_NETLIST)) && \
-	  slice_flops=$$(grep -c '^ sg13g2_sdfrbpq' $(SLICE_NETLIST)) && \
+	@top_flops=$$(grep '^ sg13g2_sdfrbpq' $(TOP_NETLIST) | grep -vc ' spare_') && \
+	  slice_flops=$$(grep '^ sg13g2_sdfrbpq' $(SLICE_NETLIST) | grep -vc ' spare_') && \
 	  slices=$$(grep -c '^ tap_slice ' $(TOP_NETLIST)) && \
 	  longest=$$(( (top_flops > slice_flops ? top_flops : slice_flops) / 4 + 1 )) && \
 	  echo "scan: $$top_flops top flops, $$slices slices of $$slice_flops, chains up to $$longest flops" && \

@@ -286,9 +286,15 @@ proc scan_loads {net} {
 # Scan chains of the own logic
 set flops {}
 set unscanned 0
+set spare_flops 0
 foreach inst $cells {
   set master [$inst getMaster]
   if {![$master isSequential] || [string match *gcp* [$master getName]]} continue
+  # Spare flops stay out of the chains until an ECO uses one
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   if {[$inst findITerm SCD] eq "NULL"} {
     incr unscanned
   } else {
@@ -296,7 +302,7 @@ foreach inst $cells {
   }
 }
 verdict "every flop scanned" [expr {$unscanned == 0 && [dict size $flops] > 0}] \
-  "[dict size $flops] scan flops, $unscanned without scan"
+  "[dict size $flops] scan flops, $unscanned without scan, $spare_flops spare flops outside the chains"
 
 set chains 0
 set lengths {}

@@ -258,6 +258,8 @@ foreach group $groups {
 }
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
+  # Spare flops have their clock tied off until an ECO uses them
+  if {[regexp {^(u_slice[0-3]/)?spare_} $name]} continue
   set group top
   regexp {^(u_slice[0-3])/} $name -> group
   set arrivals [pin_values [list $pin] {arrival_min_rise arrival_max_rise}]
