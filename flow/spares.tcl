@@ -21,8 +21,9 @@ set spare_mix {
 # Inputs that one tie cell of a cluster may hold, within the kit's fanout limit of 8
 set spare_tie_fanout 8
 
-# Register cover of the clusters: every register lies within this straight distance of a cluster at
-# placement, 5 um inside the 150 um that make targets checks on the final layout
+# Largest straight distance from a register to the nearest cluster on the final layout, and the cover that
+# placement aims at, 5 um inside it because later stages still move registers a little
+set spare_distance_limit 150.0
 set spare_cover_radius 145.0
 
 # Registers of a flop instance by the name of its output net, or of the instance when Q is open
