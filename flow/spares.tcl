@@ -2,6 +2,7 @@
 
 # Cells of one cluster, by kind and count. The kinds follow the functional change of release 1.2 (nand2, inv,
 # nor2, xnor2, o21ai and a21oi made two thirds of its 845 gates) and the design's own scan flop with reset.
+# The tie-high cell is left open for a used flop's reset and for changed constants.
 set spare_mix {
   sdfrbpq_1 2
   nand2_1 3
@@ -16,6 +17,7 @@ set spare_mix {
   mux2_1 1
   nand3_1 1
   buf_4 1
+  tiehi 1
 }
 
 # Inputs that one tie cell of a cluster may hold, within the kit's fanout limit of 8
@@ -330,13 +332,22 @@ proc insert_spare_clusters {units} {
   puts "spares: $index clusters, $count cells"
 }
 
-# Hold every spare where the legalizer put it, so that no later stage moves it
+# Hold every spare where the legalizer put it, and keep repair off its cells and tie nets. The flops stay free of
+# the do-not-touch mark, because the tree builder stops on a marked flop.
 proc fix_spare_clusters {} {
+  set block [ord::get_db_block]
   set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      $inst setPlacementStatus FIRM
-      incr count
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    if {![[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch 1
+    }
+    incr count
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+      $net setDoNotTouch 1
     }
   }
   puts "spares: $count cells fixed in place"
