@@ -1,7 +1,228 @@
-Functional ECO of release 1.2
-=============================
+Engineering changes
+===================
 
-This page describes the functional ECO as release 1.2 built it. From release
+Both levels carry spare cells in their base layers, so that a late fix of the
+function can be made in metal and vias alone. This page gives the spare
+clusters, how the flow keeps them, and how a metal-only ECO uses them. The
+functional ECO of release 1.2, which had no spares to use, follows at the end.
+
+Spare cells
+-----------
+
+Mix of a cluster
+~~~~~~~~~~~~~~~~
+
+A cluster holds the gates that a small fix of this design needs, next to
+each other. The mix follows the functional change of release 1.2, whose
+netlist diff (``flow/eco_diff.py``) added 845 gates and 77 flops: 203
+``nand2_1``, 99 ``inv_1``, 93 ``nor2_1``, 68 ``xnor2_1``, 62 ``nand2b_1``, 57
+``o21ai_1``, 48 ``a21oi_1``, 41 ``nand2_2``, 33 ``xor2_1``, 31 ``nand3_1`` and
+16 ``mux2_1`` made 85% of the gates. The design's own netlists have the same
+leaders (in the slice of release 1.3, 3,686 ``nand2_1``, 1,868 ``xnor2_1``,
+1,672 ``inv_1``, 1,377 ``nor2_1`` and 1,077 ``a21oi_1``), and 972 of the
+slice's 978 flops are ``sg13g2_sdfrbpq_1``, the scan flop with reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - one more register stage of a control bit, a delayed valid or enable
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 3, 2
+     - any small function, the most common gates of both netlists
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1, 1
+     - one more term in an enable or a clear
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_nand3_1``
+     - 1, 1, 1
+     - a term with a qualifier, for example ``valid & (a | b)``
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1, 1
+     - a changed polarity under a condition, a parity or compare bit
+   * - ``sg13g2_inv_1``
+     - 2
+     - an inverted polarity
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select between two sources or a changed constant under a mode
+   * - ``sg13g2_buf_4``
+     - 1
+     - the long leg of a fix (see below)
+   * - ``sg13g2_tielo``
+     - 6
+     - the spares' inputs, eight at most on each, the kit's fanout limit
+   * - ``sg13g2_tiehi``
+     - 1
+     - open, for a used flop's reset and for a changed constant
+
+A cluster is 25 cells and 332 um2. No clock gate is in the mix. Every gated
+group of this design already has its gate, and an added enable term goes
+into that gate's enable with the AND and OR spares. A new gate would need a
+new branch of the tree, which a metal-only change can make only by hanging
+the gate and its registers on one leaf, without balance, and the skew that
+results would have to be signed off again across both levels.
+
+Distance and count
+~~~~~~~~~~~~~~~~~~
+
+A spare lies away from the logic that it fixes, so the fix carries two extra
+wires, into the spare and back. At the slow corner a signal wire costs
+0.194 fF per um (the platform's 0.173 fF per um with sign-off's scale of
+1.12) and 2.07 ohm per um. A gate of size 1, such as ``nand2_1`` with an
+effective drive of 4.4 kohm in the slow Liberty, then adds 0.85 ps for every
+um that it drives, and the wire's own RC is small beside it (4.5 ps at
+150 um). A straight distance of 150 um from a register to its cluster is at
+most 212 um of route, which is 0.18 ns for each leg driven by a size-1 gate,
+or 0.05 ns where the cluster's ``buf_4`` (1.09 kohm) drives it. About 0.4 ns
+of wire and one gate fit the paths that have 0.5 ns or more of slack. The
+limit is therefore 150 um from every register to the centre of the nearest
+cluster.
+
+Placement puts the clusters after global placement, when the registers have
+their places (``flow/spares.tcl``). The registers are gathered into bins of
+10 um, and the fewest centres are found that bring every bin within 145 um
+(a farthest-point start from three seeds, then each centre moved to the
+middle of the bins nearest to it). The 5 um left to the limit covers the
+moves of registers after placement. Then one more cluster goes to the
+register centroid of each unit where fixes are likeliest, at least 60 um from
+any other centre: in the slice the coefficient update (``u_update``) and the
+store and its control (``u_store``), at the top the combiner, the vectoring,
+the slicer, the error former, the derotator and the tag line. The units are
+listed in ``flow/tap_slice/spares.tcl`` and ``flow/jaluit_eq/spares.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (run dev15)
+     - Cover
+     - Extra
+     - Clusters
+     - Spare area
+   * - ``tap_slice``
+     - 11
+     - 2
+     - 13
+     - 4,316 um2, 1.7% of the cells
+   * - ``jaluit_eq``
+     - 26
+     - 6
+     - 32
+     - 10,625 um2, 2.0% of the cells
+
+The slice's spares serve all four instances, since a fix of the slice is a
+fix of the partition.
+
+Connection
+~~~~~~~~~~
+
+Every input of a spare is on a tie-low net of its own cluster, eight inputs
+at most on each ``sg13g2_tielo``, and every output is open. A spare flop
+thus has its clock, data, scan enable and scan input at 0 and its reset
+asserted, so its output stays 0 and it takes no clock power. The spare
+flops are in no scan chain and on no clock net. An ECO that uses one must do
+three things in metal:
+
+* Move its ``RESET_B`` from the tie-low net to the cluster's ``tiehi``.
+* Connect its ``CLK`` to a leaf net of the tree that has fewer than eight
+  sinks, the kit's fanout limit, and preferably to the leaf (or gated leaf)
+  of the registers next to it in the function. The leaf's delay grows by the
+  added pin and wire, so the skew over all registers and the hold of the
+  flop's own paths are measured again with flat timing.
+* Stitch it into the nearest chain: the previous flop's ``Q`` to its ``SCD``,
+  its ``Q`` to the next flop's ``SCD``, its ``SCE`` onto the ``scan_en`` net.
+  The scan shift simulation then counts one more flop in that chain. A short
+  link can miss hold at the fast corner, and only the cluster's buffer and
+  inverter pair can delay it.
+
+Names and stages
+~~~~~~~~~~~~~~~~
+
+Spares are named ``spare_NN_KIND_N`` (``spare_04_nand2_1_2``), their tie
+cells ``spare_NN_tielo_N`` and the tie nets ``spare_NN_tie_N``. Every script
+finds them by this prefix. After the first legalization the placement stage
+sets every spare ``FIRM``, so that no later legalization moves it (the ECO
+passes lock and free only cells that are ``PLACED``), and marks the non-flop
+spares and the tie nets do-not-touch, so that repair neither sizes, buffers
+nor removes them. The spare flops stay unmarked, because the tree builder
+stops on a marked flop, but they are on no path and no clock net, so neither
+repair nor the tree sees them. Fill goes around them.
+
+The spares enter in the layout, not in the RTL, because the RTL holds only
+cells that serve the function. That has these effects on the checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Effect of the spares
+   * - ``equiv``, ``rtl``, ``gatesim``
+     - The final netlist has extra cells with tied inputs and open outputs,
+       which reach no output or register of the design.
+   * - ``structure``
+     - Open outputs and tied inputs of spares are not listed faults of the
+       final netlist. The status of this check in the release run is in
+       runs/README.rst.
+   * - Scan simulations, floorplan check
+     - They count only flops that are not spares. The floorplan check prints
+       the spare flops apart, outside the chains.
+   * - Four-state runs
+     - A spare flop's reset is held, so its output is 0 from the start.
+   * - Power
+     - Leakage alone. No spare input moves and no spare flop is clocked.
+   * - Flat timing
+     - Spare flops are left out of the clock arrivals, since their clock is
+       tied.
+
+``make targets`` runs the project's spare report (``scripts/spare_report.tcl``)
+on each level's final database: the spares by kind, each spare's master,
+place, status and tie net as planned, and the largest distance from any
+register to the nearest cluster of the full mix, against 150 um.
+
+Metal-only ECO
+--------------
+
+The next functional fix starts from the routed database of this release and
+changes only metal and vias.
+
+1. Synthesize the new RTL and diff it against the released netlist
+   (``flow/eco_diff.py``), which lists the gates and flops to add and the
+   endpoints to rewire.
+2. Map every new gate onto a free spare of the same function in the nearest
+   cluster, with an inverter spare where only the other polarity is free.
+   No cell is added, moved or resized. A change that finds no spare within
+   150 um of its logic does not fit.
+3. In one OpenROAD session on ``final.odb``: ``global_route
+   -start_incremental``, disconnect the used spares' inputs from their tie
+   nets and connect them and their outputs to the logic, take the used
+   flops' reset, clock and scan links as above, destroy the wires of every
+   touched net (``odb::dbWire_destroy``), ``global_route -end_incremental``
+   and ``detailed_route``. Fill stays, since the spares' places do.
+4. Fix timing with spares alone: a ``buf_4`` on a long leg, an inverter pair
+   as a delay for hold. Antennas on a new long wire are fixed by the route
+   (a jump to a higher layer near the gate), because a diode would be a new
+   cell.
+5. Run the final stage (extraction, netlists, GDS) and sign off with a
+   ``[frozen]`` table that keeps ``base_layers``, ``pins``, ``pin_order`` and
+   ``outline`` against this release's database, and with ``equiv`` against
+   the resynthesized netlist.
+
+Such a fix can invert a polarity, add or drop a term of an enable, a clear or
+a select, change a constant (a tie moved between the cluster's ``tielo`` and
+``tiehi``), and add a register stage to one or two control bits. It can also
+use the spares of several clusters along one path. It cannot add a register
+stage to a bus (a 12-bit stage needs the flops of six clusters, which lie
+hundreds of um apart), add arithmetic, change an SRAM, a slice pin or the
+outline, or build a new gated clock group. A fix inside the slice changes
+every instance, since they share one layout.
+
+Functional ECO of release 1.2
+-----------------------------
+
+This section describes the functional ECO as release 1.2 built it. From release
 1.3 on, ``rtl/``, ``model/``, ``tb/`` and ``tests/`` hold release 1.2's
 sources with the patches applied, and the top is built from them in release
 1.2's outline and pins. The patches, the ECO's stages and sign-off
@@ -20,7 +241,7 @@ them. The change itself is a set of patches in ``eco/``, which the ECO stages
 apply to a copy of the sources and carry into that database.
 
 Stages
-------
+~~~~~~
 
 Each stage has a content stamp, as the other stages of the flow do, and its
 product lies in ``build/jaluit_eq_eco``.
@@ -61,7 +282,7 @@ and adds the ``[frozen]`` table. Since the ECO is not signed off,
 ``make signoff`` signs the fallback instead (Fallback below).
 
 Difference of the netlists
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis maps each unit on its own before it flattens the netlist, so the
 units that the change does not touch come out cell for cell as before, but
@@ -94,7 +315,7 @@ check proves the final netlist against the new synthesis, register by
 register.
 
 Patch on the database
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/eco_function.tcl`` works on the released database in this order:
 
@@ -149,7 +370,7 @@ routes again only the nets of new cells, on incremental global routes. The
 slice clock balance of the top is left as released.
 
 What stays
-----------
+~~~~~~~~~~
 
 The ``[frozen]`` table of ``signoff/jaluit_eq_eco.toml`` names the released
 database as the start and keeps its pins, pin order, outline and placement.
@@ -164,7 +385,7 @@ the function stage and before sign-off, because a list from another patch
 names other cells.
 
 Fallback
---------
+~~~~~~~~
 
 ``make final-fallback`` builds the top again from synthesis of the patched
 RTL in ``build/jaluit_eq_fallback``, with the released spine height, so that
@@ -177,7 +398,7 @@ so. The own checks (flat timing, scan shift, four-state runs,
 ``make targets``) and ``make handoff`` read the fallback's database.
 
 Why the ECO does not fit the spine
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco-evidence`` reads the ECO's final database, the released global
 route and the fallback, and draws runs/jaluit_eq_eco_placement.png and
@@ -240,7 +461,7 @@ difference near its logic needs released cells to move, which the
 fallback.
 
 Status
-------
+~~~~~~
 
 In run rel12 the ECO of release 1.2 ended SIGNOFF FAIL. The diff had kept a
 value match for a cone of other leaves, five nets of new cells stayed

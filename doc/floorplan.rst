@@ -181,6 +181,28 @@ Metal5. The top's grid is TopMetal1 over the spine and TopMetal2 across the
 whole die, which lands on the slices' TopMetal1 pins. The static IR drop
 budget of 3% per rail is shared, 1.5% for each level.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for metal-only fixes (doc/eco.rst,
+Spare cells). A cluster of 25 cells and 332 um2 sits in the standard-cell
+rows, and no register lies more than 150 um (straight distance) from the
+centre of one. The placement stage puts them after global placement, so
+their places follow the registers and not a fixed grid.
+
+In the slice the registers fill the logic east of the SRAMs and the channel
+between them, and 11 clusters cover them, with one more beside the
+coefficient update and one at the store in the channel. At the top the
+spine is 314 um high, which is more than one cluster's reach, so the cover
+takes two rows of centres along it (26), with six more at the loop units in
+the middle of the spine: combiner, vectoring, slicer, error former,
+derotator and tag line. The channels between the slices hold no register
+and get no cluster. The spares take 1.7% of the slice's cell area and 2.0%
+of the top's (run dev15), and the utilization figures above include them.
+
+The spares need no sites of their own at the freeze. They take room that
+the placer would otherwise leave to fill, and the outline does not change.
+
 Clock
 -----
 
