@@ -38,21 +38,7 @@ delay counts from the mean clock arrival at the registers of its level, which
 the same command gives the ideal clock, so one file serves every stage of the
 flow.
 
-Since release 1.3 the slice's window is selected from its history registers
-by ``slice_index`` and feeds the filter's product registers without a
-register between (doc/spec.rst, Filter). The setup check would then time the
-select from the ``slice_index`` port through the multipliers, a path that
-never switches: the top ties the index of every instance to a constant. The
-slice's interface budgets therefore put the setup check of paths from
-``slice_index`` on the second edge and leave their hold check on the first
-(``set_multicycle_path`` in ``constraints/tap_slice.interface.sdc``). The
-proof is the top's netlist, in which both bits of each instance's index come
-from tie cells and spell its own number: ``make targets`` checks this on the
-final top netlist and reports it as ``slice index tied``. A copy of that
-netlist with one tie cell replaced by a buffer, and another with two
-instances on the same tie, each failed the check.
-
-Apart from that, the only exception is the case analysis on ``scan_en`` in mission mode. The
+The only exception is the case analysis on ``scan_en`` in mission mode. The
 implementation flow lifts it after reading the SDC, so that repair buffers
 the scan enable and sees the shift paths, and the slice's timing views are
 written with it lifted, so that they carry the setup and hold of the slice's
@@ -209,7 +195,7 @@ both corners and in both modes (Flat timing below), so none was changed.
      - 3.05, of which the hold clock gate at the tree's root needs about
        1.1 ns for its early clock
    * - ``slice_index``
-     - input 0.0 / 0.5, setup on the second edge
+     - input 0.0 / 0.5
      - Tie cell at the top, which never switches after power-up
      -
    * - ``scan_in``, ``scan_out`` in mission mode
