@@ -16,7 +16,7 @@ set spare_mix {
   xnor2_1 1
   mux2_1 1
   nand3_1 1
-  buf_4 1
+  buf_4 2
   tiehi 1
 }
 
@@ -24,9 +24,10 @@ set spare_mix {
 set spare_tie_fanout 8
 
 # Largest straight distance from a register to the nearest cluster on the final layout, and the cover that
-# placement aims at, 5 um inside it because later stages still move registers a little
+# placement aims at. A register lies up to 7.1 um from the centre of its 10 um bin, and later stages still move
+# registers and the legalizer the cluster's cells a little.
 set spare_distance_limit 150.0
-set spare_cover_radius 145.0
+set spare_cover_radius 140.0
 
 # Registers of a flop instance by the name of its output net, or of the instance when Q is open
 proc spare_register_points {} {
