@@ -368,3 +368,70 @@ the SRAM pins and of the new gate enables, which sign-off's ``slack`` checks.
      - minor
      - The energies are given to four places, the measured average beside the Liberty figure, and the register counts from the same report.
      - doc/power.rst
+
+Review of release 1.4
+---------------------
+
+A reviewer who had no part in the spare-cell plan read the requirements, the
+specification, the floorplan and the plan of doc/eco.rst (Spare cells,
+Metal-only ECO), and worked through it a register stage added to a slice's
+coefficient update, an inverted ``fe_*`` output bit, a changed constant in
+the tag line's status, a spare flop brought into scan shift, setup and hold
+on a long new spare wire, the power goals with the spares in, an antenna on
+a new long wire, and ``frozen`` with fill around a used spare. Hold on a
+short scan link (+0.10 ns before skew at fast), hold on a long spare wire
+(the data leg delays data more than the clock leg), the leakage of the
+spares (about 4 nW a cluster at typical), the antenna case (the new wire
+joins its driver's diffusion on the same layers) and ``frozen`` (fill, pins,
+pin order and outline stay) showed no fault. The plan was then fixed as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The wire cost of a spare leg took the rising-edge drive of ``nand2_1`` (4.4 kohm). The slow tables give 0.31 to 0.45 ns for a 212 um leg behind the size-1 spares at the worse edge, not 0.18 ns, so a fix at full reach costs about 1.0 ns and the plan's 0.5 ns rule let failing fixes through.
+     - serious
+     - The plan takes the leg delays from the Liberty tables at the worse edge, asks about 1.0 ns of slack for a fix at full reach (0.7 ns with a ``buf_4`` on the out leg), and each cluster holds two ``buf_4``. A path with less slack takes a nearer cluster.
+     - plan arithmetic (doc/eco.rst, Distance and count); the spare report in ``make targets`` checks the 150 um reach on the final layouts
+   * - S2
+     - An inverter between a west-edge port register and its pin, with legs of 212 um, adds 0.54 to 0.67 ns to a path that has 2.35 ns inside the block.
+     - moderate
+     - A changed polarity on a path to an output port goes on the data side of the port register, and the path is held to its port budget.
+     - procedure step 2 (doc/eco.rst); sign-off ``ports`` on the ECO
+   * - S3
+     - A diff against a fresh synthesis lists unchanged logic as new: release 1.2's diff listed 845 gates for a unit of about 480, more than the spares near a one-bit fix.
+     - moderate
+     - The ECO netlist is an edit of the released netlist, proved against the new RTL with ``equiv``. The diff is a cross-check.
+     - procedure step 1 (doc/eco.rst)
+   * - S4
+     - A used spare flop keeps its ``spare_`` name, and the scripts that leave spares out would then miss it in the scan count, the floorplan check and the clock arrivals.
+     - moderate
+     - The ECO writes a list of the spares it used, which every such script reads.
+     - procedure (doc/eco.rst, Connection); not yet tested, since no ECO uses a spare in this release
+   * - S5
+     - The fanout limit of eight was applied to the clock leaf only. A used flop's ``SCE`` on a full ``scan_en`` branch, or a gated register on an ungated leaf, breaks the limit or the enable.
+     - minor
+     - Every joined net stays within eight loads, a register of a gated group goes on that group's leaf, and otherwise on a free leaf with a ``mux2_1`` hold loop.
+     - doc/eco.rst, Connection; sign-off ``electrical`` on the ECO
+   * - S6
+     - A used flop whose kind resets (a valid or clear bit) would have no reset after its ``RESET_B`` moves to the tie-high cell.
+     - minor
+     - A used flop gets its synchronous reset as an AND on its data, from the cluster's ``and2_1`` or ``nor2_1``.
+     - doc/eco.rst, Connection; the four-state runs on the ECO
+   * - S7
+     - One register stage of the coefficient update is 90 flops against the slice's 26 spare flops, and any stage in the error loop takes it past the specification's 16 cycles.
+     - minor
+     - The plan lists both among what a metal-only fix cannot do.
+     - doc/eco.rst, Metal-only ECO
+   * - S8
+     - Figures of the plan were off: 89% of the diff's gates, not 85%, the spare areas on the netlist's cell area rather than the placed one, utilization said to include the spares, and a register up to 7.1 um from its bin's centre, which used up the 5 um margin of the cover. A constant that synthesis folded into logic has no tie pin to move.
+     - minor
+     - Figures restated on the placed cell area, the utilization sentence corrected, the cover at 140 um, and a folded constant changed by an ``or2_1`` or ``mux2_1`` term.
+     - the spare report's largest distance in ``make targets``

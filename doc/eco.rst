@@ -17,7 +17,7 @@ each other. The mix follows the functional change of release 1.2, whose
 netlist diff (``flow/eco_diff.py``) added 845 gates and 77 flops: 203
 ``nand2_1``, 99 ``inv_1``, 93 ``nor2_1``, 68 ``xnor2_1``, 62 ``nand2b_1``, 57
 ``o21ai_1``, 48 ``a21oi_1``, 41 ``nand2_2``, 33 ``xor2_1``, 31 ``nand3_1`` and
-16 ``mux2_1`` made 85% of the gates. The design's own netlists have the same
+16 ``mux2_1`` made 751 of the 845 gates. The design's own netlists have the same
 leaders (in the slice of release 1.3, 3,686 ``nand2_1``, 1,868 ``xnor2_1``,
 1,672 ``inv_1``, 1,377 ``nor2_1`` and 1,077 ``a21oi_1``), and 972 of the
 slice's 978 flops are ``sg13g2_sdfrbpq_1``, the scan flop with reset.
@@ -50,16 +50,16 @@ slice's 978 flops are ``sg13g2_sdfrbpq_1``, the scan flop with reset.
      - 1
      - a select between two sources or a changed constant under a mode
    * - ``sg13g2_buf_4``
-     - 1
-     - the long leg of a fix (see below)
+     - 2
+     - the long out leg of a fix (see below)
    * - ``sg13g2_tielo``
      - 6
-     - the spares' inputs, eight at most on each, the kit's fanout limit
+     - the spares' 44 inputs, eight at most on each, the kit's fanout limit
    * - ``sg13g2_tiehi``
      - 1
      - open, for a used flop's reset and for a changed constant
 
-A cluster is 25 cells and 332 um2. No clock gate is in the mix. Every gated
+A cluster is 26 cells and 347 um2. No clock gate is in the mix. Every gated
 group of this design already has its gate, and an added enable term goes
 into that gate's enable with the AND and OR spares. A new gate would need a
 new branch of the tree, which a metal-only change can make only by hanging
@@ -72,22 +72,50 @@ Distance and count
 A spare lies away from the logic that it fixes, so the fix carries two extra
 wires, into the spare and back. At the slow corner a signal wire costs
 0.194 fF per um (the platform's 0.173 fF per um with sign-off's scale of
-1.12) and 2.07 ohm per um. A gate of size 1, such as ``nand2_1`` with an
-effective drive of 4.4 kohm in the slow Liberty, then adds 0.85 ps for every
-um that it drives, and the wire's own RC is small beside it (4.5 ps at
-150 um). A straight distance of 150 um from a register to its cluster is at
-most 212 um of route, which is 0.18 ns for each leg driven by a size-1 gate,
-or 0.05 ns where the cluster's ``buf_4`` (1.09 kohm) drives it. About 0.4 ns
-of wire and one gate fit the paths that have 0.5 ns or more of slack. The
-limit is therefore 150 um from every register to the centre of the nearest
+1.12) and 2.07 ohm per um. A straight distance of 150 um is at most 212 um
+of route. The slow Liberty tables give, at the worse edge and an input slew
+of 0.2 ns, what such a leg of 41 fF adds to the gate that drives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - 100 um of route
+     - 212 um of route
+   * - ``inv_1``
+     - 0.13 ns
+     - 0.23 ns
+   * - ``nand2_1``
+     - 0.16 ns
+     - 0.31 ns
+   * - ``nor2_1``, ``a21oi_1``, ``xnor2_1``
+     - 0.16 to 0.20 ns
+     - 0.35 to 0.39 ns
+   * - ``o21ai_1``
+     - 0.22 ns
+     - 0.45 ns
+   * - ``buf_4``
+     - 0.03 ns
+     - 0.05 ns
+
+The in leg is driven by a gate of the design, which the ECO cannot resize,
+and the out leg by the spare or by a ``buf_4`` behind it. A fix at the full
+reach therefore costs about 1.0 ns at slow (two legs and a gate), or 0.7 ns
+with a ``buf_4`` on the out leg. A path with less slack takes a nearer
+cluster. The limit of 150 um keeps the worst case within a seventh of the
+clock period, and the clusters at the units of likely fixes sit at the
+centroid of their registers, nearer than that. A path that needs several
+clusters pays these figures at every hop and is not covered by the limit.
+The limit is 150 um from every register to the centre of the nearest
 cluster.
 
 Placement puts the clusters after global placement, when the registers have
 their places (``flow/spares.tcl``). The registers are gathered into bins of
-10 um, and the fewest centres are found that bring every bin within 145 um
+10 um, and the fewest centres are found that bring every bin within 140 um
 (a farthest-point start from three seeds, then each centre moved to the
-middle of the bins nearest to it). The 5 um left to the limit covers the
-moves of registers after placement. Then one more cluster goes to the
+middle of the bins nearest to it). A register lies up to 7.1 um from its
+bin's centre, and the rest of the 10 um left to the limit covers the moves
+of registers and of the cluster's own cells after placement. Then one more cluster goes to the
 register centroid of each unit where fixes are likeliest, at least 60 um from
 any other centre: in the slice the coefficient update (``u_update``) and the
 store and its control (``u_store``), at the top the combiner, the vectoring,
@@ -113,8 +141,11 @@ listed in ``flow/tap_slice/spares.tcl`` and ``flow/jaluit_eq/spares.tcl``.
      - 32
      - 10,625 um2, 2.0% of the cells
 
-The slice's spares serve all four instances, since a fix of the slice is a
-fix of the partition.
+The areas are those of the placed cells in that run. The slice's spares
+serve all four instances, since a fix of the slice is a fix of the
+partition. Every spare leaks, and nothing else: at the typical corner a
+cluster leaks about 4 nW, so the 84 clusters of the block (13 in each slice
+and 32 at the top) leak well under 1 uW.
 
 Connection
 ~~~~~~~~~~
@@ -124,19 +155,30 @@ at most on each ``sg13g2_tielo``, and every output is open. A spare flop
 thus has its clock, data, scan enable and scan input at 0 and its reset
 asserted, so its output stays 0 and it takes no clock power. The spare
 flops are in no scan chain and on no clock net. An ECO that uses one must do
-three things in metal:
+four things in metal. Every net that it joins must stay within the kit's
+fanout limit of eight, the clock leaf, the ``scan_en`` branch and the reset
+branch alike.
 
 * Move its ``RESET_B`` from the tie-low net to the cluster's ``tiehi``.
-* Connect its ``CLK`` to a leaf net of the tree that has fewer than eight
-  sinks, the kit's fanout limit, and preferably to the leaf (or gated leaf)
-  of the registers next to it in the function. The leaf's delay grows by the
-  added pin and wire, so the skew over all registers and the hold of the
-  flop's own paths are measured again with flat timing.
+* Give it the synchronous reset that the specification asks of its kind (a
+  valid or clear bit resets): an AND of the data with the level's reset
+  branch, from the cluster's ``and2_1`` or ``nor2_1``.
+* Connect its ``CLK`` to a leaf net with fewer than eight sinks. A register
+  of a gated group must go on a leaf of that group's gate. Where none has
+  room, it goes on a free leaf with a ``mux2_1`` that holds its value while
+  the group's enable is low. The leaf's delay grows by the added pin and
+  wire, so the skew over all registers and the hold of the flop's own paths
+  are measured again with flat timing.
 * Stitch it into the nearest chain: the previous flop's ``Q`` to its ``SCD``,
-  its ``Q`` to the next flop's ``SCD``, its ``SCE`` onto the ``scan_en`` net.
-  The scan shift simulation then counts one more flop in that chain. A short
-  link can miss hold at the fast corner, and only the cluster's buffer and
-  inverter pair can delay it.
+  its ``Q`` to the next flop's ``SCD``, its ``SCE`` onto a ``scan_en`` branch
+  with room. A short link can miss hold at the fast corner, and only the
+  cluster's buffer and inverter pair can delay it.
+
+A used spare keeps its name. The ECO writes the names of the spares it used
+into a list that the scan simulations, the floorplan check, flat timing and
+the spare report read, so that a used flop counts as a design flop in its
+chain and in the clock arrivals, and a used gate is no longer taken for an
+unused one.
 
 Names and stages
 ~~~~~~~~~~~~~~~~
@@ -188,13 +230,18 @@ Metal-only ECO
 The next functional fix starts from the routed database of this release and
 changes only metal and vias.
 
-1. Synthesize the new RTL and diff it against the released netlist
-   (``flow/eco_diff.py``), which lists the gates and flops to add and the
-   endpoints to rewire.
+1. Write the change as an edit of the released netlist, a few gates and
+   connections at the changed registers, and prove the edited netlist
+   against the new RTL with ``equiv``. A diff against a fresh synthesis
+   (``flow/eco_diff.py``) serves as a cross-check only: the diff of release
+   1.2 listed 845 gates for a unit of about 480, because synthesis maps
+   unchanged logic afresh.
 2. Map every new gate onto a free spare of the same function in the nearest
    cluster, with an inverter spare where only the other polarity is free.
    No cell is added, moved or resized. A change that finds no spare within
-   150 um of its logic does not fit.
+   150 um of its logic does not fit. On a path to an output port, a changed
+   polarity goes on the data side of the port register, never between the
+   register and the pin, and the path is held to its port budget.
 3. In one OpenROAD session on ``final.odb``: ``global_route
    -start_incremental``, disconnect the used spares' inputs from their tie
    nets and connect them and their outputs to the logic, take the used
@@ -211,13 +258,17 @@ changes only metal and vias.
    the resynthesized netlist.
 
 Such a fix can invert a polarity, add or drop a term of an enable, a clear or
-a select, change a constant (a tie moved between the cluster's ``tielo`` and
-``tiehi``), and add a register stage to one or two control bits. It can also
-use the spares of several clusters along one path. It cannot add a register
-stage to a bus (a 12-bit stage needs the flops of six clusters, which lie
-hundreds of um apart), add arithmetic, change an SRAM, a slice pin or the
-outline, or build a new gated clock group. A fix inside the slice changes
-every instance, since they share one layout.
+a select, change a constant, and add a register stage to one or two control
+bits. A constant that synthesis kept as a tie pin moves between the
+cluster's ``tielo`` and ``tiehi``. One that synthesis folded into logic (a
+status field held by registers without reset, say) needs a gate term, an
+``or2_1`` or ``mux2_1`` with the select of that field. A fix cannot add a
+register stage to a bus (one stage of the coefficient update is 84 data bits
+and 6 control bits, 45 clusters' flops against the slice's 13 clusters),
+add a stage to the error loop (it has 16 cycles, the specification's
+limit), add arithmetic, change an SRAM, a slice pin or the outline, or build
+a new gated clock group. A fix inside the slice changes every instance,
+since they share one layout.
 
 Functional ECO of release 1.2
 -----------------------------

@@ -185,7 +185,7 @@ Spare cells
 -----------
 
 Both levels carry clusters of spare cells for metal-only fixes (doc/eco.rst,
-Spare cells). A cluster of 25 cells and 332 um2 sits in the standard-cell
+Spare cells). A cluster of 26 cells and 347 um2 sits in the standard-cell
 rows, and no register lies more than 150 um (straight distance) from the
 centre of one. The placement stage puts them after global placement, so
 their places follow the registers and not a fixed grid.
@@ -197,11 +197,13 @@ spine is 314 um high, which is more than one cluster's reach, so the cover
 takes two rows of centres along it (26), with six more at the loop units in
 the middle of the spine: combiner, vectoring, slicer, error former,
 derotator and tag line. The channels between the slices hold no register
-and get no cluster. The spares take 1.7% of the slice's cell area and 2.0%
-of the top's (run dev15), and the utilization figures above include them.
+and get no cluster.
 
-The spares need no sites of their own at the freeze. They take room that
-the placer would otherwise leave to fill, and the outline does not change.
+The spares come after the freeze, in the layout, so the utilization figures
+above leave them out. They take about 1.7% of the slice's placed cell area
+and 2.0% of the top's (run dev15), about one point of utilization at each
+level, on sites that would otherwise hold fill. The outline does not
+change.
 
 Clock
 -----
