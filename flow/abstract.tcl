@@ -1,12 +1,12 @@
 # Slice abstract
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/abstract_views.tcl
 set corner $::env(CORNER)
 set odb $::env(ABSTRACT_ODB)
 set views $::env(ABSTRACT_DIR)
 
 # Load one corner only, so that each view keeps its own clock-to-output
-set lib_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_$lib_corner.lib
+read_stdcell_corner $corner
 foreach lib $::env([string toupper $corner]_MACRO_LIBS) {
   read_liberty $lib
 }
@@ -23,22 +23,8 @@ foreach inst [$block getInsts] {
 }
 set ::clock_tree_built $has_tree
 
-# Leave the clock pin out of the constraints' driving cell, which write_timing_model would count into every
-# clock arc of the views (0.30 ns at slow for a buf_4). The top's tree drives the pin. No command removes a
-# driving cell once set, so the constraints are read through this filter.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  set ports {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ne "clk"} {
-      lappend ports $port
-    }
-  }
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
-read_sdc $::env(FUNC_SDC)
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+# Read the constraints without the clock pin's driving cell, which the top's tree takes over
+read_sdc_without_clock_driver $::env(FUNC_SDC)
 source $platform/setRC.tcl
 
 # Leave the scan enable free, so that the views carry its setup and hold for the top's shift mode
@@ -81,25 +67,10 @@ puts [format "abstract: mean register clock arrival %.3f ns after the clock pin'
 # Give the view's clock tree paths the mean latency. The top's tree builder balances a block's clock pin
 # to its latest register, and registers that the ECO clocks later for useful skew put that at 2.57 ns
 # against a mean of 1.22 ns, which pushed the spine's registers 0.8 ns later.
-set channel [open $views/tap_slice_$corner.lib]
-set text [read $channel]
-close $channel
-set value [format %.5f $latency]
-set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[0-9.]+("\);)}
-set count [regsub -all $pattern $text "\\1$value\\2$value\\3" text]
-require {$count == 2} "both clock tree paths in $views/tap_slice_$corner.lib"
-set channel [open $views/tap_slice_$corner.lib w]
-puts -nonewline $channel $text
-close $channel
-puts "abstract: clock tree paths of the view set to $value ns"
+set_clock_tree_paths $views/tap_slice_$corner.lib $latency
 
-# Write the physical abstract once
+# Write the physical abstract once, with the pins' antenna figures, so that the top's antenna repair sees
+# the gates behind each slice input and the driver behind each output
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/tap_slice.lef
-  puts "abstract: $views/tap_slice.lef"
-
-  # Add the pins' antenna figures, which write_abstract_lef leaves out, so that the top's antenna repair
-  # sees the gates behind each slice input and the driver behind each output
-  set ::env(ABSTRACT_LEF) $views/tap_slice.lef
-  exec openroad -python -exit $::env(FLOW_DIR)/abstract_antenna.py >@ stdout 2>@ stderr
+  write_abstract_with_antennas $views/tap_slice.lef
 }

@@ -1,5 +1,6 @@
 # Timing ECO on the routed database
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/antenna.tcl
 set ::clock_tree_built 1
 # The stage runs twice, the second time on the first pass's database, because the full reroute moves paths
 # by up to 0.2 ns against the estimates that the first pass repaired on
@@ -591,35 +592,8 @@ if {[dict size $frozen] > 0} {
   global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_$output.rpt -allow_congestion \
     -critical_nets_percentage 10
 }
-detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Fill the rows again, then repair antennas on the new routes as the routing stage does
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-# Up to five rounds: on the top's second pass of the trial top-fallback three rounds left one net
-# (scan_in[1], ratio 906 on Metal2), which the stage passed on and sign-off then failed
-set round 0
-while {[check_antennas] > 0 && $round < 5} {
-  incr round
-  remove_fillers
-  # The global routes of this stage finish with congestion, as at global route, which the diodes'
-  # reroute would mark in the guides and the router would refuse (DRT-0352)
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
-  check_placement
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
-}
-puts "eco: $round rounds of antenna repair"
-set antenna_nets [check_antennas -report_file $reports/${output}_antennas.rpt]
-if {$antenna_nets > 0} {
-  puts "eco: ANTENNA $antenna_nets nets still break an antenna rule after $round rounds, see $reports/${output}_antennas.rpt"
-}
-check_placement
-set drc_count 0
-if {[file exists $reports/${output}_drc.rpt]} {
-  set drc_count [llength [regexp -all -inline {violation type} [exec cat $reports/${output}_drc.rpt]]]
-}
-puts "eco: $drc_count routing rule violations"
+# Route the new wires in detail, fill and repair antennas
+route_eco_pass eco $reports $output
 
 write_db $out/$output.odb

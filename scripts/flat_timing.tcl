@@ -1,19 +1,6 @@
 # Flat timing of both levels
-
-# Take a setting from the environment
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-# Stop the session with a failed verdict
-proc fail {message} {
-  puts "flat: $message"
-  puts "flat: FAIL"
-  exit 1
-}
+set session flat
+source [file join [file dirname [info script]] sta_common.tcl]
 
 # Keep the finite numbers of a list of property values
 proc finite {values} {
@@ -59,36 +46,28 @@ set side [dict get {slow max fast min} $corner]
 set out [setting FLAT_OUT build/flat/${mode}_$corner]
 set no_spef [expr {[setting FLAT_NO_SPEF 0] eq "1"}]
 set ideal_clock [expr {[setting FLAT_IDEAL_CLOCK 0] eq "1"}]
-set instances {u_slice0 u_slice1 u_slice2 u_slice3}
 file mkdir $out
 puts "flat: $mode mode, $corner corner, $check, results in $out"
 
 # Input files
-set flow_home [setting FLOW_HOME /opt/orfs/flow]
-set pdk_root [setting PDK_ROOT /opt/pdk]
-set stdcell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set stdcell_lib [setting FLAT_STDCELL_LIB $flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$stdcell_corner.lib]
-set sram_lib [setting FLAT_SRAM_LIB \
-  $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib]
+lassign [kit_libs $corner] stdcell_lib sram_lib
+set stdcell_lib [setting FLAT_STDCELL_LIB $stdcell_lib]
+set sram_lib [setting FLAT_SRAM_LIB $sram_lib]
 # Read the netlists and parasitics that sign-off extracted from each level's layout, one corner's at a time
 set signoff_dir [setting FLAT_SIGNOFF_DIR build/signoff]
 set top_signoff [setting FLAT_TOP_SIGNOFF $signoff_dir/jaluit_eq]
 set top_netlist [setting FLAT_TOP_NETLIST $top_signoff/layout/final.v]
 set slice_netlist [setting FLAT_SLICE_NETLIST $signoff_dir/tap_slice/layout/final.v]
-set top_spef [setting FLAT_TOP_SPEF $top_signoff/parasitics/$stdcell_corner.spef]
-set slice_spef [setting FLAT_SLICE_SPEF $signoff_dir/tap_slice/parasitics/$stdcell_corner.spef]
+set spef_name [stdcell_corner $corner].spef
+set top_spef [setting FLAT_TOP_SPEF $top_signoff/parasitics/$spef_name]
+set slice_spef [setting FLAT_SLICE_SPEF $signoff_dir/tap_slice/parasitics/$spef_name]
 set top_sdc [setting FLAT_TOP_SDC constraints/jaluit_eq.$mode.sdc]
 set slice_sdc [setting FLAT_SLICE_SDC constraints/tap_slice.$mode.sdc]
 set inputs [list $stdcell_lib $sram_lib $top_netlist $slice_netlist $top_sdc $slice_sdc]
 if {!$no_spef} {
   lappend inputs $top_spef $slice_spef
 }
-foreach file $inputs {
-  if {![file isfile $file] || ![file readable $file]} {
-    fail "missing file $file"
-  }
-}
+require_files $inputs
 
 # Read the slice budgets from its SDC of the mode and the files it sources
 set budget_lines {}
@@ -99,9 +78,7 @@ set ignored {
 }
 proc read_budgets {file} {
   global budget_lines ignored slice_period slice_clock clock_port setup_uncertainty hold_uncertainty
-  if {![file isfile $file] || ![file readable $file]} {
-    fail "missing file $file"
-  }
+  require_files [list $file]
   set channel [open $file]
   set lines [split [read $channel] "\n"]
   close $channel
@@ -148,78 +125,21 @@ foreach name {slice_period slice_clock clock_port setup_uncertainty hold_uncerta
 puts "flat: [llength $budget_lines] budget lines from $slice_sdc"
 
 # Read the views of the corner and link both levels
-read_liberty $stdcell_lib
-read_liberty $sram_lib
-read_verilog $top_netlist
-read_verilog $slice_netlist
-link_design -no_black_boxes jaluit_eq
-if {abs([sta::time_sta_ui 1e-9] - 1.0) > 1e-6} {
-  fail "the session's time unit is not 1 ns"
-}
-foreach instance $instances {
-  set cell [get_cells -quiet $instance]
-  if {[llength $cell] != 1 || [get_property $cell ref_name] ne "tap_slice" || ![get_property $cell is_hierarchical]} {
-    fail "$instance is not a linked instance of the slice netlist"
-  }
-}
+link_flat [list $stdcell_lib $sram_lib] $top_netlist $slice_netlist
 puts "flat: linked $top_netlist with the slice netlist in [llength $instances] instances"
 
-# Read the parasitics of the top, then of each slice instance into it.
-# The order matters, because reading a top net again would drop the slice parts joined to it at the slice pins.
+# Read the parasitics of the top and then of each slice instance
 if {$no_spef} {
   set parasitics "DEVELOPMENT RUN WITHOUT PARASITICS (FLAT_NO_SPEF=1), NOT A SIGN-OFF FIGURE"
   puts "flat: $parasitics"
 } else {
   set parasitics "parasitics from $top_spef and $slice_spef"
-  sta::redirect_string_begin
-  set read_error [catch {
-    read_spef $top_spef
-    foreach instance $instances {
-      read_spef -path $instance $slice_spef
-    }
-  } message]
-  set messages [sta::redirect_string_end]
-  puts -nonewline $messages
-  if {$read_error} {
-    fail "cannot read the parasitics: $message"
-  }
-  if {[regexp {not found} $messages]} {
-    fail "the parasitics name pins or nets that the netlists do not have"
-  }
-
-  # Accept a slice port node only where the top leaves the port open
-  foreach {line net} [regexp -all -inline {\S+ not connected to net (\S+)\.} $messages] {
-    set pin [get_pins -quiet $net]
-    if {[llength $pin] != 1 || [$pin net] ne "NULL"} {
-      fail "the parasitics do not match the netlists: $line"
-    }
+  foreach net [read_flat_parasitics $top_spef $slice_spef] {
     puts "flat: $net is open at the top, so its parasitics end at the slice port"
   }
 
   # Require parasitics on every driver that has a load, and on every load of a driver
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> \
-          count listing partial]} {
-    fail "cannot read the parasitic annotation report: [string range $annotation 0 200]"
-  }
-  if {[llength $listing] != $count} {
-    fail "the parasitic annotation report lists [llength $listing] of $count unannotated drivers"
-  }
-  set unloaded 0
-  foreach name $listing {
-    set edges [[lindex [[get_pins $name] vertices] 0] out_edge_iterator]
-    set loaded [$edges has_next]
-    $edges finish
-    if {$loaded} {
-      fail "driver $name has no parasitics"
-    }
-    incr unloaded
-  }
-  if {$partial > 0} {
-    fail "$partial drivers reach only part of their loads through the parasitics"
-  }
+  set unloaded [check_annotation]
   puts "flat: every loaded driver has parasitics to all its loads, $unloaded drivers without loads have none"
 }
 
@@ -231,16 +151,7 @@ if {$ideal_clock} {
   set clock_model "DEVELOPMENT RUN WITH AN IDEAL CLOCK (FLAT_IDEAL_CLOCK=1), NOT A SIGN-OFF FIGURE"
   puts "flat: $clock_model"
 }
-sta::redirect_string_begin
-set read_error [catch {read_sdc $top_sdc} message]
-set messages [sta::redirect_string_end]
-puts -nonewline $messages
-if {$read_error} {
-  fail "cannot read $top_sdc: $message"
-}
-if {[regexp {not found} $messages]} {
-  fail "a constraint in $top_sdc matches nothing"
-}
+read_checked $top_sdc {read_sdc $top_sdc} "a constraint in $top_sdc matches nothing"
 set clock [get_clocks -quiet $slice_clock]
 if {[llength $clock] != 1} {
   fail "the flat design has no clock $slice_clock"

@@ -1,19 +1,6 @@
 # Port figures of the flat top
-
-# Take a setting from the environment
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-# Stop the session with a failed verdict
-proc fail {message} {
-  puts "correlation: $message"
-  puts "correlation: FAIL"
-  exit 1
-}
+set session correlation
+source [file join [file dirname [info script]] sta_common.tcl]
 
 # Take the one line of a constraint file that a pattern matches
 proc constraint_value {file pattern} {
@@ -35,28 +22,18 @@ if {$corner ni {slow fast}} {
 set out [setting CORRELATION_OUT build/flat_corr/$corner]
 set top_dir [setting CORRELATION_TOP_DIR build/jaluit_eq]
 set slice_dir [setting CORRELATION_SLICE_DIR build/tap_slice]
-set instances {u_slice0 u_slice1 u_slice2 u_slice3}
 file mkdir $out
 puts "correlation: $corner corner, top from $top_dir, slices from $slice_dir, results in $out"
 
 # Input files
-set flow_home [setting FLOW_HOME /opt/orfs/flow]
-set pdk_root [setting PDK_ROOT /opt/pdk]
-set stdcell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set stdcell_lib $flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$stdcell_corner.lib
-set sram_lib $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
+set libs [kit_libs $corner]
 set top_netlist $top_dir/final.v
 set slice_netlist $slice_dir/final.v
 set top_spef $top_dir/final_$corner.spef
 set slice_spef $slice_dir/final_$corner.spef
 set func_sdc [setting CORRELATION_FUNC_SDC constraints/jaluit_eq.func.sdc]
 set interface_sdc [file join [file dirname $func_sdc] jaluit_eq.interface.sdc]
-foreach file [list $stdcell_lib $sram_lib $top_netlist $slice_netlist $top_spef $slice_spef $func_sdc $interface_sdc] {
-  if {![file isfile $file] || ![file readable $file]} {
-    fail "missing file $file"
-  }
-}
+require_files [concat $libs [list $top_netlist $slice_netlist $top_spef $slice_spef $func_sdc $interface_sdc]]
 
 # Take the period, the inputs' driving cell and the outputs' load from the top's constraints
 set period [constraint_value $func_sdc {^set period ([0-9.]+)$}]
@@ -65,65 +42,12 @@ set load [constraint_value $interface_sdc {^set_load ([0-9.]+) \[all_outputs\]$}
 puts "correlation: period $period ns, inputs driven by $driver, outputs loaded with $load pF"
 
 # Link both levels flat
-read_liberty $stdcell_lib
-read_liberty $sram_lib
-read_verilog $top_netlist
-read_verilog $slice_netlist
-link_design -no_black_boxes jaluit_eq
-if {abs([sta::time_sta_ui 1e-9] - 1.0) > 1e-6} {
-  fail "the session's time unit is not 1 ns"
-}
-foreach instance $instances {
-  set cell [get_cells -quiet $instance]
-  if {[llength $cell] != 1 || [get_property $cell ref_name] ne "tap_slice" || ![get_property $cell is_hierarchical]} {
-    fail "$instance is not a linked instance of the slice netlist"
-  }
-}
+link_flat $libs $top_netlist $slice_netlist
 puts "correlation: linked $top_netlist with $slice_netlist in [llength $instances] instances"
 
-# Read the top's parasitics, then each slice's into its instance.
-# A top net read after the slices would lose the slice parts joined to it at the slice pins.
-sta::redirect_string_begin
-set read_error [catch {
-  read_spef $top_spef
-  foreach instance $instances {
-    read_spef -path $instance $slice_spef
-  }
-} message]
-set messages [sta::redirect_string_end]
-puts -nonewline $messages
-if {$read_error} {
-  fail "cannot read the parasitics: $message"
-}
-if {[regexp {not found} $messages]} {
-  fail "the parasitics name pins or nets that the netlists do not have"
-}
-foreach {line net} [regexp -all -inline {\S+ not connected to net (\S+)\.} $messages] {
-  set pin [get_pins -quiet $net]
-  if {[llength $pin] != 1 || [$pin net] ne "NULL"} {
-    fail "the parasitics do not match the netlists: $line"
-  }
-}
-
-# Require parasitics on every driver with loads
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> \
-        count listing partial]} {
-  fail "cannot read the parasitic annotation report: [string range $annotation 0 200]"
-}
-foreach name $listing {
-  set edges [[lindex [[get_pins $name] vertices] 0] out_edge_iterator]
-  set loaded [$edges has_next]
-  $edges finish
-  if {$loaded} {
-    fail "driver $name has no parasitics"
-  }
-}
-if {$partial > 0} {
-  fail "$partial drivers reach only part of their loads through the parasitics"
-}
+# Read the top's parasitics and then each slice's into its instance, and require them on every driver with loads
+read_flat_parasitics $top_spef $slice_spef
+check_annotation
 puts "correlation: parasitics from $top_spef and $slice_spef on every loaded driver"
 
 # Constrain as the abstract is written: propagated clock without a driving cell, no derates, no uncertainty,

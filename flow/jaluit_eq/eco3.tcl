@@ -1,5 +1,6 @@
 # Third timing ECO pass of the top
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/antenna.tcl
 set ::clock_tree_built 1
 load_stage $out/12_eco2.odb
 source $::env(FLOW_DIR)/$design/routing.tcl
@@ -115,29 +116,6 @@ dict for {name net} $touched {
 }
 puts "eco3: [dict size $touched] clock nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/congestion_13_eco3.rpt -allow_congestion
-detailed_route -output_drc $reports/13_eco3_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-set round 0
-while {[check_antennas] > 0 && $round < 5} {
-  incr round
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
-  check_placement
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route -output_drc $reports/13_eco3_drc.rpt -droute_end_iter 64 -verbose 1
-}
-puts "eco3: $round rounds of antenna repair"
-set antenna_nets [check_antennas -report_file $reports/13_eco3_antennas.rpt]
-if {$antenna_nets > 0} {
-  puts "eco3: ANTENNA $antenna_nets nets still break an antenna rule after $round rounds"
-}
-check_placement
-set drc_count 0
-if {[file exists $reports/13_eco3_drc.rpt]} {
-  set drc_count [llength [regexp -all -inline {violation type} [exec cat $reports/13_eco3_drc.rpt]]]
-}
-puts "eco3: $drc_count routing rule violations"
+route_eco_pass eco3 $reports 13_eco3
 
 write_db $out/13_eco3.odb
