@@ -415,9 +415,10 @@ puts "eco: [buffer_macro_inputs 0.3 0.5] macro inputs buffered at the pin"
 # window register still read 361.6 fF after the second pass of run rel4, so the stage starts at 200 fF.
 set load_buffers 0
 foreach cell [get_cells -filter "ref_name =~ sg13g2_sdfrbpq*"] {
+  if {[string match spare_* [get_full_name $cell]]} continue
   set pin [register_pin $cell Q]
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || [$net capacitance [sta::find_scene slow] max] < 0.2e-12} continue
+  set net [get_nets -of_objects $pin]
+  if {[$net capacitance [sta::find_scene slow] max] < 0.2e-12} continue
   set loads [signal_loads $net]
   if {[llength $loads] == 0} continue
   insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location [pin_location $pin] \
