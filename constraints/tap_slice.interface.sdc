@@ -35,3 +35,8 @@ set_input_delay {*}$outside -min 0.0 [get_ports {rst_n scan_en}]
 # Slice index, tied at the top, so it never switches after power-up
 set_input_delay {*}$outside -max 0.5 [get_ports slice_index*]
 set_input_delay {*}$outside -min 0.0 [get_ports slice_index*]
+# The top ties the index of every instance to a constant, so it never launches a transition. It selects the window
+# ahead of the filter's products, and a second cycle keeps that select out of the products' setup check. Hold stays
+# at the first edge.
+set_multicycle_path -setup 2 -from [get_ports slice_index*]
+set_multicycle_path -hold 1 -from [get_ports slice_index*]

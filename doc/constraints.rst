@@ -38,7 +38,33 @@ delay counts from the mean clock arrival at the registers of its level, which
 the same command gives the ideal clock, so one file serves every stage of the
 flow.
 
-The only exception is the case analysis on ``scan_en`` in mission mode. The
+Since release 1.3 the slice's window is selected from its history registers
+by ``slice_index`` and feeds the filter's product registers without a
+register between (doc/spec.rst, Filter). The setup check would then time the
+select from the ``slice_index`` port through the multipliers, a path that
+never switches: the top ties the index of every instance to a constant. The
+slice's interface budgets therefore put the setup check of paths from
+``slice_index`` on the second edge and leave their hold check on the first
+(``set_multicycle_path`` in ``constraints/tap_slice.interface.sdc``). The
+proof is the top's netlist, in which both bits of each instance's index come
+from tie cells and spell its own number: ``make targets`` checks this on the
+final top netlist and reports it as ``slice index tied``. A copy of that
+netlist with one tie cell replaced by a buffer, and another with two
+instances on the same tie, each failed the check.
+
+Release 1.4 tried release 1.2's window register again, which would drop the
+exception. It costs timing in this slice. With the register and no other
+change the placed slice missed setup by 0.298 ns (TNS 4.21 ns, run
+exp15A), against 0.031 ns (TNS 0.05 ns) without it (run exp15B, as release
+1.3). The routed slice of run dev15, with the register, stood at -0.538 ns
+before the ECO passes and -0.729 ns after the first, where release 1.3 stood
+at -0.045 ns. The worst path is not the window's own but the update's
+complex product: its multiplier moved 300 um west into the SRAM channel, far
+from the product registers, as the placement reacted to the 80 added
+registers. Release 1.4 therefore keeps the window of release 1.3 and this
+exception.
+
+Apart from that, the only exception is the case analysis on ``scan_en`` in mission mode. The
 implementation flow lifts it after reading the SDC, so that repair buffers
 the scan enable and sees the shift paths, and the slice's timing views are
 written with it lifted, so that they carry the setup and hold of the slice's
@@ -195,7 +221,7 @@ both corners and in both modes (Flat timing below), so none was changed.
      - 3.05, of which the hold clock gate at the tree's root needs about
        1.1 ns for its early clock
    * - ``slice_index``
-     - input 0.0 / 0.5
+     - input 0.0 / 0.5, setup on the second edge
      - Tie cell at the top, which never switches after power-up
      -
    * - ``scan_in``, ``scan_out`` in mission mode

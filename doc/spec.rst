@@ -128,9 +128,11 @@ offsets -4D - (``TAPS`` - 1) + (4 - ``TAPS``) s to -4D + 2 + (4 - ``TAPS``) s,
 at ``TAPS`` = 2 the four samples at offsets 2s-9 to 2s-6: slice 0's window sits
 two words deep, in W[3] and W[2], and slice 3's in W[1] and W[0]. Each slice
 keeps ``HISTORY_WORDS`` = D + 1 + ceil((``TAPS`` - 1) / 4) = 4 words of history
-(3 at ``TAPS`` = 3), W[0] (also its ``chain_sample_o``) to W[3]. The window
-register takes its samples from the shifted history at the same edge, so the
-oldest word register itself is never read and synthesis removes it. All four
+(3 at ``TAPS`` = 3), W[0] (also its ``chain_sample_o``) to W[3]. The window is
+selected from the history registers by ``slice_index`` and feeds the product
+registers directly, so the history is the filter's stage -2. Of W[3] only
+the sample at offset -9, which slice 0's window takes, is read, and
+synthesis removes the rest of that word. All four
 partial sums of one pair leave their slices in the same cycle, so the top needs
 no alignment delay.
 
@@ -409,7 +411,7 @@ Sample store
 ------------
 
 Each slice writes, in every cycle, the whole window of its slot, both lanes,
-into the store: the ``TAPS`` + 2 = 4 samples of the filter's window register,
+into the store: the ``TAPS`` + 2 = 4 samples of the filter's window,
 oldest first (offsets 2s-9 to 2s-6 at ``TAPS`` = 2). Window sample i occupies
 bits 16i+15 to 16i of the 64-bit word, in the input's format, so the word is
 full: ``u_sram_low`` holds bits 31 to 0 (samples 0 and 1) and ``u_sram_high``
@@ -418,8 +420,7 @@ bits 63 to 32 (samples 2 and 3). Storing only the error lane's window, as at
 empty, which synthesis removes. At ``TAPS`` = 3 or 4 the window (80 or 96
 bits) no longer fits two SRAMs, and such a build needs a third SRAM or the
 write-side lane selection back. The write data register is loaded from the
-window register (stage -1), and port A writes it at the partial-sum edge
-(stage 0).
+window (stage -1), and port A writes it at the partial-sum edge (stage 0).
 
 The read data register takes only the error lane's ``TAPS`` samples, window
 samples 2L to 2L + ``TAPS`` - 1 of lane L (32 bits at ``TAPS`` = 2, one SRAM's
@@ -810,8 +811,8 @@ that reset are:
   (to 0), the AGC level (to 2^19), the adaptation state and its counts;
 - every output register.
 
-Each slice's history and window registers and the store's write data register
-also reset, to 0, so that the sample store is written with defined words only.
+Each slice's history registers and the store's write data register also
+reset, to 0, so that the sample store is written with defined words only.
 So does each slice's chain lane register, so that the lane line and both SRAM
 read enables are defined from the first cycle after reset.
 Filter products, sums, symbols and the sample store keep whatever they hold.
@@ -905,9 +906,7 @@ Release 1.2 changed the pilot phase error (Pilot phase error). Release 1.3
 changes the RTL for power in the same outline, pins and pin order, with the
 reasons of doc/power.rst: the lane line and single SRAM read of the store,
 the reset of each slice's chain lane register, the gated status registers
-and staged squares. Release 1.3 also took the window from the history
-without a register, which saved no power and needed a timing exception, so
-release 1.4 has the window register of release 1.2 again. Every output is
+and staged squares, and the window taken from the history. Every output is
 unchanged, cycle for cycle.
 
 Size of the top by unit

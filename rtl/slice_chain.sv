@@ -29,8 +29,7 @@ module slice_chain
   logic                                    chain_clk;
   logic                                    lane;
   logic [HISTORY_WORDS-1:0][WORD_BITS-1:0] history;
-  logic [HISTORY_WORDS*WORD_BITS-1:0]      next_history_bits;
-  logic [TAPS+1:0][SAMPLE_WIDTH-1:0]       window;
+  logic [HISTORY_WORDS*WORD_BITS-1:0]      history_bits;
 
   // Freeze the chain in a hold cycle
   clock_gate u_hold_gate (
@@ -40,24 +39,23 @@ module slice_chain
     .gated_clk   (chain_clk)
   );
 
-  // Order the samples of the shifted history by offset, oldest at bit 0
-  assign next_history_bits[(HISTORY_WORDS-1)*WORD_BITS +: WORD_BITS] = sample_i;
-  for (genvar word = 0; word < HISTORY_WORDS - 1; word++) begin : g_next_history
-    assign next_history_bits[(HISTORY_WORDS-2-word)*WORD_BITS +: WORD_BITS] = history[word];
-  end
-
-  // Shift the history, and register the window of slice s, WINDOW_STEP * s samples newer than slice 0's, with it.
-  // The window register keeps the slice_index multiplexer out of the product stage. Reset clears both, so that
-  // the sample store is written with defined words only.
+  // Shift the history. Reset clears it, so that the sample store is written with defined words only.
   always_ff @(posedge chain_clk) begin
     if (!rst_n) begin
       history <= '0;
-      window <= '0;
     end else begin
       history <= {history[HISTORY_WORDS-2:0], sample_i};
-      window <= next_history_bits[(WINDOW_BASE + WINDOW_STEP * int'(slice_index)) * SAMPLE_WIDTH +: WINDOW_BITS];
     end
   end
+
+  // Order the samples of the history by offset, oldest at bit 0, and select the window of slice s, WINDOW_STEP * s
+  // samples newer than slice 0's. The select is static in each instance and feeds the product registers directly.
+  // A window register behind it would hold the same samples as the history, one more register on each of 64 bits.
+  for (genvar word = 0; word < HISTORY_WORDS; word++) begin : g_history_bits
+    assign history_bits[(HISTORY_WORDS-1-word)*WORD_BITS +: WORD_BITS] = history[word];
+  end
+
+  assign window_o = history_bits[(WINDOW_BASE + WINDOW_STEP * int'(slice_index)) * SAMPLE_WIDTH +: WINDOW_BITS];
 
   // Reset the lane too, because the store's lane line reads it for the SRAM read enables
   always_ff @(posedge chain_clk) begin
@@ -70,6 +68,5 @@ module slice_chain
 
   assign sample_o = history[0];
   assign lane_o = lane;
-  assign window_o = window;
 
 endmodule

@@ -108,6 +108,10 @@ proc read_budgets {file} {
       set setup_uncertainty $value
     } elseif {[regexp {^set_clock_uncertainty -hold ([0-9.]+) \[get_clocks \S+\]$} $line -> value]} {
       set hold_uncertainty $value
+    } elseif {[regexp {^set_multicycle_path -(setup|hold) [12] -from \[get_ports slice_index\*\]$} $line]} {
+      # The top ties slice_index, so no flat path starts there and the slice's multicycle has nothing to time
+      # (make targets checks the ties)
+      continue
     } elseif {[regexp {^set_(input|output)_delay \{\*\}\$outside -(max|min) (-?[0-9.]+) \[get_ports (\{[^\}]*\}|[^\s\]]+)\]$} \
                 $line -> direction delay_side value patterns]} {
       lappend budget_lines [list $direction $delay_side $value [string trim $patterns "{}"] "[file tail $file] line $number"]
