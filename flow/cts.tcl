@@ -152,8 +152,13 @@ proc shrink_clock_leaves {leaf_cell launch_cell launch_margin} {
   }
   puts "cts: $shrunk leaf buffers taken down to $leaf_cell, $kept launching near-critical paths to $launch_cell"
 }
+# Keep a buf_8 leaf where a register launches within a margin at the placement estimate. On release 1.3's top,
+# 5% of the registers with less than 1 ns at the end of this stage lost more than 0.13 ns by sign-off, and on its
+# slice more than 0.25 ns, so the top keeps 0.25 ns. The slice keeps no margin, because its power goal had
+# 0.12 mW left and each buf_8 leaf costs about 6 uW more than a buf_4.
+set launch_margin [dict get {tap_slice 0.0 jaluit_eq 0.25} $design]
 estimate_parasitics -placement
-shrink_clock_leaves sg13g2_buf_4 sg13g2_buf_8 0.0
+shrink_clock_leaves sg13g2_buf_4 sg13g2_buf_8 $launch_margin
 estimate_parasitics -placement
 
 # The level's own port buffers, where it has any, once the scan chains reach their ports
