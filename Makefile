@@ -88,10 +88,10 @@ SCRIPTS_pdn = flow/$(1)/pdn.tcl flow/common.tcl
 SCRIPTS_place = flow/place.tcl flow/scan_chains.tcl flow/spares.tcl flow/$(1)/spares.tcl $(call ROUTING,$(1)) flow/common.tcl
 SCRIPTS_cts = flow/cts.tcl flow/clock_gates.tcl $(wildcard flow/$(1)/clock.tcl) $(wildcard flow/$(1)/ports.tcl) $(LATENCY_$(1)) $(call ROUTING,$(1)) flow/common.tcl
 SCRIPTS_grt = flow/grt.tcl $(call ROUTING,$(1)) flow/common.tcl
-SCRIPTS_route = flow/route.tcl $(call ROUTING,$(1)) flow/common.tcl
-SCRIPTS_eco = flow/eco.tcl flow/extract.tcl $(wildcard flow/$(1)/eco_clock.tcl) $(LATENCY_$(1)) $(call ROUTING,$(1)) flow/common.tcl
+SCRIPTS_route = flow/route.tcl flow/antenna.tcl $(call ROUTING,$(1)) flow/common.tcl
+SCRIPTS_eco = flow/eco.tcl flow/antenna.tcl flow/extract.tcl $(wildcard flow/$(1)/eco_clock.tcl) $(LATENCY_$(1)) $(call ROUTING,$(1)) flow/common.tcl
 SCRIPTS_eco2 = flow/eco2.tcl $(call SCRIPTS_eco,$(1))
-SCRIPTS_eco3 = flow/$(1)/eco3.tcl flow/extract.tcl $(call ROUTING,$(1)) flow/common.tcl
+SCRIPTS_eco3 = flow/$(1)/eco3.tcl flow/antenna.tcl flow/extract.tcl $(call ROUTING,$(1)) flow/common.tcl
 SCRIPTS_final = flow/final.tcl flow/port_nets.tcl flow/stream.py $(call ROUTING,$(1)) flow/common.tcl $(filter-out $(PLATFORM_DIR)/%,$(STREAM_GDS_$(1)))
 
 # Slice settings
@@ -201,14 +201,14 @@ check-slice: $(SLICE_DIR)/7_place.odb
 abstract-slice: $(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib $(ABSTRACT_DIR)/tap_slice_typ.lib \
   $(ABSTRACT_DIR)/tap_slice_fast.lib
 $(ABSTRACT_DIR)/tap_slice.lef $(ABSTRACT_DIR)/tap_slice_slow.lib &: $(ABSTRACT_ODB) flow/abstract.tcl flow/abstract_antenna.py \
-  flow/common.tcl $(call CONSTRAINTS,tap_slice)
+  flow/abstract_views.tcl flow/common.tcl $(call CONSTRAINTS,tap_slice)
 	@mkdir -p $(ABSTRACT_DIR)
 	@echo "abstract: tap_slice slow from $(ABSTRACT_ODB)"
 	@$(call ENV,tap_slice) CORNER=slow ABSTRACT_ODB=$(ABSTRACT_ODB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	  $(OPENROAD) -exit -no_init flow/abstract.tcl > $(ABSTRACT_DIR)/abstract_slow.log 2>&1 || \
 	  { tail -n 20 $(ABSTRACT_DIR)/abstract_slow.log; exit 1; }
 $(ABSTRACT_DIR)/tap_slice_typ.lib $(ABSTRACT_DIR)/tap_slice_fast.lib: $(ABSTRACT_DIR)/tap_slice_%.lib: $(ABSTRACT_ODB) flow/abstract.tcl \
-  flow/common.tcl $(call CONSTRAINTS,tap_slice)
+  flow/abstract_views.tcl flow/common.tcl $(call CONSTRAINTS,tap_slice)
 	@mkdir -p $(ABSTRACT_DIR)
 	@echo "abstract: tap_slice $* from $(ABSTRACT_ODB)"
 	@$(call ENV,tap_slice) CORNER=$* ABSTRACT_ODB=$(ABSTRACT_ODB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
@@ -374,6 +374,20 @@ scan-sim-top: netsim-cells $(NETSIM_DIR)/jaluit_eq.v $(NETSIM_DIR)/tap_slice.v t
 	  chained=$$(sed -n 's/^FIGURE scan_flops_in_chains //p' $(NETSIM_DIR)/scan_top.log); \
 	  echo "scan: $$chained of $$flops scan flops flushed"; test "$$chained" = "$$flops"
 
+# Stage 3 of the vectoring against its form before release 1.4 shortened it, over every input pair
+VECTORING_REFERENCE ?= 2f1e064
+VECTORING_DIR ?= build/vectoring
+vectoring-equiv: tests/vectoring_equiv_tb.sv rtl/eq_vectoring.sv
+	@rm -rf $(VECTORING_DIR) && mkdir -p $(VECTORING_DIR)
+	@git show $(VECTORING_REFERENCE):rtl/eq_vectoring.sv | \
+	  sed 's/^module eq_vectoring (/module eq_vectoring_reference (/' > $(VECTORING_DIR)/eq_vectoring_reference.sv
+	@verilator --binary --timing --top-module vectoring_equiv_tb -Mdir $(VECTORING_DIR)/obj tests/vectoring_equiv_tb.sv \
+	  rtl/eq_vectoring.sv $(VECTORING_DIR)/eq_vectoring_reference.sv > $(VECTORING_DIR)/compile.log 2>&1 || \
+	  { tail -n 20 $(VECTORING_DIR)/compile.log; exit 1; }
+	@$(VECTORING_DIR)/obj/Vvectoring_equiv_tb | tee $(VECTORING_DIR)/run.log
+	@grep -q '^vectoring: PASS' $(VECTORING_DIR)/run.log
+.PHONY: vectoring-equiv
+
 # Reset from unknown flops for the specified minimum of one cycle, then check that no output is unknown
 XSIM_RESET_CYCLES ?= 1
 XSIM_RUN_CYCLES ?= 128
@@ -401,7 +415,7 @@ TOP_ABSTRACT_VIEWS = jaluit_eq.lef jaluit_eq_slow.lib jaluit_eq_typ.lib jaluit_e
 TOP_ABSTRACT_ENV = DESIGN=jaluit_eq OUT_DIR=$(TOP_ABSTRACT_DIR) FLOW_DIR=flow THREADS=1 FLOW_HOME=$(FLOW_HOME) \
   PDK_ROOT=$(PDK_ROOT) FUNC_SDC=constraints/jaluit_eq.func.sdc ABSTRACT_ODB=$(TOP_ABSTRACT_ODB) \
   ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) SLICE_ABSTRACT_DIR=$(ABSTRACT_DIR)
-TOP_ABSTRACT_INPUTS = $(TOP_ABSTRACT_ODB) flow/top_abstract.tcl flow/common.tcl $(call CONSTRAINTS,jaluit_eq)
+TOP_ABSTRACT_INPUTS = $(TOP_ABSTRACT_ODB) flow/top_abstract.tcl flow/abstract_views.tcl flow/common.tcl $(call CONSTRAINTS,jaluit_eq)
 abstract-top: $(addprefix $(TOP_ABSTRACT_DIR)/,$(TOP_ABSTRACT_VIEWS))
 $(TOP_ABSTRACT_DIR)/jaluit_eq.lef $(TOP_ABSTRACT_DIR)/jaluit_eq_slow.lib &: $(TOP_ABSTRACT_INPUTS) flow/abstract_antenna.py \
   $(ABSTRACT_DIR)/tap_slice_slow.lib
@@ -517,7 +531,8 @@ ports-slice ports-top: ports-%:
 # slice's sign-off runs while the top is built.
 signoff: signoff-slice signoff-top
 	-$(MAKE) flat-timing
-	-$(MAKE) -k scan-sim-slice scan-sim-top xsim-slice xsim-top
+	-$(MAKE) -k scan-sim-slice scan-sim-top xsim-slice xsim-top vectoring-equiv
+	-$(MAKE) antenna-strict
 	$(MAKE) targets
 SIGNOFF_JOBS ?= 4
 signoff-slice: final-slice abstract-slice
@@ -557,6 +572,114 @@ targets: $(RELEASE_DESIGN)
 	  > build/targets/check_tap_slice.log 2>&1
 	@-$(call ENV,jaluit_eq) CHECK_ODB=$(RELEASE_TOP_DIR)/final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
 	  > build/targets/check_jaluit_eq.log 2>&1
+	@-$(call spare_report,tap_slice,$(SLICE_DIR),build/targets)
+	@-$(call spare_report,jaluit_eq,$(RELEASE_TOP_DIR),build/targets)
 	@-python3 scripts/loop_count.py --design $(RELEASE_DESIGN) > build/targets/loop_count.log 2>&1
 	@TARGETS_TOP_SIGNOFF=$(RELEASE_TOP_SIGNOFF) TARGETS_FLAT_DIR=$(FLAT_DIR) python3 scripts/targets.py
 .PHONY: targets
+
+# Spare report of one level's final database against the clusters that its placement made: level, build folder,
+# folder of the log and the table
+spare_report = $(call ENV,$(1)) SPARE_LEVEL=$(1) SPARE_ODB=$(2)/final.odb SPARE_PLACE_LOG=$(2)/place.log \
+  SPARE_TABLE=$(3)/spares_$(1).txt $(OPENROAD) -exit -no_init scripts/spare_report.tcl > $(3)/spares_$(1).log 2>&1
+
+# The spare report must fail on three bad copies of a good database, one fault each, and pass on the good one
+SPARE_TEST_ODB ?= $(SLICE_DIR)/final.odb
+SPARE_TEST_LEVEL ?= tap_slice
+SPARE_TEST_DIR ?= build/targets/spare_test
+# Report of one database of the test into a log of the given name, and the verdict line of that log
+spare_test_report = FLOW_DIR=flow SPARE_LEVEL=$(SPARE_TEST_LEVEL) SPARE_ODB=$(1) \
+  SPARE_TABLE=$(SPARE_TEST_DIR)/spares_$(2).txt $(OPENROAD) -exit -no_init scripts/spare_report.tcl \
+  > $(SPARE_TEST_DIR)/spares_$(2).log 2>&1
+spare_test_verdict = grep -E '^spares: (PASS|FAIL)' $(SPARE_TEST_DIR)/spares_$(1).log | tail -n 1
+spare-report-test:
+	@mkdir -p $(SPARE_TEST_DIR)
+	@work=$$(mktemp -d) && trap 'rm -rf "$$work"' EXIT && failed=0 && \
+	for fault in cluster_removed resized loaded; do \
+	  echo "spare-report-test: $$fault: bad copy of $(SPARE_TEST_ODB)"; \
+	  log=$(SPARE_TEST_DIR)/bad_$$fault.log; \
+	  SPARE_GOOD_ODB=$(SPARE_TEST_ODB) SPARE_BAD_ODB=$$work/$$fault.odb SPARE_FAULT=$$fault \
+	    $(OPENROAD) -exit -no_init tests/spare_report_bad.tcl > $$log 2>&1; made=$$?; \
+	  grep '^spare test:' $$log | sed 's/^/  /'; \
+	  if [ $$made -ne 0 ] || [ ! -s $$work/$$fault.odb ]; then \
+	    grep -v '^spare test:' $$log | tail -n 5; echo "spare-report-test: FAIL $$fault: no bad database"; \
+	    failed=1; continue; \
+	  fi; \
+	  expect=$$(sed -n 's/^spare test: expect FAIL of //p' $$log); \
+	  $(call spare_test_report,$$work/$$fault.odb,$$fault); status=$$?; \
+	  grep '^spares: FAIL' $(SPARE_TEST_DIR)/spares_$$fault.log | sed 's/^/  /'; \
+	  if [ $$status -ne 0 ] && [[ "$$($(call spare_test_verdict,$$fault))" == "spares: FAIL: "* ]] && \
+	    [ -n "$$expect" ] && grep -q "^spares: FAIL $$expect " $(SPARE_TEST_DIR)/spares_$$fault.log; then \
+	    echo "spare-report-test: pass $$fault: the report failed, on '$$expect' among its checks"; \
+	  else \
+	    echo "spare-report-test: FAIL $$fault: exit $$status, no verdict FAIL with a failed '$$expect'"; failed=1; \
+	  fi; \
+	done; \
+	echo "spare-report-test: good database $(SPARE_TEST_ODB)"; \
+	$(call spare_test_report,$(SPARE_TEST_ODB),good); status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$($(call spare_test_verdict,good))" = "spares: PASS" ]; then \
+	  echo "spare-report-test: pass good: the report passed"; \
+	else \
+	  grep '^spares: FAIL' $(SPARE_TEST_DIR)/spares_good.log | sed 's/^/  /'; \
+	  echo "spare-report-test: FAIL good: exit $$status, no verdict PASS"; failed=1; \
+	fi; \
+	if [ $$failed -eq 0 ]; then echo "spare-report-test: PASS"; else echo "spare-report-test: FAIL"; fi; \
+	exit $$failed
+.PHONY: spare-report-test
+
+# Strict antenna check of each level's final GDS. The kit's deck counts a diode that only a higher metal joins, so
+# it passes most faults on nets across a slice's edge. The strict copy (from the sign-off command's notes, closing,
+# section ihp-sg13g2) counts a diode only on the metals that already reach it. It is written from the installed
+# deck at each run, since no kit file may be kept in the repository.
+ANTENNA_DIR ?= build/antenna
+ANTENNA_TEST_DIR ?= build/antenna_test
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_TIMEOUT ?= 7200
+ANTENNA_THREADS ?= $(THREADS)
+ANTENNA_LEVELS = tap_slice:$(SLICE_DIR)/final.gds jaluit_eq:$(RELEASE_TOP_DIR)/final.gds
+$(ANTENNA_DIR)/strict.drc $(ANTENNA_TEST_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc FORCE
+	@mkdir -p $(@D)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+
+# Run both levels side by side, each with its exit status, time and peak memory beside its report
+antenna-strict: $(ANTENNA_DIR)/strict.drc
+	@for pair in $(ANTENNA_LEVELS); do \
+	  level=$${pair%%:*}; gds=$${pair#*:}; \
+	  rm -f $(ANTENNA_DIR)/$$level.lyrdb $(ANTENNA_DIR)/$$level.status $(ANTENNA_DIR)/$$level.time; \
+	  echo "antenna: running $$level on $$gds"; \
+	  ( /usr/bin/time -v -o $(ANTENNA_DIR)/$$level.time timeout -k 60 $(ANTENNA_TIMEOUT) \
+	      $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$$gds -rd topcell=$$level \
+	      -rd report=$(ANTENNA_DIR)/$$level.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/$$level.log 2>&1; \
+	    echo $$? > $(ANTENNA_DIR)/$$level.status; \
+	    echo "antenna: $$level ended with status $$(cat $(ANTENNA_DIR)/$$level.status)" ) & \
+	done; wait
+	@python3 scripts/antenna_strict.py --deck $(ANTENNA_DIR)/strict.drc --dir $(ANTENNA_DIR) tap_slice jaluit_eq \
+	  | tee $(ANTENNA_DIR)/summary.txt
+
+# The summary must fail on a marker over the allowance, an empty, cut-off or missing report, a run that timed out
+# and the kit's unedited deck, and pass a report whose only marker stands
+ANTENNA_CASES = over:FAIL within:PASS empty:FAIL garbled:FAIL missing:FAIL timeout:FAIL lax:FAIL
+antenna-strict-test: $(ANTENNA_TEST_DIR)/strict.drc
+	@passed=0; failed=0; for pair in $(ANTENNA_CASES); do \
+	  name=$${pair%%:*}; expected=$${pair#*:}; folder=$(ANTENNA_TEST_DIR)/$$name; deck=$(ANTENNA_TEST_DIR)/strict.drc; \
+	  rm -rf $$folder && mkdir -p $$folder && echo 0 > $$folder/tap_slice.status; \
+	  case $$name in \
+	    over) cp tests/cases/antenna_strict_over.lyrdb $$folder/tap_slice.lyrdb;; \
+	    within) cp tests/cases/antenna_strict_within.lyrdb $$folder/tap_slice.lyrdb;; \
+	    empty) : > $$folder/tap_slice.lyrdb;; \
+	    garbled) head -c 1200 tests/cases/antenna_strict_over.lyrdb > $$folder/tap_slice.lyrdb;; \
+	    timeout) cp tests/cases/antenna_strict_within.lyrdb $$folder/tap_slice.lyrdb; echo 124 > $$folder/tap_slice.status;; \
+	    lax) cp tests/cases/antenna_strict_within.lyrdb $$folder/tap_slice.lyrdb; deck=$(ANTENNA_DECKS)/antenna.drc;; \
+	  esac; \
+	  python3 scripts/antenna_strict.py --deck $$deck --dir $$folder tap_slice > $$folder/summary.txt 2>&1; status=$$?; \
+	  verdict=$$(tail -n 1 $$folder/summary.txt); want=1; [ $$expected = PASS ] && want=0; \
+	  if [ "$$verdict" = "antenna: $$expected" ] && [ $$status -eq $$want ]; then \
+	    echo "antenna-strict-test: $$name gave $$expected as it should"; passed=$$((passed + 1)); \
+	  else \
+	    echo "antenna-strict-test: $$name gave '$$verdict' with exit $$status, not $$expected"; failed=$$((failed + 1)); \
+	  fi; \
+	  grep -E '^antenna: (over|stands|deck:|tap_slice:) ' $$folder/summary.txt | sed 's/^/  /'; \
+	done; \
+	echo "antenna-strict-test: $$passed passed, $$failed failed"; test $$failed -eq 0
+.PHONY: antenna-strict antenna-strict-test
