@@ -597,6 +597,37 @@ top's long wire gives it, which the slice view's single setup value cannot
 follow. Their setup is therefore up to 0.057 ns optimistic at slow, within the
 limit, and their hold pessimistic by about the same amount.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells in their base layers, so that a
+late fix of the function can be made in metal and vias alone, without new
+masks for the base layers. A cluster holds two scan flops with reset
+(``sg13g2_sdfrbpq_1``), eleven small gates (``nand2_1``, ``nor2_1``,
+``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``nand3_1``, ``xor2_1``,
+``xnor2_1``, ``mux2_1``), two inverters, two ``buf_4``, six ``tielo`` that
+hold every spare input and one open ``tiehi``. No register of either level
+lies more than 150 um from the centre of a cluster. Every spare output is
+open, and the spare flops are held in reset with a tied clock, so they take
+leakage alone and appear in no scan chain and on no clock net.
+
+The spares are ordinary cells of the netlists you receive, named
+``spare_NN_KIND_N`` with tie cells ``spare_NN_tielo_N`` and tie nets
+``spare_NN_tie_N``. Inside the slice abstract they are part of the slice's
+layout and have no pins. Your own checks should treat them like any cell
+with tied inputs and open outputs. A flop count for scan or for test time
+must leave out the spare flops, as the project's scan simulations do.
+
+A metal-only fix starts from the routed database of the release, takes free
+spares within 150 um of the logic it changes, reconnects their inputs and
+outputs and routes only the touched nets again (doc/eco.rst, Metal-only
+ECO). It adds, moves and resizes no cell, so the base layers and fill stay as
+released, and it is signed off with ``[frozen]`` keeping ``base_layers``,
+``pins``, ``pin_order`` and ``outline``, and with ``equiv`` against the
+changed RTL. A fix inside the slice changes all four instances. You then
+receive new metal and via layers, new netlists, parasitics and timing views,
+and the same LEF for both levels.
+
 Sign-off status
 ---------------
 
