@@ -165,10 +165,22 @@ The slice abstract carries antenna figures for every signal pin, which the
 abstract stage reads from the routed slice: the gate area behind each input
 (``ANTENNAGATEAREA``), the diffusion area of the driver behind each output
 (``ANTENNADIFFAREA``) and the area of the pin's own wires inside the slice on
-each layer (``ANTENNAPARTIALMETALAREA``). The top's antenna repair therefore
-treats a slice pin like a cell pin and puts a diode (``sg13g2_antennanp``)
-only where a net needs one. At global route of run ``top-incremental``,
-checked again with these figures and no other diodes, 54 nets broke the
+each layer (``ANTENNAPARTIALMETALAREA``). OpenROAD's ``check_antennas`` (26Q2)
+reads no partial metal area of a block pin, so the gate area written for an
+input is the gate area less the pin's own wires over the cumulative limit of
+200, and at least a twentieth of it. The top then has only the ratio that
+those wires leave. Release 1.3 (run rel14) carried the plain gate area, and
+the top's check passed ``err_lane_i`` of ``u_slice2`` at 155 on Metal4 where
+the strict antenna check (``make antenna-strict``) found 330. Of that, 174 lay
+inside the slice, mostly on the 150 um of Metal4 between the pin and its first
+gate, a ``sg13g2_buf_1``. With the reduced figures the top's check finds that
+net and the two nets of ``u_slice0`` that the strict check put at 208 and 207.
+On release 1.3's routes one round of the route stage's repair put a diode
+beside each of the three pins, and the strict check then passed. The top's
+antenna repair therefore treats a slice pin like a cell pin and puts a diode
+(``sg13g2_antennanp``) only where a net needs one. At global route of run
+``top-incremental``, checked with the plain gate areas and no other diodes,
+54 nets broke the
 antenna rule, 39 of them at slice inputs of the error and configuration
 broadcasts (cumulative ratios up to about 2,100 against 200). The repair put
 in 56 diodes and left none. The earlier flow put a diode beside every slice

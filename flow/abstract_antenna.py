@@ -12,6 +12,13 @@ odb.read_db(db, odb_path)
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 
+# Read the kit's cumulative ratio limit
+limit = min(
+    layer.getDefaultAntennaRule().getCAR()
+    for layer in db.getTech().getLayers()
+    if layer.getType() == "ROUTING" and layer.hasDefaultAntennaRule() and layer.getDefaultAntennaRule().getCAR() > 0
+)
+
 
 # Take the largest entry of a pin's antenna list, as the antenna checker does
 def largest(entries):
@@ -45,17 +52,32 @@ for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND") or net is None:
         continue
     lines = []
+    areas = wire_areas(net)
     if bterm.getIoType() == "INPUT":
         gate = 0.0
+        diode = 0.0
         for iterm in net.getITerms():
             mterm = iterm.getMTerm()
             if iterm.isInputSignal() and mterm.hasDefaultAntennaModel():
                 gate += largest(mterm.getDefaultAntennaModel().getGateArea())
-        lines.append(f"ANTENNAGATEAREA {gate:.4f} ;")
+            if iterm.isInputSignal():
+                diode += largest(mterm.getDiffArea())
+
+        # The level above ignores a block pin's partial metal areas in check_antennas (OpenROAD 26Q2). Take the
+        # block's own wires off the gate area instead, so that the level above gets only the ratio those wires
+        # leave. The sum counts every wire of the net, whichever layer joins it to the gate, and so errs on the
+        # safe side. A pin whose wires use up the limit keeps a twentieth of its gate area, and the level above
+        # then gives it a diode. A net with a diode of its own keeps its full gate area.
+        effective = gate
+        if diode == 0.0:
+            effective = max(gate - sum(areas.values()) / limit, gate / 20)
+        if effective < gate / 2:
+            print(f"abstract: {bterm.getName()} gate area {effective:.4f} of {gate:.4f} um2 for its own wires")
+        lines.append(f"ANTENNAGATEAREA {effective:.4f} ;")
     else:
         diff = sum(largest(iterm.getMTerm().getDiffArea()) for iterm in net.getITerms() if iterm.isOutputSignal())
         lines.append(f"ANTENNADIFFAREA {diff:.4f} ;")
-    for layer, area in sorted(wire_areas(net).items()):
+    for layer, area in sorted(areas.items()):
         lines.append(f"ANTENNAPARTIALMETALAREA {area:.4f} LAYER {layer} ;")
     figures[bterm.getName()] = lines
 

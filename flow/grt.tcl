@@ -34,8 +34,9 @@ check_placement
 estimate_parasitics -global_routing
 report_stage_slack "grt after repair"
 
-# Give long nets their antenna diodes. The slice abstract carries the gate area behind each slice input and the
-# driver's diffusion area behind each output, so nets into and out of the slices are repaired like any other.
+# Give long nets their antenna diodes. The slice abstract carries the gate area behind each slice input, less the
+# share that the slice's own wires take, and the driver's diffusion area behind each output, so nets into and out
+# of the slices are repaired like any other.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
 check_placement
 
