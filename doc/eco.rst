@@ -243,7 +243,9 @@ changes only metal and vias.
    polarity goes on the data side of the port register, never between the
    register and the pin, and the path is held to its port budget.
 3. In one OpenROAD session on ``final.odb``: ``global_route
-   -start_incremental``, disconnect the used spares' inputs from their tie
+   -start_incremental``, clear the do-not-touch mark of the used spares and
+   their tie nets (the database refuses to reconnect a marked cell or net),
+   disconnect the used spares' inputs from their tie
    nets and connect them and their outputs to the logic, take the used
    flops' reset, clock and scan links as above, destroy the wires of every
    touched net (``odb::dbWire_destroy``), ``global_route -end_incremental``

@@ -65,6 +65,29 @@ if match:
 else:
     record("outline", "about 2:1", "not measured", False)
 
+# Read the spare reports of both final databases
+SPARE_FIGURES = ("spare_clusters", "spare_cells", "spare_area_um2", "spare_area_pct", "spare_max_distance_um",
+                 "spare_distance_limit_um")
+for level in ("tap_slice", "jaluit_eq"):
+    name = f"spare cells, {level}"
+    path = f"{BUILD}/targets/spares_{level}.log"
+    log = text(path)
+    spare = figures(path) or {}
+    limit = spare.get("spare_distance_limit_um")
+    target = "full mix in every cluster, tied as planned, register within " + \
+        (f"{limit:.0f} um" if limit is not None else "the distance limit")
+    failed = log and re.search(r"^spares: FAIL: (.*)$", log, re.M)
+    reasons = f", failed: {failed.group(1)}" if failed else ""
+    if not log or any(key not in spare for key in SPARE_FIGURES):
+        record(name, target, "not measured" + reasons, False)
+        continue
+    distance = spare["spare_max_distance_um"]
+    measured = (f"{spare['spare_clusters']:.0f} clusters, {spare['spare_cells']:.0f} cells, "
+                f"{spare['spare_area_um2']:,.0f} um2 ({spare['spare_area_pct']:.1f}%), "
+                f"farthest register {distance:.0f} um{reasons}")
+    passed = re.search(r"^spares: PASS$", log, re.M) is not None
+    record(name, target, measured, passed and not failed and distance <= limit)
+
 # Read the loop count
 loop = figures(f"{BUILD}/targets/loop_count.log")
 if loop and "error_loop_cycles" in loop:
@@ -102,6 +125,35 @@ if len(drops) == 2:
     record("static IR drop, both levels", "at most 3%", detail, total <= 3.0)
 else:
     record("static IR drop, both levels", "at most 3%", "not measured in both sign-off runs", False)
+
+# The slice's multicycle path from slice_index holds only while the top ties each instance's index to a constant:
+# every bit of slice_index on u_sliceN must come from a tie cell, and the bits must spell N
+netlist = text(os.environ.get("TARGETS_TOP_NETLIST", f"{BUILD}/jaluit_eq/final.v"))
+if netlist is None:
+    record("slice index tied", "every instance tied to its index", "no top netlist", False)
+else:
+    ties = dict((net, 1 if pin == "L_HI" else 0) for pin, net in re.findall(r"\.(L_HI|L_LO)\((\S+?)\)", netlist))
+    found = {}
+    for name, body in re.findall(r"^ tap_slice (u_slice\d) \((.*?)\);", netlist, re.M | re.S):
+        match = re.search(r"\.slice_index\(\{([^}]*)\}\)", body)
+        bits = [net.strip() for net in match.group(1).split(",")] if match else []
+        values = [ties.get(net) for net in bits]
+        found[name] = None if len(bits) != 2 or None in values else 2 * values[0] + values[1]
+    tied = len(found) == 4 and all(found[name] == int(name[-1]) for name in found)
+    detail = ", ".join(f"{name} {found[name] if found[name] is not None else 'not tied'}" for name in sorted(found))
+    record("slice index tied", "every instance tied to its index", detail or "no slice instance found", tied)
+
+# Read the strict antenna summary of both GDS
+summary = text(os.environ.get("TARGETS_ANTENNA_SUMMARY", f"{BUILD}/antenna/summary.txt"))
+if summary is None or not re.search(r"^antenna: (PASS|FAIL)$", summary, re.M):
+    record("strict antenna deck, both levels", "no ratio over 220 (limit 200)", "not run", False)
+else:
+    counts = {}
+    for level, rule, count in re.findall(r"^FIGURE antenna_strict_(tap_slice|jaluit_eq)_(\S+) (\d+)$", summary, re.M):
+        counts[level] = counts.get(level, 0) + int(count)
+    detail = ", ".join(f"{level} {counts.get(level, 'no figures')} markers" for level in ("tap_slice", "jaluit_eq"))
+    passed = re.search(r"^antenna: PASS$", summary, re.M) is not None and len(counts) == 2
+    record("strict antenna deck, both levels", "no ratio over 220 (limit 200)", detail, passed)
 
 print(f"targets: {len(rows) - failures} met, {failures} missed or not measured")
 print("targets: PASS" if failures == 0 else "targets: FAIL")
