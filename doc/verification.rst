@@ -578,12 +578,46 @@ be run one by one:
        runs added up, each against its target, and, since release 1.3, that
        both bits of each slice's ``slice_index`` come from tie cells in the
        final top netlist and spell its own number, the proof of the slice's
-       multicycle exception (doc/constraints.rst).
+       multicycle exception (doc/constraints.rst). Since release 1.4 it also
+       runs the spare report (``scripts/spare_report.tcl``) on both final
+       databases: every cluster holds the full mix with the planned masters,
+       every spare input is on a tie cell of its own cluster with at most
+       eight loads, every output is open, every spare is ``FIRM`` inside the
+       core, and no register lies more than 150 um from the centre of a full
+       cluster. It reads the strict antenna summary as well.
      - With no flat timing and no sign-off run it reported every target that
        rests on them as not measured and failed. On a copy of run base14's
        top netlist with one tie cell of ``u_slice2`` replaced by a buffer it
        reported ``u_slice2 not tied``, and with ``u_slice3`` on the same tie
-       both as not tied.
+       both as not tied. On release 1.3's databases, which have no spares,
+       the spare rows failed as not measured, and the strict antenna row
+       failed on the top's 32 markers.
+   * - ``make spare-report-test``
+     - The spare report on three bad copies of a database with spares
+       (``tests/spare_report_bad.tcl``) and on the good one.
+     - On run dev15b's placed slice the report failed a copy with cluster 06
+       deleted (numbering, and the farthest register at 225 um), a copy with
+       one ``a21oi_1`` swapped to ``a21oi_2`` (cluster mix) and a copy with a
+       spare output joined to a register's scan input (outputs open), and
+       passed the good database.
+   * - ``make antenna-strict``
+     - The kit's antenna deck, made strict as the sign-off command's notes
+       describe (closing, section ihp-sg13g2), on both levels' final GDS,
+       and its own summary (``scripts/antenna_strict.py``) of every rule's
+       markers and worst ratio beside the kit's limit. A ratio up to 220
+       against the limit of 200 may stand, per the same notes.
+     - ``make antenna-strict-test`` gives the summary a report with a marker
+       at 231.4, an empty, a cut-off and a missing report, a run that timed
+       out and the kit's unedited deck, and each fails. A report whose only
+       marker is at 208.5 passes. On release 1.3's top GDS the summary failed
+       on ``err_lane_i`` of ``u_slice2`` at 330.45 (doc/floorplan.rst, Top).
+   * - ``make vectoring-equiv``
+     - Verilator: stage 3 of the vectoring against its form before release
+       1.4 (commit 2f1e064) on every pair of 12-bit inputs, and the angle on
+       4,194,304 random pairs.
+     - A copy with one offset constant changed from 3 to 2 gave 1,310,961
+       stage and 110,495 angle mismatches, and a copy with the axis test on
+       ``y_imag == 1`` gave 2,561 of each. Both failed.
 
 These three targets write a copy of each netlist to ``NETSIM_DIR`` in which
 every ``sg13g2_sdfrbpq_1`` and ``sg13g2_sdfrbpq_2`` is renamed to the
