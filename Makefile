@@ -374,20 +374,6 @@ scan-sim-top: netsim-cells $(NETSIM_DIR)/jaluit_eq.v $(NETSIM_DIR)/tap_slice.v t
 	  chained=$$(sed -n 's/^FIGURE scan_flops_in_chains //p' $(NETSIM_DIR)/scan_top.log); \
 	  echo "scan: $$chained of $$flops scan flops flushed"; test "$$chained" = "$$flops"
 
-# Stage 3 of the vectoring against its form before release 1.4 shortened it, over every input pair
-VECTORING_REFERENCE ?= 2f1e064
-VECTORING_DIR ?= build/vectoring
-vectoring-equiv: tests/vectoring_equiv_tb.sv rtl/eq_vectoring.sv
-	@rm -rf $(VECTORING_DIR) && mkdir -p $(VECTORING_DIR)
-	@git show $(VECTORING_REFERENCE):rtl/eq_vectoring.sv | \
-	  sed 's/^module eq_vectoring (/module eq_vectoring_reference (/' > $(VECTORING_DIR)/eq_vectoring_reference.sv
-	@verilator --binary --timing --top-module vectoring_equiv_tb -Mdir $(VECTORING_DIR)/obj tests/vectoring_equiv_tb.sv \
-	  rtl/eq_vectoring.sv $(VECTORING_DIR)/eq_vectoring_reference.sv > $(VECTORING_DIR)/compile.log 2>&1 || \
-	  { tail -n 20 $(VECTORING_DIR)/compile.log; exit 1; }
-	@$(VECTORING_DIR)/obj/Vvectoring_equiv_tb | tee $(VECTORING_DIR)/run.log
-	@grep -q '^vectoring: PASS' $(VECTORING_DIR)/run.log
-.PHONY: vectoring-equiv
-
 # Reset from unknown flops for the specified minimum of one cycle, then check that no output is unknown
 XSIM_RESET_CYCLES ?= 1
 XSIM_RUN_CYCLES ?= 128
@@ -531,7 +517,7 @@ ports-slice ports-top: ports-%:
 # slice's sign-off runs while the top is built.
 signoff: signoff-slice signoff-top
 	-$(MAKE) flat-timing
-	-$(MAKE) -k scan-sim-slice scan-sim-top xsim-slice xsim-top vectoring-equiv
+	-$(MAKE) -k scan-sim-slice scan-sim-top xsim-slice xsim-top
 	-$(MAKE) antenna-strict
 	$(MAKE) targets
 SIGNOFF_JOBS ?= 4

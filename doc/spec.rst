@@ -298,14 +298,7 @@ directly from the register, each as one exact sum
 which the turn of iteration 3 picks. Iteration 4 moved to stage 5 after the
 routed top of the fourth pass missed setup by 0.23 ns in stage 4, where stage
 5 had 2.51 ns to spare (run ``top-fourth``); the turn of iteration 4 is the
-sign of the stage register. Stage 3 forms the fold, iteration 0 and
-iteration 1 as one sum each: for every case of the fold and the turn of
-iteration 0, the parts after iteration 1 are plus or minus one of
-``a + 3b``, ``3a + b``, ``a - 3b`` and ``3a - b`` (a = y_real, b = y_imag),
-halved with the floor of the shift, and the turn of iteration 1, a compare
-on y alone, picks the registered pair. The result is bit for bit that of the
-two iterations in turn (``make vectoring-equiv`` compares every input pair),
-and the stage has one carry chain where it had two. Stage 6 adds the
+sign of the stage register. Stage 6 adds the
 registered turns, the rounding and the lane phase once, forms the four sums
 with the turns of iterations 8 and 9 beside the vector, and registers the one
 that the vector decides.

@@ -611,13 +611,6 @@ be run one by one:
        out and the kit's unedited deck, and each fails. A report whose only
        marker is at 208.5 passes. On release 1.3's top GDS the summary failed
        on ``err_lane_i`` of ``u_slice2`` at 330.45 (doc/floorplan.rst, Top).
-   * - ``make vectoring-equiv``
-     - Verilator: stage 3 of the vectoring against its form before release
-       1.4 (commit 2f1e064) on every pair of 12-bit inputs, and the angle on
-       4,194,304 random pairs.
-     - A copy with one offset constant changed from 3 to 2 gave 1,310,961
-       stage and 110,495 angle mismatches, and a copy with the axis test on
-       ``y_imag == 1`` gave 2,561 of each. Both failed.
 
 These three targets write a copy of each netlist to ``NETSIM_DIR`` in which
 every ``sg13g2_sdfrbpq_1`` and ``sg13g2_sdfrbpq_2`` is renamed to the

@@ -21,18 +21,12 @@ module eq_vectoring (
 
   logic               fold;
   logic               upward;
-  logic               imag_negative;
-  logic               negative_axis;
-  logic               first_turn;
-  logic        [13:0] real_part;
-  logic        [13:0] imag_part;
-  logic        [13:0] inverted_imag;
-  logic         [2:0] clockwise_offset [2];
-  logic         [2:0] anticlockwise_offset [2];
-  logic        [13:0] clockwise_sum [2];      // part times 2, the real part at index upward
-  logic        [13:0] anticlockwise_sum [2];  // part times 2, the real part at index upward
-  logic        [12:0] first_real;
-  logic signed [11:0] first_imag;
+  logic signed [13:0] sum;
+  logic signed [13:0] difference;
+  logic signed [13:0] negated_sum;
+  logic signed [13:0] negated_difference;
+  logic signed [13:0] start_real;
+  logic signed [11:0] start_imag;
 
   logic signed [13:0] early_real;
   logic signed [11:0] early_imag;
@@ -62,101 +56,35 @@ module eq_vectoring (
     return total;
   endfunction
 
-  // Sum three words and an offset, the words complemented in carry-save form when negated
-  // Written out here, the carry-save step left the stage about 0.4 ns shorter in synthesis than
-  // the adder trees built for the plain sums.
-  function automatic logic [13:0] signed_sum(input logic [13:0] first, input logic [13:0] second,
-                                             input logic [13:0] third, input logic negate,
-                                             input logic [2:0] offset);
-    logic [13:0] bits;
-    logic [13:0] carries;
-    bits = first ^ second ^ third;
-    carries = ((first & second) | (first & third) | (second & third)) << 1;
-    return (bits ^ {14{negate}}) + (carries ^ {{13{negate}}, 1'b0}) + 14'(offset);
-  endfunction
-
-  // Fold the left half plane and run iterations 0 and 1
-  // The fold turns the input by a multiple of a quarter turn to (u, v), and iteration 0 gives
-  // (u + v, v - u), whose parts have the same parity. Each turn of iteration 1 is then one sum
-  // per part: (u + 3v) >> 1 and (v - 3u + 1) >> 1 clockwise, (3u + v + 1) >> 1 and (3v - u) >> 1
-  // anticlockwise. In terms of the input (a, b), the four cases need only a + 3b, 3a + b, a - 3b
-  // and 3a - b, each negated or not, so four sums serve them all. The turn is formed from the
-  // input beside the sums and only picks the registered parts, which leaves one carry chain.
+  // Fold the left half plane and run iteration 0
+  // Iteration 0 shifts by nothing, so the fold and the first step reduce to the sums and
+  // differences of the parts. They are formed in parallel to keep the negation off the path.
   assign fold = y_real[11];
+  assign sum = 14'(y_real) + 14'(y_imag);
+  assign difference = 14'(y_real) - 14'(y_imag);
+  assign negated_sum = -14'(y_real) - 14'(y_imag);
+  assign negated_difference = 14'(y_imag) - 14'(y_real);
   assign upward = fold ? (y_imag[11] || y_imag == 12'd0) : !y_imag[11];
-  assign imag_negative = y_imag[11];
-  assign negative_axis = fold && y_imag == 12'd0;
 
-  // Turn towards the positive real axis
   always_comb begin
     case ({fold, upward})
-      2'b00: first_turn = y_real + y_imag >= 0;
-      2'b01: first_turn = y_imag >= y_real;
-      2'b11: first_turn = y_real >= y_imag;
-      default: first_turn = y_real + y_imag <= 0;
-    endcase
-  end
-
-  // Make up the complemented words and round up where iteration 1 does
-  // Each offset is the rounding, plus 3 where the words are complemented, plus the bias of the
-  // inverted b (3 in a - 3b, 1 in 3a - b), which counts against the sum where it is negated.
-  // The sums with a - 3b and 3a - b take their sign from b alone, which keeps the zero test of
-  // b off their operands. On the negative real axis the one of them in use then has the wrong
-  // sign, so its part comes from the input below, and the sum with 3a + b rounds up there.
-  always_comb begin
-    case ({fold, imag_negative})
-      2'b00: begin
-        clockwise_offset[1] = 3'd0;
-        anticlockwise_offset[1] = 3'd1;
-        anticlockwise_offset[0] = 3'd0;
-        clockwise_offset[0] = 3'd3;
-      end
       2'b01: begin
-        clockwise_offset[1] = 3'd1;
-        anticlockwise_offset[1] = 3'd0;
-        anticlockwise_offset[0] = 3'd4;
-        clockwise_offset[0] = 3'd1;
+        start_real = sum;
+        start_imag = 12'(negated_difference);
       end
-      2'b10: begin
-        clockwise_offset[1] = 3'd4;
-        anticlockwise_offset[1] = negative_axis ? 3'd4 : 3'd3;
-        anticlockwise_offset[0] = 3'd1;
-        clockwise_offset[0] = 3'd2;
+      2'b00: begin
+        start_real = difference;
+        start_imag = 12'(sum);
+      end
+      2'b11: begin
+        start_real = negated_sum;
+        start_imag = 12'(difference);
       end
       default: begin
-        clockwise_offset[1] = 3'd3;
-        anticlockwise_offset[1] = 3'd4;
-        anticlockwise_offset[0] = 3'd3;
-        clockwise_offset[0] = 3'd2;
+        start_real = negated_difference;
+        start_imag = 12'(negated_sum);
       end
     endcase
-  end
-
-  // Sum both turns of iteration 1
-  assign real_part = 14'(y_real);
-  assign imag_part = 14'(y_imag);
-  assign inverted_imag = ~imag_part;
-  assign clockwise_sum[1] = signed_sum(real_part, imag_part << 1, imag_part, fold, clockwise_offset[1]);
-  assign anticlockwise_sum[1] = signed_sum(real_part << 1, real_part, imag_part, fold,
-                                           anticlockwise_offset[1]);
-  assign anticlockwise_sum[0] = signed_sum(real_part, inverted_imag << 1, inverted_imag, !imag_negative,
-                                           anticlockwise_offset[0]);
-  assign clockwise_sum[0] = signed_sum(real_part << 1, real_part, inverted_imag, !imag_negative,
-                                       clockwise_offset[0]);
-
-  // Pick the turn
-  // The real part stays within 0 to 4096, so its sign bit is left out.
-  assign first_real = first_turn ? clockwise_sum[upward][13:1] : anticlockwise_sum[upward][13:1];
-
-  // Pick the imaginary part, from the input on the negative real axis
-  always_comb begin
-    if (first_turn) begin
-      first_imag = clockwise_sum[!upward][12:1];
-    end else if (negative_axis) begin
-      first_imag = y_real >>> 1;
-    end else begin
-      first_imag = anticlockwise_sum[!upward][12:1];
-    end
   end
 
   // Run iterations 2 and 3 of stage 4 as one step
@@ -207,9 +135,9 @@ module eq_vectoring (
   assign pair_result_real = 14'(fourth_real[third_turn]);
   assign pair_result_imag = 10'(fourth_imag[third_turn]);
 
-  // Run iterations 4 to 7: 4 to 6 in stage 5, 7 in stage 6
+  // Run iterations 1 and 4 to 7: 1 in stage 3, 4 to 6 in stage 5, 7 in stage 6
   for (genvar step = 1; step <= 7; step++) begin : g_iteration
-   if (step >= 4) begin : g_step
+   if (step != 2 && step != 3) begin : g_step
     localparam int IN_BITS = IMAG_BITS[step - 1];
     localparam int OUT_BITS = IMAG_BITS[step];
 
@@ -220,7 +148,10 @@ module eq_vectoring (
     logic signed [OUT_BITS-1:0] result_imag;
 
     // Take the vector from the stage register or the iteration before
-    if (step == 4) begin : g_middle
+    if (step == 1) begin : g_start
+      assign entry_real = start_real;
+      assign entry_imag = start_imag;
+    end else if (step == 4) begin : g_middle
       assign entry_real = middle_real;
       assign entry_imag = middle_imag;
     end else if (step == 7) begin : g_late
@@ -248,9 +179,9 @@ module eq_vectoring (
 
   // Register iterations 0 and 1 in stage 3
   always_ff @(posedge clk) begin
-    early_real <= {1'b0, first_real};
-    early_imag <= first_imag;
-    early_turns <= {first_turn, upward, fold};
+    early_real <= g_iteration[1].g_step.result_real;
+    early_imag <= g_iteration[1].g_step.result_imag;
+    early_turns <= {g_iteration[1].g_step.turn, upward, fold};
   end
 
   // Register iterations 2 and 3 in stage 4
