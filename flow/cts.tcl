@@ -193,6 +193,12 @@ remove_buffer_chains
 repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering -setup_margin 0.3
 repair_timing -hold -hold_margin 0.04
+
+# Size down where the slice's paths keep slack, for its power goal, which had 0.12 mW left in release 1.3.
+# A trial slice with the spares read 40.05 mW without this step (run dev15b).
+if {$design eq "tap_slice"} {
+  repair_timing -recover_power 100
+}
 detailed_placement
 check_placement
 
