@@ -329,3 +329,42 @@ figures of both levels.
 
 What the timing ECO's upsizing costs in power is reported from the final
 databases in runs/README.rst (Release 1.3).
+
+Release 1.4
+-----------
+
+Release 1.4 adds spare cells to both levels (doc/eco.rst, Spare cells).
+They take leakage alone: no spare input moves and no spare flop is clocked.
+Their places still move other cells a little, and the first trial slice with
+them (run dev15b) read 40.054 mW, 0.17 mW above release 1.3, with 0.15 mW
+more in the update and 0.07 mW more in the clock tree. Three trials then
+changed one thing each on the same sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Slice power (mW)
+     - Final stage setup (ns)
+   * - ``dev15b``
+     - none
+     - 40.054
+     - +0.101
+   * - ``exp15E1``
+     - no extra clusters at the update and the store
+     - 40.006
+     - +0.173
+   * - ``exp15E2``
+     - the clock stage sizes down where paths keep slack
+       (``repair_timing -recover_power``)
+     - 39.990
+     - +0.090
+   * - ``exp15E3``
+     - both
+     - 39.849
+     - +0.071
+
+The slice takes the sizing step of exp15E2 and keeps the extra clusters of
+the plan. Its power is then 0.01 mW under the goal, the thinnest margin of
+any release (runs/README.rst, Release 1.4).
