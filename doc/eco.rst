@@ -125,7 +125,7 @@ listed in ``flow/tap_slice/spares.tcl`` and ``flow/jaluit_eq/spares.tcl``.
 .. list-table::
    :header-rows: 1
 
-   * - Level (run dev15)
+   * - Level (run rel15)
      - Cover
      - Extra
      - Clusters
@@ -134,18 +134,18 @@ listed in ``flow/tap_slice/spares.tcl`` and ``flow/jaluit_eq/spares.tcl``.
      - 11
      - 2
      - 13
-     - 4,316 um2, 1.7% of the cells
+     - 4,505 um2, 1.8% of the placed cells
    * - ``jaluit_eq``
-     - 26
+     - 27
      - 6
-     - 32
-     - 10,625 um2, 2.0% of the cells
+     - 33
+     - 11,436 um2, 2.1% of the placed cells
 
 The areas are those of the placed cells in that run. The slice's spares
 serve all four instances, since a fix of the slice is a fix of the
 partition. Every spare leaks, and nothing else: at the typical corner a
-cluster leaks about 4 nW, so the 84 clusters of the block (13 in each slice
-and 32 at the top) leak well under 1 uW.
+cluster leaks about 4 nW, so the 85 clusters of the block (13 in each slice
+and 33 at the top) leak well under 1 uW.
 
 Connection
 ~~~~~~~~~~

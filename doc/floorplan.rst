@@ -206,15 +206,15 @@ In the slice the registers fill the logic east of the SRAMs and the channel
 between them, and 11 clusters cover them, with one more beside the
 coefficient update and one at the store in the channel. At the top the
 spine is 314 um high, which is more than one cluster's reach, so the cover
-takes two rows of centres along it (26), with six more at the loop units in
+takes two rows of centres along it (27), with six more at the loop units in
 the middle of the spine: combiner, vectoring, slicer, error former,
 derotator and tag line. The channels between the slices hold no register
 and get no cluster.
 
 The spares come after the freeze, in the layout, so the utilization figures
-above leave them out. They take about 1.7% of the slice's placed cell area
-and 2.0% of the top's (run dev15), about one point of utilization at each
-level, on sites that would otherwise hold fill. The outline does not
+above leave them out. They take 1.8% of the slice's placed cell area and
+2.1% of the top's (run rel15), about one point of utilization at each level,
+on sites that would otherwise hold fill. The outline does not
 change.
 
 Clock
