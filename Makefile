@@ -628,7 +628,8 @@ $(ANTENNA_DIR)/strict.drc $(ANTENNA_TEST_DIR)/strict.drc: $(ANTENNA_DECKS)/anten
 	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
 
-# Run both levels side by side, each with its exit status, time and peak memory beside its report
+# Run both levels side by side, each with its exit status, time and peak memory beside its report. The deck takes a
+# relative report path from the layout's folder, so the path is given in full.
 antenna-strict: $(ANTENNA_DIR)/strict.drc
 	@for pair in $(ANTENNA_LEVELS); do \
 	  level=$${pair%%:*}; gds=$${pair#*:}; \
@@ -636,7 +637,7 @@ antenna-strict: $(ANTENNA_DIR)/strict.drc
 	  echo "antenna: running $$level on $$gds"; \
 	  ( /usr/bin/time -v -o $(ANTENNA_DIR)/$$level.time timeout -k 60 $(ANTENNA_TIMEOUT) \
 	      $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$$gds -rd topcell=$$level \
-	      -rd report=$(ANTENNA_DIR)/$$level.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/$$level.log 2>&1; \
+	      -rd report=$(abspath $(ANTENNA_DIR))/$$level.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/$$level.log 2>&1; \
 	    echo $$? > $(ANTENNA_DIR)/$$level.status; \
 	    echo "antenna: $$level ended with status $$(cat $(ANTENNA_DIR)/$$level.status)" ) & \
 	done; wait
