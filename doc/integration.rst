@@ -8,10 +8,11 @@ it with its Liberty views or flat with the netlists and SPEF of both levels.
 This guide gives what the chip must provide at the block's boundary and which
 views you receive.
 
-Release 1.3 (doc/release.rst) is built in run rel14 from release 1.2's
-function with less power (doc/power.rst), in release 1.2's outline, with its
-pins, pin order and slice placement. The power, supplies, clock, scan and
-sign-off figures below are release 1.3's (run rel14). The figures of the
+Release 1.4 (doc/release.rst) is built in run rel15 at release 1.3's
+function, in release 1.2's outline, with its pins, pin order and slice
+placement, and adds spare cells to both levels (Spare cells). The power,
+supplies, clock, scan and sign-off figures below are release 1.4's (run
+rel15). The figures of the
 port budgets in the flat design and of the top abstract come from earlier
 release runs, whose run each section names. The functional behaviour of the
 ports is in the Jaluit-EQ interface.
@@ -138,19 +139,19 @@ what the chip allots.
      - Run
    * - ``tap_slice``
      - 1.5%
-     - 0.291% (3.49 mV)
-     - 0.236% (2.83 mV)
-     - run rel14, sign-off of ``tap_slice``
+     - 0.451% (5.41 mV)
+     - 0.240% (2.88 mV)
+     - run rel15, sign-off of ``tap_slice``
    * - ``jaluit_eq``, own logic
      - 1.5%
-     - 0.152% (1.83 mV)
-     - 0.126% (1.51 mV)
-     - run rel14, sign-off of ``jaluit_eq``
+     - 0.188% (2.25 mV)
+     - 0.136% (1.64 mV)
+     - run rel15, sign-off of ``jaluit_eq``
    * - Both levels, worst rail
      - 3%
-     - 0.443%
-     - 0.362%
-     - run rel14, sum of both levels
+     - 0.639%
+     - 0.377%
+     - run rel15, sum of both levels
 
 Clock
 -----
@@ -174,20 +175,20 @@ arrival at each register.
      - Skew over all 6,802 registers (ns)
      - Run
    * - Slow (1.08 V, 125 C)
-     - 2.583 (2.324 to 3.181)
-     - 2.558 to 2.678
-     - 0.869
-     - run rel14, flat timing, func
+     - 2.633 (2.386 to 3.230)
+     - 2.642 to 2.687
+     - 0.845
+     - run rel15, flat timing, func
    * - Fast (1.32 V, -40 C)
-     - 1.048 (0.949 to 1.302)
-     - 1.031 to 1.075
-     - 0.370
-     - run rel14, flat timing, func
+     - 1.070 (0.951 to 1.314)
+     - 1.051 to 1.078
+     - 0.364
+     - run rel15, flat timing, func
 
 The registers are the 2,874 scan flops of the top and, in each slice, its 978
-scan flops and the four clock pins of its two SRAMs. The top's latest
-registers sit behind the third ECO pass's clock delay buffers (runs/README.rst,
-rel14).
+scan flops and the four clock pins of its two SRAMs. Spare flops, whose
+clock is tied, are left out. The top's latest registers sit behind the third
+ECO pass's clock delay buffers (runs/README.rst, rel15).
 
 The port budgets below count from the mean arrival at the top's registers, not
 from the ``clk`` pin. In the constraint files this is ``at_mean_arrival clk``,
@@ -303,8 +304,9 @@ the top's registers.
 Power
 -----
 
-Sign-off computes 208.8 mW at the typical corner (1.20 V, 25 C) in mission
-mode for release 1.3, against 247.7 mW for release 1.2, with the activity of
+Sign-off computes 211.3 mW at the typical corner (1.20 V, 25 C) in mission
+mode for release 1.4, against 208.8 mW for release 1.3 and 247.7 mW for
+release 1.2, with the activity of
 the whole bench test ``workload``, 6,025 cycles at 7.272 ns (43.8 us). It
 acquires over the ``echo`` channel and then runs 3,383 cycles of sustained
 sample words at two symbols per clock. The activity comes from a simulation
@@ -315,29 +317,29 @@ the power goes and what release 1.3 changed.
    :header-rows: 1
 
    * - Part
+     - Release 1.4 (mW)
      - Release 1.3 (mW)
-     - Release 1.2 (mW)
      - Run
    * - Four slices, each from the slice's own run
+     - 159.96 (39.99 each)
      - 159.53 (39.88 each)
-     - 187.37 (46.84 each)
-     - rel14 and base14, sign-off of ``tap_slice``
+     - rel15 and rel14, sign-off of ``tap_slice``
    * - of which the eight SRAMs
      - 52.90
-     - 67.07
+     - 52.90
      - same runs
    * - Top's own cells
+     - 51.29
      - 49.27
-     - 60.33
-     - rel14 and base14, sign-off of ``jaluit_eq``
+     - rel15 and rel14, sign-off of ``jaluit_eq``
    * - of which the top's clock tree
+     - 8.75
      - 8.58
-     - 16.57
      - same runs
    * - Total
+     - 211.25
      - 208.80
-     - 247.70
-     - rel14 and base14
+     - rel15 and rel14
 
 The SRAMs are written on both ports' enables in every cycle, 4.60 mW a
 write port at 137.5 MHz, and each slice reads one of its two SRAMs a cycle
@@ -357,12 +359,12 @@ flat slack. It also writes the worst port of each port group and instance.
 The budgets are the slice's (Timing constraints, Slice budgets), one set for
 all four instances.
 
-In run rel14 (release 1.3) flat setup WNS is +0.012 ns at the slow corner
-and flat hold WNS +0.096 ns at the fast corner, in mission mode; scan shift
-passes too (setup +29.43 ns at slow, hold +0.096 ns at fast). No port bit of
+In run rel15 (release 1.4) flat setup WNS is +0.074 ns at the slow corner
+and flat hold WNS +0.089 ns at the fast corner, in mission mode; scan shift
+passes too (setup +29.76 ns at slow, hold +0.089 ns at fast). No port bit of
 any instance is over its budget in any session, and the least margin is
-0.498 ns (``scan_in`` of ``u_slice1``); runs/flat_ports.txt gives the worst
-port of each group and instance of that run. The table gives the worst
+0.069 ns (hold of ``chain_sample_i[3]`` of ``u_slice0``); runs/flat_ports.txt
+gives the worst port of each group and instance of that run. The table gives the worst
 instance of each port group in mission mode from the release run of release
 1.1 (run rel11). At the fast corner the delay outside is checked against
 the minimum budget of 0.0 ns.
@@ -631,15 +633,15 @@ and the same LEF for both levels.
 Sign-off status
 ---------------
 
-In the release run of release 1.2 (run rel13, one ``make signoff``) the
-slice ends SIGNOFF PASS with 29 checks passed, setup +0.083 ns at slow and
-hold +0.068 ns at fast, and the top's fallback layout with 31 passed,
-``levels`` and ``frozen`` included, setup +0.104 ns and hold +0.108 ns.
-``frozen`` shows the top's pins, their order on each edge and the outline
-unchanged from release 1.1. DRC, LVS, antennas, IR drop and every
-electrical and clock item pass at both levels. The project's own checks pass
-on the same databases: flat timing with every slice port within its budget,
-scan shift through all 20 chains, the four-state runs of both levels and
-``make targets``. The functional ECO of the same change on release 1.1's
-layout is not signed off and is not delivered; it misses setup by
-1.138 ns (signoff/pending). The release bars are given in Jaluit-EQ releases.
+In the release run of release 1.4 (run rel15, one ``make signoff``) the
+slice ends SIGNOFF PASS with 30 checks passed, setup +0.090 ns at slow and
+hold +0.082 ns at fast, and the top with 31 passed, ``levels`` and
+``frozen`` included, setup +0.074 ns and hold +0.106 ns. ``frozen`` shows
+both levels' pins, their order on each edge and the outline unchanged from
+release 1.2. DRC, LVS, antennas, IR drop and every electrical and clock item
+pass at both levels, and ``signoff run --release`` passes on both. The
+project's own checks pass on the same databases: flat timing with every
+slice port within its budget, scan shift through all 20 chains, the
+four-state runs of both levels, the strict antenna deck and ``make
+targets`` with the spare report. The release bars are given in Jaluit-EQ
+releases.

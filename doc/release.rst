@@ -6,6 +6,205 @@ Each release delivers Jaluit-EQ as the hard block ``jaluit_eq`` with its four
 Jaluit-EQ integration guide describes. This page records what each release is
 built from and how far it is signed off.
 
+Release 1.4
+-----------
+
+Release 1.4 puts clusters of spare cells into the base layers of both
+levels, ready for a metal-only ECO (doc/eco.rst, Spare cells), at release
+1.3's function, throughput, loop count, outline, pins and pin order: 13
+clusters of 26 cells in the slice and 33 at the top, no register more than
+150 um from one. It also corrects the slice abstract's antenna figures,
+which left a slice input at a ratio of 330 in release 1.3's top, and
+shares the work of three duplicated pairs of scripts. Release 1.2's locked
+testbench and case files pass unchanged at both levels.
+
+Release 1.4 is signed off in run rel15: one ``make -j2 signoff THREADS=4``
+from a clean checkout of commit 5e087e8 into an empty build folder, run
+through without resuming (runs/README.rst, Release 1.4). ``tap_slice`` ends
+SIGNOFF PASS (30 checks) with 39.99 mW against its goal of 40.0, and
+``jaluit_eq`` SIGNOFF PASS (31 checks) with 211.25 mW for the block against
+212.0, each with ``frozen`` keeping release 1.2's pins, pin order and
+outline, and ``signoff run --release`` passes on both. The project's own
+checks pass on the same databases: flat timing at both corners and modes
+with every slice port of every instance within its budget (setup +0.074 ns,
+hold +0.089 ns), scan shift through all 20 chains (6,786 of 6,786 flops),
+the four-state runs of both levels, the loop count (16 cycles), the strict
+antenna deck on both GDS and ``make targets`` with the spare report.
+
+Commits and runs
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Commit
+   * - Start of run rel15 (spares, shared scripts, strict antenna deck, slice abstract's antenna figures, the slice's power sizing)
+     - 5e087e8
+
+Release runs of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on both levels in run rel15, each with a folder of
+its own, after the recorded sign-off of each. Both pass.
+
+``tap_slice``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  structure    6 of 6 items passed, 7 s
+    PASS  crossings    4 of 4 items passed, 21 s
+    PASS  placement    3 of 3 items passed, 32 s
+    PASS  equiv        6 of 6 items passed, 32 s
+    PASS  frozen       3 of 3 items passed, 35 s
+    PASS  antenna      1 of 1 items passed, 41 s
+    PASS  grid         7 of 7 items passed, 54 s
+    PASS  lvs          10 of 10 items passed, 127 s
+    PASS  parasitics   3 of 3 items passed, 155 s
+    PASS  electrical   19 of 19 items passed, 155 s
+    PASS  corners      12 of 12 items passed, 155 s
+    PASS  slack        30 of 30 items passed, 155 s
+    PASS  macros       7 of 7 items passed, 172 s
+    PASS  bench        15 of 15 items passed, 172 s
+    PASS  routing      6 of 6 items passed, 197 s
+    PASS  coverage     3 of 3 items passed, 198 s
+    PASS  power        3 of 3 items passed, 214 s
+    PASS  exceptions   3 of 3 items passed, 242 s
+    PASS  clocks       10 of 10 items passed, 242 s
+    PASS  constrained  19 of 19 items passed, 242 s
+    PASS  sdc          20 of 20 items passed, 242 s
+    PASS  drc          3 of 3 items passed, 247 s
+    PASS  gatesim      24 of 24 items passed, 264 s
+    PASS  ir           2 of 2 items passed, 276 s
+    PASS  mutants      2 of 2 items passed, 293 s
+    PASS  rtl          7 of 7 items passed, 372 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS tap_slice: 31 passed; not applicable: rebuilt, levels, faults
+
+``jaluit_eq``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    6 of 6 items passed, 55 s
+    PASS  equiv        6 of 6 items passed, 88 s
+    PASS  frozen       3 of 3 items passed, 108 s
+    PASS  placement    3 of 3 items passed, 110 s
+    PASS  crossings    4 of 4 items passed, 152 s
+    PASS  grid         7 of 7 items passed, 198 s
+    PASS  parasitics   3 of 3 items passed, 236 s
+    PASS  electrical   19 of 19 items passed, 236 s
+    PASS  corners      12 of 12 items passed, 237 s
+    PASS  slack        30 of 30 items passed, 237 s
+    PASS  macros       7 of 7 items passed, 495 s
+    PASS  lvs          10 of 10 items passed, 503 s
+    PASS  coverage     3 of 3 items passed, 503 s
+    PASS  routing      6 of 6 items passed, 559 s
+    PASS  power        3 of 3 items passed, 584 s
+    PASS  drc          3 of 3 items passed, 589 s
+    PASS  bench        15 of 15 items passed, 589 s
+    PASS  antenna      1 of 1 items passed, 607 s
+    PASS  exceptions   3 of 3 items passed, 662 s
+    PASS  constrained  19 of 19 items passed, 662 s
+    PASS  clocks       10 of 10 items passed, 662 s
+    PASS  sdc          20 of 20 items passed, 663 s
+    PASS  ir           2 of 2 items passed, 699 s
+    PASS  gatesim      24 of 24 items passed, 706 s
+    PASS  rtl          7 of 7 items passed, 768 s
+    PASS  mutants      2 of 2 items passed, 842 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS jaluit_eq: 32 passed; not applicable: rebuilt, faults
+
+Hand-off views of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff CORRELATION_RUN=rel15`` wrote 26 views into ``build/handoff``
+and its check passed, and the top's Liberty correlates with flat timing
+within its limit (runs/top_liberty_correlation.txt). The SDC files are
+release 1.3's. Both LEF files carry the corrected input antenna figures
+(doc/floorplan.rst, Top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256
+   * - ``jaluit_eq.gds``
+     - 355c8406aa7642d0bfff032cbf99388977346fabdaf0acb0b7ca4e4b0c83d9be
+   * - ``jaluit_eq.v``
+     - 05416b15c41805a15a131ab5b4476c58d7b7753f6b8d82a80259859a1a7febf0
+   * - ``jaluit_eq_pg.v``
+     - 06a5361f4218487724bd1e950ca63c8f3e36809aa31ea18d4007259cbae777f6
+   * - ``jaluit_eq_slow.spef``
+     - 1e533a430db9c900bafa687b2490071c1781c0eb7d7d3ca81a9713258e2ca1f9
+   * - ``jaluit_eq_fast.spef``
+     - 408d48882bbfcccd1e8c48bd5a9ee0380149692f6cf2b84eea3ce28ed2982636
+   * - ``tap_slice.gds``
+     - 6eaa8114402f13a7064dc1452cfe7cd0432d3026ad3e23cebcbf4745ffb12037
+   * - ``tap_slice.v``
+     - 66b4b5bec52d1b2612058c2d124331d3c1dc7a32efa7932a3c03f3747df02c64
+   * - ``tap_slice_pg.v``
+     - 7c8e7862f702126baa40a5d3dd4e667b49f68047fd3865742f8a0fa5702294a0
+   * - ``tap_slice_slow.spef``
+     - 41ad5b5c88e8a50abc59f9d4269f14fb65ab048b952306bc10fd59522944fe11
+   * - ``tap_slice_fast.spef``
+     - cb7f1ccba845424924c70aa381d2e657ea7ab36211cfa1e0617a7223a351ef72
+   * - ``tap_slice.lef``
+     - 744a70cce8a863e7d7ef07de7d784095b2a156d7841732b193189133362329d0
+   * - ``tap_slice_slow.lib``
+     - ed3eff0df5ef80270cd43faa2461e136c084cd49d939046e93ccec6f8595d5a1
+   * - ``tap_slice_typ.lib``
+     - 10ca0227e3a11a5f48e0f7544e392130cb87466f8c7cf71b229aa74abc976839
+   * - ``tap_slice_fast.lib``
+     - 51dd5f624131d2c6dedd34dd518cb12abf5b40f0227e3d31aaf0fa7abae5e847
+   * - ``jaluit_eq.func.sdc``
+     - 7b9c5a450970c5bf777d143d375ac78f2def22e39da2de82478d765ad22cfebe
+   * - ``jaluit_eq.shift.sdc``
+     - 3496acf1f1995ce519a109cedb2f3ab0446fc3770ec22ea06ad5b19d0ea140b7
+   * - ``jaluit_eq.interface.sdc``
+     - f0557827678ca9e8debac97051c03f40af9f873cfa6975862b859497dff94fb9
+   * - ``tap_slice.func.sdc``
+     - 66ca9180b75ed9a083684a07dc6765c16621b4434b5bdaed588b7b7e8212ecc6
+   * - ``tap_slice.shift.sdc``
+     - ee7f8d70246e2f26d6d2c399fdbaaa7b52bd283ba4a6f703d6850b3dedf10d39
+   * - ``tap_slice.interface.sdc``
+     - 1bccec9e3808e516e6862f0861951f0697ab9c6df164444480d3c0dea54d77d3
+   * - ``jaluit_eq.lef``
+     - 4d8a60cfaf3a0f0680c697453b2f624f45d568e2611752e88ffbb54f081605bb
+   * - ``jaluit_eq_slow.lib``
+     - c9d2c0c6c975ce9ab0db69d183d8bb06a0b3f4485b1842d34c4841b29e778aeb
+   * - ``jaluit_eq_typ.lib``
+     - 764c3cb1b67e11f930ddac78dd93cf47ae98ea6a043fffb9b2669051bc07ce5f
+   * - ``jaluit_eq_fast.lib``
+     - 0ebf0d2fcdde771f09e1f6877b780b79a17f640b6974e1ffa38d25841bae0cb4
+   * - ``jaluit_eq_budget_func.sdc``
+     - f25fdf6b3902d768cadfb6ef581f05949a83a7d11efba0188c967df4e988a499
+   * - ``jaluit_eq_budget_shift.sdc``
+     - 25b71ce63041cbf14d9a1f747b03c7a1bbebd03857ecd52ea0d02079a42e8a12
+
+Open items
+~~~~~~~~~~
+
+Nothing is pending. The slice lies 0.01 mW under its power goal (39.99 mW
+against 40.0), and the block 0.75 mW under its own (211.25 mW against
+212.0). The strict antenna deck wrote no report in run rel15's ``make
+signoff``, because the deck took the relative report path from the layout's
+folder. Commit 56929be gives the path in full, and ``make antenna-strict``
+and ``make targets`` ran again on the same databases (runs/README.rst,
+rel15). No metal-only ECO has used a spare yet, so the procedure of
+doc/eco.rst is a plan that no run has tried. Releases 1.1 (a00e8fc), 1.2
+(b6e3960, or 566678f) and 1.3 (884419e) stay buildable from
+their commits.
+
 Release 1.3
 -----------
 
