@@ -11,61 +11,63 @@ and the top (`jaluit_eq`) that sums, derotates, slices and forms the error.
 
 ![Routed top level](runs/jaluit_eq_routed.png)
 
-The picture is the top's GDS of release 1.3 from run `rel14`: the four
+The picture is the top's GDS of release 1.4 from run `rel15`: the four
 slices in two rows with their stacked SRAMs (yellow), the top's own logic in
 the spine between them, and the south-edge feed climbing the lower channel
 on Metal4. The slice's own picture (runs/tap_slice_routed.png) comes from
 the same run.
 
-**Status: release 1.3 is signed off at both levels with both power goals
-met (run rel14).** The slice ends SIGNOFF PASS at 39.88 mW against 40.0, and
-the top SIGNOFF PASS at 208.81 mW for the whole block against 212.0, each
-with `frozen` keeping release 1.2's pins, pin order and outline, and
+**Status: release 1.4 is signed off at both levels with both power goals
+met (run rel15).** The slice ends SIGNOFF PASS at 39.99 mW against 40.0,
+and the top SIGNOFF PASS at 211.25 mW for the whole block against 212.0,
+each with `frozen` keeping release 1.2's pins, pin order and outline, and
 `signoff run --release` passes on both (31 and 32 checks). The project's own
-checks pass on the same databases. Setup and hold margins are smaller than
-release 1.2's (Open items).
+checks pass on the same databases, the strict antenna deck after a fix of its
+report path (Open items).
 
-Release 1.3 recovers power at unchanged function, throughput, loop count,
-outline, pins and pin order (doc/power.rst). Each slice reads only the SRAM
-of the slot's error lane, the clock trees of both levels have no buffer
-larger than `sg13g2_buf_8` and `sg13g2_buf_4` leaves, the tag line's status
-registers and the slicer's staged squares sit behind their own clock gates,
-and each slice takes its window straight from its history. Release 1.2's
-locked testbench and case files pass unchanged at both levels, so every
-output is release 1.2's, cycle for cycle.
+Release 1.4 puts clusters of spare cells into the base layers of both levels,
+so that a late fix of the function can be made in metal alone
+(doc/eco.rst, Spare cells). Each cluster holds two scan flops with reset,
+small gates, inverters, two `buf_4` and its tie cells, and no register lies
+more than 150 um from one: 13 clusters in the slice and 33 at the top. The
+function, throughput, loop count, outline, pins and pin order are release
+1.3's, and release 1.2's locked testbench and case files pass unchanged at
+both levels.
 
 ## Targets and results
 
-Every figure comes from run `rel14` at commit 0eaf13d (built from ec39780 and resumed at da4e802, runs/README.rst, rel14): `make -j2 signoff
-THREADS=4` from a clean checkout into an empty build folder, which runs
-`signoff run` on each level, then `make flat-timing`, the netlist
-simulations and `make targets` on the same databases (runs/README.rst,
-Release 1.3). The release 1.2 column is run `base14`, the same command on
-commit 566678f, which rebuilt release 1.2 byte for byte.
+Every release 1.4 figure comes from run `rel15` at commit 5e087e8: `make -j2
+signoff THREADS=4` from a clean checkout into an empty build folder, run
+through without resuming, which runs `signoff run` on each level, then
+`make flat-timing`, the netlist simulations, the strict antenna deck and
+`make targets` on the same databases (runs/README.rst, Release 1.4). The
+release 1.3 column is run `rel14`.
 
-| Target | Required | Release 1.2 | Release 1.3 | Source |
+| Target | Required | Release 1.3 | Release 1.4 | Source |
 |---|---|---|---|---|
-| Power, slice | at most 40.0 mW | 46.84 mW | 39.88 mW | `signoff run`, slice, typical, `workload` |
-| Power, whole block | at most 212.0 mW | 247.70 mW | 208.81 mW | `signoff run`, top, each slice by its own run |
+| Power, slice | at most 40.0 mW | 39.88 mW | 39.99 mW | `signoff run`, slice, typical, `workload` |
+| Power, whole block | at most 212.0 mW | 208.81 mW | 211.25 mW | `signoff run`, top, each slice by its own run |
+| Spare cells | clusters in every unit's region, every register within 150 um | none | slice 13 clusters, 338 cells (1.7%); top 33 clusters, 858 cells (2.0%); farthest register 134 um at both | `make targets` (spare report) |
 | Throughput | 2.0 symbols per clock | 2.000 | 2.000 | bench `workload` |
 | Error loop | at most 16 cycles | 16 | 16 | `scripts/loop_count.py` |
 | Coefficient accumulate | one cycle | one cycle | one cycle | `scripts/loop_count.py` |
-| Bench, coverage, mutants | pass | pass | pass at both levels (29 of 30 and 20 of 20 mutants caught at each) | `signoff run` |
-| Setup, slow corner, slice | 0 ns | +0.083 ns | +0.028 ns | `signoff run`, slice |
-| Setup, slow corner, top | 0 ns | +0.104 ns | +0.012 ns | `signoff run`, top, slice by its views |
-| Hold, every corner | 0 ns | slice +0.068 ns, top +0.108 ns | slice +0.078 ns, top +0.098 ns, both at fast | `signoff run` |
+| Bench, coverage, mutants | pass | pass | pass at both levels | `signoff run` |
+| Setup, slow corner, slice | 0 ns | +0.028 ns | +0.090 ns | `signoff run`, slice |
+| Setup, slow corner, top | 0 ns | +0.012 ns | +0.074 ns | `signoff run`, top, slice by its views |
+| Hold, every corner | 0 ns | slice +0.078 ns, top +0.098 ns | slice +0.082 ns, top +0.106 ns, both at fast | `signoff run` |
 | Electrical (slew, capacitance, fanout) | clean | clean | clean at both levels | `signoff run` |
 | Port skew at port registers | 0.5 ns in mission mode | pass | pass at both levels | `signoff run` |
-| Flat timing, both levels | 0 ns | +0.104 ns setup, +0.108 ns hold | +0.012 ns setup at slow, +0.096 ns hold at fast; shift mode passes | `make flat-timing` |
-| Slice ports within budget | every port, every instance | met | met at both corners and in both modes; least margin 0.498 ns (`scan_in` of `u_slice1`) | `make flat-timing` |
-| Pins, pin order, outline | release 1.2's | | kept at both levels | `signoff run`, `frozen` at both levels |
+| Flat timing, both levels | 0 ns | +0.012 ns setup, +0.096 ns hold | +0.074 ns setup at slow, +0.089 ns hold at fast; shift mode passes | `make flat-timing` |
+| Slice ports within budget | every port, every instance | met | met at both corners and in both modes; least margin 0.069 ns (hold of `chain_sample_i[3]`, `u_slice0`) | `make flat-timing` |
+| Pins, pin order, outline | release 1.2's | kept | kept at both levels | `signoff run`, `frozen` at both levels |
 | Outline | about 2:1 | 2510 x 1274 um, 1.97:1 | as release 1.2 | `make targets` |
 | Channels between slices | at most 30 um | 29.60 um | 29.60 um | `make targets` |
-| Clock skew over all registers, slow | reported | 0.708 ns | 0.869 ns | `make targets` |
-| Static IR drop | 3%, 1.5% per level | 0.55% | 0.44% (slice 0.29%, top 0.15%) | `signoff run` |
-| Full scan | every flop, 20 chains | pass | 978 of 978 and 6,786 of 6,786 flops flushed | `make scan-sim-slice`, `make scan-sim-top` |
-| No unknown control output after reset | both levels | pass | pass at both levels, SRAM read enables included | `make xsim-slice`, `make xsim-top` |
+| Clock skew over all registers, slow | reported | 0.869 ns | 0.845 ns | `make targets` |
+| Static IR drop | 3%, 1.5% per level | 0.44% (slice 0.29%, top 0.15%) | 0.64% (slice 0.45%, top 0.19%) | `signoff run` |
+| Full scan | every flop, 20 chains | 978 and 6,786 flops flushed | 978 of 978 and 6,786 of 6,786 flops flushed, spare flops outside the chains | `make scan-sim-slice`, `make scan-sim-top` |
+| No unknown control output after reset | both levels | pass | pass at both levels | `make xsim-slice`, `make xsim-top` |
 | DRC, LVS, antennas | clean | clean | clean at both levels | `signoff run` |
+| Strict antenna deck | ratio at most 220 against 200 | 32 markers at the top (330.45) | 0 markers at both levels, on all 31 rules (kit limit 200 for every ratio rule) | `make antenna-strict` |
 
 ## Layout of the repository
 
@@ -103,7 +105,9 @@ pair of netlists (`tests/eco_diff_seed.py`), the slice flow through
 placement with its floorplan check and scan shift simulation, the netlist
 simulations' scan flop against the kit's (`make netsim-cells`),
 `signoff run --early` on the placed slice and on the synthesized top, and
-the slice abstract that the top reads.
+the slice abstract that the top reads, and the bad-input tests of the spare
+report (`make spare-report-test`) and of the strict antenna summary
+(`make antenna-strict-test`).
 
 The whole design, from a clean checkout to GDS, the sign-off runs of both
 levels and the project's own checks:
@@ -115,8 +119,10 @@ one corner a session) and the top (`make final-top`), runs `signoff run` on
 the slice (`signoff/tap_slice.toml`) and on the top
 (`signoff/jaluit_eq.toml`), each with `frozen` keeping release 1.2's pins,
 pin order and outline, then `make flat-timing`, the netlist simulations and
-`make targets`. Release 1.3 was built at 4 threads, and the flow repeats a
-run exactly only at the same thread count. `make handoff` builds and checks
+`make antenna-strict` (the kit's antenna deck made strict, on both GDS) and
+`make targets`, which includes the spare report of both levels. Release 1.4
+was built at 4 threads, and the flow repeats a run exactly only at the same
+thread count. `make handoff` builds and checks
 the hand-off views (GDS, netlists, SPEF, SDC, the LEF and Liberty of the
 slice and of the top, the top's budget SDCs) in `build/handoff`, which the
 Jaluit-EQ integration guide lists, and runs `make correlation`, which
@@ -133,7 +139,8 @@ register of each endpoint that still misses from the net above its leaf and
 delays the capturing register's clock, where the other side has the slack.
 The final stage reads the last pass of its level.
 
-Earlier releases stay buildable from their own commits: release 1.2 with
+Earlier releases stay buildable from their own commits: release 1.3 with
+`git checkout 884419e && make -j2 signoff THREADS=4`, release 1.2 with
 `git checkout b6e3960 && make -j2 signoff THREADS=8` (its functional ECO with
 `make signoff-eco` there), or from commit 566678f, whose `make -j2 signoff
 THREADS=8` rebuilds release 1.2's databases byte for byte
@@ -144,32 +151,35 @@ signoff THREADS=8`.
 
 Nothing stands in signoff/pending. Weaknesses that remain:
 
-- Setup and hold margins are thinner than release 1.2's: the slice meets
-  setup by 0.028 ns (0.083 ns before) and the top by 0.012 ns (0.104 ns),
-  and the top meets hold by 0.098 ns (0.108 ns). The `buf_4` clock leaves
-  are about 0.15 ns slower, the slice's worst path is the update's product
-  stage and the top's is stage 3 of the vectoring, and the top needed its
-  third ECO pass for one endpoint (runs/README.rst, rel14). Clock skew over
-  all registers rose from 0.708 to 0.869 ns at slow.
-- The slice is 0.12 mW under its power goal, so a small change of the
-  slice's activity or layout can take it over.
+- The slice is 0.01 mW under its power goal (39.99 mW), and the block
+  0.75 mW (211.25 mW). The spares take leakage alone, but their places move
+  other cells: the first trial slice with them read 40.05 mW, and the slice
+  met the goal only with the clock stage's sizing for power
+  (doc/power.rst, Release 1.4). Any change of the slice's layout is a new
+  draw of that figure.
+- Setup is better than in release 1.3 at both levels. The slice's +0.090 ns
+  is above release 1.2's +0.083 ns, but the top's +0.074 ns is below its
+  +0.104 ns, and the top still needs its third ECO pass. Stage 3 of the vectoring
+  was rewritten as one carry chain and proved equal over every input pair,
+  but synthesis then mapped stage 5 slower and the trial top ended worse
+  (+0.037 against +0.158 ns, runs dev15v and dev15t), so the old form
+  stays. Release 1.2's window register was tried again and cost the slice's
+  placement 0.27 ns (runs exp15A and exp15B), so release 1.3's window and
+  its multicycle exception from `slice_index` stay (doc/constraints.rst).
+- Run rel15's `make signoff` ended with status 2: the strict antenna deck
+  wrote no report, because it took the relative report path from the
+  layout's folder while klayout exited 0. The summary and `make targets`
+  failed on it, as they must. Commit 56929be gives the path in full, and
+  `make antenna-strict` and `make targets` ran again on the same databases
+  in the same folder (runs/README.rst, rel15).
+- No metal-only ECO has used a spare yet. The procedure in doc/eco.rst,
+  the list of used spares that the scripts will read, and the clearing of
+  the do-not-touch marks are a plan for the next release.
 - Sign-off's power analysis takes the pins of a Liberty `when` condition as
   independent. The SRAM wrapper holds `B_REN` high so that every read is
-  charged; a design that drives two correlated pins of a condition would be
-  undercounted (doc/power.rst).
-- Taking the slice's window from its history saved no power (synthesis had
-  already merged most of the window register) and left a multicycle
-  exception from `slice_index`, which `make targets` proves by the ties at
-  the top.
-- The run record of rel14 is one `make signoff` resumed at two later
-  commits in the same folder, as runs/README.rst records; the top's
-  recorded sign-off was run again after a race between the two levels'
-  sign-off runs, which `make signoff` now avoids.
+  charged (doc/power.rst).
 - One mutant survives in each level's draw (doc/verification.rst), and
   neither can change an output.
-- The duplicates tool still lists `scripts/flat_timing.tcl` against
-  `scripts/liberty_correlation.tcl`, `flow/abstract.tcl` against
-  `flow/top_abstract.tcl`, and the antenna rounds of
-  `flow/jaluit_eq/eco3.tcl` against those of `flow/eco.tcl`, which would
-  share a procedure in `flow/common.tcl`; that file is read by every stage,
-  and release 1.3 was built without such a change.
+- `flow/spares.tcl` repeats its nearest-centre loop in two procedures,
+  which the duplicates tool lists; the file is part of release 1.4's build
+  and was left as built.
