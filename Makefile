@@ -286,7 +286,7 @@ ci:
 # Scan shift simulation of the placed slice netlist (Icarus with the kit's cell models)
 KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 scan-sim-slice: $(SLICE_DIR)/7_place.odb tests/scan_shift_tb.sv scripts/scan_netlist.tcl flow/port_nets.tcl
-	@mkdir -p build/scan
+	@mkdir -p build/scan && rm -f build/scan/slice.log
 	@NETLIST_ODB=$(SLICE_DIR)/7_place.odb NETLIST_VERILOG=build/scan/tap_slice.v \
 	  $(OPENROAD) -exit -no_init scripts/scan_netlist.tcl > build/scan/netlist.log 2>&1
 	@iverilog -g2012 -gspecify -DFUNCTIONAL -DSCAN_CHAINS=4 -DSCAN_CYCLES=600 -DSCAN_DUT=tap_slice -o build/scan/slice.vvp \
@@ -297,7 +297,7 @@ scan-sim-slice: $(SLICE_DIR)/7_place.odb tests/scan_shift_tb.sv scripts/scan_net
 	@grep -q '^scan: PASS' build/scan/slice.log
 	@flops=$$(grep '^ sg13g2_sdfrbpq' build/scan/tap_slice.v | grep -vc ' spare_'); \
 	  chained=$$(sed -n 's/^FIGURE scan_flops_in_chains //p' build/scan/slice.log); \
-	  echo "scan: $$chained of $$flops scan flops flushed"; test "$$chained" = "$$flops"
+	  echo "scan: $$chained of $$flops scan flops flushed" | tee -a build/scan/slice.log; test "$$chained" = "$$flops"
 .PHONY: scan-sim-slice
 
 # Flat timing of the top and its four slices on sign-off's netlists and parasitics, one corner a session,
@@ -316,7 +316,8 @@ flat-timing:
 	    $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$session/session.log 2>&1; \
 	    echo $$? > $(FLAT_DIR)/$$session/status ) & \
 	done; wait
-	@FLAT_RUN="$(FLAT_RUN)" python3 scripts/flat_summary.py $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/result.log
+	@FLAT_RUN="$(FLAT_RUN)" python3 scripts/flat_summary.py $(FLAT_DIR) | tee $(FLAT_DIR)/result.log
 .PHONY: flat-timing
 
 # Netlist simulations of the final netlists (Icarus with the kit's cell models and the SRAM's behavioral models).
@@ -356,7 +357,7 @@ $(NETSIM_DIR)/tap_slice.v $(NETSIM_DIR)/jaluit_eq.v:
 # Scan shift through the top's own chains and those of the four slices
 SCAN_WINDOW ?= 64
 scan-sim-top: netsim-cells $(NETSIM_DIR)/jaluit_eq.v $(NETSIM_DIR)/tap_slice.v tests/scan_shift_tb.sv
-	@mkdir -p $(NETSIM_DIR)
+	@mkdir -p $(NETSIM_DIR) && rm -f $(NETSIM_DIR)/scan_top.log
 	@top_flops=$$(grep '^ sg13g2_sdfrbpq' $(TOP_NETLIST) | grep -vc ' spare_') && \
 	  slice_flops=$$(grep '^ sg13g2_sdfrbpq' $(SLICE_NETLIST) | grep -vc ' spare_') && \
 	  slices=$$(grep -c '^ tap_slice ' $(TOP_NETLIST)) && \
@@ -372,7 +373,8 @@ scan-sim-top: netsim-cells $(NETSIM_DIR)/jaluit_eq.v $(NETSIM_DIR)/tap_slice.v t
 	@grep -q '^scan: PASS' $(NETSIM_DIR)/scan_top.log
 	@read flops cycles < $(NETSIM_DIR)/scan_top.count; \
 	  chained=$$(sed -n 's/^FIGURE scan_flops_in_chains //p' $(NETSIM_DIR)/scan_top.log); \
-	  echo "scan: $$chained of $$flops scan flops flushed"; test "$$chained" = "$$flops"
+	  echo "scan: $$chained of $$flops scan flops flushed" | tee -a $(NETSIM_DIR)/scan_top.log; \
+	  test "$$chained" = "$$flops"
 
 # Reset from unknown flops for the specified minimum of one cycle, then check that no output is unknown
 XSIM_RESET_CYCLES ?= 1
@@ -383,7 +385,7 @@ XSIM_DEFINES_top = -DXSIM_TOP
 xsim-slice: $(XSIM_NETLISTS_slice)
 xsim-top: $(XSIM_NETLISTS_top)
 xsim-slice xsim-top: xsim-%: netsim-cells tests/reset_x_tb.sv
-	@mkdir -p $(NETSIM_DIR)
+	@mkdir -p $(NETSIM_DIR) && rm -f $(NETSIM_DIR)/xsim_$*.log
 	@echo "xsim: $(XSIM_NETLISTS_$*)"
 	@iverilog -g2012 -DFUNCTIONAL -DXSIM_RESET_CYCLES=$(XSIM_RESET_CYCLES) -DXSIM_RUN_CYCLES=$(XSIM_RUN_CYCLES) \
 	  $(XSIM_DEFINES_$*) -o $(NETSIM_DIR)/xsim_$*.vvp tests/reset_x_tb.sv $(XSIM_NETLISTS_$*) $(NETSIM_MODELS) \
@@ -513,21 +515,40 @@ ports-slice ports-top: ports-%:
 	  grep '^ports:' $(DIR_$(LEVEL_$*))/reports/ports_$(PORTS_STAGE).txt; exit $$status
 .PHONY: growth-slice growth-top ports-slice ports-top
 
-# Full sign-off: both levels to GDS, the command on each, then the project's own checks. With make -j2 the
-# slice's sign-off runs while the top is built.
-signoff: signoff-slice signoff-top
-	-$(MAKE) flat-timing
-	-$(MAKE) -k scan-sim-slice scan-sim-top xsim-slice xsim-top
-	-$(MAKE) antenna-strict
-	$(MAKE) targets
+# Full sign-off: both levels to GDS, the command on each, then the project's own checks. Each step's exit status
+# is kept in build/status, so that every step runs after a failed one and make signoff fails at the end. With
+# make -j2 the slice's sign-off runs while the top is built.
+STATUS_DIR ?= build/status
+OWN_CHECKS = flat-timing scan-sim-slice scan-sim-top xsim-slice xsim-top antenna-strict targets
+SIGNOFF_STEPS = signoff-slice signoff-top $(OWN_CHECKS)
+signoff: $(STATUS_DIR)/signoff-slice $(STATUS_DIR)/signoff-top
+	@for step in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step; echo $$? > $(STATUS_DIR)/$$step; \
+	done
+	@$(MAKE) --no-print-directory signoff-status
+
+# Sign-off run of one level, its exit status kept. The top's run reads the slice's report (levels, and lvs for the
+# slice inside), which a slice run empties first, so it waits for the slice's run, whatever its verdict.
 SIGNOFF_JOBS ?= 4
-signoff-slice: final-slice abstract-slice
-	-TMPDIR=/tmp $(SIGNOFF) run signoff/tap_slice.toml -j $(SIGNOFF_JOBS) --record
-# The top's sign-off reads the slice's report (levels, and lvs for the slice inside), which a slice run empties
-# first, so it waits for the slice's run; the top is still built beside it
-signoff-top: final-top signoff-slice
-	-TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq.toml -j $(SIGNOFF_JOBS) --record
-.PHONY: signoff signoff-slice signoff-top
+$(STATUS_DIR)/signoff-slice: final-slice abstract-slice FORCE
+	@mkdir -p $(STATUS_DIR)
+	@TMPDIR=/tmp $(SIGNOFF) run signoff/tap_slice.toml -j $(SIGNOFF_JOBS) --record; echo $$? > $@
+$(STATUS_DIR)/signoff-top: final-top $(STATUS_DIR)/signoff-slice FORCE
+	@TMPDIR=/tmp $(SIGNOFF) run signoff/jaluit_eq.toml -j $(SIGNOFF_JOBS) --record; echo $$? > $@
+signoff-slice signoff-top: signoff-%: $(STATUS_DIR)/signoff-%
+	@exit $$(cat $<)
+
+# Every step of make signoff with its kept exit status, a missing or unreadable one as failed
+signoff-status:
+	@failed=; for step in $(SIGNOFF_STEPS); do \
+	  status=$$(cat $(STATUS_DIR)/$$step 2>/dev/null); \
+	  if [ "$$status" = 0 ]; then result=pass; else result="FAIL (exit status $${status:-missing})"; fi; \
+	  printf 'signoff: %-15s %s\n' $$step "$$result"; \
+	  [ "$$status" = 0 ] || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL, failed:$$failed"; exit 1; fi; \
+	echo "signoff: PASS, every step passed"
+.PHONY: signoff signoff-slice signoff-top signoff-status
 
 # Power by kind and unit from each level's sign-off power report, and the power check again over the workload's
 # sustained stretch alone, each level in a configuration of its own written into build/power
@@ -551,18 +572,28 @@ power-window:
 	 done
 .PHONY: power-report power-window
 
-# Targets that the sign-off command does not measure, from the final databases and the other checks
+# Targets that the sign-off command does not measure, from the final databases and the other checks. Every check
+# runs, and the table is written, whatever the others give.
 targets: $(RELEASE_DESIGN)
 	@mkdir -p build/targets
-	@-$(call ENV,tap_slice) CHECK_ODB=$(SLICE_DIR)/final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
-	  > build/targets/check_tap_slice.log 2>&1
-	@-$(call ENV,jaluit_eq) CHECK_ODB=$(RELEASE_TOP_DIR)/final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
-	  > build/targets/check_jaluit_eq.log 2>&1
-	@-$(call spare_report,tap_slice,$(SLICE_DIR),build/targets)
-	@-$(call spare_report,jaluit_eq,$(RELEASE_TOP_DIR),build/targets)
-	@-python3 scripts/loop_count.py --design $(RELEASE_DESIGN) > build/targets/loop_count.log 2>&1
-	@TARGETS_TOP_SIGNOFF=$(RELEASE_TOP_SIGNOFF) TARGETS_FLAT_DIR=$(FLAT_DIR) python3 scripts/targets.py
+	@status=0; \
+	$(call ENV,tap_slice) CHECK_ODB=$(SLICE_DIR)/final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	  > build/targets/check_tap_slice.log 2>&1 || status=1; \
+	$(call ENV,jaluit_eq) CHECK_ODB=$(RELEASE_TOP_DIR)/final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	  > build/targets/check_jaluit_eq.log 2>&1 || status=1; \
+	$(call spare_report,tap_slice,$(SLICE_DIR),build/targets) || status=1; \
+	$(call spare_report,jaluit_eq,$(RELEASE_TOP_DIR),build/targets) || status=1; \
+	python3 scripts/loop_count.py --design $(RELEASE_DESIGN) > build/targets/loop_count.log 2>&1 || status=1; \
+	TARGETS_TOP_SIGNOFF=$(RELEASE_TOP_SIGNOFF) TARGETS_FLAT_DIR=$(FLAT_DIR) TARGETS_NETSIM_DIR=$(NETSIM_DIR) \
+	  python3 scripts/targets.py || status=1; \
+	exit $$status
 .PHONY: targets
+
+# The table must fail on a failed sign-off run, flat timing, floorplan check, scan shift or four-state run, and
+# make signoff on a failed or missing exit status of any step
+targets-test:
+	@python3 tests/targets_bad.py
+.PHONY: targets-test
 
 # Spare report of one level's final database against the clusters that its placement made: level, build folder,
 # folder of the log and the table

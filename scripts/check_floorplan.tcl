@@ -173,7 +173,7 @@ if {$design eq "tap_slice"} {
 set utilization [expr {$cell_area / $free_area}]
 lassign $utilization_window low high
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%.3f of %.0f um2, %s" $utilization $free_area $what]
+  [format "%.3f of %.0f um2, window %.2f to %.2f, %s" $utilization $free_area $low $high $what]
 
 # Pin sides and layers
 set misplaced {}

@@ -39,6 +39,7 @@ check slice_place make place-slice THREADS=8
 check slice_floorplan make check-slice THREADS=8
 check spare_report_test make spare-report-test SPARE_TEST_ODB=build/tap_slice/7_place.odb SPARE_TEST_DIR=build/ci/spare_test
 check antenna_strict_test make antenna-strict-test ANTENNA_TEST_DIR=build/ci/antenna_test
+check targets_test make targets-test
 check slice_scan_shift make scan-sim-slice
 check netsim_cells make netsim-cells NETSIM_DIR=build/ci/netsim
 check slice_early signoff_partial build/ci/slice_early.out \

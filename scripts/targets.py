@@ -39,15 +39,54 @@ def figures(path):
     return found
 
 
-# Read the floorplan checks of both final databases
+def last_line(content, prefix):
+    lines = [line for line in (content or "").splitlines() if line.startswith(prefix)]
+    return lines[-1] if lines else None
+
+
+# Read the verdict of each level's sign-off run
+folders = {"tap_slice": "tap_slice", "jaluit_eq": os.environ.get("TARGETS_TOP_SIGNOFF", "jaluit_eq")}
+reports = {}
+for level in ("tap_slice", "jaluit_eq"):
+    path = f"{BUILD}/signoff/{folders[level]}/report.json"
+    name = f"sign-off, {level}"
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        record(name, "SIGNOFF PASS", f"no report ({error.__class__.__name__})", False)
+        continue
+    checks = report.get("checks", {})
+    statuses = [check.get("status") for check in checks.values()]
+    others = [f"{check} {body.get('status')}" for check, body in checks.items() if body.get("status") != "pass"]
+    not_run = report.get("not_run") or []
+    passed = report.get("verdict") == "PASS" and not not_run and len(checks) > 0
+    detail = f"SIGNOFF {report.get('verdict', 'without verdict')}, {statuses.count('pass')} of {len(checks)} checks passed"
+    if others:
+        detail += ", " + ", ".join(others)
+    if not_run:
+        detail += ", not run: " + " ".join(not_run)
+    record(name, "SIGNOFF PASS", detail, bool(passed))
+    reports[level] = report
+
+# Read the floorplan checks of both final databases, each by its closing line
 for level, label, target in (("tap_slice", "slice utilization", 0.54), ("jaluit_eq", "spine utilization", 0.58)):
     log = text(f"{BUILD}/targets/check_{level}.log")
-    match = log and re.search(r"utilization\s+([\d.]+) of", log)
+    closing = last_line(log, "check: ")
+    failed = [" ".join(line.split()[2:]) for line in (log or "").splitlines() if line.startswith("check: FAIL ")]
+    if closing == "check: all passed" and not failed:
+        record(f"floorplan check, {level}", "every check passes", "all passed", True)
+    else:
+        detail = "failed: " + "; ".join(failed) if failed else f"no closing line ({closing or 'empty log'})"
+        record(f"floorplan check, {level}", "every check passes", detail, False)
+    match = log and re.search(r"^check: (pass|FAIL) utilization\s+([\d.]+) of .*window ([\d.]+) to ([\d.]+)",
+                              log, re.M)
     if not match:
         record(label, f"{target:.0%} at freeze", "not measured", False)
         continue
-    value = float(match.group(1))
-    record(label, f"{target:.0%} of the scanned netlist at freeze", f"{value:.1%} of the final layout", True)
+    value, low, high = (float(group) for group in match.group(2, 3, 4))
+    record(label, f"{target:.0%} at freeze, final layout {low:.0%} to {high:.0%}", f"{value:.1%} of the final layout",
+           match.group(1) == "pass" and low <= value <= high)
 
 log = text(f"{BUILD}/targets/check_jaluit_eq.log")
 match = log and re.search(r"slice channels\s+([\d.]+) and ([\d.]+) um", log)
@@ -96,9 +135,17 @@ if loop and "error_loop_cycles" in loop:
 else:
     record("error loop", "at most 16 cycles", "not measured", False)
 
+# Read the verdict of flat timing across both levels, written once every session is judged
+FLAT = os.environ.get("TARGETS_FLAT_DIR", f"{BUILD}/flat")
+result = text(f"{FLAT}/result.log")
+closing = last_line(result, "flat: ")
+sessions = re.search(r"^flat: (\d+ of \d+ sessions (passed|failed).*)$", result or "", re.M)
+detail = sessions.group(1) if sessions else f"no session count ({closing or 'not run'})"
+record("flat timing, both levels", "every session and port budget passes", detail, closing == "flat: PASS")
+
 # Read the clock figures of flat timing across both levels
 for corner in ("slow", "fast"):
-    flat = figures(os.path.join(os.environ.get("TARGETS_FLAT_DIR", f"{BUILD}/flat"), f"func_{corner}", "figures.txt"))
+    flat = figures(os.path.join(FLAT, f"func_{corner}", "figures.txt"))
     prefix = f"flat_func_{corner}_clock_"
     if not flat or prefix + "skew" not in flat or flat.get(f"flat_func_{corner}_development"):
         record(f"clock skew and insertion, {corner}", "reported", "not measured", False)
@@ -109,22 +156,15 @@ for corner in ("slow", "fast"):
     record(f"clock insertion, {corner}", "levels balanced", f"mean arrival {insertion} ns, spread {spread:.3f} ns", True)
     record(f"clock skew, {corner}", "reported", f"{flat[prefix + 'skew']:.3f} ns over all registers", True)
 
-# Add up the static IR drop of both levels
-drops = {}
-folders = {"tap_slice": "tap_slice", "jaluit_eq": os.environ.get("TARGETS_TOP_SIGNOFF", "jaluit_eq")}
-for level in ("tap_slice", "jaluit_eq"):
-    report = f"{BUILD}/signoff/{folders[level]}/report.json"
-    if os.path.exists(report):
-        with open(report) as handle:
-            value = json.load(handle).get("figures", {}).get("ir_drop_pct")
-        if value is not None:
-            drops[level] = float(value)
-if len(drops) == 2:
+# Add up the static IR drop of both levels, each from a passed ir check
+drops = {level: report.get("figures", {}).get("ir_drop_pct") for level, report in reports.items()
+         if report.get("checks", {}).get("ir", {}).get("status") == "pass"}
+if len(drops) == 2 and None not in drops.values():
     total = sum(drops.values())
     detail = f"slice {drops['tap_slice']:.2f}% + top {drops['jaluit_eq']:.2f}% = {total:.2f}%"
     record("static IR drop, both levels", "at most 3%", detail, total <= 3.0)
 else:
-    record("static IR drop, both levels", "at most 3%", "not measured in both sign-off runs", False)
+    record("static IR drop, both levels", "at most 3%", "no passed ir check in both sign-off runs", False)
 
 # The slice's multicycle path from slice_index holds only while the top ties each instance's index to a constant:
 # every bit of slice_index on u_sliceN must come from a tie cell, and the bits must spell N
@@ -142,6 +182,30 @@ else:
     tied = len(found) == 4 and all(found[name] == int(name[-1]) for name in found)
     detail = ", ".join(f"{name} {found[name] if found[name] is not None else 'not tied'}" for name in sorted(found))
     record("slice index tied", "every instance tied to its index", detail or "no slice instance found", tied)
+
+# Read the scan shift and four-state simulations of both final netlists
+NETSIM = os.environ.get("TARGETS_NETSIM_DIR", f"{BUILD}/netsim")
+for level, path in (("tap_slice", os.environ.get("TARGETS_SCAN_SLICE_LOG", f"{BUILD}/scan/slice.log")),
+                    ("jaluit_eq", f"{NETSIM}/scan_top.log")):
+    log = text(path)
+    flushed = log and re.search(r"^scan: (\d+) of (\d+) scan flops flushed$", log, re.M)
+    if not log or last_line(log, "scan: PASS") is None or not flushed or not log.rstrip().endswith(flushed.group(0)):
+        detail = "not run" if not log else f"no PASS and flushed count ({last_line(log, 'scan: ') or 'no verdict'})"
+        record(f"full scan, {level}", "every flop in a chain and flushed", detail, False)
+        continue
+    chained, flops = int(flushed.group(1)), int(flushed.group(2))
+    record(f"full scan, {level}", "every flop in a chain and flushed", f"{chained} of {flops} flops flushed",
+           chained == flops and flops > 0)
+
+for level, name in (("tap_slice", "slice"), ("jaluit_eq", "top")):
+    log = text(f"{NETSIM}/xsim_{name}.log")
+    closing = last_line(log, "xsim: ")
+    unknown = figures(f"{NETSIM}/xsim_{name}.log") or {}
+    passed = closing == "xsim: PASS" and unknown.get("xsim_unknown_outputs") == 0
+    detail = (f"{unknown.get('xsim_bits_checked', 0):.0f} output bits checked, "
+              f"{unknown.get('xsim_unknown_outputs', 0):.0f} unknown" if closing else "not run")
+    record(f"no unknown output after reset, {level}", "none", detail + ("" if passed or not closing else f", {closing}"),
+           passed)
 
 # Read the strict antenna summary of both GDS
 summary = text(os.environ.get("TARGETS_ANTENNA_SUMMARY", f"{BUILD}/antenna/summary.txt"))
