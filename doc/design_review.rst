@@ -145,7 +145,7 @@ same cases.
    * - T2
      - One vectoring iteration takes about 2 ns at the slow corner, so four iterations a stage (stages 5 to 7 of the first table) missed by 1.8 ns, and the decided point (table, multiply and subtract in stage 9) by 1.2 ns.
      - serious
-     - The angle and magnitude are taken from the filter output y and the rotator's phase is subtracted from the angle, so vectoring runs in stages 3 to 6 with at most three iterations a stage. The decided point is split over stages 8 to 10. The loop stays at 15 cycles.
+     - The angle and magnitude are taken from the filter output y and the rotator's phase is subtracted from the angle, so vectoring runs in stages 3 to 6 with at most three iterations a stage. The decided point is split over stages 8 to 10. The loop stayed at 15 cycles (16 since the update gained its shift stage).
      - every bench run against the model, ``scripts/loop_count.py``
    * - T3
      - The window multiplexer, selected by ``slice_index``, sat in front of the filter multipliers and made the slice's worst path (-2.6 ns at global route).

@@ -139,9 +139,11 @@ It writes one register:
 A configuration packet is a run of configuration words, which bubbles may
 interrupt, ended by the next sample word. The fields that a packet writes are
 held as pending. They take effect from the first symbols of that next sample
-word on, so the sample words received before the packet are handled with the
-old values and those after it with the new ones. Each unit loads its fields
-when that word reaches it (doc/spec.rst, Configuration timing).
+word on, except ``frequency``, ``delay``, ``point_threshold`` and
+``lock_count``, so the sample words received before the packet are handled
+with the old values and those after it with the new ones. Each unit loads its
+fields when that word reaches it, and the first slot of those four fields is
+given in the Jaluit-EQ design specification (Configuration timing).
 
 A packet is in flight from the sample word that ends it until the slices have
 loaded its fields, which is three sample words (``TAG_LINE_WORDS``, 3 at
@@ -305,13 +307,12 @@ Configuration registers
 Bits of a register that no field uses are ignored when written and read back as
 0. Addresses 9 to 15 are illegal. A ``delay`` other than 12 is legal but pairs
 each error with the window of another slot, which only a design with another
-loop latency can use. The status word always reports the value in force after
-the packet.
+loop latency can use.
 
-``coefficient_clear`` and ``frequency`` are commands. Writing CONTROL with
-``coefficient_clear`` at 1 clears every coefficient when the packet takes
-effect, and a write of FREQUENCY loads the phase step once. Neither repeats in
-a later packet unless written again.
+``coefficient_clear`` and ``frequency`` are commands. A packet whose last
+CONTROL value has ``coefficient_clear`` at 1 clears every coefficient when it
+takes effect, and a write of FREQUENCY loads the phase step once. Neither
+repeats in a later packet unless written again.
 
 Status word
 ~~~~~~~~~~~
@@ -326,7 +327,9 @@ after reset, also while symbol outputs are still invalid after reset.
    * - Bits of ``sym_data_o``
      - Content
    * - 31 to 0
-     - value of the addressed register in the pending set after this word (0 for an illegal address)
+     - value of the addressed register in the pending set after this word (0 for an illegal address). After
+       a packet that sets ``coefficient_clear``, a busy word reads the bit as 1 if it is decoded before the
+       edge that registers the marked slot in stage 13, and as 0 if it is decoded at that edge or later.
    * - 35 to 32
      - address of the configuration word
    * - 36
@@ -334,7 +337,7 @@ after reset, also while symbol outputs are still invalid after reset.
    * - 37
      - ``busy``: rejected because a packet was in flight, nothing written
    * - 39 to 38
-     - adaptation state in use when the status word leaves: 1 constant modulus, 2 radius-directed, 3 decision-directed
+     - adaptation state in use before the edge at which the status word leaves: 1 constant modulus, 2 radius-directed, 3 decision-directed
 
 Symbol words
 ~~~~~~~~~~~~
@@ -363,12 +366,14 @@ at 0, ``sym_tag_o`` and ``sym_data_o`` are 0.
 Front-end feedback
 ~~~~~~~~~~~~~~~~~~
 
-``fe_agc_level_o`` always shows the AGC level and ``fe_agc_valid_o`` is 1 for
-one cycle each time a sample word has updated it. ``fe_timing_error_o``
+Outside reset, ``fe_agc_level_o`` shows the AGC level and ``fe_agc_valid_o``
+is 1 for one cycle each time a sample word has updated it. ``fe_timing_error_o``
 carries the Gardner error of one sample word, with ``fe_timing_valid_o`` at 1,
 for every sample word that has a sample word before it since reset. It is 0
 otherwise. The AGC level rises while the input power is below
-``agc_target``.
+``agc_target``. The design assumes no gain law. The front end chooses how it
+turns the level into a gain, and ``agc_shift`` sets the loop gain together
+with that law.
 
 Both feedbacks of a sample word leave in the same cycle, four cycles after the
 cycle in which the word is presented: a word presented in cycle n (taken by
@@ -392,8 +397,8 @@ Reset loads every register of the table above with its reset value, clears
 pending and in-flight configuration, loads the reset coefficients, sets the
 phase and phase step to 0, the AGC level to 512 and the adaptation to constant
 modulus. The sample store is not cleared. A slice takes its first error at
-the 33rd edge after the reset edge, so that every store word it can read was
-written after reset.
+the 33rd edge after the last edge with ``rst_n`` at 0, so that every store
+word it can read was written after reset.
 
 Order where requests meet
 -------------------------
@@ -415,7 +420,8 @@ compared with the reference model cycle by cycle (Jaluit-EQ verification).
      - ``busy_packets``
    * - Configuration word between sample words
      - The word takes a hold slot with its status word. No sample is lost, and
-       the new values apply from the next sample word.
+       the new values apply from the next sample word, except the four
+       fields named in Configuration words and packets.
      - ``config_fields``, ``bubbles_packets``
    * - Status word and symbols for one output slot
      - They never share a slot. The configuration word's hold slot carries its
@@ -425,7 +431,8 @@ compared with the reference model cycle by cycle (Jaluit-EQ verification).
      - ``bubbles_packets``, ``busy_packets``
    * - Packet as the first word after reset
      - Accepted. Its fields are written over the reset values and apply from
-       the next sample word, and its status words leave at the normal latency.
+       the next sample word as after any packet, and its status words leave at
+       the normal latency.
      - ``reset_short``, ``reset_random``, ``acquire64``
    * - Reset during a packet
      - The words decoded before the reset edge are lost with their status

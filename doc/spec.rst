@@ -464,13 +464,13 @@ which follows the pairing at stage 13, so the reset value of ``delay`` stays 12
 and its legal range 1 to 31.
 
 The store is not reset. A fill counter that starts at reset lets a slice take
-errors only from the 33rd cycle after reset, when every word that the store
-can return has been written since reset. The update product and shift registers take a
-new value only for such an error, so they never hold a word that was not
-written since reset, and the four-state reset run of the slice sees no unknown
-there. With a ``delay`` other than 12 the fill
-counter does not cover the chain words, so the first errors after a reset can
-meet windows of words received before it. Such a delay is meant only for a
+errors only from the 33rd edge after the last edge with ``rst_n`` at 0, when
+every word that the store can return has been written since reset. The update
+product and shift registers take a new value only for such an error, so they
+never hold a word that was not written since reset, and the four-state reset
+run of the slice sees no unknown there. With a ``delay`` other than 12 the
+fill counter does not cover the chain words, so the first errors after a reset
+can meet windows of words received before it. Such a delay is meant only for a
 design with another loop latency.
 
 Adaptation
@@ -496,15 +496,15 @@ The error uses one of three criteria:
 
 In automatic adaptation the state starts at constant modulus after reset and
 after a coefficient clear. The state machine counts, in stage 10, the valid
-errors of slots handled in constant-modulus or radius-directed state, in
-blocks of 256. A good error of a constant-modulus slot has the good-ring
-flag, and a good error of a radius-directed slot the good-point flag. When the
-256th error of a block is counted and the block holds at least
-``lock_count`` good errors, this one included, the state advances (constant
-modulus to radius-directed to decision-directed). Both counts restart at the
-end of every block and at a clear. The state stays in decision-directed. A
-nonzero ``adaptation`` field forces its state and holds the automatic state
-and its counts.
+errors of slots that carry the constant-modulus or radius-directed state, in
+blocks of 256, while the ``adaptation`` field in force in stage 10 is 0. A
+good error of a constant-modulus slot has the good-ring flag, and a good error
+of a radius-directed slot the good-point flag. When the 256th error of a block
+is counted and the block holds at least ``lock_count`` good errors, this one
+included, the state advances (constant modulus to radius-directed to
+decision-directed). Both counts restart at the end of every block and at a
+clear. The state stays in decision-directed. A nonzero ``adaptation`` field
+forces its state and holds the automatic state and its counts.
 
 The state in use is sampled in stage 5 and travels with the slot, so each slot
 is handled with one state in every stage.
@@ -595,11 +595,13 @@ e_other is 273. The error lane's error covers the whole turn, so a pilot more
 than 96.3 degrees off still turns theta the right way, by at least three
 quarters of the correction that the error lane alone would give (except
 within 0.2 degrees of half a turn, where the two errors have opposite signs).
-A pilot field of zeros, such as a dropout, gives e_other = 273 in every word
-and so turns theta and omega by half of that. The rotator clamps each part of
-z on its own, so a saturated symbol of the other lane is measured up to 6
-degrees nearer to the closest multiple of 45 degrees, with the right sign. The
-error lane is measured from y, before the clamp.
+A pilot field of zeros, such as a dropout, gives e_other = 273 in every word.
+The error lane's y is 0 too, which gives acc = 4540 and
+e_error = ((668 - 4p) mod 1024) - 512, where p is the error lane's table
+index, so epsilon lies between -120 and 390 depending on p (214 at p = 0). The
+rotator clamps each part of z on its own, so a saturated symbol of the other
+lane is measured up to 6 degrees nearer to the closest multiple of 45 degrees,
+with the right sign. The error lane is measured from y, before the clamp.
 
 The registers of the other lane's error hold data only and have no reset.
 Their results count only for a slot whose stage 7 valid and pilot bits are

@@ -441,7 +441,7 @@ Coverage of the review findings
 -------------------------------
 
 Every run is compared with the model cycle by cycle, so the window offsets of
-each slice (O1), the tag alignment (O2) and the loop latency of 15 cycles with
+each slice (O1), the tag alignment (O2) and the loop latency of 16 cycles with
 the store delay of 12 (B3) are checked wherever adaptation runs. The order and
 count check covers O2 and O3 in every run. The gate-level runs from random and
 all-ones starts cover the reset of gated registers (L3) together with
@@ -458,9 +458,11 @@ Project checks beside the testbench
      - Seen to fail
    * - ``scripts/loop_count.py``
      - Counts the register stages from the slices' partial sums to their
-       coefficient accumulators in the elaborated RTL (15, limit 16) and checks
+       coefficient accumulators in the elaborated RTL (16, limit 16) and checks
        that each accumulator feeds itself through logic alone.
-     - With ``--limit 14`` against the design's 15 it exits with
+     - With ``--limit 15`` it exits with
+       ``loop_count: FAIL, the error loop takes 16 cycles, more than 15``.
+       With ``--limit 14`` on the earlier loop of 15 cycles it exited with
        ``loop_count: FAIL, the error loop takes 15 cycles, more than 14``.
    * - ``scripts/check_floorplan.tcl`` (``make check-slice``, ``make check-top``)
      - Holds the placed database and the flow settings to the floorplan and
