@@ -575,25 +575,53 @@ be run one by one:
        an SPEF of another design and an unreadable SDC line each ended the
        session with ``flat: FAIL``.
    * - ``make targets``
-     - The floorplan check on both final databases, the loop count, the
-       clock figures of flat timing, the static IR drop of both sign-off
-       runs added up, each against its target, and, since release 1.3, that
-       both bits of each slice's ``slice_index`` come from tie cells in the
-       final top netlist and spell its own number, the proof of the slice's
-       multicycle exception (doc/constraints.rst). Since release 1.4 it also
-       runs the spare report (``scripts/spare_report.tcl``) on both final
-       databases: every cluster holds the full mix with the planned masters,
-       every spare input is on a tie cell of its own cluster with at most
-       eight loads, every output is open, every spare is ``FIRM`` inside the
-       core, and no register lies more than 150 um from the centre of a full
-       cluster. It reads the strict antenna summary as well.
-     - With no flat timing and no sign-off run it reported every target that
-       rests on them as not measured and failed. On a copy of run base14's
-       top netlist with one tie cell of ``u_slice2`` replaced by a buffer it
-       reported ``u_slice2 not tied``, and with ``u_slice3`` on the same tie
-       both as not tied. On release 1.3's databases, which have no spares,
-       the spare rows failed as not measured, and the strict antenna row
-       failed on the top's 32 markers.
+     - The verdict of each level's sign-off report (``PASS`` with no check
+       left out), the floorplan check on both final databases by its closing
+       line, with the utilization inside the check's window, the loop count,
+       the final verdict of flat timing and its clock figures, the static IR
+       drop of both passed ``ir`` checks added up, the flushed count of both
+       scan shift runs and the verdict of both four-state runs, each against
+       its target. It also checks that both bits of each slice's
+       ``slice_index`` come from tie cells in the final top netlist and spell
+       its own number, the proof of the slice's multicycle exception
+       (doc/constraints.rst), and runs the spare report
+       (``scripts/spare_report.tcl``) on both final databases: every cluster
+       holds the full mix with the planned masters, every spare input is on a
+       tie cell of its own cluster with at most eight loads, every output is
+       open, every spare is ``FIRM`` inside the core, and no register lies
+       more than 150 um from the centre of a full cluster. It reads the
+       strict antenna summary as well. Every check runs whatever the others
+       give, and the target fails if any fails.
+     - ``make targets-test`` below. On a copy of run base14's top netlist
+       with one tie cell of ``u_slice2`` replaced by a buffer it reported
+       ``u_slice2 not tied``, and with ``u_slice3`` on the same tie both as
+       not tied. On release 1.3's databases, which have no spares, the spare
+       rows failed as not measured, and the strict antenna row failed on the
+       top's 32 markers.
+   * - ``make targets-test``
+     - ``scripts/targets.py`` on a good set of inputs (tests/cases/targets)
+       and on 15 bad copies with one fault each, and ``make signoff-status``
+       on five sets of kept exit statuses (``tests/targets_bad.py``). Each
+       bad copy must fail with exactly the rows that its fault touches
+       missed.
+     - The bad copies are a sign-off report with ``SIGNOFF FAIL``, one with
+       ``PARTIAL`` and two checks left out, a missing report, a failed
+       ``ir`` check, a failed and a cut-off flat timing result, failed and
+       cut-off floorplan checks, a failed, a short and a missing scan shift
+       log, a failed and a missing four-state log, and both sign-off reports
+       failed with flat timing failed at both mission corners (setup -0.412
+       ns, seven ports over budget, status 1) and both floorplan checks
+       failed.
+   * - ``make signoff``
+     - Both levels to GDS, ``signoff run`` on each, then ``make
+       flat-timing``, both scan shift and both four-state runs, ``make
+       antenna-strict`` and ``make targets``. Each step's exit status is kept in
+       ``build/status``, every step runs after a failed one, and
+       ``make signoff-status`` then lists each step and fails on a nonzero
+       or missing status.
+     - ``make targets-test`` gives ``make signoff-status`` a failed, a
+       missing and an empty status and four failed steps at once, and each
+       fails with the steps named.
    * - ``make spare-report-test``
      - The spare report on three bad copies of a database with spares
        (``tests/spare_report_bad.tcl``) and on the good one.

@@ -106,8 +106,9 @@ placement with its floorplan check and scan shift simulation, the netlist
 simulations' scan flop against the kit's (`make netsim-cells`),
 `signoff run --early` on the placed slice and on the synthesized top, and
 the slice abstract that the top reads, and the bad-input tests of the spare
-report (`make spare-report-test`) and of the strict antenna summary
-(`make antenna-strict-test`).
+report (`make spare-report-test`), of the strict antenna summary
+(`make antenna-strict-test`) and of the targets table and the step statuses
+of `make signoff` (`make targets-test`).
 
 The whole design, from a clean checkout to GDS, the sign-off runs of both
 levels and the project's own checks:
@@ -120,7 +121,10 @@ the slice (`signoff/tap_slice.toml`) and on the top
 (`signoff/jaluit_eq.toml`), each with `frozen` keeping release 1.2's pins,
 pin order and outline, then `make flat-timing`, the netlist simulations and
 `make antenna-strict` (the kit's antenna deck made strict, on both GDS) and
-`make targets`, which includes the spare report of both levels. Release 1.4
+`make targets`, which includes the spare report of both levels. Every step
+runs whatever the others give, its exit status is kept in `build/status`,
+and `make signoff` ends with `make signoff-status`, which lists the steps and
+exits nonzero if any failed. Release 1.4
 was built at 4 threads, and the flow repeats a run exactly only at the same
 thread count. `make handoff` builds and checks
 the hand-off views (GDS, netlists, SPEF, SDC, the LEF and Liberty of the
