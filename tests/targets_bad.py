@@ -44,20 +44,23 @@ def fail_flat(root):
          "flat: 2 of 4 sessions failed: func_slow func_fast\nflat: FAIL")
 
 
+def fail_floorplan(root, level, changes):
+    name = f"targets/check_{level}.log"
+    for old, new in changes + [("check: all passed", f"check: {len(changes)} failed")]:
+        edit(root, name, old, new)
+
+
 def fail_slice_floorplan(root):
-    name = "targets/check_tap_slice.log"
-    edit(root, name, "check: pass keep-outs                    0 cells",
-         "check: FAIL keep-outs                    12 cells")
-    edit(root, name, "check: pass utilization                  0.652", "check: FAIL utilization                  0.810")
-    edit(root, name, "check: all passed", "check: 2 failed")
+    fail_floorplan(root, "tap_slice", [
+        ("check: pass keep-outs                    0 cells", "check: FAIL keep-outs                    12 cells"),
+        ("check: pass utilization                  0.652", "check: FAIL utilization                  0.810")])
 
 
 def fail_top_floorplan(root):
-    name = "targets/check_jaluit_eq.log"
-    edit(root, name, "check: pass pin sides and layers         every pin on its edge and layer",
-         "check: FAIL pin sides and layers         2 misplaced: fe_sample_i[3] fe_sample_i[4]")
-    edit(root, name, "check: pass scan chains", "check: FAIL scan chains")
-    edit(root, name, "check: all passed", "check: 2 failed")
+    fail_floorplan(root, "jaluit_eq", [
+        ("check: pass pin sides and layers         every pin on its edge and layer",
+         "check: FAIL pin sides and layers         2 misplaced: fe_sample_i[3] fe_sample_i[4]"),
+        ("check: pass scan chains", "check: FAIL scan chains")])
 
 
 def cut_top_floorplan(root):
