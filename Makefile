@@ -577,10 +577,14 @@ power-window:
 targets: $(RELEASE_DESIGN)
 	@mkdir -p build/targets
 	@status=0; \
-	$(call ENV,tap_slice) CHECK_ODB=$(SLICE_DIR)/final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
-	  > build/targets/check_tap_slice.log 2>&1 || status=1; \
-	$(call ENV,jaluit_eq) CHECK_ODB=$(RELEASE_TOP_DIR)/final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
-	  > build/targets/check_jaluit_eq.log 2>&1 || status=1; \
+	$(call ENV,tap_slice) CHECK_ODB=$(SLICE_DIR)/7_place.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	  > build/targets/check_tap_slice_placed.log 2>&1 || status=1; \
+	$(call ENV,jaluit_eq) CHECK_ODB=$(RELEASE_TOP_DIR)/7_place.odb $(OPENROAD) -exit -no_init \
+	  scripts/check_floorplan.tcl > build/targets/check_jaluit_eq_placed.log 2>&1 || status=1; \
+	$(call ENV,tap_slice) CHECK_ODB=$(SLICE_DIR)/final.odb CHECK_STAGE=final $(OPENROAD) -exit -no_init \
+	  scripts/check_floorplan.tcl > build/targets/check_tap_slice.log 2>&1 || status=1; \
+	$(call ENV,jaluit_eq) CHECK_ODB=$(RELEASE_TOP_DIR)/final.odb CHECK_STAGE=final $(OPENROAD) -exit -no_init \
+	  scripts/check_floorplan.tcl > build/targets/check_jaluit_eq.log 2>&1 || status=1; \
 	$(call spare_report,tap_slice,$(SLICE_DIR),build/targets) || status=1; \
 	$(call spare_report,jaluit_eq,$(RELEASE_TOP_DIR),build/targets) || status=1; \
 	python3 scripts/loop_count.py --design $(RELEASE_DESIGN) > build/targets/loop_count.log 2>&1 || status=1; \

@@ -172,8 +172,15 @@ if {$design eq "tap_slice"} {
 }
 set utilization [expr {$cell_area / $free_area}]
 lassign $utilization_window low high
-verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%.3f of %.0f um2, window %.2f to %.2f, %s" $utilization $free_area $low $high $what]
+set detail [format "%.3f of %.0f um2, window %.2f to %.2f, %s" $utilization $free_area $low $high $what]
+
+# Judge the window on the placed database only. The tree, hold repair and the ECO passes add cells after
+# placement, and sign-off's routing and DRC checks judge the routed layout, so a later database reports its figure.
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
+  puts [format "check: %-4s %-28s %s" info utilization "$detail, window judged on the placed database"]
+} else {
+  verdict utilization [expr {$utilization >= $low && $utilization <= $high}] $detail
+}
 
 # Pin sides and layers
 set misplaced {}

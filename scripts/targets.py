@@ -69,24 +69,32 @@ for level in ("tap_slice", "jaluit_eq"):
     record(name, "SIGNOFF PASS", detail, bool(passed))
     reports[level] = report
 
-# Read the floorplan checks of both final databases, each by its closing line
-for level, label, target in (("tap_slice", "slice utilization", 0.54), ("jaluit_eq", "spine utilization", 0.58)):
-    log = text(f"{BUILD}/targets/check_{level}.log")
+# Read the floorplan checks of both levels' placed and final databases, each by its closing line
+def floorplan_check(level, stage, path):
+    log = text(path)
     closing = last_line(log, "check: ")
     failed = [" ".join(line.split()[2:]) for line in (log or "").splitlines() if line.startswith("check: FAIL ")]
     if closing == "check: all passed" and not failed:
-        record(f"floorplan check, {level}", "every check passes", "all passed", True)
+        record(f"floorplan check, {level}, {stage}", "every check passes", "all passed", True)
     else:
         detail = "failed: " + "; ".join(failed) if failed else f"no closing line ({closing or 'empty log'})"
-        record(f"floorplan check, {level}", "every check passes", detail, False)
-    match = log and re.search(r"^check: (pass|FAIL) utilization\s+([\d.]+) of .*window ([\d.]+) to ([\d.]+)",
-                              log, re.M)
-    if not match:
-        record(label, f"{target:.0%} at freeze", "not measured", False)
+        record(f"floorplan check, {level}, {stage}", "every check passes", detail, False)
+    return log
+
+
+# The window is judged on the placed database; the final figure stands beside it
+UTILIZATION = r"^check: (pass|FAIL|info) utilization\s+([\d.]+) of .*window ([\d.]+) to ([\d.]+)"
+for level, label, target in (("tap_slice", "slice utilization", 0.54), ("jaluit_eq", "spine utilization", 0.58)):
+    placed = floorplan_check(level, "placed", f"{BUILD}/targets/check_{level}_placed.log")
+    final = floorplan_check(level, "final", f"{BUILD}/targets/check_{level}.log")
+    match = placed and re.search(UTILIZATION, placed, re.M)
+    late = final and re.search(UTILIZATION, final, re.M)
+    if not match or match.group(1) == "info" or not late:
+        record(label, f"{target:.0%} at freeze", "not measured on the placed and the final database", False)
         continue
     value, low, high = (float(group) for group in match.group(2, 3, 4))
-    record(label, f"{target:.0%} at freeze, final layout {low:.0%} to {high:.0%}", f"{value:.1%} of the final layout",
-           match.group(1) == "pass" and low <= value <= high)
+    record(label, f"{target:.0%} at freeze, placed {low:.0%} to {high:.0%}",
+           f"placed {value:.1%}, final {float(late.group(2)):.1%}", match.group(1) == "pass" and low <= value <= high)
 
 log = text(f"{BUILD}/targets/check_jaluit_eq.log")
 match = log and re.search(r"slice channels\s+([\d.]+) and ([\d.]+) um", log)

@@ -44,20 +44,20 @@ def fail_flat(root):
          "flat: 2 of 4 sessions failed: func_slow func_fast\nflat: FAIL")
 
 
-def fail_floorplan(root, level, changes):
-    name = f"targets/check_{level}.log"
+def fail_floorplan(root, name, changes):
     for old, new in changes + [("check: all passed", f"check: {len(changes)} failed")]:
-        edit(root, name, old, new)
+        edit(root, f"targets/{name}.log", old, new)
 
 
 def fail_slice_floorplan(root):
-    fail_floorplan(root, "tap_slice", [
-        ("check: pass keep-outs                    0 cells", "check: FAIL keep-outs                    12 cells"),
-        ("check: pass utilization                  0.652", "check: FAIL utilization                  0.810")])
+    fail_floorplan(root, "check_tap_slice", [
+        ("check: pass keep-outs                    0 cells", "check: FAIL keep-outs                    12 cells")])
+    fail_floorplan(root, "check_tap_slice_placed", [
+        ("check: pass utilization                  0.660", "check: FAIL utilization                  0.810")])
 
 
 def fail_top_floorplan(root):
-    fail_floorplan(root, "jaluit_eq", [
+    fail_floorplan(root, "check_jaluit_eq", [
         ("check: pass pin sides and layers         every pin on its edge and layer",
          "check: FAIL pin sides and layers         2 misplaced: fe_sample_i[3] fe_sample_i[4]"),
         ("check: pass scan chains", "check: FAIL scan chains")])
@@ -104,9 +104,12 @@ CASES = [
      [TOP_SIGNOFF, "static IR drop, both levels"]),
     ("flat_failed", fail_flat, [FLAT]),
     ("flat_cut", lambda root: edit(root, "flat/result.log", "flat: 4 of 4 sessions passed\nflat: PASS\n", ""), [FLAT]),
-    ("floorplan_slice", fail_slice_floorplan, ["floorplan check, tap_slice", "slice utilization"]),
-    ("floorplan_top", fail_top_floorplan, ["floorplan check, jaluit_eq"]),
-    ("floorplan_top_cut", cut_top_floorplan, ["floorplan check, jaluit_eq", "spine utilization"]),
+    ("floorplan_slice", fail_slice_floorplan,
+     ["floorplan check, tap_slice, final", "floorplan check, tap_slice, placed", "slice utilization"]),
+    ("floorplan_top", fail_top_floorplan, ["floorplan check, jaluit_eq, final"]),
+    ("floorplan_top_cut", cut_top_floorplan, ["floorplan check, jaluit_eq, final", "spine utilization"]),
+    ("floorplan_placed_missing", lambda root: (root / "targets/check_jaluit_eq_placed.log").unlink(),
+     ["floorplan check, jaluit_eq, placed", "spine utilization"]),
     ("scan_failed_slice", fail_scan_slice, ["full scan, tap_slice"]),
     ("scan_short_top", short_scan_top, ["full scan, jaluit_eq"]),
     ("scan_missing_top", lambda root: (root / "netsim/scan_top.log").unlink(), ["full scan, jaluit_eq"]),
@@ -114,7 +117,8 @@ CASES = [
     ("xsim_missing_slice", lambda root: (root / "netsim/xsim_slice.log").unlink(),
      ["no unknown output after reset, tap_slice"]),
     ("signoff_and_flat_and_floorplans", issue_case,
-     [SLICE_SIGNOFF, TOP_SIGNOFF, FLAT, "floorplan check, tap_slice", "slice utilization", "floorplan check, jaluit_eq"]),
+     [SLICE_SIGNOFF, TOP_SIGNOFF, FLAT, "floorplan check, tap_slice, final", "floorplan check, tap_slice, placed",
+      "slice utilization", "floorplan check, jaluit_eq, final"]),
 ]
 
 # Kept exit statuses of the steps of make signoff, and the steps that must be named as failed
