@@ -643,5 +643,8 @@ pass at both levels, and ``signoff run --release`` passes on both. The
 project's own checks pass on the same databases: flat timing with every
 slice port within its budget, scan shift through all 20 chains, the
 four-state runs of both levels, the strict antenna deck and ``make
-targets`` with the spare report. The release bars are given in Jaluit-EQ
-releases.
+targets`` with the spare report, the strict antenna deck after a second run
+on the same databases. Run rel16 repeated every database and figure of
+rel15 with a ``make signoff`` that fails on any failed step. The release
+bars, and the state of the clean run of the present recipe, are given in
+Jaluit-EQ releases.

@@ -31,6 +31,16 @@ hold +0.089 ns), scan shift through all 20 chains (6,786 of 6,786 flops),
 the four-state runs of both levels, the loop count (16 cycles), the strict
 antenna deck on both GDS and ``make targets`` with the spare report.
 
+Run rel16 repeated every database of rel15 with the recipe of commit
+497ace7, in which ``make signoff`` fails when any step fails. Both levels
+again end SIGNOFF PASS and every own check passes but ``make targets``,
+whose floorplan check held the final databases to the placement's
+utilization window (slice 0.701 against 0.70, top 0.721 against 0.72). From
+commit db59513 the window is judged on the placed databases (66.0% and
+67.7%), where it guards routing, and ``make targets`` passes on rel16's
+databases. One clean ``make signoff`` of db59513 is run rel17
+(runs/README.rst, Sign-off recipe of release 1.4).
+
 Commits and runs
 ~~~~~~~~~~~~~~~~
 
@@ -41,6 +51,10 @@ Commits and runs
      - Commit
    * - Start of run rel15 (spares, shared scripts, strict antenna deck, slice abstract's antenna figures, the slice's power sizing)
      - 5e087e8
+   * - Start of run rel16 (``make signoff`` keeps every step's status, ``make targets`` reads every verdict)
+     - 497ace7
+   * - Start of run rel17 (utilization window judged on the placed databases)
+     - db59513
 
 Release runs of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,11 +210,9 @@ Open items
 
 Nothing is pending. The slice lies 0.01 mW under its power goal (39.99 mW
 against 40.0), and the block 0.75 mW under its own (211.25 mW against
-212.0). The strict antenna deck wrote no report in run rel15's ``make
-signoff``, because the deck took the relative report path from the layout's
-folder. Commit 56929be gives the path in full, and ``make antenna-strict``
-and ``make targets`` ran again on the same databases (runs/README.rst,
-rel15). No metal-only ECO has used a spare yet, so the procedure of
+212.0). No clean ``make signoff`` of the present recipe has passed yet:
+rel15 needed a second run of the strict antenna deck and ``make targets``
+(commit 56929be), and rel16 ended on the floorplan check above. No metal-only ECO has used a spare yet, so the procedure of
 doc/eco.rst is a plan that no run has tried. Releases 1.1 (a00e8fc), 1.2
 (b6e3960, or 566678f) and 1.3 (884419e) stay buildable from
 their commits.

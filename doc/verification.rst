@@ -468,7 +468,12 @@ Project checks beside the testbench
      - Holds the placed database and the flow settings to the floorplan and
        scan targets: outline, SRAM placement and orientation, keep-outs,
        utilization, pin sides and layers, routing layers, scanned flops and
-       chains.
+       chains. The utilization window (0.45 to 0.70 in the slice, 0.45 to
+       0.72 in the spine) bounds the placed database. With
+       ``CHECK_STAGE=final`` the check reports a later database's
+       utilization without judging it, because the tree, hold repair and the
+       ECO passes add cells after placement and sign-off judges the routed
+       layout.
      - On a copy of the placed slice of the first, stacked floorplan with one
        SRAM turned, ``clk`` moved to the north edge on Metal3 and one scan
        input cut, it reported six failures and exited with 1. It has not been
@@ -576,8 +581,9 @@ be run one by one:
        session with ``flat: FAIL``.
    * - ``make targets``
      - The verdict of each level's sign-off report (``PASS`` with no check
-       left out), the floorplan check on both final databases by its closing
-       line, with the utilization inside the check's window, the loop count,
+       left out), the floorplan check on each level's placed and final
+       database by its closing line, the utilization judged on the placed
+       database with the final figure beside it, the loop count,
        the final verdict of flat timing and its clock figures, the static IR
        drop of both passed ``ir`` checks added up, the flushed count of both
        scan shift runs and the verdict of both four-state runs, each against
@@ -600,14 +606,14 @@ be run one by one:
        top's 32 markers.
    * - ``make targets-test``
      - ``scripts/targets.py`` on a good set of inputs (tests/cases/targets)
-       and on 15 bad copies with one fault each, and ``make signoff-status``
+       and on 16 bad copies with one fault each, and ``make signoff-status``
        on five sets of kept exit statuses (``tests/targets_bad.py``). Each
        bad copy must fail with exactly the rows that its fault touches
        missed.
      - The bad copies are a sign-off report with ``SIGNOFF FAIL``, one with
        ``PARTIAL`` and two checks left out, a missing report, a failed
        ``ir`` check, a failed and a cut-off flat timing result, failed and
-       cut-off floorplan checks, a failed, a short and a missing scan shift
+       cut-off floorplan checks and a missing one of a placed database, a failed, a short and a missing scan shift
        log, a failed and a missing four-state log, and both sign-off reports
        failed with flat timing failed at both mission corners (setup -0.412
        ns, seven ports over budget, status 1) and both floorplan checks
