@@ -17,19 +17,13 @@ the spine between them, and the south-edge feed climbing the lower channel
 on Metal4. The slice's own picture (runs/tap_slice_routed.png) comes from
 the same run.
 
-**Status: both levels of release 1.4 end SIGNOFF PASS with both power
-goals met (runs rel15 and rel16), but no single clean `make signoff` of the
-present recipe has yet passed.** The slice ends SIGNOFF PASS at 39.99 mW
-against 40.0, and the top SIGNOFF PASS at 211.25 mW for the whole block
-against 212.0, each with `frozen` keeping release 1.2's pins, pin order and
-outline, and `signoff run --release` passes on both (31 and 32 checks, run
-rel15). Run rel16, the first `make signoff` that fails on any failed step,
-repeated rel15's databases and ended with status 2 on `make targets` alone:
-the floorplan check had held the final databases to the placement's
-utilization window, a failure that the earlier recipe hid. With the window
-judged on the placed databases, `make targets` passes on rel16's databases,
-25 of 25, and run rel17 repeats `make signoff` from a clean checkout
-(Open items).
+**Status: release 1.4 is signed off at both levels with both power goals
+met.** One clean `make -j2 signoff THREADS=4` of commit db59513 (run rel17)
+ended with exit status 0: the slice SIGNOFF PASS at 39.99 mW against 40.0,
+the top SIGNOFF PASS at 211.25 mW for the whole block against 212.0, and
+every own check passed (`make targets` 25 of 25). Run rel16 of the first
+mended recipe had failed on the floorplan check's utilization window, which
+the earlier recipe hid (Open items).
 
 Release 1.4 puts clusters of spare cells into the base layers of both levels,
 so that a late fix of the function can be made in metal alone
@@ -179,15 +173,10 @@ Nothing stands in signoff/pending. Weaknesses that remain:
   stays. Release 1.2's window register was tried again and cost the slice's
   placement 0.27 ns (runs exp15A and exp15B), so release 1.3's window and
   its multicycle exception from `slice_index` stay (doc/constraints.rst).
-- No clean `make signoff` of the present recipe has passed yet. Run rel16
-  (commit 497ace7) ended with status 2 on `make targets`, whose floorplan
-  check failed the final databases on the placement's utilization window
-  (slice 0.701 against 0.70, top 0.721 against 0.72). The clock tree, hold
-  repair and the ECO passes add cells after placement, and the window
-  guards the placement's routing, so commit db59513 judges it on the placed
-  databases and reports the final figure. `make targets` of db59513 passed
-  on rel16's databases in a checkout of its own, a rerun of one step, and
-  run rel17 repeats `make signoff` from a clean checkout of db59513
+- Run rel16 (commit 497ace7) ended with status 2 on `make targets`, whose
+  floorplan check failed the final databases on the placement's utilization
+  window (slice 0.701 against 0.70, top 0.721 against 0.72). Commit db59513
+  judges the window on the placed databases, and run rel17 of db59513 passed
   (runs/README.rst, Sign-off recipe of release 1.4).
 - The final databases stand 0.1 points above the placement's utilization
   windows at both levels, with routing and DRC clean at sign-off.
