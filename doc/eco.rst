@@ -125,7 +125,7 @@ listed in ``flow/tap_slice/spares.tcl`` and ``flow/jaluit_eq/spares.tcl``.
 .. list-table::
    :header-rows: 1
 
-   * - Level (run rel15)
+   * - Level (run rel17)
      - Cover
      - Extra
      - Clusters

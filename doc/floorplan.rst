@@ -213,7 +213,7 @@ and get no cluster.
 
 The spares come after the freeze, in the layout, so the utilization figures
 above leave them out. They take 1.8% of the slice's placed cell area and
-2.1% of the top's (run rel15), about one point of utilization at each level,
+2.1% of the top's (run rel17), about one point of utilization at each level,
 on sites that would otherwise hold fill. The outline does not
 change.
 

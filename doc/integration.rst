@@ -8,13 +8,12 @@ it with its Liberty views or flat with the netlists and SPEF of both levels.
 This guide gives what the chip must provide at the block's boundary and which
 views you receive.
 
-Release 1.4 (doc/release.rst) is built in run rel15 at release 1.3's
+Release 1.4 (doc/release.rst) is signed off in run rel17 at release 1.3's
 function, in release 1.2's outline, with its pins, pin order and slice
 placement, and adds spare cells to both levels (Spare cells). The power,
-supplies, clock, scan and sign-off figures below are release 1.4's (run
-rel15). The figures of the
-port budgets in the flat design and of the top abstract come from earlier
-release runs, whose run each section names. The functional behaviour of the
+supplies, clock, scan, flat timing, top abstract and sign-off figures below
+are release 1.4's, from run rel17. The table of port budgets in the flat
+design comes from an earlier release run, which its section names. The functional behaviour of the
 ports is in the Jaluit-EQ interface.
 
 Outline
@@ -141,17 +140,17 @@ what the chip allots.
      - 1.5%
      - 0.451% (5.41 mV)
      - 0.240% (2.88 mV)
-     - run rel15, sign-off of ``tap_slice``
+     - run rel17, sign-off of ``tap_slice``
    * - ``jaluit_eq``, own logic
      - 1.5%
      - 0.188% (2.25 mV)
      - 0.136% (1.64 mV)
-     - run rel15, sign-off of ``jaluit_eq``
+     - run rel17, sign-off of ``jaluit_eq``
    * - Both levels, worst rail
      - 3%
      - 0.639%
      - 0.377%
-     - run rel15, sum of both levels
+     - run rel17, sum of both levels
 
 Clock
 -----
@@ -178,17 +177,16 @@ arrival at each register.
      - 2.633 (2.386 to 3.230)
      - 2.642 to 2.687
      - 0.845
-     - run rel15, flat timing, func
+     - run rel17, flat timing, func
    * - Fast (1.32 V, -40 C)
      - 1.070 (0.951 to 1.314)
      - 1.051 to 1.078
      - 0.364
-     - run rel15, flat timing, func
+     - run rel17, flat timing, func
 
 The registers are the 2,874 scan flops of the top and, in each slice, its 978
 scan flops and the four clock pins of its two SRAMs. Spare flops, whose
-clock is tied, are left out. The top's latest registers sit behind the third
-ECO pass's clock delay buffers (runs/README.rst, rel15).
+clock is tied, are left out.
 
 The port budgets below count from the mean arrival at the top's registers, not
 from the ``clk`` pin. In the constraint files this is ``at_mean_arrival clk``,
@@ -197,12 +195,12 @@ register at that mean. The top's clock tree sees each slice's clock pin as a
 single sink, although the slice has its own tree behind it. To avoid clocking
 the slices' registers early, the flow puts delay buffers ahead of each slice's
 clock pin until the slice's registers are level with the top's own. In run
-rel14 the tree stage put one ahead of ``u_slice1`` and ``u_slice3`` and two
-ahead of ``u_slice2``, and the first ECO pass two more ahead of
-``u_slice0`` and one ahead of each other slice. In flat timing on sign-off's
-parasitics the slices' registers are clocked from 0.025 ns before to
-0.095 ns after the top's at the slow corner, and from 0.017 ns before to
-0.027 ns after them at the fast corner. This offset is inside the block and
+rel17 the tree stage put one ahead of each slice, and the first ECO pass
+one more ahead of ``u_slice0``, ``u_slice1`` and ``u_slice2`` and two more
+ahead of ``u_slice3``. In flat timing on sign-off's parasitics the mean
+arrival at each slice's registers is 0.009 ns to 0.054 ns after the mean at
+the top's own at the slow corner, and from 0.019 ns before to 0.008 ns
+after it at the fast corner. This offset is inside the block and
 already counted in its timing.
 
 Port budgets
@@ -271,11 +269,11 @@ Scan
 The block has 20 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
 to 3 hold the top's own flops, and chains 4s to 4s+3 run through ``u_slice<s>``
 (slice chain 0 to 3 in order). The chains shift at 25 MHz (40 ns) with
-``scan_en`` at 1. Every flop is a scan flop, 6,786 in all (2,874 in the top
-and 978 in each slice, release 1.3). On release 1.3's netlists the slice's
-scan shift simulation (``make scan-sim-slice``) flushes all 978 flops of the
-slice, and the simulation of the whole block (``make scan-sim-top``)
-flushes all 6,786 (run rel14).
+``scan_en`` at 1. Every flop but the spare flops is a scan flop, 6,786 in
+all (2,874 in the top and 978 in each slice). On the netlists of run rel17
+the slice's scan shift simulation (``make scan-sim-slice``) flushes all 978
+flops of the slice, and the simulation of the whole block (``make
+scan-sim-top``) flushes all 6,786.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +321,7 @@ the power goes and what release 1.3 changed.
    * - Four slices, each from the slice's own run
      - 159.96 (39.99 each)
      - 159.53 (39.88 each)
-     - rel15 and rel14, sign-off of ``tap_slice``
+     - rel17 and rel14, sign-off of ``tap_slice``
    * - of which the eight SRAMs
      - 52.90
      - 52.90
@@ -331,7 +329,7 @@ the power goes and what release 1.3 changed.
    * - Top's own cells
      - 51.29
      - 49.27
-     - rel15 and rel14, sign-off of ``jaluit_eq``
+     - rel17 and rel14, sign-off of ``jaluit_eq``
    * - of which the top's clock tree
      - 8.75
      - 8.58
@@ -339,7 +337,7 @@ the power goes and what release 1.3 changed.
    * - Total
      - 211.25
      - 208.80
-     - rel15 and rel14
+     - rel17 and rel14
 
 The SRAMs are written on both ports' enables in every cycle, 4.60 mW a
 write port at 137.5 MHz, and each slice reads one of its two SRAMs a cycle
@@ -359,7 +357,7 @@ flat slack. It also writes the worst port of each port group and instance.
 The budgets are the slice's (Timing constraints, Slice budgets), one set for
 all four instances.
 
-In run rel15 (release 1.4) flat setup WNS is +0.074 ns at the slow corner
+In run rel17 (release 1.4) flat setup WNS is +0.074 ns at the slow corner
 and flat hold WNS +0.089 ns at the fast corner, in mission mode; scan shift
 passes too (setup +29.76 ns at slow, hold +0.089 ns at fast). No port bit of
 any instance is over its budget in any session, and the least margin is
@@ -520,7 +518,7 @@ Top abstract
 ------------
 
 ``make abstract-top`` writes the top's abstract from the final database of
-the release (``RELEASE_TOP_DIR``, ``build/jaluit_eq_fallback`` for release 1.2). The LEF comes from
+the release (``RELEASE_TOP_DIR``, ``build/jaluit_eq`` by default). The LEF comes from
 ``write_abstract_lef`` with the used layers blocked over the whole outline
 (Metal1 to TopMetal2), and every signal pin carries its gate or diffusion
 area and its routed metal area by layer. Each Liberty view is written in a
@@ -532,15 +530,15 @@ data inputs keep the ``sg13g2_buf_4`` of the constraints, whose delay into each
 pin's own wire is part of the input arcs.
 
 The clock tree path of each view is the mean clock arrival at the top's own
-registers, the point from which the port budgets count: 2.122 ns at slow,
-1.381 ns at typical and 0.975 ns at fast (release 1.2), measured from a sharp edge at
+registers, the point from which the port budgets count: 2.381 ns at slow,
+1.489 ns at typical and 0.997 ns at fast (run rel17), measured from a sharp edge at
 ``clk`` (the Clock table above includes the constraints' driver of the pin).
 Your tree builder balances the pin to it. A timing tool with an ideal clock
 takes it off the view's arcs, so that the budget files, whose clock stays
 ideal, count every port delay from the block's registers as sign-off does.
 The budget files hold the clock, uncertainty, drivers, loads and port delays
 of each mode, and in mission mode the case analysis of ``scan_en``. Hold
-``scan_en`` at 0 there too, because its setup in the views (5.990 ns at slow)
+``scan_en`` at 0 there too, because its setup in the views (3.853 ns at slow)
 is far from a mission-mode budget.
 
 ``make correlation`` compares the views at slow and fast with flat timing of
@@ -551,9 +549,7 @@ output at 20 fF, and it takes the worst bit of each port group as well as the
 largest difference of any bit. It fails on a difference over 2% of the period
 (0.145 ns) that has no known cause, and on a file that is missing or that it
 cannot read. The table ``runs/top_liberty_correlation.txt`` comes from the
-fallback database of release 1.2 (run rel13; runs rel12 and a build of the
-same scripts in a copy of rel11's folder gave the same database, byte for
-byte), and the table below summarises it.
+databases of run rel17, and the table below summarises it.
 
 .. list-table::
    :header-rows: 1
@@ -569,35 +565,37 @@ byte), and the table below summarises it.
    * - ``rst_n``
      - setup, hold
      - 0.000, 0.000
-     - 0.000, 0.000
+     - -0.023, 0.000
    * - ``scan_en``
      - setup, hold
-     - +0.173, 0.000
-     - +0.041, 0.000
+     - +0.108, 0.000
+     - +0.021, 0.000
    * - ``scan_in``
      - setup, hold (largest bit)
-     - -0.057, +0.063
-     - -0.009 (worst bit), +0.015 (worst bit)
+     - -0.042, +0.042
+     - -0.033, +0.033
    * - ``scan_out``
      - clock to output, latest and earliest (largest bit)
-     - -0.046
-     - -0.010
+     - -0.050
+     - -0.012
    * - ``sym_*``, ``fe_agc_*``, ``fe_timing_*``
      - clock to output, latest and earliest
      - -0.001
      - -0.001
 
-The ports that end or start in the top's own logic match flat timing to the
-picosecond. The differences come from the slice views. The setup of
-``scan_en`` at slow is 0.173 ns pessimistic, over the limit, because the
-slice's view counts the ``sg13g2_buf_4`` that the slice's constraints put on
-its ``scan_en`` pin on top of the top's own driver of that pin. The script
+The front-end inputs and the symbol and feedback outputs match flat timing
+to the picosecond. The setup of ``rst_n`` at fast is 0.023 ns optimistic in
+the view, within the limit. The other differences come from the slice
+views. The setup
+of ``scan_en`` at slow is 0.108 ns pessimistic, because the slice's view
+counts the ``sg13g2_buf_4`` that the slice's constraints put on its
+``scan_en`` pin on top of the top's own driver of that pin. The script
 accepts this cause up to 0.2 ns. The figure matters only in scan shift. The
 scan chains that run through a slice (``scan_in[4]`` to ``scan_in[19]``)
 meet a delay cell at the slice pin whose delay grows with the slew that the
 top's long wire gives it, which the slice view's single setup value cannot
-follow. Their setup is therefore up to 0.057 ns optimistic at slow, within the
-limit, and their hold pessimistic by about the same amount.
+follow. Their setup is therefore up to 0.042 ns optimistic at slow, within the
+limit, and their hold pessimistic by the same amount.
 
 Spare cells
 -----------
@@ -633,18 +631,15 @@ and the same LEF for both levels.
 Sign-off status
 ---------------
 
-In the release run of release 1.4 (run rel15, one ``make signoff``) the
-slice ends SIGNOFF PASS with 30 checks passed, setup +0.090 ns at slow and
-hold +0.082 ns at fast, and the top with 31 passed, ``levels`` and
-``frozen`` included, setup +0.074 ns and hold +0.106 ns. ``frozen`` shows
-both levels' pins, their order on each edge and the outline unchanged from
-release 1.2. DRC, LVS, antennas, IR drop and every electrical and clock item
-pass at both levels, and ``signoff run --release`` passes on both. The
-project's own checks pass on the same databases: flat timing with every
-slice port within its budget, scan shift through all 20 chains, the
-four-state runs of both levels, the strict antenna deck and ``make
-targets`` with the spare report, the strict antenna deck after a second run
-on the same databases. Run rel16 repeated every database and figure of
-rel15 with a ``make signoff`` that fails on any failed step. The release
-bars, and the state of the clean run of the present recipe, are given in
-Jaluit-EQ releases.
+Release 1.4 is signed off in run rel17, one clean ``make signoff`` of
+commit db59513 that exited 0. The slice ends SIGNOFF PASS with 30 checks
+passed, setup +0.090 ns at slow and hold +0.082 ns at fast, and the top with
+31 passed, ``levels`` and ``frozen`` included, setup +0.074 ns and hold
++0.106 ns. ``frozen`` shows both levels' pins, their order on each edge and
+the outline unchanged from release 1.2. DRC, LVS, antennas, IR drop and
+every electrical and clock item pass at both levels, and ``signoff run
+--release`` passes on both. The project's own checks pass on the same
+databases: flat timing with every slice port within its budget, scan shift
+through all 20 chains, the four-state runs of both levels, the strict
+antenna deck, and ``make targets`` with the floorplan checks and the spare
+report. The release bars are given in Jaluit-EQ releases.

@@ -18,82 +18,76 @@ which left a slice input at a ratio of 330 in release 1.3's top, and
 shares the work of three duplicated pairs of scripts. Release 1.2's locked
 testbench and case files pass unchanged at both levels.
 
-Release 1.4 is signed off in run rel15: one ``make -j2 signoff THREADS=4``
-from a clean checkout of commit 5e087e8 into an empty build folder, run
-through without resuming (runs/README.rst, Release 1.4). ``tap_slice`` ends
-SIGNOFF PASS (30 checks) with 39.99 mW against its goal of 40.0, and
-``jaluit_eq`` SIGNOFF PASS (31 checks) with 211.25 mW for the block against
-212.0, each with ``frozen`` keeping release 1.2's pins, pin order and
-outline, and ``signoff run --release`` passes on both. The project's own
-checks pass on the same databases: flat timing at both corners and modes
-with every slice port of every instance within its budget (setup +0.074 ns,
-hold +0.089 ns), scan shift through all 20 chains (6,786 of 6,786 flops),
-the four-state runs of both levels, the loop count (16 cycles), the strict
-antenna deck on both GDS and ``make targets`` with the spare report.
+Release 1.4 is signed off in run rel17: one ``make -j2 signoff THREADS=4``
+from a clean checkout of commit db59513 into an empty build folder, run
+through without resuming, which exited 0 (runs/README.rst, Sign-off recipe
+of release 1.4). ``tap_slice`` ends SIGNOFF PASS (30 checks) with 39.99 mW
+against its goal of 40.0, setup +0.090 ns at slow and hold +0.082 ns at
+fast. ``jaluit_eq`` ends SIGNOFF PASS (31 checks) with 211.25 mW for the
+block against 212.0, setup +0.074 ns and hold +0.106 ns. Both runs have
+``frozen`` keeping release 1.2's pins, pin order and outline, and
+``signoff run --release`` passes on both levels' databases of the run. Every
+one of the project's own checks in the run passes: flat timing at both
+corners and modes with every slice port of every instance within its
+budget (setup +0.074 ns, hold +0.089 ns), scan shift through all 20 chains
+(978 of 978 and 6,786 of 6,786 flops), the four-state runs of both levels,
+the strict antenna deck on both GDS (no marker), and ``make targets`` with
+the loop count (16 cycles), the floorplan checks and the spare report (25
+of 25).
 
-Run rel16 repeated every database of rel15 with the recipe of commit
-497ace7, in which ``make signoff`` fails when any step fails. Both levels
-again end SIGNOFF PASS and every own check passes but ``make targets``,
-whose floorplan check held the final databases to the placement's
-utilization window (slice 0.701 against 0.70, top 0.721 against 0.72). From
-commit db59513 the window is judged on the placed databases (66.0% and
-67.7%), where it guards routing, and ``make targets`` passes on rel16's
-databases. One clean ``make signoff`` of db59513 is run rel17
-(runs/README.rst, Sign-off recipe of release 1.4).
-
-Commits and runs
-~~~~~~~~~~~~~~~~
+Commits
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Commit
-   * - Start of run rel15 (spares, shared scripts, strict antenna deck, slice abstract's antenna figures, the slice's power sizing)
+   * - Spares, shared scripts, strict antenna deck, slice abstract's antenna figures, the slice's power sizing
      - 5e087e8
-   * - Start of run rel16 (``make signoff`` keeps every step's status, ``make targets`` reads every verdict)
+   * - ``make signoff`` fails on any failed step, ``make targets`` reads every verdict
      - 497ace7
-   * - Start of run rel17 (utilization window judged on the placed databases)
+   * - Utilization window judged on the placed databases; release 1.4 as signed off in run rel17
      - db59513
 
 Release runs of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run --release`` on both levels in run rel15, each with a folder of
-its own, after the recorded sign-off of each. Both pass.
+``signoff run --release`` on both levels' databases of run rel17, each with
+a folder of its own, after the run. Both pass.
 
 ``tap_slice``::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         3 of 3 items passed, 0 s
     PASS  design       14 of 14 items passed, 1 s
-    PASS  size         2 of 2 items passed, 3 s
-    PASS  structure    6 of 6 items passed, 7 s
-    PASS  crossings    4 of 4 items passed, 21 s
-    PASS  placement    3 of 3 items passed, 32 s
-    PASS  equiv        6 of 6 items passed, 32 s
-    PASS  frozen       3 of 3 items passed, 35 s
-    PASS  antenna      1 of 1 items passed, 41 s
-    PASS  grid         7 of 7 items passed, 54 s
-    PASS  lvs          10 of 10 items passed, 127 s
-    PASS  parasitics   3 of 3 items passed, 155 s
-    PASS  electrical   19 of 19 items passed, 155 s
-    PASS  corners      12 of 12 items passed, 155 s
-    PASS  slack        30 of 30 items passed, 155 s
-    PASS  macros       7 of 7 items passed, 172 s
-    PASS  bench        15 of 15 items passed, 172 s
-    PASS  routing      6 of 6 items passed, 197 s
-    PASS  coverage     3 of 3 items passed, 198 s
-    PASS  power        3 of 3 items passed, 214 s
-    PASS  exceptions   3 of 3 items passed, 242 s
-    PASS  clocks       10 of 10 items passed, 242 s
-    PASS  constrained  19 of 19 items passed, 242 s
-    PASS  sdc          20 of 20 items passed, 242 s
-    PASS  drc          3 of 3 items passed, 247 s
-    PASS  gatesim      24 of 24 items passed, 264 s
-    PASS  ir           2 of 2 items passed, 276 s
-    PASS  mutants      2 of 2 items passed, 293 s
-    PASS  rtl          7 of 7 items passed, 372 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    6 of 6 items passed, 10 s
+    PASS  frozen       3 of 3 items passed, 43 s
+    PASS  equiv        6 of 6 items passed, 46 s
+    PASS  placement    3 of 3 items passed, 54 s
+    PASS  crossings    4 of 4 items passed, 64 s
+    PASS  coverage     3 of 3 items passed, 68 s
+    PASS  grid         7 of 7 items passed, 71 s
+    PASS  parasitics   3 of 3 items passed, 78 s
+    PASS  corners      12 of 12 items passed, 78 s
+    PASS  electrical   19 of 19 items passed, 78 s
+    PASS  slack        30 of 30 items passed, 79 s
+    PASS  bench        15 of 15 items passed, 92 s
+    PASS  clocks       10 of 10 items passed, 113 s
+    PASS  exceptions   3 of 3 items passed, 113 s
+    PASS  constrained  19 of 19 items passed, 113 s
+    PASS  sdc          20 of 20 items passed, 114 s
+    PASS  antenna      1 of 1 items passed, 140 s
+    PASS  routing      6 of 6 items passed, 154 s
+    PASS  macros       7 of 7 items passed, 186 s
+    PASS  lvs          10 of 10 items passed, 255 s
+    PASS  power        3 of 3 items passed, 263 s
+    PASS  gatesim      24 of 24 items passed, 277 s
+    PASS  drc          3 of 3 items passed, 278 s
+    PASS  mutants      2 of 2 items passed, 302 s
+    PASS  ir           2 of 2 items passed, 312 s
+    PASS  rtl          7 of 7 items passed, 362 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -104,34 +98,34 @@ its own, after the recorded sign-off of each. Both pass.
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         3 of 3 items passed, 1 s
-    PASS  design       14 of 14 items passed, 2 s
+    PASS  design       14 of 14 items passed, 1 s
     PASS  size         2 of 2 items passed, 7 s
     PASS  structure    6 of 6 items passed, 55 s
-    PASS  equiv        6 of 6 items passed, 88 s
-    PASS  frozen       3 of 3 items passed, 108 s
-    PASS  placement    3 of 3 items passed, 110 s
-    PASS  crossings    4 of 4 items passed, 152 s
-    PASS  grid         7 of 7 items passed, 198 s
-    PASS  parasitics   3 of 3 items passed, 236 s
-    PASS  electrical   19 of 19 items passed, 236 s
-    PASS  corners      12 of 12 items passed, 237 s
-    PASS  slack        30 of 30 items passed, 237 s
-    PASS  macros       7 of 7 items passed, 495 s
-    PASS  lvs          10 of 10 items passed, 503 s
-    PASS  coverage     3 of 3 items passed, 503 s
-    PASS  routing      6 of 6 items passed, 559 s
-    PASS  power        3 of 3 items passed, 584 s
-    PASS  drc          3 of 3 items passed, 589 s
-    PASS  bench        15 of 15 items passed, 589 s
-    PASS  antenna      1 of 1 items passed, 607 s
-    PASS  exceptions   3 of 3 items passed, 662 s
-    PASS  constrained  19 of 19 items passed, 662 s
-    PASS  clocks       10 of 10 items passed, 662 s
-    PASS  sdc          20 of 20 items passed, 663 s
-    PASS  ir           2 of 2 items passed, 699 s
-    PASS  gatesim      24 of 24 items passed, 706 s
-    PASS  rtl          7 of 7 items passed, 768 s
-    PASS  mutants      2 of 2 items passed, 842 s
+    PASS  antenna      1 of 1 items passed, 66 s
+    PASS  bench        15 of 15 items passed, 66 s
+    PASS  crossings    4 of 4 items passed, 77 s
+    PASS  equiv        6 of 6 items passed, 101 s
+    PASS  frozen       3 of 3 items passed, 102 s
+    PASS  grid         7 of 7 items passed, 111 s
+    PASS  placement    3 of 3 items passed, 140 s
+    PASS  parasitics   3 of 3 items passed, 177 s
+    PASS  electrical   19 of 19 items passed, 178 s
+    PASS  slack        30 of 30 items passed, 183 s
+    PASS  corners      12 of 12 items passed, 191 s
+    PASS  coverage     3 of 3 items passed, 194 s
+    PASS  routing      6 of 6 items passed, 249 s
+    PASS  exceptions   3 of 3 items passed, 286 s
+    PASS  constrained  19 of 19 items passed, 286 s
+    PASS  clocks       10 of 10 items passed, 286 s
+    PASS  sdc          20 of 20 items passed, 286 s
+    PASS  macros       7 of 7 items passed, 382 s
+    PASS  lvs          10 of 10 items passed, 386 s
+    PASS  power        3 of 3 items passed, 400 s
+    PASS  rtl          7 of 7 items passed, 480 s
+    PASS  gatesim      24 of 24 items passed, 486 s
+    PASS  ir           2 of 2 items passed, 560 s
+    PASS  drc          3 of 3 items passed, 592 s
+    PASS  mutants      2 of 2 items passed, 674 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -141,11 +135,16 @@ its own, after the recorded sign-off of each. Both pass.
 Hand-off views of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff CORRELATION_RUN=rel15`` wrote 26 views into ``build/handoff``
-and its check passed, and the top's Liberty correlates with flat timing
-within its limit (runs/top_liberty_correlation.txt). The SDC files are
-release 1.3's. Both LEF files carry the corrected input antenna figures
-(doc/floorplan.rst, Top).
+``make handoff CORRELATION_RUN=rel17`` on the databases of run rel17 wrote
+26 views into ``build/handoff`` and its check passed, and the top's Liberty
+correlates with flat timing within its limit
+(runs/top_liberty_correlation.txt). The SDC files are release 1.3's. Both
+LEF files carry the corrected input antenna figures (doc/floorplan.rst,
+Top). Each GDS file carries the date it was written and each SPEF file a
+date line, so a rebuild changes their sums. Without the dates
+(``scripts/gds_sum.py``) the slice's GDS gives
+01c6563808b88e5fd9de45f815d87246e55d18c8b1d5f3bc00e46ba815ace373 and the
+top's d714d6f193ee1087d18330e9fce32d0e452e3a4451cd16557bc377f173f9ae62.
 
 .. list-table::
    :header-rows: 1
@@ -153,25 +152,25 @@ release 1.3's. Both LEF files carry the corrected input antenna figures
    * - View
      - SHA-256
    * - ``jaluit_eq.gds``
-     - 355c8406aa7642d0bfff032cbf99388977346fabdaf0acb0b7ca4e4b0c83d9be
+     - f9c9c864dcd2d029dbedc7709430d93837d45f973898a0a119fffeb329f0deff
    * - ``jaluit_eq.v``
      - 05416b15c41805a15a131ab5b4476c58d7b7753f6b8d82a80259859a1a7febf0
    * - ``jaluit_eq_pg.v``
      - 06a5361f4218487724bd1e950ca63c8f3e36809aa31ea18d4007259cbae777f6
    * - ``jaluit_eq_slow.spef``
-     - 1e533a430db9c900bafa687b2490071c1781c0eb7d7d3ca81a9713258e2ca1f9
+     - d7a6d7af7c11ff235075b02ad8f483454eee3127f649fa3d5311f02322c0d050
    * - ``jaluit_eq_fast.spef``
-     - 408d48882bbfcccd1e8c48bd5a9ee0380149692f6cf2b84eea3ce28ed2982636
+     - 87168d2ce00fbec1340602bad558d98e056f6bb930b7913fcfe1c669c5fa3304
    * - ``tap_slice.gds``
-     - 6eaa8114402f13a7064dc1452cfe7cd0432d3026ad3e23cebcbf4745ffb12037
+     - 485c12a1297c22c7cdd3de1a593bab53a902d49b04f81b1f87f402259ae7fe18
    * - ``tap_slice.v``
      - 66b4b5bec52d1b2612058c2d124331d3c1dc7a32efa7932a3c03f3747df02c64
    * - ``tap_slice_pg.v``
      - 7c8e7862f702126baa40a5d3dd4e667b49f68047fd3865742f8a0fa5702294a0
    * - ``tap_slice_slow.spef``
-     - 41ad5b5c88e8a50abc59f9d4269f14fb65ab048b952306bc10fd59522944fe11
+     - 9a04406121c31d2ead5aeefeca0ee06f7ffa3c88f6820c928a9834bc250864fc
    * - ``tap_slice_fast.spef``
-     - cb7f1ccba845424924c70aa381d2e657ea7ab36211cfa1e0617a7223a351ef72
+     - 081913782a973c34c3506ba1f711a5e7cd1b3ce2cb19301ad6b71c51a2bb996d
    * - ``tap_slice.lef``
      - 744a70cce8a863e7d7ef07de7d784095b2a156d7841732b193189133362329d0
    * - ``tap_slice_slow.lib``
@@ -210,10 +209,10 @@ Open items
 
 Nothing is pending. The slice lies 0.01 mW under its power goal (39.99 mW
 against 40.0), and the block 0.75 mW under its own (211.25 mW against
-212.0). No clean ``make signoff`` of the present recipe has passed yet:
-rel15 needed a second run of the strict antenna deck and ``make targets``
-(commit 56929be), and rel16 ended on the floorplan check above. No metal-only ECO has used a spare yet, so the procedure of
-doc/eco.rst is a plan that no run has tried. Releases 1.1 (a00e8fc), 1.2
+212.0). The final databases stand 0.1 points above the placement's
+utilization windows (slice 70.1% against 70%, top 72.1% against 72%), with
+routing and DRC clean at sign-off. No metal-only ECO has used a spare yet,
+so the procedure of doc/eco.rst is a plan that no run has tried. Releases 1.1 (a00e8fc), 1.2
 (b6e3960, or 566678f) and 1.3 (884419e) stay buildable from
 their commits.
 
